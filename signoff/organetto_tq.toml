@@ -1,0 +1,50 @@
+# ============================================================================
+# organetto_tq.toml    Sign-off configuration of the flat level
+# ============================================================================
+
+include  = "signoff/organetto_tq.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/organetto_tq.v"
+def   = "build/flow/final/organetto_tq.def"
+gds   = "build/flow/final/organetto_tq.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
