@@ -1,0 +1,432 @@
+.. ============================================================================
+.. interface.rst    Organetto-TQ ports, registers and ordering rules
+.. ============================================================================
+
+=========================================
+Organetto-TQ interface
+=========================================
+
+This document gives what is seen at the ports and registers of
+``organetto_tq``, with the outcome wherever two requests can meet on one
+address or resource. The arithmetic behind the levels and pixels is given in
+doc/plan.rst, section 2.
+
+
+1 Ports
+=======
+
+The module has one parameter, ``LANES`` (default 4, accepted 2 to 4), which
+changes no port. Its ports are listed in the following table.
+
+==================  ====  =====  ==========  ==================================================
+Port                Dir   Width  Clock       Function
+==================  ====  =====  ==========  ==================================================
+``clk``             in    1                  main clock, 709 ps
+``rst_n``           in    1      async       reset of the clk domain, active low
+``ring_clk``        in    1                  ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``      in    1      async       reset of the ring domain, active low
+``in_valid``        in    1      clk         source and prediction row offered
+``in_ready``        out   1      clk         row accepted
+``in_data``         in    176    clk         row, section 3.1
+``rec_valid``       out   1      clk         reconstructed row offered
+``rec_ready``       in    1      clk         reconstructed row accepted
+``rec_data``        out   88     clk         row, section 3.2
+``lvl_valid``       out   1      clk         level row offered
+``lvl_ready``       in    1      clk         level row accepted
+``lvl_data``        out   136    clk         level row, section 3.3
+``nbr_req_valid``   in    1      clk         line read offered
+``nbr_req_ready``   out   1      clk         line read accepted
+``nbr_req_addr``    in    10     clk         line word address
+``nbr_req_ctx``     in    5      clk         context returned with the response
+``nbr_rsp_valid``   out   1      clk         line word offered
+``nbr_rsp_ready``   in    1      clk         line word accepted
+``nbr_rsp_data``    out   120    clk         12 line pixels
+``nbr_rsp_ctx``     out   5      clk         context of the read
+``ring_in_valid``   in    1      ring_clk    ring byte offered
+``ring_in_ready``   out   1      ring_clk    ring byte accepted
+``ring_in_data``    in    8      ring_clk    ring byte
+``ring_out_valid``  out   1      ring_clk    ring byte offered
+``ring_out_ready``  in    1      ring_clk    ring byte accepted
+``ring_out_data``   out   8      ring_clk    ring byte
+``scan_en``         in    1      both        1 in shift mode, 0 in functional mode
+``scan_in``         in    8      both        chain inputs, section 10
+``scan_out``        out   8      both        chain outputs, section 10
+==================  ====  =====  ==========  ==================================================
+
+
+2 Handshake
+===========
+
+Every link uses valid and ready. A transfer takes place at a rising clock edge
+at which both are high. Once valid is high, it stays high and the data stays
+unchanged until the transfer. Ready may rise and fall at any time, and valid
+never waits for ready. Each link has a forward and a backward register slice
+under its pins, so no output of the block depends combinationally on an input.
+
+While a domain is in reset, every valid and ready output of that domain is
+low. ``in_ready`` is also low until the lane tables are filled after a clk
+reset (doc/plan.rst, section 5.3).
+
+
+3 Row links
+===========
+
+3.1 Rows in
+-----------
+
+Pixel i of a row sits in the i-th field from bit 0 of its group. The fields of
+``in_data`` are as follows.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+79:0       source pixels 0 to 7, 10 bits unsigned each
+159:80     prediction pixels 0 to 7, 10 bits unsigned each
+164:160    context, 0 to 31
+170:165    QP, 0 to 63
+173:171    row within the block
+174        first, the first block of the context's macroblock row
+175        lower, a lower block of its macroblock
+=========  ===================================================================
+
+A block is eight rows, sent as rows 0 to 7 in order. Context, QP, first and
+lower are taken from row 0 and ignored in rows 1 to 7. The row field is not
+checked. The block counts rows itself and closes a block after eight, so the
+source must never send a partial block. Blocks of different contexts may be
+interleaved at block boundaries in any order.
+
+3.2 Reconstructed rows
+----------------------
+
+The fields of ``rec_data`` are as follows.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+79:0       reconstructed pixels 0 to 7, 10 bits unsigned each
+84:80      context of the block
+87:85      row, 0 to 7
+=========  ===================================================================
+
+Reconstructed rows leave in issue order, rows 0 to 7 of each block, blocks in
+the order their rows entered.
+
+3.3 Level rows
+--------------
+
+The fields of ``lvl_data`` are as follows.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+127:0      eight levels, 16 bits two's complement each
+132:128    context of the block
+135:133    level row k, 0 to 7
+=========  ===================================================================
+
+Level row k carries column k of the coefficient block. Field i holds the level
+at vertical frequency i and horizontal frequency k, that is position (i, k).
+Each block sends level rows 0 to 7 in order, blocks in issue order. The levels
+are the ones after saturation and after the 18-bit rule (doc/plan.rst,
+section 2.5), so they are the levels that were reconstructed.
+
+``rec_`` and ``lvl_`` are independent. Either may run ahead of the other by up
+to the blocks that the lanes hold.
+
+
+4 Neighbor line
+===============
+
+4.1 Addressing
+--------------
+
+The line holds up to 8,192 pixels of the bottom row of the last macroblock row.
+Word address a covers line pixels 12a to 12a + 11, with pixel 12a + i in bits
+10i + 9 to 10i of ``nbr_rsp_data``. Addresses 0 to 682 are stored in three
+banks of 256 words (bank a[9:8]). Addresses 683 to 1023 read as zero. Pixels
+8,192 to 8,195 of word 682 are never written.
+
+4.2 Writes
+----------
+
+Each context keeps a line column, in units of 8 pixels (0 to 1023). Row 7 of
+a block whose first bit is set sets its context's column to 0 before its own
+write. Row 7 of a lower block is written at line pixels 8 col to 8 col + 7 of
+its context's column col, which then advances by one and wraps from 1023 to 0.
+The write is handed to the line store when the row enters the ``rec_`` output
+slice. Writes take effect in issue order, and two writes that share a word both
+land with all their pixels.
+
+The line store's SRAMs are not reset. A word that has not been written since
+power-up reads undefined pixels, and a clk reset leaves written words as they
+are.
+
+4.3 Reads
+---------
+
+A read is accepted only when a response slot is free for it, so an accepted
+read never waits on ``nbr_rsp_ready`` to enter the line store, and line writes
+never wait on reads. Responses leave in request order, each with the context
+of its request. The response latency depends on line writes to the same bank
+and is not fixed.
+
+A read accepted in a cycle after the ``rec_`` transfer of a lower block's row 7
+returns that row's pixels. For a read accepted earlier the order is free, and
+the word returns either wholly without or wholly with that write.
+
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+The ring carries frames of 5 bytes, in the following order.
+
+=====  ============================================
+Byte   Content
+=====  ============================================
+0      destination node
+1      source node
+2      operation in bits 7:5, context in bits 4:0
+3      register address
+4      data
+=====  ============================================
+
+The node number of this block is 8'h54. The operations are given in the
+following table. The others are reserved.
+
+====  ===============================
+Op    Meaning
+====  ===============================
+0     write request
+1     read request
+4     write acknowledge
+5     read response
+6     write refused
+====  ===============================
+
+A frame with destination 8'h54 and operation 0 or 1 is answered in place. The
+block sends a frame of the same length, in the same place in the byte stream,
+with byte 0 set to the request's source, byte 1 to 8'h54, operation 4, 5 or 6,
+the same context and address, and byte 4 set to the read data, or to the
+written data for operations 4 and 6. Every other frame, including answers and
+reserved operations addressed to 8'h54, passes unchanged, byte for byte. The
+ring stage forwards one byte per ``ring_clk`` cycle while ``ring_out_ready`` is
+high, and never waits on the clk domain. The context of a frame is only
+returned in its answer, because the tables are shared by all 32 contexts.
+
+5.2 Registers
+-------------
+
+The registers are listed in the following table.
+
+=============  ===========  ======  ==============================================
+Address        Name         Reset   Access
+=============  ===========  ======  ==============================================
+0x00 to 0x3F   list n       16      read and write, entry n of the list
+0x40           commit       0       write of any data starts a commit, reads 0
+0x41           status       0       read, and write of bit 1 = 1 clears error
+other          none         0       reads 0, writes acknowledged and ignored
+=============  ===========  ======  ==============================================
+
+The status register has the following bits.
+
+=====  =============  ============================================================
+Bit    Name           Meaning
+=====  =============  ============================================================
+0      pending        a commit has been written and the tables are not yet built
+1      error          sticky, a list or commit write was refused, or a clk reset
+                      cancelled a pending commit
+2      tables_ready   the clk domain is out of reset and its tables are filled
+7:3    none           read as 0
+=====  =============  ============================================================
+
+A list or commit write is refused (operation 6) and sets error in any of
+these cases:
+
+- pending is 1,
+- tables_ready is 0,
+- a list write has data 0.
+
+A refused write changes no list entry and starts no commit. A read of list n
+returns the shadow, which is the list that the next commit applies, not the
+list in the lane tables.
+
+5.3 List order
+--------------
+
+Register n holds entry n of the intra luma 8x8 scaling list in the frame
+zig-zag scan, the order in which the list is carried in a parameter set
+(ITU-T H.264, clause 8.5.7, inverse scanning process for 8x8 transform
+coefficients and scaling lists). Entry n is the weight of raster index ZZ[n],
+position (ZZ[n] / 8, ZZ[n] mod 8). The following table gives ZZ[n], with n =
+8 x row + column of the table.
+
+===  ===  ===  ===  ===  ===  ===  ===  ===
+n    +0   +1   +2   +3   +4   +5   +6   +7
+===  ===  ===  ===  ===  ===  ===  ===  ===
+0    0    1    8    16   9    2    3    10
+8    17   24   32   25   18   11   4    5
+16   12   19   26   33   40   48   41   34
+24   27   20   13   6    7    14   21   28
+32   35   42   49   56   57   50   43   36
+40   29   22   15   23   30   37   44   51
+48   58   59   52   45   38   31   39   46
+56   53   60   61   54   47   55   62   63
+===  ===  ===  ===  ===  ===  ===  ===  ===
+
+
+6 Commit
+========
+
+A write to the commit register that is not refused sets pending and hands the
+whole shadow list to the clk domain in one crossing. The clk domain then holds
+``in_ready`` low at the next block boundary, waits until every block already
+accepted has read its table words, builds the 192 table words from the copied
+list, and lets input resume. Pending clears once the handshake has completed.
+
+Every block uses exactly one list. Blocks accepted before the hold use the old
+list and later blocks the new one, so the blocks using the old list come first
+in issue order. The hold delays no block in flight. It stops ``in_`` only, and
+``rec_``, ``lvl_`` and the line read port carry on.
+
+
+7 Resets
+========
+
+7.1 Each reset
+--------------
+
+Each reset must be held low for at least 50 ns with both clocks running. What
+each reset does is given in the following table.
+
+=====================  =====================================================  =====================================================
+State                  ``rst_n`` alone                                        ``ring_rst_n`` alone
+=====================  =====================================================  =====================================================
+clk ports              valid and ready low, rows in flight and queued reads   unaffected
+                       discarded
+ring ports             unaffected                                             valid and ready low, a frame in progress discarded
+lane tables            rebuilt from the flat list after release               unchanged, or completed from a copy already taken
+shadow list            unchanged                                              reloaded with 16 once the clk side has let go
+line columns           all set to 0                                           unaffected
+line words             kept                                                   unaffected
+status pending         cleared through tables_ready                           cleared
+status error           set if a commit was pending                            cleared
+status tables_ready    0 until the rebuild after release ends                 resynchronized, 1 if the tables are filled
+=====================  =====================================================  =====================================================
+
+When both resets are asserted together, every state is as after power-up: the
+lane tables and the shadow hold the flat list, pending and error are 0, and
+tables_ready rises once the tables are filled.
+
+7.2 Cases
+---------
+
+The following cases have fixed outcomes.
+
+Ring reset during a table rebuild
+    The clk side copies the shadow in the first cycle that it sees the
+    synchronized request, and the ring side reloads the shadow only once the
+    synchronized acknowledge is low, so a commit whose copy was taken completes
+    and its list is applied whole. A commit whose frame was still being
+    received or answered when the reset came is applied whole or not at all,
+    and which of the two is free. After the reset, pending and error read 0, the
+    shadow reads 16 everywhere, and the lane tables hold the committed list.
+    A host that needs the lane tables known after a ring reset writes the list
+    and commits again.
+
+Clk reset during a pending commit
+    The commit is discarded and the lane tables return to the flat list. The
+    ring side sees tables_ready fall while pending is set, clears pending and
+    sets error. The shadow keeps the host's list, so a commit written once
+    tables_ready is 1 again applies it.
+
+Ring reset in mid-frame
+    The block drops the part of the frame that it holds and, after release,
+    takes the next byte as byte 0 of a frame. Frames have no start marker, so
+    every ring node and the host's frame sender must be reset together by the
+    chip's ring reset, and traffic restarts at byte 0. A ring reset of this
+    block alone is not supported while frames are in flight.
+
+18-bit overflow of a dequantized coefficient
+    Handled in the arithmetic, not by a reset. The level is reduced by one in
+    magnitude, and the reduced level is the one sent at ``lvl_``
+    (doc/plan.rst, section 2.5).
+
+7.3 First cycles after a reset
+------------------------------
+
+The first transfer after a reset is accepted in the first cycle that the
+port's ready is high, and is processed as any other. After a clk reset, the
+first block accepted uses the flat list. After a ring reset, the first byte
+accepted is byte 0 of a frame.
+
+
+8 Requests that meet
+====================
+
+The outcome of every pair of requests that can meet on one address or
+resource is given in the following table.
+
+========================================  ==============================================================
+Requests                                  Outcome
+========================================  ==============================================================
+line write and read of the same word      read accepted after the ``rec_`` transfer of the row 7 sees
+                                          the write, earlier reads see the whole word before or after it
+two line writes to one word               both land, in issue order
+line write and read in one bank, one      the write and the read both complete, responses keep request
+cycle                                     order, the read may take longer
+two contexts writing one word             both land, in issue order
+commit and blocks in flight               blocks in flight use the old list, later blocks the new one
+commit and ``in_`` traffic                ``in_ready`` low from the next block boundary until the tables
+                                          are built
+list write during a pending commit        refused, error set, shadow unchanged
+commit write during a pending commit      refused, error set, the pending commit goes on
+list or commit write while tables_ready   refused, error set
+is 0
+status write and a pending commit         error cleared if bit 1 is set, the commit goes on
+read of list n during a pending commit    returns the shadow, which is the list being committed
+frame for this node and traffic passing   answered in place, other frames pass in order
+clk reset and ring traffic                ring traffic goes on, writes are refused until tables_ready
+ring reset and clk traffic                clk traffic goes on with the tables as committed
+both resets together                      as power-up
+========================================  ==============================================================
+
+
+9 Back-pressure
+===============
+
+A low ready at one output link, with every other ready high, has the following
+effects. No transfer is lost or repeated in any of these cases, and traffic
+resumes at full rate when ready rises.
+
+``rec_ready`` low
+    Reconstructed rows wait at the collector, the lanes' row buffers fill and
+    the lanes start no new block, so ``in_ready`` falls. ``lvl_`` delivers the
+    levels of every block already started. Line reads go on, and no new line
+    write is made, because row 7 of a lower block is written when it enters
+    the ``rec_`` output slice.
+
+``lvl_ready`` low
+    Level rows wait, the lanes' level buffers fill, the lanes start no new
+    block and ``in_ready`` falls. ``rec_`` delivers the rows of every block
+    already started, and line writes and reads go on.
+
+``nbr_rsp_ready`` low
+    Responses wait, the response slots fill and ``nbr_req_ready`` falls.
+    ``in_``, ``rec_``, ``lvl_`` and line writes are unaffected.
+
+``ring_out_ready`` low
+    The ring stage holds its bytes and ``ring_in_ready`` falls once its buffer
+    is full. The clk domain, and a commit already requested, are unaffected.
+
+
+10 Scan
+=======
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
+``clk`` flops and chain 7 holds ``ring_clk`` flops. In shift mode
+``scan_en`` is 1 and both clocks run at 10 ns. In functional mode ``scan_en``
+must be 0, and the values on ``scan_in`` have no effect. The chains are
+inserted by the flow, so ``scan_out`` is 0 in the RTL.
