@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+# ============================================================================
+# derive_widths.py    Datapath width bounds and the 18-bit level rule
+# ============================================================================
+
+import argparse
+import math
+import random
+import sys
+import time
+from fractions import Fraction
+
+import tq_model as model
+
+RESIDUAL_MAX = model.PIXEL_MAX
+
+# ----------------------------------------------------------------------------
+# Bound arithmetic
+# ----------------------------------------------------------------------------
+
+
+class Interval:
+    def __init__(self, low, high):
+        self.low = low
+        self.high = high
+
+    def __add__(self, other):
+        return Interval(self.low + other.low, self.high + other.high)
+
+    def __sub__(self, other):
+        return Interval(self.low - other.high, self.high - other.low)
+
+    def __neg__(self):
+        return Interval(-self.high, -self.low)
+
+    def __rshift__(self, shift):
+        return Interval(self.low >> shift, self.high >> shift)
+
+    def bounds(self, ranges=None):
+        return self.low, self.high
+
+
+class Affine:
+    """Linear form over independent inputs plus an error interval. A shift
+    right of an integer is x / 2^k - t with t in [0, 1 - 2^-k]."""
+
+    def __init__(self, terms, low=Fraction(0), high=Fraction(0)):
+        self.terms = terms
+        self.low = low
+        self.high = high
+
+    @classmethod
+    def variable(cls, name):
+        return cls({name: Fraction(1)})
+
+    def __add__(self, other):
+        terms = dict(self.terms)
+        for name, value in other.terms.items():
+            terms[name] = terms.get(name, 0) + value
+        return Affine(terms, self.low + other.low, self.high + other.high)
+
+    def __neg__(self):
+        return Affine({name: -value for name, value in self.terms.items()},
+                      -self.high, -self.low)
+
+    def __sub__(self, other):
+        return self + (-other)
+
+    def __rshift__(self, shift):
+        scale = Fraction(1, 1 << shift)
+        return Affine({name: value * scale for name, value in self.terms.items()},
+                      self.low * scale - (1 - scale), self.high * scale)
+
+    def bounds(self, ranges):
+        low = self.low
+        high = self.high
+        for name, value in self.terms.items():
+            first = value * ranges[name][0]
+            second = value * ranges[name][1]
+            low += min(first, second)
+            high += max(first, second)
+        return math.ceil(low), math.floor(high)
+
+
+def signed_bits(low, high):
+    bits = 1
+    while low < -(1 << (bits - 1)) or high > (1 << (bits - 1)) - 1:
+        bits += 1
+    return bits
+
+
+def magnitude(bounds):
+    return max(abs(bounds[0]), abs(bounds[1]))
+
+
+def grid(function):
+    return [[function(v, u) for u in range(8)] for v in range(8)]
+
+
+# ----------------------------------------------------------------------------
+# Forward path
+# ----------------------------------------------------------------------------
+
+
+def forward_symbolic(make_input):
+    residual = grid(make_input)
+    trace = []
+    rows, coefficients = model.forward_2d(residual, trace)
+    return rows, coefficients, trace
+
+
+def forward_bounds():
+    box = {(v, u): (-RESIDUAL_MAX, RESIDUAL_MAX) for v in range(8) for u in range(8)}
+    result = {}
+    for method, make_input in (
+            ("interval", lambda v, u: Interval(-RESIDUAL_MAX, RESIDUAL_MAX)),
+            ("affine", lambda v, u: Affine.variable((v, u)))):
+        rows, coefficients, trace = forward_symbolic(make_input)
+        result[method] = {
+            "rows": [max(magnitude(rows[v][k].bounds(box)) for v in range(8))
+                     for k in range(8)],
+            "coefficients": grid(lambda v, u: magnitude(coefficients[v][u].bounds(box))),
+            "row_internal": [max(magnitude(trace[0][line][index].bounds(box))
+                                 for line in range(8)) for index in range(16)],
+            "column_internal": [max(magnitude(trace[1][line][index].bounds(box))
+                                    for line in range(8)) for index in range(16)],
+            "symbolic": coefficients,
+        }
+    return result
+
+
+def forward_reached(symbolic):
+    """Residual blocks at the vertex that each linear form favors."""
+    rows = [0] * 8
+    for pattern in range(256):
+        x = [RESIDUAL_MAX if (pattern >> i) & 1 else -RESIDUAL_MAX for i in range(8)]
+        y = model.forward_1d(x)
+        for k in range(8):
+            rows[k] = max(rows[k], abs(y[k]))
+
+    coefficients = [[0] * 8 for _ in range(8)]
+    blocks = {}
+    for v in range(8):
+        for u in range(8):
+            terms = symbolic[v][u].terms
+            for direction in (1, -1):
+                block = grid(lambda i, j: direction * RESIDUAL_MAX
+                             * (1 if terms.get((i, j), 0) >= 0 else -1))
+                value = model.forward_2d(block)[1][v][u]
+                if abs(value) > coefficients[v][u]:
+                    coefficients[v][u] = abs(value)
+                    blocks[(v, u)] = block
+    return rows, coefficients, blocks
+
+
+# ----------------------------------------------------------------------------
+# Quantizer, dequantizer and the 18-bit rule
+# ----------------------------------------------------------------------------
+
+
+def class_bounds(coefficient_bound):
+    bounds = [0] * 6
+    for v in range(8):
+        for u in range(8):
+            cls = model.position_class(v, u)
+            bounds[cls] = max(bounds[cls], coefficient_bound[v][u])
+    return bounds
+
+
+def product_bound(coefficient, cls):
+    """Largest |c| * MF + f over QP and weight."""
+    best = 0
+    for qp in range(64):
+        best = max(best, coefficient * model.quant_multiplier(qp % 6, cls, 1)
+                   + model.rounding_offset(qp))
+    return best
+
+
+def dequantized_bound(coefficient, cls):
+    """Largest and smallest d after the rule over QP, weight and |c| up to
+    the bound. d rises with the level and the level with |c|, so the bound
+    is reached at the largest |c|."""
+    high = 0
+    low = 0
+    for qp in range(64):
+        for weight in range(1, 256):
+            high = max(high, model.quantize_dequantize_one(coefficient, qp, weight, cls)[1])
+            low = min(low, model.quantize_dequantize_one(-coefficient, qp, weight, cls)[1])
+    return low, high
+
+
+def check_level_rule(bounds_by_class):
+    """One reduction step always suffices. Each (QP, weight, class) is checked
+    at the largest level that |c| up to the bound can give, for both signs.
+    Every smaller level gives a smaller d, which the same step covers."""
+    checked = 0
+    reduced = 0
+    largest_before = 0
+    for cls in range(6):
+        for qp in range(64):
+            for weight in range(1, 256):
+                for coefficient in (bounds_by_class[cls], -bounds_by_class[cls]):
+                    level = model.quantize_one(coefficient, qp, weight, cls)
+                    before = model.dequantize_one(level, qp, weight, cls)
+                    model.quantize_dequantize_one(coefficient, qp, weight, cls)
+                    checked += 1
+                    if not model.fits_coefficient(before):
+                        reduced += 1
+                        largest_before = max(largest_before, abs(before))
+    return checked, reduced, largest_before
+
+
+def check_level_rule_every_coefficient(bounds_by_class):
+    """The same check at every |c| from 0 to the bound (numpy)."""
+    import numpy
+
+    weights = numpy.arange(1, 256, dtype=numpy.int64)[:, None]
+    checked = 0
+    reduced = 0
+    for cls in range(6):
+        coefficients = numpy.arange(0, bounds_by_class[cls] + 1, dtype=numpy.int64)[None, :]
+        for qp in range(64):
+            m = qp % 6
+            shift = qp // 6
+            multipliers = (model.QUANT_SCALE[m][cls] * 16 + (weights >> 1)) // weights
+            scales = weights * model.NORM_ADJUST[m][cls]
+            magnitudes = (coefficients * multipliers + model.rounding_offset(qp)) >> (16 + shift)
+            for direction in (1, -1):
+                if direction > 0:
+                    levels = numpy.minimum(magnitudes, model.LEVEL_MAX)
+                else:
+                    levels = -numpy.minimum(magnitudes, -model.LEVEL_MIN)
+                for attempt in range(2):
+                    if qp >= 36:
+                        values = (levels * scales) << (shift - 6)
+                    else:
+                        values = (levels * scales + (1 << (5 - shift))) >> (6 - shift)
+                    outside = (values < model.COEF_MIN) | (values > model.COEF_MAX)
+                    if attempt == 0:
+                        reduced += int(outside.sum())
+                        levels = levels - numpy.sign(levels) * outside
+                    elif outside.any():
+                        raise AssertionError("qp %d class %d needs a second step" % (qp, cls))
+                checked += levels.size
+    return checked, reduced
+
+
+# ----------------------------------------------------------------------------
+# Inverse path
+# ----------------------------------------------------------------------------
+
+
+def inverse_symbolic(make_input):
+    trace = []
+    transformed = model.inverse_2d(grid(make_input), model.no_wrap, True, trace)
+    return transformed, trace
+
+
+def inverse_bounds(ranges):
+    """Largest magnitude of each named intermediate of each pass."""
+    result = {}
+    for method, make_input in (
+            ("interval", lambda v, u: Interval(*ranges[(v, u)])),
+            ("affine", lambda v, u: Affine.variable((v, u)))):
+        transformed, trace = inverse_symbolic(make_input)
+        table = {}
+        for number, name in ((0, "horizontal"), (1, "vertical")):
+            for index, label in enumerate(model.INVERSE_NAMES):
+                table[(name, label)] = max(
+                    magnitude(trace[number][line][index].bounds(ranges)) for line in range(8))
+        output = [trace[1][line][16 + k].bounds(ranges) for line in range(8) for k in range(8)]
+        table["output"] = (min(item[0] for item in output), max(item[1] for item in output))
+        result[method] = table
+        if method == "affine":
+            result["symbolic"] = trace
+    return result
+
+
+def linear_forms(trace):
+    """Float coefficients over the 64 dequantized values of every intermediate."""
+    forms = []
+    for number, name in ((0, "horizontal"), (1, "vertical")):
+        for line in range(8):
+            for index, label in enumerate(model.INVERSE_NAMES):
+                terms = trace[number][line][index].terms
+                vector = [float(terms.get((v, u), 0)) for v in range(8) for u in range(8)]
+                forms.append(((name, line, label), number, line, index, vector))
+    return forms
+
+
+def extreme_values(coefficients, qp):
+    """For each position, the largest and smallest dequantized value that
+    some weight gives, with that weight."""
+    extremes = []
+    for v in range(8):
+        for u in range(8):
+            cls = model.position_class(v, u)
+            values = [(model.quantize_dequantize_one(coefficients[v][u], qp, weight, cls)[1],
+                       weight) for weight in range(1, 256)]
+            extremes.append((min(values), max(values)))
+    return extremes
+
+
+def evaluate(weights, residual, qp):
+    coefficients = model.forward_2d(residual)[1]
+    dequantized = model.quantize_block(coefficients, qp, weights)[1]
+    trace = []
+    model.inverse_2d(dequantized, model.no_wrap, True, trace)
+    return dequantized, trace
+
+
+def search_overflow(forms, residual, qp):
+    """Best list for one intermediate, choosing each position's weight for its
+    own term. The linear estimate ranks the intermediates and the model
+    evaluates the best one exactly."""
+    coefficients = model.forward_2d(residual)[1]
+    extremes = extreme_values(coefficients, qp)
+    best = None
+    for key, number, line, index, vector in forms:
+        for direction in (1, -1):
+            estimate = 0.0
+            for position in range(64):
+                factor = direction * vector[position]
+                if factor > 0:
+                    estimate += factor * extremes[position][1][0]
+                elif factor < 0:
+                    estimate += factor * extremes[position][0][0]
+            if best is None or estimate > best[0]:
+                best = (estimate, key, number, line, index, vector, direction)
+
+    estimate, key, number, line, index, vector, direction = best
+    weights = [[16] * 8 for _ in range(8)]
+    for position in range(64):
+        factor = direction * vector[position]
+        if factor != 0:
+            choice = extremes[position][1 if factor > 0 else 0]
+            weights[position // 8][position % 8] = choice[1]
+    trace = evaluate(weights, residual, qp)[1]
+    return trace[number][line][index], key, weights
+
+
+def sign_pattern(symbolic, v, u):
+    terms = symbolic[v][u].terms
+    return grid(lambda i, j: RESIDUAL_MAX * (1 if terms.get((i, j), 0) >= 0 else -1))
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+
+def print_rule(title):
+    print()
+    print(title)
+    print("-" * len(title))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Width bounds of the lane datapath")
+    parser.add_argument("--every-coefficient", action="store_true",
+                        help="also check the level rule at every |c| (numpy, about three minutes)")
+    parser.add_argument("--search", action="store_true",
+                        help="search legal blocks and lists for an inverse overflow")
+    parser.add_argument("--qp-from", type=int, default=54)
+    arguments = parser.parse_args()
+
+    forward = forward_bounds()
+    rows_reached, coefficients_reached, _ = forward_reached(forward["affine"]["symbolic"])
+
+    print_rule("Forward row pass (|value|)")
+    print("%-6s %10s %10s %10s %5s" % ("output", "interval", "affine", "reached", "bits"))
+    for k in range(8):
+        bound = forward["affine"]["rows"][k]
+        print("%-6s %10d %10d %10d %5d" % ("y%d" % k, forward["interval"]["rows"][k],
+                                         bound, rows_reached[k], signed_bits(-bound, bound)))
+    for label, key in (("row pass", "row_internal"), ("column pass", "column_internal")):
+        internal = forward["affine"][key]
+        worst = max(range(16), key=lambda index: internal[index])
+        print("%s internal maximum: %s = %d (interval %d), %d bits" % (
+            label, model.FORWARD_NAMES[worst], internal[worst],
+            forward["interval"][key][worst], signed_bits(-internal[worst], internal[worst])))
+
+    coefficient_bound = forward["affine"]["coefficients"]
+    print_rule("Forward column pass, affine bound of |c| per position (v down, u across)")
+    for v in range(8):
+        print(" ".join("%6d" % coefficient_bound[v][u] for u in range(8)))
+    print("reached at the favored vertex:")
+    for v in range(8):
+        print(" ".join("%6d" % coefficients_reached[v][u] for u in range(8)))
+    worst = max(max(row) for row in forward["interval"]["coefficients"])
+    print("interval bound maximum %d, affine maximum %d, %d bits" % (
+        worst, max(max(row) for row in coefficient_bound),
+        signed_bits(-worst, worst)))
+
+    by_class = class_bounds(coefficient_bound)
+    print_rule("Quantizer and dequantizer per class")
+    print("%-5s %8s %14s %5s %9s %9s %5s" % ("class", "|c| max", "|c|*MF+f max", "bits",
+                                             "d low", "d high", "bits"))
+    dequantized_range = {}
+    for cls in range(6):
+        product = product_bound(by_class[cls], cls)
+        low, high = dequantized_bound(by_class[cls], cls)
+        dequantized_range[cls] = (low, high)
+        print("%-5d %8d %14d %5d %9d %9d %5d" % (cls, by_class[cls], product,
+                                                  product.bit_length(), low, high,
+                                                  signed_bits(low, high)))
+
+    start = time.time()
+    checked, reduced, largest = check_level_rule(by_class)
+    print_rule("18-bit level rule")
+    print("checked %d cases of (qp, weight, class, sign) at the largest level, "
+          "%d needed the step, largest d before it %d, one step sufficed in every case "
+          "(%.1f s)" % (checked, reduced, largest, time.time() - start))
+    if arguments.every_coefficient:
+        start = time.time()
+        checked, reduced = check_level_rule_every_coefficient(by_class)
+        print("every |c|: checked %d cases, %d needed the step, one step sufficed in every case "
+              "(%.1f s)" % (checked, reduced, time.time() - start))
+
+    position_ranges = {}
+    for v in range(8):
+        for u in range(8):
+            cls = model.position_class(v, u)
+            low, high = dequantized_bound(coefficient_bound[v][u], cls)
+            position_ranges[(v, u)] = (low, high)
+    full_ranges = {(v, u): (model.COEF_MIN, model.COEF_MAX) for v in range(8) for u in range(8)}
+    legal = inverse_bounds(position_ranges)
+    full = inverse_bounds(full_ranges)
+
+    print_rule("Dequantized |d| bound per position (v down, u across)")
+    for v in range(8):
+        print(" ".join("%6d" % magnitude(position_ranges[(v, u)]) for u in range(8)))
+
+    print_rule("Inverse intermediates, |value| bound")
+    print("%-10s %-4s %10s %10s %10s %5s" % ("pass", "name", "interval", "affine",
+                                             "any 18-bit", "bits"))
+    for pass_name in ("horizontal", "vertical"):
+        for label in model.INVERSE_NAMES:
+            key = (pass_name, label)
+            bound = legal["affine"][key]
+            print("%-10s %-4s %10d %10d %10d %5d" % (
+                pass_name, label, legal["interval"][key], bound, full["affine"][key],
+                signed_bits(-bound, bound)))
+    low, high = legal["affine"]["output"]
+    print("vertical output m in [%d, %d], so m + 32 needs %d bits and (m + 32) >> 6 lies in "
+          "[%d, %d]" % (low, high, signed_bits(low, high + 32), (low + 32) >> 6, (high + 32) >> 6))
+
+    if not arguments.search:
+        return 0
+
+    print_rule("Search for a legal block whose inverse leaves 18 bits")
+    forms = linear_forms(legal["symbolic"])
+    symbolic = forward["affine"]["symbolic"]
+    candidates = [("basis (%d,%d)" % (v, u), sign_pattern(symbolic, v, u))
+                  for v in range(8) for u in range(8)]
+    generator = random.Random(1)
+    for number in range(8):
+        candidates.append(("random %d" % number,
+                           grid(lambda v, u: generator.choice((-1, 1)) * RESIDUAL_MAX)))
+    overall = None
+    for qp in range(arguments.qp_from, 64):
+        for name, residual in candidates:
+            value, key, weights = search_overflow(forms, residual, qp)
+            if overall is None or abs(value) > abs(overall[0]):
+                overall = (value, key, weights, name, residual, qp)
+        print("up to qp %d: largest %d at %s %s line %d, residual %s" % (
+            qp, overall[0], overall[1][0], overall[1][2], overall[1][1], overall[3]))
+        sys.stdout.flush()
+
+    value, key, weights, name, residual, qp = overall
+    print("qp %d, residual %s, intermediate %s %s of line %d = %d" % (
+        qp, name, key[0], key[2], key[1], value))
+    print("list (zig-zag order):", model.weights_to_list(weights))
+    print("residual rows:")
+    for row in residual:
+        print(" ", row)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,355 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py    Known answers and width checks of the model
+# ============================================================================
+
+import os
+import random
+import unittest
+
+import derive_widths
+import gen_cases
+import tq_model as model
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+FLAT = model.list_to_weights(model.FLAT_LIST)
+
+
+def single_level(v, u, level):
+    levels = [[0] * 8 for _ in range(8)]
+    levels[v][u] = level
+    return levels
+
+
+def nonzero(block):
+    return [(v, u, block[v][u]) for v in range(8) for u in range(8) if block[v][u]]
+
+
+def read_hex(name):
+    words = []
+    with open(os.path.join(CASES, name)) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                words.append(int(text, 16))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Tables and lists
+# ----------------------------------------------------------------------------
+
+
+class TablesTest(unittest.TestCase):
+
+    def test_zigzag_is_a_permutation(self):
+        self.assertEqual(sorted(model.ZIGZAG), list(range(64)))
+
+    def test_flat_weight_gives_quant_scale(self):
+        for m in range(6):
+            for cls in range(6):
+                self.assertEqual(model.quant_multiplier(m, cls, 16), model.QUANT_SCALE[m][cls])
+
+    def test_default_list_registers(self):
+        weights = model.list_to_weights(model.DEFAULT_INTRA_8X8)
+        self.assertEqual(model.DEFAULT_INTRA_8X8[2], 10)
+        self.assertEqual(weights[1][0], 10)
+        self.assertEqual(model.DEFAULT_INTRA_8X8[5], 13)
+        self.assertEqual(weights[0][2], 13)
+        self.assertEqual(weights[2][0], 13)
+        self.assertEqual(weights[1][1], 11)
+        self.assertEqual(weights[7][7], 42)
+        self.assertEqual(model.weights_to_list(weights), model.DEFAULT_INTRA_8X8)
+
+    def test_entry_one_needs_19_bits(self):
+        multiplier = model.quant_multiplier(0, 2, 1)
+        self.assertEqual(multiplier, 335552)
+        self.assertGreaterEqual(multiplier, 1 << 18)
+        self.assertLess(multiplier, 1 << 19)
+
+    def test_table_word_layout(self):
+        words = model.table_words(gen_cases.LISTS["ramp"])
+        weights = model.list_to_weights(gen_cases.LISTS["ramp"])
+        address = model.table_address(3, 5, 6)
+        word = words[address]
+        self.assertEqual(address, 3 * 32 + 3 * 8 + 5)
+        self.assertEqual(word & 0x7FFFF, model.quant_multiplier(3, 5, weights[5][6]))
+        self.assertEqual((word >> 19) & 0xFF, weights[5][6])
+        self.assertEqual((word >> 27) & 0x7FFFF, model.quant_multiplier(3, 1, weights[5][7]))
+        self.assertEqual((word >> 46) & 0xFF, weights[5][7])
+        self.assertEqual(word >> 54, 0)
+
+    def test_table_files(self):
+        for name in ("flat", "default"):
+            self.assertEqual(read_hex("table_%s.hex" % name),
+                             model.table_words(gen_cases.LISTS[name]))
+        self.assertEqual(read_hex("table_flat.hex")[0],
+                         13107 | (16 << 19) | (12222 << 27) | (16 << 46))
+
+    def test_list_files(self):
+        for name, values in gen_cases.LISTS.items():
+            self.assertEqual(read_hex("list_%s.hex" % name), values)
+
+    def test_refused_list_entry(self):
+        with self.assertRaises(ValueError):
+            model.list_to_weights([0] + [16] * 63)
+
+
+# ----------------------------------------------------------------------------
+# Known answers
+# ----------------------------------------------------------------------------
+
+
+class KnownAnswerTest(unittest.TestCase):
+
+    def test_inverse_order_from_levels(self):
+        levels = single_level(1, 1, -1)
+        standard = model.reconstruct_residual(levels, 32, FLAT, horizontal_first=True)
+        reverse = model.reconstruct_residual(levels, 32, FLAT, horizontal_first=False)
+        self.assertEqual((standard[1][6], standard[6][1]), (4, 5))
+        self.assertEqual((reverse[1][6], reverse[6][1]), (5, 4))
+
+    def test_inverse_order_block(self):
+        source, prediction = gen_cases.split_residual(gen_cases.inverse_order_residual(2.5))
+        result = model.process_block(source, prediction, 32, FLAT)
+        self.assertEqual(nonzero(result["levels"]), [(1, 1, -1)])
+        self.assertEqual(result["dequantized"][1][1], -184)
+        self.assertEqual(result["residual_out"][1][6], 4)
+        self.assertEqual(result["residual_out"][6][1], 5)
+
+    def test_flat_extremes(self):
+        expected = {
+            (0, 1023, 0): (13094, 65470, 1023),
+            (0, 0, 1023): (-13094, -65470, 0),
+            (30, 1023, 0): (409, 65440, 1023),
+            (30, 0, 1023): (-409, -65440, 1),
+        }
+        for (qp, source, prediction), answer in expected.items():
+            result = model.process_block(gen_cases.constant(source),
+                                         gen_cases.constant(prediction), qp, FLAT)
+            self.assertEqual(result["coefficients"][0][0], 64 * (source - prediction))
+            self.assertEqual(nonzero(result["levels"]), [(0, 0, answer[0])])
+            self.assertEqual(result["dequantized"][0][0], answer[1])
+            self.assertEqual(result["reconstructed"], gen_cases.constant(answer[2]))
+
+    def test_list_entry_one(self):
+        weights = model.list_to_weights([1] * 64)
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(2, 2, 20))
+        result = model.process_block(source, prediction, 0, weights)
+        coefficient = result["coefficients"][2][2]
+        self.assertEqual(coefficient, 720)
+        self.assertEqual(result["levels"][2][2], 3686)
+        narrow = (coefficient * (335552 & ((1 << 18) - 1)) + model.rounding_offset(0)) >> 16
+        self.assertEqual(narrow, 806)
+
+    def test_saturation(self):
+        weights = model.list_to_weights([1] * 64)
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(2, 2, 1023))
+        result = model.process_block(source, prediction, 0, weights)
+        self.assertEqual(result["levels"][2][2], 32767)
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(2, 2, -1023))
+        result = model.process_block(source, prediction, 0, weights)
+        self.assertEqual(result["levels"][2][2], -32768)
+
+    def test_rule_reduces_level(self):
+        weights = model.list_to_weights(gen_cases.LISTS["w183"])
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(2, 2, 1023))
+        coefficient = model.forward_2d(model.residual_block(source, prediction))[1][2][2]
+        self.assertEqual(model.quantize_one(coefficient, 63, 183, 2), 1)
+        self.assertEqual(model.dequantize_one(1, 63, 183, 2), 131760)
+        result = model.process_block(source, prediction, 63, weights)
+        self.assertEqual(result["levels"][2][2], 0)
+        self.assertEqual(result["dequantized"][2][2], 0)
+
+    def test_rule_keeps_level_and_carries(self):
+        weights = model.list_to_weights(gen_cases.LISTS["w182"])
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(2, 2, 1023))
+        result = model.process_block(source, prediction, 63, weights)
+        self.assertEqual(result["levels"][2][2], 1)
+        self.assertEqual(result["dequantized"][2][2], 131040)
+        self.assertEqual(result["transformed"][0][0], 131040)
+        self.assertEqual(result["residual_out"][0][0], 2048)
+        self.assertEqual(result["reconstructed"][0][0], 1023)
+
+    def test_rule_guard_fires_outside_the_bound(self):
+        with self.assertRaises(AssertionError):
+            model.quantize_dequantize_one(400000, 63, 255, 2)
+
+    def test_inverse_wrap(self):
+        weights = model.list_to_weights(gen_cases.LISTS["wrap"])
+        source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(1, 1, 1023))
+        result = model.process_block(source, prediction, 63, weights)
+        self.assertEqual(nonzero(result["dequantized"]), [(1, 1, 73200)])
+        wide = model.inverse_2d(result["dequantized"], model.no_wrap)
+        self.assertEqual(wide[0][0], 164700)
+        self.assertEqual(result["transformed"][0][0], 164700 - (1 << 18))
+        self.assertEqual(result["reconstructed"][0][0], 0)
+
+    def test_inverse_wrap_flat_list(self):
+        source, prediction = gen_cases.split_residual(gen_cases.FLAT_WRAP_RESIDUAL)
+        result = model.process_block(source, prediction, 62, FLAT)
+        wide = model.inverse_2d(result["dequantized"], model.no_wrap)
+        self.assertEqual(wide[3][0], -162876)
+        self.assertEqual(model.residual_out(wide)[3][0], -2545)
+        self.assertEqual(result["residual_out"][3][0], 1551)
+        self.assertEqual(result["reconstructed"][3][0], 1023)
+
+
+# ----------------------------------------------------------------------------
+# Random blocks and round trip
+# ----------------------------------------------------------------------------
+
+
+class RandomBlockTest(unittest.TestCase):
+
+    def test_round_trip_qp0_flat(self):
+        generator = random.Random(3)
+        worst = 0
+        for _ in range(200):
+            source = [[generator.randint(0, 1023) for _ in range(8)] for _ in range(8)]
+            prediction = [[generator.randint(0, 1023) for _ in range(8)] for _ in range(8)]
+            result = model.process_block(source, prediction, 0, FLAT)
+            worst = max(worst, max(abs(result["reconstructed"][v][u] - source[v][u])
+                                   for v in range(8) for u in range(8)))
+        self.assertLessEqual(worst, 1)
+
+    def test_ranges_at_extreme_lists(self):
+        for name in ("one", "255"):
+            weights = model.list_to_weights(gen_cases.LISTS[name])
+            for source, prediction, qp, _ in gen_cases.random_blocks(7, 40, [0, 63]):
+                result = model.process_block(source, prediction, qp, weights)
+                for v in range(8):
+                    for u in range(8):
+                        self.assertTrue(-32768 <= result["levels"][v][u] <= 32767)
+                        self.assertTrue(model.fits_coefficient(result["dequantized"][v][u]))
+                        self.assertTrue(0 <= result["reconstructed"][v][u] <= 1023)
+
+
+# ----------------------------------------------------------------------------
+# Widths
+# ----------------------------------------------------------------------------
+
+
+class WidthTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.forward = derive_widths.forward_bounds()["affine"]
+
+    def test_row_pass_fits_16_bits(self):
+        self.assertLessEqual(max(self.forward["rows"]), 32767)
+        self.assertEqual(max(self.forward["rows"]), 8184)
+
+    def test_column_pass_fits_18_bits(self):
+        largest = max(max(row) for row in self.forward["coefficients"])
+        self.assertEqual(largest, 65472)
+        self.assertLessEqual(max(self.forward["column_internal"]), model.COEF_MAX)
+
+    def test_product_fits_34_bits(self):
+        by_class = derive_widths.class_bounds(self.forward["coefficients"])
+        for cls in range(6):
+            self.assertLess(derive_widths.product_bound(by_class[cls], cls), 1 << 34)
+
+    def test_one_step_suffices(self):
+        by_class = derive_widths.class_bounds(self.forward["coefficients"])
+        checked, reduced, largest = derive_widths.check_level_rule(by_class)
+        self.assertEqual(checked, 64 * 255 * 6 * 2)
+        self.assertGreater(reduced, 0)
+        self.assertLess(largest, 2 * model.COEF_MAX)
+
+
+# ----------------------------------------------------------------------------
+# Port words and vectors
+# ----------------------------------------------------------------------------
+
+
+class PortWordTest(unittest.TestCase):
+
+    def test_in_row_fields(self):
+        word = model.pack_in_row(list(range(8)), [1023 - i for i in range(8)], 17, 45, 6, 1, 0)
+        fields = model.unpack_in_row(word)
+        self.assertEqual(fields["source"], list(range(8)))
+        self.assertEqual(fields["prediction"], [1023 - i for i in range(8)])
+        self.assertEqual((fields["context"], fields["qp"], fields["row"]), (17, 45, 6))
+        self.assertEqual((fields["first"], fields["lower"]), (1, 0))
+        self.assertLess(word, 1 << 176)
+
+    def test_level_row_is_a_column(self):
+        levels = [[8 * v + u - 32 for u in range(8)] for v in range(8)]
+        word = model.pack_lvl_row(levels, 3, 9)
+        self.assertEqual(model.unpack_fields(word, 16, 8, signed=True),
+                         [levels[v][3] for v in range(8)])
+        self.assertEqual((word >> 128) & 31, 9)
+        self.assertEqual(word >> 133, 3)
+
+    def test_rec_row_fields(self):
+        word = model.pack_rec_row([1023] * 8, 31, 7)
+        self.assertEqual(word, (1 << 88) - 1)
+
+    def test_case_files_match_the_model(self):
+        for name, list_name, _, blocks in gen_cases.case_definitions():
+            words = read_hex(name + ".hex")
+            self.assertEqual(words[0], len(blocks))
+            self.assertEqual(len(words), 1 + 24 * len(blocks))
+            weights = model.list_to_weights(gen_cases.LISTS[list_name])
+            for index in range(len(blocks)):
+                block = words[1 + 24 * index:25 + 24 * index]
+                rows = [model.unpack_in_row(word) for word in block[:8]]
+                source = [row["source"] for row in rows]
+                prediction = [row["prediction"] for row in rows]
+                result = model.process_block(source, prediction, rows[0]["qp"], weights)
+                context = rows[0]["context"]
+                self.assertEqual(block[8:16], model.pack_rec_block(result["reconstructed"], context))
+                self.assertEqual(block[16:24], model.pack_lvl_block(result["levels"], context))
+
+
+# ----------------------------------------------------------------------------
+# Neighbor line
+# ----------------------------------------------------------------------------
+
+
+class NeighborLineTest(unittest.TestCase):
+
+    def test_lower_blocks_advance_the_column(self):
+        line = model.NeighborLine()
+        line.row_seven(4, 1, 0, [1] * 8)
+        line.row_seven(4, 0, 1, list(range(100, 108)))
+        line.row_seven(4, 0, 1, list(range(200, 208)))
+        line.row_seven(5, 1, 1, [7] * 8)
+        self.assertEqual(line.columns[4], 2)
+        self.assertEqual(line.read(0)[:8], [7] * 8)
+        self.assertEqual(line.read(0)[8:], [200, 201, 202, 203])
+        self.assertEqual(line.read(1)[:4], [204, 205, 206, 207])
+        self.assertEqual(line.read(1)[4:], [None] * 8)
+
+    def test_first_clears_the_column(self):
+        line = model.NeighborLine()
+        for _ in range(3):
+            line.row_seven(2, 0, 1, [5] * 8)
+        line.row_seven(2, 1, 1, [9] * 8)
+        self.assertEqual(line.columns[2], 1)
+        self.assertEqual(line.read(0)[:8], [9] * 8)
+
+    def test_end_of_line(self):
+        line = model.NeighborLine()
+        line.columns[0] = 1023
+        line.row_seven(0, 0, 1, list(range(8)))
+        self.assertEqual(line.columns[0], 0)
+        self.assertEqual(line.read(682), list(range(8)) + [0] * 4)
+        line.columns[0] = 1022
+        line.row_seven(0, 0, 1, [3] * 8)
+        self.assertEqual(line.read(681), [None] * 4 + [3] * 8)
+        for address in (683, 767, 768, 1023):
+            self.assertEqual(line.read_word(address), 0)
+        self.assertEqual(model.line_bank(682), 2)
+
+    def test_past_the_line_reads_zero(self):
+        line = model.NeighborLine()
+        line.columns[0] = 1023
+        line.row_seven(0, 0, 1, [1023] * 8)
+        self.assertEqual(line.pixels[8192:8196], [0] * 4)
+        self.assertEqual(line.read_word(682) >> 80, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
