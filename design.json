@@ -1,27 +1,118 @@
 {
   "top": "organetto_tq",
-  "files": ["rtl/tq_pkg.sv"],
+  "files": [
+    "rtl/tq_pkg.sv",
+    "rtl/organetto_tq.sv",
+    "rtl/tq_clock_gate.sv",
+    "rtl/tq_collector.sv",
+    "rtl/tq_commit_crossing.sv",
+    "rtl/tq_dequantizer.sv",
+    "rtl/tq_dispatcher.sv",
+    "rtl/tq_divider.sv",
+    "rtl/tq_forward_butterfly.sv",
+    "rtl/tq_forward_column.sv",
+    "rtl/tq_forward_output.sv",
+    "rtl/tq_forward_rotation.sv",
+    "rtl/tq_forward_row.sv",
+    "rtl/tq_inverse_butterfly.sv",
+    "rtl/tq_inverse_row.sv",
+    "rtl/tq_inverse_transpose.sv",
+    "rtl/tq_lane.sv",
+    "rtl/tq_lane_back.sv",
+    "rtl/tq_lane_input.sv",
+    "rtl/tq_level_buffer.sv",
+    "rtl/tq_line_queue.sv",
+    "rtl/tq_line_store.sv",
+    "rtl/tq_list_registers.sv",
+    "rtl/tq_quantizer.sv",
+    "rtl/tq_ram_256x128.sv",
+    "rtl/tq_ram_256x64.sv",
+    "rtl/tq_rec_buffer.sv",
+    "rtl/tq_regfile_64x64.sv",
+    "rtl/tq_reset_sync.sv",
+    "rtl/tq_ring_stage.sv",
+    "rtl/tq_scaling_list.sv",
+    "rtl/tq_slice_bwd.sv",
+    "rtl/tq_slice_fwd.sv",
+    "rtl/tq_sync.sv",
+    "rtl/tq_table_builder.sv",
+    "rtl/tq_vertical_pass.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "organetto_tq_tb",
-    "files": ["tb/organetto_tq_tb.sv"],
+    "files": [
+      "tb/tq_ref_pkg.sv",
+      "tb/organetto_tq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stall_rec +seed=2",
+      "+test=stall_lvl +seed=3",
+      "+test=stall_nbr +seed=4",
+      "+test=reset_clk +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=commit +seed=8",
+      "+test=extremes +seed=9",
+      "+test=line +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tq_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "throughput_gsample_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ITU-T H.264, clause 8.5.13 (scaling and transformation process for residual 8x8 blocks)", "clash-protocols, module Protocols.Df (registerFwd, registerBwd)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gsample_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.264, clause 8.5.13 (scaling and transformation process for residual 8x8 blocks)",
+      "clash-protocols, module Protocols.Df (registerFwd, registerBwd)"
+    ]
+  }
 }

@@ -1,0 +1,1583 @@
+// ============================================================================
+// organetto_tq_tb.sv    Self-checking testbench of the block
+// ============================================================================
+
+module organetto_tq_tb;
+
+  import tq_ref_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [7:0] NODE       = 8'h54;
+  localparam int         LINE_WORDS = 683;
+  localparam int         LINE_PIXEL = 8192;
+  localparam int         FLAT       = 0;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  localparam int STYLE_RANDOM  = 0;
+  localparam int STYLE_EXTREME = 1;
+  localparam int STYLE_LINE    = 2;
+
+  localparam int ADDRESS_RANDOM = 0;
+  localparam int ADDRESS_LINE   = 1;
+
+  localparam realtime NEVER = 1.0e15;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [175:0] in_data;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [87:0]  rec_data;
+  logic         nbr_req_valid;
+  logic         nbr_req_ready;
+  logic [9:0]   nbr_req_addr;
+  logic [4:0]   nbr_req_ctx;
+  logic         nbr_rsp_valid;
+  logic         nbr_rsp_ready;
+  logic [119:0] nbr_rsp_data;
+  logic [4:0]   nbr_rsp_ctx;
+  logic         lvl_valid;
+  logic         lvl_ready;
+  logic [135:0] lvl_data;
+  logic         ring_in_valid;
+  logic         ring_in_ready;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_ready;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  organetto_tq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .nbr_req_valid  (nbr_req_valid),
+    .nbr_req_ready  (nbr_req_ready),
+    .nbr_req_addr   (nbr_req_addr),
+    .nbr_req_ctx    (nbr_req_ctx),
+    .nbr_rsp_valid  (nbr_rsp_valid),
+    .nbr_rsp_ready  (nbr_rsp_ready),
+    .nbr_rsp_data   (nbr_rsp_data),
+    .nbr_rsp_ctx    (nbr_rsp_ctx),
+    .lvl_valid      (lvl_valid),
+    .lvl_ready      (lvl_ready),
+    .lvl_data       (lvl_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options, random numbers, error count
+  // ==========================================================================
+
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  longint unsigned random_state;
+  int           error_count;
+  int           check_count;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 25) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.709;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'd2654435761;
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    clk = 1'b0;
+    #0.001;
+    clk_high = $rtoi(period_ns * 500.0) / 1000.0;
+    clk_low = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high;
+    forever begin
+      #(clk_low);
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  // Odd offset keeps the two clock edges from lining up
+  initial begin
+    ring_clk = 1'b0;
+    #3.217;
+    forever begin
+      #5.0;
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Scaling lists and the list used by new blocks
+  // ==========================================================================
+
+  block_t list_versions[$];
+  int     candidate_versions[$];
+
+  initial begin
+    block_t flat;
+    for (int i = 0; i < 64; i++) begin
+      flat[i] = 16;
+    end
+    list_versions.push_back(flat);
+    candidate_versions = '{FLAT};
+  end
+
+  // ==========================================================================
+  // Blocks
+  // ==========================================================================
+
+  class tq_block;
+    block_t source;
+    block_t prediction;
+    int     ctx;
+    int     qp;
+    bit     first;
+    bit     lower;
+    int     versions[$];
+    block_t reconstruction[$];
+    block_t level[$];
+    bit     alive[$];
+    int     rec_rows;
+    int     lvl_rows;
+    longint accepted_cycle;
+    bit     presented;
+    int     resolved = -1;
+  endclass
+
+  tq_block blocks[$];
+  int      rec_index;
+  int      lvl_index;
+  int      rec_rows_seen;
+
+  longint  cycle;
+  int      rows_accepted;
+  longint  window_start;
+  longint  window_end;
+  int      worst_latency;
+  bit      back_pressure;
+  bit      latency_valid;
+
+  function automatic void prepare_block(tq_block blk);
+    block_t level;
+    block_t reconstruction;
+    blk.versions = candidate_versions;
+    foreach (blk.versions[k]) begin
+      reference_block(blk.source, blk.prediction, blk.qp, list_versions[blk.versions[k]], level, reconstruction);
+      blk.level.push_back(level);
+      blk.reconstruction.push_back(reconstruction);
+      blk.alive.push_back(1'b1);
+    end
+  endfunction
+
+  // A block settles on one list, and lists never go back in issue order
+  function automatic void narrow_versions(tq_block blk, int index);
+    int alive_count;
+    int version;
+    alive_count = 0;
+    version = -1;
+    foreach (blk.versions[k]) begin
+      if (blk.alive[k]) begin
+        alive_count++;
+        version = blk.versions[k];
+      end
+    end
+    if (alive_count != 1 || blk.resolved >= 0) begin
+      return;
+    end
+    blk.resolved = version;
+    for (int j = index - 1; j >= 0; j--) begin
+      if (blocks[j].resolved >= 0) begin
+        if (blocks[j].resolved > version) begin
+          fail($sformatf("block %0d used list %0d after block %0d used list %0d", index, version, j, blocks[j].resolved));
+        end
+        break;
+      end
+    end
+    for (int j = index + 1; j < blocks.size(); j++) begin
+      if (blocks[j].resolved >= 0) begin
+        if (blocks[j].resolved < version) begin
+          fail($sformatf("block %0d used list %0d before block %0d used list %0d", index, version, j, blocks[j].resolved));
+        end
+        break;
+      end
+    end
+    while (candidate_versions.size() > 1 && candidate_versions[0] < version) begin
+      void'(candidate_versions.pop_front());
+    end
+  endfunction
+
+  function automatic int first_alive(tq_block blk);
+    foreach (blk.alive[k]) begin
+      if (blk.alive[k]) return k;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_rec_row(tq_block blk, logic [87:0] data, int index);
+    bit match [$];
+    bit any_match;
+    int row;
+    int expected;
+    string detail;
+    row = blk.rec_rows;
+    any_match = 1'b0;
+    foreach (blk.versions[k]) begin
+      bit same;
+      same = blk.alive[k] && data[84:80] == blk.ctx[4:0] && data[87:85] == row[2:0];
+      for (int i = 0; i < 8; i++) begin
+        expected = blk.reconstruction[k][8 * row + i];
+        same = same && data[10 * i +: 10] == expected[9:0];
+      end
+      match.push_back(same);
+      any_match = any_match || same;
+    end
+    check_count++;
+    if (!any_match) begin
+      int k;
+      k = first_alive(blk);
+      detail = "";
+      for (int i = 0; i < 8; i++) begin
+        expected = blk.reconstruction[k][8 * row + i];
+        if (data[10 * i +: 10] != expected[9:0]) begin
+          detail = {detail, $sformatf(" pixel %0d expected %0d seen %0d", i, expected, data[10 * i +: 10])};
+        end
+      end
+      fail($sformatf("rec block %0d (ctx %0d qp %0d list %0d) row %0d: ctx %0d row %0d%s", index, blk.ctx, blk.qp,
+                     blk.versions[k], row, data[84:80], data[87:85], detail));
+    end else begin
+      foreach (match[k]) begin
+        blk.alive[k] = match[k];
+      end
+      narrow_versions(blk, index);
+    end
+  endfunction
+
+  function automatic void check_lvl_row(tq_block blk, logic [135:0] data, int index);
+    bit match [$];
+    bit any_match;
+    int row;
+    int expected;
+    string detail;
+    row = blk.lvl_rows;
+    any_match = 1'b0;
+    foreach (blk.versions[k]) begin
+      bit same;
+      same = blk.alive[k] && data[132:128] == blk.ctx[4:0] && data[135:133] == row[2:0];
+      for (int i = 0; i < 8; i++) begin
+        expected = blk.level[k][8 * i + row];
+        same = same && data[16 * i +: 16] == expected[15:0];
+      end
+      match.push_back(same);
+      any_match = any_match || same;
+    end
+    check_count++;
+    if (!any_match) begin
+      int k;
+      k = first_alive(blk);
+      detail = "";
+      for (int i = 0; i < 8; i++) begin
+        expected = blk.level[k][8 * i + row];
+        if (data[16 * i +: 16] != expected[15:0]) begin
+          detail = {detail, $sformatf(" level %0d expected %0d seen %0d", i, expected, $signed(data[16 * i +: 16]))};
+        end
+      end
+      fail($sformatf("lvl block %0d (ctx %0d qp %0d list %0d) row %0d: ctx %0d row %0d%s", index, blk.ctx, blk.qp,
+                     blk.versions[k], row, data[132:128], data[135:133], detail));
+    end else begin
+      foreach (match[k]) begin
+        blk.alive[k] = match[k];
+      end
+      narrow_versions(blk, index);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Block generator
+  // ==========================================================================
+
+  bit      generate_enable;
+  int      generate_quota;
+  int      generate_style;
+  int      input_gap_percent;
+  int      focus_ctx;
+  int      extreme_step;
+  bit      ctx_started [32];
+  tq_block next_block;
+  bit      have_block;
+  int      next_row;
+
+  function automatic tq_block make_block();
+    tq_block blk;
+    int pattern;
+    blk = new();
+    blk.ctx = random_below(32);
+    blk.qp = random_below(64);
+    blk.lower = random_below(2) == 1;
+    blk.first = random_below(24) == 0;
+    pattern = random_below(4);
+
+    if (generate_style == STYLE_EXTREME) begin
+      pattern = 4 + extreme_step % 4;
+      case ((extreme_step / 4) % 4)
+        0: blk.qp = 0;
+        1: blk.qp = 63;
+        2: blk.qp = 30;
+        default: blk.qp = random_below(64);
+      endcase
+      extreme_step++;
+    end
+    if (generate_style == STYLE_LINE) begin
+      blk.lower = 1'b1;
+      if (random_below(8) != 0) begin
+        blk.ctx = focus_ctx;
+        blk.first = 1'b0;
+      end else begin
+        blk.lower = random_below(2) == 1;
+      end
+    end
+
+    for (int i = 0; i < 64; i++) begin
+      int base;
+      case (pattern)
+        0: begin
+          blk.source[i] = random_below(1024);
+          blk.prediction[i] = random_below(1024);
+        end
+        1: begin
+          base = random_below(1024);
+          blk.prediction[i] = base;
+          base = base + random_below(9) - 4;
+          blk.source[i] = base < 0 ? 0 : (base > 1023 ? 1023 : base);
+        end
+        2: begin
+          blk.source[i] = ((i / 8 + i % 8) % 2) * 1023;
+          blk.prediction[i] = 512;
+        end
+        3: begin
+          blk.source[i] = 100 + 7 * i + random_below(3);
+          blk.prediction[i] = 104 + 7 * i;
+        end
+        4: begin
+          blk.source[i] = 1023;
+          blk.prediction[i] = 0;
+        end
+        5: begin
+          blk.source[i] = 0;
+          blk.prediction[i] = 1023;
+        end
+        6: begin
+          blk.source[i] = ((i / 8 + i % 8) % 2) * 1023;
+          blk.prediction[i] = 1023 - blk.source[i];
+        end
+        default: begin
+          blk.source[i] = random_below(1024);
+          blk.prediction[i] = random_below(1024);
+        end
+      endcase
+    end
+
+    // a context starts its line with a first block after every reset
+    if (!ctx_started[blk.ctx]) begin
+      blk.first = 1'b1;
+    end
+    ctx_started[blk.ctx] = 1'b1;
+    return blk;
+  endfunction
+
+  function automatic logic [175:0] row_word(tq_block blk, int row);
+    logic [175:0] word;
+    word = '0;
+    for (int i = 0; i < 8; i++) begin
+      word[10 * i +: 10] = blk.source[8 * row + i][9:0];
+      word[80 + 10 * i +: 10] = blk.prediction[8 * row + i][9:0];
+    end
+    if (row == 0) begin
+      word[164:160] = blk.ctx[4:0];
+      word[170:165] = blk.qp[5:0];
+      word[174] = blk.first;
+      word[175] = blk.lower;
+    end else begin
+      word[174:160] = 15'(random_next());
+    end
+    word[173:171] = row[2:0];
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Line store model
+  // ==========================================================================
+
+  int  line_value [LINE_PIXEL];
+  bit  line_known [LINE_PIXEL];
+  int  line_column [32];
+  bit  column_known [32];
+
+  class tq_read;
+    int  address;
+    int  ctx;
+    bit  any [12];
+    int  value [12];
+    int  other [12][$];
+  endclass
+
+  tq_read reads[$];
+  int     read_address_mode;
+  int     read_percent;
+  int     reads_accepted;
+  int     pixels_compared;
+
+  function automatic tq_read expect_read(int address, int ctx);
+    tq_read rd;
+    tq_block blk;
+    int column;
+    int pixel;
+    rd = new();
+    rd.address = address;
+    rd.ctx = ctx;
+    for (int i = 0; i < 12; i++) begin
+      pixel = 12 * address + i;
+      rd.any[i] = 1'b0;
+      rd.value[i] = 0;
+      if (address < LINE_WORDS) begin
+        rd.any[i] = pixel >= LINE_PIXEL || !line_known[pixel];
+        rd.value[i] = pixel < LINE_PIXEL ? line_value[pixel] : 0;
+      end
+    end
+
+    // a lower row 7 that has not finished its handshake may be seen already
+    if (rec_index < blocks.size() && address < LINE_WORDS) begin
+      blk = blocks[rec_index];
+      if (blk.lower && blk.rec_rows >= 5) begin
+        column = blk.first ? 0 : line_column[blk.ctx];
+        for (int i = 0; i < 12; i++) begin
+          pixel = 12 * address + i;
+          if (!blk.first && !column_known[blk.ctx]) begin
+            rd.any[i] = 1'b1;
+          end else if (pixel >= 8 * column && pixel < 8 * column + 8) begin
+            foreach (blk.versions[k]) begin
+              if (blk.alive[k]) begin
+                rd.other[i].push_back(blk.reconstruction[k][56 + pixel - 8 * column]);
+              end
+            end
+          end
+        end
+      end
+    end
+    return rd;
+  endfunction
+
+  function automatic void check_read(tq_read rd, logic [119:0] data, logic [4:0] ctx);
+    bit good;
+    string detail;
+    detail = "";
+    check_count++;
+    good = ctx == rd.ctx[4:0];
+    for (int i = 0; i < 12; i++) begin
+      bit pixel_good;
+      pixels_compared += rd.any[i] ? 0 : 1;
+      pixel_good = rd.any[i] || data[10 * i +: 10] == rd.value[i][9:0];
+      foreach (rd.other[i][k]) begin
+        pixel_good = pixel_good || data[10 * i +: 10] == rd.other[i][k][9:0];
+      end
+      if (!pixel_good) begin
+        detail = {detail, $sformatf(" pixel %0d expected %0d seen %0d", i, rd.value[i], data[10 * i +: 10])};
+      end
+      good = good && pixel_good;
+    end
+    if (!good) begin
+      fail($sformatf("nbr read address %0d ctx %0d: ctx %0d%s", rd.address, rd.ctx, ctx, detail));
+    end
+  endfunction
+
+  function automatic void write_line(tq_block blk, logic [87:0] data);
+    if (blk.first) begin
+      line_column[blk.ctx] = 0;
+      column_known[blk.ctx] = 1'b1;
+    end
+    if (blk.lower) begin
+      if (column_known[blk.ctx]) begin
+        for (int i = 0; i < 8; i++) begin
+          line_value[8 * line_column[blk.ctx] + i] = int'(data[10 * i +: 10]);
+          line_known[8 * line_column[blk.ctx] + i] = 1'b1;
+        end
+        line_column[blk.ctx] = (line_column[blk.ctx] + 1) % 1024;
+      end
+    end
+  endfunction
+
+  function automatic int pick_address();
+    int column;
+    int choice;
+    choice = random_below(10);
+    if (choice < 3) begin
+      return LINE_WORDS + random_below(1024 - LINE_WORDS);
+    end
+    if (read_address_mode == ADDRESS_LINE && choice < 8 && column_known[focus_ctx]) begin
+      column = (line_column[focus_ctx] + 1023) % 1024;
+      return (8 * column) / 12 + random_below(3) - 1 < 0 ? 0 : (8 * column) / 12 + random_below(3) - 1;
+    end
+    return random_below(LINE_WORDS);
+  endfunction
+
+  // ==========================================================================
+  // Clock domain of clk: drivers and checks
+  // ==========================================================================
+
+  int       rec_ready_mode;
+  int       lvl_ready_mode;
+  int       rsp_ready_mode;
+  bit       read_enable;
+  bit       awaiting_ready;
+  longint   release_cycle;
+  int       reset_to_ready;
+  realtime  tables_known_at;
+
+  function automatic logic ready_value(int mode);
+    case (mode)
+      READY_RANDOM: return random_below(100) < 55;
+      READY_LOW: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void flush_clk_domain();
+    blocks.delete();
+    reads.delete();
+    rec_index = 0;
+    lvl_index = 0;
+    have_block = 1'b0;
+    next_row = 0;
+    for (int i = 0; i < 32; i++) begin
+      column_known[i] = 1'b0;
+      ctx_started[i] = 1'b0;
+    end
+    for (int p = 0; p < LINE_PIXEL; p++) begin
+      line_known[p] = 1'b0;
+    end
+  endfunction
+
+  initial begin
+    in_valid = 1'b0;
+    in_data = '0;
+    rec_ready = 1'b1;
+    lvl_ready = 1'b1;
+    nbr_req_valid = 1'b0;
+    nbr_req_addr = '0;
+    nbr_req_ctx = '0;
+    nbr_rsp_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    worst_latency = 0;
+    tables_known_at = NEVER;
+    awaiting_ready = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+
+      // nothing moves while the domain is in reset
+      if (in_ready || rec_valid || lvl_valid || nbr_req_ready || nbr_rsp_valid) begin
+        fail($sformatf("clk outputs active in reset: in_ready %b rec_valid %b lvl_valid %b nbr_req_ready %b nbr_rsp_valid %b",
+                       in_ready, rec_valid, lvl_valid, nbr_req_ready, nbr_rsp_valid));
+      end
+      flush_clk_domain();
+      awaiting_ready = 1'b1;
+      release_cycle = cycle + 1;
+      tables_known_at = NEVER;
+
+    end else begin
+
+      // reset to ready
+      if (awaiting_ready && in_ready) begin
+        awaiting_ready = 1'b0;
+        reset_to_ready = int'(cycle - release_cycle);
+        tables_known_at = $realtime + 60.0;
+        if (reset_to_ready < 192) begin
+          fail($sformatf("in_ready rose %0d cycles after reset, before 192 table words can be written", reset_to_ready));
+        end
+      end
+
+      // neighbor reads accepted, before any line write of this edge
+      if (nbr_req_valid && nbr_req_ready) begin
+        reads.push_back(expect_read(int'(nbr_req_addr), int'(nbr_req_ctx)));
+        reads_accepted++;
+      end
+      if (nbr_rsp_valid && nbr_rsp_ready) begin
+        if (reads.size() == 0) begin
+          fail("nbr response without a request");
+        end else begin
+          check_read(reads.pop_front(), nbr_rsp_data, nbr_rsp_ctx);
+        end
+      end
+
+      // reconstructed rows
+      if (rec_valid && rec_index < blocks.size()) begin
+        tq_block blk;
+        blk = blocks[rec_index];
+        if (blk.rec_rows == 7 && !blk.presented) begin
+          blk.presented = 1'b1;
+          if (!back_pressure && int'(cycle - blk.accepted_cycle) > worst_latency) begin
+            worst_latency = int'(cycle - blk.accepted_cycle);
+          end
+        end
+      end
+      if (rec_valid && rec_ready) begin
+        if (rec_index >= blocks.size()) begin
+          fail($sformatf("rec row without a block: ctx %0d row %0d", rec_data[84:80], rec_data[87:85]));
+        end else begin
+          tq_block blk;
+          blk = blocks[rec_index];
+          check_rec_row(blk, rec_data, rec_index);
+          if (blk.rec_rows == 7) begin
+            write_line(blk, rec_data);
+          end
+          blk.rec_rows++;
+          rec_rows_seen++;
+          if (blk.rec_rows == 8) begin
+            rec_index++;
+          end
+        end
+      end
+
+      // level rows
+      if (lvl_valid && lvl_ready) begin
+        if (lvl_index >= blocks.size()) begin
+          fail($sformatf("lvl row without a block: ctx %0d row %0d", lvl_data[132:128], lvl_data[135:133]));
+        end else begin
+          tq_block blk;
+          blk = blocks[lvl_index];
+          check_lvl_row(blk, lvl_data, lvl_index);
+          blk.lvl_rows++;
+          if (blk.lvl_rows == 8) begin
+            lvl_index++;
+          end
+        end
+      end
+
+      // rows accepted at in_
+      if (in_valid && in_ready) begin
+        if (next_row == 0) begin
+          prepare_block(next_block);
+        end
+        if (next_row == 7) begin
+          next_block.accepted_cycle = cycle;
+          blocks.push_back(next_block);
+          have_block = 1'b0;
+        end
+        next_row = (next_row + 1) % 8;
+        rows_accepted++;
+        if (rows_accepted == 800) begin
+          window_start = cycle;
+        end
+        window_end = cycle;
+      end
+    end
+
+    // drive in_
+    if (!in_valid || in_ready || !rst_n) begin
+      if (!have_block && generate_enable && generate_quota > 0) begin
+        next_block = make_block();
+        have_block = 1'b1;
+        next_row = 0;
+        generate_quota--;
+      end
+      if (have_block && (next_row != 0 || random_below(100) >= input_gap_percent)) begin
+        in_valid <= 1'b1;
+        in_data <= row_word(next_block, next_row);
+      end else begin
+        in_valid <= 1'b0;
+        in_data <= '0;
+      end
+    end
+
+    // drive nbr_req_
+    if (!nbr_req_valid || nbr_req_ready || !rst_n) begin
+      if (read_enable && random_below(100) < read_percent) begin
+        nbr_req_valid <= 1'b1;
+        nbr_req_addr <= 10'(pick_address());
+        nbr_req_ctx <= 5'(random_below(32));
+      end else begin
+        nbr_req_valid <= 1'b0;
+      end
+    end
+
+    rec_ready <= ready_value(rec_ready_mode);
+    lvl_ready <= ready_value(lvl_ready_mode);
+    nbr_rsp_ready <= ready_value(rsp_ready_mode);
+  end
+
+  // ==========================================================================
+  // Ring model
+  // ==========================================================================
+
+  class tq_frame;
+    logic [7:0] bytes [5];
+    int         serial;
+    bit         tables_unknown;
+    bit         surely_pending;
+    bit         commit;
+  endclass
+
+  tq_frame    ring_queue[$];
+  tq_frame    ring_sent[$];
+  logic [7:0] ring_received [5];
+  int         ring_received_count;
+  int         ring_send_count;
+  int         ring_serial;
+  int         ring_done_serial;
+  int         ring_epoch;
+  logic [15:0] ring_answers [int];
+  int         ring_out_mode;
+  int         ring_gap_percent;
+  int         ring_stall;
+  int         ring_frames_checked;
+
+  int         shadow [64];
+  bit         shadow_maybe_flat [64];
+  realtime    shadow_settle_at;
+  int         pending_state;
+  int         error_state;
+  realtime    commit_accepted_at;
+  realtime    surely_pending_until;
+  bit         commit_in_flight;
+  int         commit_version;
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      shadow[i] = 16;
+      shadow_maybe_flat[i] = 1'b0;
+    end
+    pending_state = 0;
+    error_state = 0;
+    shadow_settle_at = NEVER;
+    surely_pending_until = 0.0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b1;
+  end
+
+  // States: 0 and 1 are known values, 2 is unknown
+  function automatic bit agrees(int state, logic value);
+    return state == 2 || state == int'(value);
+  endfunction
+
+  function automatic void ring_answer(tq_frame request, logic [7:0] seen [5]);
+    logic [2:0] op;
+    logic [2:0] seen_op;
+    logic [7:0] address;
+    logic [7:0] data;
+    logic [7:0] seen_data;
+    bit accept_possible;
+    bit refuse_possible;
+    bit good;
+    string what;
+
+    op = request.bytes[2][7:5];
+    address = request.bytes[3];
+    data = request.bytes[4];
+    seen_op = seen[2][7:5];
+    seen_data = seen[4];
+    good = seen[0] == request.bytes[1] && seen[1] == NODE && seen[2][4:0] == request.bytes[2][4:0] && seen[3] == address;
+
+    if ($realtime >= shadow_settle_at) begin
+      for (int i = 0; i < 64; i++) begin
+        shadow[i] = 16;
+        shadow_maybe_flat[i] = 1'b0;
+      end
+      shadow_settle_at = NEVER;
+    end
+    if (request.surely_pending) begin
+      pending_state = 1;
+    end else if (pending_state == 1) begin
+      pending_state = 2;
+    end
+
+    if (op == 3'd0) begin
+      what = $sformatf("write 0x%02h data %0d", address, data);
+      if (address < 8'h41) begin
+        accept_possible = pending_state != 1 && (address == 8'h40 || data != 0);
+        refuse_possible = pending_state != 0 || request.tables_unknown || (address < 8'h40 && data == 0);
+        good = good && seen_data == data && ((seen_op == 3'd4 && accept_possible) || (seen_op == 3'd6 && refuse_possible));
+        if (seen_op == 3'd4) begin
+          if (pending_state == 2) pending_state = 0;
+          if (address == 8'h40) begin
+            pending_state = 1;
+          end else begin
+            shadow[address] = int'(data);
+            shadow_maybe_flat[address] = 1'b0;
+          end
+        end else if (seen_op == 3'd6) begin
+          error_state = 1;
+        end
+      end else begin
+        good = good && seen_op == 3'd4 && seen_data == data;
+        if (address == 8'h41 && data[1]) begin
+          error_state = 0;
+        end
+      end
+    end else begin
+      what = $sformatf("read 0x%02h", address);
+      good = good && seen_op == 3'd5;
+      if (address < 8'h40) begin
+        good = good && (seen_data == shadow[address][7:0] || (shadow_maybe_flat[address] && seen_data == 8'd16));
+        if (seen_data == 8'd16) begin
+          shadow[address] = 16;
+          shadow_maybe_flat[address] = 1'b0;
+        end
+      end else if (address == 8'h41) begin
+        good = good && seen_data[7:3] == 5'd0 && agrees(pending_state, seen_data[0]) && agrees(error_state, seen_data[1]);
+        good = good && (request.tables_unknown || seen_data[2]);
+        pending_state = int'(seen_data[0]);
+        error_state = int'(seen_data[1]);
+      end else begin
+        good = good && seen_data == 8'd0;
+      end
+    end
+
+    if (!good) begin
+      fail($sformatf("ring answer to %s: expected op %0d, seen %02h %02h %02h %02h %02h (pending %0d error %0d)", what,
+                     op == 3'd0 ? 4 : 5, seen[0], seen[1], seen[2], seen[3], seen[4], pending_state, error_state));
+    end
+    ring_answers[request.serial] = {5'd0, seen_op, seen_data};
+  endfunction
+
+  function automatic void ring_compare(tq_frame request, logic [7:0] seen [5]);
+    logic [2:0] op;
+    op = request.bytes[2][7:5];
+    check_count++;
+    ring_frames_checked++;
+    if (request.bytes[0] == NODE && (op == 3'd0 || op == 3'd1)) begin
+      ring_answer(request, seen);
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (seen[i] != request.bytes[i]) begin
+          fail($sformatf("ring pass-through frame %0d byte %0d: expected %02h seen %02h", request.serial, i, request.bytes[i], seen[i]));
+        end
+      end
+      ring_answers[request.serial] = 16'hFFFF;
+    end
+    ring_done_serial = request.serial;
+  endfunction
+
+  function automatic void flush_ring_domain();
+    ring_queue.delete();
+    ring_sent.delete();
+    ring_send_count = 0;
+    ring_received_count = 0;
+    ring_epoch++;
+  endfunction
+
+  // ==========================================================================
+  // Clock domain of ring_clk: driver and monitor
+  // ==========================================================================
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      if (ring_in_ready || ring_out_valid) begin
+        fail($sformatf("ring outputs active in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      end
+      flush_ring_domain();
+      ring_in_valid <= 1'b0;
+      ring_out_ready <= ready_value(ring_out_mode);
+    end else begin
+
+      // bytes accepted at ring_in
+      if (ring_in_valid && ring_in_ready) begin
+        ring_stall = 0;
+        ring_send_count++;
+        if (ring_send_count == 5) begin
+          tq_frame frame;
+          frame = ring_queue.pop_front();
+          frame.tables_unknown = $realtime < tables_known_at || !rst_n;
+          frame.surely_pending = $realtime < surely_pending_until;
+          if (frame.commit) begin
+            commit_accepted_at = $realtime;
+            surely_pending_until = $realtime + 120.0;
+          end
+          ring_sent.push_back(frame);
+          ring_send_count = 0;
+        end
+      end else if (ring_in_valid && ring_out_mode == READY_HIGH) begin
+        ring_stall++;
+        if (ring_stall == 40) begin
+          fail("ring_in held off for 40 cycles with ring_out_ready high");
+        end
+      end else begin
+        ring_stall = 0;
+      end
+
+      // bytes leaving at ring_out
+      if (ring_out_valid && ring_out_ready) begin
+        ring_received[ring_received_count] = ring_out_data;
+        ring_received_count++;
+        if (ring_received_count == 5) begin
+          ring_received_count = 0;
+          if (ring_sent.size() == 0) begin
+            fail($sformatf("ring frame out without a frame in: %02h %02h %02h %02h %02h", ring_received[0], ring_received[1],
+                           ring_received[2], ring_received[3], ring_received[4]));
+          end else begin
+            ring_compare(ring_sent.pop_front(), ring_received);
+          end
+        end
+      end
+
+      // drive ring_in
+      if (!ring_in_valid || ring_in_ready) begin
+        if (ring_queue.size() > 0 && random_below(100) >= ring_gap_percent) begin
+          ring_in_valid <= 1'b1;
+          ring_in_data <= ring_queue[0].bytes[ring_send_count];
+        end else begin
+          ring_in_valid <= 1'b0;
+        end
+      end
+      ring_out_ready <= ready_value(ring_out_mode);
+    end
+  end
+
+  // ==========================================================================
+  // Ring tasks
+  // ==========================================================================
+
+  function automatic tq_frame new_frame(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2, logic [7:0] b3, logic [7:0] b4);
+    tq_frame frame;
+    frame = new();
+    frame.bytes = '{b0, b1, b2, b3, b4};
+    ring_serial++;
+    frame.serial = ring_serial;
+    ring_queue.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic tq_frame register_frame(logic [2:0] op, logic [7:0] address, logic [7:0] data);
+    return new_frame(8'h20 + 8'(random_below(16)), 8'h10 + 8'(random_below(32)), {op, 5'(random_below(32))}, address, data);
+  endfunction
+
+  // Answers are in frame order, so the monitor's serial tells when this one is back
+  task automatic ring_access(input logic [2:0] op, input logic [7:0] address, input logic [7:0] data,
+                             output logic [2:0] answer_op, output logic [7:0] answer_data, output bit done);
+    tq_frame frame;
+    int epoch;
+    epoch = ring_epoch;
+    frame = new_frame(NODE, 8'h10 + 8'(random_below(32)), {op, 5'(random_below(32))}, address, data);
+    frame.commit = op == 3'd0 && address == 8'h40;
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+      if (ring_done_serial >= frame.serial || ring_epoch != epoch) break;
+      @(posedge ring_clk);
+    end
+    done = ring_done_serial >= frame.serial && ring_epoch == epoch;
+    if (done) begin
+      answer_op = ring_answers[frame.serial][10:8];
+      answer_data = ring_answers[frame.serial][7:0];
+    end else begin
+      answer_op = 3'd7;
+      answer_data = 8'd0;
+      if (ring_epoch == epoch) begin
+        fail($sformatf("no ring answer to op %0d address 0x%02h", op, address));
+      end
+    end
+  endtask
+
+  task automatic ring_write(input int address, input int data, input int expected_op);
+    logic [2:0] answer_op;
+    logic [7:0] answer_data;
+    bit done;
+    ring_access(3'd0, 8'(address), 8'(data), answer_op, answer_data, done);
+    if (done && expected_op >= 0 && answer_op != 3'(expected_op)) begin
+      fail($sformatf("write 0x%02h data %0d answered op %0d, expected %0d", address, data, answer_op, expected_op));
+    end
+  endtask
+
+  task automatic ring_status(output logic [7:0] status, output bit done);
+    logic [2:0] answer_op;
+    ring_access(3'd1, 8'h41, 8'd0, answer_op, status, done);
+  endtask
+
+  task automatic write_list(input block_t list);
+    for (int n = 0; n < 64; n++) begin
+      if (shadow[n] != list[n] || shadow_maybe_flat[n]) begin
+        ring_write(n, list[n], 4);
+      end
+    end
+  endtask
+
+  // The new list may serve any block issued from now until the commit is seen done
+  task automatic start_commit(input bit wait_answer);
+    block_t list;
+    for (int n = 0; n < 64; n++) begin
+      list[n] = shadow[n];
+    end
+    list_versions.push_back(weights_from_list(list));
+    commit_version = list_versions.size() - 1;
+    candidate_versions.push_back(commit_version);
+    commit_in_flight = 1'b1;
+    if (wait_answer) begin
+      ring_write(8'h40, random_below(256), 4);
+    end else begin
+      tq_frame frame;
+      frame = new_frame(NODE, 8'h31, {3'd0, 5'(random_below(32))}, 8'h40, 8'h01);
+      frame.commit = 1'b1;
+    end
+  endtask
+
+  task automatic finish_commit();
+    logic [7:0] status;
+    bit done;
+    for (int poll = 0; poll < 400; poll++) begin
+      ring_status(status, done);
+      if (done && !status[0] && status[2]) begin
+        if (commit_in_flight) begin
+          candidate_versions = '{commit_version};
+          commit_in_flight = 1'b0;
+        end
+        return;
+      end
+    end
+    fail("commit still pending after 400 status reads");
+  endtask
+
+  task automatic clear_error();
+    logic [7:0] status;
+    bit done;
+    ring_write(8'h41, 2, 4);
+    ring_status(status, done);
+    if (done && status[1]) begin
+      fail("error bit still set after it was cleared");
+    end
+  endtask
+
+  task automatic noise_frames(input int count);
+    for (int i = 0; i < count; i++) begin
+      case (random_below(4))
+        0: void'(new_frame(8'(random_below(84)), 8'(random_below(256)), 8'(random_next()), 8'(random_next()), 8'(random_next())));
+        1: void'(new_frame(NODE, 8'h11, {3'(2 + random_below(6)), 5'(random_below(32))}, 8'(random_next()), 8'(random_next())));
+        2: void'(new_frame(8'h55 + 8'(random_below(100)), NODE, 8'(random_next()), 8'(random_next()), 8'(random_next())));
+        default: void'(register_frame(3'd0, 8'(random_next()), 8'(random_next())));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic note_clk_reset();
+    if (pending_state != 0 || commit_in_flight) begin
+      pending_state = 2;
+      error_state = 2;
+    end
+    candidate_versions = '{FLAT};
+    commit_in_flight = 1'b0;
+  endtask
+
+  task automatic note_ring_reset();
+    pending_state = 0;
+    error_state = 0;
+    surely_pending_until = 0.0;
+    commit_in_flight = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      shadow_maybe_flat[i] = shadow[i] != 16;
+    end
+  endtask
+
+  realtime reset_time;
+
+  // kind: 1 clk, 2 ring, 3 both
+  task automatic pulse_reset(input int kind);
+    if (kind != 2) begin
+      note_clk_reset();
+      rst_n = 1'b0;
+    end
+    if (kind != 1) begin
+      note_ring_reset();
+      ring_rst_n = 1'b0;
+    end
+    if (kind != 2) begin
+      reset_time += 50.0;
+    end
+    #50.0;
+    if (kind != 2) begin
+      rst_n = 1'b1;
+    end
+    if (kind != 1) begin
+      ring_rst_n = 1'b1;
+      tables_known_at = tables_known_at > $realtime + 100.0 ? tables_known_at : $realtime + 100.0;
+      shadow_settle_at = $realtime + 1500.0;
+    end
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    for (int i = 0; i < 5000 && awaiting_ready; i++) begin
+      @(posedge clk);
+    end
+    if (awaiting_ready) begin
+      fail("in_ready did not rise within 5000 cycles of reset");
+    end
+  endtask
+
+  // Reset at a random point inside the coming clock cycle
+  task automatic reset_in_traffic(input int kind);
+    @(posedge clk);
+    #(0.001 * (1 + random_below(700)));
+    pulse_reset(kind);
+    if (kind != 1) begin
+      #1500.0;
+    end
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  task automatic run_blocks(input int count);
+    generate_quota = count;
+    generate_enable = 1'b1;
+    while (generate_quota > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int start;
+    generate_enable = 1'b0;
+    read_enable = 1'b0;
+    rec_ready_mode = READY_HIGH;
+    lvl_ready_mode = READY_HIGH;
+    rsp_ready_mode = READY_HIGH;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (!have_block && !in_valid && rec_index == blocks.size() && lvl_index == blocks.size() && reads.size() == 0 &&
+          ring_queue.size() == 0 && ring_sent.size() == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("not drained after %0d cycles: %0d blocks issued, %0d with rec rows out, %0d with lvl rows out, %0d reads open, %0d ring frames open",
+                   limit, blocks.size(), rec_index, lvl_index, reads.size(), ring_queue.size() + ring_sent.size()));
+  endtask
+
+  function automatic block_t list_filled(int value);
+    block_t list;
+    for (int n = 0; n < 64; n++) begin
+      list[n] = value;
+    end
+    return list;
+  endfunction
+
+  // ==========================================================================
+  // Model self-check
+  // ==========================================================================
+
+  task automatic check_model();
+    block_t scaled;
+    block_t residual;
+    vector_t flat_row;
+    vector_t result;
+    int level;
+    for (int i = 0; i < 8; i++) begin
+      flat_row[i] = 1023;
+    end
+    result = forward8(flat_row);
+    level = quantize(8 * result[0], 0, 0, 0, 16);
+    if (8 * result[0] != 65472 || level != 13094 || scale(level, 0, 0, 0, 16) != 65470) begin
+      fail("model: flat 1023 over 0 at QP 0 does not give DC 65472, level 13094, scaled 65470");
+    end
+    for (int i = 0; i < 64; i++) begin
+      scaled[i] = 0;
+    end
+    scaled[9] = int'(scale(-1, 32, 1, 1, 16));
+    residual = residual_of(scaled);
+    if (residual[14] != 4 || residual[49] != 5) begin
+      fail($sformatf("model: level -1 at (1,1), QP 32 gives residual %0d at (1,6) and %0d at (6,1), expected 4 and 5",
+                     residual[14], residual[49]));
+    end
+    if (quant_multiplier(0, 2, 2, 1) != 335552) begin
+      fail("model: multiplier for entry 1 at (2,2), QP 0 is not 335552");
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    read_percent = 25;
+    noise_frames(40);
+    run_blocks(700);
+  endtask
+
+  task automatic test_stall(input int which);
+    read_percent = 40;
+    if (which == 0) rec_ready_mode = READY_RANDOM;
+    if (which == 1) lvl_ready_mode = READY_RANDOM;
+    if (which == 2) rsp_ready_mode = READY_RANDOM;
+    back_pressure = 1'b1;
+    noise_frames(20);
+    run_blocks(250);
+    if (which == 2) begin
+      int rows_before;
+      int reads_before;
+
+      // rec_ keeps flowing while no read response is taken
+      rsp_ready_mode = READY_LOW;
+      wait_clk(20);
+      rows_before = rec_rows_seen;
+      reads_before = reads_accepted;
+      run_blocks(120);
+      wait_clk(300);
+      if (rec_rows_seen - rows_before < 8 * 100) begin
+        fail($sformatf("only %0d rec rows with nbr_rsp_ready low", rec_rows_seen - rows_before));
+      end
+      $display("reads accepted while nbr_rsp_ready was low: %0d", reads_accepted - reads_before);
+      rsp_ready_mode = READY_HIGH;
+    end
+  endtask
+
+  // Reset starts step one ring cycle at a time over both ends of a commit
+  // crossing, where the handshake moves, and eight times across its middle.
+  task automatic commit_sweep(input int kind);
+    realtime crossing;
+    realtime offsets[$];
+    ring_write(random_below(64), 1 + random_below(255), 4);
+    start_commit(1'b1);
+    crossing = $realtime - commit_accepted_at;
+    finish_commit();
+    crossing = $realtime - commit_accepted_at;
+    $display("FIGURE commit_crossing_ns %0.0f", crossing);
+    for (int i = 0; i < 10; i++) begin
+      offsets.push_back(10.0 * i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      offsets.push_back(100.0 + (crossing - 200.0) * i / 8.0);
+    end
+    for (int i = 0; i < 12; i++) begin
+      offsets.push_back(crossing - 100.0 + 10.0 * i);
+    end
+
+    foreach (offsets[step]) begin
+      ring_write(random_below(64), 1 + random_below(255), 4);
+      ring_write(random_below(4), 1 + random_below(255), 4);
+      start_commit(1'b0);
+      wait (ring_queue.size() == 0 && ring_send_count == 0);
+      @(posedge ring_clk);
+      #(offsets[step] + 0.001 * random_below(10000));
+      pulse_reset(kind);
+      if (kind != 1) begin
+        #1600.0;
+      end
+      wait_ready();
+      finish_commit();
+      if (error_state != 0) begin
+        clear_error();
+      end
+    end
+  endtask
+
+  task automatic test_reset(input int kind);
+    read_percent = 30;
+    generate_quota = 1 << 30;
+    generate_enable = 1'b1;
+    noise_frames(10);
+    for (int i = 0; i < 4; i++) begin
+      wait_clk(200 + random_below(600));
+      reset_in_traffic(kind);
+      if (i == 0) begin
+        $display("FIGURE reset_to_ready_cycles %0d", reset_to_ready);
+      end
+    end
+
+    // ring reset at each byte of a frame
+    if (kind != 1) begin
+      for (int position = 0; position < 5; position++) begin
+        noise_frames(3);
+        wait (ring_send_count == position && ring_queue.size() > 0);
+        @(posedge ring_clk);
+        if (ring_send_count == position) begin
+          #(1.0 + 0.001 * random_below(7000));
+          pulse_reset(kind);
+        end
+        noise_frames(2);
+        #1500.0;
+        wait_ready();
+      end
+    end
+
+    commit_sweep(kind);
+    generate_quota = 200;
+    wait (generate_quota == 0);
+  endtask
+
+  task automatic test_commit();
+    block_t list;
+    logic [7:0] status;
+    bit done;
+    read_percent = 20;
+    generate_quota = 1 << 30;
+    generate_enable = 1'b1;
+
+    // default list under full traffic
+    for (int n = 0; n < 64; n++) begin
+      list[n] = DEFAULT_INTRA[n];
+    end
+    write_list(list);
+    start_commit(1'b1);
+    finish_commit();
+
+    // commit with lvl_ready held low, then writes while it is pending
+    for (int n = 0; n < 64; n++) begin
+      list[n] = n % 2 == 0 ? 1 : 255;
+    end
+    write_list(list);
+    lvl_ready_mode = READY_LOW;
+    back_pressure = 1'b1;
+    wait_clk(200);
+    start_commit(1'b1);
+    ring_write(5, 77, 6);
+    ring_write(8'h40, 1, 6);
+    ring_status(status, done);
+    if (done && (!status[0] || !status[1])) begin
+      fail($sformatf("status %02h during a held commit, expected pending and error", status));
+    end
+    wait_clk(1500);
+    ring_status(status, done);
+    if (done) begin
+      $display("commit %0s while lvl_ready was held low", status[0] ? "still pending" : "already finished");
+    end
+    lvl_ready_mode = READY_HIGH;
+    finish_commit();
+    ring_status(status, done);
+    if (done && !status[1]) begin
+      fail("error bit lost after refused writes");
+    end
+    clear_error();
+    if (shadow[5] != list[5]) begin
+      fail("refused write changed the model shadow");
+    end
+
+    // a zero entry is refused
+    ring_write(9, 0, 6);
+    clear_error();
+    for (int n = 0; n < 64; n += 7) begin
+      logic [2:0] answer_op;
+      logic [7:0] answer_data;
+      ring_access(3'd1, 8'(n), 8'd0, answer_op, answer_data, done);
+    end
+
+    // back to flat
+    write_list(list_filled(16));
+    start_commit(1'b1);
+    finish_commit();
+    generate_quota = 100;
+    wait (generate_quota == 0);
+  endtask
+
+  task automatic test_extremes();
+    block_t list;
+    read_percent = 10;
+    generate_style = STYLE_EXTREME;
+    for (int phase = 0; phase < 5; phase++) begin
+      case (phase)
+        0: list = list_filled(16);
+        1: list = list_filled(1);
+        2: list = list_filled(255);
+        3: for (int n = 0; n < 64; n++) list[n] = DEFAULT_INTRA[n];
+        default: for (int n = 0; n < 64; n++) list[n] = random_below(2) == 1 ? 1 : 255;
+      endcase
+      if (phase > 0) begin
+        write_list(list);
+        start_commit(1'b1);
+        finish_commit();
+      end
+      extreme_step = 0;
+      run_blocks(40);
+    end
+  endtask
+
+  task automatic test_line();
+    read_percent = 70;
+    read_address_mode = ADDRESS_LINE;
+    focus_ctx = 7;
+
+    // every context opens its line
+    generate_style = STYLE_RANDOM;
+    run_blocks(64);
+    generate_style = STYLE_LINE;
+    run_blocks(1250);
+  endtask
+
+  task automatic test_random();
+    read_percent = 35;
+    rec_ready_mode = READY_RANDOM;
+    lvl_ready_mode = READY_RANDOM;
+    rsp_ready_mode = READY_RANDOM;
+    ring_out_mode = READY_RANDOM;
+    ring_gap_percent = 30;
+    input_gap_percent = 20;
+    back_pressure = 1'b1;
+    generate_quota = 1 << 30;
+    generate_enable = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      noise_frames(15);
+      for (int i = 0; i < 6; i++) begin
+        ring_write(random_below(64), 1 + random_below(255), 4);
+      end
+      start_commit(1'b1);
+      finish_commit();
+      wait_clk(500);
+    end
+    generate_quota = 150;
+    wait (generate_quota == 0);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    realtime limit;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    generate_enable = 1'b0;
+    read_enable = 1'b0;
+    read_percent = 0;
+    rec_ready_mode = READY_HIGH;
+    lvl_ready_mode = READY_HIGH;
+    rsp_ready_mode = READY_HIGH;
+    ring_out_mode = READY_HIGH;
+    generate_style = STYLE_RANDOM;
+    read_address_mode = ADDRESS_RANDOM;
+    #0.002;
+    check_model();
+
+    // power-on reset, both domains
+    #(50.0 + 0.001 * random_below(5000));
+    rst_n = 1'b1;
+    #(3.0 + 0.001 * random_below(5000));
+    ring_rst_n = 1'b1;
+    reset_time = 56.0;
+
+    // first access right after reset
+    generate_quota = 1;
+    generate_enable = 1'b1;
+    read_enable = 1'b1;
+    wait_ready();
+
+    case (test_name)
+      "workload":  test_workload();
+      "stall_rec": test_stall(0);
+      "stall_lvl": test_stall(1);
+      "stall_nbr": test_stall(2);
+      "reset_clk": test_reset(1);
+      "reset_ring": test_reset(2);
+      "reset_both": test_reset(3);
+      "commit":    test_commit();
+      "extremes":  test_extremes();
+      "line":      test_line();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(20000);
+
+    // figures and verdict
+    if (test_name == "workload" && window_end > window_start) begin
+      $display("FIGURE samples_per_cycle %0.3f", 8.0 * (rows_accepted - 800) / real'(window_end - window_start));
+    end
+    if (!back_pressure) begin
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      if (worst_latency > 120) begin
+        fail($sformatf("worst latency %0d cycles, above 120", worst_latency));
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (reset_time * 2.0 >= $realtime) begin
+      fail("rst_n was low for half of the run or more");
+    end
+    $display("%0d checks, %0d blocks, %0d reads (%0d pixels compared), %0d ring frames, %0d errors", check_count,
+             rows_accepted / 8, reads_accepted, pixels_compared, ring_frames_checked, error_count);
+    if (error_count == 0 && check_count > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #400000.0;
+    fail("watchdog: run exceeded 400 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
