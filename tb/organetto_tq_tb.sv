@@ -1194,7 +1194,7 @@ module organetto_tq_tb;
   endtask
 
   // ==========================================================================
-  // Traffic helpers
+  // Traffic tasks
   // ==========================================================================
 
   task automatic run_blocks(input int count);

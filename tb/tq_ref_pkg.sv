@@ -45,7 +45,7 @@ package tq_ref_pkg;
   typedef int vector_t [8];
 
   // ==========================================================================
-  // Helpers
+  // Utility functions
   // ==========================================================================
 
   function automatic int position_class(int v, int u);
