@@ -7,18 +7,17 @@ module tq_forward_column
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             transpose_write,
-  input  logic [1:0]       transpose_tag,
   output logic             read_enable,
   output logic [5:0]       read_address,
   input  logic [63:0]      read_data,
 
   input  logic             slot_release,
   output logic             credits_idle,
-  input  logic [1:0]       level_free,
-  output logic             block_start,
-  output logic [1:0]       start_tag,
+  input  logic             level_room,
+  output logic             level_reserve,
 
   input  logic [3:0][2:0]  block_mod,
   output logic             table_read,
@@ -33,210 +32,158 @@ module tq_forward_column
 );
 
   // ==========================================================================
-  // Transpose reads
+  // Pair decisions
   // ==========================================================================
 
-  // Words are read h-major (all h = 0 words of a block, then all h = 1), so
-  // that the h = 0 gather fills while the previous block still uses h = 1.
+  // A pair of columns is decided two cycles before it loads, once the gather
+  // holds its eight words. The gather then refills for the next pair from
+  // the load edge on. Each pair reserves room for its two level rows, so a
+  // block may pause between pairs.
 
-  logic [4:0] written [4];
-  logic [1:0] read_tag;
-  logic [3:0] read_index;
-  logic [2:0] read_row;
-  logic       read_half;
-  logic [1:0] gather_busy;
-  logic [1:0] gather_release;
+  logic       decide;
+  logic [1:0] next_pair;
+  logic [1:0] column_tag;
+  logic [2:0] spacing;
+  logic [1:0] credits;
+  logic       gather_full;
 
-  assign read_half    = read_index[3];
-  assign read_row     = read_index[2:0];
-  assign read_enable  = (written[read_tag] > 5'({read_row, read_half})) && !gather_busy[read_half];
-  assign read_address = {read_tag, read_row, read_half};
+  assign decide        = (spacing == 3'd0)
+                      && level_room
+                      && gather_full
+                      && ((next_pair != 2'd0) || (credits != 2'd0));
+  assign level_reserve = decide;
+  assign credits_idle  = (credits == 2'(BACK_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        written[slot] <= 5'd0;
-      end
-      read_tag    <= 2'd0;
-      read_index  <= 4'd0;
-      gather_busy <= 2'b00;
+      next_pair  <= 2'd0;
+      column_tag <= 2'd0;
+      spacing    <= 3'd0;
+      credits    <= 2'(BACK_SLOTS);
     end else begin
-      if (transpose_write) begin
-        written[transpose_tag] <= written[transpose_tag] + 5'd1;
-      end
-      if (read_enable) begin
-        read_index <= read_index + 4'd1;
-        if (read_index == 4'd15) begin
-          read_tag          <= read_tag + 2'd1;
-          written[read_tag] <= 5'd0;
+      credits <= credits - 2'(decide && next_pair == 2'd0) + 2'(slot_release);
+      if (decide) begin
+        next_pair <= next_pair + 2'd1;
+        spacing   <= 3'd7;
+        if (next_pair == 2'd3) begin
+          column_tag <= column_tag + 2'd1;
         end
-      end
-      for (int h = 0; h < 2; h++) begin
-        if (read_enable && read_half == 1'(h) && read_row == 3'd7) begin
-          gather_busy[h] <= 1'b1;
-        end else if (gather_release[h]) begin
-          gather_busy[h] <= 1'b0;
-        end
+      end else if (spacing != 3'd0) begin
+        spacing <= spacing - 3'd1;
       end
     end
   end
 
   // ==========================================================================
-  // Gather buffers
+  // Transpose reads
   // ==========================================================================
 
-  logic       issued_valid;
-  logic [3:0] issued_index;
-  logic       returned_valid;
-  logic [3:0] returned_index;
-  logic [3:0] gather_count [2];
-  logic [63:0] gather [2][8];
+  // Every word is read once for each of its two column pairs, rows 0 to 3
+  // and then 7 down to 4, so that each of the later rows meets its
+  // butterfly partner on arrival. Pairs 0 and 1 read the h = 0 words.
+  // The row pass writes the transpose in address order and at most four
+  // blocks ahead, so one count of writes, one bit wider than the address,
+  // tells which words are there.
+
+  logic [6:0] written;
+  logic [6:0] written_ahead;
+  logic [2:0] read_block;
+  logic [4:0] read_index;
+  logic [2:0] read_row;
+  logic       read_half;
+  logic       read_open;
+
+  assign read_half    = read_index[4];
+  assign read_row     = {read_index[2], read_index[1:0] ^ {2{read_index[2]}}};
+  assign written_ahead = written - {read_block, 4'd0};
+  assign read_enable   = (read_open || decide) && (written_ahead > 7'({read_row, read_half}));
+  assign read_address  = {read_block[1:0], read_row, read_half};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written     <= 7'd0;
+      read_block  <= 3'd0;
+      read_index  <= 5'd0;
+      read_open   <= 1'b1;
+      gather_full <= 1'b0;
+    end else begin
+      if (transpose_write) begin
+        written <= written + 7'd1;
+      end
+      if (read_enable) begin
+        read_index <= read_index + 5'd1;
+        if (read_index == 5'd31) begin
+          read_block <= read_block + 3'd1;
+        end
+      end
+      if (read_enable && read_index[2:0] == 3'd7) begin
+        read_open   <= 1'b0;
+        gather_full <= 1'b1;
+      end else if (decide) begin
+        read_open   <= 1'b1;
+        gather_full <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gather with the first butterfly
+  // ==========================================================================
+
+  // Rows 0 to 3 enter as they are. Row 7 - i then meets row i at entry 0
+  // and leaves a_i and a_(i+4) of both columns in the top entry, so after
+  // eight words entry i holds a_i in its sums and a_(i+4) in its differences.
+
+  logic               issued_valid;
+  logic               returned_valid;
+  logic               issued_odd;
+  logic               returned_odd;
+  logic [2:0]         returned_count;
+  logic               gather_clk;
+  logic signed [16:0] gather_sum [4][2];
+  logic signed [16:0] gather_difference [4][2];
+  logic signed [16:0] partner [2];
+  logic signed [16:0] incoming [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid   <= 1'b0;
       returned_valid <= 1'b0;
-      gather_count   <= '{4'd0, 4'd0};
+      returned_count <= 3'd0;
     end else begin
       issued_valid   <= read_enable;
       returned_valid <= issued_valid;
-      for (int h = 0; h < 2; h++) begin
-        if (gather_release[h]) begin
-          gather_count[h] <= 4'd0;
-        end else if (returned_valid && returned_index[3] == 1'(h)) begin
-          gather_count[h] <= gather_count[h] + 4'd1;
-        end
+      if (returned_valid) begin
+        returned_count <= returned_count + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_index   <= read_index;
-    returned_index <= issued_index;
+    issued_odd   <= read_index[3];
+    returned_odd <= issued_odd;
   end
 
-  always_ff @(posedge clk) begin
-    if (returned_valid) begin
-      gather[returned_index[3]][returned_index[2:0]] <= read_data;
+  for (genvar k = 0; k < 2; k++) begin : g_incoming
+    assign incoming[k] = 17'($signed(read_data[16*(2*returned_odd + k) +: 16]));
+    assign partner[k]  = returned_count[2] ? gather_sum[0][k] : 17'sd0;
+  end
+
+  tq_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (returned_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      gather_sum[3][k]        <= partner[k] + incoming[k];
+      gather_difference[3][k] <= partner[k] - incoming[k];
     end
-  end
-
-  // ==========================================================================
-  // Block start and pair schedule
-  // ==========================================================================
-
-  logic [1:0] credits;
-  logic [1:0] next_tag;
-  logic       column_busy;
-  logic [4:0] column_cycle;
-  logic       pair_load;
-  logic [1:0] pair_index;
-
-  assign block_start  = (gather_count[0] == 4'd8)
-                     && (!column_busy || column_cycle == 5'd31)
-                     && (credits != 2'd0)
-                     && level_free[next_tag[0]];
-  assign start_tag    = next_tag;
-  assign credits_idle = (credits == 2'(BACK_SLOTS));
-
-  assign pair_load  = block_start
-                   || (column_busy && column_cycle[2:0] == 3'd7 && column_cycle[4:3] != 2'd3);
-  assign pair_index = block_start ? 2'd0 : column_cycle[4:3] + 2'd1;
-
-  assign gather_release[0] = column_busy && column_cycle == 5'd7;
-  assign gather_release[1] = column_busy && column_cycle == 5'd23;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits      <= 2'(BACK_SLOTS);
-      next_tag     <= 2'd0;
-      column_busy  <= 1'b0;
-      column_cycle <= 5'd0;
-    end else begin
-      credits <= credits - 2'(block_start) + 2'(slot_release);
-      if (block_start) begin
-        next_tag     <= next_tag + 2'd1;
-        column_busy  <= 1'b1;
-        column_cycle <= 5'd0;
-      end else if (column_busy) begin
-        column_cycle <= column_cycle + 5'd1;
-        if (column_cycle == 5'd31) begin
-          column_busy <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Table reads, one beat ahead of the quantizer
-  // ==========================================================================
-
-  logic [5:0] table_remaining;
-  logic [4:0] table_beat;
-  logic [1:0] table_tag;
-
-  assign table_read    = (table_remaining != 6'd0);
-  assign table_address = {block_mod[table_tag], table_beat};
-  assign table_done    = (table_remaining == 6'd1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      table_remaining <= 6'd0;
-    end else if (block_start) begin
-      table_remaining <= 6'd32;
-    end else if (table_read) begin
-      table_remaining <= table_remaining - 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      table_beat <= 5'd0;
-      table_tag  <= next_tag;
-    end else if (table_read) begin
-      table_beat <= table_beat + 5'd1;
-    end
-  end
-
-  // ==========================================================================
-  // First butterfly of a column pair
-  // ==========================================================================
-
-  logic signed [15:0] pair_input [2][8];
-  logic signed [16:0] pair_butterfly [2][8];
-
-  logic signed [16:0] first_value [2][8];
-  logic [1:0]         first_pair;
-  logic [1:0]         first_tag;
-  logic               first_fresh;
-
-  for (genvar k = 0; k < 2; k++) begin : g_first
-    for (genvar v = 0; v < 8; v++) begin : g_row
-      assign pair_input[k][v] = gather[pair_index[1]][v][16*(2*pair_index[0] + k) +: 16];
-    end
-
-    tq_forward_butterfly #(
-      .IN_W  (16),
-      .OUT_W (17)
-    ) u_butterfly (
-      .x (pair_input[k]),
-      .a (pair_butterfly[k])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_fresh <= 1'b0;
-    end else begin
-      first_fresh <= pair_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_load) begin
-      first_value <= pair_butterfly;
-      first_pair  <= pair_index;
-      first_tag   <= block_start ? next_tag : first_tag;
+    for (int entry = 0; entry < 3; entry++) begin
+      gather_sum[entry]        <= gather_sum[entry + 1];
+      gather_difference[entry] <= gather_difference[entry + 1];
     end
   end
 
@@ -244,19 +191,50 @@ module tq_forward_column
   // Second stage, held for the eight beats of the pair
   // ==========================================================================
 
+  logic       decided;
+  logic       loading;
+  logic [1:0] decided_pair;
+  logic [1:0] decided_tag;
+  logic [1:0] loading_pair;
+  logic [1:0] loading_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+      loading <= 1'b0;
+    end else begin
+      decided <= decide;
+      loading <= decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_pair <= next_pair;
+    decided_tag  <= column_tag;
+    loading_pair <= decided_pair;
+    loading_tag  <= decided_tag;
+  end
+
+  logic signed [16:0] pair_input [2][8];
   logic signed [17:0] pair_rotation [2][8];
   logic signed [17:0] second_value [2][8];
   logic [1:0]         second_pair;
   logic [1:0]         second_tag;
   logic [3:0]         beats_left;
   logic [2:0]         beat_row;
+  logic               second_clk;
 
   for (genvar k = 0; k < 2; k++) begin : g_second
+    for (genvar i = 0; i < 4; i++) begin : g_input
+      assign pair_input[k][i]     = gather_sum[i][k];
+      assign pair_input[k][i + 4] = gather_difference[i][k];
+    end
+
     tq_forward_rotation #(
       .IN_W  (17),
       .OUT_W (18)
     ) u_rotation (
-      .a (first_value[k]),
+      .a (pair_input[k]),
       .b (pair_rotation[k])
     );
   end
@@ -265,7 +243,7 @@ module tq_forward_column
     if (!rst_n) begin
       beats_left <= 4'd0;
       beat_row   <= 3'd0;
-    end else if (first_fresh) begin
+    end else if (loading) begin
       beats_left <= 4'd8;
       beat_row   <= 3'd0;
     end else if (beats_left != 4'd0) begin
@@ -274,13 +252,33 @@ module tq_forward_column
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_fresh) begin
-      second_value <= pair_rotation;
-      second_pair  <= first_pair;
-      second_tag   <= first_tag;
-    end
+  tq_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_value <= pair_rotation;
+    second_pair  <= loading_pair;
+    second_tag   <= loading_tag;
   end
+
+  // ==========================================================================
+  // Table reads, one beat ahead of the quantizer
+  // ==========================================================================
+
+  logic [1:0] table_pair;
+  logic [1:0] table_tag;
+  logic [2:0] table_row;
+
+  assign table_read    = loading || (beats_left >= 4'd2);
+  assign table_pair    = loading ? loading_pair : second_pair;
+  assign table_tag     = loading ? loading_tag : second_tag;
+  assign table_row     = loading ? 3'd0 : beat_row + 3'd1;
+  assign table_address = {block_mod[table_tag], table_pair, table_row};
+  assign table_done    = table_read && (table_pair == 2'd3) && (table_row == 3'd7);
 
   // ==========================================================================
   // Beat output
@@ -308,18 +306,14 @@ module tq_forward_column
 
     // The quantizer takes c XOR sign and adds the sign back in its products
     always_ff @(posedge clk) begin
-      if (beats_left != 4'd0) begin
-        beat_magnitude[k] <= value[16:0] ^ {17{value[17]}};
-        beat_negative[k]  <= value[17];
-      end
+      beat_magnitude[k] <= value[16:0] ^ {17{value[17]}};
+      beat_negative[k]  <= value[17];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beats_left != 4'd0) begin
-      beat_index <= {second_pair, beat_row};
-      beat_tag   <= second_tag;
-    end
+    beat_index <= {second_pair, beat_row};
+    beat_tag   <= second_tag;
   end
 
 endmodule

@@ -66,13 +66,12 @@ module tq_forward_row (
   logic [1:0]         first_tag;
   logic [39:0]        first_pred_high;
 
+  // Read only in the cycle after a pop, so it loads in every cycle
   always_ff @(posedge clk) begin
-    if (head_pop) begin
-      first_value     <= butterfly;
-      first_row       <= head_row;
-      first_tag       <= row_tag;
-      first_pred_high <= head_pixels[159:120];
-    end
+    first_value     <= butterfly;
+    first_row       <= head_row;
+    first_tag       <= row_tag;
+    first_pred_high <= head_pixels[159:120];
   end
 
   // ==========================================================================

@@ -6,8 +6,6 @@ module tq_inverse_butterfly
   import tq_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   load_first,
-  input  logic                   load_second,
   input  logic [7:0][INV_W-1:0]  values_in,
   output logic [7:0][INV_W-1:0]  values_out
 );
@@ -15,12 +13,12 @@ module tq_inverse_butterfly
   logic signed [INV_W-1:0] d [8];
   logic signed [INV_W-1:0] e_next [8];
   logic signed [INV_W-1:0] e [8];
-  logic signed [INV_W-1:0] f_next [8];
   logic signed [INV_W-1:0] f [8];
   logic signed [INV_W-1:0] g [8];
 
   // Every sum is kept to INV_W bits, which is the two's complement wrap of the
-  // specification, so no sum below may be widened.
+  // specification, so no sum below may be widened. The stage register loads
+  // in every cycle, and the caller tracks which cycles carry a row or a column.
 
   // First stage
   always_comb begin
@@ -38,27 +36,19 @@ module tq_inverse_butterfly
   end
 
   always_ff @(posedge clk) begin
-    if (load_first) begin
-      e <= e_next;
-    end
+    e <= e_next;
   end
 
   // Second stage
   always_comb begin
-    f_next[0] = e[0] + e[6];
-    f_next[1] = e[1] + (e[7] >>> 2);
-    f_next[2] = e[2] + e[4];
-    f_next[3] = e[3] + (e[5] >>> 2);
-    f_next[4] = e[2] - e[4];
-    f_next[5] = (e[3] >>> 2) - e[5];
-    f_next[6] = e[0] - e[6];
-    f_next[7] = e[7] - (e[1] >>> 2);
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_second) begin
-      f <= f_next;
-    end
+    f[0] = e[0] + e[6];
+    f[1] = e[1] + (e[7] >>> 2);
+    f[2] = e[2] + e[4];
+    f[3] = e[3] + (e[5] >>> 2);
+    f[4] = e[2] - e[4];
+    f[5] = (e[3] >>> 2) - e[5];
+    f[6] = e[0] - e[6];
+    f[7] = e[7] - (e[1] >>> 2);
   end
 
   // Output sums

@@ -23,19 +23,21 @@ module tq_inverse_transpose
   output logic [3:0][INV_W-1:0] read_values
 );
 
-  logic [5:0]  write_address;
-  logic [63:0] write_data;
-  logic [63:0] write_mask;
-  logic [5:0]  read_address;
-  logic [63:0] read_data;
+  logic [5:0]           write_address;
+  logic [63:0]          write_data;
+  logic [63:0]          write_mask;
+  logic [5:0]           read_address;
+  logic [63:0]          read_data;
 
-  logic [1:0]  top_bits [BACK_SLOTS][8][8];
-  logic [2:0]  write_row;
-  logic [2:0]  write_column;
-  logic [2:0]  write_column_odd;
-  logic [7:0]  top_selected;
-  logic [7:0]  top_first;
-  logic [7:0]  top_second;
+  logic [1:0]           top_bits [BACK_SLOTS][8][8];
+  logic [2:0]           write_row;
+  logic [2:0]           write_column;
+  logic [2:0]           write_column_odd;
+  logic [SLOT_BITS-1:0] address_slot;
+  logic [2:0]           address_row;
+  logic                 address_half;
+  logic [7:0]           top_selected;
+  logic [7:0]           top_read;
 
   // Word address and lane mask
   assign write_row        = write_beat[2:0];
@@ -65,21 +67,28 @@ module tq_inverse_transpose
     end
   end
 
+  // The top bits are selected one cycle after the request, from the
+  // registered address, and meet the word at the macro's output register.
+  // No beat writes a row between its read request and this select.
+  always_ff @(posedge clk) begin
+    address_slot <= read_slot;
+    address_row  <= read_row;
+    address_half <= read_half;
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      top_selected[2*i +: 2] = top_bits[read_slot][read_row][{read_half, 2'(i)}];
+      top_selected[2*i +: 2] = top_bits[address_slot][address_row][{address_half, 2'(i)}];
     end
   end
 
-  // Top bits follow the word through the macro and its output register
   always_ff @(posedge clk) begin
-    top_first  <= top_selected;
-    top_second <= top_first;
+    top_read <= top_selected;
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      read_values[i] = {top_second[2*i +: 2], read_data[16*i +: 16]};
+      read_values[i] = {top_read[2*i +: 2], read_data[16*i +: 16]};
     end
   end
 

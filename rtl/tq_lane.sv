@@ -20,7 +20,10 @@ module tq_lane
 
   input  logic         table_write,
   input  logic [7:0]   table_address,
+  // Bits 63:54 of a table word are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  table_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         quant_idle,
 
   output logic         rec_valid,
@@ -39,19 +42,11 @@ module tq_lane
 );
 
   // ==========================================================================
-  // Row input slice (free clock)
+  // Reset hold of the row link (free clock)
   // ==========================================================================
 
-  logic         accepting;
-  logic         slice_in_ready;
-  logic         slice_valid;
-  logic         slice_ready;
-  logic [159:0] slice_pixels;
-  logic [2:0]   slice_index;
-  logic [4:0]   slice_ctx;
-  logic [5:0]   slice_qp;
-  logic         slice_first;
-  logic         slice_lower;
+  logic accepting;
+  logic input_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,20 +56,7 @@ module tq_lane
     end
   end
 
-  assign row_ready = slice_in_ready && accepting;
-
-  tq_slice_fwd #(
-    .WIDTH (176)
-  ) u_row_slice (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (row_valid && accepting),
-    .in_ready  (slice_in_ready),
-    .in_data   ({row_lower, row_first, row_qp, row_ctx, row_index, row_pixels}),
-    .out_valid (slice_valid),
-    .out_ready (slice_ready),
-    .out_data  ({slice_lower, slice_first, slice_qp, slice_ctx, slice_index, slice_pixels})
-  );
+  assign row_ready = input_ready && accepting;
 
   // ==========================================================================
   // Table writes (free clock)
@@ -82,7 +64,7 @@ module tq_lane
 
   logic        table_write_held;
   logic [7:0]  table_address_held;
-  logic [63:0] table_data_held;
+  logic [53:0] table_data_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,10 +75,8 @@ module tq_lane
   end
 
   always_ff @(posedge clk) begin
-    if (table_write) begin
-      table_address_held <= table_address;
-      table_data_held    <= table_data;
-    end
+    table_address_held <= table_address;
+    table_data_held    <= table_data[53:0];
   end
 
   // ==========================================================================
@@ -104,19 +84,20 @@ module tq_lane
   // ==========================================================================
 
   // The gate also runs in reset, because every flop behind it has a
-  // synchronous reset. Release pulses from the back are counted behind the
-  // gate, so it stays open until every slot and credit has come back.
+  // synchronous reset. It stays open until every slot and credit has come
+  // back from the back.
 
   logic       gated_clk;
   logic       gate_enable;
   logic       slots_idle;
   logic       credits_idle;
+  logic       rows_held;
   logic [3:0] rec_pending;
   logic [3:0] lvl_pending;
 
   assign gate_enable = !rst_n
                     || table_write_held
-                    || slice_valid
+                    || rows_held
                     || (rec_pending != 4'd0)
                     || (lvl_pending != 4'd0)
                     || !slots_idle
@@ -145,20 +126,24 @@ module tq_lane
   logic [3:0]       block_first;
   logic [3:0]       block_lower;
 
+  // The row buffer runs on the free clock, because rows may arrive while
+  // the gate is closed
   tq_lane_input u_input (
-    .clk            (gated_clk),
+    .clk            (clk),
     .rst_n          (rst_n),
-    .row_valid      (slice_valid),
-    .row_ready      (slice_ready),
-    .row_pixels     (slice_pixels),
-    .row_index      (slice_index),
-    .row_ctx        (slice_ctx),
-    .row_qp         (slice_qp),
-    .row_first      (slice_first),
-    .row_lower      (slice_lower),
+    .scan_en        (scan_en),
+    .row_valid      (row_valid && accepting),
+    .row_ready      (input_ready),
+    .row_pixels     (row_pixels),
+    .row_index      (row_index),
+    .row_ctx        (row_ctx),
+    .row_qp         (row_qp),
+    .row_first      (row_first),
+    .row_lower      (row_lower),
     .pred_release   (pred_release),
     .block_admitted (block_admitted),
     .slots_idle     (slots_idle),
+    .rows_held      (rows_held),
     .head_valid     (head_valid),
     .head_pixels    (head_pixels),
     .head_row       (head_row),
@@ -230,9 +215,8 @@ module tq_lane
   // ==========================================================================
 
   logic        slot_release;
-  logic [1:0]  level_free;
-  logic        block_start;
-  logic [1:0]  start_tag;
+  logic        level_room;
+  logic        level_reserve;
   logic        table_read;
   logic [7:0]  table_read_address;
   logic        table_done;
@@ -250,16 +234,15 @@ module tq_lane
   tq_forward_column u_column (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .transpose_write   (transpose_write),
-    .transpose_tag     (transpose_write_address[5:4]),
     .read_enable       (transpose_read),
     .read_address      (transpose_read_address),
     .read_data         (transpose_read_data),
     .slot_release      (slot_release),
     .credits_idle      (credits_idle),
-    .level_free        (level_free),
-    .block_start       (block_start),
-    .start_tag         (start_tag),
+    .level_room        (level_room),
+    .level_reserve     (level_reserve),
     .block_mod         (block_mod),
     .table_read        (table_read),
     .table_address     (table_read_address),
@@ -277,7 +260,7 @@ module tq_lane
     .chip_enable  (table_write_held || table_read),
     .write_enable (table_write_held),
     .address      (table_write_held ? table_address_held : table_read_address),
-    .write_data   (table_data_held),
+    .write_data   ({10'd0, table_data_held}),
     .read_data    (table_word)
   );
 
@@ -288,7 +271,8 @@ module tq_lane
   logic        level_valid;
   logic [4:0]  level_beat;
   logic [1:0]  level_tag;
-  logic [15:0] level_value [2];
+  logic [15:0] level_magnitude [2];
+  logic        level_negative [2];
   logic [13:0] level_scale [2];
 
   logic        coef_valid;
@@ -298,46 +282,54 @@ module tq_lane
   logic        coef_first;
   logic        coef_lower;
   logic [17:0] coef_value [2];
-  logic [15:0] coef_level [2];
+  logic        final_valid;
+  logic [2:0]  final_field;
+  logic [4:0]  final_ctx;
+  logic [15:0] final_level [2];
 
   tq_quantizer u_quantizer (
-    .clk            (gated_clk),
-    .rst_n          (rst_n),
-    .beat_valid     (beat_valid),
-    .beat_index     (beat_index),
-    .beat_tag       (beat_tag),
-    .beat_magnitude (beat_magnitude),
-    .beat_negative  (beat_negative),
-    .table_word     (table_word[53:0]),
-    .block_mod      (block_mod),
-    .block_shift    (block_shift),
-    .level_valid    (level_valid),
-    .level_beat     (level_beat),
-    .level_tag      (level_tag),
-    .level_value    (level_value),
-    .level_scale    (level_scale)
+    .clk             (gated_clk),
+    .rst_n           (rst_n),
+    .beat_valid      (beat_valid),
+    .beat_index      (beat_index),
+    .beat_tag        (beat_tag),
+    .beat_magnitude  (beat_magnitude),
+    .beat_negative   (beat_negative),
+    .table_word      (table_word[53:0]),
+    .block_mod       (block_mod),
+    .block_shift     (block_shift),
+    .level_valid     (level_valid),
+    .level_beat      (level_beat),
+    .level_tag       (level_tag),
+    .level_magnitude (level_magnitude),
+    .level_negative  (level_negative),
+    .level_scale     (level_scale)
   );
 
   tq_dequantizer u_dequantizer (
-    .clk         (gated_clk),
-    .rst_n       (rst_n),
-    .level_valid (level_valid),
-    .level_beat  (level_beat),
-    .level_tag   (level_tag),
-    .level_value (level_value),
-    .level_scale (level_scale),
-    .block_shift (block_shift),
-    .block_ctx   (block_ctx),
-    .block_first (block_first),
-    .block_lower (block_lower),
-    .coef_valid  (coef_valid),
-    .coef_beat   (coef_beat),
-    .coef_tag    (coef_tag),
-    .coef_ctx    (coef_ctx),
-    .coef_first  (coef_first),
-    .coef_lower  (coef_lower),
-    .coef_value  (coef_value),
-    .coef_level  (coef_level)
+    .clk             (gated_clk),
+    .rst_n           (rst_n),
+    .level_valid     (level_valid),
+    .level_beat      (level_beat),
+    .level_tag       (level_tag),
+    .level_magnitude (level_magnitude),
+    .level_negative  (level_negative),
+    .level_scale     (level_scale),
+    .block_shift     (block_shift),
+    .block_ctx       (block_ctx),
+    .block_first     (block_first),
+    .block_lower     (block_lower),
+    .coef_valid      (coef_valid),
+    .coef_beat       (coef_beat),
+    .coef_tag        (coef_tag),
+    .coef_ctx        (coef_ctx),
+    .coef_first      (coef_first),
+    .coef_lower      (coef_lower),
+    .coef_value      (coef_value),
+    .final_valid     (final_valid),
+    .final_field     (final_field),
+    .final_ctx       (final_ctx),
+    .final_level     (final_level)
   );
 
   // ==========================================================================
@@ -353,14 +345,13 @@ module tq_lane
   tq_level_buffer u_level_buffer (
     .clk          (gated_clk),
     .rst_n        (rst_n),
-    .reserve      (block_start),
-    .reserve_half (start_tag[0]),
-    .reserve_ctx  (block_ctx[start_tag]),
-    .level_free   (level_free),
-    .write_valid  (coef_valid),
-    .write_beat   (coef_beat),
-    .write_half   (coef_tag[0]),
-    .write_level  (coef_level),
+    .scan_en      (scan_en),
+    .reserve      (level_reserve),
+    .room         (level_room),
+    .write_valid  (final_valid),
+    .write_field  (final_field),
+    .write_ctx    (final_ctx),
+    .write_level  (final_level),
     .out_valid    (level_out_valid),
     .out_ready    (level_out_ready),
     .out_levels   (level_out_levels),
@@ -385,17 +376,11 @@ module tq_lane
   // Inverse path
   // ==========================================================================
 
-  logic        back_valid;
-  logic        back_ready;
-  logic [79:0] back_pixels;
-  logic [4:0]  back_ctx;
-  logic [2:0]  back_row;
-  logic        back_first;
-  logic        back_lower;
-
+  // The back ends in its own backward slice, which is the lane boundary
   tq_lane_back u_back (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .coef_valid        (coef_valid),
     .coef_beat         (coef_beat),
     .coef_pair         ({coef_value[1], coef_value[0]}),
@@ -408,26 +393,13 @@ module tq_lane
     .pred_read_address (pred_read_address),
     .pred_read_data    (pred_read_data),
     .pred_release      (pred_release),
-    .rec_valid         (back_valid),
-    .rec_ready         (back_ready),
-    .rec_pixels        (back_pixels),
-    .rec_ctx           (back_ctx),
-    .rec_row           (back_row),
-    .rec_first         (back_first),
-    .rec_lower         (back_lower)
-  );
-
-  tq_slice_bwd #(
-    .WIDTH (90)
-  ) u_rec_slice (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (back_valid),
-    .in_ready  (back_ready),
-    .in_data   ({back_lower, back_first, back_row, back_ctx, back_pixels}),
-    .out_valid (rec_valid),
-    .out_ready (rec_ready),
-    .out_data  ({rec_lower, rec_first, rec_row, rec_ctx, rec_pixels})
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready),
+    .rec_pixels        (rec_pixels),
+    .rec_ctx           (rec_ctx),
+    .rec_row           (rec_row),
+    .rec_first         (rec_first),
+    .rec_lower         (rec_lower)
   );
 
   // ==========================================================================
@@ -437,7 +409,7 @@ module tq_lane
   logic rec_last;
   logic lvl_last;
 
-  assign rec_last = back_valid && back_ready && (back_row == 3'd7);
+  assign rec_last = rec_valid && rec_ready && (rec_row == 3'd7);
   assign lvl_last = level_out_valid && level_out_ready && (level_out_row == 3'd7);
 
   always_ff @(posedge gated_clk) begin
@@ -454,7 +426,7 @@ module tq_lane
   // Quantizer idle (free clock)
   // ==========================================================================
 
-  // Counted from the slice input, because a row can be accepted there while
+  // Counted from the row input, because a row can be accepted there while
   // the gate is closed
   logic [3:0] quant_pending;
   logic [3:0] quant_pending_next;

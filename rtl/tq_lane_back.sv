@@ -7,6 +7,7 @@ module tq_lane_back
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Dequantized coefficients
   input  logic         coef_valid,
@@ -36,9 +37,15 @@ module tq_lane_back
   output logic         rec_lower
 );
 
-  localparam int SLOT_BITS  = (BACK_SLOTS > 1) ? $clog2(BACK_SLOTS) : 1;
-  localparam int RESIDUAL_W = INV_W - 5;
-  localparam int OUT_W      = 8 * PIX_W + CTX_W + 5;
+  localparam int SLOT_BITS   = (BACK_SLOTS > 1) ? $clog2(BACK_SLOTS) : 1;
+  localparam int RESIDUAL_W  = INV_W - 5;
+  localparam int OUT_W       = 8 * PIX_W + CTX_W + 5;
+  // Rows come at one per two cycles and leave in bursts of eight. With five
+  // entries, the output skid and the collector's register, a lane whose turn
+  // comes late holds rows 0 to 6, and row 7 still follows in time for the
+  // burst. Four entries leave two bubbles in every such burst.
+  localparam int REC_ENTRIES = 5;
+  localparam int ENTRY_BITS  = $clog2(REC_ENTRIES);
 
   // ==========================================================================
   // Beat input
@@ -77,7 +84,7 @@ module tq_lane_back
   end
 
   // ==========================================================================
-  // Row pass schedule
+  // Horizontal pass schedule
   // ==========================================================================
 
   logic [SLOT_BITS-1:0] row_slot;
@@ -85,20 +92,15 @@ module tq_lane_back
   logic                 issue_half;
   logic [5:0]           beats_known;
   logic                 row_available;
-  logic                 buffer_open;
+  logic [3:0]           rows_free;
   logic                 issue_first;
   logic                 issue_second;
-  logic                 block_in_buffer;
-  logic                 rows_issued;
-  logic                 buffer_loaded;
-  logic                 buffer_prefetched;
+  logic                 last_row_issue;
+  logic                 recon_left;
   logic [1:0]           buffer_tag;
   logic [CTX_W-1:0]     buffer_ctx;
   logic                 buffer_first;
   logic                 buffer_lower;
-  logic                 vertical_start;
-  logic                 vertical_busy;
-  logic [4:0]           vertical_step;
 
   // A row is read once its right half is written. The left half is read in
   // the cycle that its last beat arrives, because that beat is written before
@@ -106,40 +108,31 @@ module tq_lane_back
   assign beats_known   = {1'b0, beats_received} + 6'(coef_valid);
   assign row_available = slot_full[row_slot] || (input_slot == row_slot && beats_known >= 6'd25 + 6'(issue_row));
 
-  // The next block may enter the block buffer five cycles into the vertical
-  // pass. Its first row is written six cycles after that, behind the last
-  // residual column, and each later row behind the reconstruction of that row.
-  assign buffer_open   = !vertical_busy || vertical_step >= 5'd5;
-
-  assign issue_first   = !issue_half && row_available && (block_in_buffer ? !rows_issued : buffer_open);
-  assign issue_second  = issue_half;
+  // Row v of a block is read only after row v of the block ahead has gone to
+  // reconstruction. Its result is written four cycles after the read, behind
+  // the last residual read of that row, so the two blocks share the buffer.
+  assign issue_first    = !issue_half && row_available && {1'b0, issue_row} < rows_free;
+  assign issue_second   = issue_half;
+  assign last_row_issue = issue_first && issue_row == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_slot        <= '0;
-      issue_row       <= '0;
-      issue_half      <= 1'b0;
-      block_in_buffer <= 1'b0;
-      rows_issued     <= 1'b0;
-      slot_release    <= 1'b0;
+      row_slot     <= '0;
+      issue_row    <= '0;
+      issue_half   <= 1'b0;
+      slot_release <= 1'b0;
     end else begin
       slot_release <= 1'b0;
       if (issue_first) begin
-        issue_half      <= 1'b1;
-        block_in_buffer <= 1'b1;
+        issue_half <= 1'b1;
       end
       if (issue_second) begin
         issue_half <= 1'b0;
         issue_row  <= issue_row + 3'd1;
         if (issue_row == 3'd7) begin
-          rows_issued  <= 1'b1;
           row_slot     <= (row_slot == SLOT_BITS'(BACK_SLOTS - 1)) ? '0 : row_slot + 1'b1;
           slot_release <= 1'b1;
         end
-      end
-      if (vertical_start) begin
-        block_in_buffer <= 1'b0;
-        rows_issued     <= 1'b0;
       end
     end
   end
@@ -160,7 +153,18 @@ module tq_lane_back
   end
 
   always_ff @(posedge clk) begin
-    if (issue_first && !block_in_buffer) begin
+    if (!rst_n) begin
+      rows_free <= 4'd8;
+    end else if (last_row_issue) begin
+      rows_free <= 4'd0;
+    end else if (recon_left) begin
+      rows_free <= rows_free + 4'd1;
+    end
+  end
+
+  // The slot is released with the last row, so its descriptor is copied here
+  always_ff @(posedge clk) begin
+    if (last_row_issue) begin
       buffer_tag   <= slot_tag[row_slot];
       buffer_ctx   <= slot_ctx[row_slot];
       buffer_first <= slot_first[row_slot];
@@ -169,18 +173,14 @@ module tq_lane_back
   end
 
   // ==========================================================================
-  // Inverse transpose and horizontal pass
+  // Inverse transpose and row assembly
   // ==========================================================================
 
-  logic                  read_valid_first;
-  logic                  read_valid_second;
-  logic                  read_half_first;
-  logic                  read_half_second;
-  logic [2:0]            read_row_first;
-  logic [2:0]            read_row_second;
+  logic                  right_half_read;
+  logic                  row_enter;
+  logic                  row_write;
+  logic [2:0]            rows_written;
   logic [3:0][INV_W-1:0] transpose_values;
-  logic                  row_valid;
-  logic [2:0]            row_index;
   logic [7:0][INV_W-1:0] row_values;
 
   tq_inverse_transpose u_transpose (
@@ -196,130 +196,60 @@ module tq_lane_back
     .read_values  (transpose_values)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid_first  <= 1'b0;
-      read_valid_second <= 1'b0;
-    end else begin
-      read_valid_first  <= issue_first || issue_second;
-      read_valid_second <= read_valid_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_half_first  <= issue_half;
-    read_half_second <= read_half_first;
-    read_row_first   <= issue_row;
-    read_row_second  <= read_row_first;
-  end
-
-  tq_inverse_row u_row_pass (
+  tq_inverse_row u_row (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .word_valid  (read_valid_second),
-    .word_half   (read_half_second),
-    .word_row    (read_row_second),
     .word_values (transpose_values),
-    .row_valid   (row_valid),
-    .row_index   (row_index),
     .row_values  (row_values)
   );
 
-  // ==========================================================================
-  // Prediction prefetch
-  // ==========================================================================
-
-  logic                 prefetch_start;
-  logic                 prefetch_active;
-  logic [3:0]           prefetch_word;
-  logic [1:0]           prefetch_tag;
-  logic                 prefetch_valid_first;
-  logic                 prefetch_valid_second;
-  logic [3:0]           prefetch_word_first;
-  logic [3:0]           prefetch_word_second;
-  logic                 rec_busy;
-  logic [CTX_W-1:0]     out_ctx;
-  logic                 out_first;
-  logic                 out_lower;
-  logic                 send;
-  logic [2:0]           send_row;
-
-  // Starting the prefetch reserves all eight rows of the output buffer.
-  assign prefetch_start = block_in_buffer && !buffer_prefetched && !rec_busy;
+  // A row enters the butterfly with its right half and is written one
+  // cycle later. The butterfly's input select is a flop of its own,
+  // because it fans out to every input bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      right_half_read <= 1'b0;
+      row_enter       <= 1'b0;
+      row_write       <= 1'b0;
+    end else begin
+      right_half_read <= issue_second;
+      row_enter       <= right_half_read;
+      row_write       <= row_enter;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_active   <= 1'b0;
-      prefetch_word     <= '0;
-      buffer_prefetched <= 1'b0;
-      rec_busy          <= 1'b0;
-      pred_release      <= 1'b0;
-    end else begin
-      pred_release <= 1'b0;
-      if (prefetch_start) begin
-        prefetch_active   <= 1'b1;
-        prefetch_word     <= '0;
-        buffer_prefetched <= 1'b1;
-        rec_busy          <= 1'b1;
-      end
-      if (prefetch_active) begin
-        prefetch_word <= prefetch_word + 4'd1;
-        if (prefetch_word == 4'd15) begin
-          prefetch_active <= 1'b0;
-          pred_release    <= 1'b1;
-        end
-      end
-      if (vertical_start) begin
-        buffer_prefetched <= 1'b0;
-      end
-      if (send && send_row == 3'd7) begin
-        rec_busy <= 1'b0;
-      end
+      rows_written <= '0;
+    end else if (row_write) begin
+      rows_written <= rows_written + 3'd1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (prefetch_start) begin
-      prefetch_tag <= buffer_tag;
-      out_ctx      <= buffer_ctx;
-      out_first    <= buffer_first;
-      out_lower    <= buffer_lower;
-    end
-  end
-
-  assign pred_read_enable  = prefetch_active;
-  assign pred_read_address = {prefetch_tag, prefetch_word};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefetch_valid_first  <= 1'b0;
-      prefetch_valid_second <= 1'b0;
-    end else begin
-      prefetch_valid_first  <= prefetch_active;
-      prefetch_valid_second <= prefetch_valid_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    prefetch_word_first  <= prefetch_word;
-    prefetch_word_second <= prefetch_word_first;
   end
 
   // ==========================================================================
   // Vertical pass schedule
   // ==========================================================================
 
-  logic                       column_valid;
-  logic [2:0]                 column_index;
-  logic                       reconstruct;
-  logic [2:0]                 reconstruct_row;
-  logic [7:0][RESIDUAL_W-1:0] residual_row;
+  logic                        buffer_loaded;
+  logic                        vertical_start;
+  logic                        vertical_busy;
+  logic [3:0]                  vertical_step;
+  logic                        shift;
+  logic                        recon_pending;
+  logic [1:0]                  recon_tag;
+  logic                        recon_parity;
+  logic [2:0]                  land_row;
+  logic                        land_half;
+  logic [3:0][RESIDUAL_W-1:0]  residual_values;
+  logic [CTX_W-1:0]            out_ctx   [2];
+  logic                        out_first [2];
+  logic                        out_lower [2];
 
-  // Columns run in steps 0 to 7, residuals land in steps 3 to 10 and rows
-  // are reconstructed in steps 10 to 17. The second prefetch word must be
-  // requested before step 0 for row 7's prediction to arrive in time.
-  assign vertical_start = buffer_loaded && buffer_prefetched && !vertical_busy &&
-                          !(prefetch_active && prefetch_word == 4'd0);
+  // Columns enter the butterfly in steps 0 to 7 and the buffer shifts in
+  // steps 0 to 8. No row enters the butterfly in these steps. Residuals are
+  // in place from step 9, and the first prediction word is requested in
+  // step 7 to meet them.
+  assign vertical_start = buffer_loaded && !vertical_busy;
+  assign shift          = vertical_start || vertical_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,120 +257,184 @@ module tq_lane_back
       vertical_busy <= 1'b0;
       vertical_step <= '0;
     end else begin
-      if (row_valid && row_index == 3'd7) begin
+      if (row_write && rows_written == 3'd7) begin
         buffer_loaded <= 1'b1;
       end
       if (vertical_start) begin
         buffer_loaded <= 1'b0;
         vertical_busy <= 1'b1;
-        vertical_step <= 5'd1;
+        vertical_step <= 4'd1;
       end else if (vertical_busy) begin
-        vertical_step <= vertical_step + 5'd1;
-        if (vertical_step == 5'd17) begin
+        vertical_step <= vertical_step + 4'd1;
+        if (vertical_step == 4'd8) begin
           vertical_busy <= 1'b0;
         end
       end
     end
   end
 
-  assign column_valid = vertical_start || (vertical_busy && vertical_step < 5'd8);
-
-  // Column and row indices are counters of their own, which return to zero
-  // after eight steps, to keep the step decode off the wide selects.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_index    <= '0;
-      reconstruct     <= 1'b0;
-      reconstruct_row <= '0;
-    end else begin
-      if (column_valid) begin
-        column_index <= column_index + 3'd1;
-      end
-      reconstruct <= vertical_busy && vertical_step >= 5'd9 && vertical_step < 5'd17;
-      if (reconstruct) begin
-        reconstruct_row <= reconstruct_row + 3'd1;
-      end
+    if (vertical_start) begin
+      recon_tag               <= buffer_tag;
+      out_ctx[recon_parity]   <= buffer_ctx;
+      out_first[recon_parity] <= buffer_first;
+      out_lower[recon_parity] <= buffer_lower;
     end
   end
 
   tq_vertical_pass u_vertical_pass (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .row_write        (row_valid),
-    .row_write_index  (row_index),
-    .row_write_values (row_values),
-    .column_valid     (column_valid),
-    .column_index     (column_index),
-    .residual_index   (reconstruct_row),
-    .residual_row     (residual_row)
+    .clk             (clk),
+    .row_values      (row_values),
+    .row_write       (row_write),
+    .row_write_index (rows_written),
+    .row_enter       (row_enter),
+    .shift           (shift),
+    .residual_row    (land_row),
+    .residual_half   (land_half),
+    .residual_values (residual_values)
   );
 
   // ==========================================================================
-  // Reconstruction and output
+  // Reconstruction issue
   // ==========================================================================
 
-  logic [3:0]         rows_ready;
-  logic               offer;
-  logic               offer_ready;
-  logic [8*PIX_W-1:0] send_pixels;
-  logic [OUT_W-1:0]   offer_data;
-  logic               middle_valid;
-  logic               middle_ready;
-  logic [OUT_W-1:0]   middle_data;
-  logic [OUT_W-1:0]   rec_data;
+  logic [2:0]            recon_row;
+  logic                  recon_half;
+  logic                  recon_right;
+  logic [2:0]            reserved;
+  logic                  offer;
+  logic                  accept;
 
-  tq_rec_buffer u_rec_buffer (
-    .clk               (clk),
-    .prediction_write  (prefetch_valid_second),
-    .prediction_word   (prefetch_word_second),
-    .prediction_pixels (pred_read_data[4*PIX_W-1:0]),
-    .reconstruct       (reconstruct),
-    .reconstruct_row   (reconstruct_row),
-    .residual_row      (residual_row),
-    .read_row          (send_row),
-    .read_pixels       (send_pixels)
-  );
+  // A row is started only with a rec buffer entry reserved for it. Its two
+  // prediction words are read in consecutive cycles.
+  assign recon_left  = recon_pending && !recon_half && reserved < 3'(REC_ENTRIES);
+  assign recon_right = recon_half;
 
-  assign offer      = rec_busy && {1'b0, send_row} < rows_ready;
-  assign send       = offer && offer_ready;
-  assign offer_data = {out_first, out_lower, out_ctx, send_row, send_pixels};
+  assign pred_read_enable  = recon_left || recon_right;
+  assign pred_read_address = {recon_tag, recon_row, recon_half};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rows_ready <= '0;
-      send_row   <= '0;
+      recon_pending <= 1'b0;
+      recon_row     <= '0;
+      recon_half    <= 1'b0;
+      recon_parity  <= 1'b0;
+      pred_release  <= 1'b0;
     end else begin
-      if (prefetch_start) begin
-        rows_ready <= '0;
-        send_row   <= '0;
-      end else begin
-        if (reconstruct) begin
-          rows_ready <= rows_ready + 4'd1;
-        end
-        if (send) begin
-          send_row <= send_row + 3'd1;
+      pred_release <= 1'b0;
+      if (vertical_busy && vertical_step == 4'd6) begin
+        recon_pending <= 1'b1;
+      end
+      if (recon_left) begin
+        recon_half <= 1'b1;
+      end
+      if (recon_right) begin
+        recon_half <= 1'b0;
+        recon_row  <= recon_row + 3'd1;
+        if (recon_row == 3'd7) begin
+          recon_pending <= 1'b0;
+          recon_parity  <= !recon_parity;
+          pred_release  <= 1'b1;
         end
       end
     end
   end
 
-  tq_slice_fwd #(.WIDTH(OUT_W)) u_out_register (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 3'(recon_left) - 3'(accept);
+    end
+  end
+
+  // ==========================================================================
+  // Rec buffer
+  // ==========================================================================
+
+  logic                   land_valid_first;
+  logic                   land_valid;
+  logic [2:0]             land_row_first;
+  logic                   land_half_first;
+  logic [ENTRY_BITS-1:0]  write_entry;
+  logic [ENTRY_BITS-1:0]  read_entry;
+  logic [REC_ENTRIES-1:0] entry_full;
+  logic [2:0]             out_row;
+  logic                   out_parity;
+  logic [8*PIX_W-1:0]     out_pixels;
+  logic                   offer_ready;
+  logic [OUT_W-1:0]       offer_data;
+  logic [OUT_W-1:0]       rec_data;
+
+  // Prediction words and residual half-rows meet two cycles after the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid_first <= 1'b0;
+      land_valid       <= 1'b0;
+    end else begin
+      land_valid_first <= pred_read_enable;
+      land_valid       <= land_valid_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_row_first  <= recon_row;
+    land_half_first <= recon_half;
+    land_row        <= land_row_first;
+    land_half       <= land_half_first;
+  end
+
+  tq_rec_buffer #(
+    .ENTRIES (REC_ENTRIES)
+  ) u_rec_buffer (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .half_write        (land_valid),
+    .half_entry        (write_entry),
+    .prediction_pixels (pred_read_data[4*PIX_W-1:0]),
+    .residual_values   (residual_values),
+    .read_entry        (read_entry),
+    .read_pixels       (out_pixels)
+  );
+
+  assign offer  = entry_full[read_entry];
+  assign accept = offer && offer_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry <= '0;
+      read_entry  <= '0;
+      entry_full  <= '0;
+      out_row     <= '0;
+      out_parity  <= 1'b0;
+    end else begin
+      if (land_valid && land_half) begin
+        write_entry             <= (write_entry == ENTRY_BITS'(REC_ENTRIES - 1)) ? '0 : write_entry + 1'b1;
+        entry_full[write_entry] <= 1'b1;
+      end
+      if (accept) begin
+        read_entry             <= (read_entry == ENTRY_BITS'(REC_ENTRIES - 1)) ? '0 : read_entry + 1'b1;
+        entry_full[read_entry] <= 1'b0;
+        out_row                <= out_row + 3'd1;
+        if (out_row == 3'd7) begin
+          out_parity <= !out_parity;
+        end
+      end
+    end
+  end
+
+  assign offer_data = {out_first[out_parity], out_lower[out_parity], out_ctx[out_parity], out_row, out_pixels};
+
+  // ==========================================================================
+  // Output slice
+  // ==========================================================================
+
+  tq_slice_bwd #(.WIDTH(OUT_W)) u_out_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (offer),
     .in_ready  (offer_ready),
     .in_data   (offer_data),
-    .out_valid (middle_valid),
-    .out_ready (middle_ready),
-    .out_data  (middle_data)
-  );
-
-  tq_slice_bwd #(.WIDTH(OUT_W)) u_out_slice (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (middle_valid),
-    .in_ready  (middle_ready),
-    .in_data   (middle_data),
     .out_valid (rec_valid),
     .out_ready (rec_ready),
     .out_data  (rec_data)

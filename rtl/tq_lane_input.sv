@@ -7,6 +7,7 @@ module tq_lane_input
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             row_valid,
   output logic             row_ready,
@@ -20,6 +21,7 @@ module tq_lane_input
   input  logic             pred_release,
   output logic             block_admitted,
   output logic             slots_idle,
+  output logic             rows_held,
 
   output logic             head_valid,
   output logic [159:0]     head_pixels,
@@ -36,24 +38,70 @@ module tq_lane_input
   localparam int DEPTH = 4;
 
   // ==========================================================================
-  // Admission
+  // Row buffer
   // ==========================================================================
 
-  logic [2:0] row_count;
+  // Rows enter at entry 0 and every entry moves up on a push, so the whole
+  // buffer shares one clock gate. The oldest row sits at entry count - 1.
+  // Entry 0 is the lane's input register.
+
+  logic [2:0]   count;
+  logic         push;
+  logic         buffer_clk;
+  logic [159:0] pixels [DEPTH];
+
+  assign row_ready = (count != 3'(DEPTH)) || head_pop;
+  assign push      = row_valid && row_ready;
+  assign rows_held = (count != 3'd0);
+
+  tq_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    pixels[0] <= row_pixels;
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      pixels[entry] <= pixels[entry - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+    end else begin
+      count <= count + 3'(push) - 3'(head_pop);
+    end
+  end
+
+  // ==========================================================================
+  // Head and admission
+  // ==========================================================================
+
+  // A block takes its prediction slot when its row 0 leaves the buffer.
+  // Blocks are exactly eight rows, so the head row is a count of pops.
+
   logic [2:0] free_slots;
   logic [1:0] next_tag;
-  logic       push;
+  logic [1:0] head_entry;
 
-  assign row_ready      = (row_count != 3'(DEPTH)) && ((row_index != 3'd0) || (free_slots != 3'd0));
-  assign push           = row_valid && row_ready;
-  assign block_admitted = push && (row_index == 3'd0);
+  assign head_entry     = 2'(count - 3'd1);
+  assign head_pixels    = pixels[head_entry];
+  assign head_valid     = rows_held && ((head_row != 3'd0) || (free_slots != 3'd0));
+  assign block_admitted = head_pop && (head_row == 3'd0);
   assign slots_idle     = (free_slots == 3'(PRED_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_row   <= 3'd0;
       free_slots <= 3'(PRED_SLOTS);
       next_tag   <= 2'd0;
     end else begin
+      if (head_pop) begin
+        head_row <= head_row + 3'd1;
+      end
       free_slots <= free_slots - 3'(block_admitted) + 3'(pred_release);
       if (block_admitted) begin
         next_tag <= next_tag + 2'd1;
@@ -62,7 +110,7 @@ module tq_lane_input
   end
 
   // ==========================================================================
-  // Block descriptors by tag
+  // Block descriptors
   // ==========================================================================
 
   // QP 0 to 63 split into qp % 6 and qp / 6
@@ -80,49 +128,29 @@ module tq_lane_input
     return {shift, rest[2:0]};
   endfunction
 
+  // Only one row 0 can be in the buffer at a time, so one register holds
+  // its descriptor until the row leaves
+  logic [4:0] held_ctx;
+  logic [5:0] held_qp;
+  logic       held_first;
+  logic       held_lower;
+
+  always_ff @(posedge clk) begin
+    if (push && row_index == 3'd0) begin
+      held_ctx   <= row_ctx;
+      held_qp    <= row_qp;
+      held_first <= row_first;
+      held_lower <= row_lower;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (block_admitted) begin
-      block_ctx[next_tag]                          <= row_ctx;
-      {block_shift[next_tag], block_mod[next_tag]} <= split_qp(row_qp);
-      block_first[next_tag]                        <= row_first;
-      block_lower[next_tag]                        <= row_lower;
+      block_ctx[next_tag]                          <= held_ctx;
+      {block_shift[next_tag], block_mod[next_tag]} <= split_qp(held_qp);
+      block_first[next_tag]                        <= held_first;
+      block_lower[next_tag]                        <= held_lower;
     end
   end
-
-  // ==========================================================================
-  // Row buffer
-  // ==========================================================================
-
-  logic [159:0] pixels [DEPTH];
-  logic [2:0]   rows [DEPTH];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_count     <= 3'd0;
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-    end else begin
-      row_count <= row_count + 3'(push) - 3'(head_pop);
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (head_pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      pixels[write_pointer] <= row_pixels;
-      rows[write_pointer]   <= row_index;
-    end
-  end
-
-  assign head_valid  = (row_count != 3'd0);
-  assign head_pixels = pixels[read_pointer];
-  assign head_row    = rows[read_pointer];
 
 endmodule

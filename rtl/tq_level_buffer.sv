@@ -1,19 +1,22 @@
 // ============================================================================
-// tq_level_buffer.sv    Level rows of two blocks
+// tq_level_buffer.sv    Level rows in order for the collector
 // ============================================================================
 
-module tq_level_buffer (
+module tq_level_buffer #(
+  // Four stored pairs and the assembly make ten rows, the fewest that keep
+  // one block per 32 cycles while the collector drains lanes in turn
+  parameter int PAIRS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         reserve,
-  input  logic         reserve_half,
-  input  logic [4:0]   reserve_ctx,
-  output logic [1:0]   level_free,
+  output logic         room,
 
   input  logic         write_valid,
-  input  logic [4:0]   write_beat,
-  input  logic         write_half,
+  input  logic [2:0]   write_field,
+  input  logic [4:0]   write_ctx,
   input  logic [15:0]  write_level [2],
 
   output logic         out_valid,
@@ -23,35 +26,111 @@ module tq_level_buffer (
   output logic [2:0]   out_row
 );
 
+  localparam int COUNT_W = $clog2(PAIRS + 1);
+  localparam int HEAD_W  = (PAIRS > 1) ? $clog2(PAIRS) : 1;
+
   // ==========================================================================
-  // Storage, one half per block
+  // Assembly of a row pair
   // ==========================================================================
 
-  // A block owns a half from its column start until its row 7 leaves, so the
-  // column pass never waits for room in the middle of a block.
+  // Beat v of a column pair carries field v of both rows, so each row
+  // shifts 16 bits down per beat and is complete after eight beats
 
-  logic [127:0] rows [2][8];
-  logic [3:0]   done_count [2];
-  logic [1:0]   reserved;
-  logic [4:0]   half_ctx [2];
+  logic         assembly_clk;
+  logic [127:0] assembly_rows [2];
+  logic [4:0]   assembly_ctx;
+  logic         assembled;
+  logic         moved;
 
-  logic [1:0]   write_pair;
-  logic [2:0]   write_row;
+  tq_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
 
-  assign write_pair = write_beat[4:3];
-  assign write_row  = write_beat[2:0];
-  assign level_free = ~reserved;
-
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      rows[write_half][{write_pair, 1'b0}][16*write_row +: 16] <= write_level[0];
-      rows[write_half][{write_pair, 1'b1}][16*write_row +: 16] <= write_level[1];
+  always_ff @(posedge assembly_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      assembly_rows[k] <= {write_level[k], assembly_rows[k][127:16]};
     end
+    assembly_ctx <= write_ctx;
   end
 
   always_ff @(posedge clk) begin
-    if (reserve) begin
-      half_ctx[reserve_half] <= reserve_ctx;
+    if (!rst_n) begin
+      assembled <= 1'b0;
+    end else if (write_valid && write_field == 3'd7) begin
+      assembled <= 1'b1;
+    end else if (moved) begin
+      assembled <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Stored pairs
+  // ==========================================================================
+
+  // A finished pair enters at entry 0 and every entry moves up, so the
+  // oldest pair sits at entry count - 1. A finished pair waits in the
+  // assembly while every entry is taken.
+
+  logic               stored_clk;
+  logic [127:0]       stored_rows [PAIRS][2];
+  logic [4:0]         stored_ctx [PAIRS];
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
+  logic [COUNT_W:0]   reserved;
+  logic               second_row;
+  logic [1:0]         out_pair;
+  logic               pop;
+  logic               pair_done;
+  logic [HEAD_W-1:0]  head;
+
+  assign moved = assembled && ((count != COUNT_W'(PAIRS)) || pair_done);
+
+  tq_clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (moved),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored_rows[0] <= assembly_rows;
+    stored_ctx[0]  <= assembly_ctx;
+    for (int entry = 1; entry < PAIRS; entry++) begin
+      stored_rows[entry] <= stored_rows[entry - 1];
+      stored_ctx[entry]  <= stored_ctx[entry - 1];
+    end
+  end
+
+  // Every reserved pair is decided, assembling or stored. With at most
+  // PAIRS + 1 of them, the assembly is always empty again when the next
+  // pair's first beat arrives.
+  assign pop       = out_valid && out_ready;
+  assign pair_done = pop && second_row;
+  assign room      = (reserved != (COUNT_W + 1)'(PAIRS + 1)) || pair_done;
+
+  assign count_next = count + COUNT_W'(moved) - COUNT_W'(pair_done);
+
+  // The head index is kept as a register, so the read select starts at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head       <= '0;
+      count      <= '0;
+      reserved   <= '0;
+      second_row <= 1'b0;
+      out_pair   <= 2'd0;
+    end else begin
+      head     <= HEAD_W'(count_next - COUNT_W'(1));
+      count    <= count_next;
+      reserved <= reserved + (COUNT_W + 1)'(reserve) - (COUNT_W + 1)'(pair_done);
+      if (pop) begin
+        second_row <= !second_row;
+      end
+      if (pair_done) begin
+        out_pair <= out_pair + 2'd1;
+      end
     end
   end
 
@@ -59,55 +138,9 @@ module tq_level_buffer (
   // Row output
   // ==========================================================================
 
-  logic       read_half;
-  logic [2:0] read_row;
-  logic       head_valid;
-  logic       head_ready;
-  logic       pop;
-
-  assign head_valid = ({1'b0, read_row} < done_count[read_half]);
-  assign pop        = head_valid && head_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_half  <= 1'b0;
-      read_row   <= 3'd0;
-      reserved   <= 2'b00;
-      done_count <= '{4'd0, 4'd0};
-    end else begin
-      if (pop) begin
-        read_row <= read_row + 3'd1;
-        if (read_row == 3'd7) begin
-          read_half <= !read_half;
-        end
-      end
-      for (int half = 0; half < 2; half++) begin
-        if (pop && read_row == 3'd7 && read_half == 1'(half)) begin
-          reserved[half]   <= 1'b0;
-          done_count[half] <= 4'd0;
-        end else begin
-          if (reserve && reserve_half == 1'(half)) begin
-            reserved[half] <= 1'b1;
-          end
-          if (write_valid && write_half == 1'(half) && write_row == 3'd7) begin
-            done_count[half] <= done_count[half] + 4'd2;
-          end
-        end
-      end
-    end
-  end
-
-  tq_slice_fwd #(
-    .WIDTH (136)
-  ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (head_valid),
-    .in_ready  (head_ready),
-    .in_data   ({read_row, half_ctx[read_half], rows[read_half][read_row]}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_row, out_ctx, out_levels})
-  );
+  assign out_valid  = (count != '0);
+  assign out_levels = stored_rows[head][second_row];
+  assign out_ctx    = stored_ctx[head];
+  assign out_row    = {out_pair, second_row};
 
 endmodule

@@ -1,40 +1,38 @@
 // ============================================================================
-// tq_rec_buffer.sv    Prediction rows, reconstruction and output rows
+// tq_rec_buffer.sv    Reconstruction, clip and rows waiting to leave
 // ============================================================================
 
 module tq_rec_buffer
   import tq_pkg::*;
 #(
+  parameter  int ENTRIES    = 5,
+  localparam int ENTRY_BITS = $clog2(ENTRIES),
   localparam int RESIDUAL_W = INV_W - 5
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
 
-  // Prediction words from the hold
-  input  logic                       prediction_write,
-  input  logic [3:0]                 prediction_word,
+  // Half-rows of prediction and residual
+  input  logic                       half_write,
+  input  logic [ENTRY_BITS-1:0]      half_entry,
   input  logic [4*PIX_W-1:0]         prediction_pixels,
+  input  logic [3:0][RESIDUAL_W-1:0] residual_values,
 
-  // Residual rows from the block buffer
-  input  logic                       reconstruct,
-  input  logic [2:0]                 reconstruct_row,
-  input  logic [7:0][RESIDUAL_W-1:0] residual_row,
-
-  // Output rows
-  input  logic [2:0]                 read_row,
+  // Head row
+  input  logic [ENTRY_BITS-1:0]      read_entry,
   output logic [8*PIX_W-1:0]         read_pixels
 );
 
-  logic [8*PIX_W-1:0]      entry [8];
-  logic [8*PIX_W-1:0]      prediction_row;
-  logic [8*PIX_W-1:0]      reconstructed;
-  logic signed [PIX_W+3:0] sum [8];
+  logic [8*PIX_W-1:0]      entry [ENTRIES];
+  logic [4*PIX_W-1:0]      reconstructed;
+  logic signed [PIX_W+3:0] sum [4];
 
   // Add and clip
-  assign prediction_row = entry[reconstruct_row];
-
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      sum[i] = $signed({4'b0000, prediction_row[PIX_W*i +: PIX_W]}) + $signed({residual_row[i][RESIDUAL_W-1], residual_row[i]});
+    for (int i = 0; i < 4; i++) begin
+      sum[i] = $signed({4'b0000, prediction_pixels[PIX_W*i +: PIX_W]})
+             + $signed({{2{residual_values[i][RESIDUAL_W-1]}}, residual_values[i][RESIDUAL_W-1:1]})
+             + $signed({13'd0, residual_values[i][0]});
       if (sum[i] < 0) begin
         reconstructed[PIX_W*i +: PIX_W] = '0;
       end else if (sum[i] > 14'sd1023) begin
@@ -46,22 +44,27 @@ module tq_rec_buffer
   end
 
   // Entry writes
-  // An entry holds the prediction row until its residuals arrive, then the
-  // reconstructed row in the same place.
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < 8; v++) begin
-      if (reconstruct && reconstruct_row == 3'(v)) begin
-        entry[v] <= reconstructed;
-      end else if (prediction_write && prediction_word[3:1] == 3'(v)) begin
-        if (prediction_word[0]) begin
-          entry[v][8*PIX_W-1:4*PIX_W] <= prediction_pixels;
-        end else begin
-          entry[v][4*PIX_W-1:0] <= prediction_pixels;
-        end
-      end
+  // The left half arrives first and the right half in the next cycle. Each
+  // half enters at the top and the left half moves down, so an entry needs
+  // no data select and is clocked only in the two cycles that load it.
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic               entry_clk;
+    logic [8*PIX_W-1:0] stored;
+
+    tq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (half_write && half_entry == ENTRY_BITS'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {reconstructed, stored[8*PIX_W-1:4*PIX_W]};
     end
+
+    assign entry[k] = stored;
   end
 
-  assign read_pixels = entry[read_row];
+  assign read_pixels = entry[read_entry];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// tq_vertical_pass.sv    Block buffer and vertical inverse pass
+// tq_vertical_pass.sv    Block buffer and shared inverse butterfly
 // ============================================================================
 
 module tq_vertical_pass
@@ -8,36 +8,29 @@ module tq_vertical_pass
   localparam int RESIDUAL_W = INV_W - 5
 ) (
   input  logic                       clk,
-  input  logic                       rst_n,
 
   // Rows from the horizontal pass
+  input  logic [7:0][INV_W-1:0]      row_values,
   input  logic                       row_write,
   input  logic [2:0]                 row_write_index,
-  input  logic [7:0][INV_W-1:0]      row_write_values,
 
-  // Column schedule
-  input  logic                       column_valid,
-  input  logic [2:0]                 column_index,
+  // Butterfly input and shift
+  input  logic                       row_enter,
+  input  logic                       shift,
 
-  // Residual rows
-  input  logic [2:0]                 residual_index,
-  output logic [7:0][RESIDUAL_W-1:0] residual_row
+  // Residual half-rows
+  input  logic [2:0]                 residual_row,
+  input  logic                       residual_half,
+  output logic [3:0][RESIDUAL_W-1:0] residual_values
 );
 
-  logic [INV_W-1:0]        buffer [8][8];
-  logic [7:0][INV_W-1:0]   column_values;
-  logic [7:0][INV_W-1:0]   column_result;
-  logic [7:0][INV_W-1:0]   column_residual;
-  logic                    first_valid;
-  logic                    second_valid;
-  logic [2:0]              first_column;
-  logic [2:0]              second_column;
-  logic [2:0]              write_position;
-  logic signed [INV_W:0]   rounded [8];
+  logic [INV_W-1:0]            buffer [8][8];
+  logic [7:0][INV_W-1:0]       column_values;
+  logic [7:0][INV_W-1:0]       butterfly_in;
+  logic [7:0][INV_W-1:0]       butterfly_out;
+  logic [7:0][RESIDUAL_W-1:0]  column_residual;
 
   // Column under the butterfly
-  // The buffer turns left by one column at every column step, so the column
-  // being read is always at position 0 and no wide select is needed.
   always_comb begin
     for (int v = 0; v < 8; v++) begin
       column_values[v] = buffer[v][0];
@@ -45,64 +38,54 @@ module tq_vertical_pass
   end
 
   // Butterfly
+  // Rows and columns share it. The column at position 0 enters in every
+  // cycle without a row, and the schedule keeps the rows of a block clear
+  // of the eight column steps of the block ahead.
+  assign butterfly_in = row_enter ? row_values : column_values;
+
   tq_inverse_butterfly u_butterfly (
-    .clk         (clk),
-    .load_first  (column_valid),
-    .load_second (first_valid),
-    .values_in   (column_values),
-    .values_out  (column_result)
+    .clk        (clk),
+    .values_in  (butterfly_in),
+    .values_out (butterfly_out)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid  <= 1'b0;
-      second_valid <= 1'b0;
-    end else begin
-      first_valid  <= column_valid;
-      second_valid <= first_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first_column  <= column_index;
-    second_column <= first_column;
-  end
-
-  // Rounding to residuals
-  // The sum takes one bit more than the butterfly, so the wrapped output
-  // is not wrapped a second time by the offset.
+  // Residuals
+  // (m + 32) >> 6 equals (m >> 6) plus bit 5 of m. The residual is kept as
+  // m >> 6 with bit 5 below it, and the reconstruction adds bit 5 as its
+  // carry, so the column step needs no rounding adder.
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      rounded[v]         = $signed({column_result[v][INV_W-1], column_result[v]}) + 19'sd32;
-      column_residual[v] = INV_W'($signed(rounded[v][INV_W:6]));
+      column_residual[v] = {butterfly_out[v][INV_W-1:6], butterfly_out[v][5]};
     end
   end
 
   // Buffer writes
-  // Residuals go back into their own column. While the buffer still turns,
-  // that column is passing from position 6 to 5, so the residual is written
-  // at 5. After eight turns every column is home again, and the rows can be
-  // read out whole once the last residual is written.
-  assign write_position = column_valid ? 3'd5 : second_column;
-
+  // During a vertical pass every row moves one column towards position 0 in
+  // each of nine steps, and the residual of the column read one step earlier
+  // enters at position 7. After the ninth step each residual sits in its own
+  // column. The top bits at position 7 are not shifted in, because a residual
+  // has none.
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
-      for (int p = 0; p < 8; p++) begin
-        if (second_valid && write_position == 3'(p)) begin
-          buffer[v][p] <= column_residual[v];
-        end else if (column_valid) begin
-          buffer[v][p] <= buffer[v][(p + 1) % 8];
+      for (int p = 0; p < 7; p++) begin
+        if (shift) begin
+          buffer[v][p] <= buffer[v][p + 1];
         end else if (row_write && row_write_index == 3'(v)) begin
-          buffer[v][p] <= row_write_values[p];
+          buffer[v][p] <= butterfly_out[p];
         end
+      end
+      if (shift) begin
+        buffer[v][7][RESIDUAL_W-1:0] <= column_residual[v];
+      end else if (row_write && row_write_index == 3'(v)) begin
+        buffer[v][7] <= butterfly_out[7];
       end
     end
   end
 
-  // Residual row read
+  // Residual half-row read
   always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      residual_row[u] = buffer[residual_index][u][RESIDUAL_W-1:0];
+    for (int i = 0; i < 4; i++) begin
+      residual_values[i] = buffer[residual_row][{residual_half, 2'(i)}][RESIDUAL_W-1:0];
     end
   end
 
