@@ -1,0 +1,16 @@
+# ============================================================================
+# tools.mk    Commands of synthesis and place-and-route
+# ============================================================================
+
+SYNTH_TOOL    = gatesyn
+PNR_TOOL      = laypnr
+
+# Synthesis script and its run
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# Cells, area and estimated slack from the end of the log
+SYNTH_SUMMARY = grep -h 'FLOW-040'
+
+# Layout stages run as scripts; the log goes beside each stage's database.
+PNR_RUN       = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+PNR_LOG       = -log
