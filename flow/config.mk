@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk    Flow settings by stage
+# ============================================================================
+
+DESIGN        = organetto_tq
+BUILD         = build/flow
+THREADS       = 8
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR   = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+RTL_FILES     = rtl/tq_pkg.sv $(filter-out rtl/tq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC      = constraints/func.sdc
+SHIFT_SDC     = constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+# Threshold flavours, the first one giving flops and clock buffers
+VT_FLAVORS    = R L
+
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       = $(PLATFORM_DIR)/lef
+TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
+VT_NAME_R     = RVT
+VT_NAME_L     = LVT
+VT_NAME_SL    = SLVT
+
+SLOW_LIBS     = $(foreach vt,$(VT_FLAVORS), \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz)
+CELL_LEFS     = $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+MACROS        = fakeregfile_64x64 fakeram_256x64 fakeram_256x128
+MACRO_LIBS    = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS    = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and swaps to SDFH.
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_EFFORT  = medium
+# Kept as modules, so that every cell of a lane carries the lane's name
+KEEP_MODULES  = tq_lane
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTIL         = 0.63
+CORE_ASPECT       = 0.5
+CORE_MARGIN       = 2.16
+LANES             = 4
+# Share of the vertical tracks in a pin channel that pin escapes may take
+CHANNEL_TRACK_USE = 0.5
+# Narrowest channel, room for the hold buffers of the SRAM inputs
+CHANNEL_MIN       = 4.32
+PIN_LAYER_NORTH   = M5
+PIN_LAYER_WEST    = M4
+TAP_DISTANCE      = 25
+SITE              = asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+SIGNAL_LAYERS     = M2-M7
+CLOCK_TRUNK_LAYERS = M6-M7
+RESERVED_LAYERS   = M6 M7
+RESERVED_EVERY    = 4
+PADDING_MIN_PINS  = 6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY     = 0.70
+SLVT_SHARE_MAX    = 0.25
+SETUP_MARGIN      = 0
+HOLD_MARGIN       = 0
+
+export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SDC
+export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE SYNTH_EFFORT KEEP_MODULES
+export CORE_UTIL CORE_ASPECT CORE_MARGIN LANES CHANNEL_TRACK_USE CHANNEL_MIN
+export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
+export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX
+export SETUP_MARGIN HOLD_MARGIN
