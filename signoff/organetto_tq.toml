@@ -48,3 +48,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and the budgets of the test ports
+# ----------------------------------------------------------------------------
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in func: timed at half a clk period, so none is unconstrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.354]
+output_ns = [0.0, 0.354]
+
+# Every port in shift mode, against its own clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
