@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst    Table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Every run of the flow that decided something is listed below, with its
+record beside this file. Slack is at the slow corner with 5% derate and
+21 ps setup uncertainty, in ps. Hold before the clock tree uses ideal
+clocks. Area is the synthesized cell area plus the macros.
+
+===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
+Run  Purpose                     Stage         WNS      TNS      Hold    Overflow  DRC    Cells             Area um2
+===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
+01   first synthesis             synthesis     -110     n/a      n/a     n/a       n/a    218,697           40,690
+02   first placement             detail place  +18.1    0        +20.3   n/a       n/a    217,650           40,658
+03   reworked lane buffers       synthesis     -117     n/a      n/a     n/a       n/a    133,897           29,671
+04   placement of run 03         detail place  +12.6    0        -6.3    n/a       n/a    142,134 placed    29,671
+===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
+
+The synthesis WNS is the synthesis tool's own layout estimate, which
+includes port buffers and a clock-tree allowance, so it reads worse than
+the placed figure.
