@@ -9,7 +9,7 @@ Organetto-TQ integration notes
 Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
 ``LANES`` = 4. The encoder top has one instance. These notes give what the top
 must provide and what it receives. The ports and their rules are specified in
-doc/interface.rst.
+*Organetto-TQ interface*.
 
 
 1 Ports and budgets
@@ -32,12 +32,29 @@ Link                         Clock       Top's share of the 709 ps cycle
 ``ring_in_``, ``ring_out_``  ring_clk    5 ns of 10 ns
 ===========================  ==========  ==============================
 
+The block's constraints assume that every input, the clocks included, is
+driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
+drives at most 4 fF. A top that drives a pin more weakly or loads it more must
+time that pin again with its own figures.
+
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
-8 samples per cycle, 11.28 Gsample/s at 1.41 GHz. The predictor's next block in
-a context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
-after its row 7 was accepted, when no ready is held low and no commit is in
-progress.
+8 samples per cycle, 11.28 Gsample/s at 1.41 GHz, which the top-level bench
+measures in its workload run. The predictor's next block in a context may rely
+on the block's row 7 reaching ``rec_`` at most 120 cycles after its row 7 was
+accepted, when no ready is held low and no commit is in progress. The
+top-level bench measures 97 cycles.
+
+A commit stops ``in_`` at a block boundary for the drain of the blocks in
+flight and 2,114 cycles of table building, about 1.5 us, while ``rec_``,
+``lvl_`` and the line reads carry on.
+
+The line read port has 4 response slots. A read accepted at edge t is
+offered at ``nbr_rsp_`` after edge t + 5 and, with ``nbr_rsp_ready`` high,
+taken at edge t + 6, unless a line write is queued or in progress, which goes
+first. With ``nbr_rsp_ready`` held low, ``nbr_req_ready`` falls after 6 reads.
+A read accepted at or after the ``rec_`` transfer of a lower block's row 7
+returns that row's pixels.
 
 
 2 Clocks
@@ -61,7 +78,8 @@ mode both clocks run at 10 ns with ``scan_en`` at 1.
 are released through synchronizers inside the block, so their release needs
 no timing from the top. Each must be held low for at least 50 ns with both
 clocks running. Either may be asserted alone, with the outcomes of
-doc/interface.rst, section 7.
+*Organetto-TQ interface*, section 7, which also gives the outcome of each
+reset in each phase of a commit.
 
 3.2 Ring reset
 --------------
@@ -69,29 +87,33 @@ doc/interface.rst, section 7.
 Ring frames carry no start marker. The chip's ring reset must therefore reach
 ``ring_rst_n`` of every ring node, this block included, and the host's frame
 sender at once, and traffic must restart at byte 0 of a frame after release.
-A ring reset alone returns this block's shadow list to the flat list and
-leaves its lane tables as they were. A host that needs its list in force after
-a ring reset writes the list and commits again.
+A partial frame is dropped, and a frame whose last byte was taken before the
+reset has its effect but may lose its answer. A ring reset alone returns this
+block's shadow list to the flat list and leaves its lane tables as committed,
+and a commit whose copy the clk side had taken is still applied whole. A host
+that needs its list known after a ring reset writes the list and commits
+again.
 
 3.3 Reset to ready
 ------------------
 
 After ``rst_n`` is released, the block fills its lane tables with the flat
-list before ``in_ready`` rises, about 200 ``clk`` cycles as planned. The
-measured figure comes from the bench's resets run and is recorded in
-doc/plan.rst, section 5.3. The other clk links are ready 3 cycles after the
-release, and the ring links 3 ``ring_clk`` cycles after ``ring_rst_n`` is
-released. The top must not take an early ``in_ready`` low for a fault, and
-must commit its own list again after every clk reset, once status bit
+list before ``in_ready`` rises. The top-level bench measures 2,118 ``clk``
+cycles from the release of ``rst_n`` to the first cycle with ``in_ready`` high
+(3.0 us). The other links are ready as soon as their domain's reset
+synchronizer has released. The top must not take the long low ``in_ready``
+for a fault. List and commit writes are refused until status bit tables_ready
+reads 1, and a clk reset during a commit cancels it and sets the error bit,
+so the host commits its own list again after every clk reset, once
 tables_ready reads 1.
 
 
 4 Edges and pin order
 =====================
 
-The block is a rectangle of aspect 2:1, its long edges north and south. The
-pin groups are placed as in the following table, each group from west to east
-on the north edge and from north to south on the west edge.
+The block is a rectangle of 312.3 um by 158.2 um, its long edges north and
+south. The pin groups are placed as in the following table, from west to east
+on the north edge and from south to north on the west edge.
 
 ======  ==========================================================================
 Edge    Groups in order
@@ -102,10 +124,27 @@ west    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_``,
 ======  ==========================================================================
 
 The north groups follow the predictor's pin order, rows in, reconstructed
-rows, read port, levels. Within a group the pins run valid, ready, then each
-data field from bit 0 upward in the order of doc/interface.rst, section 1.
-North pins are on M5 and M7, west pins on M4 and M6, and none lies on a
-reserved M6 or M7 track. The south and east edges have no pins.
+rows, read port, levels. The order within each group is given in the following
+table. A bus runs from bit 0 upward.
+
+==============  ==================================================================
+Group           Pins in order
+==============  ==================================================================
+``in_``         ``in_valid``, ``in_ready``, ``in_data``
+``rec_``        ``rec_valid``, ``rec_ready``, ``rec_data``
+``nbr_req_``    ``nbr_req_addr``, ``nbr_req_ctx``, ``nbr_req_ready``,
+                ``nbr_req_valid``
+``nbr_rsp_``    ``nbr_rsp_ctx``, ``nbr_rsp_data``, ``nbr_rsp_ready``,
+                ``nbr_rsp_valid``
+``lvl_``        ``lvl_valid``, ``lvl_ready``, ``lvl_data``
+``ring_in_``    ``ring_in_data``, ``ring_in_ready``, ``ring_in_valid``
+``ring_out_``   ``ring_out_data``, ``ring_out_ready``, ``ring_out_valid``
+==============  ==================================================================
+
+The 550 north pins are on M5 at a pitch of 0.528 um, from x = 4.1 um to
+x = 294.0 um. The 41 west pins are on M4 at a pitch of 1.872 um, from
+y = 40.6 um to y = 115.5 um. No pin lies on a reserved M6 or M7 track, and the
+south and east edges have no pins.
 
 Every fourth M6 and M7 track over the block is left free for the encoder
 top's frame-store buses, which may cross it anywhere. Clock nets above the
@@ -115,12 +154,12 @@ leaf buffers use M6 and M7 only, signals M2 to M7, and power M8 and M9.
 5 Power
 =======
 
-VDD and VSS are pins on the M9 straps (1.6 um every 24 um for each net), which
-the top's grid joins. The SRAMs draw 46 mW in all, and the logic's power comes
-from the power analysis of the workload run, recorded in doc/plan.rst,
-section 7.2. The block holds its static drop within 2% of each rail from its
-M9 pins, so the top's grid must add its own drop to that in its share of the
-chip's budget.
+VDD and VSS are pins on the M9 straps (1.6 um wide, every 20.48 um for each
+net), which the top's grid joins. The SRAMs draw 46 mW in all. The logic's
+power and the block's static drop have not yet been measured, and are to be
+recorded in *Organetto-TQ specification*, section 7.2. The block is designed to
+hold its static drop within 2% of each rail from its M9 pins, and the top's
+grid adds its own drop to that in its share of the chip's budget.
 
 
 6 Hand-off views

@@ -9,7 +9,7 @@ Organetto-TQ interface
 This document gives what is seen at the ports and registers of
 ``organetto_tq``, with the outcome wherever two requests can meet on one
 address or resource. The arithmetic behind the levels and pixels is given in
-doc/plan.rst, section 2.
+*Organetto-TQ specification*, section 2.
 
 
 1 Ports
@@ -64,8 +64,10 @@ never waits for ready. Each link has a forward and a backward register slice
 under its pins, so no output of the block depends combinationally on an input.
 
 While a domain is in reset, every valid and ready output of that domain is
-low. ``in_ready`` is also low until the lane tables are filled after a clk
-reset (doc/plan.rst, section 5.3).
+low, because each is gated by the domain's synchronized reset. ``in_ready`` is
+also gated by a flop that follows tables-ready one cycle later, so it stays low
+until the lane tables are filled after a clk reset, 2,118 cycles after
+``rst_n`` is released (*Organetto-TQ specification*, section 5.3).
 
 
 3 Row links
@@ -127,8 +129,8 @@ Bits       Field
 Level row k carries column k of the coefficient block. Field i holds the level
 at vertical frequency i and horizontal frequency k, that is position (i, k).
 Each block sends level rows 0 to 7 in order, blocks in issue order. The levels
-are the ones after saturation and after the 18-bit rule (doc/plan.rst,
-section 2.5), so they are the levels that were reconstructed.
+are the ones after saturation and after the 18-bit rule (*Organetto-TQ
+specification*, section 2.5), so they are the levels that were reconstructed.
 
 ``rec_`` and ``lvl_`` are independent. Either may run ahead of the other by up
 to the blocks that the lanes hold.
@@ -143,36 +145,59 @@ to the blocks that the lanes hold.
 The line holds up to 8,192 pixels of the bottom row of the last macroblock row.
 Word address a covers line pixels 12a to 12a + 11, with pixel 12a + i in bits
 10i + 9 to 10i of ``nbr_rsp_data``. Addresses 0 to 682 are stored in three
-banks of 256 words (bank a[9:8]). Addresses 683 to 1023 read as zero. Pixels
-8,192 to 8,195 of word 682 are never written.
+banks of 256 words (bank a[9:8]). Addresses 683 to 1023 read as zero.
 
 4.2 Writes
 ----------
 
-Each context keeps a line column, in units of 8 pixels (0 to 1023). Row 7 of
-a block whose first bit is set sets its context's column to 0 before its own
-write. Row 7 of a lower block is written at line pixels 8 col to 8 col + 7 of
-its context's column col, which then advances by one and wraps from 1023 to 0.
-The write is handed to the line store when the row enters the ``rec_`` output
-slice. Writes take effect in issue order, and two writes that share a word both
-land with all their pixels.
+Each context keeps a line column, in units of 8 pixels (0 to 1023). Row 7 of a
+lower block is written at line pixels 8 col to 8 col + 7 of its context's
+column col, which then advances by one and wraps from 1023 to 0. A block whose
+first bit is set sets its context's column to 0 before any write of its own,
+so the rules combine as given in the following table.
 
-The line store's SRAMs are not reset. A word that has not been written since
-power-up reads undefined pixels, and a clk reset leaves written words as they
-are.
+=====  =====  ===================================================
+First  Lower  Effect of the block's row 7
+=====  =====  ===================================================
+0      0      none
+0      1      written at the column, column advances by one
+1      0      column set to 0, nothing written
+1      1      written at column 0, column left at 1
+=====  =====  ===================================================
+
+A write covers one word, or two words when its 8 pixels straddle a word
+boundary. It is handed to the line store when the row enters the ``rec_``
+output slice, and its last SRAM write follows 5 cycles later for one word and
+6 cycles later for two. Writes take effect in issue order, and two writes that
+share a word both land with all their pixels. Every write sets bits 127 to 120
+of its word to 0, and a write to word 682 sets pixels 8,192 to 8,195 to 0.
+
+A clk reset sets every column to 0. The line store's SRAMs are not reset, so a
+word that has not been written since power-up reads undefined pixels, and a
+clk reset leaves written words as they are.
 
 4.3 Reads
 ---------
 
-A read is accepted only when a response slot is free for it, so an accepted
-read never waits on ``nbr_rsp_ready`` to enter the line store, and line writes
-never wait on reads. Responses leave in request order, each with the context
-of its request. The response latency depends on line writes to the same bank
-and is not fixed.
+The line store has 4 response slots. A read is accepted while fewer than 4
+reads are outstanding, a read being outstanding from its acceptance until it
+passes into the response output slice. An accepted read therefore never waits
+on ``nbr_rsp_ready`` to enter the line store, and line writes never wait on
+reads. With ``nbr_rsp_ready`` held low, up to 6 reads are accepted, the 4 slots
+and the two stages of the response slices. Addresses 683 to 1023 return 0
+without an SRAM access, in order with the other reads, and take a slot like
+them.
 
-A read accepted in a cycle after the ``rec_`` transfer of a lower block's row 7
-returns that row's pixels. For a read accepted earlier the order is free, and
-the word returns either wholly without or wholly with that write.
+Responses leave in request order, each with the context of its request. A read
+accepted at edge t has ``nbr_rsp_valid`` high after edge t + 5, and with
+``nbr_rsp_ready`` high its response is taken at edge t + 6. Line writes go
+first, so a read waits while a line write is queued or in progress, and its
+response is later by that wait.
+
+A read accepted at or after the edge of the ``rec_`` transfer of a lower
+block's row 7 returns that row's pixels. For a read accepted before that edge
+the order is free, and the word returns either wholly without or wholly with
+that write, never with part of it.
 
 
 5 Register ring
@@ -212,9 +237,15 @@ with byte 0 set to the request's source, byte 1 to 8'h54, operation 4, 5 or 6,
 the same context and address, and byte 4 set to the read data, or to the
 written data for operations 4 and 6. Every other frame, including answers and
 reserved operations addressed to 8'h54, passes unchanged, byte for byte. The
-ring stage forwards one byte per ``ring_clk`` cycle while ``ring_out_ready`` is
-high, and never waits on the clk domain. The context of a frame is only
-returned in its answer, because the tables are shared by all 32 contexts.
+context of a frame is only returned in its answer, because the tables are
+shared by all 32 contexts.
+
+The ring stage stores each frame whole and then forwards it. Byte 0 of a frame
+leaves 3 ``ring_clk`` cycles after the frame's last byte is accepted, 7 cycles
+after its first byte was accepted when the bytes come at full rate. The stage
+sustains one byte per cycle in and out while ``ring_out_ready`` is high, and
+never waits on the clk domain. A register write takes effect at the ring edge
+after its byte 4 is accepted at the pins.
 
 5.2 Registers
 -------------
@@ -235,18 +266,27 @@ The status register has the following bits.
 =====  =============  ============================================================
 Bit    Name           Meaning
 =====  =============  ============================================================
-0      pending        a commit has been written and the tables are not yet built
+0      pending        a commit has been accepted and its acknowledge has not yet
+                      been seen
 1      error          sticky, a list or commit write was refused, or a clk reset
                       cancelled a pending commit
 2      tables_ready   the clk domain is out of reset and its tables are filled
+                      (synchronized copy)
 7:3    none           read as 0
 =====  =============  ============================================================
+
+Pending is the commit request itself. It is set when a commit is accepted, and
+cleared when the acknowledge is seen or when tables_ready falls while pending
+is set. If a set and a clear of error meet in one cycle, the set wins.
 
 A list or commit write is refused (operation 6) and sets error in any of
 these cases:
 
 - pending is 1,
+- the synchronized acknowledge is still high, which lasts at most 3
+  ``ring_clk`` cycles after pending clears,
 - tables_ready is 0,
+- a ring reset has ended and the shadow is not yet reloaded with 16,
 - a list write has data 0.
 
 A refused write changes no list entry and starts no commit. A read of list n
@@ -281,10 +321,13 @@ n    +0   +1   +2   +3   +4   +5   +6   +7
 ========
 
 A write to the commit register that is not refused sets pending and hands the
-whole shadow list to the clk domain in one crossing. The clk domain then holds
-``in_ready`` low at the next block boundary, waits until every block already
-accepted has read its table words, builds the 192 table words from the copied
-list, and lets input resume. Pending clears once the handshake has completed.
+whole shadow list to the clk domain in one crossing. The clk domain copies the
+list, stops ``in_`` at the next block boundary, waits until every block already
+accepted has read its table words, builds the 192 table words from the copy,
+and lets input resume. Pending clears once the acknowledge has been seen. The
+top-level bench measures about 1,770 ns from the commit write to the end of the
+crossing, of which ``in_`` is stopped for the drain and 2,114 ``clk`` cycles of
+table building.
 
 Every block uses exactly one list. Blocks accepted before the hold use the old
 list and later blocks the new one, so the blocks using the old list come first
@@ -298,63 +341,72 @@ in issue order. The hold delays no block in flight. It stops ``in_`` only, and
 7.1 Each reset
 --------------
 
-Each reset must be held low for at least 50 ns with both clocks running. What
-each reset does is given in the following table.
+Each reset must be held low for at least 50 ns with both clocks running, which
+is 5 ``ring_clk`` and 70 ``clk`` periods. The logic needs one rising edge of
+the synchronized reset in its own clock, and the rest of the 50 ns covers every
+synchronizer and handshake. What each reset does outside a commit is given in
+the following table.
 
-=====================  =====================================================  =====================================================
-State                  ``rst_n`` alone                                        ``ring_rst_n`` alone
-=====================  =====================================================  =====================================================
-clk ports              valid and ready low, rows in flight and queued reads   unaffected
-                       discarded
-ring ports             unaffected                                             valid and ready low, a frame in progress discarded
-lane tables            rebuilt from the flat list after release               unchanged, or completed from a copy already taken
-shadow list            unchanged                                              reloaded with 16 once the clk side has let go
-line columns           all set to 0                                           unaffected
-line words             kept                                                   unaffected
-status pending         cleared through tables_ready                           cleared
-status error           set if a commit was pending                            cleared
-status tables_ready    0 until the rebuild after release ends                 resynchronized, 1 if the tables are filled
-=====================  =====================================================  =====================================================
+=====================  ===========================================  ===========================================
+State                  ``rst_n`` alone                              ``ring_rst_n`` alone
+=====================  ===========================================  ===========================================
+clk ports              valid and ready low, rows in flight and      unaffected
+                       queued reads discarded
+ring ports             unaffected                                   valid and ready low, partial frames
+                                                                    dropped
+lane tables            flat list, built after release               unchanged
+shadow list            unchanged                                    reloaded with 16
+line columns           all set to 0                                 unaffected
+line words             kept                                         unaffected
+status pending         0                                            0
+status error           unchanged                                    0
+status tables_ready    0 for the 2,115 cycles of the build, list    resynchronized, 1 if the tables are
+                       and commit writes refused meanwhile          filled
+=====================  ===========================================  ===========================================
 
-When both resets are asserted together, every state is as after power-up: the
+When both resets are asserted together, every state is as after power-up. The
 lane tables and the shadow hold the flat list, pending and error are 0, and
 tables_ready rises once the tables are filled.
 
-7.2 Cases
----------
+7.2 Resets during a commit
+--------------------------
 
-The following cases have fixed outcomes.
+A commit passes through the phases given in the following table, which gives
+the outcome of each reset alone in each phase. The request is pending, and the
+acknowledge is raised by the clk side when the tables are built.
 
-Ring reset during a table rebuild
-    The clk side copies the shadow in the first cycle that it sees the
-    synchronized request, and the ring side reloads the shadow only once the
-    synchronized acknowledge is low, so a commit whose copy was taken completes
-    and its list is applied whole. A commit whose frame was still being
-    received or answered when the reset came is applied whole or not at all,
-    and which of the two is free. After the reset, pending and error read 0, the
-    shadow reads 16 everywhere, and the lane tables hold the committed list.
-    A host that needs the lane tables known after a ring reset writes the list
-    and commits again.
+===============================  ============================================  ============================================
+Phase                            ``ring_rst_n`` alone                          ``rst_n`` alone
+===============================  ============================================  ============================================
+request high, copy not yet       the copy is still taken and the list is       cancelled, error 1, pending 0, tables flat
+taken                            applied whole, no acknowledge, shadow 16
+input held or tables being       the build completes with the copy and the     cancelled, error 1, tables flat, the hold
+built                            list is applied whole, no acknowledge,        is released
+                                 pending and error 0, shadow 16
+acknowledge high, not yet seen   the list is applied, the acknowledge drops    either reported done (error 0) or
+by the ring side                 once the request is low                       cancelled (error 1), tables flat
+pending cleared, acknowledge     the list is applied, the acknowledge drops    done, error 0, tables flat
+still high
+===============================  ============================================  ============================================
 
-Clk reset during a pending commit
-    The commit is discarded and the lane tables return to the flat list. The
-    ring side sees tables_ready fall while pending is set, clears pending and
-    sets error. The shadow keeps the host's list, so a commit written once
-    tables_ready is 1 again applies it.
+After a ring reset the clk side finishes a build that it has started and
+raises no acknowledge for it. A new commit can be accepted at once, and the
+clk side takes its copy once the earlier build ends. After a clk reset the
+shadow keeps the host's list, so a commit written once tables_ready is 1 again
+applies it.
 
-Ring reset in mid-frame
-    The block drops the part of the frame that it holds and, after release,
-    takes the next byte as byte 0 of a frame. Frames have no start marker, so
-    every ring node and the host's frame sender must be reset together by the
-    chip's ring reset, and traffic restarts at byte 0. A ring reset of this
-    block alone is not supported while frames are in flight.
+7.3 Ring reset and frames
+-------------------------
 
-18-bit overflow of a dequantized coefficient
-    Handled in the arithmetic, not by a reset. The level is reduced by one in
-    magnitude, and the reduced level is the one sent at ``lvl_``
-    (doc/plan.rst, section 2.5).
+A ring reset drops a partial input frame, and bytes held in the input slices
+are lost. A frame whose byte 4 has been taken by the ring stage has its effect,
+so a commit in it is applied, but its answer may be lost or cut short. Frames
+have no start marker, so after release the block takes the next byte as byte 0
+of a frame. Every ring node and the host's frame sender must therefore be reset
+together, and traffic restarts at byte 0. A ring reset of this block alone
+while frames are in flight is not supported.
 
-7.3 First cycles after a reset
+7.4 First cycles after a reset
 ------------------------------
 
 The first transfer after a reset is accepted in the first cycle that the
@@ -372,24 +424,29 @@ resource is given in the following table.
 ========================================  ==============================================================
 Requests                                  Outcome
 ========================================  ==============================================================
-line write and read of the same word      read accepted after the ``rec_`` transfer of the row 7 sees
-                                          the write, earlier reads see the whole word before or after it
+line write and read of the same word      a read accepted at or after the edge of the ``rec_`` transfer
+                                          of the row 7 sees the write, an earlier read sees the whole
+                                          word before or after it
 two line writes to one word               both land, in issue order
-line write and read in one bank, one      the write and the read both complete, responses keep request
-cycle                                     order, the read may take longer
+line write and read in one bank, one      the write goes first, the read waits for it, responses keep
+cycle                                     request order
 two contexts writing one word             both land, in issue order
 commit and blocks in flight               blocks in flight use the old list, later blocks the new one
 commit and ``in_`` traffic                ``in_ready`` low from the next block boundary until the tables
                                           are built
 list write during a pending commit        refused, error set, shadow unchanged
 commit write during a pending commit      refused, error set, the pending commit goes on
+list or commit write while the            refused, error set
+acknowledge is still high
 list or commit write while tables_ready   refused, error set
 is 0
 status write and a pending commit         error cleared if bit 1 is set, the commit goes on
+error set and cleared in one cycle        set
 read of list n during a pending commit    returns the shadow, which is the list being committed
 frame for this node and traffic passing   answered in place, other frames pass in order
 clk reset and ring traffic                ring traffic goes on, writes are refused until tables_ready
 ring reset and clk traffic                clk traffic goes on with the tables as committed
+reset during a commit                     section 7.2
 both resets together                      as power-up
 ========================================  ==============================================================
 
@@ -397,8 +454,8 @@ both resets together                      as power-up
 9 Back-pressure
 ===============
 
-A low ready at one output link, with every other ready high, has the following
-effects. No transfer is lost or repeated in any of these cases, and traffic
+A low ready at one output link, with every other ready high, has the
+following effects. No transfer is lost or repeated in any of these cases, and traffic
 resumes at full rate when ready rises.
 
 ``rec_ready`` low
@@ -414,7 +471,8 @@ resumes at full rate when ready rises.
     already started, and line writes and reads go on.
 
 ``nbr_rsp_ready`` low
-    Responses wait, the response slots fill and ``nbr_req_ready`` falls.
+    Responses wait, the 4 response slots fill and ``nbr_req_ready`` falls
+    after 6 reads.
     ``in_``, ``rec_``, ``lvl_`` and line writes are unaffected.
 
 ``ring_out_ready`` low

@@ -9,9 +9,10 @@ Organetto-TQ specification
 Organetto-TQ is the luma 8x8 transform, quantization and reconstruction block
 of an H.264 High 4:2:2 Intra encoder for 10-bit video. It is written in
 SystemVerilog for ASAP7, runs at 1.41 GHz (709 ps) and is implemented as one
-flat level named ``organetto_tq`` of about 85,000 cells and 19 SRAMs. The ports,
-registers and ordering rules are given in doc/interface.rst, and the notes for
-the encoder top in doc/integration.rst.
+flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 it
+synthesizes to 133,897 cells (section 1.4). The ports, registers and ordering
+rules are given in *Organetto-TQ interface*, and the notes for the encoder top
+in *Organetto-TQ integration notes*.
 
 The block produces no bitstream. Entropy coding, prediction and chroma are
 done by other blocks, and chroma's 4x4 path is a separate block.
@@ -57,7 +58,7 @@ Unit             Function                                                    Sto
 port slices      forward and backward register slice on every link           flops
 dispatcher       deals blocks round-robin, holds input during a commit       flops
 lane             residual, forward transform, quantizer, dequantizer,        3 x 64x64 1R1W, 1 x 256x64 1P,
-                 inverse transform, reconstruction and clip                  row and block buffers in flops
+                 inverse transform, reconstruction and clip                  row, level and block buffers
 collector        returns rows in issue order, hands row 7 to the line store  flops
 line store       line columns, read-merge-write of 12-pixel words, reads     3 x 256x128 1P
 ring stage       frame decode, pass-through, answers, status                 flops
@@ -70,19 +71,49 @@ module Protocols.Df (``registerFwd`` and ``registerBwd``). The forward slice
 registers valid and data, and the backward slice registers ready with a skid
 register. Every link has both, placed under its pins.
 
-1.3 Size and throughput
------------------------
+1.3 Throughput and lanes
+------------------------
 
-The size parameter is ``LANES``, planned 4 and accepted from 2 to 4. A lane
-takes one block of 64 samples per 32 cycles, so each lane carries 2 samples
-per cycle and four lanes carry 8 samples per cycle. That is the full rate of
-``in_``, one row per cycle, or 8 x 1.41 GHz = 11.28 Gsample/s.
+A lane takes one block of 64 samples per 32 cycles, so each lane carries
+2 samples per cycle and four lanes carry 8 samples per cycle. That is the full
+rate of ``in_``, one row per cycle, or 8 x 1.41 GHz = 11.28 Gsample/s, and the
+workload run of the top-level bench measures exactly 8.000 samples per cycle.
 
 Luma of 8K (7680 x 4320) at 120 frames per second is 3.98 Gsample/s, and the
 camera's two-pass constant-size encode runs every picture twice, which gives
-7.96 Gsample/s. Four lanes leave 29% of their rate in reserve. Two lanes
-(5.64 Gsample/s) and three lanes (8.46 Gsample/s) are accepted sizes, but only
-four carry the two-pass 8K 120p load with that reserve.
+7.96 Gsample/s. Four lanes leave 29% of their rate in reserve. ``LANES`` is
+accepted from 2 to 4, but the block is built with 4. Three lanes would carry
+6 samples per cycle, below the 8 samples per cycle of the throughput target,
+so the size was not reduced when synthesis came out larger than planned.
+
+1.4 Size
+--------
+
+The plan assumed about 85,000 cells. The synthesized size is given in the
+following table. Run 01 in runs/ is the first synthesis, and run 04 synthesizes
+the present RTL before it places it.
+
+==============================  ===========  ==========  ====================
+Synthesis                       Cells        Registers   Area (um2)
+==============================  ===========  ==========  ====================
+run 01, first RTL               218,697      44,826      40,690
+run 04, reworked lane buffers   133,897      31,468      29,671 (cells 20,039,
+                                                         macros 9,831)
+==============================  ===========  ==========  ====================
+
+The difference is the rework of the lane buffers, whose present sizes are
+given in section 4.3. Each lane now holds 6,296 registers, 3,996 in the forward half and 2,300 in the
+inverse half, and its region in run 04 holds 28,331 cells. About 27,000 of the
+cells are inverters. Every register maps to DFFHQN, because the library's
+other flop, DFFHQx4, has no scan twin, and both DFFHQN and its scan twin SDFH
+have only an inverting output. Synthesis keeps every register in the polarity
+of its RTL source, so most register outputs pass through an inverter.
+
+The planned size is therefore corrected to the measured 134,000 synthesized
+cells. The locked limit of the sign-off configuration is 170,000 cells. The
+sign-off command is stated to fit about 110,000 synthesized cells on one level
+on this machine, so a full sign-off run at this size is a risk that stays open
+until it has completed once.
 
 
 2 Arithmetic
@@ -203,10 +234,13 @@ m      0     1     2     3     4     5
 
 The standard requires d to lie in -131072 to 131071 for 10-bit video. If the
 d of L0 lies outside that range, the level is reduced by one in magnitude
-(L = L0 - sign(L0)) and d is computed again from it. One step always suffices,
-which the reference model checks over every QP, weight, position and
-coefficient in range. The reduced level is the one sent at ``lvl_`` and the
-one reconstructed. Otherwise L = L0.
+(L = L0 - sign(L0)) and d is computed again from it. Otherwise L = L0. The
+reduced level is the one sent at ``lvl_`` and the one reconstructed.
+
+One step always suffices. model/derive_widths.py checks it at every QP,
+weight, class, coefficient magnitude up to the bound of section 2.8 and sign,
+10,571,377,920 cases with ``--every-coefficient``, of which 122,858 need the
+step.
 
 For example, the residual r[v][u] = 1023 p(v) p(u), with
 p = (1, 1, -1, -1, -1, -1, 1, 1), gives c[2][2] = 36,828. At QP 61 with a
@@ -237,124 +271,221 @@ one-dimensional inverse I8 of d0 to d7 is as follows.
 The horizontal pass gives h[v][.] = I8(d[v][.]) for each row v, and the
 vertical pass gives m[.][u] = I8(h[.][u]) for each column u. Every intermediate
 of both passes (e, f, g and h) is kept in 18 bits signed, and a result outside
-that range wraps in two's complement. The standard forbids streams that leave
-this range, and the reference model wraps in the same way, so the RTL and the
-model agree on any input.
+that range wraps in two's complement. The reference model wraps in the same
+way, so the RTL and the model agree on any input. Section 2.9 gives the legal
+inputs that reach the wrap.
 
 2.7 Reconstruction
 ------------------
 
-The residual is res = (m + 32) >> 6, and the reconstructed pixel is
-rec = Clip1(pred + res), clipped to 0 to 1023, as in ITU-T H.264, clause
-8.5.14, picture construction process prior to deblocking filter process.
+The residual is res = (m + 32) >> 6, taken at 19 bits, because m = 131,040 is
+reachable and m + 32 then needs 19 bits. The result lies in -2048 to 2048
+(13 bits signed). The reconstructed pixel is rec = Clip1(pred + res), clipped
+to 0 to 1023, as in ITU-T H.264, clause 8.5.14, picture construction process
+prior to deblocking filter process.
 
 2.8 Widths
 ----------
 
-Each width follows from the input limit of 1023 on the residual. The
-derivation runs as follows.
+Each width follows from the input limit of 1023 on the residual.
+model/derive_widths.py bounds every value by affine arithmetic over the 64
+residuals, checks the bound with interval arithmetic, and finds the input
+block that reaches it. Its results are given in the following table.
 
-1. Without the shifts, each output k of F8 is a fixed combination of the
-   inputs. The sum of the absolute values of its coefficients is its gain
-   g(k), which is 8, 7.75, 6, 7.75, 8, 7.75, 6, 7.75 for k = 0 to 7.
-2. Each ``>>`` rounds toward minus infinity, so it moves a result by less than
-   one unit per shifted term. The row pass bound is therefore
-   1023 g(k) plus at most 2, which gives 8,184 at k = 0 and 4. The row pass
-   output fits 15 bits signed and is stored in 16.
-3. The column pass of a row pass output of at most 8,184 gives at most
-   8 x 8,184 = 65,472 at (0, 0), (0, 4), (4, 0) and (4, 4), and less elsewhere
-   (bound 1023 g(v) g(u) plus the rounding terms). The column output fits
-   17 bits signed and is carried in 18, the width of the dequantizer.
-4. The product of the magnitude of c and MF is at most
-   65,472 x 335,552 < 2^35, and adding f (below 2^26) keeps it within 35 bits
-   before the shift.
-5. The magnitude of L x LS is at most 32,768 x 14,790 < 2^29, and the left
-   shift of up to 4 at QP 60 to 63 takes it to 33 bits before the 18-bit
-   rule.
-6. The inverse intermediates are 18 bits signed by the rule of section 2.6.
+===========================  ====================  ==============  ======================
+Value                        Bound                 Reached         Width in the RTL
+===========================  ====================  ==============  ======================
+residual r                   1,023                 1,023           11 bits signed
+row pass y0 and y4           8,184                 8,184           14 bits signed,
+                                                                   carried in 16
+row pass y2 and y6           6,138                 6,138           14 bits signed
+row pass y1, y3, y5, y7      7,929                 7,929           14 bits signed
+column pass c at (0, 0)      65,472                65,472          18 bits signed
+column pass c at (1, 1)      61,451                61,447          18 bits signed
+column pass c at (2, 2)      36,830                36,828          18 bits signed
+abs(c) x MF + f              13,752,633,685                        34 bits unsigned
+multiplier MF                335,552               335,552         19 bits unsigned
+list weight w                255                   255             8 bits unsigned
+level L                      32,767                                16 bits signed,
+                                                                   saturated
+scale LS                     14,790                14,790          14 bits unsigned
+residual out res             2,048                                 13 bits signed
+===========================  ====================  ==============  ======================
 
-The bounds used in the RTL are summarized in the following table. The exact
-extreme values per output come from the reference model's bound run, which
-evaluates each step over every input in range, and are recorded with it.
+The dequantized value d after the 18-bit rule is bounded per class as given
+in the following table. Every class fits 18 bits signed.
 
-======================  ==================  ==========================
-Value                   Derived bound       Width in the RTL
-======================  ==================  ==========================
-residual r              1,023               11 bits signed
-row pass t              8,184               16 bits signed
-column pass c           65,472 plus         18 bits signed
-                        rounding terms
-multiplier MF           335,552             19 bits unsigned
-list weight w           255                 8 bits unsigned
-level L                 32,767              16 bits signed, saturated
-scale LS                14,790              14 bits unsigned
-dequantized d           131,071             18 bits signed, by rule
-inverse e, f, g, h      131,071             18 bits signed, wrapped
-======================  ==================  ==========================
+=====  =========
+Class  Bound of d
+=====  =========
+0      98,176
+1      78,400
+2      131,040
+3      84,096
+4      117,744
+5      101,088
+=====  =========
+
+2.9 Open case: inverse intermediates beyond 18 bits
+---------------------------------------------------
+
+The 18-bit rule keeps d in range, but it does not keep the inverse
+intermediates in range. A legal scaling list and a legal residual block can
+drive an intermediate of the inverse past 18 bits. The level stream is then
+not conforming, because the standard forbids streams whose inverse leaves the
+range, and the RTL and the reference model both wrap at 18 bits, so their
+reconstruction differs from that of a full-width decoder. The known failing
+blocks are given in the following table.
+
+==================  ======================================  ======================================
+Vector              Block                                   Result
+==================  ======================================  ======================================
+tests/cases/        QP 63, weight 183 at (1, 1) and 255     only level 1 at (1, 1) survives,
+inverse_wrap.hex    elsewhere, residual 1023 times the      d = 73,200, the vertical output at
+                    sign of the (1, 1) basis                (0, 0) is 164,700
+tests/cases/        flat list, QP 62                        g3 of the vertical pass of column 0
+inverse_wrap_flat.                                          is -162,876, the wrapped residual at
+hex                                                         (3, 0) is +1551, and pixel (3, 0)
+                                                            reconstructs as 1023 where a
+                                                            full-width decoder gives 0
+none                default list, QP 56                     an intermediate reaches 135,366
+==================  ======================================  ======================================
+
+A fix needs the level rows of a block held until its inverse has checked the
+range, and a fallback level set for a block that fails. Neither is built. The
+case is open, as recorded in *Organetto-TQ design review*, and the two vectors
+keep the present behaviour under test.
 
 
-3 Lane schedule and latency
-===========================
+3 Lane
+======
 
-3.1 Rates
----------
+3.1 Rates and beat order
+------------------------
 
 A lane receives a block's eight rows in eight consecutive cycles and works at a
-quarter of the link rate. The forward row pass works on four values per cycle
-(one row per 2 cycles), the rate of one 64-bit transpose word. The column
-side works on two coefficients per cycle, the rate of one multiplier table
-word. The 32 beats of a block leave the front in the order b = (u / 2) x 8 + v,
+quarter of the link rate. The forward row pass takes one row per 2 cycles at
+four values per cycle, the rate of one 64-bit transpose word. The column side
+works on two coefficients per cycle, the rate of one multiplier table word.
+The 32 beats of a block leave the column pass in the order b = (u / 2) x 8 + v,
 so beat b carries positions (v, u) and (v, u + 1) with u even, and level rows u
-and u + 1 are complete after the beats of columns u and u + 1. The inverse row
-pass takes one row per 2 cycles, fills a block buffer in flops, and the
-vertical pass emits one reconstructed row per 2 cycles from it.
+and u + 1 are complete after the beats of columns u and u + 1.
 
-The lane's pipeline never stalls in the middle of a block. Every segment starts
-a block only when space is reserved for it downstream, so back-pressure at an
-output stops new blocks at the lane's input and never stops a block in flight.
+The lane never stalls in the middle of a block. Every segment starts a block
+or a column pair only when space is reserved for it downstream, so
+back-pressure at an output stops new work at the lane's input and never stops
+a block in flight.
 
-3.2 Latency
+3.2 Forward half
+----------------
+
+The input buffer holds 4 rows, and its first entry is the lane's input
+register. ``row_ready`` is high while the buffer holds fewer than 4 rows or
+the row pass takes a row in that cycle. A block takes one of the 4 prediction
+slots, with round-robin tags, when its row 0 leaves the buffer.
+
+The forward transpose holds 4 blocks, one per prediction slot. Each block's
+words are read twice, once for each half of a column pair's gather, in row
+order 0, 1, 2, 3, 7, 6, 5, 4. The column pass refills one gather per column
+pair. A pair starts only when all of the following hold:
+
+- 8 cycles have passed since the previous pair started,
+- its 8 transpose reads have been issued,
+- room for its two level rows is reserved in the level buffer,
+- for pair 0, a credit for an inverse-transpose slot of the inverse half is
+  held.
+
+A block may pause between pairs. The quantizer takes three stages. MF is cut
+into slices of 7, 6 and 6 bits, whose partial products are summed with the
+rounding offset and the sign correction as extra rows, and bits 36 to 16 of
+the sum are kept. The third stage shifts by qbits, clamps to 16 bits and forms
+LS = w N8. The dequantizer takes three stages with one multiplier, checks the
+range before the shifter, and applies the 18-bit rule at the end.
+
+The level buffer holds 10 rows, 4 stored pairs and the pair being assembled,
+and one pair is reserved at each pair start. With 8 rows, the collector's
+issue order held each lane to 34.45 cycles per block in the lane bench, and
+10 rows give the full 32.00.
+
+Table writes from the builder are registered in the lane on its free-running
+clock and reach the table one cycle later, and a write wins over a read.
+``quant_idle`` is registered, is 1 in reset, and is low from the acceptance of
+a block's row 0 until that block's last table read (beat 31).
+
+3.3 Inverse half
+----------------
+
+The inverse half has ``BACK_SLOTS`` = 2 inverse-transpose slots. One butterfly
+serves both the horizontal pass and the vertical pass. A row enters the
+butterfly once its right half is written and is stored in the block buffer
+(64 x 18 bits) a cycle later. The vertical pass then takes 9 steps, shifting
+the block buffer one column per step, and the residual ((m + 32) >> 6, kept as
+m >> 6 with bit 5 as the carry, 13 bits) is written back into the buffer.
+Reconstruction reads the prediction from the hold, one half-row word per
+cycle, from vertical step 7 on. A row starts only with an entry of the
+reconstructed-row buffer reserved for it. That buffer has 5 entries, because
+4 gave a period of 40 cycles per block with four lanes. ``slot_release``
+pulses one cycle after row 7's right-half read, and ``pred_release`` one cycle
+after row 7's second prediction word.
+
+3.4 Clock gates
+---------------
+
+Each lane has 11 clock gates, every one with ``scan_en`` on its test enable.
+They are listed in the following table.
+
+==========================  =====  ==========================================
+Gate                        Count  Flops behind it
+==========================  =====  ==========================================
+lane gate                   1      the lane's pipeline
+input buffer                1      the input rows
+column gather               1      the gather of a column pair
+column second stage         1      the second stage of the column pass
+level assembly              1      the level pair being assembled
+level store                 1      the stored level pairs
+reconstructed-row entries   5      one entry of the reconstructed-row buffer
+==========================  =====  ==========================================
+
+The lane gate is enabled in reset, on a held table write, on an arriving row,
+while any block is not yet fully out, and while any slot or credit is not yet
+returned. It runs in reset because every flop behind it takes the synchronous
+reset.
+
+3.5 Latency
 -----------
 
 Latency is counted from the cycle in which a block's row 7 is accepted at
 ``in_`` to the cycle in which its row 7 is presented at ``rec_``, and must not
-exceed 120 cycles without back-pressure. The budget is split as follows. The
-3 cycles before the lane are the input slices and the dispatcher's register,
-and the 5 cycles after it are the collector's register, the registered hop to
-the output slices and the output slices.
+exceed 120 cycles without back-pressure. The top-level bench measures 97
+cycles for the worst block of every run without back-pressure. The lane alone
+measures 94 cycles in the lane bench, from row 7 at its input to row 7 taken
+at its output, and 93 cycles between the same two transfers in the workload
+run of the top-level bench. The following table splits the 97 cycles of that
+run as the RTL takes them. Each time is the cycle of the event after row 7
+was accepted at ``in_``.
 
-==========================================================  ======  ============
-Segment                                                     Cycles  Running total
-==========================================================  ======  ============
-``in_`` to the lane's input slice                           3       3
-lane, from row 7 at its input slice to row 7 at its         108     111
-output slice (at most)
-lane output to ``rec_``                                     5       116
-spare for wire stages that placement asks for               4       120
-==========================================================  ======  ============
+==========================================================  ======  ======
+Step                                                        Cycles  At
+==========================================================  ======  ======
+``in_`` forward slice, dispatcher output register           2       2
+row 7 waits in the input buffer (rows 3 to 6 ahead of it)   8       10
+forward row pass, two transpose writes of row 7             3       13
+transpose read of row 7, gather, table read, first beat     8       21
+column pass, beats 1 to 31 at one per cycle                 31      52
+quantizer                                                   3       55
+dequantizer, last coefficient leaves the forward half       3       58
+horizontal pass of rows 2 to 7, one per 2 cycles, row 7     11      69
+stored in the block buffer
+vertical pass, 9 steps                                      9       78
+residual lands, prediction added, row 0 offered             3       81
+rows 0 to 7 at one per 2 cycles, row 7 taken by the         14      95
+collector
+collector forward slice, output forward slice, at ``rec_``  2       97
+==========================================================  ======  ======
 
-Within the lane, the planned steps are as follows. The count of each step as
-built is measured in the RTL simulation, and the figure that binds is the
-bench's measured latency (section 10).
-
-==========================================================  ======  ============
-Step                                                        Cycles  Running total
-==========================================================  ======  ============
-lane input register                                         1       1
-forward row pass of row 7 (rows drain one per 2 cycles)     14      15
-forward transpose write and read                            2       17
-column pass, 8 columns at 2 coefficients per cycle          34      51
-quantizer (table word, multiply with offset, shift,         6       57
-saturate)
-dequantizer (scale, multiply, shift, 18-bit rule)           4       61
-inverse transpose write and read                            2       63
-inverse row pass, one row per 2 cycles                      18      81
-vertical pass from the block buffer, one row per 2 cycles   18      99
-reconstruction, clip, output buffer                         3       102
-==========================================================  ======  ============
-
-The 6 cycles between 102 and the lane's 108 are kept for pipeline stages that
-the stage budget of section 8 asks for.
+The forward half takes 56 cycles of this (rows 2 to 7 of the table), the
+same as in the lane bench. The 23 cycles left below the bound are kept for
+wire stages that placement or the clock tree may ask for.
 
 
 4 Memories and buffers
@@ -383,7 +514,7 @@ neighbor line         fakeram_256x128     3       12 line pixels
 
 The multiplier table word at address m x 32 + b, with b = (u / 2) x 8 + v and
 u even, holds positions (v, u) and (v, u + 1) of QP mod 6 = m. The table uses
-192 of its 256 words.
+192 of its 256 words. Its fields are given in the following table.
 
 ========  ================
 Bits      Field
@@ -397,9 +528,7 @@ Bits      Field
 
 The prediction hold word at address tag x 16 + v x 2 + h holds prediction
 pixels 4h to 4h + 3 of row v of the block held in slot tag, with pixel 4h + i
-in bits 10i + 9 to 10i and bits 63 to 40 zero. A lane holds up to 4 blocks
-(tags 0 to 3), allocated in turn when a block's row 0 is accepted and freed
-once its reconstruction has read them.
+in bits 10i + 9 to 10i and bits 63 to 40 zero.
 
 The forward transpose word holds t[v][4h] to t[v][4h + 3], with value i in
 bits 16i + 15 to 16i. The column pass reads columns 4h to 4h + 3 from the
@@ -408,8 +537,7 @@ eight words of one h.
 The inverse transpose word at address slot x 16 + v x 2 + h holds the low
 16 bits of d[v][4h] to d[v][4h + 3], written with the bit mask of the two
 coefficients of one beat. Bits 17 and 16 of every coefficient are kept in
-flops beside it. Two block slots give the back of the lane room for one block
-being written while the previous one is read.
+flops beside it.
 
 The neighbor-line word at address a holds line pixels 12a to 12a + 11, with
 pixel 12a + i in bits 10i + 9 to 10i and bits 127 to 120 zero. The bank is
@@ -419,26 +547,26 @@ words hold 8,196 pixels, which covers the 8,192 of the widest line.
 4.3 Flop buffers
 ----------------
 
-The buffers held in flops and their sizes are given in the following table.
-Input and output buffers cover the quarter-rate lane against the full-rate
-links, and the level buffer covers the collector's issue order.
+The buffers held in flops are given in the following table. The input and
+output buffers cover the quarter-rate lane against the full-rate links and the
+collector's issue order.
 
-=======================  ======================  ==================================
-Buffer                   Size                    Reason
-=======================  ======================  ==================================
-lane input rows          4 rows of 160 bits      8 rows arrive in 8 cycles and
-                                                 drain one per 2 cycles
-lane reconstructed rows  4 rows                  collector takes one lane at a time
-lane level rows          6 rows                  level rows finish in pairs
-inverse block buffer     64 x 18 bits            vertical pass after the row pass
-inverse transpose top    2 slots x 64 x 2 bits   upper bits of the 18-bit values
-line write queue         rows of lower blocks    writes never wait on reads
-read response slots      one per read            reads never wait on the response
-                         outstanding
-=======================  ======================  ==================================
-
-The depth of the line write queue and the number of read response slots are
-set in the line store's RTL and are recorded here with the first synthesis.
+=============================  =======================  ==================================
+Buffer                         Size                     Reason
+=============================  =======================  ==================================
+lane input rows                4 rows of 160 bits,      8 rows arrive in 8 cycles and
+                               the first is the lane's  drain one per 2 cycles
+                               input register
+lane level rows                10 rows (4 pairs and     the collector takes one lane's
+                               1 pair in assembly)      8 rows at a time
+lane reconstructed rows        5 entries                the same, 4 gave 40 cycles per
+                                                        block
+inverse block buffer           64 x 18 bits             vertical pass after the row pass
+inverse transpose top bits     2 slots x 64 x 2 bits    upper bits of the 18-bit values
+line write queue               1 entry                  row 7s are at least 8 cycles apart
+                                                        and a write takes at most 5
+read response slots            4                        reads never wait on the response
+=============================  =======================  ==================================
 
 
 5 Clocks, resets and modes
@@ -459,23 +587,25 @@ Clock         Period    Logic
 
 Uncertainty is 21 ps for setup and 8 ps for hold in every mode. Main-clock
 skew is at most 60 ps, measured over every sink of ``clk``, SRAM clock pins
-included. Each lane has one clock gate, enabled while a block is in flight in
-the lane or a table is written, with ``scan_en`` on its test enable.
+included. The lane clock gates are described in section 3.4.
 
-The clocks meet at the following crossings, and nowhere else.
+The clocks meet at the following crossings, and nowhere else. The instances
+are those of ``u_scaling_list`` and the top.
 
-=====================  ==============  ======================================
-Signal                 Direction       Scheme
-=====================  ==============  ======================================
-commit request         ring to clk     two-flop synchronizer
-commit acknowledge     clk to ring     two-flop synchronizer
-tables ready           clk to ring     two-flop synchronizer
-shadow list, 64 x 8    ring to clk     held data, copied on the synchronized
-                                       request
-``rst_n``              outside to clk  reset synchronizer
-``ring_rst_n``         outside to      reset synchronizer
-                       ring_clk
-=====================  ==============  ======================================
+=========================  ==============  ====================================  ===============================
+Signal                     Direction       Scheme                                Instance
+=========================  ==============  ====================================  ===============================
+commit request             ring to clk     two-flop synchronizer                 u_commit_crossing.
+                                                                                 u_request_sync
+commit acknowledge,        clk to ring     two-flop synchronizer, two bits       u_list_registers.
+tables ready                                                                     u_return_sync
+shadow list, 64 x 8        ring to clk     held data, copied into the clk-side   u_commit_crossing
+                                           weights in the idle state on the
+                                           synchronized request
+``rst_n``                  outside to clk  reset synchronizer                    u_reset_sync
+``ring_rst_n``             outside to      reset synchronizer                    u_ring_reset_sync
+                           ring_clk
+=========================  ==============  ====================================  ===============================
 
 5.2 Resets
 ----------
@@ -487,48 +617,58 @@ reset. While a domain is in reset, every ready and valid output of it is low,
 so no port accepts or offers a transfer.
 
 The minimum length of each reset is 50 ns, for ``rst_n`` and ``ring_rst_n``
-alike, with both clocks running. That is five ``ring_clk`` periods, used as
-follows: one for the phase of the assertion against the clock, one for the
-synchronous clear of the ring flops, two to flush the acknowledge and
-tables-ready synchronizers so that the ring side sees current values at
-release, and one in hand. The same 50 ns is 70 ``clk`` periods, far more than
-the clk side needs, and covers the ring side's view of a clk reset through the
-tables-ready synchronizer.
+alike, with both clocks running. The logic itself needs one rising edge of the
+synchronized reset in its own clock. The 50 ns, which is 5 ``ring_clk``
+periods and 70 ``clk`` periods, also covers the phase of the assertion against
+each clock and the flush of the acknowledge and tables-ready synchronizers, so
+that each side sees current values at release.
 
-What each reset does, alone and together, is specified in doc/interface.rst,
-section 7. In short, a clk reset returns the lane tables to the flat list and
-cancels a pending commit, and a ring reset returns the shadow list to flat and
-leaves the lane tables as committed.
+What each reset does, alone and together and in each phase of a commit, is
+specified in *Organetto-TQ interface*, section 7. In short, a clk reset returns
+the lane tables to the flat list and cancels a pending commit, and a ring
+reset returns the shadow list to flat and leaves the lane tables as committed.
 
 5.3 Reset to ready
 ------------------
 
 After ``rst_n`` is released, the table builder fills every lane's table from
 the flat list (w = 16), and ``in_ready`` stays low until the last word is
-written. The time from the release to the first cycle with ``in_ready`` high is
-the synchronizer's 2 cycles, the 192 table writes and the builder's pipeline,
-about 200 ``clk`` cycles as planned. The exact figure comes from the bench's
-resets run and is recorded here with it. The other clk ports (``rec_``,
-``lvl_``, ``nbr_req_``, ``nbr_rsp_``) are ready 3 cycles after the release.
-The ring ports are ready 3 ``ring_clk`` cycles after ``ring_rst_n`` is
-released.
+written. The builder does not raise ``hold_request`` for this fill, because
+the low tables-ready already holds ``in_ready`` low. From the release of the
+synchronized reset to tables-ready the fill takes 2,115 ``clk`` cycles. The
+top-level bench measures 2,118 cycles from the release of ``rst_n`` at the
+port to the first cycle with ``in_ready`` high, which adds the reset
+synchronizer and the flop that takes tables-ready to ``in_ready``. The other ports of each domain are ready as soon as its reset
+synchronizer has released.
 
 5.4 Scaling-list commit
 -----------------------
 
 Ring writes load a 64-entry shadow list in the ring domain. A write to the
-commit register starts one crossing to the clk domain, with a four-phase
-request and acknowledge. On the synchronized request the clk side copies the
-whole shadow into its own registers, asks the dispatcher to hold, waits until
-every lane has finished the table reads of its blocks in flight, writes the 192
-table words to every lane at once, and only then raises the acknowledge. The
-ring side clears pending once the acknowledge has been seen and the request
-dropped. The shadow is not written while the request or the synchronized
-acknowledge is high, so the clk side reads held data.
+commit register sets the request flop, which is the pending bit, and starts one
+four-phase crossing to the clk domain. The clk side copies the whole shadow
+into its own weights 2 to 3 ``clk`` cycles after the request rises, and raises
+``hold_request`` at the same time. The dispatcher stops at the next block
+boundary. ``hold_granted`` rises once its links have been empty for 3 cycles
+and a registered copy of every lane's ``quant_idle`` is high, and it falls one
+cycle after ``hold_request`` falls.
+
+The builder has two dividers and takes 11 cycles per table word (one load and
+ten radix-4 steps), so its 192 words take 2,114 cycles from the grant to the
+last write, and they are written to every lane at once. ``hold_request`` falls
+at the edge after the last table write, and the acknowledge rises at the same
+edge. The ring side clears the request, which is the pending bit, when it sees
+the acknowledge, and the clk side then drops the acknowledge. The shadow is not written while the request or the synchronized
+acknowledge is high, so the clk side reads held data. The top-level bench
+measures about 1,770 ns from the commit write to the end of the crossing.
 
 Blocks accepted before the hold use the old list, and every later block the
-new one. No block uses a mix. The hold lasts for the drain of the blocks in
-flight and the 192 writes. Its length is measured in the bench's commit run.
+new one. No block uses a mix. ``in_`` is held for the drain of the blocks in
+flight and the 2,114 build cycles, which take 1.5 us.
+
+After a ring reset the clk side finishes a build that it has started and
+raises no acknowledge for it. A new commit can then be accepted at once, and
+the clk side takes its copy once the earlier build ends.
 
 5.5 Modes
 ---------
@@ -544,21 +684,22 @@ clocks run at 10 ns. In ``func``, ``scan_en`` is 0.
 -----------
 
 The outline is a rectangle of aspect 2:1 at 63% utilization, with utilization
-taken as the area of standard cells and macros over the core area. For a cell
-area A, the core area is (A + 9,831 um2) / 0.63, its width is the square root
-of twice that, and its height half the width.
+taken as the area of standard cells and macros over the core area. For a
+synthesized cell area A, the core area is (A + 9,831 um2) / 0.63, its width is
+the square root of twice that, rounded up to a site, and its height half the
+width, rounded to a row. The floorplan script computes this from the netlist.
 
-The first estimate of A is 14,000 um2, most of it 22,000 to 28,000 scan flops
-at about 0.365 um2 each. It gives a core of 37,828 um2, 275.1 um by 137.5 um.
-The measured area of the first synthesis replaces this estimate, and the
-outline is recomputed from it by the same rule.
+Run 04 in runs/ synthesized 20,039 um2 of cells, which gives a core of 308.0 um
+by 153.9 um (307.962 by 153.900) at 0.630. The core margin is 2.16 um on each
+side, so the die is 312.3 um by 158.2 um.
 
 6.2 Macros
 ----------
 
 The macros, their sizes and their pins are given in the following table. Every
-signal and supply pin of these macros lies on M4 along the west edge in
-orientation N, and the macros block M1 to M4 only, so M5 to M7 route over them.
+signal and supply pin of these macros lies on M4 along one side edge, the west
+edge in orientation N and the east edge in FN, and the macros block M1 to M4
+only, so M5 to M7 route over them.
 
 ==================  =====  ==============  ==========  ===========  ===========
 Macro               Count  Size (um)       Area (um2)  Signal pins  Total (um2)
@@ -584,46 +725,48 @@ The arrangement follows the data flow, as sketched below.
      |           |           |           |           |                   |
      | 4 SRAMs   | 4 SRAMs   | 4 SRAMs   | 4 SRAMs   |  3 x 256x128      |
      +-------------------------------------------------------------------+
-     west edge: clk, ring_clk, rst_n, ring_rst_n, ring_in_, ring_out_, scan_
+     west edge: clk, rst_n, ring_clk, ring_rst_n, ring_in_, ring_out_, scan_
 
-The link slices sit directly under their pins on the north edge. The collector
-reaches the level and reconstructed-row slices through a registered hop. Each
-lane is a column, with its four SRAMs flush with the south edge and its logic
-above them, kept in a soft region so that it stays between its part of the
-dispatcher and collector buses and its SRAMs. The three line SRAMs are flush
-with the south and east edges. Every macro is in orientation N or FN, so its
-pins face the logic that uses them.
+The link slices sit under their pins on the north edge, and the collector
+reaches the level slices through a registered hop. The three line SRAMs stand
+side by side against the east edge, flush with the south edge, in orientation
+N with their pins facing west, each with a 4.32 um channel on its pin side.
+They take 63.12 um of the width.
+
+The lanes share the remaining 244.8 um at a pitch of 61.18 um. Each lane's four
+SRAMs are flush with the south edge as two facing pairs, so that every pin
+edge faces a channel inside the lane:
+
+::
+
+    regfile FN | channel | regfile N    regfile FN | channel | table N
+
+Each lane's logic is guided into its column above its SRAMs by a region
+120.3 um tall. The regions guide global placement only and are removed before
+repair, because repair buffers join no region.
 
 6.4 Pin channels
 ----------------
 
-A channel in front of each macro's pin edge is kept free of cells. Wires leave
-the pins on M4, climb in the channel, and run north on M3, M5 and M7 in the
-channel and on M5 and M7 over the macro. The free vertical tracks per um are
-27.8 on M3, 20.8 on M5 and 11.7 on M7 (three quarters of 15.6, because every
-fourth M7 track is reserved). The channel is made wide enough that half of
-those tracks carry every signal pin, and at least 2 um wide for the pin vias.
-
-=================  ===========  ===================================  =========
-Macro              Signal pins  Tracks over the macro, at half        Channel
-=================  ===========  ===================================  =========
-fakeregfile_64x64  208          136                                  2.4 um
-fakeram_256x64     139          272                                  2.0 um
-fakeram_256x128    267          272                                  2.0 um
-=================  ===========  ===================================  =========
-
-The 19 macros take 217.4 um of the south edge and their channels 42.8 um, so
-the row needs 260.2 um of the 275.1 um of the estimated core. Each lane column
-is about 54.7 um wide, and the line store's column about 56.2 um.
+Each SRAM pin rises to M5 in the channel beside its pin edge, with a via on
+every second M4 track of one M5 column, and its wire then leaves north in the
+channel or over the macro on M5 and above. Half of the M5 tracks in a channel
+are given to these escapes. On that rule one M5 column serves the pins of each
+macro, so the channel width is set by the 4.32 um minimum, which leaves room
+for the SRAM output registers and the hold buffers of the SRAM inputs next to
+the pins. The lane pitch leaves 10.7 um per lane beyond the SRAMs and the
+minimum channels, and the spare is split between the two channels, which are
+9.67 um each in run 04.
 
 6.5 Pins
 --------
 
-The link pins sit on the north edge in the order rows in, reconstructed rows,
-read port, levels, from west to east, on M5 and M7. The clocks, resets, ring
-links and scan ports sit on the west edge on M4 and M6. No pin sits on a
-reserved M6 or M7 track. The order within each group is given in
-doc/integration.rst, section 4.
+The link pins sit on the north edge on M5 at a pitch of 0.528 um, from x =
+4.1 um to x = 294.0 um, in the order rows in, reconstructed rows, read port,
+levels. The clocks, resets, ring links and scan ports sit on the west edge on
+M4 at a pitch of 1.872 um over the middle half of its height. No pin sits on
+a reserved track. The order within each group is given in *Organetto-TQ
+integration notes*, section 4.
 
 6.6 Technology rules
 --------------------
@@ -637,9 +780,28 @@ only tighten it.
 - Every fourth M6 and M7 track is reserved for the encoder top's frame-store
   buses, which cross the block.
 
-Signals route on M2 to M7, and M8 and M9 carry power only. The padding thins
-the placement in the butterfly logic, which the soft regions of the lanes
-allow for.
+Signals route on M2 to M7, and M8 and M9 carry power only. Run 04 blocks 1,804
+reserved tracks over the core. Well taps are placed every 25 um.
+
+6.7 Placement
+-------------
+
+Run 04 in runs/ goes from RTL to a placed design in 1.5 minutes. Its results
+at the slow corner, with ideal clocks, 5% derate and 21 ps of uncertainty, are
+given in the following table. They rest on the typical-only SRAM views and are
+estimates.
+
+=============================  ===============
+Result                         Run 04
+=============================  ===============
+utilization after repair       70%
+worst setup slack              +12.6 ps
+total negative setup slack     0
+worst hold slack               -6.3 ps
+=============================  ===============
+
+The hold slack before the clock tree is not a result, and hold is repaired
+after it.
 
 
 7 Power grid
@@ -648,51 +810,36 @@ allow for.
 7.1 Structure
 -------------
 
-The grid has the following layers.
+The grid is given in the following table. The M5 and M8 straps stand midway
+between two reserved tracks, and their pitch is a whole number of periods of
+the reserved tracks, so that no via pad on M6 or M7 lands on a reserved track.
 
-=====  ==========  ===========  ==============  =========================================
-Layer  Direction   Width        Pitch per net   Use
-=====  ==========  ===========  ==============  =========================================
-M1     horizontal  rail         every row       standard-cell rails
-M2     horizontal  rail         every row       rails over M1
-M5     vertical    0.24 um      12 um           straps over the logic
-M5     vertical    0.5 um       2 per macro     straps over each macro, on its M4 pins
-M8     horizontal  1.6 um       12 um           mesh
-M9     vertical    1.6 um       24 um           mesh and block supply pins
-=====  ==========  ===========  ==============  =========================================
+=====  ==========  ========  ==============  =========================================
+Layer  Direction   Width     Pitch per net   Use
+=====  ==========  ========  ==============  =========================================
+M1     horizontal  rail      0.54 um         standard-cell rails
+M2     horizontal  rail      0.54 um         rails over M1
+M5     vertical    0.12 um   5.12 um         straps, also joining the SRAMs' M4 pins
+M8     horizontal  0.16 um   5.12 um         straps
+M9     vertical    1.6 um    20.48 um        mesh and block supply pins
+=====  ==========  ========  ==============  =========================================
 
-M5 connects to M8 through via stacks on M6 and M7 that stand between the
-reserved tracks. No power shape lies on a reserved M6 or M7 track. Each supply
-is fed over its M9 pins.
+The M5 to M8 stacks use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+The SRAM supply pins on M4 take the M5 straps that cross them, with a 1 um
+halo. No supply shape lies on a reserved M6 or M7 track.
 
 7.2 Static drop
 ---------------
 
-The limit is 2% of the supply on each rail, 12.6 mV at 0.63 V. The SRAM loads
-are 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, 46 mW in all. The
-estimate uses the layer resistances of the kit's RC set (M5 19.3 ohm/um and M8
-10 ohm/um at minimum width) and 12 cuts per via level in each M5 to M8 stack.
-
-=========================  =======  ========  =========  ==========
-Load                       Current  M5 strap  M5 to M8   Local drop
-                                              stacks
-=========================  =======  ========  =========  ==========
-fakeram_256x128, 4 mW      6.35 mA  0.63 mV   1.07 mV    1.70 mV
-fakeram_256x64, 2.5 mW     3.97 mA  0.79 mV   1.33 mV    2.12 mV
-fakeregfile_64x64, 2 mW    3.17 mA  0.95 mV   1.60 mV    2.54 mV
-=========================  =======  ========  =========  ==========
-
-The M8 straps over the three line SRAMs add 0.87 mV, so the worst macro point
-drops about 3.4 mV. Logic power spread over the logic area drops about
-0.069 mV per mW on the rails, M5, the stacks and M8, so the grid stays within
-2% for up to about 130 mW of logic power. The logic's power comes from the
-workload run's activity in the first power analysis and is recorded here with
-the drop that sign-off measures. If it is higher, the M5 pitch over the logic
-is halved.
+The limit is 2% of the supply on each rail, 12.6 mV at 0.63 V, with SRAM loads
+of 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, 46 mW in all. The
+estimate made for the planned grid does not hold for the grid as built, and no
+new estimate has been made. The drop is measured by sign-off on the routed
+layout, which has not yet run.
 
 
-8 Timing budget
-===============
+8 Timing
+========
 
 8.1 Stages
 ----------
@@ -717,13 +864,9 @@ logic and wire                                        505       456
 
 The SRAM end is budgeted at 450 ps. A clock-gate enable is held to the same
 450 ps because the gate sits ahead of the leaf buffers, so its clock arrives
-earlier than the flops' by about one leaf stage.
-
-The quantizer multiply therefore takes three stages, with the rounding offset
-folded into its compressor tree, then one stage of shift and one of
-saturation. The dequantizer multiply takes two stages. Every unit registers
-its outputs. The dispatcher-to-lane and lane-to-collector buses cross up to
-200 um and get a register at each end.
+earlier than the flops' by about one leaf stage. Every unit registers its
+outputs, and the dispatcher-to-lane and lane-to-collector links have a
+register slice at each end.
 
 8.2 Ports
 ---------
@@ -749,30 +892,67 @@ Every output port is driven by a flop or one gate from flops, and every input
 port drives one flop or one mux, which is why both slices of a link sit under
 its pins.
 
-8.3 Cells and clocks
+8.3 Constraints
+---------------
+
+The constraints are constraints/func.sdc and constraints/shift.sdc. Every
+input, the clocks included, is driven by a BUFx4_ASAP7_75t_R, and every output
+drives 4 fF. Cells and nets are derated by 5% early and late, and the SRAMs by
+10%, because their views are typical only. The exceptions and their reasons
+are given in the following table.
+
+=====================================  =====  ======================================  ========================================
+Paths                                  Mode   Constraint                              Reason
+=====================================  =====  ======================================  ========================================
+``clk`` to ``ring_clk`` and back       both   max delay 709 ps without clock          every crossing passes a two-flop
+                                              latency, hold not checked               synchronizer or is held data, and the
+                                                                                      bound keeps the held list settled
+                                                                                      within one cycle of its synchronized
+                                                                                      request
+``rst_n``                              func   max delay 709 ps, hold not checked      asserted asynchronously and released
+                                                                                      through the reset synchronizer
+``ring_rst_n``                         func   max delay 10 ns, hold not checked       the same, in the ring domain
+``rst_n``, ``ring_rst_n``              shift  max delay 10 ns, hold not checked       the same, at the shift period
+``scan_in[6:0]``, ``scan_out[6:0]``    func   354 ps, half a ``clk`` period           the chains shift only in shift mode,
+                                                                                      but no port is left unconstrained
+``scan_in[7]``, ``scan_out[7]``        func   5 ns on ``ring_clk``                    the same
+every port                             shift  2 ns on its own clock                   the tester's budget at 10 ns
+``scan_en``                            func   case 0                                  functional data at every scan mux
+``scan_en``                            shift  case 1                                  scan data at every scan mux
+=====================================  =====  ======================================  ========================================
+
+8.4 Cells and clocks
 --------------------
 
-SLVT cells are at most 25% of all cells. The SRAM views are typical only, so
-they are timed with a 10% derate, and every figure that rests on them is an
-estimate. An early clock branch to the SRAM clock pins, if used for their
-50 ps hold, stays within the 60 ps skew.
+SLVT cells are at most 25% of all cells. Every figure that rests on the
+typical-only SRAM views is an estimate. An early clock branch to the SRAM
+clock pins, if used for their 50 ps hold, stays within the 60 ps skew.
 
 
 9 Scan
 ======
 
 Scan uses mux-scan flops, swapped in after the floorplan and stitched by
-location after global placement. There are 8 chains, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
-``ring_clk`` flops, so no chain crosses domains and no lock-up latch is needed.
-The reset synchronizers and the first stage of every synchronizer stay off the
-chains, and the SRAMs are not scanned. In the RTL, ``scan_out`` is tied to 0
-and ``scan_in`` is unread, and the flow connects them.
+location after global placement. Run 04 swaps 31,464 flops, every register but
+the four of the reset synchronizers, and stitches them into 8 chains, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. The chains are given in the following
+table.
 
-The scan flop of the kit has an inverting output, so a chain may invert data
-between stages. The scan shift simulation accounts for that. The chain lengths
-come from the scan insertion run and are recorded here with it. With about
-24,000 ``clk`` flops in seven chains, a clk chain is about 3,400 flops long.
+=======  ============  ==========
+Chains   Clock         Flops
+=======  ============  ==========
+0 to 5   ``clk``       4,405 each
+6        ``clk``       4,400
+7        ``ring_clk``  634
+=======  ============  ==========
+
+No chain crosses domains, so no lock-up latch is needed. Each chain is a
+serpentine over a horizontal band of the core and starts and ends on the west
+edge. No chain ends on the first stage of a synchronizer, and the SRAMs are
+not scanned. In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread,
+and the flow connects them. The scan flop has only an inverting output, so a
+chain may invert data between stages, and the scan shift simulation must
+account for that.
 
 
 10 Verification
@@ -782,38 +962,47 @@ come from the scan insertion run and are recorded here with it. With about
 ------------------------
 
 The reference model in model/ computes every level and reconstructed pixel of
-section 2 and the neighbor line. It is written ahead of the RTL, and the test
+section 2 and the neighbor line. It was written ahead of the RTL, and the test
 inputs that it generates are kept in tests/cases/ with their generator named.
+Its unit tests (model/test_model.py, 32 tests) cover the tables, the
+known-answer blocks, the 18-bit rule, the widths, the port words and the
+neighbor line.
 
 The top-level testbench is self-checking, written from this specification and
-doc/interface.rst by an engineer other than the RTL's author, and runs in
-Verilator and in the simulator. It prints ``BENCH PASS`` as its last line
-when every check holds. Its runs are given in the following table.
+*Organetto-TQ interface* by an engineer other than the RTL's author. It prints
+``BENCH PASS`` as its last line when every check holds. Its runs are selected
+by ``+test=NAME`` and are given in the following table.
 
-====================  ======================================================================
-Run                   Content
-====================  ======================================================================
-+test=workload        sustained random blocks with every ready high, measures
-                      ``FIGURE samples_per_cycle`` in steady state (at least 8.0) and
-                      ``FIGURE latency_cycles``
-+test=backpressure    random low periods on ``rec_ready``, ``lvl_ready``,
-                      ``nbr_rsp_ready`` and ``ring_out_ready``, each alone and together,
-                      with ``rec_`` checked while ``nbr_rsp_ready`` is held low
-+test=resets          each reset alone and both together, at 50 ns, in mid-traffic and in
-                      each cycle of a commit, from a random start state, with an access in
-                      the first cycle that each port is ready
-+test=commit          commits under full traffic with ``lvl_ready`` held low, writes during
-                      a pending commit, each block checked against exactly one list
-+test=extremes        flat 1023 over 0 and 0 over 1023 at QP 0 and 30, list entry 1 at
-                      QP 0, level saturation, the 18-bit rule case of section 2.5
-+test=ring            frame pass-through, answers, every register, list order, refused
-                      writes, status bits, a ring reset in mid-frame
-+test=known           the fixed cases of the design review, including the standard's
-                      inverse order case, and line reads against line writes
-====================  ======================================================================
+==============  ======================================================================
+Run             Content
+==============  ======================================================================
+workload        sustained random blocks with every ready high, prints
+                ``FIGURE samples_per_cycle`` in steady state (8.000)
+stall_rec       random low periods on ``rec_ready``
+stall_lvl       random low periods on ``lvl_ready``
+stall_nbr       random low periods on ``nbr_rsp_ready``, then ``rec_`` checked
+                while ``nbr_rsp_ready`` is held low
+reset_clk       ``rst_n`` alone for 50 ns, in mid-traffic and at steps across every
+                phase of a commit, with an access in the first cycle that each
+                port is ready, prints
+                ``FIGURE reset_to_ready_cycles`` (2,118) and
+                ``FIGURE commit_crossing_ns`` (1,770)
+reset_ring      the same with ``ring_rst_n`` alone, and a reset at each byte
+                position of a ring frame
+reset_both      the same as reset_ring with both resets together
+commit          default list under full traffic, a commit with ``lvl_ready`` held
+                low, writes during a pending commit, a zero entry
+extremes        extreme blocks with flat, all-1, all-255, default and mixed lists
+line            line writes and reads of every context, reads against writes
+random          random traffic, back-pressure on every output and commits
+known           the known-answer vectors of tests/cases/, among them the
+                standard's inverse order, the default list and an asymmetric ramp
+                list
+==============  ======================================================================
 
 Every run without back-pressure prints ``FIGURE latency_cycles``, the worst
-block's latency as defined in section 3.2, which must not exceed 120.
+block's latency as defined in section 3.5, which must not exceed 120, and
+measures 97.
 
 10.2 Other checks
 -----------------
