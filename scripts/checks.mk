@@ -1,0 +1,143 @@
+# ============================================================================
+# checks.mk    Project checks beside sign-off
+# ============================================================================
+
+# Included by the Makefile after flow/config.mk and the tool commands, which
+# give SIM_RUN and EQUIV_RUN.
+
+CHECK_DIR       = build/checks
+CHECK_THREADS   = 4
+CHECK_TCL       = openroad -threads $(CHECK_THREADS) -no_splash -exit
+LEF_ARGS        = --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+SYNTH_NETLIST   = $(BUILD)/synth/$(DESIGN).v
+CTS_DEF         = $(BUILD)/cts/$(DESIGN).def
+FINAL_DEF       = $(BUILD)/final/$(DESIGN).def
+# The latest layout of the flow, for equivalence
+LAST_DEF        = $(lastword $(wildcard $(BUILD)/place/$(DESIGN).def $(BUILD)/cts/$(DESIGN).def \
+                    $(BUILD)/route/$(DESIGN).def $(FINAL_DEF)))
+
+# Every flavour of the kit, so that a netlist of any mix has its models
+MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+CELL_MODELS     = $(CHECK_DIR)/models/cells.v
+MACRO_MODELS    = $(wildcard tb/macros/*.sv)
+
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
+
+CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew
+
+.PHONY: checks checks_selftest $(CHECKS) $(addsuffix _selftest,$(CHECKS))
+
+checks: $(CHECKS)
+
+checks_selftest: $(addsuffix _selftest,$(CHECKS))
+
+# ----------------------------------------------------------------------------
+# Cell models from Liberty
+# ----------------------------------------------------------------------------
+
+$(CELL_MODELS): scripts/liberty_models.py
+	mkdir -p $(dir $@)
+	python3 scripts/liberty_models.py --out $@ --empty TAPCELL_ASAP7_75t_R $(MODEL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Main-clock skew after the clock tree
+# ----------------------------------------------------------------------------
+
+SKEW_DEF    = $(firstword $(wildcard $(FINAL_DEF) $(CTS_DEF)) $(CTS_DEF))
+SKEW_ROUTED = $(if $(filter $(FINAL_DEF),$(SKEW_DEF)),1,0)
+
+check_skew check_skew_selftest: check_skew%:
+	mkdir -p $(CHECK_DIR)/skew
+	SKEW_DEF=$(SKEW_DEF) SKEW_ROUTED=$(SKEW_ROUTED) SKEW_SELFTEST=$(if $*,1,0) \
+	  $(CHECK_TCL) scripts/check_skew.tcl > $(CHECK_DIR)/skew/skew$*.log 2>&1; \
+	  status=$$?; grep '^check_skew' $(CHECK_DIR)/skew/skew$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check_slvt:
+	python3 scripts/check_slvt.py $(FINAL_DEF)
+
+check_slvt_selftest:
+	python3 scripts/check_slvt.py --selftest $(LAST_DEF)
+
+# ----------------------------------------------------------------------------
+# Technology rules and routing layers
+# ----------------------------------------------------------------------------
+
+check_rules:
+	python3 scripts/check_rules.py $(LEF_ARGS) $(FINAL_DEF)
+
+check_rules_selftest:
+	python3 scripts/check_rules.py --selftest $(LEF_ARGS) $(LAST_DEF)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_DIR = $(CHECK_DIR)/scan
+
+check_scan check_scan_selftest: check_scan%: $(CELL_MODELS)
+	rm -rf $(SCAN_DIR)$* && mkdir -p $(SCAN_DIR)$*
+	test -f $(SCAN_LAYOUT) || { echo "check_scan: FAIL, no layout at $(SCAN_LAYOUT)"; exit 1; }
+	SCAN_DEF=$(SCAN_LAYOUT) SCAN_OUT_DIR=$(SCAN_DIR)$* \
+	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(SCAN_DIR)$*/netlist.log 2>&1
+	grep '^scan_netlist' $(SCAN_DIR)$*/netlist.log
+	! grep -q broken $(SCAN_DIR)$*/chains.txt
+	$(if $*,python3 scripts/scan_damage.py $(SCAN_DIR)$*/netlist.v)
+	$(SIM_RUN) --top scan_shift_tb -I$(SCAN_DIR)$* $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)$*/netlist.v \
+	  scripts/scan_shift_tb.sv > $(SCAN_DIR)$*/run.log 2>&1; \
+	  status=$$?; grep -E '^(chain|SCAN)' $(SCAN_DIR)$*/run.log; \
+	  pass=$$(grep -c '^SCAN SHIFT PASS' $(SCAN_DIR)$*/run.log); \
+	  if [ -n "$*" ]; then test $$pass -eq 0 && echo "check_scan: self-test PASS, the damaged chain failed"; \
+	  else test $$status -eq 0 -a $$pass -eq 1; fi
+
+SCAN_LAYOUT = $(FINAL_DEF)
+check_scan_selftest: SCAN_LAYOUT = $(LAST_DEF)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+check_reset_x check_reset_x_selftest: check_reset_x%: $(CELL_MODELS)
+	mkdir -p $(CHECK_DIR)/reset_x
+	test -f $(SYNTH_NETLIST) || { echo "check_reset_x: FAIL, no netlist at $(SYNTH_NETLIST)"; exit 1; }
+	$(if $*,sed -E 's/\((ring_)?rst_n\)/(\1rst_n_damaged)/g' $(SYNTH_NETLIST),cat $(SYNTH_NETLIST)) \
+	  > $(CHECK_DIR)/reset_x/netlist$*.v
+	$(SIM_RUN) --top reset_x_tb $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_DIR)/reset_x/netlist$*.v \
+	  scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/run$*.log 2>&1; \
+	  status=$$?; grep -v 'unknown control outputs' $(CHECK_DIR)/reset_x/run$*.log | tail -3; \
+	  if [ -n "$*" ]; then test $$status -ne 0 && echo "check_reset_x: self-test PASS, the damaged netlist failed"; \
+	  else exit $$status; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the latest netlist with the RTL
+# ----------------------------------------------------------------------------
+
+check_equiv_synth:
+	$(EQUIV_RUN) $(SYNTH_NETLIST) $(CHECK_DIR)/equiv_synth
+
+check_equiv check_equiv_selftest: check_equiv%:
+	mkdir -p $(CHECK_DIR)/equiv_layout$*
+	test -n "$(LAST_DEF)" || { echo "check_equiv: FAIL, no layout"; exit 1; }
+	SCAN_DEF=$(LAST_DEF) SCAN_OUT_DIR=$(CHECK_DIR)/equiv_layout$* \
+	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(CHECK_DIR)/equiv_layout$*/netlist.log 2>&1
+	$(EQUIV_RUN) $(CHECK_DIR)/equiv_layout$*/netlist.v $(CHECK_DIR)/equiv_layout$*/work $(if $*,--selftest); \
+	  status=$$?; if [ -n "$*" ]; then test $$status -ne 0 && echo "check_equiv: self-test PASS, the damaged netlist failed"; \
+	  else exit $$status; fi
+
+# ----------------------------------------------------------------------------
+# Clock-path slew limit
+# ----------------------------------------------------------------------------
+
+# The slew on clock paths is measured only where the constraints limit it.
+check_clock_slew check_clock_slew_selftest: check_clock_slew%:
+	$(if $*,sed 's/^set_clock_uncertainty -setup.*/&\nset_max_transition -clock_path 60 [all_clocks]/' $(FUNC_SDC),cat $(FUNC_SDC)) \
+	  | python3 scripts/check_clock_slew.py $(if $*,--selftest)

@@ -1,0 +1,80 @@
+# ============================================================================
+# scan_netlist.tcl    Netlist and chain lengths of a layout
+# ============================================================================
+
+set layout   $env(SCAN_DEF)
+set out_dir  $env(SCAN_OUT_DIR)
+set chains   8
+
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $layout
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+# Each chain is followed back from its output port to its input port. Every
+# SDFH drives QN, so each flop inverts, and so does any inverter on the path.
+set table   [open $out_dir/chains.txt w]
+set lengths    {}
+set inversions {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net       [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length    0
+  set inversion 0
+  set status    broken
+  while {$net ne "NULL"} {
+    set reached_input 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_in\[$chain\]"} {
+        set reached_input 1
+      }
+    }
+    if {$reached_input} {
+      set status complete
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr length
+      set inversion [expr {!$inversion}]
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[regexp {^(INV|BUF|HB)} $master -> kind]} {
+      if {$kind eq "INV"} {
+        set inversion [expr {!$inversion}]
+      }
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  puts $table "$chain $length $inversion $status"
+  lappend lengths $length
+  lappend inversions $inversion
+  puts "scan_netlist: chain $chain, $length flops, inversion $inversion, $status"
+}
+close $table
+
+set header [open $out_dir/chains.svh w]
+puts $header "localparam int CHAIN_LENGTH \[$chains\] = '{[join $lengths {, }]};"
+puts $header "localparam bit CHAIN_INVERSION \[$chains\] = '{[join $inversions {, }]};"
+close $header
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/netlist.v
