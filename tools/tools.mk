@@ -4,6 +4,7 @@
 
 SYNTH_TOOL    = gatesyn
 PNR_TOOL      = laypnr
+SIM_TOOL      = poppy
 
 # Synthesis script and its run
 SYNTH_SCRIPT  = tools/synth.tcl
@@ -14,3 +15,8 @@ SYNTH_SUMMARY = grep -h 'FLOW-040'
 # Layout stages run as scripts; the log goes beside each stage's database.
 PNR_RUN       = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 PNR_LOG       = -log
+# Detailed routing takes its own thread count.
+ROUTE_RUN     = $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit
+
+# Four-state simulation of a testbench and its sources
+SIM_RUN       = $(SIM_TOOL) sim
