@@ -4,19 +4,28 @@
 
 include flow/config.mk
 include tools/tools.mk
+-include tools/eqcheck/equiv.mk
 
 SYNTH_DIR     = $(BUILD)/synth
 RULES_DIR     = $(BUILD)/rules
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR     = $(BUILD)/place
-export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINAL_DIR     = $(BUILD)/final
+export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR
 
 NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
 RULES         = $(RULES_DIR)/padding.tcl $(RULES_DIR)/reserved_tracks.tcl $(RULES_DIR)/clock_layers.tcl
 FLOORPLAN_DB  = $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB      = $(PLACE_DIR)/$(DESIGN).odb
+CTS_DB        = $(CTS_DIR)/$(DESIGN).odb
+ROUTE_DB      = $(ROUTE_DIR)/$(DESIGN).odb
+GLOBAL_DB     = $(ROUTE_DIR)/2_global_repaired.odb
+FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: synth rules floorplan place picture check_floorplan clean
+.PHONY: synth rules floorplan place cts global_route route final gds picture picture_final check_floorplan clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -68,16 +77,71 @@ $(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl
 	$(PNR_RUN) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair at both corners
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DB) flow/corners.tcl flow/cts.tcl
+	mkdir -p $(CTS_DIR)
+	$(PNR_RUN) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+global_route: $(GLOBAL_DB)
+
+$(GLOBAL_DB): $(CTS_DB) flow/corners.tcl flow/global_route.tcl
+	mkdir -p $(ROUTE_DIR)
+	$(PNR_RUN) $(PNR_LOG) $(ROUTE_DIR)/global_route.log flow/global_route.tcl
+
+# Detailed routing starts only from a global route without overflow.
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GLOBAL_DB) flow/route.tcl
+	@awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { overflow = $$NF } \
+	  END { print "global route overflow: " overflow; exit overflow != 0 }' $(ROUTE_DIR)/global_route.log
+	$(ROUTE_RUN) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+	mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	klayout -zz -r flow/gds.py \
+	  -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
+
+# ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
+PICTURE_RUN = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
+
 picture: $(PLACE_DIR)/$(DESIGN).png
 
-$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/picture.py
+	$(PICTURE_RUN) -rd def=$(PLACE_DIR)/$(DESIGN).def -rd out=$@ > $(PLACE_DIR)/picture.log 2>&1
+
+picture_final: $(FINAL_DIR)/$(DESIGN).png
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DB) flow/picture.py
+	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
 check_floorplan: $(PLACE_DB)
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+-include scripts/checks.mk

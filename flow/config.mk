@@ -39,6 +39,22 @@ SLOW_LIBS     = $(foreach vt,$(VT_FLAVORS), \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz)
 CELL_LEFS     = $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS      = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ----------------------------------------------------------------------------
+# Libraries, fast corner
+# ----------------------------------------------------------------------------
+
+FAST_LIBS     = $(foreach vt,$(VT_FLAVORS), \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_FF_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_FF_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_FF_nldm_211120.lib.gz)
+
+# ----------------------------------------------------------------------------
+# Macros, one typical view serving both corners
+# ----------------------------------------------------------------------------
 
 MACROS        = fakeregfile_64x64 fakeram_256x64 fakeram_256x128
 MACRO_LIBS    = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
@@ -91,9 +107,47 @@ SLVT_SHARE_MAX    = 0.25
 SETUP_MARGIN      = 0
 HOLD_MARGIN       = 0
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree limit, below the 60 ps target to leave room for routing
+CTS_MAX_SKEW      = 40
+CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+# Own buffer of each SRAM on the register tree
+CTS_SRAM_BUFFER   = BUFx16f_ASAP7_75t_L
+CTS_SETUP_MARGIN  = 5
+CTS_HOLD_MARGIN   = 5
+# Area that repair may spend for each percent of the period
+AREA_PER_PERIOD   = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+ROUTE_THREADS     = 8
+ROUTE_SETUP_MARGIN = 0
+ROUTE_HOLD_MARGIN = 5
+# Each flavour takes its own fill, because the rows carry the implant of the
+# cells beside them.
+FILL_CELLS        = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+                      DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                      FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Final outputs
+# ----------------------------------------------------------------------------
+
+# The SRAM views come with no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY   = fake.*
+KLAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SDC
 export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE SYNTH_EFFORT KEEP_MODULES
 export CORE_UTIL CORE_ASPECT CORE_MARGIN LANES CHANNEL_TRACK_USE CHANNEL_MIN
 export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX
-export SETUP_MARGIN HOLD_MARGIN
+export SETUP_MARGIN HOLD_MARGIN FAST_LIBS CELL_GDS
+export AREA_PER_PERIOD CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export ROUTE_THREADS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY KLAYOUT_TECH

@@ -38,7 +38,8 @@ set m8_offset   [strap_offset $core_lly $m6_offset]
 # Core grid
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the top's grid lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -45,7 +45,10 @@ write_db $out_dir/2_stitched.odb
 # Repair
 # ----------------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own, so that no port drives or
+# is driven by logic directly.
 set start [clock seconds]
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)

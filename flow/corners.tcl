@@ -1,0 +1,59 @@
+# ============================================================================
+# corners.tcl    Slow and fast corners for the stages after placement
+# ============================================================================
+
+source flow/common.tcl
+
+proc read_corner_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  # The SRAMs have one typical view, which serves the fast corner too.
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Setup at the slow corner, hold at both
+proc report_corners {stage dir} {
+  foreach {corner delay} {slow max fast max slow min fast min} {
+    puts "$stage: $corner corner, $delay paths"
+    report_checks -scenes $corner -path_delay $delay -format slack_only -digits 1
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_clock_latency -scenes slow -digits 1
+  report_clock_latency -scenes fast -digits 1
+  report_design_area
+  report_checks -scenes slow -path_delay max -group_path_count 20 -format end > $dir/$stage.endpoints.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $dir/$stage.paths.rpt
+  report_checks -scenes slow -path_delay min -group_path_count 5 > $dir/$stage.hold_slow.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 5 > $dir/$stage.hold_fast.rpt
+}
+
+# Share of cells in the fastest flavour, against its limit
+proc report_slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts [format "slvt: %d of %d cells, %.1f %% (limit %.0f %%)" $slvt $cells [expr {100 * $share}] [expr {100 * $::env(SLVT_SHARE_MAX)}]]
+  if {$share > $::env(SLVT_SHARE_MAX)} {
+    error "slvt: share over the limit"
+  }
+}

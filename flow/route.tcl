@@ -1,0 +1,30 @@
+# ============================================================================
+# route.tcl    Detailed routing
+# ============================================================================
+
+source flow/corners.tcl
+set out_dir $env(ROUTE_DIR)
+
+read_corner_libraries
+read_db $out_dir/2_global_repaired.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The kit has no antenna rules, so the antenna cure has nothing to do.
+set start [clock seconds]
+detailed_route \
+  -output_drc $out_dir/drc.rpt \
+  -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer    [lindex [split $env(SIGNAL_LAYERS) -] 1] \
+  -skip_antennas \
+  -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $start}] s"
+
+check_wiring
+
+write_db $out_dir/$design.odb
