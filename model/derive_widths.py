@@ -345,6 +345,99 @@ def sign_pattern(symbolic, v, u):
 
 
 # ----------------------------------------------------------------------------
+# Inverse range rule
+# ----------------------------------------------------------------------------
+
+STAGES = ("e", "f", "g")
+QP_BANDS = tuple((low, low + 7) for low in range(0, 64, 8))
+
+
+def first_overflow(dequantized):
+    """Pass and stage where the exact inverse first leaves 18 bits, in the
+    datapath's order, or None."""
+    trace = []
+    model.inverse_2d(dequantized, model.no_wrap, True, trace)
+    for number, name in ((0, "horizontal"), (1, "vertical")):
+        for stage, label in enumerate(STAGES):
+            for line in trace[number]:
+                if not all(model.fits_coefficient(value)
+                           for value in line[8 * stage:8 * stage + 8]):
+                    return "%s %s" % (name, label)
+    return None
+
+
+def check_block(source, prediction, qp, weights):
+    """The lane's result for one block, checked against the rule. Returns the
+    result and the stage of the first overflow."""
+    result = model.process_block(source, prediction, qp, weights)
+    stage = first_overflow(result["dequantized"])
+    if result["fallback"] != (stage is not None):
+        raise AssertionError("fallback differs from the exact range check at qp %d" % qp)
+    if model.inverse_datapath_overflow(result["dequantized"]) != result["fallback"]:
+        raise AssertionError("datapath detection differs from the exact check at qp %d" % qp)
+    if result["fallback"]:
+        sent = model.dequantize_block(result["levels"], qp, weights)
+        if sent != model.dc_only(result["dequantized"]):
+            raise AssertionError("fallback levels do not dequantize to d00 alone at qp %d" % qp)
+        if not model.inverse_in_range(sent)[1]:
+            raise AssertionError("fallback block leaves the range at qp %d" % qp)
+        decoded = model.reconstruct(prediction, model.reconstruct_residual(
+            result["levels"], qp, weights))
+        if decoded != result["reconstructed"]:
+            raise AssertionError("fallback reconstruction differs from a decoder at qp %d" % qp)
+    return result, stage
+
+
+def survey_blocks(generator, count, symbolic):
+    """Random pixels, random residuals of +/-1023, and the sign pattern of
+    every forward basis with both signs."""
+    blocks = []
+    for _ in range(count):
+        source = grid(lambda v, u: generator.randint(0, RESIDUAL_MAX))
+        prediction = grid(lambda v, u: generator.randint(0, RESIDUAL_MAX))
+        blocks.append(("pixels", source, prediction))
+    for _ in range(count):
+        signs = grid(lambda v, u: generator.choice((-1, 1)))
+        source = grid(lambda v, u: RESIDUAL_MAX if signs[v][u] > 0 else 0)
+        prediction = grid(lambda v, u: 0 if signs[v][u] > 0 else RESIDUAL_MAX)
+        blocks.append(("extreme", source, prediction))
+    for v in range(8):
+        for u in range(8):
+            pattern = sign_pattern(symbolic, v, u)
+            for direction in (1, -1):
+                source = grid(lambda i, j: RESIDUAL_MAX if direction * pattern[i][j] > 0 else 0)
+                prediction = grid(lambda i, j: RESIDUAL_MAX - source[i][j])
+                blocks.append(("basis", source, prediction))
+    return blocks
+
+
+def fallback_survey(symbolic, qp_from, count):
+    """Fallback counts by list, block kind and QP band, and the stage of the
+    first overflow. Every block is checked against the rule."""
+    generator = random.Random(5)
+    fixed = {"flat": model.list_to_weights(model.FLAT_LIST),
+             "default": model.list_to_weights(model.DEFAULT_INTRA_8X8)}
+    counts = {}
+    stages = {}
+    for qp in range(qp_from, 64):
+        band = [band for band in QP_BANDS if band[0] <= qp <= band[1]][0]
+        for list_name in ("flat", "default", "random"):
+            for kind, source, prediction in survey_blocks(generator, count, symbolic):
+                if list_name == "random":
+                    weights = model.list_to_weights(
+                        [generator.randint(1, 255) for _ in range(64)])
+                else:
+                    weights = fixed[list_name]
+                result, stage = check_block(source, prediction, qp, weights)
+                entry = counts.setdefault((list_name, kind, band), [0, 0])
+                entry[0] += result["fallback"]
+                entry[1] += 1
+                if stage is not None:
+                    stages[stage] = stages.get(stage, 0) + 1
+    return counts, stages
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -360,8 +453,11 @@ def main():
     parser.add_argument("--every-coefficient", action="store_true",
                         help="also check the level rule at every |c| (numpy, about three minutes)")
     parser.add_argument("--search", action="store_true",
-                        help="search legal blocks and lists for an inverse overflow")
-    parser.add_argument("--qp-from", type=int, default=54)
+                        help="count inverse range fallbacks and search for the largest "
+                        "inverse intermediate (about two minutes)")
+    parser.add_argument("--qp-from", type=int, default=24)
+    parser.add_argument("--blocks", type=int, default=256,
+                        help="random blocks of each kind per list and QP")
     arguments = parser.parse_args()
 
     forward = forward_bounds()
@@ -448,9 +544,34 @@ def main():
     if not arguments.search:
         return 0
 
-    print_rule("Search for a legal block whose inverse leaves 18 bits")
-    forms = linear_forms(legal["symbolic"])
     symbolic = forward["affine"]["symbolic"]
+    print_rule("Inverse range rule: blocks sent as their DC level")
+    start = time.time()
+    counts, stages = fallback_survey(symbolic, arguments.qp_from, arguments.blocks)
+    bands = [band for band in QP_BANDS if band[1] >= arguments.qp_from]
+    print("%-8s %-8s %s" % ("list", "blocks", " ".join(
+        "%17s" % ("QP %d-%d" % (max(band[0], arguments.qp_from), band[1])) for band in bands)))
+    total = [0, 0]
+    for list_name in ("flat", "default", "random"):
+        for kind in ("pixels", "extreme", "basis"):
+            cells = []
+            for band in bands:
+                taken, checked = counts[(list_name, kind, band)]
+                total[0] += taken
+                total[1] += checked
+                cells.append("%17s" % ("%d/%d %.2f%%" % (taken, checked, 100.0 * taken / checked)))
+            print("%-8s %-8s %s" % (list_name, kind, " ".join(cells)))
+    print("%d of %d blocks take the fallback (%.1f s). In every one the DC-only levels "
+          "stay in range and reconstruct as a decoder does, and the datapath's detection "
+          "matches the exact check in every block." % (total[0], total[1], time.time() - start))
+    print("first overflow by pass and stage:", ", ".join(
+        "%s %d" % (stage, stages.get(stage, 0))
+        for stage in ("%s %s" % (name, label) for name in ("horizontal", "vertical")
+                      for label in STAGES)))
+    sys.stdout.flush()
+
+    print_rule("Largest inverse intermediate over searched lists")
+    forms = linear_forms(legal["symbolic"])
     candidates = [("basis (%d,%d)" % (v, u), sign_pattern(symbolic, v, u))
                   for v in range(8) for u in range(8)]
     generator = random.Random(1)
@@ -458,13 +579,20 @@ def main():
         candidates.append(("random %d" % number,
                            grid(lambda v, u: generator.choice((-1, 1)) * RESIDUAL_MAX)))
     overall = None
-    for qp in range(arguments.qp_from, 64):
+    searched = [0, 0]
+    for qp in range(max(arguments.qp_from, 48), 64):
         for name, residual in candidates:
             value, key, weights = search_overflow(forms, residual, qp)
+            source = grid(lambda v, u: max(residual[v][u], 0))
+            prediction = grid(lambda v, u: max(-residual[v][u], 0))
+            result = check_block(source, prediction, qp, weights)[0]
+            searched[0] += result["fallback"]
+            searched[1] += 1
             if overall is None or abs(value) > abs(overall[0]):
                 overall = (value, key, weights, name, residual, qp)
-        print("up to qp %d: largest %d at %s %s line %d, residual %s" % (
-            qp, overall[0], overall[1][0], overall[1][2], overall[1][1], overall[3]))
+        print("up to qp %d: largest %d at %s %s line %d, residual %s, fallback in %d of %d" % (
+            qp, overall[0], overall[1][0], overall[1][2], overall[1][1], overall[3],
+            searched[0], searched[1]))
         sys.stdout.flush()
 
     value, key, weights, name, residual, qp = overall

@@ -55,6 +55,7 @@ LISTS = {
     "w183": list_with(16, {(2, 2): 183}),
     "w182": list_with(255, {(2, 2): 182}),
     "wrap": list_with(255, {(1, 1): 183}),
+    "large": [16] + [255 - n for n in range(1, 64)],
 }
 
 # ----------------------------------------------------------------------------
@@ -96,6 +97,12 @@ def basis_pattern(v, u, amplitude):
         4: [1, -1, -1, 1, 1, -1, -1, 1],
     }
     return basis_signs(shapes[v], shapes[u], amplitude)
+
+
+def offset_pattern(v, u, offset):
+    """Basis signs at amplitude 1023 shifted by a DC offset, clipped."""
+    return [[model.clip(value + offset, -model.PIXEL_MAX, model.PIXEL_MAX) for value in row]
+            for row in basis_pattern(v, u, model.PIXEL_MAX)]
 
 
 def random_block(generator, kind):
@@ -213,20 +220,37 @@ def case_definitions():
                   "Weight 182 at (2,2), 255 elsewhere, keeps level 1 and d = 131040, so m + 32 carries "
                   "into bit 18.", blocks))
 
-    # Inverse wrap at (1,1)
+    # Inverse range rule
     blocks = [
-        split_residual(basis_pattern(1, 1, 1023)) + (63, "(1,1) signs, m = 164700 wraps"),
+        split_residual(basis_pattern(1, 1, 1023)) + (63, "(1,1) signs, exact m = 164700"),
         split_residual(basis_pattern(1, 1, -1023)) + (63, "(1,1) signs negated"),
     ]
     cases.append(("inverse_wrap", "wrap",
                   "A single level at (1,1) with d = 73200 takes the vertical pass past "
-                  "18 bits, and the values wrap.", blocks))
+                  "18 bits, so the block is sent as its DC level.", blocks))
     blocks = [
-        split_residual(FLAT_WRAP_RESIDUAL) + (62, "vertical g3 of column 0 wraps"),
+        split_residual(FLAT_WRAP_RESIDUAL) + (62, "exact vertical g3 of column 0 = -162876"),
     ]
     cases.append(("inverse_wrap_flat", "flat",
-                  "With the flat list at QP 62 the vertical pass reaches -162876 and wraps.",
-                  blocks))
+                  "With the flat list at QP 62 the vertical pass reaches -162876, so the block "
+                  "is sent as its DC level.", blocks))
+    fallback_blocks = [
+        (2, 1,    0, 60, "horizontal e leaves first"),
+        (1, 2,    0, 60, "vertical e leaves first"),
+        (1, 1,  300, 59, "vertical e, level 2 at (0,0)"),
+        (1, 1, -150, 59, "vertical e, level -1 at (0,0)"),
+        (2, 1,  150, 59, "vertical f, level 1 at (0,0)"),
+        (2, 1, -300, 59, "vertical f, level -2 at (0,0)"),
+        (1, 1,  700, 57, "vertical g, level 6 at (0,0)"),
+        (1, 1, -300, 58, "vertical g, level -2 at (0,0)"),
+        (1, 1,  150, 58, "largest intermediate 130600, kept"),
+    ]
+    blocks = [split_residual(offset_pattern(v, u, offset))
+              + (qp, "(%d,%d) signs %+d, %s" % (v, u, offset, text))
+              for v, u, offset, qp, text in fallback_blocks]
+    cases.append(("range_fallback", "large",
+                  "Weight 16 at the DC and 255 - n at register n take the inverse past 18 bits "
+                  "first at horizontal e or at vertical e, f or g.", blocks))
 
     # Random blocks
     cases.append(("random_one", "one", "Random blocks at QP 0 and 63 with every entry 1.",
@@ -276,11 +300,15 @@ def write_case(directory, name, list_name, description, blocks):
         handle.write("// rec_data rows (88 bits) and eight lvl_data rows (136 bits), in port order.\n")
         handle.write("// Read into a 176-bit memory, the shorter words are zero-extended.\n")
         handle.write("%x\n" % len(blocks))
+        fallback = []
         for index, (source, prediction, qp, label) in enumerate(blocks):
             context = index % model.CONTEXTS
             first = int(index % 8 == 0)
             lower = int(index % 4 >= 2)
             result = model.process_block(source, prediction, qp, weights)
+            if result["fallback"]:
+                fallback.append(index)
+                label += ", DC level alone"
             handle.write("// block %d: qp %d, context %d, %s\n" % (index, qp, context, label))
             for word in model.pack_in_block(source, prediction, context, qp, first, lower):
                 handle.write(format_word(word, 176) + "\n")
@@ -288,7 +316,7 @@ def write_case(directory, name, list_name, description, blocks):
                 handle.write(format_word(word, 88) + "\n")
             for word in model.pack_lvl_block(result["levels"], context):
                 handle.write(format_word(word, 136) + "\n")
-    return len(blocks)
+    return fallback
 
 
 def main():
@@ -304,14 +332,20 @@ def main():
         write_table(arguments.directory, name, LISTS[name])
 
     index_lines = []
+    fallback_lines = []
     for name, list_name, description, blocks in case_definitions():
-        count = write_case(arguments.directory, name, list_name, description, blocks)
-        index_lines.append("%-22s list_%s.hex %d" % (name + ".hex", list_name, count))
+        fallback = write_case(arguments.directory, name, list_name, description, blocks)
+        index_lines.append("%-22s list_%s.hex %d" % (name + ".hex", list_name, len(blocks)))
+        if fallback:
+            fallback_lines.append("// %-22s %s" % (name + ".hex", " ".join(map(str, fallback))))
 
     with open(os.path.join(arguments.directory, "cases.txt"), "w") as handle:
         handle.write(GENERATOR_LINE + "\n")
         handle.write("// Case file, its scaling list and its block count\n")
         for line in index_lines:
+            handle.write(line + "\n")
+        handle.write("// Blocks sent as their DC level alone by the inverse range rule\n")
+        for line in fallback_lines:
             handle.write(line + "\n")
     return 0
 

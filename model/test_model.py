@@ -175,24 +175,154 @@ class KnownAnswerTest(unittest.TestCase):
         with self.assertRaises(AssertionError):
             model.quantize_dequantize_one(400000, 63, 255, 2)
 
-    def test_inverse_wrap(self):
+    def test_inverse_wrap_when_wrapped(self):
         weights = model.list_to_weights(gen_cases.LISTS["wrap"])
         source, prediction = gen_cases.split_residual(gen_cases.basis_pattern(1, 1, 1023))
-        result = model.process_block(source, prediction, 63, weights)
+        result = model.process_block(source, prediction, 63, weights, range_rule=False)
         self.assertEqual(nonzero(result["dequantized"]), [(1, 1, 73200)])
         wide = model.inverse_2d(result["dequantized"], model.no_wrap)
         self.assertEqual(wide[0][0], 164700)
         self.assertEqual(result["transformed"][0][0], 164700 - (1 << 18))
         self.assertEqual(result["reconstructed"][0][0], 0)
+        self.assertEqual(nonzero(result["levels"]), [(1, 1, 1)])
 
-    def test_inverse_wrap_flat_list(self):
+    def test_inverse_wrap_flat_list_when_wrapped(self):
         source, prediction = gen_cases.split_residual(gen_cases.FLAT_WRAP_RESIDUAL)
-        result = model.process_block(source, prediction, 62, FLAT)
+        result = model.process_block(source, prediction, 62, FLAT, range_rule=False)
         wide = model.inverse_2d(result["dequantized"], model.no_wrap)
         self.assertEqual(wide[3][0], -162876)
         self.assertEqual(model.residual_out(wide)[3][0], -2545)
         self.assertEqual(result["residual_out"][3][0], 1551)
         self.assertEqual(result["reconstructed"][3][0], 1023)
+
+
+# ----------------------------------------------------------------------------
+# Inverse range rule
+# ----------------------------------------------------------------------------
+
+
+def dc_reconstruction(prediction, d00):
+    return [[model.clip(prediction[v][u] + ((d00 + 32) >> 6), 0, model.PIXEL_MAX)
+             for u in range(8)] for v in range(8)]
+
+
+def case_blocks(name):
+    """(source, prediction, qp, label) of each block of a case file."""
+    for case_name, list_name, _, blocks in gen_cases.case_definitions():
+        if case_name == name:
+            return model.list_to_weights(gen_cases.LISTS[list_name]), blocks
+    raise KeyError(name)
+
+
+class InverseRangeTest(unittest.TestCase):
+
+    def assert_fallback(self, source, prediction, qp, weights):
+        result = model.process_block(source, prediction, qp, weights)
+        self.assertTrue(result["overflow"])
+        self.assertTrue(result["fallback"])
+        d00 = result["dequantized"][0][0]
+        level = model.quantize_dequantize_one(result["coefficients"][0][0], qp,
+                                              weights[0][0], 0)
+        self.assertEqual(level, (result["levels"][0][0], d00))
+        self.assertEqual([(v, u) for v, u, _ in nonzero(result["levels"])],
+                         [(0, 0)] if level[0] else [])
+        self.assertEqual(result["reconstructed"], dc_reconstruction(prediction, d00))
+        return result
+
+    def test_inverse_wrap_falls_back(self):
+        weights = model.list_to_weights(gen_cases.LISTS["wrap"])
+        for amplitude in (1023, -1023):
+            source, prediction = gen_cases.split_residual(
+                gen_cases.basis_pattern(1, 1, amplitude))
+            result = self.assert_fallback(source, prediction, 63, weights)
+            self.assertEqual(nonzero(result["levels"]), [])
+            self.assertEqual(result["reconstructed"], prediction)
+
+    def test_inverse_wrap_flat_list_falls_back(self):
+        source, prediction = gen_cases.split_residual(gen_cases.FLAT_WRAP_RESIDUAL)
+        result = self.assert_fallback(source, prediction, 62, FLAT)
+        self.assertEqual(result["dequantized"][0][0], 0)
+        self.assertEqual(result["reconstructed"][3][0], prediction[3][0])
+
+    def test_range_fallback_blocks(self):
+        weights, blocks = case_blocks("range_fallback")
+        stages = []
+        for source, prediction, qp, label in blocks:
+            result = model.process_block(source, prediction, qp, weights)
+            stages.append(derive_widths.first_overflow(result["dequantized"]))
+            if result["fallback"]:
+                self.assert_fallback(source, prediction, qp, weights)
+        self.assertEqual(stages, ["horizontal e", "vertical e", "vertical e", "vertical e",
+                                  "vertical f", "vertical f", "vertical g", "vertical g", None])
+        dc_levels = [model.process_block(source, prediction, qp, weights)["levels"][0][0]
+                     for source, prediction, qp, _ in blocks]
+        self.assertEqual(dc_levels, [0, 0, 2, -1, 1, -2, 6, -2, 1])
+
+    def test_kept_block_next_to_the_limit(self):
+        weights, blocks = case_blocks("range_fallback")
+        source, prediction, qp, _ = blocks[-1]
+        result = model.process_block(source, prediction, qp, weights)
+        trace = []
+        model.inverse_2d(result["dequantized"], model.no_wrap, True, trace)
+        largest = max(abs(value) for one_pass in trace for line in one_pass for value in line)
+        self.assertEqual(largest, 130600)
+        self.assertFalse(result["fallback"])
+
+    def test_range_limits(self):
+        for d00, d04, inside in ((131071, 0, True), (131071, 1, False),
+                                 (-131072, 0, True), (-131072, -1, False)):
+            block = [[0] * 8 for _ in range(8)]
+            block[0][0] = d00
+            block[0][4] = d04
+            self.assertEqual(model.inverse_in_range(block)[1], inside)
+            self.assertEqual(model.inverse_datapath_overflow(block), not inside)
+
+    def test_dc_only_never_overflows(self):
+        # Each 1-D pass of a DC-only input gives d00 or 0 at every
+        # intermediate, for every d00 the 18-bit rule lets through.
+        for d00 in range(model.COEF_MIN, model.COEF_MAX + 1):
+            trace = []
+            outputs = model.inverse_1d([d00] + [0] * 7, model.no_wrap, trace)
+            self.assertEqual(outputs, [d00] * 8)
+            self.assertLessEqual(set(trace[0]), {0, d00})
+        for d00 in (model.COEF_MIN, -1, 0, 1, 65470, model.COEF_MAX):
+            block = single_level(0, 0, d00)
+            transformed, inside = model.inverse_in_range(block)
+            self.assertTrue(inside)
+            self.assertEqual(transformed, [[d00] * 8 for _ in range(8)])
+
+    def test_ordinary_blocks_at_qp_30_keep_their_levels(self):
+        for name in ("flat", "default"):
+            weights = model.list_to_weights(gen_cases.LISTS[name])
+            for source, prediction, qp, _ in gen_cases.random_blocks(31, 24, [30]):
+                result = model.process_block(source, prediction, qp, weights)
+                self.assertFalse(result["overflow"])
+                wrapped = model.process_block(source, prediction, qp, weights, range_rule=False)
+                self.assertEqual(result, wrapped)
+        result = model.process_block(gen_cases.constant(1023), gen_cases.constant(0), 30, FLAT)
+        self.assertFalse(result["fallback"])
+        self.assertEqual(result["dequantized"][0][0], 65440)
+
+    def test_datapath_detection_is_exact(self):
+        generator = random.Random(8)
+        overflows = 0
+        for _ in range(400):
+            shift = generator.randint(2, 5)
+            block = [[generator.randint(model.COEF_MIN, model.COEF_MAX) >> shift
+                      for _ in range(8)] for _ in range(8)]
+            exact = not model.inverse_in_range(block)[1]
+            self.assertEqual(model.inverse_datapath_overflow(block), exact)
+            overflows += exact
+        self.assertGreater(overflows, 100)
+        self.assertLess(overflows, 300)
+
+    def test_fallback_matches_a_decoder(self):
+        for name in ("inverse_wrap", "inverse_wrap_flat", "range_fallback"):
+            weights, blocks = case_blocks(name)
+            for source, prediction, qp, _ in blocks:
+                result = model.process_block(source, prediction, qp, weights)
+                residual = model.reconstruct_residual(result["levels"], qp, weights)
+                self.assertEqual(model.reconstruct(prediction, residual), result["reconstructed"])
 
 
 # ----------------------------------------------------------------------------

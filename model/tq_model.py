@@ -317,6 +317,43 @@ def inverse_2d(dequantized, fold=wrap18, horizontal_first=True, trace=None):
     return result
 
 
+def inverse_in_range(dequantized):
+    """Exact inverse of a block, unwrapped. Returns the vertical output and
+    whether every e, f and g of both passes lies in the 18-bit range."""
+    trace = []
+    transformed = inverse_2d(dequantized, no_wrap, True, trace)
+    in_range = all(fits_coefficient(value)
+                   for one_pass in trace for line in one_pass for value in line)
+    return transformed, in_range
+
+
+def inverse_checked(dequantized):
+    """Inverse as the datapath computes it, 18 bits wide. Returns the wrapped
+    vertical output and whether any intermediate left the range, taken from
+    the exact values."""
+    return inverse_2d(dequantized), not inverse_in_range(dequantized)[1]
+
+
+def inverse_datapath_overflow(dequantized):
+    """Overflow as the datapath sees it: a stage overflows when its result,
+    computed from the wrapped results before it, leaves 18 bits."""
+    overflow = []
+
+    def fold(value):
+        if not fits_coefficient(value):
+            overflow.append(value)
+        return wrap18(value)
+
+    inverse_2d(dequantized, fold)
+    return bool(overflow)
+
+
+def dc_only(block):
+    result = [[0] * 8 for _ in range(8)]
+    result[0][0] = block[0][0]
+    return result
+
+
 def residual_out(transformed):
     # The sum is taken at full width. An 18-bit m near the top of the range
     # (131040 and above) would wrap in 18 bits and flip the residual's sign.
@@ -339,12 +376,22 @@ def reconstruct(prediction, residual):
 # ----------------------------------------------------------------------------
 
 
-def process_block(source, prediction, qp, weights):
-    """Everything a lane computes for one block, as a dict of 8x8 arrays."""
+def process_block(source, prediction, qp, weights, range_rule=True):
+    """Everything a lane computes for one block, as a dict of 8x8 arrays.
+    With range_rule False the inverse range rule is left out and the block
+    is inverted as the wrapped 18-bit datapath gives it."""
     residual = residual_block(source, prediction)
     rows, coefficients = forward_2d(residual)
     levels, dequantized = quantize_block(coefficients, qp, weights)
-    transformed = inverse_2d(dequantized)
+    transformed, overflow = inverse_checked(dequantized)
+    fallback = range_rule and overflow
+
+    # A block whose exact inverse leaves 18 bits is sent as its DC level
+    # alone. Every intermediate of that inverse equals d00, which fits.
+    if fallback:
+        levels = dc_only(levels)
+        transformed = [[dequantized[0][0]] * 8 for _ in range(8)]
+
     residual_back = residual_out(transformed)
     return {
         "residual": residual,
@@ -352,6 +399,8 @@ def process_block(source, prediction, qp, weights):
         "coefficients": coefficients,
         "levels": levels,
         "dequantized": dequantized,
+        "overflow": overflow,
+        "fallback": fallback,
         "transformed": transformed,
         "residual_out": residual_back,
         "reconstructed": reconstruct(prediction, residual_back),
