@@ -336,6 +336,8 @@ module tq_lane
   // Level rows
   // ==========================================================================
 
+  logic         range_valid;
+  logic         range_overflow;
   logic         level_out_valid;
   logic         level_out_ready;
   logic [127:0] level_out_levels;
@@ -343,20 +345,22 @@ module tq_lane
   logic [2:0]   level_out_row;
 
   tq_level_buffer u_level_buffer (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .reserve      (level_reserve),
-    .room         (level_room),
-    .write_valid  (final_valid),
-    .write_field  (final_field),
-    .write_ctx    (final_ctx),
-    .write_level  (final_level),
-    .out_valid    (level_out_valid),
-    .out_ready    (level_out_ready),
-    .out_levels   (level_out_levels),
-    .out_ctx      (level_out_ctx),
-    .out_row      (level_out_row)
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .reserve        (level_reserve),
+    .room           (level_room),
+    .write_valid    (final_valid),
+    .write_field    (final_field),
+    .write_ctx      (final_ctx),
+    .write_level    (final_level),
+    .range_valid    (range_valid),
+    .range_overflow (range_overflow),
+    .out_valid      (level_out_valid),
+    .out_ready      (level_out_ready),
+    .out_levels     (level_out_levels),
+    .out_ctx        (level_out_ctx),
+    .out_row        (level_out_row)
   );
 
   tq_slice_bwd #(
@@ -389,6 +393,8 @@ module tq_lane
     .coef_first        (coef_first),
     .coef_lower        (coef_lower),
     .slot_release      (slot_release),
+    .range_valid       (range_valid),
+    .range_overflow    (range_overflow),
     .pred_read_enable  (pred_read_enable),
     .pred_read_address (pred_read_address),
     .pred_read_data    (pred_read_data),

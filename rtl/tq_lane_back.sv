@@ -19,6 +19,10 @@ module tq_lane_back
   input  logic         coef_lower,
   output logic         slot_release,
 
+  // Range verdict of each block, in block order
+  output logic         range_valid,
+  output logic         range_overflow,
+
   // Prediction hold read port
   output logic         pred_read_enable,
   output logic [5:0]   pred_read_address,
@@ -225,6 +229,18 @@ module tq_lane_back
     end
   end
 
+  // DC value
+  // The coefficient d00 enters the butterfly with row 0 of its block. Only
+  // bits 17 to 5 are kept, which is the residual (d00 + 32) >> 6 in the
+  // form that the vertical pass leaves in its buffer.
+  logic [RESIDUAL_W-1:0] row_dc;
+
+  always_ff @(posedge clk) begin
+    if (row_enter && rows_written == 3'd0) begin
+      row_dc <= row_values[0][INV_W-1:5];
+    end
+  end
+
   // ==========================================================================
   // Vertical pass schedule
   // ==========================================================================
@@ -237,9 +253,14 @@ module tq_lane_back
   logic                        recon_pending;
   logic [1:0]                  recon_tag;
   logic                        recon_parity;
-  logic [2:0]                  land_row;
+  logic [15:0]                 land_pick;
   logic                        land_half;
   logic [3:0][RESIDUAL_W-1:0]  residual_values;
+  logic [3:0][RESIDUAL_W-1:0]  land_residual;
+  logic [RESIDUAL_W-1:0]       recon_dc;
+  logic                        butterfly_overflow;
+  logic                        range_seen;
+  logic                        vertical_last;
   logic [CTX_W-1:0]            out_ctx   [2];
   logic                        out_first [2];
   logic                        out_lower [2];
@@ -276,6 +297,7 @@ module tq_lane_back
   always_ff @(posedge clk) begin
     if (vertical_start) begin
       recon_tag               <= buffer_tag;
+      recon_dc                <= row_dc;
       out_ctx[recon_parity]   <= buffer_ctx;
       out_first[recon_parity] <= buffer_first;
       out_lower[recon_parity] <= buffer_lower;
@@ -289,10 +311,40 @@ module tq_lane_back
     .row_write_index (rows_written),
     .row_enter       (row_enter),
     .shift           (shift),
-    .residual_row    (land_row),
-    .residual_half   (land_half),
+    .overflow        (butterfly_overflow),
+    .residual_pick   (land_pick & {16{!range_overflow}}),
     .residual_values (residual_values)
   );
+
+  // ==========================================================================
+  // Range verdict
+  // ==========================================================================
+
+  // The butterfly output is a row in a row_write cycle and a column in steps
+  // 1 to 8. Rows of the next block enter only after step 8, so the flag
+  // restarts there. The verdict is held for the reconstruction of the block,
+  // which ends before the next verdict.
+  assign vertical_last = vertical_busy && vertical_step == 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_seen  <= 1'b0;
+      range_valid <= 1'b0;
+    end else begin
+      range_valid <= vertical_last;
+      if (vertical_last) begin
+        range_seen <= 1'b0;
+      end else if ((row_write || vertical_busy) && butterfly_overflow) begin
+        range_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vertical_last) begin
+      range_overflow <= range_seen || butterfly_overflow;
+    end
+  end
 
   // ==========================================================================
   // Reconstruction issue
@@ -366,6 +418,14 @@ module tq_lane_back
   logic [OUT_W-1:0]       offer_data;
   logic [OUT_W-1:0]       rec_data;
 
+  // A block outside the range is rebuilt from its DC value alone. The
+  // buffer read is masked by its select, so the DC value needs only an OR.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      land_residual[i] = residual_values[i] | (recon_dc & {RESIDUAL_W{range_overflow}});
+    end
+  end
+
   // Prediction words and residual half-rows meet two cycles after the request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,8 +440,10 @@ module tq_lane_back
   always_ff @(posedge clk) begin
     land_row_first  <= recon_row;
     land_half_first <= recon_half;
-    land_row        <= land_row_first;
     land_half       <= land_half_first;
+    for (int k = 0; k < 16; k++) begin
+      land_pick[k] <= {land_row_first, land_half_first} == 4'(k);
+    end
   end
 
   tq_rec_buffer #(
@@ -392,7 +454,7 @@ module tq_lane_back
     .half_write        (land_valid),
     .half_entry        (write_entry),
     .prediction_pixels (pred_read_data[4*PIX_W-1:0]),
-    .residual_values   (residual_values),
+    .residual_values   (land_residual),
     .read_entry        (read_entry),
     .read_pixels       (out_pixels)
   );

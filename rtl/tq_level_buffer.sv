@@ -3,9 +3,13 @@
 // ============================================================================
 
 module tq_level_buffer #(
-  // Four stored pairs and the assembly make ten rows, the fewest that keep
-  // one block per 32 cycles while the collector drains lanes in turn
-  parameter int PAIRS = 4
+  // A pair is held from its decision until its second row leaves, and no
+  // row leaves before the range verdict of its block, 62 cycles after the
+  // first pair of the block is decided. When the first pair of block n + 2
+  // is decided, three pairs of block n and four of block n + 1 are still
+  // held, so seven stored pairs and the assembly are the fewest that keep
+  // one block per 32 cycles.
+  parameter int PAIRS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +23,9 @@ module tq_level_buffer #(
   input  logic [4:0]   write_ctx,
   input  logic [15:0]  write_level [2],
 
+  input  logic         range_valid,
+  input  logic         range_overflow,
+
   output logic         out_valid,
   input  logic         out_ready,
   output logic [127:0] out_levels,
@@ -28,6 +35,9 @@ module tq_level_buffer #(
 
   localparam int COUNT_W = $clog2(PAIRS + 1);
   localparam int HEAD_W  = (PAIRS > 1) ? $clog2(PAIRS) : 1;
+  // A partly sent block and every later block whose four pairs are all held
+  localparam int VERDICTS  = 1 + PAIRS / 4;
+  localparam int VERDICT_W = $clog2(VERDICTS + 1);
 
   // ==========================================================================
   // Assembly of a row pair
@@ -85,6 +95,7 @@ module tq_level_buffer #(
   logic               pop;
   logic               pair_done;
   logic [HEAD_W-1:0]  head;
+  logic [HEAD_W-1:0]  head_next;
 
   assign moved = assembled && ((count != COUNT_W'(PAIRS)) || pair_done);
 
@@ -112,6 +123,7 @@ module tq_level_buffer #(
   assign room      = (reserved != (COUNT_W + 1)'(PAIRS + 1)) || pair_done;
 
   assign count_next = count + COUNT_W'(moved) - COUNT_W'(pair_done);
+  assign head_next  = HEAD_W'(count_next - COUNT_W'(1));
 
   // The head index is kept as a register, so the read select starts at a flop
   always_ff @(posedge clk) begin
@@ -122,7 +134,7 @@ module tq_level_buffer #(
       second_row <= 1'b0;
       out_pair   <= 2'd0;
     end else begin
-      head     <= HEAD_W'(count_next - COUNT_W'(1));
+      head     <= head_next;
       count    <= count_next;
       reserved <= reserved + (COUNT_W + 1)'(reserve) - (COUNT_W + 1)'(pair_done);
       if (pop) begin
@@ -135,12 +147,87 @@ module tq_level_buffer #(
   end
 
   // ==========================================================================
+  // Range verdicts
+  // ==========================================================================
+
+  // Verdicts arrive in block order, each after the last pair of its block
+  // has been assembled, and entry 0 belongs to the block at the head
+
+  logic [VERDICT_W-1:0] verdicts;
+  logic [VERDICT_W-1:0] verdict_slot;
+  logic [VERDICTS-1:0]  verdict_overflow;
+  logic [VERDICTS-1:0]  verdict_overflow_next;
+  logic                 block_done;
+
+  assign block_done   = pair_done && out_pair == 2'd3;
+  assign verdict_slot = verdicts - VERDICT_W'(block_done);
+
+  always_comb begin
+    for (int entry = 0; entry < VERDICTS; entry++) begin
+      if (range_valid && verdict_slot == VERDICT_W'(entry)) begin
+        verdict_overflow_next[entry] = range_overflow;
+      end else if (block_done && entry < VERDICTS - 1) begin
+        verdict_overflow_next[entry] = verdict_overflow[entry + 1];
+      end else begin
+        verdict_overflow_next[entry] = verdict_overflow[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdicts <= '0;
+    end else begin
+      verdicts <= verdict_slot + VERDICT_W'(range_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_overflow <= verdict_overflow_next;
+  end
+
+  // ==========================================================================
   // Row output
   // ==========================================================================
 
-  assign out_valid  = (count != '0);
-  assign out_levels = stored_rows[head][second_row];
-  assign out_ctx    = stored_ctx[head];
-  assign out_row    = {out_pair, second_row};
+  // A block outside the range keeps only its DC level, field 0 of row 0. The
+  // head row is picked by an AND-OR of one-hot select registers that carry
+  // this mask, because the path from the stored rows to the port has no room
+  // for a decoder or a mask gate.
+
+  logic                  second_row_next;
+  logic [2:0]            row_next;
+  logic                  keep_ac_next;
+  logic                  keep_dc_next;
+  logic [PAIRS-1:0][1:0] pick_ac;
+  logic [PAIRS-1:0][1:0] pick_dc;
+
+  assign second_row_next = second_row ^ pop;
+  assign row_next        = {out_pair + 2'(pair_done), second_row_next};
+  assign keep_ac_next    = !verdict_overflow_next[0];
+  assign keep_dc_next    = keep_ac_next || row_next == 3'd0;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PAIRS; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        pick_ac[entry][half] <= head_next == HEAD_W'(entry) && second_row_next == 1'(half) && keep_ac_next;
+        pick_dc[entry][half] <= head_next == HEAD_W'(entry) && second_row_next == 1'(half) && keep_dc_next;
+      end
+    end
+  end
+
+  always_comb begin
+    out_levels = '0;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        out_levels[127:16] = out_levels[127:16] | (stored_rows[entry][half][127:16] & {112{pick_ac[entry][half]}});
+        out_levels[15:0]   = out_levels[15:0] | (stored_rows[entry][half][15:0] & {16{pick_dc[entry][half]}});
+      end
+    end
+  end
+
+  assign out_valid = (count != '0) && (verdicts != '0);
+  assign out_ctx   = stored_ctx[head];
+  assign out_row   = {out_pair, second_row};
 
 endmodule

@@ -33,8 +33,10 @@ module tq_slice_bwd #(
     end
   end
 
+  // The skid register follows the input while it is empty, so that an output
+  // port's ready drives one flop instead of the enable of every data bit.
   always_ff @(posedge clk) begin
-    if (in_valid && !skid_valid && !out_ready) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end

@@ -25,8 +25,10 @@ module tq_slice_fwd #(
     end
   end
 
+  // Data loads whenever the slice can take an item, valid or not, so that an
+  // input port's valid drives one flop instead of the enable of every data bit.
   always_ff @(posedge clk) begin
-    if (in_ready && in_valid) begin
+    if (in_ready) begin
       out_data <= in_data;
     end
   end

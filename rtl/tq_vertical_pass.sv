@@ -17,10 +17,10 @@ module tq_vertical_pass
   // Butterfly input and shift
   input  logic                       row_enter,
   input  logic                       shift,
+  output logic                       overflow,
 
-  // Residual half-rows
-  input  logic [2:0]                 residual_row,
-  input  logic                       residual_half,
+  // Residual half-rows, one select bit for each half of each row
+  input  logic [15:0]                residual_pick,
   output logic [3:0][RESIDUAL_W-1:0] residual_values
 );
 
@@ -46,7 +46,8 @@ module tq_vertical_pass
   tq_inverse_butterfly u_butterfly (
     .clk        (clk),
     .values_in  (butterfly_in),
-    .values_out (butterfly_out)
+    .values_out (butterfly_out),
+    .overflow   (overflow)
   );
 
   // Residuals
@@ -83,9 +84,16 @@ module tq_vertical_pass
   end
 
   // Residual half-row read
+  // The select is one-hot and may be all zero, which reads zero
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      residual_values[i] = buffer[residual_row][{residual_half, 2'(i)}][RESIDUAL_W-1:0];
+    residual_values = '0;
+    for (int v = 0; v < 8; v++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < 4; i++) begin
+          residual_values[i] = residual_values[i]
+                             | (buffer[v][{1'(half), 2'(i)}][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick[2*v+half]}});
+        end
+      end
     end
   end
 
