@@ -80,14 +80,14 @@
       "+test=stall_rec +seed=2",
       "+test=stall_lvl +seed=3",
       "+test=stall_nbr +seed=4",
-      "+test=reset_clk +seed=5",
-      "+test=reset_ring +seed=6",
-      "+test=reset_both +seed=7",
+      "+test=reset_clk +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=commit +seed=8",
       "+test=extremes +seed=9",
       "+test=line +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=known +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

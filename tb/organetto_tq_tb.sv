@@ -15,6 +15,22 @@ module organetto_tq_tb;
   localparam int         LINE_PIXEL = 8192;
   localparam int         FLAT       = 0;
 
+  // Figures that the bench holds the design to
+  localparam int RESET_TO_READY  = 2118;
+  localparam int PORTS_READY     = 3;
+  localparam int RING_READY      = 2;
+  localparam int RESPONSE_SLOTS  = 4;
+  localparam int RESPONSE_STAGES = 2;
+  localparam int INPUT_STAGES    = 2;
+
+  // Reset starts of the commit sweep taken in every ring cycle
+  localparam int SWEEP_HEAD = 16;
+  localparam int SWEEP_TAIL = 24;
+
+  // Blocks that must go out as their DC level alone
+  localparam int KNOWN_FALLBACK   = 35;
+  localparam int EXTREME_FALLBACK = 3;
+
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
@@ -22,6 +38,11 @@ module organetto_tq_tb;
   localparam int STYLE_RANDOM  = 0;
   localparam int STYLE_EXTREME = 1;
   localparam int STYLE_LINE    = 2;
+  localparam int STYLE_STRICT  = 3;
+  localparam int STYLE_BASIS   = 4;
+
+  // Positive samples of each basis function, bit n for sample n
+  localparam logic [7:0] BASIS_SIGN [8] = '{8'hFF, 8'h0F, 8'hC3, 8'h71, 8'h99, 8'h4D, 8'hA5, 8'h55};
 
   localparam int ADDRESS_RANDOM = 0;
   localparam int ADDRESS_LINE   = 1;
@@ -104,8 +125,8 @@ module organetto_tq_tb;
   int           seed;
   real          period_ns;
   longint unsigned random_state;
-  int           error_count;
-  int           check_count;
+  int           error_count = 0;
+  int           check_count = 0;
 
   function automatic int unsigned random_next();
     random_state = random_state ^ (random_state << 13);
@@ -197,35 +218,44 @@ module organetto_tq_tb;
     int     versions[$];
     block_t reconstruction[$];
     block_t level[$];
+    bit     fallback[$];
     bit     alive[$];
-    int     rec_rows;
-    int     lvl_rows;
-    longint accepted_cycle;
-    bit     presented;
+    int     rec_rows = 0;
+    int     lvl_rows = 0;
+    longint accepted_cycle = 0;
+    bit     presented = 1'b0;
     int     resolved = -1;
+    bit     known = 1'b0;
+    logic [175:0] known_in [8];
+    logic [87:0]  known_rec [8];
+    logic [135:0] known_lvl [8];
   endclass
 
   tq_block blocks[$];
-  int      rec_index;
-  int      lvl_index;
-  int      rec_rows_seen;
+  int      rec_index = 0;
+  int      lvl_index = 0;
+  int      rec_rows_seen = 0;
 
-  longint  cycle;
-  int      rows_accepted;
-  longint  window_start;
-  longint  window_end;
-  int      worst_latency;
-  bit      back_pressure;
-  bit      latency_valid;
+  longint  cycle = 0;
+  int      rows_accepted = 0;
+  longint  window_start = 0;
+  longint  window_end = 0;
+  int      worst_latency = 0;
+  bit      back_pressure = 1'b0;
+  int      fallback_blocks = 0;
+  int      known_fallback_blocks = 0;
 
   function automatic void prepare_block(tq_block blk);
     block_t level;
     block_t reconstruction;
+    bit     fallback;
     blk.versions = candidate_versions;
     foreach (blk.versions[k]) begin
-      reference_block(blk.source, blk.prediction, blk.qp, list_versions[blk.versions[k]], level, reconstruction);
+      reference_block(blk.source, blk.prediction, blk.qp, list_versions[blk.versions[k]], level, reconstruction,
+                      fallback);
       blk.level.push_back(level);
       blk.reconstruction.push_back(reconstruction);
+      blk.fallback.push_back(fallback);
       blk.alive.push_back(1'b1);
     end
   endfunction
@@ -293,6 +323,9 @@ module organetto_tq_tb;
       any_match = any_match || same;
     end
     check_count++;
+    if (blk.known && data !== blk.known_rec[row]) begin
+      fail($sformatf("rec block %0d row %0d: %h, case file %h", index, row, data, blk.known_rec[row]));
+    end
     if (!any_match) begin
       int k;
       k = first_alive(blk);
@@ -332,6 +365,9 @@ module organetto_tq_tb;
       any_match = any_match || same;
     end
     check_count++;
+    if (blk.known && data !== blk.known_lvl[row]) begin
+      fail($sformatf("lvl block %0d row %0d: %h, case file %h", index, row, data, blk.known_lvl[row]));
+    end
     if (!any_match) begin
       int k;
       k = first_alive(blk);
@@ -356,20 +392,28 @@ module organetto_tq_tb;
   // Block generator
   // ==========================================================================
 
-  bit      generate_enable;
-  int      generate_quota;
-  int      generate_style;
-  int      input_gap_percent;
-  int      focus_ctx;
-  int      extreme_step;
-  bit      ctx_started [32];
+  bit      generate_enable = 1'b0;
+  int      generate_quota = 0;
+  int      generate_style = STYLE_RANDOM;
+  int      input_gap_percent = 0;
+  int      focus_ctx = 0;
+  int      extreme_step = 0;
+  int      qp_residue = 0;
+  bit      ctx_started [32] = '{default: 1'b0};
   tq_block next_block;
-  bit      have_block;
-  int      next_row;
+  tq_block scripted_blocks[$];
+  bit      have_block = 1'b0;
+  int      next_row = 0;
 
   function automatic tq_block make_block();
     tq_block blk;
     int pattern;
+    int vertical;
+    int horizontal;
+    int offset;
+    if (scripted_blocks.size() > 0) begin
+      return scripted_blocks.pop_front();
+    end
     blk = new();
     blk.ctx = random_below(32);
     blk.qp = random_below(64);
@@ -386,6 +430,22 @@ module organetto_tq_tb;
         default: blk.qp = random_below(64);
       endcase
       extreme_step++;
+    end
+
+    // low QP of one residue, so that every position tells two lists apart
+    if (generate_style == STYLE_STRICT) begin
+      pattern = 0;
+      blk.qp = qp_residue + 6 * random_below(3);
+    end
+
+    // full swing in the signs of one basis function, mostly of odd frequencies,
+    // where a high QP and large weights take the inverse past 18 bits
+    if (generate_style == STYLE_BASIS) begin
+      pattern = 8;
+      blk.qp = 56 + random_below(8);
+      vertical = random_below(4) == 0 ? random_below(8) : 2 * random_below(4) + 1;
+      horizontal = random_below(4) == 0 ? random_below(8) : 2 * random_below(4) + 1;
+      offset = random_below(4) == 0 ? random_below(601) - 300 : 0;
     end
     if (generate_style == STYLE_LINE) begin
       blk.lower = 1'b1;
@@ -430,6 +490,13 @@ module organetto_tq_tb;
           blk.source[i] = ((i / 8 + i % 8) % 2) * 1023;
           blk.prediction[i] = 1023 - blk.source[i];
         end
+        8: begin
+          base = BASIS_SIGN[vertical][i / 8] == BASIS_SIGN[horizontal][i % 8] ? 1023 : -1023;
+          base = base + offset;
+          base = base < -1023 ? -1023 : (base > 1023 ? 1023 : base);
+          blk.prediction[i] = base < 0 ? -base + random_below(1024 + base) : random_below(1024 - base);
+          blk.source[i] = blk.prediction[i] + base;
+        end
         default: begin
           blk.source[i] = random_below(1024);
           blk.prediction[i] = random_below(1024);
@@ -447,6 +514,9 @@ module organetto_tq_tb;
 
   function automatic logic [175:0] row_word(tq_block blk, int row);
     logic [175:0] word;
+    if (blk.known) begin
+      return blk.known_in[row];
+    end
     word = '0;
     for (int i = 0; i < 8; i++) begin
       word[10 * i +: 10] = blk.source[8 * row + i][9:0];
@@ -468,10 +538,10 @@ module organetto_tq_tb;
   // Line store model
   // ==========================================================================
 
-  int  line_value [LINE_PIXEL];
-  bit  line_known [LINE_PIXEL];
-  int  line_column [32];
-  bit  column_known [32];
+  int  line_value [LINE_PIXEL] = '{default: 0};
+  bit  line_known [LINE_PIXEL] = '{default: 1'b0};
+  int  line_column [32] = '{default: 0};
+  bit  column_known [32] = '{default: 1'b0};
 
   class tq_read;
     int  address;
@@ -482,10 +552,12 @@ module organetto_tq_tb;
   endclass
 
   tq_read reads[$];
-  int     read_address_mode;
-  int     read_percent;
-  int     reads_accepted;
-  int     pixels_compared;
+  int     read_address_mode = ADDRESS_RANDOM;
+  int     read_percent = 0;
+  int     reads_accepted = 0;
+  int     reads_offered = 0;
+  int     pixels_compared = 0;
+  int     outstanding_peak = 0;
 
   function automatic tq_read expect_read(int address, int ctx);
     tq_read rd;
@@ -584,14 +656,16 @@ module organetto_tq_tb;
   // Clock domain of clk: drivers and checks
   // ==========================================================================
 
-  int       rec_ready_mode;
-  int       lvl_ready_mode;
-  int       rsp_ready_mode;
-  bit       read_enable;
-  bit       awaiting_ready;
-  longint   release_cycle;
-  int       reset_to_ready;
-  realtime  tables_known_at;
+  int       rec_ready_mode = READY_HIGH;
+  int       lvl_ready_mode = READY_HIGH;
+  int       rsp_ready_mode = READY_HIGH;
+  bit       read_enable = 1'b0;
+  bit       awaiting_ready = 1'b1;
+  bit       awaiting_ports = 1'b1;
+  longint   release_cycle = 0;
+  int       reset_to_ready = 0;
+  realtime  tables_known_at = NEVER;
+  int       rsp_low_cycles = 0;
 
   function automatic logic ready_value(int mode);
     case (mode)
@@ -606,15 +680,71 @@ module organetto_tq_tb;
     reads.delete();
     rec_index = 0;
     lvl_index = 0;
-    have_block = 1'b0;
+    outstanding_peak = 0;
+    hold_index = -1;
+
+    // a block not yet started stays offered through the reset
+    if (next_row != 0) begin
+      have_block = 1'b0;
+    end
     next_row = 0;
     for (int i = 0; i < 32; i++) begin
-      column_known[i] = 1'b0;
+      line_column[i] = 0;
+      column_known[i] = 1'b1;
       ctx_started[i] = 1'b0;
     end
     for (int p = 0; p < LINE_PIXEL; p++) begin
       line_known[p] = 1'b0;
     end
+  endfunction
+
+  // ==========================================================================
+  // Strict commits
+  // ==========================================================================
+
+  bit      strict_commit = 1'b0;
+  int      strict_old = 0;
+  int      strict_new = 0;
+  int      hold_index = -1;
+  int      low_run = 0;
+  int      low_run_index = 0;
+  int      low_run_row = 0;
+  bit      align_arm = 1'b0;
+  bit      align_active = 1'b0;
+  longint  align_origin = 0;
+  int      align_target = 0;
+
+  // Blocks accepted before the hold keep the old list, and later ones take the
+  // new one. The input slices take up to two rows of the next block before
+  // in_ready falls, and that block is dealt after the rebuild.
+  function automatic void split_lists(int hold);
+    int first;
+    first = hold > 64 ? hold - 64 : 0;
+    for (int j = first; j < hold; j++) begin
+      tq_block blk;
+      bit any_alive;
+      blk = blocks[j];
+      if (blk.resolved == strict_new) begin
+        fail($sformatf("block %0d, accepted before the commit hold, used the new list", j));
+      end
+      any_alive = 1'b0;
+      foreach (blk.versions[k]) begin
+        if (blk.versions[k] == strict_new) begin
+          blk.alive[k] = 1'b0;
+        end
+        any_alive = any_alive || blk.alive[k];
+      end
+      if (!any_alive) begin
+        fail($sformatf("block %0d, accepted before the commit hold, matches the new list only", j));
+      end
+      narrow_versions(blk, j);
+    end
+    if (have_block && next_row != 0) begin
+      foreach (next_block.versions[k]) begin
+        next_block.alive[k] = next_block.versions[k] == strict_new;
+      end
+    end
+    candidate_versions = '{strict_new};
   endfunction
 
   initial begin
@@ -646,19 +776,29 @@ module organetto_tq_tb;
       end
       flush_clk_domain();
       awaiting_ready = 1'b1;
+      awaiting_ports = 1'b1;
       release_cycle = cycle + 1;
       tables_known_at = NEVER;
 
     end else begin
 
       // reset to ready
+      if (awaiting_ports && nbr_req_ready) begin
+        awaiting_ports = 1'b0;
+        if (int'(cycle - release_cycle) != PORTS_READY) begin
+          fail($sformatf("nbr_req_ready rose %0d cycles after reset, expected %0d", cycle - release_cycle, PORTS_READY));
+        end
+      end
       if (awaiting_ready && in_ready) begin
         awaiting_ready = 1'b0;
         reset_to_ready = int'(cycle - release_cycle);
         tables_known_at = $realtime + 60.0;
-        if (reset_to_ready < 192) begin
-          fail($sformatf("in_ready rose %0d cycles after reset, before 192 table words can be written", reset_to_ready));
+        if (reset_to_ready != RESET_TO_READY) begin
+          fail($sformatf("in_ready rose %0d cycles after reset, expected %0d", reset_to_ready, RESET_TO_READY));
         end
+      end
+      if (awaiting_ready && (rec_valid || lvl_valid)) begin
+        fail("rec or lvl row offered before the first block after reset");
       end
 
       // neighbor reads accepted, before any line write of this edge
@@ -672,6 +812,20 @@ module organetto_tq_tb;
         end else begin
           check_read(reads.pop_front(), nbr_rsp_data, nbr_rsp_ctx);
         end
+      end
+
+      // reads held in the response slots and the two output stages
+      rsp_low_cycles = nbr_rsp_ready ? 0 : rsp_low_cycles + 1;
+      if (reads.size() > outstanding_peak) begin
+        outstanding_peak = reads.size();
+      end
+      if (reads.size() > RESPONSE_SLOTS + RESPONSE_STAGES) begin
+        fail($sformatf("%0d reads outstanding, at most %0d slots and %0d output stages", reads.size(), RESPONSE_SLOTS,
+                       RESPONSE_STAGES));
+      end
+      if (rsp_low_cycles == 40 && nbr_req_valid && reads.size() != RESPONSE_SLOTS + RESPONSE_STAGES) begin
+        fail($sformatf("%0d reads outstanding after 40 cycles of nbr_rsp_ready low, expected %0d", reads.size(),
+                       RESPONSE_SLOTS + RESPONSE_STAGES));
       end
 
       // reconstructed rows
@@ -698,6 +852,10 @@ module organetto_tq_tb;
           blk.rec_rows++;
           rec_rows_seen++;
           if (blk.rec_rows == 8) begin
+            if (blk.fallback[first_alive(blk)]) begin
+              fallback_blocks++;
+              known_fallback_blocks += blk.known ? 1 : 0;
+            end
             rec_index++;
           end
         end
@@ -735,17 +893,51 @@ module organetto_tq_tb;
         end
         window_end = cycle;
       end
+
+      // a strict commit's hold splits the blocks between the two lists
+      if (in_ready) begin
+        low_run = 0;
+      end else begin
+        if (low_run == 0) begin
+          low_run_index = blocks.size();
+          low_run_row = next_row;
+        end
+        low_run++;
+        if (strict_commit && hold_index < 0 && low_run == 150) begin
+          hold_index = low_run_index;
+          if (low_run_row > INPUT_STAGES) begin
+            fail($sformatf("commit hold began after row %0d of block %0d", low_run_row - 1, low_run_index));
+          end
+          split_lists(hold_index);
+        end
+      end
+    end
+
+    // place the next block against the commit frame
+    if (align_arm) begin
+      align_arm = 1'b0;
+      align_origin = cycle;
+      align_active = 1'b1;
     end
 
     // drive in_
     if (!in_valid || in_ready || !rst_n) begin
+      bit offer;
       if (!have_block && generate_enable && generate_quota > 0) begin
         next_block = make_block();
         have_block = 1'b1;
         next_row = 0;
         generate_quota--;
       end
-      if (have_block && (next_row != 0 || random_below(100) >= input_gap_percent)) begin
+      offer = have_block && (next_row != 0 || random_below(100) >= input_gap_percent);
+      if (offer && next_row == 0 && align_active) begin
+        if (((cycle + 1 - 8 * longint'(blocks.size()) - align_origin - align_target) % 32 + 32) % 32 == 0) begin
+          align_active = 1'b0;
+        end else begin
+          offer = 1'b0;
+        end
+      end
+      if (offer) begin
         in_valid <= 1'b1;
         in_data <= row_word(next_block, next_row);
       end else begin
@@ -754,12 +946,13 @@ module organetto_tq_tb;
       end
     end
 
-    // drive nbr_req_
+    // drive nbr_req_, with a read waiting through every reset
     if (!nbr_req_valid || nbr_req_ready || !rst_n) begin
-      if (read_enable && random_below(100) < read_percent) begin
+      if (read_enable && (!rst_n || random_below(100) < read_percent)) begin
         nbr_req_valid <= 1'b1;
         nbr_req_addr <= 10'(pick_address());
-        nbr_req_ctx <= 5'(random_below(32));
+        nbr_req_ctx <= 5'(reads_offered);
+        reads_offered++;
       end else begin
         nbr_req_valid <= 1'b0;
       end
@@ -780,31 +973,36 @@ module organetto_tq_tb;
     bit         tables_unknown;
     bit         surely_pending;
     bit         commit;
+    bit         align = 1'b0;
   endclass
 
   tq_frame    ring_queue[$];
   tq_frame    ring_sent[$];
   logic [7:0] ring_received [5];
-  int         ring_received_count;
-  int         ring_send_count;
-  int         ring_serial;
-  int         ring_done_serial;
-  int         ring_epoch;
+  int         ring_received_count = 0;
+  int         ring_send_count = 0;
+  int         ring_serial = 0;
+  int         ring_done_serial = 0;
+  int         ring_epoch = 0;
   logic [15:0] ring_answers [int];
-  int         ring_out_mode;
-  int         ring_gap_percent;
-  int         ring_stall;
-  int         ring_frames_checked;
+  int         ring_out_mode = READY_HIGH;
+  int         ring_gap_percent = 0;
+  int         ring_stall = 0;
+  int         ring_frames_checked = 0;
+  longint     ring_cycle = 0;
+  longint     ring_release_cycle = 0;
+  bit         ring_awaiting_ready = 1'b1;
 
   int         shadow [64];
   bit         shadow_maybe_flat [64];
   realtime    shadow_settle_at;
   int         pending_state;
   int         error_state;
-  realtime    commit_accepted_at;
+  realtime    commit_accepted_at = 0.0;
+  realtime    commit_crossing = 2000.0;
   realtime    surely_pending_until;
-  bit         commit_in_flight;
-  int         commit_version;
+  bit         commit_in_flight = 1'b0;
+  int         commit_version = 0;
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -819,6 +1017,16 @@ module organetto_tq_tb;
     ring_in_data = '0;
     ring_out_ready = 1'b1;
   end
+
+  function automatic void settle_shadow();
+    if ($realtime >= shadow_settle_at) begin
+      for (int i = 0; i < 64; i++) begin
+        shadow[i] = 16;
+        shadow_maybe_flat[i] = 1'b0;
+      end
+      shadow_settle_at = NEVER;
+    end
+  endfunction
 
   // States: 0 and 1 are known values, 2 is unknown
   function automatic bit agrees(int state, logic value);
@@ -843,13 +1051,7 @@ module organetto_tq_tb;
     seen_data = seen[4];
     good = seen[0] == request.bytes[1] && seen[1] == NODE && seen[2][4:0] == request.bytes[2][4:0] && seen[3] == address;
 
-    if ($realtime >= shadow_settle_at) begin
-      for (int i = 0; i < 64; i++) begin
-        shadow[i] = 16;
-        shadow_maybe_flat[i] = 1'b0;
-      end
-      shadow_settle_at = NEVER;
-    end
+    settle_shadow();
     if (request.surely_pending) begin
       pending_state = 1;
     end else if (pending_state == 1) begin
@@ -936,14 +1138,25 @@ module organetto_tq_tb;
   // ==========================================================================
 
   always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
       if (ring_in_ready || ring_out_valid) begin
         fail($sformatf("ring outputs active in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
       end
       flush_ring_domain();
+      ring_awaiting_ready = 1'b1;
+      ring_release_cycle = ring_cycle + 1;
       ring_in_valid <= 1'b0;
       ring_out_ready <= ready_value(ring_out_mode);
     end else begin
+
+      if (ring_awaiting_ready && ring_in_ready) begin
+        ring_awaiting_ready = 1'b0;
+        if (int'(ring_cycle - ring_release_cycle) != RING_READY) begin
+          fail($sformatf("ring_in_ready rose %0d ring cycles after reset, expected %0d", ring_cycle - ring_release_cycle,
+                         RING_READY));
+        end
+      end
 
       // bytes accepted at ring_in
       if (ring_in_valid && ring_in_ready) begin
@@ -988,6 +1201,10 @@ module organetto_tq_tb;
       // drive ring_in
       if (!ring_in_valid || ring_in_ready) begin
         if (ring_queue.size() > 0 && random_below(100) >= ring_gap_percent) begin
+          if (ring_queue[0].align) begin
+            ring_queue[0].align = 1'b0;
+            align_arm = 1'b1;
+          end
           ring_in_valid <= 1'b1;
           ring_in_data <= ring_queue[0].bytes[ring_send_count];
         end else begin
@@ -1143,13 +1360,27 @@ module organetto_tq_tb;
     end
   endtask
 
-  realtime reset_time;
+  realtime reset_time = 0.0;
+  int      reset_count = 0;
 
+  task automatic wait_until(input realtime moment);
+    if ($realtime < moment) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // Every reset is held for the minimum length, with a block, a read and a
+  // frame waiting for the first cycle that each port is ready.
   // kind: 1 clk, 2 ring, 3 both
   task automatic pulse_reset(input int kind);
+    realtime let_go;
+    reset_count++;
     if (kind != 2) begin
       note_clk_reset();
       rst_n = 1'b0;
+      if (generate_quota == 0) begin
+        generate_quota = 1;
+      end
     end
     if (kind != 1) begin
       note_ring_reset();
@@ -1165,7 +1396,11 @@ module organetto_tq_tb;
     if (kind != 1) begin
       ring_rst_n = 1'b1;
       tables_known_at = tables_known_at > $realtime + 100.0 ? tables_known_at : $realtime + 100.0;
-      shadow_settle_at = $realtime + 1500.0;
+
+      // the clk side lets go of the shadow once a commit it took has finished
+      let_go = commit_accepted_at + commit_crossing;
+      shadow_settle_at = (let_go > $realtime ? let_go : $realtime) + 100.0;
+      noise_frames(1);
     end
   endtask
 
@@ -1188,7 +1423,7 @@ module organetto_tq_tb;
     #(0.001 * (1 + random_below(700)));
     pulse_reset(kind);
     if (kind != 1) begin
-      #1500.0;
+      wait_until(shadow_settle_at);
     end
     wait_ready();
   endtask
@@ -1214,8 +1449,8 @@ module organetto_tq_tb;
     rsp_ready_mode = READY_HIGH;
     for (int i = 0; i < limit; i++) begin
       @(posedge clk);
-      if (!have_block && !in_valid && rec_index == blocks.size() && lvl_index == blocks.size() && reads.size() == 0 &&
-          ring_queue.size() == 0 && ring_sent.size() == 0) begin
+      if (!have_block && !in_valid && !nbr_req_valid && rec_index == blocks.size() && lvl_index == blocks.size() &&
+          reads.size() == 0 && ring_queue.size() == 0 && ring_sent.size() == 0) begin
         return;
       end
     end
@@ -1241,6 +1476,7 @@ module organetto_tq_tb;
     vector_t flat_row;
     vector_t result;
     int level;
+    bit outside;
     for (int i = 0; i < 8; i++) begin
       flat_row[i] = 1023;
     end
@@ -1253,10 +1489,23 @@ module organetto_tq_tb;
       scaled[i] = 0;
     end
     scaled[9] = int'(scale(-1, 32, 1, 1, 16));
-    residual = residual_of(scaled);
+    residual = residual_of(scaled, outside);
     if (residual[14] != 4 || residual[49] != 5) begin
       fail($sformatf("model: level -1 at (1,1), QP 32 gives residual %0d at (1,6) and %0d at (6,1), expected 4 and 5",
                      residual[14], residual[49]));
+    end
+
+    // inverse range: d = 73200 at (1,1) leaves 18 bits, the largest DC alone does not
+    scaled[9] = 73200;
+    residual = residual_of(scaled, outside);
+    if (!outside) begin
+      fail("model: d = 73200 at (1,1) kept inside the inverse range");
+    end
+    scaled[9] = 0;
+    scaled[0] = -131072;
+    residual = residual_of(scaled, outside);
+    if (outside || residual[63] != -2048) begin
+      fail("model: DC alone of -131072 taken outside the inverse range");
     end
     if (quant_multiplier(0, 2, 2, 1) != 335552) begin
       fail("model: multiplier for entry 1 at (2,2), QP 0 is not 335552");
@@ -1296,48 +1545,73 @@ module organetto_tq_tb;
         fail($sformatf("only %0d rec rows with nbr_rsp_ready low", rec_rows_seen - rows_before));
       end
       $display("reads accepted while nbr_rsp_ready was low: %0d", reads_accepted - reads_before);
+
+      // slots fill and free one at a time, with a read offered in every cycle
+      read_percent = 100;
+      for (int round = 0; round < 40; round++) begin
+        rsp_ready_mode = READY_LOW;
+        wait_clk(42 + round % 7);
+        rsp_ready_mode = round % 5 == 4 ? READY_RANDOM : READY_HIGH;
+        wait_clk(1 + round % 4);
+      end
       rsp_ready_mode = READY_HIGH;
+      $display("peak of outstanding reads: %0d", outstanding_peak);
     end
   endtask
 
-  // Reset starts step one ring cycle at a time over both ends of a commit
-  // crossing, where the handshake moves, and eight times across its middle.
+  // Reset starts cover a whole commit crossing, from the acceptance of the
+  // commit write to the end of pending. They take every ring cycle at both
+  // ends, where the handshake crosses, and every third one inside the table
+  // rebuild, at a random point of the three, to keep the run short.
   task automatic commit_sweep(input int kind);
-    realtime crossing;
-    realtime offsets[$];
+    int positions;
+    int stride;
+    int sweep_count;
     ring_write(random_below(64), 1 + random_below(255), 4);
     start_commit(1'b1);
-    crossing = $realtime - commit_accepted_at;
     finish_commit();
-    crossing = $realtime - commit_accepted_at;
-    $display("FIGURE commit_crossing_ns %0.0f", crossing);
-    for (int i = 0; i < 10; i++) begin
-      offsets.push_back(10.0 * i);
-    end
-    for (int i = 0; i < 8; i++) begin
-      offsets.push_back(100.0 + (crossing - 200.0) * i / 8.0);
-    end
-    for (int i = 0; i < 12; i++) begin
-      offsets.push_back(crossing - 100.0 + 10.0 * i);
-    end
+    commit_crossing = $realtime - commit_accepted_at;
+    $display("FIGURE commit_crossing_ns %0.0f", commit_crossing);
+    positions = $rtoi(commit_crossing / 10.0) + 2;
+    generate_quota = 0;
+    generate_style = STYLE_STRICT;
+    read_percent = 0;
+    sweep_count = 0;
 
-    foreach (offsets[step]) begin
-      ring_write(random_below(64), 1 + random_below(255), 4);
-      ring_write(random_below(4), 1 + random_below(255), 4);
+    for (int step = 0; step < positions; step += stride) begin
+      block_t list;
+      stride = step < SWEEP_HEAD || step >= positions - SWEEP_TAIL ? 1 : 3;
+
+      // a ring reset must not let a rebuild take part of the reloaded shadow
+      if (kind == 1) begin
+        ring_write(random_below(64), 1 + random_below(255), 4);
+      end else begin
+        for (int n = 0; n < 64; n++) begin
+          list[n] = shadow[n];
+        end
+        for (int i = 0; i < 6; i++) begin
+          list[random_below(64)] = 1 + random_below(255);
+        end
+        write_list_quick(list);
+      end
       start_commit(1'b0);
       wait (ring_queue.size() == 0 && ring_send_count == 0);
-      @(posedge ring_clk);
-      #(offsets[step] + 0.001 * random_below(10000));
+      #(10.0 * step + 0.001 * random_below(10000 * stride));
       pulse_reset(kind);
+      sweep_count++;
       if (kind != 1) begin
-        #1600.0;
+        wait_until(shadow_settle_at);
       end
       wait_ready();
       finish_commit();
       if (error_state != 0) begin
         clear_error();
       end
+      generate_quota = 3;
+      wait (generate_quota == 0 && !have_block);
     end
+    generate_style = STYLE_RANDOM;
+    $display("commit crossing of %0d ring cycles swept at %0d reset starts", positions, sweep_count);
   endtask
 
   task automatic test_reset(input int kind);
@@ -1364,14 +1638,75 @@ module organetto_tq_tb;
           pulse_reset(kind);
         end
         noise_frames(2);
-        #1500.0;
+        wait_until(shadow_settle_at);
         wait_ready();
       end
     end
 
     commit_sweep(kind);
+    read_percent = 30;
     generate_quota = 200;
     wait (generate_quota == 0);
+    $display("%0d resets", reset_count);
+  endtask
+
+  // List writes go out back to back, and the model checks each answer
+  task automatic write_list_quick(input block_t list);
+    tq_frame frame;
+    frame = null;
+    settle_shadow();
+    for (int n = 0; n < 64; n++) begin
+      if (shadow[n] != list[n] || shadow_maybe_flat[n]) begin
+        frame = new_frame(NODE, 8'h12, {3'd0, 5'(n % 32)}, 8'(n), 8'(list[n]));
+      end
+    end
+    if (frame != null) begin
+      for (int i = 0; i < 5000 && ring_done_serial < frame.serial; i++) begin
+        @(posedge ring_clk);
+      end
+      if (ring_done_serial < frame.serial) begin
+        fail("list writes not answered");
+      end
+    end
+  endtask
+
+  // Commits under full traffic, with the next block placed at every offset
+  // of a lane and row from the commit frame, and the two lists apart at one
+  // position of every beat. Steps past the first 32 add back-pressure or
+  // input gaps.
+  task automatic commit_strict_sweep(input int steps);
+    block_t list;
+    tq_frame frame;
+    generate_style = STYLE_STRICT;
+    for (int step = 0; step < steps; step++) begin
+      for (int n = 0; n < 64; n++) begin
+        list[n] = ZIGZAG[n] % 2 == 0 ? 12 + 8 * (step % 2 == 0) : 16;
+      end
+      write_list_quick(list);
+      qp_residue = step % 6;
+      align_target = step % 32;
+      case (step < 32 ? 0 : 1 + step % 3)
+        1: lvl_ready_mode = READY_RANDOM;
+        2: rec_ready_mode = READY_RANDOM;
+        3: input_gap_percent = 30;
+        default: ;
+      endcase
+      strict_old = candidate_versions[candidate_versions.size() - 1];
+      start_commit(1'b0);
+      strict_new = commit_version;
+      ring_queue[ring_queue.size() - 1].align = 1'b1;
+      hold_index = -1;
+      strict_commit = 1'b1;
+      finish_commit();
+      strict_commit = 1'b0;
+      lvl_ready_mode = READY_HIGH;
+      rec_ready_mode = READY_HIGH;
+      input_gap_percent = 0;
+      if (hold_index < 0) begin
+        fail($sformatf("no in_ready hold seen for commit %0d", step));
+      end
+    end
+    generate_style = STYLE_RANDOM;
   endtask
 
   task automatic test_commit();
@@ -1389,6 +1724,7 @@ module organetto_tq_tb;
     write_list(list);
     start_commit(1'b1);
     finish_commit();
+    commit_strict_sweep(41);
 
     // commit with lvl_ready held low, then writes while it is pending
     for (int n = 0; n < 64; n++) begin
@@ -1442,13 +1778,14 @@ module organetto_tq_tb;
     block_t list;
     read_percent = 10;
     generate_style = STYLE_EXTREME;
-    for (int phase = 0; phase < 5; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       case (phase)
         0: list = list_filled(16);
         1: list = list_filled(1);
         2: list = list_filled(255);
         3: for (int n = 0; n < 64; n++) list[n] = DEFAULT_INTRA[n];
-        default: for (int n = 0; n < 64; n++) list[n] = random_below(2) == 1 ? 1 : 255;
+        4: for (int n = 0; n < 64; n++) list[n] = random_below(2) == 1 ? 1 : 255;
+        default: for (int n = 0; n < 64; n++) list[n] = 150 + random_below(106);
       endcase
       if (phase > 0) begin
         write_list(list);
@@ -1456,7 +1793,12 @@ module organetto_tq_tb;
         finish_commit();
       end
       extreme_step = 0;
-      run_blocks(40);
+      if (phase == 5) begin
+        generate_style = STYLE_BASIS;
+        run_blocks(48);
+      end else begin
+        run_blocks(40);
+      end
     end
   endtask
 
@@ -1483,7 +1825,7 @@ module organetto_tq_tb;
     back_pressure = 1'b1;
     generate_quota = 1 << 30;
     generate_enable = 1'b1;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       noise_frames(15);
       for (int i = 0; i < 6; i++) begin
         ring_write(random_below(64), 1 + random_below(255), 4);
@@ -1492,8 +1834,85 @@ module organetto_tq_tb;
       finish_commit();
       wait_clk(500);
     end
-    generate_quota = 150;
+    generate_quota = 250;
     wait (generate_quota == 0);
+  endtask
+
+  // ==========================================================================
+  // Known answers from the reference model
+  // ==========================================================================
+
+  // Cases and lists as listed in tests/cases/cases.txt
+  string case_blocks [13] = '{"inverse_order.hex", "flat_extremes.hex", "entry_one.hex", "default_list.hex",
+                              "ramp_list.hex", "rule18_w183.hex", "rule18_w182.hex", "inverse_wrap.hex",
+                              "inverse_wrap_flat.hex", "range_fallback.hex", "random_one.hex", "random_255.hex",
+                              "random_flat.hex"};
+  string case_lists [13] = '{"list_flat.hex", "list_flat.hex", "list_one.hex", "list_default.hex", "list_ramp.hex",
+                             "list_w183.hex", "list_w182.hex", "list_wrap.hex", "list_flat.hex", "list_large.hex",
+                             "list_one.hex", "list_255.hex", "list_flat.hex"};
+
+  // The nine blocks of range_fallback.hex, played four times, pass through
+  // every lane, because nine and the lane count share no factor
+  int case_plays [13] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 1, 1, 1};
+
+  logic [175:0] case_words [1024];
+  logic [7:0]   case_list [64];
+
+  task automatic test_known();
+    block_t list;
+    int count;
+    int total;
+    int played;
+    read_percent = 20;
+    total = 0;
+    played = 0;
+    foreach (case_blocks[c]) begin
+      $readmemh({"tests/cases/", case_lists[c]}, case_list);
+      for (int n = 0; n < 64; n++) begin
+        list[n] = int'(case_list[n]);
+      end
+      write_list_quick(list);
+      start_commit(1'b1);
+      finish_commit();
+
+      // rows in, then the expected rec and lvl rows of each block
+      $readmemh({"tests/cases/", case_blocks[c]}, case_words);
+      count = int'(case_words[0]);
+      if (count < 1 || count > 42) begin
+        fail($sformatf("%s: block count %0d", case_blocks[c], count));
+        count = 0;
+      end
+      for (int b = 0; b < count * case_plays[c]; b++) begin
+        tq_block blk;
+        logic [175:0] word;
+        blk = new();
+        blk.known = 1'b1;
+        for (int row = 0; row < 8; row++) begin
+          word = case_words[1 + 24 * (b % count) + row];
+          blk.known_in[row] = word;
+          blk.known_rec[row] = case_words[9 + 24 * (b % count) + row][87:0];
+          blk.known_lvl[row] = case_words[17 + 24 * (b % count) + row][135:0];
+          for (int i = 0; i < 8; i++) begin
+            blk.source[8 * row + i] = int'(word[10 * i +: 10]);
+            blk.prediction[8 * row + i] = int'(word[80 + 10 * i +: 10]);
+          end
+        end
+        blk.ctx = int'(blk.known_in[0][164:160]);
+        blk.qp = int'(blk.known_in[0][170:165]);
+        blk.first = blk.known_in[0][174];
+        blk.lower = blk.known_in[0][175];
+        scripted_blocks.push_back(blk);
+      end
+      total += count;
+      played += count * case_plays[c];
+      generate_quota = count * case_plays[c];
+      generate_enable = 1'b1;
+      wait (scripted_blocks.size() == 0 && !have_block);
+    end
+    $display("%0d known-answer blocks from %0d case files, %0d played", total, $size(case_blocks), played);
+    if (total != 129) begin
+      fail($sformatf("%0d known-answer blocks, the case files hold 129", total));
+    end
   endtask
 
   // ==========================================================================
@@ -1501,9 +1920,8 @@ module organetto_tq_tb;
   // ==========================================================================
 
   initial begin
-    realtime limit;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     generate_enable = 1'b0;
     read_enable = 1'b0;
     read_percent = 0;
@@ -1513,7 +1931,12 @@ module organetto_tq_tb;
     ring_out_mode = READY_HIGH;
     generate_style = STYLE_RANDOM;
     read_address_mode = ADDRESS_RANDOM;
-    #0.002;
+
+    // both resets fall before the first clock edge, from whatever state
+    // the design powered up in
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     check_model();
 
     // power-on reset, both domains
@@ -1541,9 +1964,21 @@ module organetto_tq_tb;
       "extremes":  test_extremes();
       "line":      test_line();
       "random":    test_random();
+      "known":     test_known();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);
+
+    // blocks that the inverse range rule sent as their DC level
+    $display("%0d blocks sent as their DC level alone", fallback_blocks);
+    if (test_name == "known" && known_fallback_blocks != KNOWN_FALLBACK) begin
+      fail($sformatf("%0d known-answer blocks sent as their DC level, expected %0d", known_fallback_blocks,
+                     KNOWN_FALLBACK));
+    end
+    if (test_name == "extremes" && fallback_blocks < EXTREME_FALLBACK) begin
+      fail($sformatf("only %0d generated blocks sent as their DC level, at least %0d wanted", fallback_blocks,
+                     EXTREME_FALLBACK));
+    end
 
     // figures and verdict
     if (test_name == "workload" && window_end > window_start) begin
@@ -1574,8 +2009,8 @@ module organetto_tq_tb;
   // ==========================================================================
 
   initial begin
-    #400000.0;
-    fail("watchdog: run exceeded 400 us");
+    #700000.0;
+    fail("watchdog: run exceeded 700 us");
     $display("BENCH FAIL");
     $finish;
   end

@@ -57,12 +57,6 @@ package tq_ref_pkg;
     return 5;
   endfunction
 
-  function automatic int wrap18(longint value);
-    logic [17:0] low;
-    low = value[17:0];
-    return int'($signed(low));
-  endfunction
-
   // Raster weights from list registers in scan order
   function automatic block_t weights_from_list(block_t list);
     block_t weight;
@@ -107,35 +101,40 @@ package tq_ref_pkg;
     return y;
   endfunction
 
-  // Every intermediate wraps to 18 bits as in the datapath
-  function automatic vector_t inverse8(vector_t d);
+  // Exact values, with every e, f and g held to the 18-bit range
+  function automatic vector_t inverse8(vector_t d, inout bit outside);
+    vector_t e;
+    vector_t f;
     vector_t g;
-    int e0, e1, e2, e3, e4, e5, e6, e7;
-    int f0, f1, f2, f3, f4, f5, f6, f7;
-    e0 = wrap18(d[0] + d[4]);
-    e1 = wrap18(-d[3] + d[5] - d[7] - (d[7] >>> 1));
-    e2 = wrap18(d[0] - d[4]);
-    e3 = wrap18(d[1] + d[7] - d[3] - (d[3] >>> 1));
-    e4 = wrap18((d[2] >>> 1) - d[6]);
-    e5 = wrap18(-d[1] + d[7] + d[5] + (d[5] >>> 1));
-    e6 = wrap18(d[2] + (d[6] >>> 1));
-    e7 = wrap18(d[3] + d[5] + d[1] + (d[1] >>> 1));
-    f0 = wrap18(e0 + e6);
-    f1 = wrap18(e1 + (e7 >>> 2));
-    f2 = wrap18(e2 + e4);
-    f3 = wrap18(e3 + (e5 >>> 2));
-    f4 = wrap18(e2 - e4);
-    f5 = wrap18((e3 >>> 2) - e5);
-    f6 = wrap18(e0 - e6);
-    f7 = wrap18(e7 - (e1 >>> 2));
-    g[0] = wrap18(f0 + f7);
-    g[1] = wrap18(f2 + f5);
-    g[2] = wrap18(f4 + f3);
-    g[3] = wrap18(f6 + f1);
-    g[4] = wrap18(f6 - f1);
-    g[5] = wrap18(f4 - f3);
-    g[6] = wrap18(f2 - f5);
-    g[7] = wrap18(f0 - f7);
+    e[0] = d[0] + d[4];
+    e[1] = -d[3] + d[5] - d[7] - (d[7] >>> 1);
+    e[2] = d[0] - d[4];
+    e[3] = d[1] + d[7] - d[3] - (d[3] >>> 1);
+    e[4] = (d[2] >>> 1) - d[6];
+    e[5] = -d[1] + d[7] + d[5] + (d[5] >>> 1);
+    e[6] = d[2] + (d[6] >>> 1);
+    e[7] = d[3] + d[5] + d[1] + (d[1] >>> 1);
+    f[0] = e[0] + e[6];
+    f[1] = e[1] + (e[7] >>> 2);
+    f[2] = e[2] + e[4];
+    f[3] = e[3] + (e[5] >>> 2);
+    f[4] = e[2] - e[4];
+    f[5] = (e[3] >>> 2) - e[5];
+    f[6] = e[0] - e[6];
+    f[7] = e[7] - (e[1] >>> 2);
+    g[0] = f[0] + f[7];
+    g[1] = f[2] + f[5];
+    g[2] = f[4] + f[3];
+    g[3] = f[6] + f[1];
+    g[4] = f[6] - f[1];
+    g[5] = f[4] - f[3];
+    g[6] = f[2] - f[5];
+    g[7] = f[0] - f[7];
+    for (int i = 0; i < 8; i++) begin
+      if (out_of_range(e[i]) || out_of_range(f[i]) || out_of_range(g[i])) begin
+        outside = 1'b1;
+      end
+    end
     return g;
   endfunction
 
@@ -193,12 +192,13 @@ package tq_ref_pkg;
     input  int     qp,
     input  block_t weight,
     output block_t level,
-    output block_t reconstruction
+    output block_t reconstruction,
+    output bit     fallback
   );
     block_t row_pass;
     block_t coefficient;
     block_t scaled;
-    block_t horizontal;
+    block_t residual;
     vector_t line;
     vector_t result;
     longint value;
@@ -236,39 +236,36 @@ package tq_ref_pkg;
       end
     end
 
-    // inverse rows then columns
-    for (int v = 0; v < 8; v++) begin
-      for (int u = 0; u < 8; u++) begin
-        line[u] = scaled[8 * v + u];
+    // A block whose exact inverse leaves 18 bits anywhere goes out as its DC
+    // level alone. Every intermediate of that inverse equals the DC value.
+    residual = residual_of(scaled, fallback);
+    if (fallback) begin
+      for (int i = 1; i < 64; i++) begin
+        level[i] = 0;
       end
-      result = inverse8(line);
-      for (int u = 0; u < 8; u++) begin
-        horizontal[8 * v + u] = result[u];
+      for (int i = 0; i < 64; i++) begin
+        residual[i] = (scaled[0] + 32) >>> 6;
       end
     end
-    for (int u = 0; u < 8; u++) begin
-      for (int v = 0; v < 8; v++) begin
-        line[v] = horizontal[8 * v + u];
-      end
-      result = inverse8(line);
-      for (int v = 0; v < 8; v++) begin
-        value = prediction[8 * v + u] + ((result[v] + 32) >>> 6);
-        reconstruction[8 * v + u] = value < 0 ? 0 : (value > 1023 ? 1023 : int'(value));
-      end
+
+    for (int i = 0; i < 64; i++) begin
+      value = prediction[i] + residual[i];
+      reconstruction[i] = value < 0 ? 0 : (value > 1023 ? 1023 : int'(value));
     end
   endfunction
 
-  // Residual of a block of scaled coefficients, for the model's own checks
-  function automatic block_t residual_of(block_t scaled);
+  // Inverse rows then columns, in the standard's order
+  function automatic block_t residual_of(block_t scaled, output bit outside);
     block_t horizontal;
     block_t residual;
     vector_t line;
     vector_t result;
+    outside = 1'b0;
     for (int v = 0; v < 8; v++) begin
       for (int u = 0; u < 8; u++) begin
         line[u] = scaled[8 * v + u];
       end
-      result = inverse8(line);
+      result = inverse8(line, outside);
       for (int u = 0; u < 8; u++) begin
         horizontal[8 * v + u] = result[u];
       end
@@ -277,7 +274,7 @@ package tq_ref_pkg;
       for (int v = 0; v < 8; v++) begin
         line[v] = horizontal[8 * v + u];
       end
-      result = inverse8(line);
+      result = inverse8(line, outside);
       for (int v = 0; v < 8; v++) begin
         residual[8 * v + u] = (result[v] + 32) >>> 6;
       end
