@@ -12,7 +12,8 @@ Each finding below was shown with a failing case, and the plan was changed or
 the reason for no change recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
 section 10.1). Model tests are tests of model/test_model.py, and run 04 is the
-placement run in runs/.
+placement run in runs/. The last routed layout is the flow's layout of the
+present RTL, whose figures the final run will replace.
 
 1 First review
 ==============
@@ -91,8 +92,8 @@ them are fixed.
        on the test enable of every gate.
      - fixed
      - Bench runs reset_clk and reset_both (a block in the first cycle that
-       ``in_ready`` is high, and ``in_ready`` not before 192 table writes).
-       The scan shift simulation, not yet run.
+       ``in_ready`` is high, exactly 2,118 cycles after the release). The
+       scan shift simulation through the 8 chains of the last routed layout.
    * - 7
      - List applied one ring frame at a time. About 200 blocks use a list that
        is neither the old nor the new one, and each apply waits on a drain that
@@ -146,15 +147,19 @@ them are fixed.
        slow corner, half of the 60 ps skew.
      - low
      - Any offset stays within the 60 ps, measured over every sink of
-       ``clk``.
+       ``clk``. Each SRAM is clocked from a buffer of its own, driven from
+       the parent of the nearest leaf buffer, since on a leaf net it was
+       140 ps late.
      - fixed
-     - Skew script on the final layout, not yet run.
+     - Skew check, 52.3 ps at the slow corner on the last routed layout.
+       The final layout's figure is still to come.
 
 2 Second review
 ===============
 
-The second review found five cases. Its findings are listed in the following
-table.
+The second review found five cases. Four are fixed in the design, and the
+fifth is met by a rule for every node of the ring. The findings are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +209,19 @@ table.
        the range the standard allows.
      - high
      - The dequantized value is kept within 18 bits by reducing the level by
-       one in magnitude, and one step always suffices. Inverse intermediates
-       can still leave 18 bits for a legal list and block, and need a level
-       fallback that is not built (*Organetto-TQ specification*,
-       section 2.9).
-     - partly fixed, inverse part open
-     - Bench run known (rule18_w183.hex, rule18_w182.hex). Model tests
-       test_rule_reduces_level, test_rule_keeps_level_and_carries and
-       test_one_step_suffices, and model/derive_widths.py
-       ``--every-coefficient`` (10,571,377,920 cases). The open part is
-       carried by inverse_wrap.hex and inverse_wrap_flat.hex and the model
-       tests test_inverse_wrap and test_inverse_wrap_flat_list.
+       one in magnitude, and one step always suffices. A block whose inverse
+       would still leave 18 bits at any intermediate is sent as its DC level
+       alone, which a decoder rebuilds within range (*Organetto-TQ
+       specification*, section 2.9). Its level rows wait in a level buffer
+       of 7 pairs for the verdict.
+     - fixed
+     - Bench run known (rule18_w183.hex, rule18_w182.hex, inverse_wrap.hex,
+       inverse_wrap_flat.hex and range_fallback.hex, 35 blocks falling
+       back). Model tests test_rule_reduces_level,
+       test_rule_keeps_level_and_carries and test_one_step_suffices, and
+       ``InverseRangeTest``. model/derive_widths.py ``--every-coefficient``
+       (10,571,377,920 cases) and ``--search`` (638 of 76,800 blocks fall
+       back).
    * - 17
      - Ring reset in mid-frame. A ring reset of this block alone after byte 2
        of a frame makes it take byte 3 as a destination, and every later frame

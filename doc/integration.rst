@@ -43,18 +43,26 @@ then runs at one row per cycle with every ready high. Four lanes carry
 measures in its workload run. The predictor's next block in a context may rely
 on the block's row 7 reaching ``rec_`` at most 120 cycles after its row 7 was
 accepted, when no ready is held low and no commit is in progress. The
-top-level bench measures 97 cycles.
+top-level bench measures 97 cycles. Level rows have no such bound, because a
+block's level rows leave only after its inverse range check. In the lane
+bench, level row 7 leaves the lane 85 cycles after row 7 enters it.
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
 flight and 2,114 cycles of table building, about 1.5 us, while ``rec_``,
-``lvl_`` and the line reads carry on.
+``lvl_`` and the line reads carry on. At the port, up to two rows of the
+first block on the new list are accepted before ``in_ready`` falls, and the
+rest of that block waits for the new tables.
 
 The line read port has 4 response slots. A read accepted at edge t is
 offered at ``nbr_rsp_`` after edge t + 5 and, with ``nbr_rsp_ready`` high,
 taken at edge t + 6, unless a line write is queued or in progress, which goes
-first. With ``nbr_rsp_ready`` held low, ``nbr_req_ready`` falls after 6 reads.
-A read accepted at or after the ``rec_`` transfer of a lower block's row 7
-returns that row's pixels.
+first. At most 6 reads are outstanding between the ``nbr_req_`` and
+``nbr_rsp_`` transfers, so with ``nbr_rsp_ready`` held low, ``nbr_req_ready``
+falls after 6 reads. A read accepted at or after the ``rec_`` transfer of a
+lower block's row 7 returns that row's pixels.
+
+A data output can change while its valid is low, so the top must sample data
+only with valid.
 
 
 2 Clocks
@@ -63,7 +71,9 @@ returns that row's pixels.
 ``clk`` (709 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
 enter on the west edge. The block's own tree keeps main-clock skew within
 60 ps over all its sinks. Its clock insertion delay is given in the Liberty
-views, from which the top balances its tree. The block holds its own
+views, from which the top balances its tree. On the last routed layout it is
+275 to 327 ps at the slow corner, with a spread of 52.3 ps, and the final
+layout's figures replace these in the views. The block holds its own
 synchronizers, so the top needs no timing between the two clocks. In shift
 mode both clocks run at 10 ns with ``scan_en`` at 1.
 
@@ -92,27 +102,31 @@ reset has its effect but may lose its answer. A ring reset alone returns this
 block's shadow list to the flat list and leaves its lane tables as committed,
 and a commit whose copy the clk side had taken is still applied whole. A host
 that needs its list known after a ring reset writes the list and commits
-again.
+again. List and commit writes are refused until the shadow has been
+reloaded, which with a reset of at least 50 ns happens before the first frame
+after the reset is complete.
 
 3.3 Reset to ready
 ------------------
 
 After ``rst_n`` is released, the block fills its lane tables with the flat
-list before ``in_ready`` rises. The top-level bench measures 2,118 ``clk``
-cycles from the release of ``rst_n`` to the first cycle with ``in_ready`` high
-(3.0 us). The other links are ready as soon as their domain's reset
-synchronizer has released. The top must not take the long low ``in_ready``
-for a fault. List and commit writes are refused until status bit tables_ready
-reads 1, and a clk reset during a commit cancels it and sets the error bit,
-so the host commits its own list again after every clk reset, once
-tables_ready reads 1.
+list before ``in_ready`` rises, 2,118 ``clk`` cycles (3.0 us) after the
+release of ``rst_n``. ``nbr_req_ready`` rises 3 ``clk`` cycles after the
+release and ``ring_in_ready`` 2 ``ring_clk`` cycles after that of
+``ring_rst_n``, as counted in *Organetto-TQ interface*, section 7.4. The top
+must not take the long low ``in_ready`` for a fault. List and commit writes
+are refused until status bit tables_ready reads 1, and a clk reset during a
+commit cancels it and sets the error bit, so the host commits its own list
+again after every clk reset, once tables_ready reads 1.
 
 
 4 Edges and pin order
 =====================
 
-The block is a rectangle of 312.3 um by 158.2 um, its long edges north and
-south. The pin groups are placed as in the following table, from west to east
+The block is a rectangle of 312.3 um by 158.2 um in run 04, its long edges
+north and south. The final layout derives its outline from the present
+netlist by the same rule, and its size is given in the LEF view. The pin
+groups are placed as in the following table, from west to east
 on the north edge and from south to north on the west edge.
 
 ======  ==========================================================================
@@ -172,7 +186,8 @@ and their timing is an estimate.
 =============  ==================================================================
 View           Content
 =============  ==================================================================
-GDS            the routed layout, SRAM and cell views merged
+GDS            the routed layout with the standard cells merged, and the 19 SRAM
+               cells left empty because the kit's SRAM views have no layout
 LEF            the abstract, with pins, obstructions on M1 to M7 and the free
                M6 and M7 tracks
 Liberty        one view for each corner (slow, typical, fast) in functional mode

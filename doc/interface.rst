@@ -62,12 +62,14 @@ at which both are high. Once valid is high, it stays high and the data stays
 unchanged until the transfer. Ready may rise and fall at any time, and valid
 never waits for ready. Each link has a forward and a backward register slice
 under its pins, so no output of the block depends combinationally on an input.
+Data carries meaning only while its valid is high. While valid is low, a data
+output can change in any cycle, and a data input is sampled but not used.
 
 While a domain is in reset, every valid and ready output of that domain is
 low, because each is gated by the domain's synchronized reset. ``in_ready`` is
 also gated by a flop that follows tables-ready one cycle later, so it stays low
-until the lane tables are filled after a clk reset, 2,118 cycles after
-``rst_n`` is released (*Organetto-TQ specification*, section 5.3).
+until the lane tables are filled after a clk reset. The cycle in which each
+port is first ready is given in section 7.4.
 
 
 3 Row links
@@ -129,11 +131,14 @@ Bits       Field
 Level row k carries column k of the coefficient block. Field i holds the level
 at vertical frequency i and horizontal frequency k, that is position (i, k).
 Each block sends level rows 0 to 7 in order, blocks in issue order. The levels
-are the ones after saturation and after the 18-bit rule (*Organetto-TQ
-specification*, section 2.5), so they are the levels that were reconstructed.
+are the ones after saturation, the 18-bit rule and the inverse range rule
+(*Organetto-TQ specification*, sections 2.5 and 2.9), so they are the levels
+that were reconstructed. A block that the inverse range rule sends as its DC
+level alone has every field 0 except field 0 of level row 0.
 
 ``rec_`` and ``lvl_`` are independent. Either may run ahead of the other by up
-to the blocks that the lanes hold.
+to the blocks that the lanes hold. The level rows of a block leave a lane
+only after its range verdict, and they have no latency bound.
 
 
 4 Neighbor line
@@ -180,13 +185,15 @@ clk reset leaves written words as they are.
 ---------
 
 The line store has 4 response slots. A read is accepted while fewer than 4
-reads are outstanding, a read being outstanding from its acceptance until it
-passes into the response output slice. An accepted read therefore never waits
-on ``nbr_rsp_ready`` to enter the line store, and line writes never wait on
-reads. With ``nbr_rsp_ready`` held low, up to 6 reads are accepted, the 4 slots
-and the two stages of the response slices. Addresses 683 to 1023 return 0
-without an SRAM access, in order with the other reads, and take a slot like
-them.
+reads hold a slot, a read holding one from its acceptance until it passes into
+the response output slice. An accepted read therefore never waits on
+``nbr_rsp_ready`` to enter the line store, and line writes never wait on
+reads. At the ports, at most 6 reads are outstanding, counted from the
+``nbr_req_`` transfer to the ``nbr_rsp_`` transfer, which are the 4 slots and
+the two stages of the response slices. With ``nbr_rsp_ready`` low for 40 cycles and a
+read offered in every cycle, exactly 6 are outstanding. Addresses 683 to 1023
+return 0 without an SRAM access, in order with the other reads, and take a
+slot like them.
 
 Responses leave in request order, each with the context of its request. A read
 accepted at edge t has ``nbr_rsp_valid`` high after edge t + 5, and with
@@ -286,7 +293,8 @@ these cases:
 - the synchronized acknowledge is still high, which lasts at most 3
   ``ring_clk`` cycles after pending clears,
 - tables_ready is 0,
-- a ring reset has ended and the shadow is not yet reloaded with 16,
+- a ring reset has ended and the shadow is not yet reloaded with 16
+  (section 7.1),
 - a list write has data 0.
 
 A refused write changes no list entry and starts no commit. A read of list n
@@ -322,17 +330,25 @@ n    +0   +1   +2   +3   +4   +5   +6   +7
 
 A write to the commit register that is not refused sets pending and hands the
 whole shadow list to the clk domain in one crossing. The clk domain copies the
-list, stops ``in_`` at the next block boundary, waits until every block already
+list, holds ``in_`` at a block boundary, waits until every block already
 accepted has read its table words, builds the 192 table words from the copy,
 and lets input resume. Pending clears once the acknowledge has been seen. The
 top-level bench measures about 1,770 ns from the commit write to the end of the
 crossing, of which ``in_`` is stopped for the drain and 2,114 ``clk`` cycles of
 table building.
 
-Every block uses exactly one list. Blocks accepted before the hold use the old
-list and later blocks the new one, so the blocks using the old list come first
-in issue order. The hold delays no block in flight. It stops ``in_`` only, and
-``rec_``, ``lvl_`` and the line read port carry on.
+The hold is taken inside the block, at the end of the block that the
+dispatcher is passing to a lane. The two input slices can then already hold
+rows 0 and 1 of the next block. At the port, ``in_ready`` therefore falls
+after at most two rows of the next block have been accepted, and the rest of
+that block is accepted once the tables are built. That block uses the new
+list.
+
+Every block uses exactly one list. The blocks before the hold use the old
+list and every block from the one held at the port the new one, so the
+blocks using the old list come first in issue order. The hold delays no block
+in flight. It stops ``in_`` only, and ``rec_``, ``lvl_`` and the line read
+port carry on.
 
 
 7 Resets
@@ -355,7 +371,8 @@ clk ports              valid and ready low, rows in flight and      unaffected
 ring ports             unaffected                                   valid and ready low, partial frames
                                                                     dropped
 lane tables            flat list, built after release               unchanged
-shadow list            unchanged                                    reloaded with 16
+shadow list            unchanged                                    reloaded with 16, list and commit writes
+                                                                    refused until then
 line columns           all set to 0                                 unaffected
 line words             kept                                         unaffected
 status pending         0                                            0
@@ -363,6 +380,13 @@ status error           unchanged                                    0
 status tables_ready    0 for the 2,115 cycles of the build, list    resynchronized, 1 if the tables are
                        and commit writes refused meanwhile          filled
 =====================  ===========================================  ===========================================
+
+After a ring reset, the shadow is reloaded at the first ``ring_clk`` edge
+after the release at which the synchronized acknowledge is low. List and
+commit writes are refused until that edge and no longer refused for the
+reload after it. A reset of at least 50 ns lets any acknowledge fall before
+the release, so the reload takes place at the first edge after it, before the
+first frame after the reset can deliver its byte 4.
 
 When both resets are asserted together, every state is as after power-up. The
 lane tables and the shadow hold the flat list, pending and error are 0, and
@@ -409,9 +433,24 @@ while frames are in flight is not supported.
 7.4 First cycles after a reset
 ------------------------------
 
-The first transfer after a reset is accepted in the first cycle that the
-port's ready is high, and is processed as any other. After a clk reset, the
-first block accepted uses the flat list. After a ring reset, the first byte
+The ports become ready after a reset as given in the following table. Cycles
+are counted from the first rising edge of the port's clock at which the reset
+input is seen high, and the ready is first high at the edge that many cycles
+later.
+
+=================  ==============  ============
+Ready              Reset           Cycles
+=================  ==============  ============
+``nbr_req_ready``  ``rst_n``       3 ``clk``
+``in_ready``       ``rst_n``       2,118 ``clk``
+``ring_in_ready``  ``ring_rst_n``  2 ``ring_clk``
+=================  ==============  ============
+
+The 2,118 cycles of ``in_ready`` cover the build of the flat tables
+(*Organetto-TQ specification*, section 5.3). The first transfer after a reset
+is accepted in the first cycle that the port's ready is high, and is
+processed as any other. After a clk reset, the first block accepted uses the
+flat list and every line column is 0. After a ring reset, the first byte
 accepted is byte 0 of a frame.
 
 
@@ -432,14 +471,16 @@ line write and read in one bank, one      the write goes first, the read waits f
 cycle                                     request order
 two contexts writing one word             both land, in issue order
 commit and blocks in flight               blocks in flight use the old list, later blocks the new one
-commit and ``in_`` traffic                ``in_ready`` low from the next block boundary until the tables
-                                          are built
+commit and ``in_`` traffic                ``in_ready`` low after at most two rows of the next block until
+                                          the tables are built (section 6)
 list write during a pending commit        refused, error set, shadow unchanged
 commit write during a pending commit      refused, error set, the pending commit goes on
 list or commit write while the            refused, error set
 acknowledge is still high
 list or commit write while tables_ready   refused, error set
 is 0
+list or commit write before the reload    refused, error set
+after a ring reset
 status write and a pending commit         error cleared if bit 1 is set, the commit goes on
 error set and cleared in one cycle        set
 read of list n during a pending commit    returns the shadow, which is the list being committed
