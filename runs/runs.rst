@@ -17,8 +17,11 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 02   first placement             detail place  +18.1    0        +20.3   n/a       n/a    217,650           40,658
 03   reworked lane buffers       synthesis     -117     n/a      n/a     n/a       n/a    133,897           29,671
 04   placement of run 03         detail place  +12.6    0        -6.3    n/a       n/a    142,134 placed    29,671
+05   first routed layout         final         -9.1     -24.9    -0.8    0         0      160,899 placed    n/a
+06   range rule, grid, ports     final         -8.8     -83.3    +7.8    0         0      163,786 placed    31,303
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
 includes port buffers and a clock-tree allowance, so it reads worse than
-the placed figure.
+the placed figure. From run 05 on, hold is the worse of the slow and fast
+corners with the clock tree built, and DRC is the router's count.
