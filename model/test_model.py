@@ -258,6 +258,38 @@ class InverseRangeTest(unittest.TestCase):
                      for source, prediction, qp, _ in blocks]
         self.assertEqual(dc_levels, [0, 0, 2, -1, 1, -2, 6, -2, 1])
 
+    def test_range_stage_blocks(self):
+        weights, blocks = case_blocks("range_stages")
+        claimed = [stage for stage, _, _ in gen_cases.RANGE_STAGE_BLOCKS]
+        self.assertEqual(claimed, model.OVERFLOW_STAGES)
+        for (source, prediction, qp, label), stage in zip(blocks, claimed):
+            result = self.assert_fallback(source, prediction, qp, weights)
+            self.assertEqual(model.inverse_overflow_stages(result["dequantized"]), [stage])
+            self.assertEqual(derive_widths.first_overflow(result["dequantized"]),
+                             " ".join(stage.split()[:2]))
+            self.assertIn(stage, label)
+            wrapped = model.process_block(source, prediction, qp, weights, range_rule=False)
+            self.assertNotEqual(wrapped["reconstructed"], result["reconstructed"])
+
+    def test_range_stage_file_names_each_stage(self):
+        labels = []
+        with open(os.path.join(CASES, "range_stages.hex")) as handle:
+            for line in handle:
+                if line.startswith("// block "):
+                    labels.append(line.split(", ")[2])
+        self.assertEqual(labels, ["out of range at %s only" % stage
+                                  for stage in model.OVERFLOW_STAGES])
+
+    def test_known_overflow_stages(self):
+        weights, blocks = case_blocks("range_fallback")
+        stages = [model.inverse_overflow_stages(
+            model.process_block(source, prediction, qp, weights)["dequantized"])
+            for source, prediction, qp, _ in blocks]
+        self.assertEqual(stages[0], ["horizontal e"])
+        self.assertEqual(stages[4], ["vertical f sum", "vertical f difference"])
+        self.assertEqual(stages[6], ["vertical g sum", "vertical g difference"])
+        self.assertEqual(stages[8], [])
+
     def test_kept_block_next_to_the_limit(self):
         weights, blocks = case_blocks("range_fallback")
         source, prediction, qp, _ = blocks[-1]
@@ -312,12 +344,13 @@ class InverseRangeTest(unittest.TestCase):
                       for _ in range(8)] for _ in range(8)]
             exact = not model.inverse_in_range(block)[1]
             self.assertEqual(model.inverse_datapath_overflow(block), exact)
+            self.assertEqual(bool(model.inverse_overflow_stages(block)), exact)
             overflows += exact
         self.assertGreater(overflows, 100)
         self.assertLess(overflows, 300)
 
     def test_fallback_matches_a_decoder(self):
-        for name in ("inverse_wrap", "inverse_wrap_flat", "range_fallback"):
+        for name in ("inverse_wrap", "inverse_wrap_flat", "range_fallback", "range_stages"):
             weights, blocks = case_blocks(name)
             for source, prediction, qp, _ in blocks:
                 result = model.process_block(source, prediction, qp, weights)

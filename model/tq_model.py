@@ -348,6 +348,33 @@ def inverse_datapath_overflow(dequantized):
     return bool(overflow)
 
 
+# Butterfly outputs in the order inverse_1d computes them. The datapath
+# checks each group with its own logic.
+STAGE_KINDS = (["e"] * 8 + ["f sum"] * 4 + ["f difference"] * 4
+               + ["g sum"] * 4 + ["g difference"] * 4)
+PASS_NAMES = ("horizontal", "vertical")
+OVERFLOW_STAGES = ["%s %s" % (name, kind) for name in PASS_NAMES
+                   for kind in ("e", "f sum", "f difference", "g sum", "g difference")]
+
+
+def inverse_overflow_stages(dequantized):
+    """Stages whose results leave 18 bits in the datapath, as in
+    inverse_datapath_overflow, in pass and stage order."""
+    found = set()
+    count = [0]
+
+    def fold(value):
+        index = count[0]
+        count[0] += 1
+        if not fits_coefficient(value):
+            line = index // len(STAGE_KINDS)
+            found.add("%s %s" % (PASS_NAMES[line // 8], STAGE_KINDS[index % len(STAGE_KINDS)]))
+        return wrap18(value)
+
+    inverse_2d(dequantized, fold)
+    return [stage for stage in OVERFLOW_STAGES if stage in found]
+
+
 def dc_only(block):
     result = [[0] * 8 for _ in range(8)]
     result[0][0] = block[0][0]
