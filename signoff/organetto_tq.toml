@@ -72,3 +72,12 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[171]", "in_data[172]", "in_data[173]"]
+reason = "the row field of in_data is not read: the dispatcher counts a block's rows itself and closes the block after row 7"
