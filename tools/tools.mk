@@ -18,5 +18,9 @@ PNR_LOG       = -log
 # Detailed routing takes its own thread count.
 ROUTE_RUN     = $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit
 
+# Holds the clock trunk nets to their layers in both routers
+TRUNK_LAYERS_HOOK = tools/hooks/trunk_layers.tcl
+export TRUNK_LAYERS_HOOK
+
 # Four-state simulation of a testbench and its sources
 SIM_RUN       = $(SIM_TOOL) sim
