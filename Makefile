@@ -25,7 +25,7 @@ GLOBAL_DB     = $(ROUTE_DIR)/2_global_repaired.odb
 FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: synth rules floorplan place cts global_route route final gds picture picture_final check_floorplan clean
+.PHONY: synth rules floorplan place cts global_route route final gds picture picture_final check_floorplan signoff clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,7 +126,9 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
-PICTURE_RUN = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
+# The routed picture, 1200 pixels wide, is the one for the documents.
+PICTURE_WIDTH = 1200
+PICTURE_RUN   = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd width=$(PICTURE_WIDTH)
 
 picture: $(PLACE_DIR)/$(DESIGN).png
 
@@ -139,9 +141,24 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DB) flow/picture.py
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
 check_floorplan: $(PLACE_DB)
-	openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean build
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt, then the sign-off command and the project checks
+# both run, and the target fails if either does.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) synth floorplan place cts global_route route final gds picture_final
+	status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	  $(MAKE) -k checks || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 -include scripts/checks.mk
+include ci.mk

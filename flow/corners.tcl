@@ -20,6 +20,47 @@ proc read_corner_libraries {} {
   }
 }
 
+# Clock nets above the leaf buffers, which reach only buffers, inverters and
+# clock gates. A net into a clock gate counts, although the router takes the
+# gate's clock pin for a register's.
+proc clock_trunk_nets {} {
+  set block   [ord::get_db_block]
+  set trunks  {}
+  set seen    {}
+  set pending {}
+  foreach port $::env(CLOCK_PORTS) {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|ICG|CKINV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
 # Setup at the slow corner, hold at both
 proc report_corners {stage dir} {
   foreach {corner delay} {slow max fast max slow min fast min} {

@@ -23,7 +23,11 @@ check_placement -verbose
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The extracted wires reach the timer through the SPEF view.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+read_spef  $out_dir/$design.spef
 report_clock_skew -scenes slow -digits 1
 report_clock_skew -scenes fast -digits 1
 report_corners final $out_dir

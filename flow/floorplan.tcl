@@ -318,31 +318,40 @@ tapcell \
 
 source flow/pdn.tcl
 
-# Every fourth track of the reserved layers is blocked over the core, after the
-# grid, whose straps are placed clear of these tracks.
+# Every fourth track of the reserved layers is blocked from edge to edge of
+# the die, after the grid, whose straps are placed clear of these tracks.
+set die      [$block getDieArea]
+set die_llx  [$die xMin]
+set die_lly  [$die yMin]
+set die_urx  [$die xMax]
+set die_ury  [$die yMax]
 set reserved_count 0
 foreach entry $reserved_tracks {
   lassign $entry layer_name direction pitch offset width
   set layer [$tech findLayer $layer_name]
+  set pitch_dbu  [expr {round($pitch * $dbu)}]
+  set offset_dbu [expr {round($offset * $dbu)}]
+  set half       [expr {round($width * $dbu / 2)}]
   if {$direction eq "HORIZONTAL"} {
-    set first [expr {int(ceil(($core_lly - $offset) / $pitch))}]
-    set last  [expr {int(floor(($core_ury - $offset) / $pitch))}]
+    set low  $die_lly
+    set high $die_ury
   } else {
-    set first [expr {int(ceil(($core_llx - $offset) / $pitch))}]
-    set last  [expr {int(floor(($core_urx - $offset) / $pitch))}]
+    set low  $die_llx
+    set high $die_urx
   }
+  set first [expr {int(ceil(double($low - $offset_dbu) / $pitch_dbu))}]
+  set last  [expr {int(floor(double($high - $offset_dbu) / $pitch_dbu))}]
   for {set track $first} {$track <= $last} {incr track} {
     if {$track % $reserved_every != 0} {
       continue
     }
-    set center [expr {round(($offset + $track * $pitch) * $dbu)}]
-    set half   [expr {round($width * $dbu / 2)}]
+    set center [expr {$offset_dbu + $track * $pitch_dbu}]
     if {$direction eq "HORIZONTAL"} {
-      odb::dbObstruction_create $block $layer [expr {round($core_llx * $dbu)}] [expr {$center - $half}] \
-        [expr {round($core_urx * $dbu)}] [expr {$center + $half}]
+      odb::dbObstruction_create $block $layer $die_llx [expr {max($die_lly, $center - $half)}] \
+        $die_urx [expr {min($die_ury, $center + $half)}]
     } else {
-      odb::dbObstruction_create $block $layer [expr {$center - $half}] [expr {round($core_lly * $dbu)}] \
-        [expr {$center + $half}] [expr {round($core_ury * $dbu)}]
+      odb::dbObstruction_create $block $layer [expr {max($die_llx, $center - $half)}] $die_lly \
+        [expr {min($die_urx, $center + $half)}] $die_ury
     }
     incr reserved_count
   }

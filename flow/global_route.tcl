@@ -15,6 +15,12 @@ source $rules_dir/padding.tcl
 source $rules_dir/clock_layers.tcl
 set_routing_layers -signal $env(SIGNAL_LAYERS) -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
 
+# The router takes a net into a clock gate for a leaf net, so the trunk nets
+# are held to the trunk layers by name.
+set trunk_nets [clock_trunk_nets]
+source $env(TRUNK_LAYERS_HOOK)
+puts "route: [llength $trunk_nets] clock trunk nets held to [join $clock_trunk_layers { and }]"
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -64,3 +64,58 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Channel straps off the reserved tracks
+# ----------------------------------------------------------------------------
+
+# The grid adds straps of its own in channels between macros that its pitch
+# misses, centred in the channel, where the pads of their M5 to M8 stacks can
+# land on a reserved M7 track. Each such strap moves, with its vias and fill,
+# to the nearest position midway between two reserved tracks.
+set period_dbu   [expr {round($reserved_period * $dbu)}]
+set legal_dbu    [expr {round(($m7_offset + $reserved_period / 2.0) * $dbu) % $period_dbu}]
+set moved_straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set shifts {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set off    [expr {($centre - $legal_dbu) % $period_dbu}]
+      if {$off == 0 || [$box getDY] < [$box getDX]} {
+        continue
+      }
+      set shift [expr {$off <= $period_dbu / 2 ? -$off : $period_dbu - $off}]
+      lappend shifts [list $centre [$box yMin] [$box yMax] $shift]
+    }
+    foreach entry $shifts {
+      lassign $entry centre low high shift
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+        } else {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$x != $centre || $y < $low || $y > $high} {
+          continue
+        }
+        set shape [$box getWireShapeType]
+        if {[$box getTechVia] ne "NULL"} {
+          odb::dbSBox_create $swire [$box getTechVia] [expr {$x + $shift}] $y $shape
+        } elseif {[$box getBlockVia] ne "NULL"} {
+          odb::dbSBox_create $swire [$box getBlockVia] [expr {$x + $shift}] $y $shape
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax] $shape
+        }
+        odb::dbSBox_destroy $box
+      }
+      incr moved_straps
+    }
+  }
+}
+puts "pdn: $moved_straps channel straps moved off the reserved tracks"

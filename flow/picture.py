@@ -10,7 +10,7 @@ import klayout.lay as lay
 # Variables from the command line (klayout -rd)
 def_path = globals()["def"]
 lef_paths = lefs.split()
-width_pixels = int(globals().get("width", "1600"))
+width_pixels = int(globals().get("width", "1200"))
 
 # ----------------------------------------------------------------------------
 # Cell sizes and classes from the LEF
@@ -46,7 +46,7 @@ die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placement = re.compile(r"-\s+(\S+)\s+(\S+)(?:(?!;).)*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", re.S)
 
-# Layer of each group, and its colour
+# Layer of each group, and its colour. Clock wires and labels go on top.
 groups = {
     "logic":  (1, 0x9a9a9a),
     "lane0":  (10, 0x2f7fd0),
@@ -54,6 +54,7 @@ groups = {
     "lane2":  (12, 0x3fa34d),
     "lane3":  (13, 0xd09a2f),
     "macro":  (20, 0x5a3f8c),
+    "clock":  (30, 0x202020),
 }
 
 layout = db.Layout()
@@ -62,6 +63,7 @@ top = layout.create_cell("picture")
 layers = {name: layout.layer(number, 0) for name, (number, colour) in groups.items()}
 
 counts = {name: 0 for name in groups}
+centres = {}
 for name, master, x, y, orientation in placement.findall(components):
     if master not in sizes or classes.get(master) not in ("CORE", "BLOCK"):
         continue
@@ -77,8 +79,73 @@ for name, master, x, y, orientation in placement.findall(components):
         group = f"lane{lane.group(1)}" if lane else "logic"
     x0 = float(x) / units
     y0 = float(y) / units
-    top.shapes(layers[group]).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+    box = db.DBox(x0, y0, x0 + width, y0 + height)
+    top.shapes(layers[group]).insert(box)
     counts[group] += 1
+    if group == "macro" and "u_line_store" in name:
+        group = "line"
+    centres.setdefault(group, []).append(box.center())
+
+# ----------------------------------------------------------------------------
+# Clock trunks of a routed layout
+# ----------------------------------------------------------------------------
+
+# Only nets that drive tree cells alone are drawn, which leaves out the leaf
+# nets. Wires are drawn wider than on silicon, so that the trunks show at the
+# picture's scale.
+masters = {name.replace("\\", ""): master for name, master, *rest in placement.findall(components)}
+tree_cell = re.compile(r"^(BUF|INV|HB|ICG|CKINV)")
+clock_width = 0.25
+start = text.find("\nNETS")
+nets = text[start:text.index("END NETS", start)] if start >= 0 else ""
+pin = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+segment = re.compile(r"(?:ROUTED|NEW)\s+(M[67])\s+\(\s*(\d+)\s+(\d+)[^)]*\)\s+\(\s*(\S+)\s+(\S+)[^)]*\)")
+for statement in nets.split(";\n"):
+    if "+ USE CLOCK" not in statement:
+        continue
+    head = statement.split("+", 1)[0]
+    loads = [masters.get(instance.replace("\\", ""), "") for instance, _ in pin.findall(head) if instance != "PIN"]
+    if not all(tree_cell.match(master) for master in loads):
+        continue
+    for layer_name, x1, y1, x2, y2 in segment.findall(statement):
+        x1, y1 = float(x1) / units, float(y1) / units
+        x2 = x1 if x2 == "*" else float(x2) / units
+        y2 = y1 if y2 == "*" else float(y2) / units
+        wire = db.DBox(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(clock_width / 2)
+        top.shapes(layers["clock"]).insert(wire)
+        counts["clock"] += 1
+
+# ----------------------------------------------------------------------------
+# Labels
+# ----------------------------------------------------------------------------
+
+# The default font has a fixed size in pixels, so each label gets a white
+# box sized from its length at the picture's scale.
+label_layer = layout.layer(101, 0)
+plate_layer = layout.layer(102, 0)
+label_size = (die[2] - die[0]) / 60
+pixel = (die[2] - die[0] + 4.0) / width_pixels
+titles = {f"lane{index}": f"lane {index}" for index in range(4)}
+titles["line"] = "neighbor line"
+titles["logic"] = "slices, dispatcher, collector, line control"
+for group, title in titles.items():
+    if group not in centres:
+        continue
+    # The median cell of a group places its label, clear of stray cells.
+    points = centres[group]
+    centre = db.DPoint(sorted(point.x for point in points)[len(points) // 2],
+                       sorted(point.y for point in points)[len(points) // 2])
+    if group == "logic":
+        centre = db.DPoint(centre.x, die[3] - 3 * label_size)
+    label = db.DText(title, db.DTrans(db.DVector(centre.x, centre.y)))
+    label.halign = db.HAlign.HAlignCenter
+    label.valign = db.VAlign.VAlignCenter
+    label.size = label_size
+    top.shapes(label_layer).insert(label)
+    half_width = (len(title) * 8 + 8) * pixel / 2
+    half_height = 9 * pixel
+    top.shapes(plate_layer).insert(db.DBox(centre.x - half_width, centre.y - half_height,
+                                           centre.x + half_width, centre.y + half_height))
 
 outline = layout.layer(100, 0)
 top.shapes(outline).insert(db.DBox(*die))
@@ -91,17 +158,22 @@ print("picture:", ", ".join(f"{name} {count}" for name, count in counts.items())
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
 view.set_config("cell-box-visible", "false")
 index = view.show_layout(layout, False)
 view.clear_layers()
-for name, (number, colour) in list(groups.items()) + [("outline", (100, 0x000000))]:
+for name, (number, colour) in list(groups.items()) + [("outline", (100, 0x000000)), ("plate", (102, 0xffffff)),
+                                                      ("label", (101, 0x000000))]:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 1 if name == "outline" else 0
     properties.width = 2 if name == "outline" else 0
+    if name == "plate":
+        properties.frame_color = 0x000000
+        properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(db.DBox(*die).enlarged(2.0))

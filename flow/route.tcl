@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Repair may have added trunk nets since the global route.
+source $rules_dir/clock_layers.tcl
+set trunk_nets [clock_trunk_nets]
+source $env(TRUNK_LAYERS_HOOK)
+puts "route: [llength $trunk_nets] clock trunk nets held to [join $clock_trunk_layers { and }]"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

@@ -74,15 +74,18 @@ check aspect [expr {abs($aspect - $target_aspect) <= 0.01}] \
 # Reserved tracks
 # ----------------------------------------------------------------------------
 
-# Obstructions on the reserved layers, and no supply shape on them.
+# Obstructions on the reserved layers from edge to edge of the die, and no
+# supply shape on them.
 set tech [[ord::get_db] getTech]
+set die  [$block getDieArea]
 foreach layer_name $reserved_layers {
   set layer     [$tech findLayer $layer_name]
   set pitch     [$layer getPitch]
   set direction [$layer getDirection]
-  set across    [expr {$direction eq "HORIZONTAL" ? $core_ury - $core_lly : $core_urx - $core_llx}]
+  set across    [expr {$direction eq "HORIZONTAL" ? [$die dy] : [$die dx]}]
   set expected  [expr {int($across / $pitch / $reserved_every)}]
   set blocked   {}
+  set short     0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne $layer_name} {
@@ -90,12 +93,14 @@ foreach layer_name $reserved_layers {
     }
     if {$direction eq "HORIZONTAL"} {
       lappend blocked [list [$box yMin] [$box yMax]]
+      incr short [expr {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]}]
     } else {
       lappend blocked [list [$box xMin] [$box xMax]]
+      incr short [expr {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]}]
     }
   }
-  check "reserved $layer_name" [expr {abs([llength $blocked] - $expected) <= 1}] \
-    "[llength $blocked] tracks blocked, about $expected expected"
+  check "reserved $layer_name" [expr {abs([llength $blocked] - $expected) <= 1 && $short == 0}] \
+    "[llength $blocked] tracks blocked, about $expected expected, $short short of the die edges"
 
   set clashes 0
   foreach net_name {VDD VSS} {

@@ -21,6 +21,9 @@ SIGNAL_LEVELS    = (2, 7)
 CLOCK_PORTS      = ("clk", "ring_clk")
 PHYSICAL_ONLY    = re.compile(r"^(FILLER|DECAP)")
 TREE_CELL        = re.compile(r"^(BUF|INV|HB|ICG|CKINV)")
+# A via stack from an M1 pin up to M6 steps over a few tracks of M2 to M5,
+# well under a micron, while a route between two cells spans at least a row.
+PIN_ACCESS_REACH = 1.0
 
 
 def overlaps(low, high, strips):
@@ -142,29 +145,48 @@ def clock_nets(layout):
     return found
 
 
+def box_reach(box, pin):
+    """Distance from a pin shape to the farthest corner of a box."""
+    x1, y1, x2, y2 = box
+    px1, py1, px2, py2 = pin
+    reach = 0.0
+    for x, y in ((x1, y1), (x1, y2), (x2, y1), (x2, y2)):
+        dx = max(px1 - x, 0, x - px2)
+        dy = max(py1 - y, 0, y - py2)
+        reach = max(reach, (dx * dx + dy * dy) ** 0.5)
+    return reach
+
+
 def check_trunks(layout):
-    library = layout.library
-    boxes = {}
-    for component in layout.components.values():
-        master = library.masters[component.master]
-        boxes[component.name] = (component.x, component.y,
-                                 component.x + round(master.width * layout.units),
-                                 component.y + round(master.height * layout.units))
+    """Trunk nets off M6 and M7 only as pin access.
+
+    Every wire, and every via pad, of a trunk net below M6 must lie within
+    PIN_ACCESS_REACH of a pin that the net connects.
+    """
     nets = clock_nets(layout)
     trunks = [name for name, leaf in nets.items() if not leaf]
+    limit = PIN_ACCESS_REACH * layout.units
     faults = []
+    longest = (0.0, "")
+    total = 0
     for name in trunks:
         net = layout.nets[name]
-        allowed = [boxes[instance] for instance, _ in net.pins if instance in boxes]
-        allowed += [box[1:] for port, info in layout.ports.items() if info["net"] == name for box in info["boxes"]]
-        for layer, x1, y1, x2, y2 in net.wires:
-            if layer in TRUNK_LAYERS:
-                continue
-            # Pin access inside a connected cell or port is allowed.
-            if any(x1 >= bx1 and y1 >= by1 and x2 <= bx2 and y2 <= by2 for bx1, by1, bx2, by2 in allowed):
-                continue
-            faults.append(f"{name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f})")
-    return len(nets), len(trunks), faults
+        pins = []
+        for instance, pin in net.pins:
+            if instance in layout.components:
+                pins += [shape[1:] for shape in layout.pin_shapes(instance, pin)]
+        pins += [box[1:] for port, info in layout.ports.items() if info["net"] == name for box in info["boxes"]]
+        shapes = [shape for shape in shapes_of(layout, net) if shape[0] in layout.library.layers
+                  and layout.library.layers[shape[0]].kind == "ROUTING" and shape[0] not in TRUNK_LAYERS]
+        for layer, x1, y1, x2, y2 in shapes:
+            total += max(x2 - x1, y2 - y1)
+            reach = min((box_reach((x1, y1, x2, y2), pin) for pin in pins), default=float("inf"))
+            where = f"{name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f})"
+            if reach > longest[0]:
+                longest = (reach, where)
+            if reach > limit:
+                faults.append(f"{where}, {reach / layout.units:.3f} um from its nearest pin")
+    return len(nets), len(trunks), faults, longest[0] / layout.units, longest[1], total / layout.units
 
 
 # ----------------------------------------------------------------------------
@@ -199,15 +221,16 @@ def damage(layout):
     library = layout.library
     site = round(0.054 * layout.units)
 
-    # A padded cell gets a neighbour that abuts it.
+    # A padded cell gets a neighbour that abuts it. Fill is left out, so that
+    # the damage also lands in a filled layout.
     rows = {}
     for component in layout.components.values():
-        if library.masters[component.master].kind != "BLOCK":
+        if library.masters[component.master].kind != "BLOCK" and not PHYSICAL_ONLY.match(component.master):
             rows.setdefault(component.y, []).append(component)
     for cells in rows.values():
         cells.sort(key=lambda component: component.x)
         for left, right in zip(cells, cells[1:]):
-            if len(library.signal_pins(left.master)) >= PADDING_MIN_PINS and not PHYSICAL_ONLY.match(right.master):
+            if len(library.signal_pins(left.master)) >= PADDING_MIN_PINS:
                 right.x = left.x + round(library.masters[left.master].width * layout.units)
                 break
         else:
@@ -265,11 +288,13 @@ def run(layout):
     report("reserved tracks, signal", not reserved["signal"], f"{len(reserved['signal'])} shapes on every {RESERVED_EVERY}th M6 or M7 track", reserved["signal"])
     report("reserved tracks, supply", not reserved["supply"], f"{len(reserved['supply'])} shapes", reserved["supply"])
 
-    clocks, trunks, trunk_faults = check_trunks(layout)
+    clocks, trunks, trunk_faults, longest, longest_at, total = check_trunks(layout)
     # Before the clock tree every clock net reaches registers, so the rule
     # cannot be judged and the check fails.
     report("clock trunk layers", trunks > 0 and not trunk_faults,
-           f"{trunks} of {clocks} clock nets above the leaves, {len(trunk_faults)} wires off {'/'.join(TRUNK_LAYERS)}", trunk_faults)
+           f"{trunks} of {clocks} clock nets above the leaves, {len(trunk_faults)} shapes off "
+           f"{'/'.join(TRUNK_LAYERS)} beyond {PIN_ACCESS_REACH} um of a pin", trunk_faults)
+    print(f"      longest pin access {longest:.3f} um ({longest_at}), {total:.1f} um of wire and pads below M6")
 
     report("signal layers", not layer_faults, f"{len(layer_faults)} wires or vias outside M2 to M7", layer_faults)
     return failed

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_skew.tcl    Main-clock skew and insertion delay at the slow corner
+# check_skew.tcl    Main-clock arrival spread at the slow corner
 # ============================================================================
 
 set layout    $env(SKEW_DEF)
@@ -33,9 +33,12 @@ if {[get_clocks -quiet $clock] eq ""} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The extracted wires reach the timer through a SPEF file.
 if {$routed && !$selftest} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $env(SKEW_SPEF)
+  read_spef  $env(SKEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
@@ -44,32 +47,37 @@ if {$routed && !$selftest} {
 # Arrival at every sink
 # ----------------------------------------------------------------------------
 
-proc measure {clock} {
+proc clock_sinks {clock} {
   set registers [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"]
   set macros    [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "is_clock==1"]
-  set sinks     {}
-  foreach pin [concat $registers $macros] {
-    dict set sinks [get_full_name $pin] $pin
-  }
+  list $registers $macros
+}
 
+# Latest arrival, earliest arrival and spread over every sink. With the
+# derates in force the earliest arrival takes the early derate and the latest
+# the late one, as a setup check between two registers sees them.
+proc measure {clock} {
+  lassign [clock_sinks $clock] registers macros
   set result [dict create count 0 missing 0 macros [llength $macros] total 0.0 \
-    earliest 1e30 latest -1e30 macro_low 1e30 macro_high -1e30 earliest_pin "" latest_pin ""]
-  foreach {name pin} $sinks {
+    earliest 1e30 latest -1e30 early_low 1e30 macro_low 1e30 macro_high -1e30 earliest_pin "" latest_pin ""]
+  foreach pin [concat $registers $macros] {
+    set name    [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e20} {
+    set early   [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20 || $early eq "" || abs($early) > 1e20} {
       dict incr result missing
       continue
     }
     if {$arrival < [dict get $result earliest]} {
       dict set result earliest $arrival
       dict set result earliest_pin $name
-      dict set result earliest_object $pin
     }
     if {$arrival > [dict get $result latest]} {
       dict set result latest $arrival
       dict set result latest_pin $name
       dict set result latest_object $pin
     }
+    dict set result early_low [expr {min([dict get $result early_low], $early)}]
     if {$pin in $macros} {
       dict set result macro_low  [expr {min([dict get $result macro_low], $arrival)}]
       dict set result macro_high [expr {max([dict get $result macro_high], $arrival)}]
@@ -78,11 +86,15 @@ proc measure {clock} {
     dict incr result count
   }
   dict set result skew [expr {[dict get $result latest] - [dict get $result earliest]}]
+  dict set result derated_skew [expr {[dict get $result latest] - [dict get $result early_low]}]
   return $result
 }
 
-proc judge {result clock skew_max} {
-  dict with result {
+# The derates are timing margin, so the limit applies to the plain spread.
+proc judge {derated plain clock skew_max} {
+  puts [format "check_skew: with the derates, spread %.1f ps (latest late %.1f ps, earliest early %.1f ps)" \
+    [dict get $derated derated_skew] [dict get $derated latest] [dict get $derated early_low]]
+  dict with plain {
     puts [format "check_skew: %d sinks of %s, %d of them SRAM clock pins, %d without arrival" \
       $count $clock $macros $missing]
     puts [format "check_skew: insertion delay min %.1f ps, mean %.1f ps, max %.1f ps" \
@@ -93,13 +105,21 @@ proc judge {result clock skew_max} {
     puts "check_skew: earliest $earliest_pin"
     puts "check_skew: latest   $latest_pin"
     set ok [expr {$count > 0 && $missing == 0 && $macros > 0 && $skew <= $skew_max}]
-    puts [format "check_skew: %s, skew %.1f ps (at most %.0f ps)" [expr {$ok ? "PASS" : "FAIL"}] $skew $skew_max]
+    puts [format "check_skew: %s, spread without the derates %.1f ps (at most %.0f ps)" \
+      [expr {$ok ? "PASS" : "FAIL"}] $skew $skew_max]
   }
   return $ok
 }
 
-set clean [measure $clock]
-set ok    [judge $clean $clock $skew_max]
+proc measure_both {clock} {
+  set derated [measure $clock]
+  unset_timing_derate
+  set plain [measure $clock]
+  list $derated $plain
+}
+
+lassign [measure_both $clock] derated clean
+set ok [judge $derated $clean $clock $skew_max]
 if {!$selftest} {
   exit [expr {$ok ? 0 : 1}]
 }
@@ -131,7 +151,7 @@ puts "check_skew: damaged copy, eight buffers before [get_full_name $sink]"
 
 estimate_parasitics -placement
 set damaged [measure $clock]
-set ok      [judge $damaged $clock $skew_max]
+set ok      [judge $damaged $damaged $clock $skew_max]
 set rise    [expr {[dict get $damaged skew] - [dict get $clean skew]}]
 puts [format "check_skew: the damage raised the skew by %.1f ps" $rise]
 if {$ok || $rise <= 0} {

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Included by the Makefile after flow/config.mk and the tool commands, which
-# give SIM_RUN and EQUIV_RUN.
+# give SIM_RUN, EQUIV_RUN and the layout tool that runs the Tcl checks.
 
 CHECK_DIR       = build/checks
 CHECK_THREADS   = 4
-CHECK_TCL       = openroad -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_TCL       = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
 LEF_ARGS        = --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 SYNTH_NETLIST   = $(BUILD)/synth/$(DESIGN).v
@@ -46,15 +46,15 @@ $(CELL_MODELS): scripts/liberty_models.py
 	python3 scripts/liberty_models.py --out $@ --empty TAPCELL_ASAP7_75t_R $(MODEL_LIBS)
 
 # ----------------------------------------------------------------------------
-# Main-clock skew after the clock tree
+# Main-clock arrival spread on the routed layout
 # ----------------------------------------------------------------------------
 
-SKEW_DEF    = $(firstword $(wildcard $(FINAL_DEF) $(CTS_DEF)) $(CTS_DEF))
-SKEW_ROUTED = $(if $(filter $(FINAL_DEF),$(SKEW_DEF)),1,0)
-
+# The check times the final layout on extracted wires. Its self-test damages
+# the latest layout and times it on estimated wires.
 check_skew check_skew_selftest: check_skew%:
 	mkdir -p $(CHECK_DIR)/skew
-	SKEW_DEF=$(SKEW_DEF) SKEW_ROUTED=$(SKEW_ROUTED) SKEW_SELFTEST=$(if $*,1,0) \
+	SKEW_DEF=$(if $*,$(LAST_DEF),$(FINAL_DEF)) SKEW_ROUTED=$(if $*,0,1) SKEW_SELFTEST=$(if $*,1,0) \
+	  SKEW_SPEF=$(CHECK_DIR)/skew/$(DESIGN).spef \
 	  $(CHECK_TCL) scripts/check_skew.tcl > $(CHECK_DIR)/skew/skew$*.log 2>&1; \
 	  status=$$?; grep '^check_skew' $(CHECK_DIR)/skew/skew$*.log; exit $$status
 

@@ -27,6 +27,7 @@ class Master:
     width: float = 0.0
     height: float = 0.0
     pins: dict = field(default_factory=dict)
+    shapes: dict = field(default_factory=dict)
 
 
 class Library:
@@ -95,6 +96,7 @@ class Library:
     def _macro(self, lines, index, name):
         master = Master(name)
         pin = None
+        layer = None
         depth = 0
         while index < len(lines):
             words = lines[index]
@@ -115,10 +117,15 @@ class Library:
                 master.pins[pin]["direction"] = words[1]
             elif words[0] == "USE" and pin:
                 master.pins[pin]["use"] = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin and layer:
+                master.shapes.setdefault(pin, []).append((layer, *[float(value) for value in words[1:5]]))
             elif words[0] == "OBS":
                 depth = 1
             elif words[0] == "END" and pin and words[1:2] == [pin]:
                 pin = None
+                layer = None
         self.masters[name] = master
         return index
 
@@ -137,6 +144,7 @@ class Component:
     x: int = 0
     y: int = 0
     status: str = ""
+    orientation: str = "N"
 
 
 @dataclass
@@ -223,6 +231,7 @@ class Layout:
                 component.status = status
                 component.x = int(words[at + 2])
                 component.y = int(words[at + 3])
+                component.orientation = words[at + 5]
         self.components[component.name] = component
 
     def port(self, text):
@@ -362,6 +371,23 @@ class Layout:
             return self.vias[name]
         return [(layer, round(x1 * self.units), round(y1 * self.units), round(x2 * self.units), round(y2 * self.units))
                 for layer, x1, y1, x2, y2 in self.library.vias.get(name, [])]
+
+
+    # Pin shapes of a placed cell in DEF units, after its orientation
+    def pin_shapes(self, instance, pin):
+        component = self.components[instance]
+        master = self.library.masters[component.master]
+        width = round(master.width * self.units)
+        height = round(master.height * self.units)
+        shapes = []
+        for layer, *box in master.shapes.get(pin, []):
+            x1, y1, x2, y2 = [round(value * self.units) for value in box]
+            if component.orientation in ("S", "FN"):
+                x1, x2 = width - x2, width - x1
+            if component.orientation in ("S", "FS"):
+                y1, y2 = height - y2, height - y1
+            shapes.append((layer, component.x + x1, component.y + y1, component.x + x2, component.y + y2))
+        return shapes
 
 
 def load(tech_lef, cell_lefs, definition):

@@ -52,8 +52,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length
       set inversion [expr {!$inversion}]
       set net [[$driver findITerm SI] getNet]
-    } elseif {[regexp {^(INV|BUF|HB)} $master -> kind]} {
-      if {$kind eq "INV"} {
+    } elseif {[regexp {^(INV|CKINV|BUF|HB)} $master -> kind]} {
+      if {$kind in {INV CKINV}} {
         set inversion [expr {!$inversion}]
       }
       set net [[$driver findITerm A] getNet]

@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh    Steps of the test command, with a closing count
+# ============================================================================
+
+set -uo pipefail
+config=$1
+out=$2
+design=organetto_tq
+build=build/flow
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+declare -A background
+
+count() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name"
+  "$@" > "$out/$name.log" 2>&1
+  count "$name" $?
+}
+
+# A step in the background, counted when finish is called
+start() {
+  local name=$1
+  shift
+  echo "ci: step $name, in the background"
+  "$@" > "$out/$name.log" 2>&1 &
+  background[$name]=$!
+}
+
+finish() {
+  local name=$1
+  wait "${background[$name]}"
+  count "$name" $?
+}
+
+# Final slack at both corners and the router's violations. A listed slack
+# item lets a miss pass, with its figures still printed.
+layout_gate() {
+  local final_log=$build/final/final.log
+  local route_log=$build/route/route.log
+  test -f "$final_log" -a -f "$route_log" || { echo "no final or route log"; return 1; }
+  awk '/^final: (slow|fast) corner, (max|min) paths/ { corner = $2 " " $4; next }
+       corner && NF == 0 { corner = "" }
+       corner && $NF ~ /^-?[0-9.]+$/ { slack = $NF; $NF = ""; print corner ", " $0 slack; if (slack < 0) bad = 1 }
+       END { exit bad }' "$final_log"
+  local slack=$?
+  local violations
+  violations=$(grep 'Number of violations' "$route_log" | tail -1 | grep -oE '[0-9]+' | tail -1)
+  echo "router violations: ${violations:-unknown}"
+  local router=0
+  if [ "${violations:-1}" -ne 0 ] || [ -s "$build/route/drc.rpt" ]; then
+    router=1
+  fi
+  if [ "$slack" -ne 0 ] && grep -Eq "^${design}:slack([[:space:]]|$)" signoff/pending; then
+    echo "negative slack, listed in signoff/pending as ${design}:slack"
+    slack=0
+  fi
+  [ "$slack" -eq 0 ] && [ "$router" -eq 0 ]
+}
+
+# Sign-off's functional checks, beside the flow
+signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/signoff" -j 4 \
+  > "$out/signoff.log" 2>&1 &
+signoff_job=$!
+
+step model       python3 model/test_model.py
+step flow        make synth floorplan place cts global_route route final gds
+step layout      layout_gate
+start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
+step floorplan   make check_floorplan
+step checks      make -k -j 3 checks
+finish early
+
+echo "ci: step signoff"
+wait "$signoff_job"
+count signoff $?
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
