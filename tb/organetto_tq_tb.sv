@@ -28,7 +28,7 @@ module organetto_tq_tb;
   localparam int SWEEP_TAIL = 24;
 
   // Blocks that must go out as their DC level alone
-  localparam int KNOWN_FALLBACK   = 35;
+  localparam int KNOWN_FALLBACK   = 79;
   localparam int EXTREME_FALLBACK = 3;
 
   localparam int READY_HIGH   = 0;
@@ -1843,17 +1843,18 @@ module organetto_tq_tb;
   // ==========================================================================
 
   // Cases and lists as listed in tests/cases/cases.txt
-  string case_blocks [13] = '{"inverse_order.hex", "flat_extremes.hex", "entry_one.hex", "default_list.hex",
+  string case_blocks [14] = '{"inverse_order.hex", "flat_extremes.hex", "entry_one.hex", "default_list.hex",
                               "ramp_list.hex", "rule18_w183.hex", "rule18_w182.hex", "inverse_wrap.hex",
-                              "inverse_wrap_flat.hex", "range_fallback.hex", "random_one.hex", "random_255.hex",
-                              "random_flat.hex"};
-  string case_lists [13] = '{"list_flat.hex", "list_flat.hex", "list_one.hex", "list_default.hex", "list_ramp.hex",
+                              "inverse_wrap_flat.hex", "range_fallback.hex", "range_stages.hex", "random_one.hex",
+                              "random_255.hex", "random_flat.hex"};
+  string case_lists [14] = '{"list_flat.hex", "list_flat.hex", "list_one.hex", "list_default.hex", "list_ramp.hex",
                              "list_w183.hex", "list_w182.hex", "list_wrap.hex", "list_flat.hex", "list_large.hex",
-                             "list_one.hex", "list_255.hex", "list_flat.hex"};
+                             "list_large.hex", "list_one.hex", "list_255.hex", "list_flat.hex"};
 
-  // The nine blocks of range_fallback.hex, played four times, pass through
-  // every lane, because nine and the lane count share no factor
-  int case_plays [13] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 1, 1, 1};
+  // The range files are played four times, each play padded with the file's
+  // first block to an odd length, because four plays of an odd length put
+  // every block on four different lanes
+  int case_plays [14] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 4, 1, 1, 1};
 
   logic [175:0] case_words [1024];
   logic [7:0]   case_list [64];
@@ -1861,6 +1862,7 @@ module organetto_tq_tb;
   task automatic test_known();
     block_t list;
     int count;
+    int period;
     int total;
     int played;
     read_percent = 20;
@@ -1882,16 +1884,22 @@ module organetto_tq_tb;
         fail($sformatf("%s: block count %0d", case_blocks[c], count));
         count = 0;
       end
-      for (int b = 0; b < count * case_plays[c]; b++) begin
+      period = count;
+      if (case_plays[c] > 1 && count % 2 == 0) begin
+        period = count + 1;
+      end
+      for (int b = 0; b < period * case_plays[c]; b++) begin
         tq_block blk;
         logic [175:0] word;
+        int index;
+        index = (b % period) % count;
         blk = new();
         blk.known = 1'b1;
         for (int row = 0; row < 8; row++) begin
-          word = case_words[1 + 24 * (b % count) + row];
+          word = case_words[1 + 24 * index + row];
           blk.known_in[row] = word;
-          blk.known_rec[row] = case_words[9 + 24 * (b % count) + row][87:0];
-          blk.known_lvl[row] = case_words[17 + 24 * (b % count) + row][135:0];
+          blk.known_rec[row] = case_words[9 + 24 * index + row][87:0];
+          blk.known_lvl[row] = case_words[17 + 24 * index + row][135:0];
           for (int i = 0; i < 8; i++) begin
             blk.source[8 * row + i] = int'(word[10 * i +: 10]);
             blk.prediction[8 * row + i] = int'(word[80 + 10 * i +: 10]);
@@ -1904,14 +1912,14 @@ module organetto_tq_tb;
         scripted_blocks.push_back(blk);
       end
       total += count;
-      played += count * case_plays[c];
-      generate_quota = count * case_plays[c];
+      played += period * case_plays[c];
+      generate_quota = period * case_plays[c];
       generate_enable = 1'b1;
       wait (scripted_blocks.size() == 0 && !have_block);
     end
     $display("%0d known-answer blocks from %0d case files, %0d played", total, $size(case_blocks), played);
-    if (total != 129) begin
-      fail($sformatf("%0d known-answer blocks, the case files hold 129", total));
+    if (total != 139) begin
+      fail($sformatf("%0d known-answer blocks, the case files hold 139", total));
     end
   endtask
 
