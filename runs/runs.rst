@@ -19,6 +19,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 04   placement of run 03         detail place  +12.6    0        -6.3    n/a       n/a    142,134 placed    29,671
 05   first routed layout         final         -9.1     -24.9    -0.8    0         0      160,899 placed    n/a
 06   range rule, grid, ports     final         -8.8     -83.3    +7.8    0         0      163,786 placed    31,303
+07   port paths, rules, skew     final         +1.5     0        +2.6    0         0      143,676 synth     35,639
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
