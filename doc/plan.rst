@@ -109,6 +109,7 @@ run 01, first RTL                    218,697      44,826      40,690
 run 04, reworked lane buffers        133,897      31,468      29,671 (cells 20,039,
                                                               macros 9,831)
 present RTL, inverse range rule      145,381      34,904      31,303
+run 07, frozen RTL (commit e604df9)  143,676      34,904      30,909
 ===================================  ===========  ==========  ====================
 
 The drop after run 01 is the rework of the lane buffers, whose present sizes
@@ -122,8 +123,8 @@ scan twin, and both DFFHQN and its scan twin SDFH have only an inverting
 output. Synthesis keeps every register in the polarity of its RTL source, so
 most register outputs pass through an inverter.
 
-The planned size is therefore corrected to the measured 145,000 synthesized
-cells. The locked limit of the sign-off configuration is 170,000 cells. The
+The planned size is therefore corrected to the measured 144,000 synthesized
+cells (run 07). The locked limit of the sign-off configuration is 170,000 cells. The
 sign-off command is stated to fit about 110,000 synthesized cells on one level
 on this machine, so a full sign-off run at this size is a risk that stays open
 until it has completed once.
@@ -795,9 +796,13 @@ width, rounded to a row. The floorplan script computes this from the netlist.
 
 Run 04 in runs/ synthesized 20,039 um2 of cells, which gives a core of 308.0 um
 by 153.9 um (307.962 by 153.900) at 0.630. The core margin is 2.16 um on each
-side, so the die is 312.3 um by 158.2 um. The layout of the present RTL
-derives its outline from its own netlist in the same way, and the figures of
-this section are those of run 04 until its final run is recorded.
+side, so the die is 312.3 um by 158.2 um.
+
+The RTL was frozen at commit e604df9, after the inverse range rule and the
+slice data-load change, and the outline froze with it. Run 07 synthesized
+it to 21,078 um2 of cells, which gives a core of 314.28 um by 157.14 um at
+0.630 and a die of 318.60 um by 161.46 um. Later RTL changes need a reason
+from a report, a review or a failing test, and are recorded in runs/.
 
 6.2 Macros
 ----------

@@ -49,6 +49,11 @@ size in about 10 minutes, and its final report meets setup and hold at both
 corners. The design is not signed off: the open items of the whole sign-off
 run stand in [signoff/pending](signoff/pending) with their figures.
 
+The RTL is frozen at commit e604df9, with the outline that froze with it:
+a 314.28 by 157.14 um core (die 318.60 by 161.46 um) at 63% utilization and
+2:1. Later RTL changes need a reason from a report, a review or a failing
+test.
+
 The design is 1.7 times the planned cell count at the planned four lanes.
 Its flip-flops have only an inverted output, so each kept register also
 costs an inverter. Three lanes would miss the throughput target, so the
