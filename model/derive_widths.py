@@ -438,6 +438,153 @@ def fallback_survey(symbolic, qp_from, count):
 
 
 # ----------------------------------------------------------------------------
+# Single-output overflow blocks
+# ----------------------------------------------------------------------------
+
+
+def largest_gain():
+    """Largest d / |c| of each class over QP and weight. A level L >= 1 needs
+    |c| * MF >= (L - 1/3) * 2^qbits, so d / |c| stays below 1.5 times this."""
+    gains = []
+    for cls in range(6):
+        gains.append(max(Fraction(weight * model.NORM_ADJUST[m][cls]
+                                  * model.quant_multiplier(m, cls, weight), 1 << 22)
+                         for m in range(6) for weight in range(1, 256)))
+    return gains
+
+
+def output_bound(form, coefficients, gains):
+    """Upper bound of one inverse linear form over every legal block. Each
+    term a * d is at most 1.5 * gain * a * c where a * c > 0 and at most zero
+    elsewhere, so the bound is the largest sum over subsets of terms."""
+    import numpy
+
+    slopes = []
+    errors = []
+    for (v, u), factor in form.terms.items():
+        scale = 1.5 * float(gains[model.position_class(v, u)] * factor)
+        coefficient = coefficients[v][u]
+        slopes.append([scale * float(coefficient.terms.get((i, j), 0))
+                       for i in range(8) for j in range(8)])
+        errors.append(max(scale * float(coefficient.low), scale * float(coefficient.high), 0)
+                      + abs(float(factor)))
+    subsets = (numpy.arange(1 << len(slopes))[:, None] >> numpy.arange(len(slopes))) & 1
+    totals = (numpy.abs(subsets @ numpy.array(slopes)).sum(axis=1) * RESIDUAL_MAX
+              + subsets @ numpy.array(errors))
+    return totals.max() + float(form.high)
+
+
+def dequantize_array(coefficient, qp, weight, cls):
+    import numpy
+
+    multiplier = model.quant_multiplier(qp % 6, cls, weight)
+    magnitude = (numpy.abs(coefficient) * multiplier + model.rounding_offset(qp)) >> (16 + qp // 6)
+    level = numpy.where(coefficient < 0, -numpy.minimum(magnitude, -model.LEVEL_MIN),
+                        numpy.minimum(magnitude, model.LEVEL_MAX))
+    value = model.dequantize_one(level, qp, weight, cls)
+    outside = (value < model.COEF_MIN) | (value > model.COEF_MAX)
+    return model.dequantize_one(level - numpy.sign(level) * outside, qp, weight, cls)
+
+
+def output_excess(residuals, qp, weights):
+    """Distance past the 18-bit range of every butterfly result as the
+    datapath computes it, [block, pass, line, output], for a batch of
+    residual blocks. The model's own passes run on numpy columns."""
+    import numpy
+
+    blocks = numpy.asarray(residuals, dtype=numpy.int64)
+    coefficients = model.forward_2d(grid(lambda v, u: blocks[:, v, u]))[1]
+    dequantized = grid(lambda v, u: dequantize_array(
+        coefficients[v][u], qp, weights[v][u], model.position_class(v, u)))
+    raw = []
+
+    def fold(value):
+        raw.append(value)
+        return ((value - model.COEF_MIN) & ((1 << model.COEF_BITS) - 1)) + model.COEF_MIN
+
+    model.inverse_2d(dequantized, fold)
+    raw = numpy.stack(raw, axis=1).reshape(len(blocks), 2, 8, len(model.INVERSE_NAMES))
+    return numpy.maximum(raw - model.COEF_MAX, model.COEF_MIN - raw)
+
+
+def output_search(name, seconds, weights, starts, seed):
+    """Random climb from a listed or a random residual towards a block whose
+    only out-of-range output is the named one. Moves that keep the score are
+    taken, because most moves change no level at high QP."""
+    import numpy
+
+    number = model.PASS_NAMES.index(name.split()[0])
+    index = model.INVERSE_NAMES.index(name.split()[1])
+    generator = random.Random(seed)
+
+    def score(residuals, qp):
+        excess = output_excess(residuals, qp, weights)
+        reach = excess[:, number, :, index].max(axis=1)
+        others = numpy.maximum(excess, 0)
+        others[:, number, :, index] = 0
+        penalty = others.sum(axis=(1, 2, 3))
+        return reach - 4 * penalty, reach, penalty
+
+    began = time.time()
+    while time.time() - began < seconds:
+        qp = generator.randint(46, 62)
+        if generator.random() < 0.5:
+            current = numpy.array(generator.choice(starts), dtype=numpy.int64)
+        else:
+            current = numpy.array(grid(lambda v, u: generator.choice(
+                (RESIDUAL_MAX, -RESIDUAL_MAX))), dtype=numpy.int64)
+        best = score(current[None], qp)[0][0]
+        for _ in range(250):
+            batch = numpy.repeat(current[None], 48, axis=0)
+            for candidate in batch:
+                candidate[generator.randrange(8), generator.randrange(8)] = generator.choice(
+                    (RESIDUAL_MAX, -RESIDUAL_MAX, generator.randint(-RESIDUAL_MAX, RESIDUAL_MAX)))
+            value, reach, penalty = score(batch, qp)
+            done = numpy.nonzero((reach > 0) & (penalty == 0))[0]
+            if done.size:
+                return qp, batch[done[0]].tolist(), time.time() - began
+            if value.max() >= best:
+                best = value.max()
+                ties = numpy.nonzero(value == best)[0]
+                current = batch[ties[generator.randrange(ties.size)]]
+    return None, None, time.time() - began
+
+
+def range_outputs(seconds, names):
+    """Bound of every butterfly output where the subsets stay few, and a
+    search for the outputs that have no block yet."""
+    import gen_cases
+
+    weights = model.list_to_weights(gen_cases.LISTS["large"])
+    have = {name for name, _, _ in gen_cases.RANGE_OUTPUT_BLOCKS}
+    coefficients = forward_symbolic(lambda v, u: Affine.variable((v, u)))[1]
+    trace = inverse_symbolic(lambda v, u: Affine.variable((v, u)))[1]
+    gains = largest_gain()
+    print("%-14s %9s %s" % ("output", "bound", "block"))
+    for name in names or model.OVERFLOW_OUTPUTS:
+        number = model.PASS_NAMES.index(name.split()[0])
+        index = model.INVERSE_NAMES.index(name.split()[1])
+        forms = [trace[number][line][index] for line in range(8)]
+        bound = None
+        if max(len(form.terms) for form in forms) <= 16:
+            bound = max(max(output_bound(form, coefficients, gains),
+                            output_bound(-form, coefficients, gains)) for form in forms)
+        text = "%9d" % bound if bound is not None else "%9s" % "-"
+        if name in have:
+            print("%-14s %s listed" % (name, text))
+        elif bound is not None and bound < -model.COEF_MIN:
+            print("%-14s %s none can exist" % (name, text))
+        else:
+            starts = [residual for _, _, residual in gen_cases.RANGE_OUTPUT_BLOCKS]
+            qp, residual, spent = output_search(name, seconds, weights, starts, len(name))
+            if qp is None:
+                print("%-14s %s none found in %.0f s" % (name, text, spent))
+            else:
+                print("%-14s %s found at qp %d in %.0f s: %s" % (name, text, qp, spent, residual))
+        sys.stdout.flush()
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -458,7 +605,16 @@ def main():
     parser.add_argument("--qp-from", type=int, default=24)
     parser.add_argument("--blocks", type=int, default=256,
                         help="random blocks of each kind per list and QP")
+    parser.add_argument("--range-outputs", type=float, metavar="SECONDS",
+                        help="bound every inverse butterfly output and search SECONDS for a "
+                        "block that leaves 18 bits at that output alone, where none is listed")
+    parser.add_argument("--output", action="append", default=[],
+                        help="limit --range-outputs to this output (vertical f5), repeatable")
     arguments = parser.parse_args()
+
+    if arguments.range_outputs is not None:
+        range_outputs(arguments.range_outputs, arguments.output)
+        return 0
 
     forward = forward_bounds()
     rows_reached, coefficients_reached, _ = forward_reached(forward["affine"]["symbolic"])

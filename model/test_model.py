@@ -280,6 +280,55 @@ class InverseRangeTest(unittest.TestCase):
         self.assertEqual(labels, ["out of range at %s only" % stage
                                   for stage in model.OVERFLOW_STAGES])
 
+    def test_range_output_blocks(self):
+        weights, blocks = case_blocks("range_outputs")
+        claimed = [output for output, _, _ in gen_cases.RANGE_OUTPUT_BLOCKS]
+        self.assertEqual(claimed, [output for output in model.OVERFLOW_OUTPUTS
+                                   if output in claimed])
+        self.assertIn("vertical f5", claimed)
+        for (source, prediction, qp, label), output in zip(blocks, claimed):
+            result = self.assert_fallback(source, prediction, qp, weights)
+            self.assertEqual(model.inverse_overflow_outputs(result["dequantized"]), [output])
+            self.assertIn(output, label)
+            wrapped = model.process_block(source, prediction, qp, weights, range_rule=False)
+            self.assertNotEqual(wrapped["levels"], result["levels"])
+            self.assertNotEqual(wrapped["reconstructed"], result["reconstructed"])
+
+    def test_range_output_file_names_each_output(self):
+        labels = []
+        with open(os.path.join(CASES, "range_outputs.hex")) as handle:
+            for line in handle:
+                if line.startswith("// block "):
+                    labels.append(line.split(", ")[2])
+        self.assertEqual(labels, ["out of range at %s only" % output
+                                  for output, _, _ in gen_cases.RANGE_OUTPUT_BLOCKS])
+
+    def test_outputs_fall_in_their_stages(self):
+        weights, blocks = case_blocks("range_stages")
+        for source, prediction, qp, _ in blocks:
+            dequantized = model.process_block(source, prediction, qp, weights)["dequantized"]
+            outputs = model.inverse_overflow_outputs(dequantized)
+            self.assertTrue(outputs)
+            stages = model.inverse_overflow_stages(dequantized)
+            for output in outputs:
+                number = model.OVERFLOW_OUTPUTS.index(output)
+                index = number % len(model.INVERSE_NAMES)
+                self.assertIn("%s %s" % (model.PASS_NAMES[number // len(model.INVERSE_NAMES)],
+                                         model.STAGE_KINDS[index]), stages)
+
+    def test_horizontal_e0_and_e2_stay_in_range(self):
+        coefficients = derive_widths.forward_symbolic(
+            lambda v, u: derive_widths.Affine.variable((v, u)))[1]
+        trace = derive_widths.inverse_symbolic(
+            lambda v, u: derive_widths.Affine.variable((v, u)))[1]
+        gains = derive_widths.largest_gain()
+        for index in (0, 2):
+            for line in range(8):
+                form = trace[0][line][index]
+                for direction in (form, -form):
+                    bound = derive_widths.output_bound(direction, coefficients, gains)
+                    self.assertLess(bound, model.COEF_MAX)
+
     def test_known_overflow_stages(self):
         weights, blocks = case_blocks("range_fallback")
         stages = [model.inverse_overflow_stages(
@@ -350,7 +399,8 @@ class InverseRangeTest(unittest.TestCase):
         self.assertLess(overflows, 300)
 
     def test_fallback_matches_a_decoder(self):
-        for name in ("inverse_wrap", "inverse_wrap_flat", "range_fallback", "range_stages"):
+        for name in ("inverse_wrap", "inverse_wrap_flat", "range_fallback", "range_stages",
+                     "range_outputs"):
             weights, blocks = case_blocks(name)
             for source, prediction, qp, _ in blocks:
                 result = model.process_block(source, prediction, qp, weights)

@@ -375,6 +375,27 @@ def inverse_overflow_stages(dequantized):
     return [stage for stage in OVERFLOW_STAGES if stage in found]
 
 
+OVERFLOW_OUTPUTS = ["%s %s" % (name, label) for name in PASS_NAMES for label in INVERSE_NAMES]
+
+
+def inverse_overflow_outputs(dequantized):
+    """Butterfly outputs (vertical f5) whose results leave 18 bits in the
+    datapath, over every line of their pass, in pass and output order."""
+    found = set()
+    count = [0]
+
+    def fold(value):
+        index = count[0]
+        count[0] += 1
+        if not fits_coefficient(value):
+            line = index // len(INVERSE_NAMES)
+            found.add("%s %s" % (PASS_NAMES[line // 8], INVERSE_NAMES[index % len(INVERSE_NAMES)]))
+        return wrap18(value)
+
+    inverse_2d(dequantized, fold)
+    return [output for output in OVERFLOW_OUTPUTS if output in found]
+
+
 def dc_only(block):
     result = [[0] * 8 for _ in range(8)]
     result[0][0] = block[0][0]
