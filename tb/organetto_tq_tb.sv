@@ -28,7 +28,7 @@ module organetto_tq_tb;
   localparam int SWEEP_TAIL = 24;
 
   // Blocks that must go out as their DC level alone
-  localparam int KNOWN_FALLBACK   = 79;
+  localparam int KNOWN_FALLBACK   = 219;
   localparam int EXTREME_FALLBACK = 3;
 
   localparam int READY_HIGH   = 0;
@@ -1843,18 +1843,18 @@ module organetto_tq_tb;
   // ==========================================================================
 
   // Cases and lists as listed in tests/cases/cases.txt
-  string case_blocks [14] = '{"inverse_order.hex", "flat_extremes.hex", "entry_one.hex", "default_list.hex",
+  string case_blocks [15] = '{"inverse_order.hex", "flat_extremes.hex", "entry_one.hex", "default_list.hex",
                               "ramp_list.hex", "rule18_w183.hex", "rule18_w182.hex", "inverse_wrap.hex",
-                              "inverse_wrap_flat.hex", "range_fallback.hex", "range_stages.hex", "random_one.hex",
-                              "random_255.hex", "random_flat.hex"};
-  string case_lists [14] = '{"list_flat.hex", "list_flat.hex", "list_one.hex", "list_default.hex", "list_ramp.hex",
+                              "inverse_wrap_flat.hex", "range_fallback.hex", "range_stages.hex",
+                              "range_outputs.hex", "random_one.hex", "random_255.hex", "random_flat.hex"};
+  string case_lists [15] = '{"list_flat.hex", "list_flat.hex", "list_one.hex", "list_default.hex", "list_ramp.hex",
                              "list_w183.hex", "list_w182.hex", "list_wrap.hex", "list_flat.hex", "list_large.hex",
-                             "list_large.hex", "list_one.hex", "list_255.hex", "list_flat.hex"};
+                             "list_large.hex", "list_large.hex", "list_one.hex", "list_255.hex", "list_flat.hex"};
 
   // The range files are played four times, each play padded with the file's
   // first block to an odd length, because four plays of an odd length put
   // every block on four different lanes
-  int case_plays [14] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 4, 1, 1, 1};
+  int case_plays [15] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 4, 4, 1, 1, 1};
 
   logic [175:0] case_words [1024];
   logic [7:0]   case_list [64];
@@ -1918,8 +1918,8 @@ module organetto_tq_tb;
       wait (scripted_blocks.size() == 0 && !have_block);
     end
     $display("%0d known-answer blocks from %0d case files, %0d played", total, $size(case_blocks), played);
-    if (total != 139) begin
-      fail($sformatf("%0d known-answer blocks, the case files hold 139", total));
+    if (total != 174) begin
+      fail($sformatf("%0d known-answer blocks, the case files hold 174", total));
     end
   endtask
 
