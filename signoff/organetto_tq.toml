@@ -81,3 +81,32 @@ output_ns = [0.0, 2.0]
 what   = "unread_input"
 names  = ["in_data[171]", "in_data[172]", "in_data[173]"]
 reason = "the row field of in_data is not read: the dispatcher counts a block's rows itself and closes the block after row 7"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_scaling_list.u_list_registers.commit_request", "u_scaling_list.u_commit_crossing.commit_acknowledge", "u_scaling_list.u_commit_crossing.tables_ready"]
+reason = "four-phase commit request and acknowledge, and the tables-ready status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_scaling_list.u_list_registers.shadow"]
+to     = ["u_scaling_list.u_commit_crossing.weights"]
+reason = "the shadow list is held while the commit request or its acknowledge is high, and the clk side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
+modes  = ["func"]
+reason = "clk reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.sync_rst_n"]
+modes  = ["func"]
+reason = "ring_clk reset, asserted asynchronously and released through its synchronizer"
