@@ -9,13 +9,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------------------
+
+# Sign-off adds 4.0, 2.5 and 2.0 mW to the Liberty power of each 256x128,
+# 256x64 and 64x64, which comes to about 7.9, 5.5 and 7.9 mW. Of the 219 mW
+# (313 mA a rail at 0.7 V), 140 mW is in the 19 SRAMs. The densest load is
+# the 64x64, 11.3 mA over 8.36 by 28 um, against 14 mV (2%) a rail. With the
+# M9 straps as the sources, one net of a 64x64 drops as follows.
+#
+#   step                  element                             count   drop
+#   M9 to the SRAM        M8 0.16 um, 2.5 ohm/um, 8.6 um span  11      2.8 mV
+#   M8 to M5 stack        V7, V6, V5 at 2 cuts, 14.1 ohm       44      3.6 mV
+#   M5 to M4 supply bar   V4 at 2 cuts, 5.9 ohm                76      0.9 mV
+#   logic of the rows     about 80 mW over the core                    2.0 mV
+#   total                                                              9.3 mV
+
+# ----------------------------------------------------------------------------
 # Strap positions
 # ----------------------------------------------------------------------------
 
 # M5 and M8 straps cross where their via stacks leave pads on M6 and M7. The
 # straps are centred midway between two reserved tracks and at most 0.16 um
-# wide, so no pad lands on one. Both pitches are whole periods of the reserved
-# tracks. The widths are entries of the layers' width tables.
+# wide, so no pad lands on one. Every pitch is a whole number of periods of
+# the reserved tracks, and the widths are entries of the layers' width tables.
 set m5_width        0.120
 set m8_width        0.160
 set reserved_period [expr {$reserved_every * [lindex [lsearch -index 0 -inline $reserved_tracks M7] 2]}]
@@ -30,7 +47,7 @@ proc strap_offset {origin track_offset} {
 }
 
 set m5_pitch    [expr {20 * $reserved_period}]
-set m8_pitch    [expr {20 * $reserved_period}]
+set m8_pitch    [expr {10 * $reserved_period}]
 set m5_offset   [strap_offset $core_llx $m7_offset]
 set m8_offset   [strap_offset $core_lly $m6_offset]
 
@@ -38,7 +55,8 @@ set m8_offset   [strap_offset $core_lly $m6_offset]
 # Core grid
 # ----------------------------------------------------------------------------
 
-# The M9 straps are the block's supply pins, where the top's grid lands.
+# The M9 straps are the block's supply pins, where the top's grid lands. A
+# pair every 10.24 um keeps every SRAM within 4.3 um of both nets on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -47,7 +65,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch /
   -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 8.640 -pitch 20.480 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.520 -pitch 10.240 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -56,12 +74,39 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins run on M4 and take the M5 straps that cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid sram -layers {M4 M5}
+# Each SRAM gets its own M5 straps, which take its M4 supply bars and rise to
+# every core M8 strap that crosses it. An instance grid counts its offset from
+# the instance, so each SRAM has a grid of its own to keep the straps midway
+# between reserved M7 tracks. The straps stay 0.3 um inside both side edges,
+# clear of the M5 column where the pins escape into the channel.
+set sram_m5_pitch [expr {8 * $reserved_period}]
+set sram_clear    [expr {0.3 + $m5_width / 2}]
+set sram_index    0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inst_llx [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set inst_urx [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  set offset   [strap_offset $inst_llx $m7_offset]
+  while {$offset < $sram_clear} {
+    set offset [expr {$offset + $reserved_period}]
+  }
+  set straps [expr {int(($inst_urx - $inst_llx - $sram_clear - $offset) / ($sram_m5_pitch / 2)) + 1}]
+
+  # Names carry escaped brackets, which the grid reads as patterns.
+  regsub -all {[][\\]} [$inst getName] . inst_pattern
+  set grid_name sram$sram_index
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -instances "^$inst_pattern\$" -halo 0
+  add_pdn_stripe -grid $grid_name -layer M5 -width $m5_width -spacing [expr {$sram_m5_pitch / 2 - $m5_width}] \
+    -pitch $sram_m5_pitch -offset $offset -number_of_straps $straps
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch {0.078 0.078}
+  incr sram_index
+}
 
 pdngen
 
