@@ -216,8 +216,9 @@ the following table.
        of 7 pairs for the verdict.
      - fixed
      - Bench run known (rule18_w183.hex, rule18_w182.hex, inverse_wrap.hex,
-       inverse_wrap_flat.hex and range_fallback.hex, 35 blocks falling
-       back). Model tests test_rule_reduces_level,
+       inverse_wrap_flat.hex, range_fallback.hex, range_stages.hex and
+       range_outputs.hex, 219 played blocks falling back, one block for
+       every reachable butterfly output). Model tests test_rule_reduces_level,
        test_rule_keeps_level_and_carries and test_one_step_suffices, and
        ``InverseRangeTest``. model/derive_widths.py ``--every-coefficient``
        (10,571,377,920 cases) and ``--search`` (638 of 76,800 blocks fall

@@ -400,7 +400,24 @@ range_fallback.hex     list_large.hex   9       QP 57 to 60, register 0 = 16 and
                                                 in the horizontal e, the vertical e, f
                                                 and g. Block 8 is kept, with a largest
                                                 exact intermediate of 130,600.
+range_stages.hex       list_large.hex   10      QP 50 to 60. Each block leaves the
+                                                range at one output group of one pass
+                                                (e, f sum, f difference, g sum, g
+                                                difference, horizontal and vertical)
+                                                and nowhere else, as the datapath sees
+                                                it.
+range_outputs.hex      list_large.hex   35      QP 49 to 60. Each block leaves the
+                                                range at exactly one butterfly output:
+                                                all 24 of the vertical pass and
+                                                horizontal e3, f3, f6 and g0 to g7.
 =====================  ===============  ======  ========================================
+
+Every butterfly output has its own range check. Horizontal e0 and e2 can
+never leave the range: over every list and QP they stay below 117,943, a
+bound that a unit test checks, so their checks cannot be exercised by any
+block. No block was found for horizontal e1, e4 to e7, f0 to f2, f4, f5 and
+f7 in a search of 270 s per output (``model/derive_widths.py
+--range-outputs``).
 
 
 3 Lane
@@ -1136,7 +1153,7 @@ length and passes data through uninverted.
 The reference model in model/ computes every level and reconstructed pixel of
 section 2 and the neighbor line. It was written ahead of the RTL, and the test
 inputs that it generates are kept in tests/cases/ with their generator named.
-Its unit tests (model/test_model.py, 41 tests) cover the tables, the
+Its unit tests (model/test_model.py, 48 tests) cover the tables, the
 known-answer blocks, the 18-bit rule, the inverse range rule
 (``InverseRangeTest``), the widths, the port words and the neighbor line.
 
@@ -1172,11 +1189,11 @@ extremes        extreme blocks with flat, all-1, all-255, default and mixed list
                 to their DC level)
 line            line writes and reads of every context, reads against writes
 random          random traffic, back-pressure on every output and commits
-known           the 129 blocks of the 13 case files of tests/cases/, each with its
+known           the 174 blocks of the 15 case files of tests/cases/, each with its
                 list written over the ring and committed, every reconstructed
-                and level row compared exactly (156 blocks played, since
-                range_fallback.hex is played four times to pass every lane, and
-                35 fall back to their DC level)
+                and level row compared exactly (340 blocks played, since the
+                three range files are played four times, padded to an odd
+                length, to pass every lane, and 219 fall back to their DC level)
 ==============  ======================================================================
 
 Every run checks that no ready or valid output of a domain is high at any
@@ -1198,10 +1215,10 @@ takes a random phase within its ring cycle. Three blocks follow each reset
 and are checked like every other block, and after a clk reset the bench
 checks a line column of 0 in every context.
 
-The last coverage figure, 90% of lines and branches, was measured before the
-inverse range rule. The mutant runs catch 29 of 30 general mutants and 19 of
-20 control mutants. The two survivors change no behaviour at the ports, for
-the reasons given in the following table.
+All runs together cover 98.9% of the RTL's lines and 98.7% of its branches.
+The mutant runs catch 29 of 30 general mutants (96.7%) and 19 of 20 control
+mutants (95.0%). The two survivors change no behaviour at the ports, for the
+reasons given in the following table.
 
 ==========================================  ================================================
 Survivor                                    Reason
