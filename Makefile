@@ -13,7 +13,8 @@ PLACE_DIR     = $(BUILD)/place
 CTS_DIR       = $(BUILD)/cts
 ROUTE_DIR     = $(BUILD)/route
 FINAL_DIR     = $(BUILD)/final
-export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR
+ECO_DIR       = $(BUILD)/eco
+export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR
 
 NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
 RULES         = $(RULES_DIR)/padding.tcl $(RULES_DIR)/reserved_tracks.tcl $(RULES_DIR)/clock_layers.tcl
@@ -24,8 +25,9 @@ ROUTE_DB      = $(ROUTE_DIR)/$(DESIGN).odb
 GLOBAL_DB     = $(ROUTE_DIR)/2_global_repaired.odb
 FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
+ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
-.PHONY: synth rules floorplan place cts global_route route final gds picture picture_final check_floorplan signoff clean
+.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,9 +116,30 @@ $(FINAL_DB): $(ROUTE_DB) flow/final.tcl
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl
 
+# ----------------------------------------------------------------------------
+# Timing repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# The repair reads the final stage's views as pre_eco.*, and its own views
+# then take the final names, which the GDS, the checks and sign-off read. The
+# views are copied to pre_eco.* only when the final stage has run since the
+# last repair, because until then the final names hold repaired views.
+ECO_VIEWS = odb def v spef sdc
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(FINAL_DB) flow/eco.tcl
+	mkdir -p $(ECO_DIR)
+	if [ ! -f $@ ] || [ $(FINAL_DB) -nt $@ ]; then \
+	  for view in $(ECO_VIEWS); do cp -p $(FINAL_DIR)/$(DESIGN).$$view $(FINAL_DIR)/pre_eco.$$view || exit 1; done; \
+	fi
+	$(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
+	for view in $(ECO_VIEWS); do cp $(ECO_DIR)/$(DESIGN).$$view $(FINAL_DIR)/$(DESIGN).$$view || exit 1; done
+	touch $@
+
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+$(FINAL_GDS): $(FINAL_DB) $(ECO_DB) flow/gds.py
 	klayout -zz -r flow/gds.py \
 	  -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
@@ -151,7 +174,7 @@ check_floorplan: $(PLACE_DB)
 # both run, and the target fails if either does.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final gds picture_final
+	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	  $(MAKE) -k checks || status=1; \

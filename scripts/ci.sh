@@ -51,24 +51,28 @@ finish() {
   count "$name" $?
 }
 
-# Final slack at both corners and the router's violations. A listed slack
-# item lets a miss pass, with its figures still printed.
+# Slack at both corners after the timing repair, and the violations of both
+# detailed routes. A listed slack item lets a miss pass, with its figures
+# still printed.
 layout_gate() {
-  local final_log=$build/final/final.log
+  local eco_log=$build/eco/eco.log
   local route_log=$build/route/route.log
-  test -f "$final_log" -a -f "$route_log" || { echo "no final or route log"; return 1; }
-  awk '/^final: (slow|fast) corner, (max|min) paths/ { corner = $2 " " $4; next }
+  test -f "$eco_log" -a -f "$route_log" || { echo "no repair or route log"; return 1; }
+  awk '/^eco: (slow|fast) corner, (max|min) paths/ { corner = $2 " " $4; next }
        corner && NF == 0 { corner = "" }
        corner && $NF ~ /^-?[0-9.]+$/ { slack = $NF; $NF = ""; print corner ", " $0 slack; if (slack < 0) bad = 1 }
-       END { exit bad }' "$final_log"
+       END { exit bad }' "$eco_log"
   local slack=$?
-  local violations
-  violations=$(grep 'Number of violations' "$route_log" | tail -1 | grep -oE '[0-9]+' | tail -1)
-  echo "router violations: ${violations:-unknown}"
   local router=0
-  if [ "${violations:-1}" -ne 0 ] || [ -s "$build/route/drc.rpt" ]; then
-    router=1
-  fi
+  local stage
+  for stage in route eco; do
+    local violations
+    violations=$(grep 'Number of violations' "$build/$stage/$stage.log" | tail -1 | grep -oE '[0-9]+' | tail -1)
+    echo "router violations, $stage: ${violations:-unknown}"
+    if [ "${violations:-1}" -ne 0 ] || [ -s "$build/$stage/drc.rpt" ]; then
+      router=1
+    fi
+  done
   if [ "$slack" -ne 0 ] && grep -Eq "^${design}:slack([[:space:]]|$)" signoff/pending; then
     echo "negative slack, listed in signoff/pending as ${design}:slack"
     slack=0
@@ -82,7 +86,7 @@ signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/sign
 signoff_job=$!
 
 step model       python3 model/test_model.py
-step flow        make synth floorplan place cts global_route route final gds
+step flow        make synth floorplan place cts global_route route final eco gds
 step layout      layout_gate
 start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
 step floorplan   make check_floorplan
