@@ -4,7 +4,7 @@
 
 DESIGN        = organetto_tq
 BUILD         = build/flow
-THREADS      ?= 8
+THREADS      ?= 4
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -127,7 +127,7 @@ AREA_PER_PERIOD   = 10
 # Routing
 # ----------------------------------------------------------------------------
 
-ROUTE_THREADS    ?= 8
+ROUTE_THREADS    ?= 4
 ROUTE_SETUP_MARGIN = 0
 ROUTE_HOLD_MARGIN = 10
 # Each flavour takes its own fill, because the rows carry the implant of the
