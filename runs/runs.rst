@@ -20,9 +20,14 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 05   first routed layout         final         -9.1     -24.9    -0.8    0         0      160,899 placed    n/a
 06   range rule, grid, ports     final         -8.8     -83.3    +7.8    0         0      163,786 placed    31,303
 07   port paths, rules, skew     final         +1.5     0        +2.6    0         0      143,676 synth     35,639
+08   whole sign-off on run 07    sign-off      +4.8     0        +3.3    0         0      143,660 synth     25,602
+09   grid rework, ECO            ECO           +0.1     0        +10.0   0         0      143,676 synth     35,806
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
 includes port buffers and a clock-tree allowance, so it reads worse than
 the placed figure. From run 05 on, hold is the worse of the slow and fast
-corners with the clock tree built, and DRC is the router's count.
+corners with the clock tree built, and DRC is the router's count. The area
+of runs 05 to 07 and 09 is the flow's design area after repair (cells, taps
+and buffers, without fill); that of run 08 is sign-off's cell area, which
+leaves out taps.
