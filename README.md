@@ -19,25 +19,27 @@ in [doc/interface.rst](doc/interface.rst), and the notes for the encoder top in
 
 ## Targets and results
 
-The figures below come from commit e604df9 (the RTL), the top-level bench
-under the sign-off command, and run 07 in [runs/](runs/runs.rst), the
-routed layout. Run 08, the whole sign-off run on that layout, is recorded
-beside it.
+The figures below come from the frozen RTL (commit e604df9), the top-level
+bench under the sign-off command, and the runs in [runs/](runs/runs.rst):
+run 09 is the final layout (reworked grid and the ECO stage), run 08 the
+whole sign-off run on the layout before it, and run 10 the sign-off run on
+the final layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV | 709 ps | +1.5 ps worst setup slack, extracted | run 07, flow's final report |
-| Hold at SS and FF | no violation | +29.1 ps SS, +2.6 ps FF | run 07 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 709 ps | +0.1 ps worst setup slack in the flow; +4.8 ps in sign-off on run 07 | runs 09 and 08 |
+| Hold at SS and FF | no violation | +26.5 ps SS, +10.0 ps FF | run 09 |
 | Throughput | 8 samples per cycle, 11.28 Gsample/s | 8.000 samples per cycle, 11.28 Gsample/s | bench, `+test=workload` |
 | Latency, last row in to last row out | 120 cycles | 97 cycles (worst block) | bench, every run without back-pressure |
 | Outline | 2:1 at 63% | 0.500 at 0.630 (314.3 x 157.1 um core) | run 07 |
-| Pin sides and order | north: rows in, rec, read port, levels; west: ring, clocks | as planned | run 07, floorplan check |
-| SLVT share | at most 25% of cells | 0% | run 07, `check_slvt` |
-| Main-clock skew | 60 ps | 35.8 ps over 34,330 sinks, SRAM clock pins included | run 07, `check_skew` |
-| Signal layers | M2 to M7 | M2 to M7 | run 07, `check_rules` |
-| Technology rules in the routed database | no violation | none: padding, reserved tracks, trunk layers | run 07, `check_rules` |
-| Router violations, overflow | none | 0, 0 | run 07 |
-| Static IR drop | 2% per rail | see run 08 | |
+| Pin sides and order | north: rows in, rec, read port, levels; west: ring, clocks | as planned | floorplan check |
+| SLVT share | at most 25% of cells | 0% | `check_slvt` |
+| Main-clock skew | 60 ps | 34.8 ps over every sink of clk, SRAM clock pins included | run 09, `check_skew` |
+| Signal layers | M2 to M7 | M2 to M7 | run 09, `check_rules` |
+| Technology rules in the routed database | no violation | none: padding, reserved tracks, trunk layers | run 09, `check_rules` |
+| Router violations, overflow | none | 0, 0 | run 09 |
+| Static IR drop | 2% per rail | 1.46% VDD, 1.41% VSS | run 09, sign-off's `ir` |
+| DRC, LVS | clean | clean | run 08 |
 | Size | about 85,000 cells (plan) | 143,676 synthesized | run 07 |
 
 ## What is closed and what is open
@@ -46,8 +48,12 @@ The RTL, the reference model and the top-level bench are complete: every
 bench run passes on the RTL, coverage reaches 98.9% of lines and 98.7% of
 branches, and the mutant bars are met. The flow runs from RTL to GDS at full
 size in about 10 minutes, and its final report meets setup and hold at both
-corners. The design is not signed off: the open items of the whole sign-off
-run stand in [signoff/pending](signoff/pending) with their figures.
+corners. The whole sign-off run (run 08) passed 25 checks, slack in both modes at
+both corners among them, and the two configuration misses it found pass
+alone on the same layout. Its static drop miss was fixed by the grid rework
+of run 09. The design is not signed off: no whole run has passed yet, and
+the open items stand in [signoff/pending](signoff/pending) with their
+figures.
 
 The RTL is frozen at commit e604df9, with the outline that froze with it:
 a 314.28 by 157.14 um core (die 318.60 by 161.46 um) at 63% utilization and
