@@ -997,30 +997,42 @@ the GDS, because the kit's SRAM views come with no layout.
 
 The grid is given in the following table. The M5 and M8 straps stand midway
 between two reserved tracks, and their pitch is a whole number of periods of
-the reserved tracks, so that no via pad on M6 or M7 lands on a reserved track.
+the reserved tracks (0.256 um), so that no via pad on M6 or M7 lands on a
+reserved track.
 
 =====  ==========  ========  ==============  =========================================
 Layer  Direction   Width     Pitch per net   Use
 =====  ==========  ========  ==============  =========================================
 M1     horizontal  rail      0.54 um         standard-cell rails
 M2     horizontal  rail      0.54 um         rails over M1
-M5     vertical    0.12 um   5.12 um         straps, also joining the SRAMs' M4 pins
-M8     horizontal  0.16 um   5.12 um         straps
-M9     vertical    1.6 um    20.48 um        mesh and block supply pins
+M5     vertical    0.12 um   5.12 um         straps over the logic
+M5     vertical    0.12 um   2.048 um        straps over each SRAM, on its M4 bars
+M8     horizontal  0.16 um   2.56 um         straps over the whole core
+M9     vertical    1.6 um    10.24 um        mesh and block supply pins
 =====  ==========  ========  ==============  =========================================
 
-The M5 to M8 stacks use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
-The SRAM supply pins on M4 take the M5 straps that cross them, with a 1 um
-halo. No supply shape lies on a reserved M6 or M7 track.
+Each SRAM has a grid of its own, because its straps are placed from the
+instance. Its M5 straps stay 0.36 um inside the SRAM's side edges, clear of
+the column where its signal pins leave, and are joined to its M4 supply bars
+and by stacks to the M8 straps above. The M5 to M8 stacks use a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um. No supply shape lies on a reserved
+M6 or M7 track.
 
 7.2 Static drop
 ---------------
 
-The limit is 2% of the supply on each rail, 12.6 mV at 0.63 V, with SRAM loads
-of 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, 46 mW in all. The
-estimate made for the planned grid does not hold for the grid as built, and no
-new estimate has been made. The drop is measured by sign-off on the routed
-layout, which has not yet run.
+The limit is 2% of the supply on each rail, 14 mV at the typical corner's
+0.7 V where sign-off computes the drop. Sign-off adds the specification's
+SRAM loads (4 mW per 256x128, 2.5 mW per 256x64, 2 mW per 64x64) to each
+macro's Liberty power, about 7.9, 5.5 and 7.9 mW, so the SRAMs draw 140 mW
+of the 219 mW of the workload. The 64x64 is the densest load, 11.3 mA on
+8.36 by 28 um. For one of them and one rail the grid gives about 2.8 mV
+along M8 from the M9 pins, 3.6 mV in the M5 to M8 stacks, 0.9 mV in the M4
+to M5 vias and about 2 mV from the logic around it, 9.3 mV in all.
+
+The first grid fed the SRAM pins only through the cell rails at their edges
+and dropped 7.95% on VDD and 7.59% on VSS (run 08). The grid above drops
+1.46% on VDD (10.2 mV) and 1.41% on VSS (9.8 mV) on the layout of run 09.
 
 
 8 Timing
