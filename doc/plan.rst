@@ -978,7 +978,7 @@ why the skew is defined without them.
 ----------------------------
 
 Repair after the tree works to margins of 5 ps on setup and 5 ps on hold, and
-after global routing to 5 ps on hold. It may spend area for slack at the
+after global routing to 10 ps on hold. It may spend area for slack at the
 flow's setting of 10 for each percent of the period. About 3,000 hold buffers
 are added after the tree. No SLVT cell is used.
 
@@ -987,6 +987,15 @@ global route of the last routed layout uses 19.5% of the routing resources.
 Fill uses the decap and filler cells of both threshold flavours, because each
 row carries the implant of the cells beside it. The SRAM cells stay empty in
 the GDS, because the kit's SRAM views come with no layout.
+
+The last violations are fixed by an ECO stage on the routed database
+(flow/eco.tcl). It reads the routed layout with its extracted wires,
+repairs setup and then hold at both corners, legalizes only new, resized
+and moved cells, reroutes only the nets whose pins changed, and writes its
+views back under the final names, keeping the routed ones as pre_eco. Scan
+flops are kept from repair, so the stage sizes the two launch flops of the
+range check's paths in lanes 1 and 3 and one inverter by name. On run 09 it
+took setup from -4.9 ps to +0.1 ps.
 
 
 7 Power grid
