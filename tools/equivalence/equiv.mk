@@ -2,4 +2,4 @@
 # equiv.mk    Equivalence command for the project checks
 # ============================================================================
 
-EQUIV_RUN = tools/eqcheck/run.sh
+EQUIV_RUN = tools/equivalence/run.sh
