@@ -4,7 +4,7 @@
 
 include flow/config.mk
 include tools/tools.mk
--include tools/eqcheck/equiv.mk
+-include tools/equivalence/equiv.mk
 
 SYNTH_DIR     = $(BUILD)/synth
 RULES_DIR     = $(BUILD)/rules
