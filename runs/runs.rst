@@ -22,6 +22,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 07   port paths, rules, skew     final         +1.5     0        +2.6    0         0      143,676 synth     35,639
 08   whole sign-off on run 07    sign-off      +4.8     0        +3.3    0         0      143,660 synth     25,602
 09   grid rework, ECO            ECO           +0.1     0        +10.0   0         0      143,676 synth     35,806
+10   sign-off on run 09          sign-off      +1.2     0        +7.7    0         0      143,676 synth     n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which

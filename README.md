@@ -27,8 +27,8 @@ the final layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV | 709 ps | +0.1 ps worst setup slack in the flow; +4.8 ps in sign-off on run 07 | runs 09 and 08 |
-| Hold at SS and FF | no violation | +26.5 ps SS, +10.0 ps FF | run 09 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 709 ps | +1.2 ps worst setup slack in sign-off (+0.1 ps in the flow) | runs 10 and 09 |
+| Hold at SS and FF, both modes | no violation | +29.1 ps SS, +7.7 ps FF in sign-off | run 10 |
 | Throughput | 8 samples per cycle, 11.28 Gsample/s | 8.000 samples per cycle, 11.28 Gsample/s | bench, `+test=workload` |
 | Latency, last row in to last row out | 120 cycles | 97 cycles (worst block) | bench, every run without back-pressure |
 | Outline | 2:1 at 63% | 0.500 at 0.630 (314.3 x 157.1 um core) | run 07 |
@@ -38,8 +38,8 @@ the final layout.
 | Signal layers | M2 to M7 | M2 to M7 | run 09, `check_rules` |
 | Technology rules in the routed database | no violation | none: padding, reserved tracks, trunk layers | run 09, `check_rules` |
 | Router violations, overflow | none | 0, 0 | run 09 |
-| Static IR drop | 2% per rail | 1.46% VDD, 1.41% VSS | run 09, sign-off's `ir` |
-| DRC, LVS | clean | clean | run 08 |
+| Static IR drop | 2% per rail | 1.46% VDD, 1.41% VSS | run 10 |
+| DRC, LVS | clean | clean | runs 08 and 10 |
 | Size | about 85,000 cells (plan) | 143,676 synthesized | run 07 |
 
 ## What is closed and what is open
@@ -49,11 +49,13 @@ bench run passes on the RTL, coverage reaches 98.9% of lines and 98.7% of
 branches, and the mutant bars are met. The flow runs from RTL to GDS at full
 size in about 10 minutes, and its final report meets setup and hold at both
 corners. The whole sign-off run (run 08) passed 25 checks, slack in both modes at
-both corners among them, and the two configuration misses it found pass
-alone on the same layout. Its static drop miss was fixed by the grid rework
-of run 09. The design is not signed off: no whole run has passed yet, and
-the open items stand in [signoff/pending](signoff/pending) with their
-figures.
+both corners among them; its two configuration misses were listed and pass
+alone on the same layout, and its static drop miss was fixed by the grid
+rework of run 09. Run 10 repeated every layout check on the final layout,
+and each passed but for the stale pending rows of the drop. The design is
+not signed off: no whole run has passed yet, the figures file that the
+record check needs is not yet written, and the open items stand in
+[signoff/pending](signoff/pending) with their figures.
 
 The RTL is frozen at commit e604df9, with the outline that froze with it:
 a 314.28 by 157.14 um core (die 318.60 by 161.46 um) at 63% utilization and
