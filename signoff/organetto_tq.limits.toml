@@ -99,3 +99,19 @@ min    = 11.28
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 120
+
+# ----------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------------
+
+# Die of 318.60 by 161.46 um around a 2:1 core at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 51390
+max    = 51495
+
+[[goal]]
+figure = "core_aspect"
+value  = "core_height_um / core_width_um"
+min    = 0.495
+max    = 0.505
