@@ -809,7 +809,7 @@ The outline is a rectangle of aspect 2:1 at 63% utilization, with utilization
 taken as the area of standard cells and macros over the core area. For a
 synthesized cell area A, the core area is (A + 9,831 um2) / 0.63, its width is
 the square root of twice that, rounded up to a site, and its height half the
-width, rounded to a row. The floorplan script computes this from the netlist.
+width, rounded to a row.
 
 Run 04 in runs/ synthesized 20,039 um2 of cells, which gives a core of 308.0 um
 by 153.9 um (307.962 by 153.900) at 0.630. The core margin is 2.16 um on each
@@ -820,6 +820,12 @@ slice data-load change, and the outline froze with it. Run 07 synthesized
 it to 21,078 um2 of cells, which gives a core of 314.28 um by 157.14 um at
 0.630 and a die of 318.60 um by 161.46 um. Later RTL changes need a reason
 from a report, a review or a failing test, and are recorded in runs/.
+
+The frozen outline is held as fixed figures in the flow settings
+(CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN), so that the pins, the power grid
+and the reserved tracks stay where they are when the netlist changes. The
+floorplan stage still measures the netlist's utilization in that core, and
+fails when it lies more than one point from 63%.
 
 6.2 Macros
 ----------
