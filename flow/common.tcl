@@ -19,7 +19,7 @@ proc read_libraries {} {
 proc read_constraints {} {
   read_sdc $::env(FUNC_SDC)
   source $::platform_dir/setRC.tcl
-  set_dont_use $::env(DONT_USE)
+  set_dont_use $::env(LAYOUT_DONT_USE)
 
   # Leave scan_en free in the layout, so that shift paths get hold repair too.
   unset_case_analysis [get_ports scan_en]

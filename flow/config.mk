@@ -62,6 +62,9 @@ MACRO_LEFS    = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN and swaps to SDFH.
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Repair in the layout stages may size the swapped-in scan flops among
+# themselves, so the scan flops are barred in synthesis only.
+LAYOUT_DONT_USE = $(filter-out SDF*,$(DONT_USE))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -148,7 +151,7 @@ GDS_ALLOW_EMPTY   = fake.*
 KLAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SDC
-export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE SYNTH_EFFORT KEEP_MODULES
+export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT KEEP_MODULES
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN CORE_UTIL CORE_UTIL_TOLERANCE LANES CHANNEL_TRACK_USE CHANNEL_MIN
 export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORTS CLOCK_TRUNK_LAYERS
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX

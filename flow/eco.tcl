@@ -56,24 +56,6 @@ source $env(TRUNK_LAYERS_HOOK)
 set start [clock seconds]
 global_route -start_incremental
 
-# Repair takes back every move it tries on the row_enter to e_overflow paths
-# of lanes 3 and 1, which miss by up to 5 ps. The row_enter flops that drive
-# them are scan flops, which are under dont_use, so repair never sizes them.
-# They and one inverter are sized here by name, each only while it still has
-# the master that its size was chosen from.
-foreach {name from to} {
-  g_lane[3].u_lane.u_back.row_enter$_SDFF_PP0_  SDFHx2_ASAP7_75t_L  SDFHx4_ASAP7_75t_L
-  g_lane[1].u_lane.u_back.row_enter$_SDFF_PP0_  SDFHx2_ASAP7_75t_L  SDFHx4_ASAP7_75t_L
-  g_lane[1].u_lane._51008_                      INVx4_ASAP7_75t_L   INVx5_ASAP7_75t_L
-} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    puts "eco: $name is not a $from, left as it is"
-    continue
-  }
-  replace_cell [get_cells $name] $to
-}
-
 set_opt_config -area_per_period $env(AREA_PER_PERIOD)
 repair_timing -setup -setup_margin 0
 repair_timing -hold  -hold_margin  0
