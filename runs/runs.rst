@@ -23,12 +23,13 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 08   whole sign-off on run 07    sign-off      +4.8     0        +3.3    0         0      143,660 synth     25,602
 09   grid rework, ECO            ECO           +0.1     0        +10.0   0         0      143,676 synth     35,806
 10   sign-off on run 09          sign-off      +1.2     0        +7.7    0         0      143,676 synth     n/a
+11   scan-flop sizing, ECO       ECO           +7.4     0        +8.2    0         0      143,676 synth     35,429
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
 includes port buffers and a clock-tree allowance, so it reads worse than
 the placed figure. From run 05 on, hold is the worse of the slow and fast
 corners with the clock tree built, and DRC is the router's count. The area
-of runs 05 to 07 and 09 is the flow's design area after repair (cells, taps
+of runs 05 to 07, 09 and 11 is the flow's design area after repair (cells, taps
 and buffers, without fill); that of run 08 is sign-off's cell area, which
 leaves out taps.
