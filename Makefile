@@ -27,7 +27,7 @@ FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
-.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff clean
+.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff signoff_run clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -171,12 +171,20 @@ check_floorplan: $(PLACE_DB)
 # ----------------------------------------------------------------------------
 
 # Every stage is rebuilt, then the sign-off command and the project checks
-# both run, and the target fails if either does.
+# both run, and the target fails if either does. RECORD=1 writes the run's
+# figures to runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_CORES = 4
+SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final
+	$(MAKE) signoff_run
+
+# The sign-off command and the project checks on the layout as it stands
+signoff_run:
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k checks || status=1; \
 	  exit $$status
 
