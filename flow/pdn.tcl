@@ -19,20 +19,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps as the sources, one net of a 64x64 drops as follows.
 #
 #   step                  element                             count   drop
-#   M9 to the SRAM        M8 0.16 um, 2.5 ohm/um, 8.6 um span  11      2.8 mV
-#   M8 to M5 stack        V7, V6, V5 at 2 cuts, 14.1 ohm       44      3.6 mV
+#   M9 to the SRAM        M8 0.16 um, 2.5 ohm/um, 8.6 um span  27      1.1 mV
+#   M8 to M5 stack        V7, V6, V5 at 1 cut, 28.2 ohm        110     2.9 mV
 #   M5 to M4 supply bar   V4 at 2 cuts, 5.9 ohm                76      0.9 mV
 #   logic of the rows     about 80 mW over the core                    2.0 mV
-#   total                                                              9.3 mV
+#   total                                                              6.9 mV
 
 # ----------------------------------------------------------------------------
 # Strap positions
 # ----------------------------------------------------------------------------
 
 # M5 and M8 straps cross where their via stacks leave pads on M6 and M7. The
-# straps are centred midway between two reserved tracks and at most 0.16 um
-# wide, so no pad lands on one. Every pitch is a whole number of periods of
-# the reserved tracks, and the widths are entries of the layers' width tables.
+# straps are centred midway between two reserved tracks, and each stack has
+# one cut, so its pads are 54 nm across and keep the 72 nm that a wide shape
+# needs to a wire on a reserved track. Two cuts would span 132 nm and come
+# within 46 nm. Every pitch is a whole number of periods of the reserved
+# tracks, and the widths are entries of the layers' width tables.
 set m5_width        0.120
 set m8_width        0.160
 set reserved_period [expr {$reserved_every * [lindex [lsearch -index 0 -inline $reserved_tracks M7] 2]}]
@@ -47,7 +49,7 @@ proc strap_offset {origin track_offset} {
 }
 
 set m5_pitch    [expr {20 * $reserved_period}]
-set m8_pitch    [expr {10 * $reserved_period}]
+set m8_pitch    [expr {4 * $reserved_period}]
 set m5_offset   [strap_offset $core_llx $m7_offset]
 set m8_offset   [strap_offset $core_lly $m6_offset]
 
@@ -70,7 +72,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.520 -pitch 10.240 -o
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack crosses M6 and M7, whose cuts need the wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -104,7 +106,7 @@ foreach inst [$block getInsts] {
   add_pdn_stripe -grid $grid_name -layer M5 -width $m5_width -spacing [expr {$sram_m5_pitch / 2 - $m5_width}] \
     -pitch $sram_m5_pitch -offset $offset -number_of_straps $straps
   add_pdn_connect -grid $grid_name -layers {M4 M5}
-  add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 1 -max_columns 1
   incr sram_index
 }
 
@@ -164,3 +166,109 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: $moved_straps channel straps moved off the reserved tracks"
+
+# ----------------------------------------------------------------------------
+# Supply stacks beside the reserved tracks
+# ----------------------------------------------------------------------------
+
+# A pad wider than the track width needs 72 nm to a wire on a reserved track.
+# The single-cut stacks on the strap centre lines keep 85 nm, but where a
+# strap ends at an SRAM, the grid sets its stack off the centre line, and such
+# a stack is removed whole.
+set pad_layers {}
+foreach entry $reserved_tracks {
+  lassign $entry layer_name direction track_pitch track_offset track_width
+  set narrow [expr {round($track_width * $dbu)}]
+  dict set pad_layers $layer_name [list $direction [expr {round($track_offset * $dbu)}] \
+    [expr {round($reserved_every * $track_pitch * $dbu)}] [expr {$narrow / 2}] $narrow]
+}
+set pad_spacing [expr {round(0.072 * $dbu)}]
+
+proc too_close {layer_name x1 y1 x2 y2} {
+  lassign [dict get $::pad_layers $layer_name] direction offset period half narrow
+  if {$direction eq "HORIZONTAL"} {
+    set low  $y1
+    set high $y2
+  } else {
+    set low  $x1
+    set high $x2
+  }
+  set need  [expr {min($x2 - $x1, $y2 - $y1) > $narrow ? $::pad_spacing : $narrow}]
+  set track [expr {int(floor(double($low - $need - $half - $offset) / $period))}]
+  for {} {$offset + $track * $period - $half - $need < $high} {incr track} {
+    set centre [expr {$offset + $track * $period}]
+    if {$low < $centre + $half + $need && $high > $centre - $half - $need} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc via_shapes {box} {
+  if {[$box getTechVia] ne "NULL"} {
+    set via [$box getTechVia]
+  } else {
+    set via [$box getBlockVia]
+  }
+  set name [$via getName]
+  if {![dict exists $::via_cache $name]} {
+    set shapes {}
+    foreach shape [$via getBoxes] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in {M6 M7}} {
+        lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set ::via_cache $name $shapes
+  }
+  lassign [$box getViaXY] x y
+  lmap shape [dict get $::via_cache $name] {
+    lassign $shape layer_name x1 y1 x2 y2
+    list $layer_name [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  }
+}
+
+set via_cache      {}
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    # Shapes on M6 and M7 by stack position, and the stacks that come too close
+    set at_x {}
+    set close {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set shapes [via_shapes $box]
+      } elseif {[[$box getTechLayer] getName] in {M6 M7}} {
+        set shapes [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      } else {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape layer_name x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        dict lappend at_x $x [list $box $y1 $y2]
+        if {[too_close {*}$shape]} {
+          lappend close [list $x $y1 $y2]
+        }
+      }
+    }
+
+    set reach [expr {round(0.1 * $dbu)}]
+    set gone {}
+    foreach stack [lsort -unique $close] {
+      lassign $stack x low high
+      foreach entry [dict get $at_x $x] {
+        lassign $entry box y1 y2
+        if {$y2 < $low - $reach || $y1 > $high + $reach || [dict exists $gone $box]} {
+          continue
+        }
+        dict set gone $box 1
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7* [[$box getBlockVia] getName]]} {
+          incr removed_stacks
+        }
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+puts "pdn: $removed_stacks stacks removed beside reserved tracks"

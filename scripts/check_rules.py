@@ -110,6 +110,40 @@ def check_reserved(layout):
     return findings
 
 
+def track_spacing(layout, layer, shape_width):
+    """Spacing that a minimum-width wire on a track needs from a shape."""
+    layer = layout.library.layers[layer]
+    width = max(shape_width / layout.units, layer.width)
+    spacing = layer.width
+    for table_width, table_spacing in layer.spacing:
+        if width >= table_width - 1e-9:
+            spacing = table_spacing
+    return round(spacing * layout.units)
+
+
+def check_reserved_spacing(layout):
+    """Shapes beside a reserved track that a wire on the track would be too close to."""
+    strips = reserved_strips(layout)
+    findings = []
+    tracks = set()
+    for nets in (layout.nets.values(), layout.special.values()):
+        for net in nets:
+            for layer, x1, y1, x2, y2 in shapes_of(layout, net):
+                if layer not in strips:
+                    continue
+                axis, spans = strips[layer]
+                low, high = (y1, y2) if axis == "Y" else (x1, x2)
+                if overlaps(low, high, spans):
+                    continue
+                spacing = track_spacing(layout, layer, min(x2 - x1, y2 - y1))
+                if overlaps(low - spacing + 1, high + spacing - 1, spans):
+                    findings.append(f"{net.name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f}), "
+                                    f"{(x2 - x1) / layout.units:.3f} by {(y2 - y1) / layout.units:.3f} um")
+                    at = bisect.bisect_left(spans, (low - spacing, low - spacing))
+                    tracks.add((layer, at))
+    return findings, tracks
+
+
 # ----------------------------------------------------------------------------
 # Clock trunk layers
 # ----------------------------------------------------------------------------
@@ -251,6 +285,13 @@ def damage(layout):
     supply = next(iter(layout.special.values()))
     supply.wires.append(("M7", low, layout.die[1], high, layout.die[3]))
 
+    # A wide supply pad 20 nm beside a reserved M6 track
+    axis, spans = reserved_strips(layout)["M6"]
+    low, high = spans[len(spans) // 3]
+    gap = round(0.020 * layout.units)
+    size = round(0.054 * layout.units)
+    supply.wires.append(("M6", x, high + gap, x + size, high + gap + size))
+
     # A buffer in front of every clock load makes the port net a trunk, which
     # then runs on M3.
     port_net = layout.ports["clk"]["net"]
@@ -287,6 +328,9 @@ def run(layout):
     reserved = check_reserved(layout)
     report("reserved tracks, signal", not reserved["signal"], f"{len(reserved['signal'])} shapes on every {RESERVED_EVERY}th M6 or M7 track", reserved["signal"])
     report("reserved tracks, supply", not reserved["supply"], f"{len(reserved['supply'])} shapes", reserved["supply"])
+    beside, tracks = check_reserved_spacing(layout)
+    report("reserved tracks, spacing", not beside,
+           f"{len(beside)} shapes closer to a reserved track than a wire on it may come, on {len(tracks)} tracks", beside)
 
     clocks, trunks, trunk_faults, longest, longest_at, total = check_trunks(layout)
     # Before the clock tree every clock net reaches registers, so the rule
@@ -316,7 +360,8 @@ print(f"check_rules: {args.layout}, {len(design.components)} components, {len(de
 if args.selftest:
     print("check_rules: damaged copy")
     failed = run(damage(design))
-    expected = {"padding", "reserved tracks, signal", "reserved tracks, supply", "clock trunk layers", "signal layers"}
+    expected = {"padding", "reserved tracks, signal", "reserved tracks, supply", "reserved tracks, spacing",
+                "clock trunk layers", "signal layers"}
     if expected <= failed:
         print("check_rules: self-test PASS, every damage was found")
         sys.exit(0)

@@ -18,6 +18,7 @@ class Layer:
     direction: str = ""
     pitch: float = 0.0
     width: float = 0.0
+    spacing: list = field(default_factory=list)
 
 
 @dataclass
@@ -55,6 +56,7 @@ class Library:
 
     def _layer(self, lines, index, name):
         layer = Layer(name, "")
+        in_table = False
         while index < len(lines):
             words = lines[index]
             index += 1
@@ -62,6 +64,14 @@ class Library:
                 continue
             if words[0] == "END" and words[1:2] == [name]:
                 break
+            # Spacing by width, from a table with one parallel run length
+            if words[0] == "SPACINGTABLE":
+                in_table = True
+            elif in_table and words[0] == "WIDTH" and len(words) >= 3:
+                layer.spacing.append((float(words[1]), float(words[2])))
+                in_table = words[-1] != ";"
+            elif in_table and words[0] != "PARALLELRUNLENGTH":
+                in_table = False
             if words[0] == "TYPE":
                 layer.kind = words[1]
             elif words[0] == "DIRECTION":
@@ -326,10 +336,19 @@ class Layout:
                 x = last[0] if values[0] == "*" else int(values[0])
                 y = last[1] if values[1] == "*" else int(values[1])
                 if last is not None and (x, y) != last:
+                    # Special wires end flush at their points, as the
+                    # database and the GDS have them, and routed wires extend
+                    # by half their width.
                     half = width // 2
+                    extend = 0 if special else half
                     x1, x2 = sorted((last[0], x))
                     y1, y2 = sorted((last[1], y))
-                    net.wires.append((layer, x1 - half, y1 - half, x2 + half, y2 + half))
+                    if y1 == y2:
+                        net.wires.append((layer, x1 - extend, y1 - half, x2 + extend, y2 + half))
+                    elif x1 == x2:
+                        net.wires.append((layer, x1 - half, y1 - extend, x2 + half, y2 + extend))
+                    else:
+                        net.wires.append((layer, x1 - half, y1 - half, x2 + half, y2 + half))
                 last = (x, y)
                 at = close + 1
             elif word == "RECT":
