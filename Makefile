@@ -178,7 +178,7 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--r
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final
+	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final views
 	$(MAKE) signoff_run
 
 # The sign-off command and the project checks on the layout as it stands
@@ -192,4 +192,5 @@ clean:
 	rm -rf $(BUILD)
 
 -include scripts/checks.mk
+include flow/views.mk
 include ci.mk

@@ -20,6 +20,22 @@ proc read_corner_libraries {} {
   }
 }
 
+# One corner alone, for views that must not mix the corners' delays
+proc read_single_corner {corner} {
+  switch $corner {
+    slow    { set libraries $::env(SLOW_LIBS) }
+    fast    { set libraries $::env(FAST_LIBS) }
+    default { error "no corner named $corner" }
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $libraries $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
 # Clock nets above the leaf buffers, which reach only buffers, inverters and
 # clock gates. A net into a clock gate counts, although the router takes the
 # gate's clock pin for a register's.

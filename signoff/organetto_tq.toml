@@ -74,6 +74,22 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
+# Hand-off views, held equal to the ones built from the layout
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/organetto_tq.lef"
+built     = "build/flow/views/organetto_tq.lef"
+
+[[rebuilt]]
+committed = "views/organetto_tq_slow.lib"
+built     = "build/flow/views/organetto_tq_slow.lib"
+
+[[rebuilt]]
+committed = "views/organetto_tq_fast.lib"
+built     = "build/flow/views/organetto_tq_fast.lib"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
