@@ -193,4 +193,5 @@ clean:
 
 -include scripts/checks.mk
 include flow/views.mk
+include scripts/paths.mk
 include ci.mk

@@ -1,0 +1,37 @@
+# ============================================================================
+# paths.mk    Worst-path tables of a sign-off run
+# ============================================================================
+
+# Included by the Makefile after flow/config.mk and the tool commands.
+
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+PATHS_DIR      ?= build/paths/$(notdir $(SIGNOFF_OUT))
+WORST_PATHS    ?= $(PATHS_DIR)/worst_paths.rst
+
+# One session for each mode and corner, setup read at SS and hold at FF
+PATHS_SESSIONS  = func_SS func_FF shift_SS shift_FF
+PATHS_REPORTS   = $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).rpt)
+
+.PHONY: worst_paths
+
+worst_paths: $(WORST_PATHS)
+
+$(WORST_PATHS): $(PATHS_REPORTS) scripts/worst_paths.py
+	python3 scripts/worst_paths.py --signoff-report $(SIGNOFF_OUT)/report.json --out $@ $(PATHS_REPORTS)
+
+# The sessions run in OpenROAD, as the sign-off does. The constraints put the
+# port budgets at the register nearest the mean clock arrival, and the delay
+# calculation of the place-and-route tool differs by about 0.02 ps, which
+# picks another register there and moved the port paths by 5 ps.
+PATHS_RUN      ?= openroad -threads 1 -no_splash -exit
+
+# One thread for each session, also where PATHS_RUN takes the layout command
+# of tools.mk, so that make -j 4 runs all four at once.
+$(PATHS_REPORTS): THREADS = 1
+$(PATHS_REPORTS): $(PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(SIGNOFF_OUT)/report.json)
+	mkdir -p $(PATHS_DIR)
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SIGNOFF=$(SIGNOFF_OUT) PATHS_REPORT=$@.part \
+	  $(PATHS_RUN) -log $(PATHS_DIR)/$*.log scripts/worst_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
+	mv $@.part $@
