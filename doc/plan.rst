@@ -554,10 +554,40 @@ level store                 1      the stored level pairs
 reconstructed-row entries   5      one entry of the reconstructed-row buffer
 ==========================  =====  ==========================================
 
-The lane gate is enabled in reset, on a held table write, on an arriving row,
-while any block is not yet fully out, and while any slot or credit is not yet
-returned. It runs in reset because every flop behind it takes the synchronous
-reset.
+The enable of the lane gate is the OR of the terms in the following table.
+Every term is decoded from registers alone.
+
+==================  ==========================  ==========================================
+Term                Register                    High while
+==================  ==========================  ==========================================
+reset               synchronized ``rst_n``      the clk domain is in reset
+table write         ``table_write_held``        the cycle after a table write
+row held            input buffer count          the input buffer holds a row
+block in flight     ``rec_pending``,            a block has left the input buffer and its
+                    ``lvl_pending``             reconstructed or level row 7 has not yet
+                                                left the lane
+slot out            ``free_slots``              a prediction slot is taken
+credit out          ``credits`` of the column   an inverse-transpose credit is held
+                    pass
+==================  ==========================  ==========================================
+
+The gate runs in reset because every flop behind it takes the synchronous
+reset. The reset synchronizer asserts asynchronously, so the gate opens as
+soon as ``rst_n`` falls at the pins.
+
+The gate's latch takes the enable while ``clk`` is low, so the enable of a
+cycle decides whether the lane clock rises at the end of that cycle. A lane
+is idle in a cycle in which it takes no row, receives no table write, holds
+no row, has no block in flight, has every slot and credit returned, and is
+out of reset. A lane that has been idle for 2 cycles gets no edge of its
+clock until it takes a row, receives a table write or is reset. The second
+cycle covers the table write, which reaches the enable one register later.
+A row taken at an edge gives the lane clock an edge at the next one, and a
+table write gives one at the second edge after it. A row 0 accepted at
+``in_`` reaches an idle lane's input register two edges later, so that
+lane's clock rises at the third edge.
+
+Gating saves power only and is not seen at the ports.
 
 3.6 Latency
 -----------
@@ -1208,9 +1238,10 @@ reset_ring      the same with ``ring_rst_n`` alone, and a reset at each byte
                 position of a ring frame
 reset_both      the same as reset_ring with both resets together
 commit          default list under full traffic, 41 commits with the next block
-                placed at every lane and row offset from the commit frame, a
-                commit with ``lvl_ready`` held low, writes during a pending
-                commit, a zero entry
+                placed at every lane and row offset from the commit frame, the
+                hold sweep and the idle commits given below, a commit with
+                ``lvl_ready`` held low, writes during a pending commit, a zero
+                entry
 extremes        extreme blocks with flat, all-1, all-255, default and mixed lists,
                 and basis blocks with weights of 150 to 255 (12 blocks fall back
                 to their DC level)
@@ -1242,21 +1273,38 @@ takes a random phase within its ring cycle. Three blocks follow each reset
 and are checked like every other block, and after a clk reset the bench
 checks a line column of 0 in every context.
 
-All runs together cover 98.9% of the RTL's lines and 98.7% of its branches.
-The mutant runs catch 29 of 30 general mutants (96.7%) and 19 of 20 control
-mutants (95.0%). The two survivors change no behaviour at the ports, for the
-reasons given in the following table.
+The hold sweep of the commit run raises the hold request at every offset
+from -12 to +12 cycles from the dispatcher's acceptance of row 7 of a block,
+four times at each offset so that the block falls on every lane (100
+commits). A commit write takes effect at the ring edge after its byte 4 is
+accepted (*Organetto-TQ interface*, section 5.1), and the hold request rises
+at the second clk edge after the first clk edge that follows that ring edge.
+From the acceptance of the commit frame's byte 0, the bench plans three
+blocks back to back whose last row 7 is accepted at ``in_`` one cycle before
+the chosen dispatcher cycle, and checks that cycle at the port from offset -7
+up. From offset -8 down the hold comes before the last block, which waits out
+the rebuild in the input slices and must use the new list. Every other block
+of the sweep must use the old list.
+
+Four idle commits follow, each made while no block is in flight, with one
+block offered during the hold. From the rise of the hold request, the 3 settle cycles and the
+grant register take 4 cycles, the build 2,114, the fall of the hold request
+one more, and the held block 7 more until its row 7 is accepted at ``in_``.
+That acceptance must come exactly 2,126 cycles after the hold request rises.
+
+In the coverage check of the sign-off command, all runs together cover 98.9%
+of the RTL's lines and 98.7% of its branches. In its mutant check, the runs
+catch all 30 general mutants and 19 of the 20 control mutants (95.0%). The
+survivor changes no value at the ports, for the reason given in the
+following table.
 
 ==========================================  ================================================
 Survivor                                    Reason
 ==========================================  ================================================
-one bit of the dispatcher's settle counter  The dispatcher grants a table rebuild once its
-                                            lane links have been empty for 3 cycles. The
-                                            mutant grants 2 cycles early, but the last
-                                            block's first row reached its lane at least 7
-                                            cycles before, so no port sees a difference.
-lane clock-gate enable stuck at 1           The lane runs clocked in every cycle, which
-                                            costs power only.
+lane clock-gate enable stuck at 1           The lane is clocked in every cycle, which costs
+                                            power only (section 3.5). The bench watches the
+                                            ports alone, and the proof that would set the
+                                            mutant aside does not finish on this design.
 ==========================================  ================================================
 
 10.2 Other checks

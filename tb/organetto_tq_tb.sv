@@ -14,6 +14,7 @@ module organetto_tq_tb;
   localparam int         LINE_WORDS = 683;
   localparam int         LINE_PIXEL = 8192;
   localparam int         FLAT       = 0;
+  localparam int         LANES      = 4;
 
   // Figures that the bench holds the design to
   localparam int RESET_TO_READY  = 2118;
@@ -26,6 +27,14 @@ module organetto_tq_tb;
   // Reset starts of the commit sweep taken in every ring cycle
   localparam int SWEEP_HEAD = 16;
   localparam int SWEEP_TAIL = 24;
+
+  // Hold request offsets swept around row 7 of a block. The request rises at
+  // the second clk edge after the first clk edge that follows the ring edge
+  // at which the commit takes effect. A block held by a commit made while no
+  // block is in flight has its row 7 accepted 2,126 cycles after that.
+  localparam int HOLD_OFFSETS     = 12;
+  localparam int HOLD_SYNC_EDGES  = 2;
+  localparam int IDLE_HOLD_CYCLES = 2126;
 
   // Blocks that must go out as their DC level alone
   localparam int KNOWN_FALLBACK   = 219;
@@ -713,6 +722,11 @@ module organetto_tq_tb;
   bit      align_active = 1'b0;
   longint  align_origin = 0;
   int      align_target = 0;
+  realtime last_rise_at = 0.0;
+  longint  last_rise_cycle = 0;
+  longint  burst_cycle = 0;
+  realtime timed_start_at = 0.0;
+  bit      timed_started = 1'b0;
 
   // Blocks accepted before the hold keep the old list, and later ones take the
   // new one. The input slices take up to two rows of the next block before
@@ -766,6 +780,8 @@ module organetto_tq_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    last_rise_at = $realtime;
+    last_rise_cycle = cycle;
 
     if (!rst_n) begin
 
@@ -937,6 +953,9 @@ module organetto_tq_tb;
           offer = 1'b0;
         end
       end
+      if (offer && next_row == 0 && cycle + 1 < burst_cycle) begin
+        offer = 1'b0;
+      end
       if (offer) begin
         in_valid <= 1'b1;
         in_data <= row_word(next_block, next_row);
@@ -974,6 +993,7 @@ module organetto_tq_tb;
     bit         surely_pending;
     bit         commit;
     bit         align = 1'b0;
+    bit         timed = 1'b0;
   endclass
 
   tq_frame    ring_queue[$];
@@ -1162,11 +1182,18 @@ module organetto_tq_tb;
       if (ring_in_valid && ring_in_ready) begin
         ring_stall = 0;
         ring_send_count++;
+        if (ring_send_count == 1 && ring_queue[0].timed) begin
+          timed_start_at = $realtime;
+          timed_started = 1'b1;
+        end
         if (ring_send_count == 5) begin
           tq_frame frame;
           frame = ring_queue.pop_front();
           frame.tables_unknown = $realtime < tables_known_at || !rst_n;
           frame.surely_pending = $realtime < surely_pending_until;
+          if (frame.timed && $realtime - timed_start_at > 40.001) begin
+            fail("timed commit frame not accepted at full rate");
+          end
           if (frame.commit) begin
             commit_accepted_at = $realtime;
             surely_pending_until = $realtime + 120.0;
@@ -1709,6 +1736,111 @@ module organetto_tq_tb;
     generate_style = STYLE_RANDOM;
   endtask
 
+  // A timed commit frame goes out at full rate, and the hold request's clk
+  // cycle follows from the acceptance of its byte 0
+  task automatic timed_commit(output longint hold_cycle);
+    longint delta_ps;
+    start_commit(1'b0);
+    ring_queue[ring_queue.size() - 1].timed = 1'b1;
+    wait (timed_started);
+    timed_started = 1'b0;
+
+    // byte 4 comes four ring cycles after byte 0 and takes effect one later
+    delta_ps = longint'((timed_start_at + 50.0 - last_rise_at) * 1000.0);
+    hold_cycle = last_rise_cycle + delta_ps / longint'(period_ns * 1000.0) + 1 + HOLD_SYNC_EDGES;
+  endtask
+
+  task automatic wait_blocks_out();
+    for (int i = 0; i < 2000 && (rec_index < blocks.size() || lvl_index < blocks.size()); i++) begin
+      @(posedge clk);
+    end
+    if (rec_index < blocks.size() || lvl_index < blocks.size()) begin
+      fail("blocks still in flight 2000 cycles after the last was accepted");
+    end
+  endtask
+
+  // Commits whose hold request rises at every offset from -12 to +12 cycles
+  // from the dispatcher's acceptance of row 7 of a block, on every lane.
+  // Three blocks go in back to back and the last one is swept, so from
+  // offset -8 down the hold comes before it and it waits out the rebuild.
+  task automatic commit_hold_sweep();
+    block_t list;
+    longint hold_cycle;
+    int     last;
+    int     held;
+    generate_quota = 0;
+    wait (!have_block);
+    generate_style = STYLE_STRICT;
+    held = 0;
+    for (int offset = -HOLD_OFFSETS; offset <= HOLD_OFFSETS; offset++) begin
+      for (int step = 0; step < LANES; step++) begin
+        for (int n = 0; n < 64; n++) begin
+          list[n] = n % 9 == 0 ? 12 + 12 * (step % 2) : shadow[n];
+        end
+        write_list_quick(list);
+        wait_blocks_out();
+        qp_residue = (offset + HOLD_OFFSETS + step) % 6;
+        strict_old = candidate_versions[candidate_versions.size() - 1];
+        timed_commit(hold_cycle);
+        strict_new = commit_version;
+        burst_cycle = hold_cycle - offset - 24;
+        if (burst_cycle <= cycle) begin
+          fail($sformatf("hold sweep offset %0d: blocks planned %0d cycles late", offset, cycle - burst_cycle));
+        end
+        generate_quota = 3;
+        finish_commit();
+        wait (generate_quota == 0 && !have_block);
+        burst_cycle = 0;
+        last = blocks.size() - 1;
+        if (offset > -8 && blocks[last].accepted_cycle != hold_cycle - offset - 1) begin
+          fail($sformatf("hold sweep offset %0d: row 7 accepted at cycle %0d, planned %0d", offset,
+                         blocks[last].accepted_cycle, hold_cycle - offset - 1));
+        end
+        wait_blocks_out();
+
+        // blocks before the hold keep the old list, the block held at the port takes the new one
+        for (int j = last - 2; j <= last; j++) begin
+          int expected;
+          expected = j == last && offset <= -8 ? strict_new : strict_old;
+          if (blocks[j].resolved >= 0 && blocks[j].resolved != expected) begin
+            fail($sformatf("hold sweep offset %0d lane %0d: block %0d used list %0d, expected %0d", offset, j % LANES, j,
+                           blocks[j].resolved, expected));
+          end
+        end
+        held += offset <= -8 ? 1 : 0;
+      end
+    end
+
+    // commits to an idle block, where only the 3 settle cycles delay the
+    // grant, so the held block resumes at an exact cycle
+    for (int step = 0; step < LANES; step++) begin
+      for (int n = 0; n < 64; n++) begin
+        list[n] = n % 9 == 0 ? 12 + 12 * (step % 2) : shadow[n];
+      end
+      write_list_quick(list);
+      wait_blocks_out();
+      timed_commit(hold_cycle);
+      strict_new = commit_version;
+      burst_cycle = hold_cycle + 8;
+      generate_quota = 1;
+      finish_commit();
+      wait (generate_quota == 0 && !have_block);
+      burst_cycle = 0;
+      last = blocks.size() - 1;
+      if (blocks[last].accepted_cycle - hold_cycle != IDLE_HOLD_CYCLES) begin
+        fail($sformatf("idle commit: held row 7 accepted %0d cycles after the hold request, expected %0d",
+                       blocks[last].accepted_cycle - hold_cycle, IDLE_HOLD_CYCLES));
+      end
+      wait_blocks_out();
+      if (blocks[last].resolved >= 0 && blocks[last].resolved != strict_new) begin
+        fail($sformatf("idle commit: block %0d used list %0d, expected %0d", last, blocks[last].resolved, strict_new));
+      end
+    end
+    generate_style = STYLE_RANDOM;
+    $display("hold sweep: %0d commits at offsets %0d to %0d on %0d lanes, %0d blocks held at the port, %0d idle commits",
+             (2 * HOLD_OFFSETS + 1) * LANES, -HOLD_OFFSETS, HOLD_OFFSETS, LANES, held, LANES);
+  endtask
+
   task automatic test_commit();
     block_t list;
     logic [7:0] status;
@@ -1725,6 +1857,8 @@ module organetto_tq_tb;
     start_commit(1'b1);
     finish_commit();
     commit_strict_sweep(41);
+    commit_hold_sweep();
+    generate_quota = 1 << 30;
 
     // commit with lvl_ready held low, then writes while it is pending
     for (int n = 0; n < 64; n++) begin
