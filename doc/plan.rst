@@ -1028,10 +1028,11 @@ The last violations are fixed by an ECO stage on the routed database
 (flow/eco.tcl). It reads the routed layout with its extracted wires,
 repairs setup and then hold at both corners, legalizes only new, resized
 and moved cells, reroutes only the nets whose pins changed, and writes its
-views back under the final names, keeping the routed ones as pre_eco. Scan
-flops are kept from repair, so the stage sizes the two launch flops of the
-range check's paths in lanes 1 and 3 and one inverter by name. On run 09 it
-took setup from -4.9 ps to +0.1 ps.
+views back under the final names, keeping the routed ones as pre_eco. It
+names no instance. Scan flops are barred in synthesis only, so every repair
+of the layout may size them among themselves (run 11). On the layout of run
+11 the stage added 214 hold buffers and took fast-corner hold from +1.2 ps to
++8.2 ps with setup unchanged at +7.4 ps.
 
 
 7 Power grid
@@ -1042,8 +1043,9 @@ took setup from -4.9 ps to +0.1 ps.
 
 The grid is given in the following table. The M5 and M8 straps stand midway
 between two reserved tracks, and their pitch is a whole number of periods of
-the reserved tracks (0.256 um), so that no via pad on M6 or M7 lands on a
-reserved track.
+the reserved tracks (0.256 um). A wire on a reserved track must keep 72 nm
+from any M6 or M7 shape wider than the 32 nm track width, so every M5 to M8
+stack has a single cut, whose pads are 54 nm across and keep 85 nm.
 
 =====  ==========  ========  ==============  =========================================
 Layer  Direction   Width     Pitch per net   Use
@@ -1052,16 +1054,19 @@ M1     horizontal  rail      0.54 um         standard-cell rails
 M2     horizontal  rail      0.54 um         rails over M1
 M5     vertical    0.12 um   5.12 um         straps over the logic
 M5     vertical    0.12 um   2.048 um        straps over each SRAM, on its M4 bars
-M8     horizontal  0.16 um   2.56 um         straps over the whole core
+M8     horizontal  0.16 um   1.024 um        straps over the whole core
 M9     vertical    1.6 um    10.24 um        mesh and block supply pins
 =====  ==========  ========  ==============  =========================================
 
 Each SRAM has a grid of its own, because its straps are placed from the
 instance. Its M5 straps stay 0.36 um inside the SRAM's side edges, clear of
 the column where its signal pins leave, and are joined to its M4 supply bars
-and by stacks to the M8 straps above. The M5 to M8 stacks use a cut pitch of
-0.078 um and the M8 to M9 vias 0.114 um. No supply shape lies on a reserved
-M6 or M7 track.
+and by stacks to the M8 straps above. The M8 to M9 vias use a cut pitch of
+0.114 um. Where an M8 strap ends at an SRAM's edge, the grid sets the stack
+off the strap's centre line, and such a stack that comes within 72 nm of a
+reserved track is removed (36 of them). No supply shape lies on a reserved M6
+or M7 track or within the spacing that a wire on it needs, which the rules
+check measures.
 
 7.2 Static drop
 ---------------
@@ -1071,9 +1076,9 @@ The limit is 2% of the supply on each rail, 14 mV at the typical corner's
 SRAM loads (4 mW per 256x128, 2.5 mW per 256x64, 2 mW per 64x64) to each
 macro's Liberty power, about 7.9, 5.5 and 7.9 mW, so the SRAMs draw 140 mW
 of the 219 mW of the workload. The 64x64 is the densest load, 11.3 mA on
-8.36 by 28 um. For one of them and one rail the grid gives about 2.8 mV
-along M8 from the M9 pins, 3.6 mV in the M5 to M8 stacks, 0.9 mV in the M4
-to M5 vias and about 2 mV from the logic around it, 9.3 mV in all.
+8.36 by 28 um. For one of them and one rail the grid gives about 1.1 mV
+along M8 from the M9 pins, 2.9 mV in the single-cut M5 to M8 stacks, 0.9 mV
+in the M4 to M5 vias and about 2 mV from the logic around it, 6.9 mV in all.
 
 The first grid fed the SRAM pins only through the cell rails at their edges
 and dropped 7.95% on VDD and 7.59% on VSS (run 08). The grid above drops
@@ -1287,9 +1292,10 @@ the rebuild in the input slices and must use the new list. Every other block
 of the sweep must use the old list.
 
 Four idle commits follow, each made while no block is in flight, with one
-block offered during the hold. From the rise of the hold request, the 3 settle cycles and the
-grant register take 4 cycles, the build 2,114, the fall of the hold request
-one more, and the held block 7 more until its row 7 is accepted at ``in_``.
+block offered during the hold. From the rise of the hold request, the 3
+settle cycles and the grant register take 4 cycles, the build 2,114, the fall
+of the hold request one more, and the held block 7 more until its row 7 is
+accepted at ``in_``.
 That acceptance must come exactly 2,126 cycles after the hold request rises.
 
 In the coverage check of the sign-off command, all runs together cover 98.9%
@@ -1302,9 +1308,11 @@ following table.
 Survivor                                    Reason
 ==========================================  ================================================
 lane clock-gate enable stuck at 1           The lane is clocked in every cycle, which costs
-                                            power only (section 3.5). The bench watches the
-                                            ports alone, and the proof that would set the
-                                            mutant aside does not finish on this design.
+                                            power only (section 3.5). The sign-off command's
+                                            bench may only watch the ports, and its proof
+                                            that would set the mutant aside does not finish
+                                            on this design. The lane clock check of section
+                                            10.2 fails on this change.
 ==========================================  ================================================
 
 10.2 Other checks
@@ -1333,7 +1341,9 @@ padding            every cell with six or more signal pins has at least one free
                    (54 nm) on each side, where fill and decap count as free, taps and
                    macros as neighbors, and a row end as free
 reserved tracks    no wire, via pad or supply shape on a reserved M6 or M7 track
-                   (section 6.6), over the whole die
+                   (section 6.6), over the whole die, and no shape beside one closer
+                   than the spacing table asks of a minimum-width wire on the track
+                   (72 nm from a shape wider than 32 nm)
 clock trunks       wire of a trunk net below M6 only within 1 um of a pin that the net
                    connects, with the longest such stub reported
 signal layers      every net with pins routed, and no wire or via outside M2 to M7
@@ -1345,6 +1355,10 @@ four-state         a short four-state simulation in which no valid or ready outp
 floorplan          utilization, aspect, pin sides, macro orientation and keep-outs,
                    routing layers of the placed design
 equivalence        the synthesized, placed and routed netlists proved equal to the RTL
+lane clock         the workload and commit runs of the testbench with a monitor on each
+                   lane's multiplier table, whose clock pin carries the lane clock: no
+                   edge once a lane has been idle for 2 cycles, and an edge within 3
+                   cycles of an idle lane's row 0 (section 3.5)
 =================  ==========================================================================
 
 The equivalence job starts both sides from both resets applied together,

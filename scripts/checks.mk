@@ -29,7 +29,7 @@ MACRO_MODELS    = $(wildcard tb/macros/*.sv)
 
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
 
-CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew
+CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock
 
 .PHONY: checks checks_selftest $(CHECKS) $(addsuffix _selftest,$(CHECKS))
 
@@ -141,3 +141,38 @@ check_equiv check_equiv_selftest: check_equiv%:
 check_clock_slew check_clock_slew_selftest: check_clock_slew%:
 	$(if $*,sed 's/^set_clock_uncertainty -setup.*/&\nset_max_transition -clock_path 60 [all_clocks]/' $(FUNC_SDC),cat $(FUNC_SDC)) \
 	  | python3 scripts/check_clock_slew.py $(if $*,--selftest)
+
+# ----------------------------------------------------------------------------
+# Lane clocks stop when their lanes are idle
+# ----------------------------------------------------------------------------
+
+# The testbench with a monitor bound to each lane's multiplier table, whose
+# clock pin is the lane clock. The self-test ties the lane gate's enable high.
+# The simulator stops at time 0 on this testbench with a loop of processes
+# waking each other, so Verilator builds it, as the sign-off command does.
+LANE_CLOCK_DIR   = $(CHECK_DIR)/lane_clock
+LANE_CLOCK_TESTS = workload commit
+LANE_CLOCK_TB    = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/tq_ref_pkg.sv tb/tq_lane_clock_monitor.sv \
+                   tb/organetto_tq_tb.sv
+LANE_CLOCK_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -DLANE_CLOCK_CHECK --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
+LANE_CLOCK_TIED  = s/^  assign gate_enable = !rst_n/  assign gate_enable = 1 || !rst_n/
+
+check_lane_clock check_lane_clock_selftest: check_lane_clock%:
+	rm -rf $(LANE_CLOCK_DIR)$* && mkdir -p $(LANE_CLOCK_DIR)$*
+	lane=rtl/tq_lane.sv; \
+	  if [ -n "$*" ]; then \
+	    lane=$(LANE_CLOCK_DIR)$*/tq_lane.sv; sed '$(LANE_CLOCK_TIED)' rtl/tq_lane.sv > $$lane; \
+	    cmp -s rtl/tq_lane.sv $$lane && { echo "check_lane_clock: self-test FAIL, no enable to tie"; exit 1; }; \
+	  fi; \
+	  $(LANE_CLOCK_BUILD) --Mdir $(LANE_CLOCK_DIR)$*/obj $(filter-out rtl/tq_lane.sv,$(RTL_FILES)) $$lane \
+	    $(LANE_CLOCK_TB) > $(LANE_CLOCK_DIR)$*/build.log 2>&1 || { tail -20 $(LANE_CLOCK_DIR)$*/build.log; exit 1; }; \
+	  status=0; \
+	  for test in $(LANE_CLOCK_TESTS); do \
+	    $(LANE_CLOCK_DIR)$*/obj/bench +test=$$test +seed=1 > $(LANE_CLOCK_DIR)$*/$$test.log 2>&1 || status=1; \
+	    grep -q '^BENCH PASS' $(LANE_CLOCK_DIR)$*/$$test.log || status=1; \
+	    echo "check_lane_clock: $$test: $$(grep -m1 -E '^lane clocks' $(LANE_CLOCK_DIR)$*/$$test.log)"; \
+	    grep -m1 -E 'lane [0-9] clock|lane clock check' $(LANE_CLOCK_DIR)$*/$$test.log; \
+	  done; \
+	  if [ -n "$*" ]; then test $$status -ne 0 && echo "check_lane_clock: self-test PASS, the always-enabled lane clock failed"; \
+	  else test $$status -eq 0 && echo "check_lane_clock: PASS" || { echo "check_lane_clock: FAIL"; exit 1; }; fi

@@ -5,6 +5,9 @@
 module organetto_tq_tb;
 
   import tq_ref_pkg::*;
+`ifdef LANE_CLOCK_CHECK
+  import tq_lane_clock_pkg::*;
+`endif
 
   // ==========================================================================
   // Constants
@@ -24,6 +27,14 @@ module organetto_tq_tb;
   localparam int RESPONSE_STAGES = 2;
   localparam int INPUT_STAGES    = 2;
 
+`ifdef LANE_CLOCK_CHECK
+  // A lane clock stops once its lane has been idle for 2 cycles, and an idle
+  // lane's clock runs again from the third edge after its row 0 is accepted
+  // at in_
+  localparam int LANE_STOP_CYCLES = 2;
+  localparam int LANE_WAKE_CYCLES = 3;
+
+`endif
   // Reset starts of the commit sweep taken in every ring cycle
   localparam int SWEEP_HEAD = 16;
   localparam int SWEEP_TAIL = 24;
@@ -896,6 +907,9 @@ module organetto_tq_tb;
       if (in_valid && in_ready) begin
         if (next_row == 0) begin
           prepare_block(next_block);
+`ifdef LANE_CLOCK_CHECK
+          lane_started = blocks.size() % LANES;
+`endif
         end
         if (next_row == 7) begin
           next_block.accepted_cycle = cycle;
@@ -1023,6 +1037,9 @@ module organetto_tq_tb;
   realtime    surely_pending_until;
   bit         commit_in_flight = 1'b0;
   int         commit_version = 0;
+`ifdef LANE_CLOCK_CHECK
+  realtime    tables_quiet_at = 0.0;
+`endif
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -1196,6 +1213,9 @@ module organetto_tq_tb;
           end
           if (frame.commit) begin
             commit_accepted_at = $realtime;
+`ifdef LANE_CLOCK_CHECK
+            tables_quiet_at = NEVER;
+`endif
             surely_pending_until = $realtime + 120.0;
           end
           ring_sent.push_back(frame);
@@ -1241,6 +1261,138 @@ module organetto_tq_tb;
       ring_out_ready <= ready_value(ring_out_mode);
     end
   end
+
+  // ==========================================================================
+  // Lane clocks
+  // ==========================================================================
+
+`ifdef LANE_CLOCK_CHECK
+  int     lane_quiet [LANES] = '{default: 0};
+  longint lane_edges_seen [LANES] = '{default: 0};
+  int     lane_stopped_cycles [LANES] = '{default: 0};
+  int     lane_wakes [LANES] = '{default: 0};
+  int     lane_wake_wait [LANES] = '{default: -1};
+  int     lane_started = -1;
+
+  // A lane is busy from the row 0 of its block at in_ until that block's last
+  // rec and lvl rows are taken. Every lane is busy while its table may be
+  // written, from a clk reset until in_ready rises and from a commit write
+  // until the commit is seen done. After a ring reset, a build already taken
+  // is given until the end of its crossing.
+  always @(negedge clk) begin
+    bit     busy [LANES];
+    bit     tables_busy;
+    bit     all_stopped;
+    int     first;
+    longint edges;
+
+    tables_busy = !rst_n || awaiting_ready || $realtime < tables_quiet_at;
+    for (int k = 0; k < LANES; k++) begin
+      busy[k] = tables_busy;
+    end
+    first = rec_index < lvl_index ? rec_index : lvl_index;
+    for (int j = first; j < blocks.size(); j++) begin
+      if (blocks[j].rec_rows < 8 || blocks[j].lvl_rows < 8) begin
+        busy[j % LANES] = 1'b1;
+      end
+    end
+    if (next_row != 0) begin
+      busy[blocks.size() % LANES] = 1'b1;
+    end
+    all_stopped = !tables_busy;
+    for (int k = 0; k < LANES; k++) begin
+      all_stopped = all_stopped && lane_quiet[k] >= LANE_STOP_CYCLES;
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      edges = lane_edges[k] - lane_edges_seen[k];
+      lane_edges_seen[k] = lane_edges[k];
+
+      // no edge once the lane is idle, where a reset asserted since the last
+      // check opens the gate at once
+      if (lane_quiet[k] >= LANE_STOP_CYCLES && !busy[k]) begin
+        lane_stopped_cycles[k]++;
+        if (edges != 0) begin
+          fail($sformatf("lane %0d clock ran after %0d idle cycles", k, lane_quiet[k]));
+        end
+      end
+
+      // the clock of a stopped lane runs again soon after its row 0
+      if (lane_wake_wait[k] >= 0) begin
+        if (edges != 0) begin
+          lane_wakes[k]++;
+          lane_wake_wait[k] = -1;
+        end else if (lane_wake_wait[k] == LANE_WAKE_CYCLES) begin
+          fail($sformatf("lane %0d clock still stopped %0d cycles after its row 0 was accepted", k, LANE_WAKE_CYCLES));
+          lane_wake_wait[k] = -1;
+        end else begin
+          lane_wake_wait[k]++;
+        end
+      end
+      if (k == lane_started && all_stopped) begin
+        lane_wake_wait[k] = 1;
+      end
+
+      if (busy[k]) begin
+        lane_quiet[k] = 0;
+      end else if (lane_quiet[k] < 1000000) begin
+        lane_quiet[k]++;
+      end
+    end
+    lane_started = -1;
+  end
+
+  task automatic wait_lanes_stopped();
+    bit stopped;
+    for (int i = 0; i < 20000; i++) begin
+      @(negedge clk);
+      stopped = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        stopped = stopped && lane_quiet[k] >= LANE_STOP_CYCLES + 8;
+      end
+      if (stopped) begin
+        return;
+      end
+    end
+    fail("lanes still busy 20000 cycles after the last block");
+  endtask
+
+  // Every lane stops, runs for one block of its own and stops again
+  task automatic lane_clock_round();
+    wait_lanes_stopped();
+    for (int i = 0; i < LANES; i++) begin
+      generate_quota = 1;
+      generate_enable = 1'b1;
+      wait (generate_quota == 0 && !have_block);
+      drain(2000);
+      wait_lanes_stopped();
+    end
+  endtask
+
+  function automatic void report_lane_clocks();
+    string stopped;
+    string wakes;
+    stopped = "";
+    wakes = "";
+    for (int k = 0; k < LANES; k++) begin
+      stopped = {stopped, $sformatf(" %0d", lane_stopped_cycles[k])};
+      wakes = {wakes, $sformatf(" %0d", lane_wakes[k])};
+    end
+    $display("lane clocks: %0d multiplier tables found, stopped cycles checked per lane%s, wakes%s", tables_found,
+             stopped, wakes);
+    foreach (strays[i]) begin
+      fail($sformatf("multiplier table without a lane index: %s", strays[i]));
+    end
+    if (tables_found != LANES || lanes_found != LANES) begin
+      fail($sformatf("lane clock check could not run: %0d of %0d lane tables found", lanes_found, LANES));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_stopped_cycles[k] == 0 || lane_wakes[k] == 0) begin
+        fail($sformatf("lane %0d clock never seen stopped and woken", k));
+      end
+    end
+  endfunction
+`endif
 
   // ==========================================================================
   // Ring tasks
@@ -1337,6 +1489,11 @@ module organetto_tq_tb;
           candidate_versions = '{commit_version};
           commit_in_flight = 1'b0;
         end
+`ifdef LANE_CLOCK_CHECK
+        if (tables_quiet_at == NEVER) begin
+          tables_quiet_at = $realtime;
+        end
+`endif
         return;
       end
     end
@@ -1427,6 +1584,13 @@ module organetto_tq_tb;
       // the clk side lets go of the shadow once a commit it took has finished
       let_go = commit_accepted_at + commit_crossing;
       shadow_settle_at = (let_go > $realtime ? let_go : $realtime) + 100.0;
+
+`ifdef LANE_CLOCK_CHECK
+      // a build that the clk side has taken still writes every lane's table
+      if (tables_quiet_at == NEVER) begin
+        tables_quiet_at = shadow_settle_at;
+      end
+`endif
       noise_frames(1);
     end
   endtask
@@ -2110,6 +2274,9 @@ module organetto_tq_tb;
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);
+`ifdef LANE_CLOCK_CHECK
+    lane_clock_round();
+`endif
 
     // blocks that the inverse range rule sent as their DC level
     $display("%0d blocks sent as their DC level alone", fallback_blocks);
@@ -2122,6 +2289,10 @@ module organetto_tq_tb;
                      EXTREME_FALLBACK));
     end
 
+`ifdef LANE_CLOCK_CHECK
+    report_lane_clocks();
+
+`endif
     // figures and verdict
     if (test_name == "workload" && window_end > window_start) begin
       $display("FIGURE samples_per_cycle %0.3f", 8.0 * (rows_accepted - 800) / real'(window_end - window_start));
