@@ -1081,8 +1081,11 @@ along M8 from the M9 pins, 2.9 mV in the single-cut M5 to M8 stacks, 0.9 mV
 in the M4 to M5 vias and about 2 mV from the logic around it, 6.9 mV in all.
 
 The first grid fed the SRAM pins only through the cell rails at their edges
-and dropped 7.95% on VDD and 7.59% on VSS (run 08). The grid above drops
-1.46% on VDD (10.2 mV) and 1.41% on VSS (9.8 mV) on the layout of run 09.
+and dropped 7.95% on VDD and 7.59% on VSS (run 08). The grid of run 09, with
+two-cut stacks and M8 straps every 2.56 um, dropped 1.46% on VDD and 1.41%
+on VSS. The grid above drops 1.19% on VDD (8.3 mV) and 1.50% on VSS (10.5 mV)
+in run 12. Its worst VSS point lies in the logic of lane 1's column pass
+rather than at an SRAM.
 
 
 8 Timing
