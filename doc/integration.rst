@@ -9,33 +9,63 @@ Organetto-TQ integration notes
 Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
 ``LANES`` = 4. The encoder top has one instance. These notes give what the top
 must provide and what it receives. The ports and their rules are specified in
-*Organetto-TQ interface*.
+*Organetto-TQ interface*, and the block's own design in *Organetto-TQ
+specification*.
+
+The figures come from run 12, the sign-off run of the final layout, which
+rebuilt every stage from a clean checkout and passed sign-off and the
+project's own checks. Figures that rest on the typical-only SRAM views are
+estimates and are marked as such.
 
 
 1 Ports and budgets
 ===================
 
+1.1 Budgets
+-----------
+
 Each link is registered on both sides of the block's pins, so the top sees a
 flop or one gate from flops at every output and one flop or mux at every
-input. The top's share of each cycle is given in the following table. It
-counts from the mean clock arrival at the block's registers, and the same
+input. The top's share of each cycle is given in the following table. The same
 budget applies to the link's ready, which runs the same distance.
 
-===========================  ==========  ==============================
-Link                         Clock       Top's share of the 709 ps cycle
-===========================  ==========  ==============================
-``in_`` (rows in)            clk         284 ps
-``rec_`` (reconstructed)     clk         284 ps
-``nbr_req_`` (read request)  clk         284 ps
-``nbr_rsp_`` (read data)     clk         320 ps
-``lvl_`` (levels)            clk         390 ps
+===========================  ==========  ===============================
+Link                         Clock       Top's share of the cycle
+===========================  ==========  ===============================
+``in_`` (rows in)            clk         284 ps of 709 ps
+``rec_`` (reconstructed)     clk         284 ps of 709 ps
+``nbr_req_`` (read request)  clk         284 ps of 709 ps
+``nbr_rsp_`` (read data)     clk         320 ps of 709 ps
+``lvl_`` (levels)            clk         390 ps of 709 ps
 ``ring_in_``, ``ring_out_``  ring_clk    5 ns of 10 ns
-===========================  ==========  ==============================
+===========================  ==========  ===============================
 
-The block's constraints assume that every input, the clocks included, is
-driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
-drives at most 4 fF. A top that drives a pin more weakly or loads it more must
-time that pin again with its own figures.
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The minimum delay of every link is 0 from the same
+reference, so the top must hold each input until the mean arrival after the
+edge, and each output of the block holds at least that long. The hand-off
+constraints resolve that reference, for each corner, to the clock pin of the
+register whose arrival lies nearest the mean. The mean and the pin are given
+in the following table, as the constraint files of run 12 state them.
+
+==========  ======  ===========  ====================================================
+Clock       Corner  Mean (ps)    Reference pin
+==========  ======  ===========  ====================================================
+clk         slow    313.8        ``g_lane[2].u_lane.u_back.u_out_slice.skid_data[22]$_DFF_P_/CLK``
+clk         fast    190.0        ``g_lane[3].u_lane.u_row.first_value[4][1]$_DFF_P_/CLK``
+ring_clk    slow    137.5        ``u_scaling_list.u_list_registers.shadow[63]$_DFFE_PP_/CLK``
+ring_clk    fast    85.8         ``u_scaling_list.u_list_registers.shadow[318]$_DFFE_PP_/CLK``
+==========  ======  ===========  ====================================================
+
+The mean is taken with the 5% derates and includes the block's assumed clock
+driver. The block's constraints assume
+that every input, the clocks included, is driven by a BUFx4_ASAP7_75t_R or a
+stronger driver, and that every output drives at most 4 fF. A top that drives
+a pin more weakly or loads it more must time that pin again with its own
+figures.
+
+1.2 Traffic
+-----------
 
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
@@ -68,14 +98,53 @@ only with valid.
 2 Clocks
 ========
 
+2.1 Clock ports
+---------------
+
 ``clk`` (709 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
-enter on the west edge. The block's own tree keeps main-clock skew within
-60 ps over all its sinks. Its clock insertion delay is given in the Liberty
-views, from which the top balances its tree. On the last routed layout it is
-275 to 327 ps at the slow corner, with a spread of 52.3 ps, and the final
-layout's figures replace these in the views. The block holds its own
-synchronizers, so the top needs no timing between the two clocks. In shift
-mode both clocks run at 10 ns with ``scan_en`` at 1.
+enter on the west edge. The block holds its own synchronizers, so the top
+needs no timing between the two clocks. In shift mode both clocks run at
+10 ns with ``scan_en`` at 1 (section 8).
+
+2.2 Insertion delay and skew
+----------------------------
+
+The block's own trees keep the spread of ``clk`` within 60 ps over all its
+sinks, SRAM clock pins included. The top balances its tree against the
+insertion delay of the Liberty views, whose minimum and maximum clock tree
+paths are the earliest and the latest arrival at the block's sinks, without
+the derates. The Liberty models leave out the clock driver and count from an
+ideal edge at the pin, and their figures grow with the transition at the pin.
+They are given for the rising edge in the following table for run 12, with
+the spread over all sinks, measured with the assumed driver and without the
+derates on the final layout.
+
+==========  ======  ==================  ==================  ===========
+Clock       Corner  Insertion, 0 ps     Insertion, 40 ps    Spread over
+                    transition (ps)     transition (ps)     all sinks
+==========  ======  ==================  ==================  ===========
+clk         slow    282.6 to 330.7      293.3 to 341.3      34.9 ps
+clk         fast    168.5 to 199.2      175.3 to 205.9      19.5 ps
+ring_clk    slow    116.3 to 128.9      127.0 to 139.5      6.7 ps
+ring_clk    fast    76.0 to 83.5        82.7 to 90.1        4.3 ps
+==========  ======  ==================  ==================  ===========
+
+Sign-off holds every register on a port path within 5% of the period of the
+mean clock arrival, so that a budget counted from the mean holds at each of
+them. The largest distance from the mean in run 12 is given in the
+following table for each corner.
+
+==========  ===============  ==========  ==========  ==========  ========
+Clock       Port registers   Slow        Typical     Fast        Limit
+==========  ===============  ==========  ==========  ==========  ========
+clk         916              6.0 ps      7.5 ps      10.0 ps     35.45 ps
+ring_clk    30               4.1 ps      2.7 ps      1.9 ps      500 ps
+==========  ===============  ==========  ==========  ==========  ========
+
+Sign-off's own timing places the mean of ``clk`` at 317.6 ps at the slow
+corner and 192.8 ps at the fast corner, 2.8 to 3.8 ps later than the
+constraint files of section 1.1 state. The difference is small against the
+window above, and the constraint files remain the reference for the top.
 
 
 3 Resets
@@ -87,9 +156,10 @@ mode both clocks run at 10 ns with ``scan_en`` at 1.
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted at any time, and
 are released through synchronizers inside the block, so their release needs
 no timing from the top. Each must be held low for at least 50 ns with both
-clocks running. Either may be asserted alone, with the outcomes of
-*Organetto-TQ interface*, section 7, which also gives the outcome of each
-reset in each phase of a commit.
+clocks running, which is 70 ``clk`` and 5 ``ring_clk`` periods. Either may be
+asserted alone, with the outcomes of *Organetto-TQ interface*, section 7,
+which also gives the outcome of each reset in each phase of a commit. While a
+domain is in reset, every valid and ready output of that domain is low.
 
 3.2 Ring reset
 --------------
@@ -110,88 +180,304 @@ after the reset is complete.
 ------------------
 
 After ``rst_n`` is released, the block fills its lane tables with the flat
-list before ``in_ready`` rises, 2,118 ``clk`` cycles (3.0 us) after the
-release of ``rst_n``. ``nbr_req_ready`` rises 3 ``clk`` cycles after the
-release and ``ring_in_ready`` 2 ``ring_clk`` cycles after that of
-``ring_rst_n``, as counted in *Organetto-TQ interface*, section 7.4. The top
-must not take the long low ``in_ready`` for a fault. List and commit writes
-are refused until status bit tables_ready reads 1, and a clk reset during a
-commit cancels it and sets the error bit, so the host commits its own list
-again after every clk reset, once tables_ready reads 1.
+list before ``in_ready`` rises. The first ready cycle of each port is given
+in the following table, counted from the first rising edge of the port's
+clock at which its reset is seen high, as in *Organetto-TQ interface*,
+section 7.4. The top-level bench measures the 2,118 cycles of ``in_ready`` in
+run 12.
+
+=================  ==============  ===================  ==========
+Ready              Reset           Cycles               Time
+=================  ==============  ===================  ==========
+``nbr_req_ready``  ``rst_n``       3 ``clk``            2.1 ns
+``in_ready``       ``rst_n``       2,118 ``clk``        1.50 us
+``ring_in_ready``  ``ring_rst_n``  2 ``ring_clk``       20 ns
+=================  ==============  ===================  ==========
+
+The top must not take the long low ``in_ready`` for a fault. List and commit
+writes are refused until status bit tables_ready reads 1, and a clk reset
+during a commit cancels it and sets the error bit, so the host commits its
+own list again after every clk reset, once tables_ready reads 1.
 
 
-4 Edges and pin order
-=====================
+4 Outline and pins
+==================
 
-The block is a rectangle of 312.3 um by 158.2 um in run 04, its long edges
-north and south. The final layout derives its outline from the present
-netlist by the same rule, and its size is given in the LEF view. The pin
-groups are placed as in the following table, from west to east
-on the north edge and from south to north on the west edge.
+4.1 Outline
+-----------
 
-======  ==========================================================================
-Edge    Groups in order
-======  ==========================================================================
-north   ``in_``, ``rec_``, ``nbr_req_``, ``nbr_rsp_``, ``lvl_``
-west    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_``,
-        ``ring_out_``, ``scan_en``, ``scan_in``, ``scan_out``
-======  ==========================================================================
+The outline froze with the RTL and is held as fixed figures in the flow
+settings, so it does not move when the netlist changes. Its sizes are given
+in the following table. The origin is the lower left corner of the die, and
+the long edges face north and south.
+
+==================  ====================  ==============================
+Item                Size (um)             Position (um)
+==================  ====================  ==============================
+die                 318.60 x 161.46       (0, 0) to (318.60, 161.46)
+core                314.28 x 157.14       (2.16, 2.16) to (316.44, 159.30)
+margin              2.16 on every side
+==================  ====================  ==============================
+
+4.2 Pin groups
+--------------
+
+Every signal pin lies on the north or the west edge, and the south and east
+edges have none. The groups are placed as given in the following table, from
+west to east on the north edge and from south to north on the west edge.
+Positions are pin centres, read from the abstract and the final layout of
+run 12, which agree on every pin.
+
+===============  =====  =====  ====  ======================  ===========
+Group            Edge   Layer  Pins  Span (um)               Pitch (um)
+===============  =====  =====  ====  ======================  ===========
+``in_``          north  M5     178   x = 4.140 to 97.596     0.528
+``rec_``         north  M5     90    x = 98.124 to 145.116   0.528
+``nbr_req_``     north  M5     17    x = 145.644 to 154.092  0.528
+``nbr_rsp_``     north  M5     127   x = 154.620 to 221.148  0.528
+``lvl_``         north  M5     138   x = 221.676 to 294.012  0.528
+``clk``          west   M4     1     y = 41.436              1.872
+``rst_n``        west   M4     1     y = 43.308              1.872
+``ring_clk``     west   M4     1     y = 45.180              1.872
+``ring_rst_n``   west   M4     1     y = 47.052              1.872
+``ring_in_``     west   M4     10    y = 48.924 to 65.772    1.872
+``ring_out_``    west   M4     10    y = 67.644 to 84.492    1.872
+``scan_en``      west   M4     1     y = 86.364              1.872
+``scan_in``      west   M4     8     y = 88.236 to 101.340   1.872
+``scan_out``     west   M4     8     y = 103.212 to 116.316  1.872
+===============  =====  =====  ====  ======================  ===========
+
+The 550 north pins form one row at a single pitch, and so do the 41 west
+pins. A north pin is 0.024 um wide and reaches 0.084 um into the die from its
+edge, and a west pin is the same rotated. Pins sit on the kit's M5 and M4
+tracks, 11 tracks apart on the north edge and 39 on the west edge. No pin
+lies on a reserved M6 or M7 track.
+
+4.3 Pin order
+-------------
 
 The north groups follow the predictor's pin order, rows in, reconstructed
 rows, read port, levels. The order within each group is given in the following
-table. A bus runs from bit 0 upward.
+table. A bus runs from bit 0 upward, which is west to east on the north edge
+and south to north on the west edge.
 
 ==============  ==================================================================
 Group           Pins in order
 ==============  ==================================================================
-``in_``         ``in_valid``, ``in_ready``, ``in_data``
-``rec_``        ``rec_valid``, ``rec_ready``, ``rec_data``
-``nbr_req_``    ``nbr_req_addr``, ``nbr_req_ctx``, ``nbr_req_ready``,
+``in_``         ``in_valid``, ``in_ready``, ``in_data[175:0]``
+``rec_``        ``rec_valid``, ``rec_ready``, ``rec_data[87:0]``
+``nbr_req_``    ``nbr_req_addr[9:0]``, ``nbr_req_ctx[4:0]``, ``nbr_req_ready``,
                 ``nbr_req_valid``
-``nbr_rsp_``    ``nbr_rsp_ctx``, ``nbr_rsp_data``, ``nbr_rsp_ready``,
+``nbr_rsp_``    ``nbr_rsp_ctx[4:0]``, ``nbr_rsp_data[119:0]``, ``nbr_rsp_ready``,
                 ``nbr_rsp_valid``
-``lvl_``        ``lvl_valid``, ``lvl_ready``, ``lvl_data``
-``ring_in_``    ``ring_in_data``, ``ring_in_ready``, ``ring_in_valid``
-``ring_out_``   ``ring_out_data``, ``ring_out_ready``, ``ring_out_valid``
+``lvl_``        ``lvl_valid``, ``lvl_ready``, ``lvl_data[135:0]``
+``ring_in_``    ``ring_in_data[7:0]``, ``ring_in_ready``, ``ring_in_valid``
+``ring_out_``   ``ring_out_data[7:0]``, ``ring_out_ready``, ``ring_out_valid``
 ==============  ==================================================================
 
-The 550 north pins are on M5 at a pitch of 0.528 um, from x = 4.1 um to
-x = 294.0 um. The 41 west pins are on M4 at a pitch of 1.872 um, from
-y = 40.6 um to y = 115.5 um. No pin lies on a reserved M6 or M7 track, and the
-south and east edges have no pins.
 
-Every fourth M6 and M7 track over the block is left free for the encoder
-top's frame-store buses, which may cross it anywhere. Clock nets above the
-leaf buffers use M6 and M7 only, signals M2 to M7, and power M8 and M9.
+5 Routing over the block
+========================
+
+5.1 Reserved tracks
+-------------------
+
+Every fourth M6 and M7 track over the whole die is left free for the encoder
+top's frame-store buses, which may cross the block anywhere. The tracks are
+counted from the kit's track origin, as given in the following table for
+run 12. Positions are centre lines, measured from the die origin.
+
+=====  ===========  ============  ============  ======  ========================
+Layer  Direction    Offset (um)   Period (um)   Tracks  Centre lines (um)
+=====  ===========  ============  ============  ======  ========================
+M6     horizontal   0.016         0.256         631     y = 0.016 to 161.296
+M7     vertical     0.016         0.256         1,245   x = 0.016 to 318.480
+=====  ===========  ============  ============  ======  ========================
+
+The block has no wire, via pad or supply shape on a reserved track, and no
+shape wider than the 32 nm track width within the 72 nm that a wire on the
+track needs from it. A wire of the top on a reserved track must be of the
+minimum width of its layer.
+
+5.2 Layers
+----------
+
+What the top may place over the block on each layer is given in the
+following table, with the way the abstract shows it.
+
+=====  ==================================  ==============================================
+Layer  Top's use over the block            Abstract
+=====  ==================================  ==============================================
+M1     none                                one obstruction over the die
+M2     none                                one obstruction over the die
+M3     none                                one obstruction over the die
+M4     access to the west pins only        obstruction with a cut-out at each west pin
+M5     access to the north pins only       obstruction with a cut-out at each north pin
+M6     the reserved tracks only            bands between the open tracks, DESIGNRULEWIDTH
+                                           0.032
+M7     the reserved tracks only            bands between the open tracks, DESIGNRULEWIDTH
+                                           0.032
+M8     none                                the block's supply straps as obstruction
+M9     supply straps on the block's pins   VDD and VSS pins (section 6)
+=====  ==================================  ==============================================
+
+Each open track is a stripe 0.096 um wide on its centre line, the wire and
+the minimum spacing on each side. The bands between the stripes carry the
+design rule width of a minimum wire, so the top's router spaces a wire on the
+track from them by the minimum spacing. A pin's cut-out keeps the wide
+spacing of its layer from the obstruction, so the top may reach the pin from
+its edge. Six wires of the block on M5 enter the cut-outs of other north pins
+in run 12. The abstract shows them as obstruction, and none covers a pin.
 
 
-5 Power
+6 Supply
+========
+
+6.1 Supply pins
+---------------
+
+VDD and VSS are pins on the block's M9 straps, which run north to south over
+the core. The top's M9 grid joins them with vertical straps of its own at the
+same x positions, which overlap the block's pins and continue across the die
+edge. The pins are given in the following table.
+
+=====  ======  ======  ===========  ==============  ============  ==================
+Net    Layer   Straps  Width (um)   First x (um)    Pitch (um)    y (um)
+=====  ======  ======  ===========  ==============  ============  ==================
+VSS    M9      31      1.6          3.36 to 4.96    10.24         2.112 to 159.309
+VDD    M9      30      1.6          8.48 to 10.08   10.24         2.151 to 159.309
+=====  ======  ======  ===========  ==============  ============  ==================
+
+The two nets alternate 5.12 um apart. Below the pins the grid runs M8 straps
+over the whole core and single-cut stacks down to M5 and the cell rails, as
+given in *Organetto-TQ specification*, section 7.
+
+6.2 Static drop
+---------------
+
+The chip's limit is 2% of the supply on each rail, 14 mV at the typical
+corner's 0.7 V, shared by the block and the top's grid, because their drops
+add. The block's own drop from its M9 pins, with ideal supplies at the pins,
+is given in the following table for run 12. It rests on the SRAMs'
+typical-only power views with the specification's added SRAM loads and is an
+estimate.
+
+=====  ======================  ===========================
+Rail   Block's drop            Left to the top
+=====  ======================  ===========================
+VDD    8.3 mV (1.19%)          5.7 mV (0.81%)
+VSS    10.5 mV (1.50%)         3.5 mV (0.50%)
+=====  ======================  ===========================
+
+The top's grid, from its supply pads to the block's M9 pins, must therefore
+drop no more than 3.5 mV on VSS and 5.7 mV on VDD at the block's workload.
+
+
+7 Power
 =======
 
-VDD and VSS are pins on the M9 straps (1.6 um wide, every 20.48 um for each
-net), which the top's grid joins. The SRAMs draw 46 mW in all. The logic's
-power and the block's static drop have not yet been measured, and are to be
-recorded in *Organetto-TQ specification*, section 7.2. The block is designed to
-hold its static drop within 2% of each rail from its M9 pins, and the top's
-grid adds its own drop to that in its share of the chip's budget.
+The power of the block at the top-level bench's workload (sustained random
+blocks with every ready high), at the typical corner, is given in the
+following table for run 12. The SRAMs draw their Liberty power plus the
+specification's loads of 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per
+64x64, so the figures are estimates. Activity comes from a simulation without
+cell delays, which leaves out glitch power.
+
+=======================  ==========
+Part                     Power (mW)
+=======================  ==========
+SRAMs                    140.1
+clock network            15.5
+registers                41.5
+other logic              23.1
+total                    220.2
+=======================  ==========
+
+Leakage accounts for 2.5 mW of the total. The layout uses no SLVT cell, against
+a limit of 25%. Of its 160,901 logic cells in run 12 (taps, fill and decap
+aside), 98,130 are RVT and 62,771 LVT.
 
 
-6 Hand-off views
+8 Scan
+======
+
+Every register but the four of the two reset synchronizers is a mux-scan flop
+in one of 8 chains, which the flow swaps in after the floorplan and stitches
+by location after global placement. The SRAMs are not scanned. The chains of
+run 12 are given in the following table. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+=======  ============  ==========
+Chain    Clock         Flops
+=======  ============  ==========
+0 to 5   ``clk``       4,896 each
+6        ``clk``       4,890
+7        ``ring_clk``  634
+=======  ============  ==========
+
+The 34,900 flops shift their data uninverted, because every chain has an even
+number of inverting flops. No chain crosses domains, and chain 7 shifts on
+``ring_clk``, so both clocks must run during shift. The shift mode is given in
+the following table.
+
+===========================  ====================================================
+Item                         Shift mode
+===========================  ====================================================
+``scan_en``                  1 (0 in functional mode, where ``scan_in`` has no
+                             effect)
+``clk``, ``ring_clk``        10 ns each
+port budget                  2 ns outside, on the port's own clock, every port
+``rst_n``, ``ring_rst_n``    held high, as in the shift check
+clock gates                  open, ``scan_en`` drives each test enable
+===========================  ====================================================
+
+The project's shift check shifts 256 bits through every chain of the final
+netlist, and each came out after the chain's length in run 12. In functional
+mode ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed at 354 ps on ``clk``
+and ``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no
+port is left unconstrained. The chains exist only in the netlist. In the
+RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread, so a chip-level
+scan simulation must use the netlist view, and the sign-off equivalence holds
+``scan_en`` at 0 and leaves ``scan_out`` out of the comparison.
+
+
+9 Hand-off views
 ================
 
-The Makefile's ``handoff`` target builds the following views from a clean
-checkout. Views that rest on the typical-only SRAM models carry that caveat,
-and their timing is an estimate.
+``make views`` builds the hand-off views from the final layout into
+build/flow/views/, and reads each one back. The views are given in the
+following table. Timing views come in two corners, slow (SS, 0.63 V, 100 C)
+with the maximum RC, and fast (FF, 0.77 V, 0 C) with the minimum RC.
 
-=============  ==================================================================
-View           Content
-=============  ==================================================================
-GDS            the routed layout with the standard cells merged, and the 19 SRAM
-               cells left empty because the kit's SRAM views have no layout
-LEF            the abstract, with pins, obstructions on M1 to M7 and the free
-               M6 and M7 tracks
-Liberty        one view for each corner (slow, typical, fast) in functional mode
-netlist        the final Verilog netlist with scan chains
-SPEF           the parasitics of the routed layout
-SDC            the constraints of the functional and shift modes
-=============  ==================================================================
+===============================  ===================================  =========  =========
+File                             Content                              Corner     Committed
+===============================  ===================================  =========  =========
+organetto_tq.gds                 routed layout with the standard      none       no
+                                 cells merged, SRAM cells empty
+organetto_tq.lef                 abstract with pins, obstructions     none       yes
+                                 and the open tracks
+organetto_tq_slow.lib            timing model, functional mode        slow       yes
+organetto_tq_fast.lib            timing model, functional mode        fast       yes
+organetto_tq.v                   final netlist with scan chains       none       no
+organetto_tq_max.spef            parasitics of the routed layout      slow       no
+organetto_tq_min.spef            parasitics of the routed layout      fast       no
+organetto_tq_func_slow.sdc       functional constraints, resolved     slow       no
+organetto_tq_func_fast.sdc       functional constraints, resolved     fast       no
+organetto_tq_shift_slow.sdc      shift constraints, resolved          slow       no
+organetto_tq_shift_fast.sdc      shift constraints, resolved          fast       no
+===============================  ===================================  =========  =========
+
+The committed copies are in views/. The sign-off command holds them equal to
+the ones built from the layout, and found them equal in run 12.
+``make views_update`` copies the built ones there.
+
+The kit's extraction rules hold a single RC model, so the maximum and minimum
+RC files are one extraction, and sign-off times both corners on it too. The
+SRAMs have one typical view, which serves both corners, so every arc of the
+timing models that passes an SRAM is an estimate. The Liberty views model the
+functional mode only, and the top times shift mode on the netlist with the
+shift constraints and the parasitics. Each constraint file is written for
+one corner, with every port budget set against the reference pin of
+section 1.1 and the mean arrival in its header, so that it needs no other
+file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
+have no layout.
