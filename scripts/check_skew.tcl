@@ -47,9 +47,16 @@ if {$routed && !$selftest} {
 # Arrival at every sink
 # ----------------------------------------------------------------------------
 
+# The timer counts the SRAMs among the registers, so they are taken out of
+# the register list and counted once, as macros.
 proc clock_sinks {clock} {
   set registers [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"]
   set macros    [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "is_clock==1"]
+  set macro_names [lmap pin $macros {get_full_name $pin}]
+  set registers [lmap pin $registers {
+    if {[get_full_name $pin] in $macro_names} continue
+    set pin
+  }]
   list $registers $macros
 }
 
