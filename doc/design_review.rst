@@ -12,8 +12,8 @@ Each finding below was shown with a failing case, and the plan was changed or
 the reason for no change recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
 section 10.1). Model tests are tests of model/test_model.py, and run 04 is the
-placement run in runs/. The last routed layout is the flow's layout of the
-present RTL, whose figures the final run will replace.
+placement run in runs/, and run 12 is the whole sign-off run of the final
+layout.
 
 1 First review
 ==============
@@ -93,7 +93,7 @@ them are fixed.
      - fixed
      - Bench runs reset_clk and reset_both (a block in the first cycle that
        ``in_ready`` is high, exactly 2,118 cycles after the release). The
-       scan shift simulation through the 8 chains of the last routed layout.
+       scan shift simulation through the 8 chains of run 12.
    * - 7
      - List applied one ring frame at a time. About 200 blocks use a list that
        is neither the old nor the new one, and each apply waits on a drain that
@@ -151,8 +151,7 @@ them are fixed.
        the parent of the nearest leaf buffer, since on a leaf net it was
        140 ps late.
      - fixed
-     - Skew check, 52.3 ps at the slow corner on the last routed layout.
-       The final layout's figure is still to come.
+     - Skew check, 34.9 ps at the slow corner in run 12.
 
 2 Second review
 ===============

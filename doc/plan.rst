@@ -996,30 +996,31 @@ its own at its pins, driven from the parent net of the nearest leaf buffer of
 its tree. An SRAM clock pin loads as much as about forty register clock pins,
 and when the SRAMs hung directly on leaf nets they were clocked 140 ps late.
 
-The skew of section 5.1, measured on the last routed layout of the present
-RTL, is given in the following table. The figures of the final layout will
-replace them.
+The skew of section 5.1, measured by the skew check on the final layout of
+run 12, is given in the following table, with the insertion delay over
+every ``clk`` sink, SRAM clock pins included.
 
-==========================================  ==============  ==============
-Result                                      Slow corner     Fast corner
-==========================================  ==============  ==============
-spread of arrival over every ``clk`` sink   52.3 ps         32.3 ps
-insertion delay                             275 to 327 ps
-==========================================  ==============  ==============
+==========================================  ==============
+Result                                      Slow corner
+==========================================  ==============
+spread of arrival over every ``clk`` sink   34.9 ps
+insertion delay                             309.8 to 344.8 ps
+==========================================  ==============
 
-With the OCV derates applied, the same report reads 83 to 87 ps, which is
-why the skew is defined without them.
+With the OCV derates applied, the same check reads 82.4 ps, which is why the
+skew is defined without them.
 
 6.9 Repair, routing and fill
 ----------------------------
 
 Repair after the tree works to margins of 5 ps on setup and 5 ps on hold, and
 after global routing to 10 ps on hold. It may spend area for slack at the
-flow's setting of 10 for each percent of the period. About 3,000 hold buffers
-are added after the tree. No SLVT cell is used.
+flow's setting of 10 for each percent of the period. In run 12 repair added
+about 3,700 hold buffers after the tree and 3,000 after global routing. No
+SLVT cell is used.
 
 Detailed routing starts only from a global route with no overflow, and the
-global route of the last routed layout uses 19.5% of the routing resources.
+global route of run 12 uses 20.0% of the routing resources.
 Fill uses the decap and filler cells of both threshold flavours, because each
 row carries the implant of the cells beside it. The SRAM cells stay empty in
 the GDS, because the kit's SRAM views come with no layout.
@@ -1187,8 +1188,8 @@ hold must stay within it.
 Scan uses mux-scan flops, swapped in after the floorplan and stitched by
 location after global placement. Every register but the four of the reset
 synchronizers is swapped and stitched into 8 chains, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The chains of the last routed layout, 34,900 flops in
-all, are given in the following table. Run 04 had 31,464 flops in chains of
+``scan_out[7:0]``. The chains of run 12, 34,900 flops in all, are given in
+the following table. Run 04 had 31,464 flops in chains of
 about 4,400 before the inverse range rule.
 
 =======  ============  ==========
@@ -1371,8 +1372,7 @@ freely rather than one to one. An x in the reference netlist made from the
 RTL may take any value, because the RTL reads past the end of some arrays and
 the reference gives x there. Glitches on clocks and resets are not looked
 for, because the block has two clocks. The job has a budget of 1,800 s on 4
-threads, and each of the three netlists of the last routed layout is proved
-in about 2.3 minutes.
+threads, and the final netlist of run 12 was proved in about 1.6 minutes.
 
 
 11 References
