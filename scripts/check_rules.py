@@ -95,21 +95,6 @@ def shapes_of(layout, net):
             yield (layer, x + x1, y + y1, x + x2, y + y2)
 
 
-def check_reserved(layout):
-    strips = reserved_strips(layout)
-    findings = {"signal": [], "supply": []}
-    for kind, nets in (("signal", layout.nets.values()), ("supply", layout.special.values())):
-        for net in nets:
-            for layer, x1, y1, x2, y2 in shapes_of(layout, net):
-                if layer not in strips:
-                    continue
-                axis, spans = strips[layer]
-                low, high = (y1, y2) if axis == "Y" else (x1, x2)
-                if overlaps(low, high, spans):
-                    findings[kind].append(f"{net.name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f})")
-    return findings
-
-
 def track_spacing(layout, layer, shape_width):
     """Spacing that a minimum-width wire on a track needs from a shape."""
     layer = layout.library.layers[layer]
@@ -121,26 +106,31 @@ def track_spacing(layout, layer, shape_width):
     return round(spacing * layout.units)
 
 
-def check_reserved_spacing(layout):
-    """Shapes beside a reserved track that a wire on the track would be too close to."""
+def check_reserved(layout):
+    """Shapes on a reserved track, and shapes beside one that a wire on the
+    track would come too close to."""
     strips = reserved_strips(layout)
-    findings = []
+    findings = {"signal": [], "supply": [], "spacing": []}
     tracks = set()
-    for nets in (layout.nets.values(), layout.special.values()):
+    for kind, nets in (("signal", layout.nets.values()), ("supply", layout.special.values())):
         for net in nets:
             for layer, x1, y1, x2, y2 in shapes_of(layout, net):
                 if layer not in strips:
                     continue
                 axis, spans = strips[layer]
                 low, high = (y1, y2) if axis == "Y" else (x1, x2)
+                where = f"{net.name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f})"
                 if overlaps(low, high, spans):
+                    findings[kind].append(where)
                     continue
                 spacing = track_spacing(layout, layer, min(x2 - x1, y2 - y1))
                 if overlaps(low - spacing + 1, high + spacing - 1, spans):
-                    findings.append(f"{net.name} on {layer} at ({x1 / layout.units:.3f}, {y1 / layout.units:.3f}), "
-                                    f"{(x2 - x1) / layout.units:.3f} by {(y2 - y1) / layout.units:.3f} um")
-                    at = bisect.bisect_left(spans, (low - spacing, low - spacing))
-                    tracks.add((layer, at))
+                    findings["spacing"].append(f"{where}, {(x2 - x1) / layout.units:.3f} by "
+                                               f"{(y2 - y1) / layout.units:.3f} um")
+                    at = bisect.bisect_right(spans, (high + spacing, high + spacing))
+                    for index in range(max(0, at - 2), min(len(spans), at + 1)):
+                        if low - spacing + 1 < spans[index][1] and high + spacing - 1 > spans[index][0]:
+                            tracks.add((layer, index))
     return findings, tracks
 
 
@@ -325,12 +315,12 @@ def run(layout):
     padded, tight = check_padding(layout)
     report("padding", not tight, f"{len(tight)} of {padded} cells with {PADDING_MIN_PINS} or more signal pins lack a free site", tight)
 
-    reserved = check_reserved(layout)
+    reserved, tracks = check_reserved(layout)
     report("reserved tracks, signal", not reserved["signal"], f"{len(reserved['signal'])} shapes on every {RESERVED_EVERY}th M6 or M7 track", reserved["signal"])
     report("reserved tracks, supply", not reserved["supply"], f"{len(reserved['supply'])} shapes", reserved["supply"])
-    beside, tracks = check_reserved_spacing(layout)
-    report("reserved tracks, spacing", not beside,
-           f"{len(beside)} shapes closer to a reserved track than a wire on it may come, on {len(tracks)} tracks", beside)
+    report("reserved tracks, spacing", not reserved["spacing"],
+           f"{len(reserved['spacing'])} shapes closer to a reserved track than a wire on it may come, on {len(tracks)} tracks",
+           reserved["spacing"])
 
     clocks, trunks, trunk_faults, longest, longest_at, total = check_trunks(layout)
     # Before the clock tree every clock net reaches registers, so the rule
