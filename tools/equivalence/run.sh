@@ -76,11 +76,14 @@ text = open(source).read()
 text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
 text = re.sub(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", text, count=1)
 
-# Damaged copy: the first two-input AND of the netlist becomes an OR.
+# Damaged copy: the output in_ready is inverted. A gate changed deep in the
+# logic can be masked, and the proof then searches to its budget.
 if selftest == "--selftest":
-    text, count = re.subn(r"\bAND2x2_ASAP7_75t_(\w+)", r"OR2x2_ASAP7_75t_\1", text, count=1)
-    if count != 1:
-        sys.exit("no AND2x2 cell to damage")
+    text, count = re.subn(r"\(\s*in_ready\s*\)", "(in_ready_damaged)", text)
+    if count == 0:
+        sys.exit("no connection of in_ready to damage")
+    text = re.sub(r"(\boutput\s+in_ready\s*;)", r"\1\n wire in_ready_damaged;", text, count=1)
+    text = re.sub(r"\bendmodule\b", "  assign in_ready = ~in_ready_damaged;\nendmodule", text, count=1)
 open(target, "w").write(text)
 EOF
 
@@ -118,4 +121,10 @@ if [ "$status" -eq 0 ]; then
   exit 0
 fi
 echo "check_equiv: FAIL, eqcheck exit $status, see $work/run.log"
+
+# Only exit 1 reports a difference. A damaged netlist that ends otherwise,
+# unread or undecided, has not been seen to fail.
+if [ -n "$selftest" ] && [ "$status" -ne 1 ]; then
+  exit 2
+fi
 exit 1
