@@ -130,7 +130,7 @@ check_equiv check_equiv_selftest: check_equiv%:
 	SCAN_DEF=$(LAST_DEF) SCAN_OUT_DIR=$(CHECK_DIR)/equiv_layout$* \
 	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(CHECK_DIR)/equiv_layout$*/netlist.log 2>&1
 	$(EQUIV_RUN) $(CHECK_DIR)/equiv_layout$*/netlist.v $(CHECK_DIR)/equiv_layout$*/work $(if $*,--selftest); \
-	  status=$$?; if [ -n "$*" ]; then test $$status -ne 0 && echo "check_equiv: self-test PASS, the damaged netlist failed"; \
+	  status=$$?; if [ -n "$*" ]; then test $$status -eq 1 && echo "check_equiv: self-test PASS, the damaged netlist was found different"; \
 	  else exit $$status; fi
 
 # ----------------------------------------------------------------------------
