@@ -93,8 +93,9 @@ Release 1.0 holds the frozen RTL (commit e604df9), the testbench and model,
 the constraints of both modes, the flow from synthesis to the ECO stage and
 the views, the sign-off configuration with the locked limits, the committed
 abstract and timing models, and the documents, all at the commit that carries this README. The sign-off
-command judged the release at commit 8e2c3e1, and later commits change only
-documents and the count of the rules check's report.
+command judged the release at commit 8e2c3e1. Later commits change the
+documents, the track count of the rules check's report and the damage of the
+equivalence self-test, and none of them the design, the flow or sign-off.
 Its layout is the one that run 12 built and signed off, which `make signoff`
 rebuilds from a clean checkout, within the record's tolerance of
 runs/signoff.csv. Run 13 applied the release bars to it: `SIGNOFF PASS organetto_tq: 30
@@ -120,7 +121,7 @@ flow at full size through the ECO stage and the GDS (failing on negative
 slack or a router violation), runs every project check (skew, SLVT share, the
 technology rules, scan shift, four-state reset, equivalence, lane clocks,
 floorplan targets) with its self-test, and the sign-off command's early
-checks on the placed layout. It takes about CI_MINUTES minutes.
+checks on the placed layout. It takes about 13 minutes.
 
 `make signoff` rebuilds every stage from a clean build folder to the GDS and
 the views, runs the whole sign-off command and every project check (about 82
