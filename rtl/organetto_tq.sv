@@ -385,6 +385,7 @@ module organetto_tq #(
   tq_line_store u_line_store (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .line_valid        (line_valid),
     .line_pixels       (line_pixels),
     .line_ctx          (line_ctx),

@@ -8,6 +8,7 @@ module tq_inverse_transpose
   localparam int SLOT_BITS = (BACK_SLOTS > 1) ? $clog2(BACK_SLOTS) : 1
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // Beat writes
   input  logic                  write_enable,
@@ -48,8 +49,14 @@ module tq_inverse_transpose
   assign write_mask       = write_beat[3] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
   assign read_address     = 6'({read_slot, read_row, read_half});
 
-  tq_regfile_64x64 u_store (
+  // The write port is enabled on every cycle of a block, so only the read
+  // port has a gate of its own.
+  tq_regfile_64x64 #(
+    .WRITE_GATE (1'b0),
+    .READ_GATE  (1'b1)
+  ) u_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

@@ -188,8 +188,12 @@ module tq_lane
     .transpose_data    (transpose_write_data)
   );
 
-  tq_regfile_64x64 u_pred_hold (
+  tq_regfile_64x64 #(
+    .WRITE_GATE (1'b1),
+    .READ_GATE  (1'b1)
+  ) u_pred_hold (
     .clk           (gated_clk),
+    .scan_en       (scan_en),
     .write_enable  (pred_write),
     .write_address (pred_write_address),
     .write_data    (pred_write_data),
@@ -199,8 +203,14 @@ module tq_lane
     .read_data     (pred_read_data)
   );
 
-  tq_regfile_64x64 u_forward_transpose (
+  // The read port is enabled on every cycle of a block, so only the write
+  // port has a gate of its own.
+  tq_regfile_64x64 #(
+    .WRITE_GATE (1'b1),
+    .READ_GATE  (1'b0)
+  ) u_forward_transpose (
     .clk           (gated_clk),
+    .scan_en       (scan_en),
     .write_enable  (transpose_write),
     .write_address (transpose_write_address),
     .write_data    (transpose_write_data),

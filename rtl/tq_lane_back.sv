@@ -189,6 +189,7 @@ module tq_lane_back
 
   tq_inverse_transpose u_transpose (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (coef_valid),
     .write_slot   (input_slot),
     .write_beat   (coef_beat),

@@ -7,6 +7,7 @@ module tq_line_store #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Bottom rows from the collector
   input  logic         line_valid,
@@ -317,6 +318,7 @@ module tq_line_store #(
 
     tq_ram_256x128 u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (operation_valid && (operation_word[9:8] == 2'(bank))),
       .write_enable (operation_write),
       .address      (operation_word[7:0]),
