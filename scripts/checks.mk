@@ -29,7 +29,7 @@ MACRO_MODELS    = $(wildcard tb/macros/*.sv)
 
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
 
-CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock
+CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock check_sram_gates
 
 .PHONY: checks checks_selftest $(CHECKS) $(addsuffix _selftest,$(CHECKS))
 
@@ -176,3 +176,49 @@ check_lane_clock check_lane_clock_selftest: check_lane_clock%:
 	  done; \
 	  if [ -n "$*" ]; then test $$status -ne 0 && echo "check_lane_clock: self-test PASS, the always-enabled lane clock failed"; \
 	  else test $$status -eq 0 && echo "check_lane_clock: PASS" || { echo "check_lane_clock: FAIL"; exit 1; }; fi
+
+# ----------------------------------------------------------------------------
+# Gated SRAM clock pins open on every enabled cycle
+# ----------------------------------------------------------------------------
+
+# The testbench with a monitor bound to every SRAM port, which compares the
+# enabled edges of each port's parent clock with the edges at its pin. The
+# self-test forces the write gate of lane 1's prediction hold closed, and
+# passes only when that pin alone is reported.
+SRAM_GATE_DIR    = $(CHECK_DIR)/sram_gate
+SRAM_GATE_TESTS  = workload commit
+SRAM_GATED_PINS  = 19
+SRAM_FREE_PINS   = 12
+SRAM_GATE_TB     = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/tq_ref_pkg.sv scripts/sram_gate_monitor.sv \
+                   tb/organetto_tq_tb.sv
+SRAM_GATE_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
+SRAM_GATE_ARGS   = +seed=1 +sram_gated_pins=$(SRAM_GATED_PINS) +sram_free_pins=$(SRAM_FREE_PINS)
+
+check_sram_gates check_sram_gates_selftest: check_sram_gates%:
+	rm -rf $(SRAM_GATE_DIR)$* && mkdir -p $(SRAM_GATE_DIR)$*
+	$(SRAM_GATE_BUILD) $(if $*,-DSRAM_GATE_CLOSED) --Mdir $(SRAM_GATE_DIR)$*/obj $(RTL_FILES) $(SRAM_GATE_TB) \
+	  > $(SRAM_GATE_DIR)$*/build.log 2>&1 \
+	  || { tail -20 $(SRAM_GATE_DIR)$*/build.log; echo "check_sram_gates: FAIL, the bench did not build"; exit 1; }
+	status=0; \
+	  for test in $(if $*,workload,$(SRAM_GATE_TESTS)); do \
+	    log=$(SRAM_GATE_DIR)$*/$$test.log; \
+	    $(SRAM_GATE_DIR)$*/obj/bench +test=$$test $(SRAM_GATE_ARGS) > $$log 2>&1 || status=1; \
+	    echo "check_sram_gates: $$test"; \
+	    grep -E '^(sram |SRAM GATES|BENCH)' $$log; \
+	    grep -q '^BENCH PASS' $$log || status=1; \
+	    grep -q '^SRAM GATES PASS' $$log || status=1; \
+	    test $$(grep -c '^sram pin .* gated ' $$log) -eq $(SRAM_GATED_PINS) || status=1; \
+	    test $$(grep -c '^sram pin .* ungated ' $$log) -eq $(SRAM_FREE_PINS) || status=1; \
+	  done; \
+	  if [ -n "$*" ]; then \
+	    forced=$$(sed -n 's/^sram gate forced closed: //p' $$log); \
+	    closed=$$(sed -n 's/^sram gate closed: \([^,]*\),.*/\1/p' $$log); \
+	    if [ $$status -ne 0 ] && grep -q '^SRAM GATES FAIL' $$log && [ -n "$$forced" ] && [ "$$closed" = "$$forced" ]; then \
+	      echo "check_sram_gates: self-test PASS, the gate forced closed at $$forced failed alone"; \
+	    else \
+	      echo "check_sram_gates: self-test FAIL, the forced gate was not reported alone"; exit 1; \
+	    fi; \
+	  else \
+	    test $$status -eq 0 && echo "check_sram_gates: PASS" || { echo "check_sram_gates: FAIL"; exit 1; }; \
+	  fi
