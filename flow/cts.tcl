@@ -21,8 +21,26 @@ set block [ord::get_db_block]
 
 # The tree builder puts macros on a tree of their own, which reaches them well
 # before the registers. Their clock pins are taken off before the tree and
-# joined to leaf nets of the register tree after it.
+# joined to leaf nets of the register tree after it. A pin behind a port
+# gate of its own is taken off with its gate, and the gate's clock pin joins
+# the tree again after it.
+proc port_gate {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+      return ""
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
 set sram_clock_pins {}
+set port_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -31,18 +49,29 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
       continue
     }
-    set net [$iterm getNet]
+    set net  [$iterm getNet]
+    set gate [port_gate $net]
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      if {![dict exists $port_gates [$gate getName]]} {
+        dict set port_gates [$gate getName] [[$gate_clock getNet] getName]
+      }
+      set net [$block findNet [dict get $port_gates [$gate getName]]]
+    }
     set root ""
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
         set root $pin
       }
     }
-    lappend sram_clock_pins [list $iterm $root [$net getName]]
+    lappend sram_clock_pins [list $iterm $root [$net getName] $gate]
     $iterm disconnect
   }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off"
+dict for {gate_name net_name} $port_gates {
+  [[$block findInst $gate_name] findITerm CLK] disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off, [dict size $port_gates] of them behind port gates"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -106,13 +135,17 @@ proc net_driver {net} {
   return ""
 }
 
-# Each SRAM gets a strong buffer of its own at its clock pins, driven from the
-# parent net of the nearest leaf buffer of its tree. An SRAM clock pin loads
-# as much as forty register clock pins, so hanging it on a leaf net would
-# clock that leaf and the SRAM late.
-set leaves_of {}
+# Each SRAM clock pin gets a strong buffer of its own, driven from the parent
+# net of the nearest leaf buffer of its tree. An SRAM clock pin loads as much
+# as forty register clock pins, so hanging it on a leaf net would clock that
+# leaf and the SRAM late. Pins of one macro on the same clock share a buffer.
+# A port gate drives its pin's buffer and is tapped one level higher, on the
+# net into that parent buffer, so that the gate's delay takes the place of
+# one tree level and the pin arrives with the registers.
+set leaves_of  {}
+set sram_groups {}
 foreach entry $sram_clock_pins {
-  lassign $entry iterm root name
+  lassign $entry iterm root name gate
   set inst [$iterm getInst]
   if {$root eq ""} {
     set root_net [[$block findBTerm clk] getNet]
@@ -122,13 +155,24 @@ foreach entry $sram_clock_pins {
   if {![dict exists $leaves_of [$root_net getName]]} {
     dict set leaves_of [$root_net getName] [leaf_nets $root_net]
   }
-  dict lappend sram_pins_of [$inst getName] [list $iterm [$root_net getName]]
+  set source [expr {$gate eq "" ? "tree" : [$gate getName]}]
+  dict lappend sram_groups [list [$inst getName] $source] [list $iterm [$root_net getName] $gate]
+}
+
+proc input_net {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+      return [$input getNet]
+    }
+  }
+  return ""
 }
 
 set sram_buffer_master [[$block getDataBase] findMaster $env(CTS_SRAM_BUFFER)]
 set sram_index 0
-dict for {inst_name entries} $sram_pins_of {
-  lassign [lindex $entries 0] first_iterm root_name
+dict for {group entries} $sram_groups {
+  lassign [lindex $entries 0] first_iterm root_name gate
+  lassign $group inst_name source
   lassign [$first_iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -142,24 +186,36 @@ dict for {inst_name entries} $sram_pins_of {
   }
 
   set leaf_buffer [[net_driver $best] getInst]
-  set parent ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
+  set parent [input_net $leaf_buffer]
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
   set net    [odb::dbNet_create $block sram_clock_net_$sram_index]
   $net setSigType CLOCK
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  puts [format "cts: %s clocked by sram_clock_buffer_%d from %s, leaf %.1f um away" \
-    $inst_name $sram_index [$parent getName] [expr {$best_distance / 1000.0}]]
+
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $parent
+    set tap $parent
+  } else {
+    # The gate's own output net feeds the buffer. Where the parent buffer
+    # is the root of the tree, the gate hangs on the parent net itself.
+    set parent_driver [net_driver $parent]
+    set tap $parent
+    if {$parent_driver ne "" && [string match {BUF*} [[[$parent_driver getInst] getMaster] getName]]} {
+      set tap [input_net [$parent_driver getInst]]
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    [$buffer findITerm A] connect $gate_net
+    [$gate findITerm CLK] connect $tap
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+  }
+  puts [format "cts: %s %s clocked by sram_clock_buffer_%d from %s, leaf %.1f um away" \
+    $inst_name $source $sram_index [$tap getName] [expr {$best_distance / 1000.0}]]
   incr sram_index
 }
 global_connect
