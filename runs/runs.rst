@@ -26,6 +26,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 11   scan-flop sizing, ECO       ECO           +7.4     0        +8.2    0         0      143,676 synth     35,429
 12   whole sign-off, new grid    sign-off      +15.1    0        +7.4    0         0      143,657 synth     25,784
 13   release run on run 12       sign-off      +15.1    0        +7.4    0         0      143,657 synth     25,784
+14   power baseline of 1.0       analysis      n/a      n/a      n/a     n/a       n/a    n/a               n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
