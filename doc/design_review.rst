@@ -6,14 +6,18 @@
 Organetto-TQ design review
 =========================================
 
-The plan was reviewed against the requirements before design work, and
-reviewed again after the scaling-list crossing and the ring were specified.
-Each finding below was shown with a failing case, and the plan was changed or
-the reason for no change recorded. Bench runs are runs of the top-level
+The plan was reviewed against the requirements before design work,
+reviewed again after the scaling-list crossing and the ring were specified,
+and reviewed a third time for the power recovery of release 1.1. Each
+finding below was shown with a failing case, and the plan was changed or the
+reason for no change recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
-section 10.1). Model tests are tests of model/test_model.py, and run 04 is the
-placement run in runs/, and run 12 is the whole sign-off run of the final
-layout.
+section 10.1). Model tests are tests of model/test_model.py. Runs are those
+in runs/. Run 03 is a synthesis of the reworked lane buffers, run 04 its
+placement, run 12 the whole sign-off run of the release 1.0 layout and run
+14 the power baseline of release 1.0. Run 15 is the first layout of release
+1.1 with the sign-off command's checks on it, and run 16 the whole sign-off
+run of release 1.1.
 
 1 First review
 ==============
@@ -233,3 +237,82 @@ the following table.
      - specified
      - Bench run reset_ring (a ring reset at each byte position of a frame,
        with the sender reset too).
+
+3 Review of release 1.1
+=======================
+
+The plan of release 1.1, which gates the clocks of SRAM ports to lower the
+power at the workload (*Organetto-TQ specification*, section 1.5), was read
+against the requirements and the released design by a reviewer who had no
+part in it. The four findings are listed in the following table. All of them
+are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 6 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 18
+     - Clock gate in place of the SRAM's own BUFx16f. The ICGx1, which is
+       never sized, would take 180 to 196 ps into the 25 fF pin at the slow
+       corner with a rise slew of 357 to 385 ps, over the pin's 227 ps limit.
+       Every gated pin would arrive about 145 ps late against 60 ps of skew,
+       and about 55 ps late at the fast corner, which would take hold into
+       lane 1's inverse transpose to about -47 ps.
+     - high
+     - Every SRAM clock pin keeps a BUFx16f of its own. The gate drives that
+       buffer and is tapped one tree level higher, on the net into the parent
+       of the nearest leaf buffer, so the pin arrives with the registers. The
+       net from gate to buffer lies above the leaf buffers and routes on M6
+       and M7 like the other trunk nets (*Organetto-TQ specification*,
+       section 6.8).
+     - fixed
+     - Skew, slew and hold at both corners on the 1.1 layout: the skew check
+       and the sign-off command's slack, clock and electrical checks in run
+       15, and the whole sign-off run 16.
+   * - 19
+     - Register polarity for a lower cell count. The plan let synthesis store
+       registers inverted, aiming at 125,000 cells. Run 03 had already relaxed
+       the register policy and saved only 3,505 cells (2.6%), because the
+       inverting twins of the AO and OA gates that drive most flops exist only
+       in the barred xp sizes. Removing inverters on flop-to-flop paths would
+       also cost hold buffers at the fast corner.
+     - high
+     - Register polarity and the cell aim are dropped. Release 1.1 keeps the
+       netlist size, die and pins of release 1.0.
+     - fixed
+     - The synthesis of release 1.1 in run 15, 143,032 cells against the
+       143,657 of run 12.
+   * - 20
+     - Power aim at the ceiling of the saving. A lane's forward-transpose read
+       and inverse-transpose write are enabled on 32 of the 32 cycles of a
+       block, so gating them saves nothing. The other gates save about 36 mW
+       at most by the workload's activity, against the 35.2 mW that an aim of
+       185 mW needed, before the gates' own power.
+     - medium
+     - Those two ports stay ungated, 19 pins are gated, and the aim is
+       190 mW. Run 14 counts a saving of 34.6 mW on the 19 pins.
+     - fixed
+     - The sign-off power of the 1.1 layout, with the SRAM power by macro
+       against run 12 (runs 15 and 16, scripts/power_table.py).
+   * - 21
+     - Port enables combinational and late for a gate. Only the
+       forward-transpose write enable comes from flops, and the others are
+       decoded from counters and room terms. A gate's latch needs its enable
+       about 65 ps before a parent edge that comes about 40 ps before the
+       SRAM pin, so a gate enable has about 50 ps less than the 450 ps of an
+       SRAM input.
+     - medium
+     - A gate enable gets about 400 ps, and a port whose enable does not fit
+       gives its gate an enable computed a cycle earlier. None needs one,
+       because every enable had at least 90 ps of slack into its SRAM pin on
+       the layout of run 12 (*Organetto-TQ specification*, section 8.1).
+     - fixed
+     - The SRAM gate check (``make check_sram_gates``) and its self-test,
+       which forces lane 1's prediction-hold write gate closed. The setup
+       slack of the 1.1 layout in runs 15 and 16.

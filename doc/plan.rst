@@ -9,10 +9,12 @@ Organetto-TQ specification
 Organetto-TQ is the luma 8x8 transform, quantization and reconstruction block
 of an H.264 High 4:2:2 Intra encoder for 10-bit video. It is written in
 SystemVerilog for ASAP7, runs at 1.41 GHz (709 ps) and is implemented as one
-flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 it
-synthesizes to 145,381 cells (section 1.4). The ports, registers and ordering
-rules are given in *Organetto-TQ interface*, and the notes for the encoder top
-in *Organetto-TQ integration notes*.
+flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 release
+1.1 synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
+the clocks of 19 SRAM ports to lower the power of release 1.0, and is the
+same at its boundary (section 1.5). The ports, registers and ordering rules
+are given in *Organetto-TQ interface*, and the notes for the encoder top in
+*Organetto-TQ integration notes*.
 
 The block produces no bitstream. Entropy coding, prediction and chroma are
 done by other blocks, and chroma's 4x4 path is a separate block.
@@ -98,9 +100,9 @@ so the size was not reduced when synthesis came out larger than planned.
 
 The plan assumed about 85,000 cells. The synthesized size is given in the
 following table. Run 01 in runs/ is the first synthesis, run 04 synthesizes
-the reworked lane buffers before it places them, and the last row is the
-flow's synthesis of the present RTL, which adds the inverse range rule of
-section 2.9. The area includes the 9,831 um2 of the SRAMs.
+the reworked lane buffers before it places them, run 06 adds the inverse
+range rule of section 2.9, run 07 synthesizes the RTL frozen for release 1.0,
+and run 15 that of release 1.1. The area includes the 9,831 um2 of the SRAMs.
 
 ===================================  ===========  ==========  ====================
 Synthesis                            Cells        Registers   Area (um2)
@@ -108,8 +110,9 @@ Synthesis                            Cells        Registers   Area (um2)
 run 01, first RTL                    218,697      44,826      40,690
 run 04, reworked lane buffers        133,897      31,468      29,671 (cells 20,039,
                                                               macros 9,831)
-present RTL, inverse range rule      145,381      34,904      31,303
+run 06, inverse range rule           145,381      34,904      31,303
 run 07, frozen RTL (commit e604df9)  143,676      34,904      30,909
+run 15, release 1.1                  143,032      34,904      30,883
 ===================================  ===========  ==========  ====================
 
 The drop after run 01 is the rework of the lane buffers, whose present sizes
@@ -121,13 +124,67 @@ the forward half and 2,300 in the inverse half, and its region in run 04 held
 register maps to DFFHQN, because the library's other flop, DFFHQx4, has no
 scan twin, and both DFFHQN and its scan twin SDFH have only an inverting
 output. Synthesis keeps every register in the polarity of its RTL source, so
-most register outputs pass through an inverter.
+most register outputs pass through an inverter. Relaxing that policy saved
+only 3,505 cells (2.6%) in run 03, so it stays in release 1.1.
 
 The planned size is therefore corrected to the measured 144,000 synthesized
 cells (run 07). The locked limit of the sign-off configuration is 170,000 cells. The
 sign-off command is stated to fit about 110,000 synthesized cells on one level
 on this machine, so a full sign-off run at this size is a risk that stays open
 until it has completed once.
+
+1.5 Releases and power
+----------------------
+
+Release 1.0 is commit 8e2c3e1, whose layout passed the whole sign-off run 12
+and the release run 13. It draws 220.2 mW at the workload of the testbench at
+the typical corner in run 12, divided by part in run 14 as given in the
+following table. The figures are estimates, because the SRAM views are
+typical only.
+
+=============  ==========
+Part           Power (mW)
+=============  ==========
+SRAMs          140.1
+registers      41.5
+clock network  15.5
+other logic    23.1
+total          220.2
+=============  ==========
+
+Of the SRAM power, 46.0 mW is the fixed load per instance that sign-off adds
+for the static drop (section 7.2) and 2.4 mW is leakage. Nearly all of the
+rest, 91.3 mW, is charged at the SRAM clock pins, because the SRAM views
+charge 1.345 pJ on each rise and each fall of a clock pin whether or not the
+port is enabled. In the workload of run 14 each lane clock runs 5,937 to
+5,969 edges and every line SRAM 7,899. The lane ports that release 1.1 gates
+are enabled on 2,800 to 2,816 cycles per lane, 16 cycles of each 32-cycle
+block, and the three line SRAMs on 1,901 cycles in all.
+
+Release 1.1 therefore gates these 19 SRAM clock pins on their port enables
+(section 4.4). By the count of run 14 this saves 34.6 mW at the workload,
+24.2 mW on the 16 lane pins and 10.5 mW on the line SRAMs, before the power of
+the gates themselves. The aim of release 1.1 is at most 190 mW at the
+workload, with the activity, window and method of run 12. The sign-off power
+of the 1.1 layout is given in the README and the run records.
+
+Release 1.1 replaces release 1.0 without a change at its boundary. The
+function, ports, rates, latency, modes, technology rules and targets are
+those of release 1.0, and so are the die and core of section 6.1, the pin
+positions, the reserved tracks and the supply pins. The top-level testbench
+is unchanged. What differs inside the block is given in the following table.
+
+=======================  ======================  ===================================
+Item                     Release 1.0             Release 1.1
+=======================  ======================  ===================================
+gated SRAM clock pins    none                    19 (section 4.4)
+clock gates              44, 11 per lane         63, 15 per lane and 3 at the top
+SRAM clock buffers       19, one per SRAM        31, one per SRAM clock pin
+                                                 (section 6.8)
+synthesized cells        143,657 (run 12)        143,032 (run 15)
+project checks                                   SRAM gate check added
+                                                 (section 10.2)
+=======================  ======================  ===================================
 
 
 2 Arithmetic
@@ -539,11 +596,12 @@ enters the lane.
 3.5 Clock gates
 ---------------
 
-Each lane has 11 clock gates, every one with ``scan_en`` on its test enable.
-They are listed in the following table.
+Each lane has 15 clock gates, every one with ``scan_en`` on its test enable.
+They are listed in the following table. The four SRAM port gates are fed by
+the lane clock and are described in section 4.4.
 
 ==========================  =====  ==========================================
-Gate                        Count  Flops behind it
+Gate                        Count  Flops or pins behind it
 ==========================  =====  ==========================================
 lane gate                   1      the lane's pipeline
 input buffer                1      the input rows
@@ -552,6 +610,7 @@ column second stage         1      the second stage of the column pass
 level assembly              1      the level pair being assembled
 level store                 1      the stored level pairs
 reconstructed-row entries   5      one entry of the reconstructed-row buffer
+SRAM ports                  4      the clock pin of one SRAM port
 ==========================  =====  ==========================================
 
 The enable of the lane gate is the OR of the terms in the following table.
@@ -635,7 +694,8 @@ wire stages that placement or the clock tree may ask for.
 The 19 SRAMs are the kit's macros behind wrappers named by function, as listed
 in the following table. Every SRAM output is registered next to the macro, so
 a read issued at edge t gives data after edge t + 1. No wrapper reads and
-writes one address of a 64x64 in the same cycle.
+writes one address of a 64x64 in the same cycle. The SRAMs have 31 clock
+pins, 19 of which are gated on their port enables (section 4.4).
 
 ====================  ==================  ======  ===================================================
 Use                   Macro               Count   Word
@@ -709,6 +769,68 @@ line write queue               1 entry                  row 7s are at least 8 cy
 read response slots            4                        reads never wait on the response
 =============================  =======================  ==================================
 
+4.4 SRAM port clock gates
+-------------------------
+
+In each lane the prediction-hold write and read, the forward-transpose write
+and the inverse-transpose read have a clock gate of their own, and so does
+the single clock pin of each line SRAM, 19 gates in all. The gate sits in the
+SRAM wrapper (``tq_clock_gate``, the kit's ICGx1). Its enable is the port's
+enable itself, the signal that drives ``wen_in``, ``ren_in`` or ``ce_in`` of
+the macro, and ``scan_en`` drives its test enable. Its parent clock is the
+lane clock for a lane SRAM and ``clk`` for a line SRAM. The parameters
+``WRITE_GATE`` and ``READ_GATE`` of ``tq_regfile_64x64`` select the gated
+ports of a register file, and ``tq_ram_256x128`` always gates its clock. With
+the 11 register gates of each lane (section 3.5), the block has 63 clock
+gates.
+
+The gated pins are given in the following table. A lane instance lies under
+``g_lane[n].u_lane``. Enabled cycles are counted in the workload of run 14,
+per 32-cycle block for a lane port and over the whole workload for a line
+SRAM.
+
+==============================  ====  =================================  ==========  ==============
+SRAM                            Pin   Enable in the RTL                  Source      Enabled cycles
+==============================  ====  =================================  ==========  ==============
+``u_pred_hold``                 wclk  ``pred_write``                     decoded     16 per block
+``u_pred_hold``                 rclk  ``pred_read_enable``               decoded     16 per block
+``u_forward_transpose``         wclk  ``transpose_write``                two flops   16 per block
+``u_back.u_transpose.u_store``  rclk  ``issue_first || issue_second``    decoded     16 per block
+``u_line_store.g_bank[0]``      clk   ``operation_valid`` and bank 0     decoded     1,305
+``u_line_store.g_bank[1]``      clk   ``operation_valid`` and bank 1     decoded     351
+``u_line_store.g_bank[2]``      clk   ``operation_valid`` and bank 2     decoded     245
+==============================  ====  =================================  ==========  ==============
+
+``transpose_write`` is the OR of the flops ``write_low`` and ``write_high``
+of ``tq_forward_row``. The other enables are decoded in the cycle in which
+they act. ``pred_write`` comes from ``second_cycle`` and the head of the
+lane's input buffer, ``pred_read_enable`` from the reconstruction state and
+the reserved entries of the reconstructed-row buffer (``tq_lane_back``), the
+inverse-transpose read from the beats received and the free rows of the block
+buffer, and a line SRAM's chip enable from the read issue, the merge engine
+and bits 9 and 8 of the word address (``tq_line_store``).
+
+The ports that stay on the lane clock alone, 12 pins in all, are given in the
+following table.
+
+==============================  ====  ====================================  ==============  ==================================
+SRAM                            Pin   Enable in the RTL                     Enabled cycles  Reason
+==============================  ====  ====================================  ==============  ==================================
+``u_forward_transpose``         rclk  ``transpose_read``                    32 per block    enabled on every cycle of a block,
+                                                                                            so a gate would save nothing
+``u_back.u_transpose.u_store``  wclk  ``coef_valid``                        32 per block    the same
+``u_multiplier_table``          clk   ``table_write_held || table_read``    32 per block    the same, and the lane clock check
+                                                                            and the table   watches this pin (section 10.2)
+                                                                            writes
+==============================  ====  ====================================  ==============  ==================================
+
+The gate's latch takes the enable while the parent clock is low, so a gated
+pin rises exactly at the edges that end the cycles in which its port is
+enabled. The macro acts on an edge only when its port is enabled, and its
+read data holds between reads, so the gates change nothing at the ports. In
+shift mode ``scan_en`` holds every gate open. The timing of the enables is
+given in section 8.1 and the tree that clocks the gates in section 6.8.
+
 
 5 Clocks, resets and modes
 ==========================
@@ -730,7 +852,8 @@ Uncertainty is 21 ps for setup and 8 ps for hold in every mode. Main-clock
 skew is at most 60 ps. It is the spread of clock arrival over every sink of
 ``clk``, SRAM clock pins included, at the slow corner with extracted
 parasitics and without the OCV derates, which are timing margin and not a
-property of the tree. The lane clock gates are described in section 3.5.
+property of the tree. The lane clock gates are described in section 3.5 and
+the SRAM port gates in section 4.4.
 
 The clocks meet at the following crossings, and nowhere else. The instances
 are those of ``u_scaling_list`` and the top.
@@ -991,14 +1114,28 @@ repaired after it is built and again after global routing. ``scan_en`` is not
 a clock and gets its buffer tree from the repair after placement.
 
 The SRAM clock pins are taken off their nets before the tree is built and
-joined to it afterwards. Each SRAM is clocked from a BUFx16f_ASAP7_75t_L of
-its own at its pins, driven from the parent net of the nearest leaf buffer of
-its tree. An SRAM clock pin loads as much as about forty register clock pins,
-and when the SRAMs hung directly on leaf nets they were clocked 140 ps late.
+joined to it afterwards. Each SRAM clock pin is clocked from a
+BUFx16f_ASAP7_75t_L of its own placed at the pin, 31 in all, and pins of one
+macro on the same clock would share one. The buffer of an ungated pin is
+driven from the parent net of the nearest leaf buffer of its tree. An SRAM
+clock pin loads as much as about forty register clock pins, and when the
+SRAMs hung directly on leaf nets they were clocked 140 ps late.
+
+A port gate of section 4.4 is taken off the tree with its pin. After the tree
+is built, the gate drives its pin's buffer and is tapped one tree level
+higher, on the net into the parent of the nearest leaf buffer, or on the
+parent net itself where that parent is the root of its tree. The delay of
+the gate then takes the place of one tree level, so the pin is clocked with
+the registers. A gate does not drive an SRAM pin directly, because the ICGx1
+is never sized and would take 180 to 196 ps into the 25 fF pin at the slow
+corner, with a rise slew over the pin's 227 ps limit (*Organetto-TQ design
+review*, finding 18). The net from a gate to its buffer lies above the leaf
+buffers, so it is a trunk net and routes on M6 and M7 (section 6.6).
 
 The skew of section 5.1, measured by the skew check on the final layout of
-run 12, is given in the following table, with the insertion delay over
-every ``clk`` sink, SRAM clock pins included.
+run 12 (release 1.0), is given in the following table, with the insertion
+delay over every ``clk`` sink, SRAM clock pins included. In release 1.1 each
+gated SRAM pin is measured through its gate and buffer.
 
 ==========================================  ==============
 Result                                      Slow corner
@@ -1075,11 +1212,13 @@ check measures.
 The limit is 2% of the supply on each rail, 14 mV at the typical corner's
 0.7 V where sign-off computes the drop. Sign-off adds the specification's
 SRAM loads (4 mW per 256x128, 2.5 mW per 256x64, 2 mW per 64x64) to each
-macro's Liberty power, about 7.9, 5.5 and 7.9 mW, so the SRAMs draw 140 mW
-of the 219 mW of the workload. The 64x64 is the densest load, 11.3 mA on
-8.36 by 28 um. For one of them and one rail the grid gives about 1.1 mV
-along M8 from the M9 pins, 2.9 mV in the single-cut M5 to M8 stacks, 0.9 mV
-in the M4 to M5 vias and about 2 mV from the logic around it, 6.9 mV in all.
+macro's Liberty power. In run 12 (release 1.0) that power was about 7.9, 5.5
+and 7.9 mW per macro, so the SRAMs drew 140.1 mW of the 220.2 mW of the
+workload. The gated pins of release 1.1 (section 4.4) can only lower these
+loads. The 64x64 is the densest load, 11.3 mA on 8.36 by 28 um. For one of
+them and one rail the grid gives about 1.1 mV along M8 from the M9 pins,
+2.9 mV in the single-cut M5 to M8 stacks, 0.9 mV in the M4 to M5 vias and
+about 2 mV from the logic around it, 6.9 mV in all.
 
 The first grid fed the SRAM pins only through the cell rails at their edges
 and dropped 7.95% on VDD and 7.59% on VSS (run 08). The grid of run 09, with
@@ -1113,11 +1252,31 @@ early SRAM clock for hold (at most)                             -30
 logic and wire                                        505       456
 ====================================================  ========  ===========
 
-The SRAM end is budgeted at 450 ps. A clock-gate enable is held to the same
-450 ps because the gate sits ahead of the leaf buffers, so its clock arrives
-earlier than the flops' by about one leaf stage. Every unit registers its
-outputs, and the dispatcher-to-lane and lane-to-collector links have a
-register slice at each end.
+The SRAM end is budgeted at 450 ps. The enable of a register clock gate
+(section 3.5) is held to the same 450 ps because the gate sits ahead of the
+leaf buffers, so its clock arrives earlier than the flops' by about one leaf
+stage. Every unit registers its outputs, and the dispatcher-to-lane and
+lane-to-collector links have a register slice at each end.
+
+An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps,
+ahead of its SRAM pin, and its latch needs the enable about 65 ps before that
+edge. Its enable therefore has about 50 ps less than the SRAM input beside
+it, and is budgeted at 400 ps. A port whose enable did not fit would give
+its gate an enable computed a cycle earlier that covers every enabled cycle
+of the port. None needs one. The slack of the port enables into their SRAM
+pins on the layout of run 12, with extracted parasitics at the slow corner,
+is given in the following table. Every enable keeps about 40 ps or more at
+its gate, and the first layout of release 1.1 met setup after the ECO stage.
+
+==============================  ==================
+Enable                          Slack, run 12 (ps)
+==============================  ==================
+inverse-transpose read          90 to 161
+prediction-hold write           185 to 224
+prediction-hold read            260 to 303
+forward-transpose write         320 to 358
+line SRAM chip enable           189 to 211
+==============================  ==================
 
 8.2 Ports
 ---------
@@ -1178,8 +1337,8 @@ every port                             shift  2 ns on its own clock             
 SLVT cells are at most 25% of the logic cells, and the layout uses none.
 Every figure that rests on the typical-only SRAM views is an estimate. The
 SRAM clock pins are clocked from buffers of their own (section 6.8) and count
-in the 60 ps skew like every other sink, so any early clock for their 50 ps
-hold must stay within it.
+in the 60 ps skew like every other sink, a gated pin through its gate, so any
+early clock for their 50 ps hold must stay within it.
 
 
 9 Scan
@@ -1360,9 +1519,15 @@ floorplan          utilization, aspect, pin sides, macro orientation and keep-ou
                    routing layers of the placed design
 equivalence        the synthesized, placed and routed netlists proved equal to the RTL
 lane clock         the workload and commit runs of the testbench with a monitor on each
-                   lane's multiplier table, whose clock pin carries the lane clock: no
-                   edge once a lane has been idle for 2 cycles, and an edge within 3
-                   cycles of an idle lane's row 0 (section 3.5)
+                   lane's multiplier table, whose clock pin carries the lane clock
+                   without a port gate: no edge once a lane has been idle for 2 cycles,
+                   and an edge within 3 cycles of an idle lane's row 0 (section 3.5)
+SRAM gates         the workload and commit runs of the unchanged testbench with a monitor
+                   at each of the 31 SRAM clock pins. It fails on any cycle in which a
+                   port is enabled and its gate is closed, when it does not find exactly
+                   19 gated and 12 ungated pins (section 4.4), or when the bench fails.
+                   Its self-test forces the latch of lane 1's prediction-hold write gate
+                   low and must see that pin alone fail.
 =================  ==========================================================================
 
 The equivalence job starts both sides from both resets applied together,
