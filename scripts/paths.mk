@@ -35,3 +35,21 @@ $(PATHS_REPORTS): $(PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(FUNC_SDC) $(SHIF
 	  $(PATHS_RUN) -log $(PATHS_DIR)/$*.log scripts/worst_paths.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
 	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins, gates and buffers of a sign-off run
+# ----------------------------------------------------------------------------
+
+SRAM_CLOCK_REPORTS = $(PATHS_DIR)/sram_clocks_SS.rpt $(PATHS_DIR)/sram_clocks_FF.rpt
+
+.PHONY: sram_clocks
+
+sram_clocks: $(SRAM_CLOCK_REPORTS)
+
+$(SRAM_CLOCK_REPORTS): THREADS = 1
+$(SRAM_CLOCK_REPORTS): $(PATHS_DIR)/sram_clocks_%.rpt: scripts/sram_clocks.tcl $(FUNC_SDC) $(wildcard $(SIGNOFF_OUT)/report.json)
+	mkdir -p $(PATHS_DIR)
+	SRAM_CLOCKS_CORNER=$* SRAM_CLOCKS_SIGNOFF=$(SIGNOFF_OUT) SRAM_CLOCKS_REPORT=$@.part \
+	  $(PATHS_RUN) -log $(PATHS_DIR)/sram_clocks_$*.log scripts/sram_clocks.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/sram_clocks_$*.log; exit 1; }
+	mv $@.part $@
