@@ -130,8 +130,9 @@ only 3,505 cells (2.6%) in run 03, so it stays in release 1.1.
 The planned size is therefore corrected to the measured 144,000 synthesized
 cells (run 07). The locked limit of the sign-off configuration is 170,000 cells. The
 sign-off command is stated to fit about 110,000 synthesized cells on one level
-on this machine, so a full sign-off run at this size is a risk that stays open
-until it has completed once.
+on this machine. Whole sign-off runs at this size completed in run 08 (three
+cores, 96 minutes, at most about 23 GB of memory) and run 12 (four cores, 70
+minutes).
 
 1.5 Releases and power
 ----------------------
