@@ -10,12 +10,16 @@ Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
 ``LANES`` = 4. The encoder top has one instance. These notes give what the top
 must provide and what it receives. The ports and their rules are specified in
 *Organetto-TQ interface*, and the block's own design in *Organetto-TQ
-specification*.
+specification*. The notes cover release 1.1 (commit b4457db), which replaces
+release 1.0 (commit 8e2c3e1) without a change at the block's boundary
+(section 10).
 
-The figures come from run 12, the sign-off run of the final layout, which
-rebuilt every stage from a clean checkout and passed sign-off and the
-project's own checks. Figures that rest on the typical-only SRAM views are
-estimates and are marked as such.
+The figures come from run 16, the sign-off run of release 1.1, which rebuilt
+every stage from a fresh clone of commit b4457db and passed sign-off and the
+project's own checks. Its layout is the same as that of run 15, the first
+layout of release 1.1, from which the committed views were built. Where a
+figure of release 1.0 is given beside it, it comes from run 12. Figures that
+rest on the typical-only SRAM views are estimates and are marked as such.
 
 
 1 Ports and budgets
@@ -46,23 +50,22 @@ reference, so the top must hold each input until the mean arrival after the
 edge, and each output of the block holds at least that long. The hand-off
 constraints resolve that reference, for each corner, to the clock pin of the
 register whose arrival lies nearest the mean. The mean and the pin are given
-in the following table, as the constraint files of run 12 state them.
+in the following table, as the constraint files of run 16 state them.
 
-==========  ======  ===========  ====================================================
+==========  ======  ===========  ==================================================================
 Clock       Corner  Mean (ps)    Reference pin
-==========  ======  ===========  ====================================================
-clk         slow    313.8        ``g_lane[2].u_lane.u_back.u_out_slice.skid_data[22]$_DFF_P_/CLK``
-clk         fast    190.0        ``g_lane[3].u_lane.u_row.first_value[4][1]$_DFF_P_/CLK``
-ring_clk    slow    137.5        ``u_scaling_list.u_list_registers.shadow[63]$_DFFE_PP_/CLK``
-ring_clk    fast    85.8         ``u_scaling_list.u_list_registers.shadow[318]$_DFFE_PP_/CLK``
-==========  ======  ===========  ====================================================
+==========  ======  ===========  ==================================================================
+clk         slow    315.0        ``g_lane[2].u_lane.u_dequantizer.coef_value[0]$_DFF_P_/CLK``
+clk         fast    186.1        ``g_lane[2].u_lane.u_back.u_vertical_pass.buffer[0][0][13]$_DFFE_PP_/CLK``
+ring_clk    slow    134.6        ``u_scaling_list.u_list_registers.shadow[45]$_DFFE_PP_/CLK``
+ring_clk    fast    85.6         ``u_scaling_list.u_list_registers.shadow[410]$_DFFE_PP_/CLK``
+==========  ======  ===========  ==================================================================
 
 The mean is taken with the 5% derates and includes the block's assumed clock
-driver. The block's constraints assume
-that every input, the clocks included, is driven by a BUFx4_ASAP7_75t_R or a
-stronger driver, and that every output drives at most 4 fF. A top that drives
-a pin more weakly or loads it more must time that pin again with its own
-figures.
+driver. The block's constraints assume that every input, the clocks included,
+is driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
+drives at most 4 fF. A top that drives a pin more weakly or loads it more
+must time that pin again with its own figures.
 
 1.2 Traffic
 -----------
@@ -70,12 +73,12 @@ figures.
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
 8 samples per cycle, 11.28 Gsample/s at 1.41 GHz, which the top-level bench
-measures in its workload run. The predictor's next block in a context may rely
-on the block's row 7 reaching ``rec_`` at most 120 cycles after its row 7 was
-accepted, when no ready is held low and no commit is in progress. The
-top-level bench measures 97 cycles. Level rows have no such bound, because a
-block's level rows leave only after its inverse range check. In the lane
-bench, level row 7 leaves the lane 85 cycles after row 7 enters it.
+measures in its workload run of run 16. The predictor's next block in a
+context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
+after its row 7 was accepted, when no ready is held low and no commit is in
+progress. The top-level bench measures 97 cycles in run 16. Level rows have
+no such bound, because a block's level rows leave only after its inverse
+range check (*Organetto-TQ specification*, section 3.4).
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
 flight and 2,114 cycles of table building, about 1.5 us, while ``rec_``,
@@ -110,41 +113,61 @@ needs no timing between the two clocks. In shift mode both clocks run at
 ----------------------------
 
 The block's own trees keep the spread of ``clk`` within 60 ps over all its
-sinks, SRAM clock pins included. The top balances its tree against the
-insertion delay of the Liberty views, whose minimum and maximum clock tree
-paths are the earliest and the latest arrival at the block's sinks, without
-the derates. The Liberty models leave out the clock driver and count from an
-ideal edge at the pin, and their figures grow with the transition at the pin.
-They are given for the rising edge in the following table for run 12, with
-the spread over all sinks, measured with the assumed driver and without the
-derates on the final layout.
+sinks, SRAM clock pins included, and each gated SRAM pin is measured through
+its gate and buffer. The top balances its tree against the insertion delay
+of the Liberty views, whose minimum and maximum clock tree paths are the
+earliest and the latest arrival at the block's sinks, without the derates.
+The Liberty models leave out the clock driver and count from an ideal edge
+at the pin, and their figures grow with the transition at the pin. They are
+given for the rising edge in the following table, for release 1.1 from run
+16 and for release 1.0 from run 12.
 
-==========  ======  ==================  ==================  ===========
-Clock       Corner  Insertion, 0 ps     Insertion, 40 ps    Spread over
-                    transition (ps)     transition (ps)     all sinks
-==========  ======  ==================  ==================  ===========
-clk         slow    282.6 to 330.7      293.3 to 341.3      34.9 ps
-clk         fast    168.5 to 199.2      175.3 to 205.9      19.5 ps
-ring_clk    slow    116.3 to 128.9      127.0 to 139.5      6.7 ps
-ring_clk    fast    76.0 to 83.5        82.7 to 90.1        4.3 ps
-==========  ======  ==================  ==================  ===========
+==========  ======  ===========  ===================  ===================
+Clock       Corner  Transition   Release 1.1, run 16  Release 1.0, run 12
+                    at the pin   (ps)                 (ps)
+==========  ======  ===========  ===================  ===================
+clk         slow    0 ps         277.0 to 344.2       282.6 to 330.7
+clk         slow    40 ps        287.8 to 355.0       293.3 to 341.3
+clk         fast    0 ps         161.9 to 203.4       168.5 to 199.2
+clk         fast    40 ps        168.8 to 210.2       175.3 to 205.9
+ring_clk    slow    0 ps         114.0 to 129.5       116.3 to 128.9
+ring_clk    slow    40 ps        124.8 to 140.3       127.0 to 139.5
+ring_clk    fast    0 ps         74.3 to 84.3         76.0 to 83.5
+ring_clk    fast    40 ps        81.1 to 91.1         82.7 to 90.1
+==========  ======  ===========  ===================  ===================
+
+The spread over all sinks, measured with the assumed driver and without the
+derates on the final layout, is given in the following table. The spread of
+``clk`` is wider in release 1.1 because each gated SRAM pin is clocked
+through its gate and a buffer of its own. In run 16 the SRAM clock pins
+arrive from 305.3 to 355.2 ps at the slow corner, and they are the earliest
+and the latest of all ``clk`` sinks.
+
+==========  ======  ===================  ===================
+Clock       Corner  Release 1.1, run 16  Release 1.0, run 12
+==========  ======  ===================  ===================
+clk         slow    49.9 ps              34.9 ps
+clk         fast    33.7 ps              19.5 ps
+ring_clk    slow    8.6 ps               6.7 ps
+ring_clk    fast    6.1 ps               4.3 ps
+==========  ======  ===================  ===================
 
 Sign-off holds every register on a port path within 5% of the period of the
 mean clock arrival, so that a budget counted from the mean holds at each of
-them. The largest distance from the mean in run 12 is given in the
+them. The largest distance from the mean in run 16 is given in the
 following table for each corner.
 
 ==========  ===============  ==========  ==========  ==========  ========
 Clock       Port registers   Slow        Typical     Fast        Limit
 ==========  ===============  ==========  ==========  ==========  ========
-clk         916              6.0 ps      7.5 ps      10.0 ps     35.45 ps
-ring_clk    30               4.1 ps      2.7 ps      1.9 ps      500 ps
+clk         916              13.1 ps     11.8 ps     12.5 ps     35.45 ps
+ring_clk    30               7.1 ps      5.6 ps      4.6 ps      500 ps
 ==========  ===============  ==========  ==========  ==========  ========
 
-Sign-off's own timing places the mean of ``clk`` at 317.6 ps at the slow
-corner and 192.8 ps at the fast corner, 2.8 to 3.8 ps later than the
-constraint files of section 1.1 state. The difference is small against the
-window above, and the constraint files remain the reference for the top.
+Sign-off's own timing places the mean of ``clk`` at 319.2 ps at the slow
+corner and 189.2 ps at the fast corner in run 16, 3.1 to 4.2 ps later than
+the constraint files of section 1.1 state. The difference is small against
+the window above, and the constraint files remain the reference for the top.
 
 
 3 Resets
@@ -184,7 +207,7 @@ list before ``in_ready`` rises. The first ready cycle of each port is given
 in the following table, counted from the first rising edge of the port's
 clock at which its reset is seen high, as in *Organetto-TQ interface*,
 section 7.4. The top-level bench measures the 2,118 cycles of ``in_ready`` in
-run 12.
+run 16.
 
 =================  ==============  ===================  ==========
 Ready              Reset           Cycles               Time
@@ -226,7 +249,7 @@ Every signal pin lies on the north or the west edge, and the south and east
 edges have none. The groups are placed as given in the following table, from
 west to east on the north edge and from south to north on the west edge.
 Positions are pin centres, read from the abstract and the final layout of
-run 12, which agree on every pin.
+run 16, which agree on every pin.
 
 ===============  =====  =====  ====  ======================  ===========
 Group            Edge   Layer  Pins  Span (um)               Pitch (um)
@@ -285,7 +308,7 @@ Group           Pins in order
 Every fourth M6 and M7 track over the whole die is left free for the encoder
 top's frame-store buses, which may cross the block anywhere. The tracks are
 counted from the kit's track origin, as given in the following table for
-run 12. Positions are centre lines, measured from the die origin.
+run 16. Positions are centre lines, measured from the die origin.
 
 =====  ===========  ============  ============  ======  ========================
 Layer  Direction    Offset (um)   Period (um)   Tracks  Centre lines (um)
@@ -326,8 +349,9 @@ the minimum spacing on each side. The bands between the stripes carry the
 design rule width of a minimum wire, so the top's router spaces a wire on the
 track from them by the minimum spacing. A pin's cut-out keeps the wide
 spacing of its layer from the obstruction, so the top may reach the pin from
-its edge. Six wires of the block on M5 enter the cut-outs of other north pins
-in run 12. The abstract shows them as obstruction, and none covers a pin.
+its edge. A few wires of the block on M5 enter the cut-outs of other north
+pins, as counted in section 10.2. The abstract shows them as obstruction, and
+none covers a pin.
 
 
 6 Supply
@@ -358,19 +382,22 @@ given in *Organetto-TQ specification*, section 7.
 The chip's limit is 2% of the supply on each rail, 14 mV at the typical
 corner's 0.7 V, shared by the block and the top's grid, because their drops
 add. The block's own drop from its M9 pins, with ideal supplies at the pins,
-is given in the following table for run 12. It rests on the SRAMs'
-typical-only power views with the specification's added SRAM loads and is an
-estimate.
+is given in the following table for release 1.1 from run 16 and for release
+1.0 from run 12. It rests on the SRAMs' typical-only power views with the
+specification's added SRAM loads and is an estimate.
 
-=====  ======================  ===========================
-Rail   Block's drop            Left to the top
-=====  ======================  ===========================
-VDD    8.3 mV (1.19%)          5.7 mV (0.81%)
-VSS    10.5 mV (1.50%)         3.5 mV (0.50%)
-=====  ======================  ===========================
+=====  ===================  ===================  ===================
+Rail   Block's drop,        Block's drop,        Left to the top,
+       release 1.1, run 16  release 1.0, run 12  release 1.1
+=====  ===================  ===================  ===================
+VDD    7.3 mV (1.04%)       8.3 mV (1.19%)       6.7 mV (0.96%)
+VSS    8.9 mV (1.27%)       10.5 mV (1.50%)      5.1 mV (0.73%)
+=====  ===================  ===================  ===================
 
 The top's grid, from its supply pads to the block's M9 pins, must therefore
-drop no more than 3.5 mV on VSS and 5.7 mV on VDD at the block's workload.
+drop no more than 5.1 mV on VSS and 6.7 mV on VDD at the block's workload.
+The block draws less in release 1.1, so a top grid that met the shares of
+release 1.0 meets these too.
 
 
 7 Power
@@ -378,24 +405,31 @@ drop no more than 3.5 mV on VSS and 5.7 mV on VDD at the block's workload.
 
 The power of the block at the top-level bench's workload (sustained random
 blocks with every ready high), at the typical corner, is given in the
-following table for run 12. The SRAMs draw their Liberty power plus the
-specification's loads of 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per
-64x64, so the figures are estimates. Activity comes from a simulation without
-cell delays, which leaves out glitch power.
+following table for release 1.1 from run 16 and for release 1.0 from run 12.
+The SRAMs draw their Liberty power plus the specification's loads of 4 mW
+per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, so the figures are
+estimates. Activity comes from a simulation without cell delays, which
+leaves out glitch power.
 
-=======================  ==========
-Part                     Power (mW)
-=======================  ==========
-SRAMs                    140.1
-clock network            15.5
-registers                41.5
-other logic              23.1
-total                    220.2
-=======================  ==========
+=======================  ===================  ===================  ==========
+Part                     Release 1.1, run 16  Release 1.0, run 12  Change
+                         (mW)                 (mW)                 (mW)
+=======================  ===================  ===================  ==========
+SRAMs                    105.48               140.07               -34.59
+clock network            14.56                15.49                -0.93
+registers                41.53                41.53                0.00
+other logic              23.29                23.15                +0.14
+total                    184.85               220.24               -35.39
+=======================  ===================  ===================  ==========
 
-Leakage accounts for 2.5 mW of the total. The layout uses no SLVT cell, against
-a limit of 25%. Of its 160,901 logic cells in run 12 (taps, fill and decap
-aside), 98,130 are RVT and 62,771 LVT.
+The saving lies in the SRAM clock pins. The SRAM views charge the same
+energy on every edge of a clock pin, whether or not the port is enabled, and
+a gated pin now toggles only on the cycles in which its port is enabled. The
+clock network draws less because the buffers of the gated pins switch only
+with their pins. Leakage accounts for 2.54 mW of the total in both runs.
+
+The layout uses no SLVT cell, against a limit of 25%. Of its 160,795 logic
+cells in run 16 (taps, fill and decap aside), 97,235 are RVT and 63,560 LVT.
 
 
 8 Scan
@@ -404,7 +438,7 @@ aside), 98,130 are RVT and 62,771 LVT.
 Every register but the four of the two reset synchronizers is a mux-scan flop
 in one of 8 chains, which the flow swaps in after the floorplan and stitches
 by location after global placement. The SRAMs are not scanned. The chains of
-run 12 are given in the following table. Chain i runs from ``scan_in[i]`` to
+run 16 are given in the following table. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  ============  ==========
@@ -432,7 +466,7 @@ clock gates                  open, ``scan_en`` drives each test enable
 ===========================  ====================================================
 
 The project's shift check shifts 256 bits through every chain of the final
-netlist, and each came out after the chain's length in run 12. In functional
+netlist, and each came out after the chain's length in run 16. In functional
 mode ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed at 354 ps on ``clk``
 and ``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no
 port is left unconstrained. The chains exist only in the netlist. In the
@@ -468,7 +502,7 @@ organetto_tq_shift_fast.sdc      shift constraints, resolved          fast      
 ===============================  ===================================  =========  =========
 
 The committed copies are in views/. The sign-off command holds them equal to
-the ones built from the layout, and found them equal in run 12.
+the ones built from the layout, and found them equal in run 16.
 ``make views_update`` copies the built ones there.
 
 The kit's extraction rules hold a single RC model, so the maximum and minimum
@@ -481,3 +515,72 @@ one corner, with every port budget set against the reference pin of
 section 1.1 and the mean arrival in its header, so that it needs no other
 file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
 have no layout.
+
+
+10 Release 1.1 against release 1.0
+==================================
+
+10.1 Changes for the top
+------------------------
+
+Release 1.1 is a drop-in replacement for release 1.0. The function, ports,
+rates, latency, modes, technology rules and targets are those of release
+1.0, and the top-level testbench of release 1.0 passes unchanged in run 16.
+The die, the core, every pin position, the reserved tracks and the supply
+pins are as in release 1.0, so the top's floorplan, its routes to the pins
+and its M9 straps need no change.
+
+Release 1.1 lowers the block's power by gating the clocks of 19 SRAM ports.
+In each lane the prediction-hold write and read, the forward-transpose write
+and the inverse-transpose read get a clock gate of their own, and so does
+the clock pin of each of the three line SRAMs. Each gate is enabled by its
+port's own write, read or chip enable, and ``scan_en`` holds it open in
+shift mode. A gated pin therefore rises only at the edges at which its port
+acts, and the SRAMs give the same data in the same cycles as in release 1.0.
+Every SRAM clock pin now has a buffer of its own, and each gate drives its
+pin's buffer from one tree level higher. The gated pins, their enables and
+the clock tree are given in *Organetto-TQ specification*, sections 4.4 and
+6.8.
+
+The top sees the change in the following figures:
+
+- the power at the workload and its parts (section 7)
+- the block's static drop and the share of the limit left to the top
+  (section 6.2)
+- the insertion delay and the spread of ``clk`` (section 2.2)
+- the mean clock arrival and the reference pin of each constraint file
+  (section 1.1)
+- the timing models and the abstract (section 10.2)
+
+10.2 Views
+----------
+
+The hand-off views of release 1.1 replace those of release 1.0, with the
+files, corners and contents of section 9.
+
+The timing models have the same pins and the same 1,176 timing arcs as those
+of release 1.0, and new values, because the layout was rebuilt with the
+gates and their buffers. Besides the insertion delays of section 2.2, the
+slow-corner models of run 16 differ from those of run 12, at the first entry
+of each table (the smallest transition and load), by -63 to +46 ps in the
+clock-to-output delays and by -125 to +69 ps in the setup and hold
+constraints. The top must therefore time its links again with the timing
+models and constraint files of release 1.1.
+
+The abstract of release 1.1 differs from that of release 1.0 only in the M5
+obstruction. The size, the 593 pins (591 signal pins, VDD and VSS), the
+obstructions of every other layer and the open tracks on M6 and M7 are the
+same, shape for shape. On M5 the obstruction below the north pin row and the
+551 bands between the pin cut-outs are also unchanged. The rest of the M5
+obstruction is the router's wires of other nets inside the cut-outs, which
+moved with the new layout and cover no pin. The M5 obstruction of the two
+releases is compared in the following table.
+
+==========================================  ===================  ===================
+M5 obstruction                              Release 1.1, run 16  Release 1.0, run 12
+==========================================  ===================  ===================
+area below the pin row, and bands           552                  552
+wires inside the pin cut-outs               8                    6
+shapes of those wires                       22                   15
+shapes in all                               574                  567
+==========================================  ===================  ===================
