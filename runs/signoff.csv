@@ -4,18 +4,18 @@ organetto_tq,bench_cycles,7898
 organetto_tq,bench_latency_cycles,97
 organetto_tq,bench_reset_to_ready_cycles,2118
 organetto_tq,bench_samples_per_cycle,8
-organetto_tq,cell_area_um2,25784.2
+organetto_tq,cell_area_um2,25700.7
 organetto_tq,core_area_um2,49386
 organetto_tq,core_aspect,0.5
 organetto_tq,die_area_um2,51441.2
 organetto_tq,excepted_endpoints,2076
 organetto_tq,exceptions,15
-organetto_tq,hold_slack_ns,0.00741
+organetto_tq,hold_slack_ns,0.008939
 organetto_tq,max_delays_ns,10.709
 organetto_tq,period_ns,0.709
-organetto_tq,power_mw,220.239
-organetto_tq,setup_slack_ns,0.015119
-organetto_tq,synth_cells,143657
+organetto_tq,power_mw,184.855
+organetto_tq,setup_slack_ns,0.012939
+organetto_tq,synth_cells,143013
 organetto_tq,throughput_gsample_per_s,11.2835
-organetto_tq,timed_endpoints,143912
-organetto_tq,wire_length_um,939018
+organetto_tq,timed_endpoints,143950
+organetto_tq,wire_length_um,928619
