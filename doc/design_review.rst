@@ -286,8 +286,8 @@ are fixed in the plan.
      - Register polarity and the cell aim are dropped. Release 1.1 keeps the
        netlist size, die and pins of release 1.0.
      - fixed
-     - The synthesis of release 1.1 in run 15, 143,032 cells against the
-       143,657 of run 12.
+     - The sign-off command's count of the synthesized netlist, 143,013
+       cells in run 16 against 143,657 in run 12.
    * - 20
      - Power aim at the ceiling of the saving. A lane's forward-transpose read
        and inverse-transpose write are enabled on 32 of the 32 cycles of a

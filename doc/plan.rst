@@ -182,7 +182,7 @@ gated SRAM clock pins    none                    19 (section 4.4)
 clock gates              44, 11 per lane         63, 15 per lane and 3 at the top
 SRAM clock buffers       19, one per SRAM        31, one per SRAM clock pin
                                                  (section 6.8)
-synthesized cells        143,657 (run 12)        143,032 (run 15)
+synthesized cells        143,657 (run 12)        143,013 (run 16)
 project checks                                   SRAM gate check added
                                                  (section 10.2)
 =======================  ======================  ===================================

@@ -16,7 +16,7 @@ aim.
 Flow
 ----
 
-Synthesis gave 143,032 cells with 34,904 registers (run 12: 143,657), of
+Synthesis gave 143,032 cells with 34,904 registers (run 07, 1.0: 143,676), of
 which 63 are clock gates (44 in 1.0). The clock-tree stage took the 31 SRAM
 clock pins off the tree, 19 of them with their port gates, and after the
 tree gave every pin its own BUFx16f buffer. Each port gate drives its pin's
@@ -116,10 +116,11 @@ clk spread, no derates (ps)      34.9        49.9
 power at the workload (mW)       220.2       184.9
 SRAM power (mW)                  140.1       105.5
 clock network (mW)               15.5        14.6
-synthesized cells                143,657     143,032
+synthesized cells                143,676     143,032
 ===============================  ==========  ==========
 
-The saving is 35.4 mW. The SRAMs account for 34.6 mW of it, as run 14
+The cell counts are those of the synthesis reports, of run 07 for 1.0 (the
+frozen RTL) and of this run. The saving is 35.4 mW. The SRAMs account for 34.6 mW of it, as run 14
 expected, and the clock network for 0.9 mW, of which 0.16 mW is the SRAM
 clock buffers, whose outputs now switch only with their pins. The registers
 are unchanged and the other logic draws 0.14 mW more.
