@@ -29,6 +29,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 14   power baseline of 1.0       analysis      n/a      n/a      n/a     n/a       n/a    n/a               n/a
 15   first 1.1 layout, gates     sign-off      +12.9    0        +8.9    0         0      143,032 synth     25,701
 16   whole sign-off of 1.1       sign-off      +12.9    0        +8.9    0         0      143,013 synth     25,701
+17   release run on run 16       sign-off      +12.9    0        +8.9    0         0      143,013 synth     25,701
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -36,5 +37,5 @@ includes port buffers and a clock-tree allowance, so it reads worse than
 the placed figure. From run 05 on, hold is the worse of the slow and fast
 corners with the clock tree built, and DRC is the router's count. The area
 of runs 05 to 07, 09 and 11 is the flow's design area after repair (cells, taps
-and buffers, without fill); those of runs 08, 12, 13, 15 and 16 are sign-off's cell area,
+and buffers, without fill); those of runs 08, 12, 13 and 15 to 17 are sign-off's cell area,
 which leaves out taps.

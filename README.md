@@ -21,12 +21,16 @@ in [doc/interface.rst](doc/interface.rst), and the notes for the encoder top in
 
 ## Status
 
-Release 1.1 is signed off. Run 16, a whole `make signoff RECORD=1` from a
-fresh clone of commit b4457db, gave SIGNOFF PASS with every project check
-passing, and wrote [runs/signoff.csv](runs/signoff.csv).
-Run 17, the release run with `RELEASE=1` on the same layout, is under way.
-Release 1.0 (runs 12 and 13) stays buildable from its commit, as described
-below. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Release 1.1 is signed off and draws 184.9 mW at the workload, against 220.2 mW
+for release 1.0 and the 190 mW aim. Run 16, a whole `make signoff RECORD=1`
+from a fresh clone of commit b4457db, gave SIGNOFF PASS with every project
+check passing, and wrote [runs/signoff.csv](runs/signoff.csv). Run 17, the
+release run with `RELEASE=1` on the same layout at commit 3e6e894, passed the
+release bars with every project check passing: `SIGNOFF PASS organetto_tq: 30
+passed; not applicable: frozen, antenna, levels, faults`, every figure within
+tolerance of its record. Release 1.0 (runs 12 and 13) stays buildable from its
+commit, as described below. The runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -146,7 +150,8 @@ flow at full size through the ECO stage and the GDS (failing on negative
 slack or a router violation), runs every project check (skew, SLVT share, the
 technology rules, scan shift, four-state reset, equivalence, lane clocks,
 SRAM gates, floorplan targets) with its self-test, and the sign-off command's early
-checks on the placed layout. It takes about 13 minutes.
+checks on the placed layout. From a fresh clone of commit 028c9d9, `bash .ci/run`
+with an empty HOME passed its 8 steps in 17 minutes, beside a sign-off run.
 
 `make signoff` rebuilds every stage from a clean build folder to the GDS and
 the views, runs the whole sign-off command and every project check (75 minutes with
