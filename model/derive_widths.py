@@ -158,6 +158,11 @@ def forward_reached(symbolic):
 # ----------------------------------------------------------------------------
 
 
+# The offset register R takes 0 (the standard offset) and 1 to 31. The level
+# grows with the offset, and 31 gives the largest one.
+ROUNDINGS = (0, 31)
+
+
 def class_bounds(coefficient_bound):
     bounds = [0] * 6
     for v in range(8):
@@ -171,9 +176,17 @@ def product_bound(coefficient, cls):
     """Largest |c| * MF + f over QP and weight."""
     best = 0
     for qp in range(64):
-        best = max(best, coefficient * model.quant_multiplier(qp % 6, cls, 1)
-                   + model.rounding_offset(qp))
+        for rounding in ROUNDINGS:
+            best = max(best, coefficient * model.quant_multiplier(qp % 6, cls, 1)
+                       + model.rounding_offset(qp, rounding))
     return best
+
+
+def slice0_bound(coefficient):
+    """Largest stage-1 slice-0 sum: |c| times MF[6:0], the sign correction
+    and the offset row."""
+    return coefficient * 127 + 127 + max(model.rounding_offset(qp, rounding)
+                                         for qp in range(64) for rounding in ROUNDINGS)
 
 
 def dequantized_bound(coefficient, cls):
@@ -184,8 +197,11 @@ def dequantized_bound(coefficient, cls):
     low = 0
     for qp in range(64):
         for weight in range(1, 256):
-            high = max(high, model.quantize_dequantize_one(coefficient, qp, weight, cls)[1])
-            low = min(low, model.quantize_dequantize_one(-coefficient, qp, weight, cls)[1])
+            for rounding in ROUNDINGS:
+                high = max(high, model.quantize_dequantize_one(coefficient, qp, weight, cls,
+                                                               rounding)[1])
+                low = min(low, model.quantize_dequantize_one(-coefficient, qp, weight, cls,
+                                                             rounding)[1])
     return low, high
 
 
@@ -200,13 +216,14 @@ def check_level_rule(bounds_by_class):
         for qp in range(64):
             for weight in range(1, 256):
                 for coefficient in (bounds_by_class[cls], -bounds_by_class[cls]):
-                    level = model.quantize_one(coefficient, qp, weight, cls)
-                    before = model.dequantize_one(level, qp, weight, cls)
-                    model.quantize_dequantize_one(coefficient, qp, weight, cls)
-                    checked += 1
-                    if not model.fits_coefficient(before):
-                        reduced += 1
-                        largest_before = max(largest_before, abs(before))
+                    for rounding in ROUNDINGS:
+                        level = model.quantize_one(coefficient, qp, weight, cls, rounding)
+                        before = model.dequantize_one(level, qp, weight, cls)
+                        model.quantize_dequantize_one(coefficient, qp, weight, cls, rounding)
+                        checked += 1
+                        if not model.fits_coefficient(before):
+                            reduced += 1
+                            largest_before = max(largest_before, abs(before))
     return checked, reduced, largest_before
 
 
@@ -224,8 +241,9 @@ def check_level_rule_every_coefficient(bounds_by_class):
             shift = qp // 6
             multipliers = (model.QUANT_SCALE[m][cls] * 16 + (weights >> 1)) // weights
             scales = weights * model.NORM_ADJUST[m][cls]
-            magnitudes = (coefficients * multipliers + model.rounding_offset(qp)) >> (16 + shift)
-            for direction in (1, -1):
+            for rounding, direction in ((r, d) for r in ROUNDINGS for d in (1, -1)):
+                magnitudes = ((coefficients * multipliers + model.rounding_offset(qp, rounding))
+                              >> (16 + shift))
                 if direction > 0:
                     levels = numpy.minimum(magnitudes, model.LEVEL_MAX)
                 else:
@@ -657,10 +675,15 @@ def main():
                                                   product.bit_length(), low, high,
                                                   signed_bits(low, high)))
 
+    largest_coefficient = max(by_class)
+    slice0 = slice0_bound(largest_coefficient)
+    print("stage-1 slice-0 sum at |c| %d, MF[6:0] 127 and R 31: %d, %d bits"
+          % (largest_coefficient, slice0, slice0.bit_length()))
+
     start = time.time()
     checked, reduced, largest = check_level_rule(by_class)
     print_rule("18-bit level rule")
-    print("checked %d cases of (qp, weight, class, sign) at the largest level, "
+    print("checked %d cases of (qp, weight, class, sign, R of 0 and 31) at the largest level, "
           "%d needed the step, largest d before it %d, one step sufficed in every case "
           "(%.1f s)" % (checked, reduced, largest, time.time() - start))
     if arguments.every_coefficient:

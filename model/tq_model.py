@@ -189,14 +189,19 @@ def quant_multiplier(m, cls, weight):
     return (QUANT_SCALE[m][cls] * 16 + (weight >> 1)) // weight
 
 
-def rounding_offset(qp):
-    return (1 << (16 + qp // 6)) // 3
+def rounding_offset(qp, rounding=0):
+    """Offset f of the quantizer: the standard intra offset for R = 0, else
+    R / 32 of a quantization step."""
+    qbits = 16 + qp // 6
+    if rounding:
+        return rounding << (qbits - 5)
+    return (1 << qbits) // 3
 
 
-def quantize_one(coefficient, qp, weight, cls):
+def quantize_one(coefficient, qp, weight, cls, rounding=0):
     qbits = 16 + qp // 6
     multiplier = quant_multiplier(qp % 6, cls, weight)
-    magnitude = (abs(coefficient) * multiplier + rounding_offset(qp)) >> qbits
+    magnitude = (abs(coefficient) * multiplier + rounding_offset(qp, rounding)) >> qbits
     return clip(sign(coefficient) * magnitude, LEVEL_MIN, LEVEL_MAX)
 
 
@@ -216,9 +221,9 @@ def fits_coefficient(value):
     return COEF_MIN <= value <= COEF_MAX
 
 
-def quantize_dequantize_one(coefficient, qp, weight, cls):
+def quantize_dequantize_one(coefficient, qp, weight, cls, rounding=0):
     """Level and dequantized value of one position, with the 18-bit rule."""
-    level = quantize_one(coefficient, qp, weight, cls)
+    level = quantize_one(coefficient, qp, weight, cls, rounding)
     dequantized = dequantize_one(level, qp, weight, cls)
     if fits_coefficient(dequantized):
         return level, dequantized
@@ -232,14 +237,14 @@ def quantize_dequantize_one(coefficient, qp, weight, cls):
     return level, dequantized
 
 
-def quantize_block(coefficients, qp, weights):
+def quantize_block(coefficients, qp, weights, rounding=0):
     """Levels and dequantized values of a block (both [v][u])."""
     levels = [[0] * 8 for _ in range(8)]
     dequantized = [[0] * 8 for _ in range(8)]
     for v in range(8):
         for u in range(8):
             level, value = quantize_dequantize_one(
-                coefficients[v][u], qp, weights[v][u], position_class(v, u))
+                coefficients[v][u], qp, weights[v][u], position_class(v, u), rounding)
             levels[v][u] = level
             dequantized[v][u] = value
     return levels, dequantized
@@ -424,13 +429,13 @@ def reconstruct(prediction, residual):
 # ----------------------------------------------------------------------------
 
 
-def process_block(source, prediction, qp, weights, range_rule=True):
+def process_block(source, prediction, qp, weights, range_rule=True, rounding=0):
     """Everything a lane computes for one block, as a dict of 8x8 arrays.
     With range_rule False the inverse range rule is left out and the block
     is inverted as the wrapped 18-bit datapath gives it."""
     residual = residual_block(source, prediction)
     rows, coefficients = forward_2d(residual)
-    levels, dequantized = quantize_block(coefficients, qp, weights)
+    levels, dequantized = quantize_block(coefficients, qp, weights, rounding)
     transformed, overflow = inverse_checked(dequantized)
     fallback = range_rule and overflow
 
