@@ -191,6 +191,7 @@ signoff_run:
 clean:
 	rm -rf $(BUILD)
 
+include flow/rounding.mk
 -include scripts/checks.mk
 include flow/views.mk
 include scripts/paths.mk

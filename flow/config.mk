@@ -143,6 +143,29 @@ FILL_CELLS        = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_
                       FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ----------------------------------------------------------------------------
+
+# New flops that one leaf net of the clock tree may take
+ECO_LEAF_SINKS    = 4
+# Target density of the placer among the fixed cells of the start
+ECO_PLACE_DENSITY = 0.85
+# Flops whose new fan-in takes the nearest free sites, in this order
+ECO_PLACE_GROUPS  = *u_quantizer.product_slice0* *u_quantizer.offset* *u_quantizer.sum_value*
+# Registers whose fan-in the patch changes, beside the new ones
+ECO_CHANGED_REGISTERS = *u_quantizer.product_slice0* *u_quantizer.sum_value* *u_list_registers.error* *u_ring_stage.tx_bytes*
+# Registers whose fan-in cones are taken out whole and copied anew
+ECO_REBUILT_CONES = *u_quantizer.product_slice0*
+# Threshold flavours of the ECO's layout stages
+ROUNDING_VT_FLAVORS = R L SL
+# Margins of the repair after the ECO
+ROUNDING_SETUP_MARGIN = 2
+ROUNDING_HOLD_MARGIN  = 0
+# Flavour swaps of the cells of late paths: rounds, and paths read a round
+ROUNDING_SWAP_ROUNDS  = 6
+ROUNDING_SWAP_PATHS   = 2000
+
+# ----------------------------------------------------------------------------
 # Final outputs
 # ----------------------------------------------------------------------------
 

@@ -26,6 +26,9 @@ MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 CELL_MODELS     = $(CHECK_DIR)/models/cells.v
 MACRO_MODELS    = $(wildcard tb/macros/*.sv)
+# Testbench and lane source of the checks, which the ECO's checks replace
+BENCH_DIR       = tb
+LANE_RTL        = rtl/tq_lane.sv
 
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
 
@@ -152,20 +155,20 @@ check_clock_slew check_clock_slew_selftest: check_clock_slew%:
 # waking each other, so Verilator builds it, as the sign-off command does.
 LANE_CLOCK_DIR   = $(CHECK_DIR)/lane_clock
 LANE_CLOCK_TESTS = workload commit
-LANE_CLOCK_TB    = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/tq_ref_pkg.sv tb/tq_lane_clock_monitor.sv \
-                   tb/organetto_tq_tb.sv
+LANE_CLOCK_TB    = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(BENCH_DIR)/tq_ref_pkg.sv tb/tq_lane_clock_monitor.sv \
+                   $(BENCH_DIR)/organetto_tq_tb.sv
 LANE_CLOCK_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -DLANE_CLOCK_CHECK --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
 LANE_CLOCK_TIED  = s/^  assign gate_enable = !rst_n/  assign gate_enable = 1 || !rst_n/
 
 check_lane_clock check_lane_clock_selftest: check_lane_clock%:
 	rm -rf $(LANE_CLOCK_DIR)$* && mkdir -p $(LANE_CLOCK_DIR)$*
-	lane=rtl/tq_lane.sv; \
+	lane=$(LANE_RTL); \
 	  if [ -n "$*" ]; then \
-	    lane=$(LANE_CLOCK_DIR)$*/tq_lane.sv; sed '$(LANE_CLOCK_TIED)' rtl/tq_lane.sv > $$lane; \
-	    cmp -s rtl/tq_lane.sv $$lane && { echo "check_lane_clock: self-test FAIL, no enable to tie"; exit 1; }; \
+	    lane=$(LANE_CLOCK_DIR)$*/tq_lane.sv; sed '$(LANE_CLOCK_TIED)' $(LANE_RTL) > $$lane; \
+	    cmp -s $(LANE_RTL) $$lane && { echo "check_lane_clock: self-test FAIL, no enable to tie"; exit 1; }; \
 	  fi; \
-	  $(LANE_CLOCK_BUILD) --Mdir $(LANE_CLOCK_DIR)$*/obj $(filter-out rtl/tq_lane.sv,$(RTL_FILES)) $$lane \
+	  $(LANE_CLOCK_BUILD) --Mdir $(LANE_CLOCK_DIR)$*/obj $(filter-out $(LANE_RTL),$(RTL_FILES)) $$lane \
 	    $(LANE_CLOCK_TB) > $(LANE_CLOCK_DIR)$*/build.log 2>&1 || { tail -20 $(LANE_CLOCK_DIR)$*/build.log; exit 1; }; \
 	  status=0; \
 	  for test in $(LANE_CLOCK_TESTS); do \
@@ -189,8 +192,8 @@ SRAM_GATE_DIR    = $(CHECK_DIR)/sram_gate
 SRAM_GATE_TESTS  = workload commit
 SRAM_GATED_PINS  = 19
 SRAM_FREE_PINS   = 12
-SRAM_GATE_TB     = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/tq_ref_pkg.sv scripts/sram_gate_monitor.sv \
-                   tb/organetto_tq_tb.sv
+SRAM_GATE_TB     = tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(BENCH_DIR)/tq_ref_pkg.sv scripts/sram_gate_monitor.sv \
+                   $(BENCH_DIR)/organetto_tq_tb.sv
 SRAM_GATE_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
 SRAM_GATE_ARGS   = +seed=1 +sram_gated_pins=$(SRAM_GATED_PINS) +sram_free_pins=$(SRAM_FREE_PINS)
