@@ -8,9 +8,10 @@ Organetto-TQ design review
 
 The plan was reviewed against the requirements before design work,
 reviewed again after the scaling-list crossing and the ring were specified,
-and reviewed a third time for the power recovery of release 1.1. Each
-finding below was shown with a failing case, and the plan was changed or the
-reason for no change recorded. Bench runs are runs of the top-level
+reviewed a third time for the power recovery of release 1.1, and a fourth
+time for the rounding offset of release 1.2. Each finding below was shown
+with a failing case, and the plan was changed or the reason for no change
+recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
 section 10.1). Model tests are tests of model/test_model.py. Runs are those
 in runs/. Run 03 is a synthesis of the reworked lane buffers, run 04 its
@@ -316,3 +317,77 @@ are fixed in the plan.
      - The SRAM gate check (``make check_sram_gates``) and its self-test,
        which forces lane 1's prediction-hold write gate closed. The setup
        slack of the 1.1 layout in runs 15 and 16.
+
+4 Review of release 1.2
+=======================
+
+The plan of release 1.2, which makes the quantizer's rounding offset
+programmable and is made as a functional ECO on the release 1.1 database
+(*Organetto-TQ specification*, sections 1.6 and 6.10), was read against the
+requirements and the released design by a reviewer who had no part in it.
+The four findings are listed in the following table. All of them are fixed
+in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 6 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 22
+     - Slice-0 sum overflow. With a flat list at QP 60 to 63, R = 31 and a DC
+       magnitude of 65,472, abs(c) times MF[6:0] and the offset row pass 2^26.
+       The model gives level 13, and a 26-bit slice-0 sum wraps and gives 12.
+     - high
+     - The stage-1 slice-0 sum is 27 bits wide, and the width derivation
+       bounds it with the offset row (*Organetto-TQ specification*, sections
+       2.8 and 3.7).
+     - fixed
+     - The largest-sum case of the patched testbench (QP 60 to 63, R = 31,
+       both signs), and model/derive_widths.py.
+   * - 23
+     - Offset select on the worst path. Taking R from the multiplier-table
+       word puts the zero test, the placement of R by s and the select
+       against the constant behind the table read register, which starts
+       the worst setup path into the slice-0 sum, and the copied cone loses
+       the short wires of release 1.1.
+     - medium to high
+     - R travels with the table writes into a lane register, which changes
+       only between blocks. The offset is registered one cycle ahead from the
+       block shift of the next tag, so the offset row starts at flops and
+       never at the table read register.
+     - fixed
+     - Setup of the ECO layout at the slow corner, with the worst path
+       through the slice-0 sum in the run record.
+
+       .. figure to come: worst setup slack of the ECO layout and slack of the worst path through the slice-0 sum
+   * - 24
+     - ECO cell estimate and goal too low. Copying the fan-in cone of a
+       changed register copies the whole multiply behind each slice-0 sum
+       and the ring's read mux behind the answer byte, so the ECO adds and
+       removes several times the growth of the netlist, and a goal set from
+       that growth would fail on a correct ECO.
+     - medium
+     - The goal is at most 8,000 cells added. A gate built exactly as a
+       release 1.1 gate from matching inputs is not copied, which keeps the
+       copied cones small.
+     - fixed
+     - The sign-off figures ``cells_added`` and ``cells_removed``, and the
+       ECO stage's report of copied, removed and placed cells.
+
+       .. figure to come: cells_added, cells_removed, and the copied, removed and placed cells of the ECO stage
+   * - 25
+     - Nearest-chain stitching. The scan flops invert, so 5 new flops in the
+       ring chain would make it shift inverted, and a clk flop next to the
+       ring shadow could join the ring chain.
+     - low
+     - New flops join chains of their own clock in pairs. The ring domain
+       has 5 new flops, so one scan-path inverter follows the last of them.
+     - fixed
+     - The scan shift check through every chain of the ECO layout.
+
+       .. figure to come: chain lengths of the ECO layout

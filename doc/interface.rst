@@ -265,6 +265,7 @@ Address        Name         Reset   Access
 0x00 to 0x3F   list n       16      read and write, entry n of the list
 0x40           commit       0       write of any data starts a commit, reads 0
 0x41           status       0       read, and write of bit 1 = 1 clears error
+0x42           rounding     0       read and write, R in bits 4:0 (section 5.4)
 other          none         0       reads 0, writes acknowledged and ignored
 =============  ===========  ======  ==============================================
 
@@ -275,8 +276,8 @@ Bit    Name           Meaning
 =====  =============  ============================================================
 0      pending        a commit has been accepted and its acknowledge has not yet
                       been seen
-1      error          sticky, a list or commit write was refused, or a clk reset
-                      cancelled a pending commit
+1      error          sticky, a list, rounding or commit write was refused, or a
+                      clk reset cancelled a pending commit
 2      tables_ready   the clk domain is out of reset and its tables are filled
                       (synchronized copy)
 7:3    none           read as 0
@@ -286,8 +287,8 @@ Pending is the commit request itself. It is set when a commit is accepted, and
 cleared when the acknowledge is seen or when tables_ready falls while pending
 is set. If a set and a clear of error meet in one cycle, the set wins.
 
-A list or commit write is refused (operation 6) and sets error in any of
-these cases:
+A list, rounding or commit write is refused (operation 6) and sets error in
+any of these cases:
 
 - pending is 1,
 - the synchronized acknowledge is still high, which lasts at most 3
@@ -297,9 +298,10 @@ these cases:
   (section 7.1),
 - a list write has data 0.
 
-A refused write changes no list entry and starts no commit. A read of list n
-returns the shadow, which is the list that the next commit applies, not the
-list in the lane tables.
+A rounding write with data 0 is legal. A refused write changes no list entry
+or shadow offset and starts no commit. A read of list n returns the shadow,
+which is the list that the next commit applies, not the list in the lane
+tables. A read of ``rounding`` returns the shadow offset in the same way.
 
 5.3 List order
 --------------
@@ -324,18 +326,44 @@ n    +0   +1   +2   +3   +4   +5   +6   +7
 56   53   60   61   54   47   55   62   63
 ===  ===  ===  ===  ===  ===  ===  ===  ===
 
+5.4 Rounding offset
+-------------------
+
+Register ``rounding`` holds the rounding value R in bits 4:0. Bits 7:5 are
+ignored on a write and read as 0. R sets the quantizer's rounding offset
+(*Organetto-TQ specification*, section 2.4), as given in the following table.
+
+=======  ================================================================
+R        Offset
+=======  ================================================================
+0        the standard intra offset of releases 1.0 and 1.1
+1 to 31  R/32 of a quantization step, so 16 rounds to nearest
+=======  ================================================================
+
+``rounding`` behaves as a list entry. A write goes to the shadow offset in
+the ring domain and is refused in the cases of section 5.2. A commit hands
+the shadow offset to the clk domain with the list, in the same crossing
+(section 6). Every block uses the offset that
+was committed with its own list. After a clk reset the lane tables are built
+with R = 0, whatever the shadow offset holds, and the shadow offset keeps its
+value, so a later commit applies it.
+
+With R = 0 the block is bit for bit release 1.1. Release 1.1 behaves as R = 0
+throughout, and treats 0x42 as an unused address.
+
 
 6 Commit
 ========
 
 A write to the commit register that is not refused sets pending and hands the
-whole shadow list to the clk domain in one crossing. The clk domain copies the
-list, holds ``in_`` at a block boundary, waits until every block already
-accepted has read its table words, builds the 192 table words from the copy,
-and lets input resume. Pending clears once the acknowledge has been seen. The
-top-level bench measures about 1,770 ns from the commit write to the end of the
-crossing, of which ``in_`` is stopped for the drain and 2,114 ``clk`` cycles of
-table building.
+whole shadow list and the shadow offset to the clk domain in one crossing.
+The clk domain copies both, holds ``in_`` at a block boundary, waits until
+every block already accepted has read its table words, builds the 192 table
+words from the copy, hands the offset to the lanes with them, and lets input
+resume. Pending clears once the acknowledge has been seen. The top-level
+bench measures about 1,770 ns from the commit write to the end of the
+crossing, of which ``in_`` is stopped for the drain and 2,114 ``clk`` cycles
+of table building.
 
 The hold is taken inside the block, at the end of the block that the
 dispatcher is passing to a lane. The two input slices can then already hold
@@ -344,9 +372,10 @@ after at most two rows of the next block have been accepted, and the rest of
 that block is accepted once the tables are built. That block uses the new
 list.
 
-Every block uses exactly one list. The blocks before the hold use the old
-list and every block from the one held at the port the new one, so the
-blocks using the old list come first in issue order. The hold delays no block
+Every block uses exactly one list and the offset committed with it. The
+blocks before the hold use the old list and offset, and every block from the
+one held at the port the new ones, so the blocks using the old list come
+first in issue order. The hold delays no block
 in flight. It stops ``in_`` only, and ``rec_``, ``lvl_`` and the line read
 port carry on.
 
@@ -371,26 +400,30 @@ clk ports              valid and ready low, rows in flight and      unaffected
 ring ports             unaffected                                   valid and ready low, partial frames
                                                                     dropped
 lane tables            flat list, built after release               unchanged
-shadow list            unchanged                                    reloaded with 16, list and commit writes
-                                                                    refused until then
+lane offsets           0, built with the tables, until a commit     unchanged
+shadow list            unchanged                                    reloaded with 16, list, rounding and
+                                                                    commit writes refused until then
+shadow offset          unchanged                                    reloaded with 0 together with the list
 line columns           all set to 0                                 unaffected
 line words             kept                                         unaffected
 status pending         0                                            0
 status error           unchanged                                    0
-status tables_ready    0 for the 2,115 cycles of the build, list    resynchronized, 1 if the tables are
-                       and commit writes refused meanwhile          filled
+status tables_ready    0 for the 2,115 cycles of the build, list,   resynchronized, 1 if the tables are
+                       rounding and commit writes refused           filled
+                       meanwhile
 =====================  ===========================================  ===========================================
 
-After a ring reset, the shadow is reloaded at the first ``ring_clk`` edge
-after the release at which the synchronized acknowledge is low. List and
-commit writes are refused until that edge and no longer refused for the
-reload after it. A reset of at least 50 ns lets any acknowledge fall before
-the release, so the reload takes place at the first edge after it, before the
-first frame after the reset can deliver its byte 4.
+After a ring reset, the shadow list and offset are reloaded at the first
+``ring_clk`` edge after the release at which the synchronized acknowledge is
+low. List, rounding and commit writes are refused until that edge and no
+longer refused for the reload after it. A reset of at least 50 ns lets any
+acknowledge fall before the release, so the reload takes place at the first
+edge after it, before the first frame after the reset can deliver its byte 4.
 
 When both resets are asserted together, every state is as after power-up. The
-lane tables and the shadow hold the flat list, pending and error are 0, and
-tables_ready rises once the tables are filled.
+lane tables and the shadow hold the flat list, the lane and shadow offsets
+are 0, pending and error are 0, and tables_ready rises once the tables are
+filled.
 
 7.2 Resets during a commit
 --------------------------
@@ -413,11 +446,15 @@ pending cleared, acknowledge     the list is applied, the acknowledge drops    d
 still high
 ===============================  ============================================  ============================================
 
+In this table a shadow of 16 comes with a shadow offset of 0, and flat
+tables are built with R = 0. Every list that the table gives as applied is
+applied with the offset committed with it.
+
 After a ring reset the clk side finishes a build that it has started and
 raises no acknowledge for it. A new commit can be accepted at once, and the
 clk side takes its copy once the earlier build ends. After a clk reset the
-shadow keeps the host's list, so a commit written once tables_ready is 1 again
-applies it.
+shadow keeps the host's list and offset, so a commit written once
+tables_ready is 1 again applies both.
 
 7.3 Ring reset and frames
 -------------------------
@@ -450,7 +487,7 @@ The 2,118 cycles of ``in_ready`` cover the build of the flat tables
 (*Organetto-TQ specification*, section 5.3). The first transfer after a reset
 is accepted in the first cycle that the port's ready is high, and is
 processed as any other. After a clk reset, the first block accepted uses the
-flat list and every line column is 0. After a ring reset, the first byte
+flat list with R = 0 and every line column is 0. After a ring reset, the first byte
 accepted is byte 0 of a frame.
 
 
@@ -470,22 +507,26 @@ two line writes to one word               both land, in issue order
 line write and read in one bank, one      the write goes first, the read waits for it, responses keep
 cycle                                     request order
 two contexts writing one word             both land, in issue order
-commit and blocks in flight               blocks in flight use the old list, later blocks the new one
+commit and blocks in flight               blocks in flight use the old list and offset, later blocks the
+                                          new ones
 commit and ``in_`` traffic                ``in_ready`` low after at most two rows of the next block until
                                           the tables are built (section 6)
-list write during a pending commit        refused, error set, shadow unchanged
+list or rounding write during a pending   refused, error set, shadow list and offset unchanged
+commit
 commit write during a pending commit      refused, error set, the pending commit goes on
-list or commit write while the            refused, error set
+list, rounding or commit write while the  refused, error set
 acknowledge is still high
-list or commit write while tables_ready   refused, error set
-is 0
-list or commit write before the reload    refused, error set
-after a ring reset
+list, rounding or commit write while      refused, error set
+tables_ready is 0
+list, rounding or commit write before     refused, error set
+the reload after a ring reset
 status write and a pending commit         error cleared if bit 1 is set, the commit goes on
 error set and cleared in one cycle        set
-read of list n during a pending commit    returns the shadow, which is the list being committed
+read of list n or ``rounding`` during a   returns the shadow, which is the list and offset being
+pending commit                            committed
 frame for this node and traffic passing   answered in place, other frames pass in order
-clk reset and ring traffic                ring traffic goes on, writes are refused until tables_ready
+clk reset and ring traffic                ring traffic goes on, writes are refused until tables_ready,
+                                          the shadow offset is kept
 ring reset and clk traffic                clk traffic goes on with the tables as committed
 reset during a commit                     section 7.2
 both resets together                      as power-up

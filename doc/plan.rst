@@ -12,9 +12,11 @@ SystemVerilog for ASAP7, runs at 1.41 GHz (709 ps) and is implemented as one
 flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 release
 1.1 synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
 the clocks of 19 SRAM ports to lower the power of release 1.0, and is the
-same at its boundary (section 1.5). The ports, registers and ordering rules
-are given in *Organetto-TQ interface*, and the notes for the encoder top in
-*Organetto-TQ integration notes*.
+same at its boundary (section 1.5). Release 1.2 makes the quantizer's
+rounding offset programmable from the register ring, and is made as a
+functional ECO on the layout of release 1.1 (section 1.6). The ports,
+registers and ordering rules are given in *Organetto-TQ interface*, and the
+notes for the encoder top in *Organetto-TQ integration notes*.
 
 The block produces no bitstream. Entropy coding, prediction and chroma are
 done by other blocks, and chroma's 4x4 path is a separate block.
@@ -35,8 +37,9 @@ prediction and clips. A collector returns reconstructed rows at ``rec_`` and
 level rows at ``lvl_``, each in issue order and independently of the other.
 Row 7 of every lower block of a macroblock is also written into a neighbor-line
 store, which the predictor reads at ``nbr_req_`` and ``nbr_rsp_``. The intra
-luma 8x8 scaling list arrives over the chip's register ring on ``ring_clk``
-and is turned into per-lane multiplier tables by a table builder.
+luma 8x8 scaling list and the rounding offset arrive over the chip's register
+ring on ``ring_clk``. A table builder turns the list into per-lane multiplier
+tables and hands the offset to the lanes with the table writes.
 
 ::
 
@@ -46,7 +49,7 @@ and is turned into per-lane multiplier tables by a table builder.
                                     +--> lane 3 --+        v
                                          ^           line store <--> nbr_req_, nbr_rsp_
                                          |
-    ring_in_ --> ring stage --> shadow list --commit--> table builder
+    ring_in_ --> ring stage --> shadow list and offset --commit--> table builder
     ring_out_ <-- ring stage
 
 1.2 Units
@@ -64,7 +67,7 @@ lane             residual, forward transform, quantizer, dequantizer,        3 x
 collector        returns rows in issue order, hands row 7 to the line store  flops
 line store       line columns, read-merge-write of 12-pixel words, reads     3 x 256x128 1P
 ring stage       frame decode, pass-through, answers, status                 flops
-scaling list     shadow list, commit crossing, table builder                 flops
+scaling list     shadow list and offset, commit crossing, table builder      flops
 wrappers         SRAMs, clock gates, synchronizers, reset synchronizers      macros and cells
 ===============  ==========================================================  =================================
 
@@ -134,6 +137,13 @@ on this machine. Whole sign-off runs at this size completed in run 08 (three
 cores, 96 minutes, at most about 23 GB of memory) and run 12 (four cores, 70
 minutes).
 
+Release 1.2 adds 175 registers to the RTL, 40 in each lane and 15 at the top
+(section 3.7), and no SRAM. Its layout is the release 1.1 layout after a
+functional ECO (section 6.10), so its size is counted as cells added to and
+removed from that layout.
+
+.. figure to come: synthesized cells and registers of the patched RTL of release 1.2
+
 1.5 Releases and power
 ----------------------
 
@@ -187,12 +197,57 @@ project checks                                   SRAM gate check added
                                                  (section 10.2)
 =======================  ======================  ===================================
 
+1.6 Release 1.2
+---------------
+
+Release 1.2 makes the quantizer's rounding offset programmable. A new ring
+register, ``rounding`` at address 0x42, holds a value R from 0 to 31 that is
+committed with the scaling list (*Organetto-TQ interface*, section 5.4).
+R = 0 keeps the standard intra offset of releases 1.0 and 1.1. R from 1 to 31
+sets the offset to R/32 of a quantization step, so R = 16 rounds to nearest
+(section 2.4). The two-pass constant-size encode can use the offset as a rate
+step finer than one QP, and R = 16 for near-lossless recording.
+
+With R = 0 the block is bit for bit release 1.1 (section 10.1), and release
+1.1 behaves as R = 0 throughout. There, a write to 0x42 is acknowledged and
+ignored and a read returns 0, as at every unused address.
+
+Release 1.2 replaces release 1.1 without a change at its boundary other than
+the new register. The ports, pins, die, abstract footprint, rates, latency,
+modes, technology rules and targets are those of release 1.1. It is made as a
+functional ECO on the final database of release 1.1, so the placement, clock
+tree and routing of release 1.1 are kept (section 6.10). What differs inside
+the block is given in the following table.
+
+=========================  ======================  ===================================
+Item                       Release 1.1             Release 1.2
+=========================  ======================  ===================================
+quantizer offset           (1 << qbits) / 3        set by R (section 2.4)
+ring registers             0x00 to 0x41            0x00 to 0x42
+stage-1 slice-0 sum        26 bits                 27 bits (section 3.7)
+added registers                                    175 (section 3.7)
+table write word           bits 63:54 zero         R in bits 58:54 (section 4.2)
+layout                     built by the flow       ECO on the release 1.1 final
+                                                   database (section 6.10)
+SLVT cells                 none                    on late paths (section 8.4)
+scan chain 7               even length             5 flops and one scan-path
+                                                   inverter added (section 9)
+=========================  ======================  ===================================
+
+The power of the release 1.2 layout is measured at the workload with R = 0,
+with the activity, window and method of run 12, against the goal of section
+6.10.
+
+.. figure to come: power of the release 1.2 layout at the workload with R = 0, by part
+
 
 2 Arithmetic
 ============
 
 Every step below is bit exact. The reference model (model/tq_model.py) and
-the RTL must agree on every level and every reconstructed pixel.
+the RTL must agree on every level and every reconstructed pixel, at every
+value of the rounding offset R. The model takes R as an argument, 0 by
+default.
 
 2.1 Notation
 ------------
@@ -264,15 +319,21 @@ m      0        1        2        3        4        5
 5       7282     6830    11570     6997     9118     8640
 =====  =======  =======  =======  =======  =======  =======
 
-With the scaling-list weight w(v, u) of the position (1 to 255), the steps are
-as follows.
+With the scaling-list weight w(v, u) of the position (1 to 255) and the
+rounding value R of the block (0 to 31), the steps are as follows.
 
 .. code-block:: text
 
     MF  = (Q8[m][class] * 16 + (w >> 1)) / w       rounded division, 19 bits unsigned
-    f   = (1 << qbits) / 3                          intra rounding offset
+    f   = (1 << qbits) / 3                          R = 0, standard intra offset
+    f   = R << (qbits - 5)                          R = 1 to 31, R/32 of a step
     mag = (abs(c) * MF + f) >> qbits
     L0  = sign(c) * mag, saturated to -32768 .. 32767
+
+R is the value of the ring register ``rounding`` that was committed with the
+block's scaling list (*Organetto-TQ interface*, section 5.4). R = 0 gives the
+offset of releases 1.0 and 1.1, and R = 16 rounds to nearest. The largest offset is 31 << 21 = 65,011,712, at R = 31
+and s = 10.
 
 A flat list (w = 16) gives MF = Q8 exactly. The largest multiplier is
 20972 x 16 / 1 = 335,552 (class 2, m = 0, w = 1), which needs 19 bits. Levels
@@ -309,10 +370,14 @@ d of L0 lies outside that range, the level is reduced by one in magnitude
 (L = L0 - sign(L0)) and d is computed again from it. Otherwise L = L0. The
 reduced level is the one sent at ``lvl_`` and the one reconstructed.
 
-One step always suffices. model/derive_widths.py checks it at every QP,
-weight, class, coefficient magnitude up to the bound of section 2.8 and sign,
-10,571,377,920 cases with ``--every-coefficient``, of which 122,858 need the
-step.
+One step always suffices. For release 1.1, with R = 0,
+model/derive_widths.py checked it at every QP, weight, class, coefficient
+magnitude up to the bound of section 2.8 and sign, 10,571,377,920 cases with
+``--every-coefficient``, of which 122,858 need the step. For release 1.2 it
+checks every QP, weight, class and sign at the largest coefficient magnitude
+of the class, with R of 0 and 31. The level rises with the offset, and R = 31
+gives the largest level. Of these 391,680 cases, 1,923 need the step, the
+largest d before it is 183,600, and one step suffices in every case.
 
 For example, the residual r[v][u] = 1023 p(v) p(u), with
 p = (1, 1, -1, -1, -1, -1, 1, 1), gives c[2][2] = 36,828. At QP 61 with a
@@ -362,7 +427,8 @@ prior to deblocking filter process.
 Each width follows from the input limit of 1023 on the residual.
 model/derive_widths.py bounds every value by affine arithmetic over the 64
 residuals, checks the bound with interval arithmetic, and finds the input
-block that reaches it. Its results are given in the following table.
+block that reaches it. Where the rounding offset enters, the bound is taken
+over R of 0 and 31. Its results are given in the following table.
 
 ===========================  ====================  ==============  ======================
 Value                        Bound                 Reached         Width in the RTL
@@ -375,7 +441,8 @@ row pass y1, y3, y5, y7      7,929                 7,929           14 bits signe
 column pass c at (0, 0)      65,472                65,472          18 bits signed
 column pass c at (1, 1)      61,451                61,447          18 bits signed
 column pass c at (2, 2)      36,830                36,828          18 bits signed
-abs(c) x MF + f              13,752,633,685                        34 bits unsigned
+abs(c) x MF + f              13,795,275,776                        34 bits unsigned
+stage-1 slice-0 sum          73,326,783                            27 bits unsigned
 multiplier MF                335,552               335,552         19 bits unsigned
 list weight w                255                   255             8 bits unsigned
 level L                      32,767                                16 bits signed,
@@ -384,19 +451,31 @@ scale LS                     14,790                14,790          14 bits unsig
 residual out res             2,048                                 13 bits signed
 ===========================  ====================  ==============  ======================
 
-The dequantized value d after the 18-bit rule is bounded per class as given
-in the following table. Every class fits 18 bits signed.
+The stage-1 slice-0 sum holds abs(c) times MF[6:0], the sign correction and
+the offset row (section 3.7). Its bound is 65,472 x 127 + 127 + (31 << 21),
+which lies above 2^26, so the sum is 27 bits wide in release 1.2 against 26
+in release 1.1.
 
-=====  =========
-Class  Bound of d
-=====  =========
-0      98,176
-1      78,400
-2      131,040
-3      84,096
-4      117,744
-5      101,088
-=====  =========
+The dequantized value d after the 18-bit rule is bounded per class as given
+in the following table, for R = 0 as in release 1.1 and for every R from 0 to
+31. Every class fits 18 bits signed.
+
+=====  =====================  ===================================
+Class  Bound of d, R = 0      Bound of d, R = 0 to 31
+=====  =====================  ===================================
+0      98,176                 126,976
+1      78,400                 102,000
+2      131,040                131,040, and -131,072 below zero
+3      84,096                 111,520
+4      117,744                131,040
+5      101,088                130,944
+=====  =====================  ===================================
+
+With these bounds every exact intermediate of the inverse, before the range
+rule of section 2.9, keeps the width that it needs for R = 0. In the
+horizontal pass e needs 19 to 20 bits, f 20 and g 21. In the vertical pass e
+needs 22 to 23 bits, f 23 and g 24, and the output m 24 bits, as before. The dequantizer, the 18-bit rule and the inverse range rule are
+unchanged in release 1.2, so the reconstruction still matches a decoder.
 
 2.9 Inverse range rule
 ----------------------
@@ -518,10 +597,11 @@ pair. A pair starts only when all of the following hold:
 
 A block may pause between pairs. The quantizer takes three stages. MF is cut
 into slices of 7, 6 and 6 bits, whose partial products are summed with the
-rounding offset and the sign correction as extra rows, and bits 36 to 16 of
-the sum are kept. The third stage shifts by qbits, clamps to 16 bits and forms
-LS = w N8. The dequantizer takes three stages with one multiplier, checks the
-range before the shifter, and applies the 18-bit rule at the end.
+rounding offset and the sign correction as extra rows of the slice-0 sum
+(section 3.7), and bits 36 to 16 of the sum are kept. The third stage shifts
+by qbits, clamps to 16 bits and forms LS = w N8. The dequantizer takes three
+stages with one multiplier, checks the range before the shifter, and applies
+the 18-bit rule at the end.
 
 The level buffer holds 7 stored pairs and the pair being assembled, 16 rows
 in all, and one pair is reserved at each pair start. Its size follows from
@@ -685,6 +765,50 @@ The forward half takes 56 cycles of this (rows 2 to 7 of the table), the
 same as in the lane bench. The 23 cycles left below the bound are kept for
 wire stages that placement or the clock tree may ask for.
 
+3.7 Rounding offset
+-------------------
+
+The table builder sends R in bits 58:54 of every table word that it writes,
+and 0 while it builds the flat tables after a clk reset. Bits 63:59 stay 0.
+Each lane registers the word with the rest of the table write (section 3.2)
+and loads R into a 5-bit register, ``lane_rounding``, on every table write.
+The SRAM word keeps its layout of section 4.2, so R is not stored in the
+multiplier table. Tables are written only while every quantizer is idle,
+after a clk reset and during the hold of a commit, so a lane's R changes only
+between blocks and every block uses the R of its own list.
+
+The quantizer forms the offset f(R, s) of section 2.4 in a 26-bit register,
+``offset``, one cycle before the beats that use it. Blocks reach the
+quantizer in the order of their tags, so a 2-bit counter, ``offset_tag``,
+moves on after beat 31 of each block, and ``offset`` is loaded in every cycle
+from R and the ``block_shift`` of the next tag. The offset row of the slice-0
+sum therefore starts at flops, behind less logic than the constant select of
+release 1.1. It must never start at the multiplier-table read register,
+because that register starts the worst setup path of the layout.
+
+The first stage sums abs(c) times MF[6:0], the sign correction and the offset
+row into the slice-0 sum, which grows from 26 to 27 bits (section 2.8). The
+second stage adds the 27-bit slice-0 sum to the other two slices, and only
+bits 36:16 of the 37-bit total survive the shift, as before. Latency and
+throughput are unchanged.
+
+The registers that release 1.2 adds are given in the following table.
+
+=================================  =====================  ============  ====
+Register                           Instance               Domain        Bits
+=================================  =====================  ============  ====
+R in the registered table write    each lane              ``clk``       5
+``lane_rounding``                  each lane              ``clk``       5
+``offset``                         ``u_quantizer``        ``clk``       26
+``offset_tag``                     ``u_quantizer``        ``clk``       2
+bit 26 of the two slice-0 sums     ``u_quantizer``        ``clk``       2
+per lane                                                                40
+shadow offset                      ``u_list_registers``   ``ring_clk``  5
+clk-side copy of the offset        ``u_commit_crossing``  ``clk``       5
+R in the builder's table word      ``u_table_builder``    ``clk``       5
+in all, with 4 lanes                                                    175
+=================================  =====================  ============  ====
+
 
 4 Memories and buffers
 ======================
@@ -724,6 +848,10 @@ Bits      Field
 53:46     w(v, u + 1)
 63:54     zero
 ========  ================
+
+In release 1.2 the builder's write word also carries R in bits 58:54. The
+lane keeps R in a register of its own (section 3.7) and writes bits 63:54 of
+the SRAM word as zero, so the stored word is unchanged.
 
 The prediction hold word at address tag x 16 + v x 2 + h holds prediction
 pixels 4h to 4h + 3 of row v of the block held in slot tag, with pixel 4h + i
@@ -866,9 +994,9 @@ commit request             ring to clk     two-flop synchronizer                
                                                                                  u_request_sync
 commit acknowledge,        clk to ring     two-flop synchronizer, two bits       u_list_registers.
 tables ready                                                                     u_return_sync
-shadow list, 64 x 8        ring to clk     held data, copied into the clk-side   u_commit_crossing
-                                           weights in the idle state on the
-                                           synchronized request
+shadow list, 64 x 8, and   ring to clk     held data, copied into the clk-side   u_commit_crossing
+shadow offset, 5 bits                      weights and offset in the idle state
+                                           on the synchronized request
 ``rst_n``                  outside to clk  reset synchronizer                    u_reset_sync
 ``ring_rst_n``             outside to      reset synchronizer                    u_ring_reset_sync
                            ring_clk
@@ -892,16 +1020,18 @@ that each side sees current values at release.
 
 What each reset does, alone and together and in each phase of a commit, is
 specified in *Organetto-TQ interface*, section 7. In short, a clk reset returns
-the lane tables to the flat list and cancels a pending commit, and a ring
-reset returns the shadow list to flat and leaves the lane tables as committed.
+the lane tables to the flat list with R = 0 and cancels a pending commit, and
+a ring reset returns the shadow list to flat and the shadow offset to 0, and
+leaves the lane tables and their offsets as committed.
 
 5.3 Reset to ready
 ------------------
 
 After ``rst_n`` is released, the table builder fills every lane's table from
-the flat list (w = 16), and ``in_ready`` stays low until the last word is
-written. The builder does not raise ``hold_request`` for this fill, because
-the low tables-ready already holds ``in_ready`` low. From the release of the
+the flat list (w = 16) with R = 0, whatever the shadow offset holds, and
+``in_ready`` stays low until the last word is written. The builder does not
+raise ``hold_request`` for this fill, because the low tables-ready already
+holds ``in_ready`` low. From the release of the
 synchronized reset to tables-ready the fill takes 2,115 ``clk`` cycles. The
 top-level bench measures 2,118 cycles from the release of ``rst_n`` at the
 port to the first cycle with ``in_ready`` high, which adds the reset
@@ -912,10 +1042,11 @@ interface*, section 7.4.
 5.4 Scaling-list commit
 -----------------------
 
-Ring writes load a 64-entry shadow list in the ring domain. A write to the
-commit register sets the request flop, which is the pending bit, and starts one
-four-phase crossing to the clk domain. The clk side copies the whole shadow
-into its own weights 2 to 3 ``clk`` cycles after the request rises, and raises
+Ring writes load a 64-entry shadow list and a 5-bit shadow offset in the ring
+domain. A write to the commit register sets the request flop, which is the
+pending bit, and starts one four-phase crossing to the clk domain. The clk
+side copies the whole shadow, offset included, into its own weights and
+offset 2 to 3 ``clk`` cycles after the request rises, and raises
 ``hold_request`` at the same time. The dispatcher stops at the next block
 boundary. By then rows 0 and 1 of the next block can already sit in the two
 input slices, so at the port ``in_ready`` falls up to two rows into that
@@ -933,18 +1064,20 @@ not written while the request or the synchronized acknowledge is high, so the
 clk side reads held data. The top-level bench measures about 1,770 ns from
 the commit write to the end of the crossing.
 
-Every block that the dispatcher passed before the hold uses the old list, and
-every later block the new one, including the block whose first rows waited
-in the input slices. No block uses a mix. ``in_`` is held for the drain of
-the blocks in flight and the 2,114 build cycles, which take 1.5 us.
+Every block that the dispatcher passed before the hold uses the old list and
+offset, and every later block the new ones, including the block whose first
+rows waited in the input slices. No block uses a mix. The offset reaches the
+lanes with the table words (section 3.7), so this rule covers it. ``in_`` is
+held for the drain of the blocks in flight and the 2,114 build cycles, which
+take 1.5 us.
 
 After a ring reset the clk side finishes a build that it has started and
 raises no acknowledge for it. A new commit can then be accepted at once, and
 the clk side takes its copy once the earlier build ends. The shadow is
-reloaded with 16 at the first ring edge after the release at which the
-synchronized acknowledge is low, so that no build can take part of a
-reloaded shadow. List and commit writes are refused until the reload, which
-would otherwise overwrite them.
+reloaded with 16, and the shadow offset with 0, at the first ring edge after
+the release at which the synchronized acknowledge is low, so that no build
+can take part of a reloaded shadow. List, rounding and commit writes are
+refused until the reload, which would otherwise overwrite them.
 
 5.5 Modes
 ---------
@@ -1173,6 +1306,76 @@ of the layout may size them among themselves (run 11). On the layout of run
 11 the stage added 214 hold buffers and took fast-corner hold from +1.2 ps to
 +8.2 ps with setup unchanged at +7.4 ps.
 
+6.10 Functional ECO of release 1.2
+----------------------------------
+
+Release 1.2 is made as a functional ECO on the final database of release 1.1.
+The RTL, testbench and flow of release 1.1 stay as released, so that make
+rebuilds that database. The changes to the RTL and the testbench are patches
+in eco/, which make applies to a copy (flow/rounding.mk).
+
+The patched RTL is synthesized with the flow's synthesis script, and every
+operator that the patch leaves alone is built as the release 1.1 run built
+it. The ECO stage (flow/rounding_eco.tcl) then takes the release 1.1 final
+database to the patched netlist in the following steps.
+
+1. The old cones of the slice-0 sums are taken out whole, as far as their
+   gates serve nothing else, so that the new cones can be placed where the
+   old ones stood.
+2. The fan-in cones of the changed registers and of the new registers are
+   copied from the patched netlist. The changed registers are the slice-0
+   and stage-2 sums, the error flag and the ring answer bytes. A gate built
+   exactly as a release 1.1 gate from matching inputs is not copied, because
+   the net of the layout serves.
+3. The gates left without a load are swept.
+4. The new cells are placed among the locked cells of the start,
+   timing-driven, the slice-0 cones first.
+5. Each new flop is connected to the nearest leaf net of its own clock, at
+   most 4 new flops to a leaf.
+6. The new flops are stitched in pairs into chains of their own clock, each
+   pair before the nearest flop of the start (section 9).
+7. The changed nets are routed incrementally.
+
+A repair stage (flow/rounding_repair.tcl) then repairs setup and hold on the
+extracted wires, with every kept release 1.1 cell locked and left at its
+size. It then gives the cells of late paths, kept cells among them, the SLVT
+flavour of their own size, which keeps every place and wire. No kept release
+1.1 cell moves. The technology rules of section 6.6 apply to every new cell
+and wire.
+
+The copied cones are larger than the growth of the netlist, because a copied
+slice-0 sum brings its whole multiply and a ring answer byte its read mux.
+The structural match of step 2 keeps them small where nets of the layout
+serve. The ECO stage reports the cells that it copies, removes and places,
+and sign-off counts the cells added to and removed from the release 1.1
+layout.
+
+.. figure to come: cells copied, removed and placed by the ECO stage, and cells_added and cells_removed of sign-off
+
+The ECO has its own sign-off configuration, signoff/organetto_tq_eco.toml.
+It includes the same locked limits and names the patched RTL and testbench.
+Its frozen table starts from the release 1.1 final database and keeps the
+ports, pins, pin order, outline, placement and clock tree. Its goals are
+given in the following table.
+
+==================  ==========================================================
+Goal                Limit
+==================  ==========================================================
+``cells_moved``     0, no kept release 1.1 cell moves
+``cells_added``     at most 8,000
+``power_mw``        at most 186.7 mW at the workload with R = 0, 1% over
+                    the 184.9 mW of release 1.1
+==================  ==========================================================
+
+Setup of the ECO layout is checked at the slow corner, and the worst path
+through the slice-0 sum is reported beside the worst path of the layout.
+
+.. figure to come: worst setup slack of the ECO layout at the slow corner, and the slack and start of the worst path through the slice-0 sum
+
+Hold of the ECO layout is checked at the slow and fast corners.
+
+.. figure to come: worst hold slack of the ECO layout at the slow and fast corners
+
 
 7 Power grid
 ============
@@ -1335,11 +1538,21 @@ every port                             shift  2 ns on its own clock             
 8.4 Cells and clocks
 --------------------
 
-SLVT cells are at most 25% of the logic cells, and the layout uses none.
+SLVT cells are at most 25% of the logic cells. The layouts of releases 1.0
+and 1.1 use none. The repair of the release 1.2 ECO gives the SLVT flavour to
+the cells of late paths (section 6.10), and the SLVT check holds them to the
+same limit.
+
+.. figure to come: SLVT cells and SLVT share of the release 1.2 layout
+
 Every figure that rests on the typical-only SRAM views is an estimate. The
 SRAM clock pins are clocked from buffers of their own (section 6.8) and count
 in the 60 ps skew like every other sink, a gated pin through its gate, so any
-early clock for their 50 ps hold must stay within it.
+early clock for their 50 ps hold must stay within it. The new flops of release
+1.2 are connected to existing leaf nets, at most 4 to a leaf, and count in
+the skew like every other sink.
+
+.. figure to come: skew of clk on the release 1.2 layout at the slow corner
 
 
 9 Scan
@@ -1368,6 +1581,16 @@ and the flow connects them. The scan flop SDFH has only an inverting output,
 so each flop inverts the data that it shifts, and a chain's output is its
 input inverted once for every flop in it. Every chain above has an even
 length and passes data through uninverted.
+
+The ECO of release 1.2 stitches its 175 new flops into the chains of their
+own clocks, two at a time, each pair before the nearest flop of the start, so
+that the scan ports and the number of chains are unchanged and every chain
+keeps its polarity. The 170 new flops of ``clk`` join the chains of ``clk``
+(0 to 6). The 5 flops of the shadow offset, on ``ring_clk``, join chain 7.
+Their odd count would invert that chain, so one scan-path inverter follows
+the last of them and chain 7 still passes data through uninverted.
+
+.. figure to come: flops in each chain of the release 1.2 layout
 
 
 10 Verification
@@ -1479,6 +1702,13 @@ lane clock-gate enable stuck at 1           The lane is clocked in every cycle, 
                                             10.2 fails on this change.
 ==========================================  ================================================
 
+For release 1.2 the patches in eco/ change the testbench as well. The
+unchanged testbench of release 1.1 passes all twelve of its runs on the
+patched RTL, where R stays 0, which shows that R = 0 keeps the function. The
+patched testbench adds the cases of the rounding offset, among them the
+largest slice-0 sum (QP 60 to 63, R = 31, a flat list and a DC magnitude of
+65,472 of both signs), checked against the model.
+
 10.2 Other checks
 -----------------
 
@@ -1487,6 +1717,10 @@ locked signoff/organetto_tq.limits.toml. It covers the bench on RTL and
 netlists, coverage, mutants, equivalence, crossings, timing in both modes at
 the slow and fast corners, electrical limits, placement, routing, the power
 grid, static drop, DRC and LVS.
+
+Release 1.2 is signed off with signoff/organetto_tq_eco.toml (section 6.10),
+which includes the same locked limits, and the project's checks run again on
+the ECO layout, its netlist, the patched RTL and the patched testbench.
 
 The project's own scripts in scripts/ cover the rest, as given in the
 following table. The design is one flat level, so no flat timing across a
@@ -1513,7 +1747,7 @@ clock trunks       wire of a trunk net below M6 only within 1 um of a pin that t
 signal layers      every net with pins routed, and no wire or via outside M2 to M7
 scan shift         256 bits shifted through each of the 8 chains of the final netlist
                    in shift mode, each coming out after the chain's length, inverted
-                   once for every flop
+                   once for every flop and every inverter on the chain
 four-state         a short four-state simulation in which no valid or ready output is
                    unknown after reset
 floorplan          utilization, aspect, pin sides, macro orientation and keep-outs,
@@ -1529,6 +1763,9 @@ SRAM gates         the workload and commit runs of the unchanged testbench with 
                    19 gated and 12 ungated pins (section 4.4), or when the bench fails.
                    Its self-test forces the latch of lane 1's prediction-hold write gate
                    low and must see that pin alone fail.
+release 1.1 bench  the twelve runs of the unchanged release 1.1 testbench on the patched
+                   RTL of release 1.2, every one of which must pass. Its self-test gives
+                   every block the offset of R = 16 and must see a run fail.
 =================  ==========================================================================
 
 The equivalence job starts both sides from both resets applied together,
