@@ -113,10 +113,10 @@ rounding_views: $(ROUNDING_GDS)
 	$(MAKE) --no-print-directory -f flow/views.mk view_files VT_FLAVORS="$(ROUNDING_VT_FLAVORS)" \
 	  FINAL_DIR=$(ROUNDING_REPAIR_DIR) ECO_DIR=$(ROUNDING_REPAIR_DIR) VIEWS_DIR=$(ROUNDING_VIEWS_DIR)
 
+# The committed views of the current release
 rounding_views_update: rounding_views
-	mkdir -p $(COMMITTED_VIEWS)
 	cp $(ROUNDING_VIEWS_DIR)/$(DESIGN).lef $(ROUNDING_VIEWS_DIR)/$(DESIGN)_slow.lib \
-	  $(ROUNDING_VIEWS_DIR)/$(DESIGN)_fast.lib $(COMMITTED_VIEWS)/
+	  $(ROUNDING_VIEWS_DIR)/$(DESIGN)_fast.lib views/
 
 # ----------------------------------------------------------------------------
 # Release 1.1 testbench on the patched RTL
@@ -174,10 +174,10 @@ ROUNDING_CHECK_VARS = CHECK_DIR=build/checks/rounding VT_FLAVORS="$(ROUNDING_VT_
 .PHONY: checks_rounding checks_rounding_selftest check_floorplan_rounding
 
 checks_rounding: $(ROUNDING_STAMP) check_floorplan_rounding check_bench_1_1
-	$(MAKE) --no-print-directory -k checks $(ROUNDING_CHECK_VARS)
+	$(MAKE) --no-print-directory -k -j 3 checks $(ROUNDING_CHECK_VARS)
 
 checks_rounding_selftest: $(ROUNDING_STAMP) check_bench_1_1_selftest
-	$(MAKE) --no-print-directory -k checks_selftest $(ROUNDING_CHECK_VARS)
+	$(MAKE) --no-print-directory -k -j 3 checks_selftest $(ROUNDING_CHECK_VARS)
 
 check_floorplan_rounding: private VT_FLAVORS = $(ROUNDING_VT_FLAVORS)
 check_floorplan_rounding: $(ROUNDING_FINAL_DB)

@@ -559,7 +559,7 @@ dict for {clock flops} $new_by_clock {
       set last [lindex $group 0]
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] "[$last getName]_scan_inv"]
       [$inverter findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "[$last getName]_scan_inv"]
+      set previous [odb::dbNet_create $block "[$last getName]_scan_inv_out"]
       [$inverter findITerm Y] connect $previous
       $inverter setLocation {*}[$last getLocation]
       $inverter setPlacementStatus PLACED

@@ -4,7 +4,7 @@
 
 # Included by the Makefile after flow/config.mk and the tool commands.
 
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_eco
 PATHS_DIR      ?= build/paths/$(notdir $(SIGNOFF_OUT))
 WORST_PATHS    ?= $(PATHS_DIR)/worst_paths.rst
 
