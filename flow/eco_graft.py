@@ -3,10 +3,12 @@
 # ============================================================================
 
 """Copies the fan-in cones of the changed and the new registers of the
-patched netlist into the layout. A gate of the patched netlist that is built
-exactly as a gate of the release 1.1 netlist, from inputs that match in the
-same way, is not copied: the layout's net of that gate serves, where the
-layout still has it. Writes a Tcl script of database edits."""
+patched netlist into the layout. A gate of the patched netlist is not copied
+where the layout already has a net of the same structure: the same function
+of gate, pin by pin, over inputs that match in the same way, up to
+registers, ports and macros. Buffers, pairs of inverters and cell sizes do
+not count, so repair of the layout hides no match. Writes a Tcl script of
+database edits."""
 
 import argparse
 import fnmatch
@@ -18,6 +20,8 @@ CELL = re.compile(r"^  (\S+) (\\\S+ |\S+) +\(\n(.*?)\n  \);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?:,\n|$)", re.S)
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 CONSTANTS = {"1'b0": "L", "1'b1": "H", "1'h0": "L", "1'h1": "H"}
+SIZE = re.compile(r"^(.*?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$")
+BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 
 
 def plain(name):
@@ -27,22 +31,43 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def function_of(master):
+    """Master without its size and threshold flavour."""
+    match = SIZE.match(master)
+    return match.group(1) if match else master
+
+
 def is_register(master):
     return master.startswith(("DFF", "SDF"))
 
 
-def is_block(master):
-    return master.startswith("fake")
+def is_leaf_cell(master):
+    return is_register(master) or master.startswith(("fake", "ICG"))
 
 
 class Netlist:
-    """Cells of a flat netlist, with the driver of every net."""
+    """Cells with the nets on their pins, and the driver of every net."""
 
-    def __init__(self, path):
-        text = open(path).read()
+    def __init__(self):
         self.cells = {}
         self.driver = {}
-        self.loads = defaultdict(list)
+
+    def add(self, name, master, pins, outputs):
+        self.cells[name] = (master, pins)
+        for pin in outputs:
+            net = pins.get(pin)
+            if net is not None:
+                self.driver[net] = (name, pin)
+
+    def inputs(self, name):
+        master, pins = self.cells[name]
+        return [(pin, net) for pin, net in sorted(pins.items())
+                if pin not in OUTPUT_PINS and net is not None and not isinstance(net, list)]
+
+    @classmethod
+    def from_verilog(cls, path):
+        netlist = cls()
+        text = open(path).read()
         for match in CELL.finditer(text):
             master, name, body = match.group(1), plain(match.group(2)), match.group(3)
             pins = {}
@@ -50,126 +75,113 @@ class Netlist:
                 net = net.strip()
                 if net.startswith("{"):
                     pins[pin] = [plain(bit) for bit in net.strip("{} ").split(",")]
-                else:
-                    pins[pin] = plain(net) if net else None
-            self.cells[name] = (master, pins)
-            for pin, net in pins.items():
-                if isinstance(net, list):
-                    for bit in net:
-                        self.loads[bit].append((name, pin))
-                elif net is None:
+                elif net:
+                    pins[pin] = plain(net)
+            netlist.add(name, master, pins, [pin for pin in pins if pin in OUTPUT_PINS])
+        return netlist
+
+    @classmethod
+    def from_layout(cls, path):
+        """Cells of the layout, one line a cell: name, master, then pins as
+        >PIN=NET for outputs and <PIN=NET for inputs."""
+        netlist = cls()
+        spelling = {}
+        for line in open(path):
+            fields = line.rstrip("\n").split("\t")
+            name, master = plain(fields[0]), fields[1]
+            spelling[name] = fields[0]
+            pins = {}
+            outputs = []
+            for field in fields[2:]:
+                if not field:
                     continue
-                elif pin in OUTPUT_PINS:
-                    self.driver[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
-
-    def inputs(self, name):
-        master, pins = self.cells[name]
-        return [(pin, net) for pin, net in sorted(pins.items())
-                if pin not in OUTPUT_PINS and net is not None and not isinstance(net, list)]
+                pin, net = field[1:].split("=", 1)
+                pins[pin] = plain(net)
+                spelling[plain(net)] = net
+                if field[0] == ">":
+                    outputs.append(pin)
+            netlist.add(name, master, pins, outputs)
+        return netlist, spelling
 
 
-def leaf_key(netlist, net):
-    """Key of a net that a cone starts from, or None for a gate's output."""
-    if net in CONSTANTS:
-        return ("const", CONSTANTS[net])
-    source = netlist.driver.get(net)
-    if source is None:
-        return ("port", net)
-    name, pin = source
-    master = netlist.cells[name][0]
-    if is_register(master) or is_block(master) or master.startswith("ICG"):
-        return ("cell", name, pin)
-    if master.startswith("TIE"):
-        return ("const", pin)
-    return None
-
-
-def gate_keys(netlist):
-    """Structural key of every gate output net: the gate's master and the
-    keys of its inputs, pin by pin."""
+def structural_keys(netlist):
+    """Key of every net: registers, macros, ports and constants by name and
+    value, gates by their function and the keys of their inputs."""
     keys = {}
     sys.setrecursionlimit(1000000)
 
     def key(net):
         if net in keys:
             return keys[net]
-        leaf = leaf_key(netlist, net)
-        if leaf is not None:
-            keys[net] = leaf
-            return leaf
-        name, pin = netlist.driver[net]
-        master = netlist.cells[name][0]
-        value = (master, pin, tuple((input_pin, key(input_net)) for input_pin, input_net in netlist.inputs(name)))
-        keys[net] = hash(value)
-        return keys[net]
+        if net in CONSTANTS:
+            value = ("const", CONSTANTS[net])
+        elif net not in netlist.driver:
+            value = ("port", net)
+        else:
+            name, pin = netlist.driver[net]
+            master = netlist.cells[name][0]
+            function = function_of(master)
+            inputs = netlist.inputs(name)
+            if is_leaf_cell(master):
+                value = ("cell", name, pin)
+            elif master.startswith("TIE"):
+                value = ("const", pin)
+            elif function in BUFFERS and len(inputs) == 1:
+                value = key(inputs[0][1])
+            elif function == "INV" and len(inputs) == 1:
+                inner = key(inputs[0][1])
+                value = inner[1] if isinstance(inner, tuple) and inner[0] == "inv" else ("inv", inner)
+            else:
+                value = hash((function, pin, tuple((input_pin, key(input_net)) for input_pin, input_net in inputs)))
+        keys[net] = value
+        return value
 
-    for net in netlist.driver:
+    for net in list(netlist.driver):
         key(net)
     return keys
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="release 1.1 synthesized netlist")
     parser.add_argument("--new", required=True, help="patched synthesized netlist")
-    parser.add_argument("--layout", required=True, help="nets of the layout with their drivers")
+    parser.add_argument("--layout", required=True, help="cells of the layout with their nets")
     parser.add_argument("--changed", nargs="+", required=True, help="patterns of changed registers")
     parser.add_argument("--out", required=True, help="Tcl script of the edits")
     parser.add_argument("--prefix", default="eco_")
     args = parser.parse_args()
 
-    old = Netlist(args.old)
-    new = Netlist(args.new)
+    new = Netlist.from_verilog(args.new)
+    layout, spelling = Netlist.from_layout(args.layout)
 
-    # Nets of the layout by name with their drivers, and the nets on the
-    # pins of registers, clock gates and macros. Names are compared without
-    # escapes and written as the layout spells them.
-    layout_nets = {}
-    layout_pins = {}
-    spelling = {}
-    for line in open(args.layout):
-        kind, *fields = line.rstrip("\n").split("\t")
-        for field in fields:
-            spelling.setdefault(plain(field), field)
-        if kind == "net":
-            layout_nets[plain(fields[0])] = (plain(fields[1]), fields[2])
-        elif kind == "pin":
-            layout_pins[(plain(fields[0]), fields[1])] = plain(fields[2])
-
-    old_keys = gate_keys(old)
-    new_keys = gate_keys(new)
-    old_by_key = {}
-    for net, key in old_keys.items():
-        if not isinstance(key, tuple):
-            old_by_key.setdefault(key, net)
+    new_keys = structural_keys(new)
+    layout_keys = structural_keys(layout)
+    layout_by_key = {}
+    for net, key in layout_keys.items():
+        layout_by_key.setdefault(key, net)
 
     def layout_net(net):
         """Layout net that carries the same signal as a net of the patched
-        netlist, or None."""
-        leaf = leaf_key(new, net)
-        if leaf is not None:
-            if leaf[0] == "port":
-                return net
-            if leaf[0] == "cell":
-                name, pin = leaf[1], leaf[2]
-                return layout_pins.get((name, pin))
+        netlist, or None. Constants are not shared: each cone takes its
+        own tie cell."""
+        if net in CONSTANTS:
             return None
-        twin = old_by_key.get(new_keys[net])
-        if twin is None or twin not in layout_nets:
+        key = new_keys.get(net, ("port", net))
+        if isinstance(key, tuple) and key[0] == "port":
+            return net
+        if isinstance(key, tuple) and key[0] == "const":
             return None
-        driver = old.driver[twin]
-        if layout_nets[twin] != (driver[0], driver[1]):
-            return None
-        return twin
+        if isinstance(key, tuple) and key[0] == "cell":
+            if key[1] not in layout.cells:
+                return None
+            return layout.cells[key[1]][1].get(key[2])
+        return layout_by_key.get(key)
 
     # Registers of the patched netlist that change or are new
     registers = []
     for name, (master, pins) in new.cells.items():
         if not is_register(master):
             continue
-        known = (name, "QN") in layout_pins
+        known = name in layout.cells
         if not known or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.changed):
             registers.append((name, known))
 
@@ -186,58 +198,52 @@ def main():
         if served is not None:
             new_nets[net] = served
             return served
-        leaf = leaf_key(new, net)
-        if leaf is not None and leaf[0] == "cell":
-            # output of a new register, created below
-            name = new_nets[net] = args.prefix + "net_" + net
-            return name
-        name, pin = new.driver[net] if net in new.driver else (None, None)
-        layout_name = args.prefix + "net_" + net
-        new_nets[net] = layout_name
-        if leaf is not None and leaf[0] == "const" and name is None:
-            copy_name = args.prefix + "tie_" + leaf[1]
+        layout_name = new_nets[net] = args.prefix + "net_" + net
+        if net in CONSTANTS:
+            copy_name = args.prefix + "tie_" + CONSTANTS[net]
             if copy_name not in copied:
-                copied[copy_name] = ("TIEHIx1_ASAP7_75t_R" if leaf[1] == "H" else "TIELOx1_ASAP7_75t_R",
-                                     {leaf[1]: args.prefix + "net_const_" + leaf[1]})
+                master = "TIEHIx1_ASAP7_75t_R" if CONSTANTS[net] == "H" else "TIELOx1_ASAP7_75t_R"
+                copied[copy_name] = (master, {CONSTANTS[net]: layout_name})
                 order.append(copy_name)
-            new_nets[net] = args.prefix + "net_const_" + leaf[1]
-            return new_nets[net]
+            return layout_name
+        name, pin = new.driver[net]
+        master, pins = new.cells[name]
+        if is_register(master):
+            # output of a new register, created below
+            return layout_name
         copy_name = args.prefix + name
         if copy_name not in copied:
-            master, pins = new.cells[name]
-            copied[copy_name] = (master, {})
             connections = {}
             for cell_pin, cell_net in pins.items():
-                if cell_net is None or isinstance(cell_net, list):
-                    continue
-                if cell_pin in OUTPUT_PINS:
-                    connections[cell_pin] = new_nets.get(cell_net, args.prefix + "net_" + cell_net)
-                    new_nets.setdefault(cell_net, connections[cell_pin])
+                if cell_pin in OUTPUT_PINS and not isinstance(cell_net, list):
+                    connections[cell_pin] = new_nets.setdefault(cell_net, args.prefix + "net_" + cell_net)
             copied[copy_name] = (master, connections)
+            order.append(copy_name)
             for cell_pin, cell_net in new.inputs(name):
                 connections[cell_pin] = net_for(cell_net)
-            order.append(copy_name)
         return new_nets[net]
 
     edits = []
-    created_registers = []
+    created = []
     for name, known in registers:
         master, pins = new.cells[name]
         if known:
             target = net_for(pins["D"])
-            if layout_pins.get((name, "D")) != target:
+            if layout.cells[name][1].get("D") != target:
                 edits.append((name, "D", target))
         else:
-            created_registers.append(name)
-    for name in created_registers:
+            created.append(name)
+    for name in created:
         master, pins = new.cells[name]
         drive, flavour = re.match(r"DFFHQNx(\d+)_(ASAP7_75t_\w+)", master).groups()
         connections = {
             "D": net_for(pins["D"]),
             "QN": new_nets.setdefault(pins["QN"], args.prefix + "net_" + pins["QN"]),
-            "CLK": layout_net(pins["CLK"]) or pins["CLK"],
+            "CLK": layout_net(pins["CLK"]),
             "SE": "scan_en",
         }
+        if connections["CLK"] is None:
+            sys.exit("eco_graft: no layout net for the clock of %s" % name)
         copied[name] = ("SDFHx%s_%s" % (drive, flavour), connections)
         order.append(name)
 

@@ -183,3 +183,18 @@ check_floorplan_rounding: private VT_FLAVORS = $(ROUNDING_VT_FLAVORS)
 check_floorplan_rounding: $(ROUNDING_FINAL_DB)
 	PLACE_DIR=$(ROUNDING_REPAIR_DIR) SYNTH_DIR=$(ROUNDING_SYNTH_DIR) \
 	  $(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Frozen table of the ECO's sign-off configuration
+# ----------------------------------------------------------------------------
+
+# Lists every cell of the start that the ECO removed and every new clock
+# sink, from the stages' change reports. The table is committed, and made
+# again whenever the ECO changes.
+ROUNDING_FROZEN = signoff/organetto_tq_eco_frozen.toml
+
+.PHONY: rounding_frozen
+
+rounding_frozen: $(ROUNDING_FINAL_DB) flow/eco_frozen.py
+	python3 flow/eco_frozen.py --start $(FINAL_DIR)/$(DESIGN).def --out $(ROUNDING_FROZEN) \
+	  --reports $(ROUNDING_LAYOUT_DIR)/cells_changed.rpt $(ROUNDING_REPAIR_DIR)/cells_changed.rpt

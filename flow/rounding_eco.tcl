@@ -118,34 +118,27 @@ puts "rounding_eco: [llength $old_cone] gates of the cones of [llength $rebuilt_
 # Cones of the changed and new registers
 # ----------------------------------------------------------------------------
 
-# The graft reads every net of the layout with its driver, and the nets on
-# the pins of registers, clock gates and macros.
-set table [open $out_dir/layout_nets.tsv w]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      puts $table "net\t[$net getName]\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]"
-    }
-  }
-}
+# The graft reads every cell of the layout with the nets on its pins.
+set table [open $out_dir/layout_cells.tsv w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] && ![$master isBlock]} {
+  if {[$master getType] ne "CORE" && ![$master isBlock]} {
     continue
   }
+  set pins {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      puts $table "pin\t[$inst getName]\t[[$iterm getMTerm] getName]\t[[$iterm getNet] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
+    lappend pins "[expr {[$iterm isOutputSignal] ? {>} : {<}}][[$iterm getMTerm] getName]=[$net getName]"
   }
+  puts $table "[$inst getName]\t[$master getName]\t[join $pins \t]"
 }
 close $table
 
-puts [exec python3 flow/eco_graft.py --old $env(NETLIST) --new $env(ROUNDING_NETLIST) \
-        --layout $out_dir/layout_nets.tsv --changed {*}$env(ECO_CHANGED_REGISTERS) --out $out_dir/graft.tcl]
+puts [exec python3 flow/eco_graft.py --new $env(ROUNDING_NETLIST) --layout $out_dir/layout_cells.tsv \
+        --changed {*}$env(ECO_CHANGED_REGISTERS) --out $out_dir/graft.tcl]
 source $out_dir/graft.tcl
 
 proc graft_net {name} {
