@@ -379,7 +379,8 @@ in the plan.
      - The sign-off figures ``cells_added`` and ``cells_removed``, and the
        ECO stage's report of copied, removed and placed cells.
 
-       .. figure to come: cells_added, cells_removed, and the copied, removed and placed cells of the ECO stage
+       In run 19 the stage copied 5,928 cells, took out 4,277 gates of the
+       old slice-0 cones, swept 1,288 and moved no cell of the start.
    * - 25
      - Nearest-chain stitching. The scan flops invert, so 5 new flops in the
        ring chain would make it shift inverted, and a clk flop next to the
@@ -390,4 +391,5 @@ in the plan.
      - fixed
      - The scan shift check through every chain of the ECO layout.
 
-       .. figure to come: chain lengths of the ECO layout
+       In run 19 the 8 chains hold 4,896 to 4,998 flops on ``clk`` and
+       639 on ``ring_clk``, each with an even count of inverting cells.

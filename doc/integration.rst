@@ -584,3 +584,78 @@ wires inside the pin cut-outs               8                    6
 shapes of those wires                       22                   15
 shapes in all                               574                  567
 ==========================================  ===================  ===================
+
+
+11 Release 1.2 against release 1.1
+==================================
+
+11.1 Changes for the top
+------------------------
+
+Release 1.2 is a drop-in replacement for release 1.1. The ports, pins, die,
+rates, latency, modes, technology rules and targets are those of release
+1.1, and the top-level testbench of release 1.1 passes unchanged on the
+patched RTL. With the new register at its reset value the block gives the
+results of release 1.1, bit for bit.
+
+The block gains the ring register ``rounding`` at address 0x42, which sets
+the quantizer's rounding offset (*Organetto-TQ interface*, sections 5.2 and
+5.4). A value of 0, the reset value, keeps the standard intra offset, and 1
+to 31 give R/32 of a quantization step. The register is written and read
+like a list entry and takes effect with the next commit. Software that never
+writes it sees release 1.1.
+
+The layout of release 1.2 is the release 1.1 layout after a functional ECO
+(*Organetto-TQ specification*, section 6.10). No cell of release 1.1 moved,
+the clock tree keeps every buffer and place, and the abstract is the same
+file as that of release 1.1, byte for byte. The top's floorplan, its routes
+to the pins, the reserved tracks and its M9 straps need no change.
+
+The top sees the change in the following figures:
+
+- the scan chains, whose lengths change (section 11.2)
+- the timing models (section 11.3)
+- the power at the workload and the static drop (sections 6.2 and 7)
+
+11.2 Scan
+---------
+
+The 175 new flops of release 1.2 join the chains of their own clocks, so
+the scan ports and the number of chains are those of release 1.1. The chain
+lengths of the release 1.2 layout are given in the following table.
+
+=======  ============  =============  =============
+Chain    Clock         Release 1.2    Release 1.1
+=======  ============  =============  =============
+0        ``clk``       4,896          4,896
+1        ``clk``       4,944          4,896
+2        ``clk``       4,998          4,896
+3        ``clk``       4,906          4,896
+4        ``clk``       4,896          4,896
+5        ``clk``       4,896          4,896
+6        ``clk``       4,900          4,890
+7        ``ring_clk``  639            634
+=======  ============  =============  =============
+
+Every chain still passes data through uninverted. Chains 0 to 6 gained an
+even number of flops each. Chain 7 gained 5, and a scan-path inverter after
+the last of them keeps it uninverted, so the chain has 639 flops and one
+inverter between ``scan_in[7]`` and ``scan_out[7]``. A chip-level pattern
+set must be generated again from the release 1.2 netlist.
+
+11.3 Views
+----------
+
+The hand-off views of release 1.2 replace those of release 1.1, with the
+files, corners and contents of section 9. Those of release 1.1 stay in
+views/release_1_1/.
+
+The abstract is unchanged. The timing models have the same 591 pins and the
+same 1,176 timing arcs as those of release 1.1, and new values, because the
+clock tree gained 175 sinks and the repair of the ECO changed cells near
+some port paths. At the first entry of each table of the slow-corner model,
+the arcs of the ``clk`` ports moved by at most 36 ps, those of the ring
+ports, on a 10 ns clock, by up to 103 ps, and the clock-to-output of
+``scan_out[1]`` by -44 ps. The top
+must time its links again with the timing models and constraint files of
+release 1.2.

@@ -142,7 +142,9 @@ Release 1.2 adds 175 registers to the RTL, 40 in each lane and 15 at the top
 functional ECO (section 6.10), so its size is counted as cells added to and
 removed from that layout.
 
-.. figure to come: synthesized cells and registers of the patched RTL of release 1.2
+Synthesis of the patched RTL gives 145,627 cells with 35,395 registers in
+run 19, against 143,032 cells with 34,904 registers for release 1.1 in run
+15.
 
 1.5 Releases and power
 ----------------------
@@ -1350,7 +1352,10 @@ serve. The ECO stage reports the cells that it copies, removes and places,
 and sign-off counts the cells added to and removed from the release 1.1
 layout.
 
-.. figure to come: cells copied, removed and placed by the ECO stage, and cells_added and cells_removed of sign-off
+In run 19 the ECO stage took out 4,277 gates of the old slice-0 cones,
+copied 5,928 cells, swept 1,288 gates left without a load and moved no cell
+of the start. With the scan-path inverter it added 5,929 cells and removed
+5,565, and the repair added 104 hold buffers.
 
 The ECO has its own sign-off configuration, signoff/organetto_tq_eco.toml.
 It includes the same locked limits and names the patched RTL and testbench.
@@ -1543,7 +1548,8 @@ and 1.1 use none. The repair of the release 1.2 ECO gives the SLVT flavour to
 the cells of late paths (section 6.10), and the SLVT check holds them to the
 same limit.
 
-.. figure to come: SLVT cells and SLVT share of the release 1.2 layout
+The release 1.2 layout of run 19 holds 2,123 SLVT cells, 1.3% of its logic
+cells.
 
 Every figure that rests on the typical-only SRAM views is an estimate. The
 SRAM clock pins are clocked from buffers of their own (section 6.8) and count
@@ -1552,7 +1558,8 @@ early clock for their 50 ps hold must stay within it. The new flops of release
 1.2 are connected to existing leaf nets, at most 4 to a leaf, and count in
 the skew like every other sink.
 
-.. figure to come: skew of clk on the release 1.2 layout at the slow corner
+On the release 1.2 layout of run 19 the spread of ``clk`` without the
+derates is 49.8 ps over 34,469 sinks, against 49.9 ps for release 1.1.
 
 
 9 Scan
@@ -1590,7 +1597,21 @@ keeps its polarity. The 170 new flops of ``clk`` join the chains of ``clk``
 Their odd count would invert that chain, so one scan-path inverter follows
 the last of them and chain 7 still passes data through uninverted.
 
-.. figure to come: flops in each chain of the release 1.2 layout
+The chains of the release 1.2 layout of run 19 are given in the following
+table.
+
+=======  ============  ======
+Chain    Clock         Flops
+=======  ============  ======
+0        ``clk``       4,896
+1        ``clk``       4,944
+2        ``clk``       4,998
+3        ``clk``       4,906
+4        ``clk``       4,896
+5        ``clk``       4,896
+6        ``clk``       4,900
+7        ``ring_clk``  639
+=======  ============  ======
 
 
 10 Verification
