@@ -2,20 +2,38 @@
 # eco_common.tcl    Cell records and routing of the release 1.2 ECO
 # ============================================================================
 
+# Constraints, technology rules and layers of the routed layout
+proc read_layout_rules {} {
+  global rules_dir padded_masters clock_trunk_layers
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  source $rules_dir/padding.tcl
+  source $rules_dir/clock_layers.tcl
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) \
+    -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
+}
+
+# Signal net of each pin of a cell, empty where there is none
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      lappend nets ""
+    } else {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # Master, place, orientation and nets of every cell
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        lappend nets ""
-      } else {
-        lappend nets [$net getName]
-      }
-    }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
   }
   return $states
 }
@@ -66,15 +84,7 @@ proc record_changes {before report stage} {
   set rewired {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        lappend nets ""
-      } else {
-        lappend nets [$net getName]
-      }
-    }
+    set nets [pin_nets $inst]
     if {![dict exists $before $name]} {
       lassign [$inst getLocation] x y
       lappend added [format "%s %s %.3f %.3f" $name [[$inst getMaster] getName] \

@@ -9,13 +9,7 @@ set out_dir   $env(ROUNDING_LAYOUT_DIR)
 
 read_corner_libraries
 read_db $start_dir/$design.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
-source $rules_dir/padding.tcl
-source $rules_dir/clock_layers.tcl
-set_routing_layers -signal $env(SIGNAL_LAYERS) -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
+read_layout_rules
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
