@@ -214,6 +214,37 @@ def case_blocks(name):
     raise KeyError(name)
 
 
+class RoundingOffsetTest(unittest.TestCase):
+
+    def test_offset_of_each_value(self):
+        for qp in range(64):
+            qbits = 16 + qp // 6
+            self.assertEqual(model.rounding_offset(qp), (1 << qbits) // 3)
+            self.assertEqual(model.rounding_offset(qp, 0), model.rounding_offset(qp))
+            for rounding in range(1, 32):
+                self.assertEqual(model.rounding_offset(qp, rounding), rounding << (qbits - 5))
+
+    def test_half_step_rounds_to_nearest(self):
+        # A magnitude exactly half a step above a level rounds up at R = 16
+        qp = 28
+        qbits = 16 + qp // 6
+        multiplier = model.quant_multiplier(qp % 6, 0, 16)
+        for coefficient in range(1, 2000):
+            exact = coefficient * multiplier / (1 << qbits)
+            level = model.quantize_one(coefficient, qp, 16, 0, 16)
+            self.assertEqual(level, int(exact + 0.5))
+
+    def test_largest_dc_sum(self):
+        # Flat list, DC magnitude of 65,472 at QP 60 to 63 with R = 31
+        levels = [model.quantize_one(65472, qp, 16, 0, 31) for qp in range(60, 64)]
+        self.assertEqual(levels, [13, 12, 10, 10])
+        # the same sum cut to 26 bits loses a level at QP 60
+        multiplier = model.quant_multiplier(0, 0, 16)
+        sum0 = 65472 * (multiplier & 127) + model.rounding_offset(60, 31)
+        wrapped = ((sum0 & ((1 << 26) - 1)) + 65472 * (multiplier >> 7 << 7)) >> 26
+        self.assertEqual(wrapped, 12)
+
+
 class InverseRangeTest(unittest.TestCase):
 
     def assert_fallback(self, source, prediction, qp, weights):
@@ -466,9 +497,15 @@ class WidthTest(unittest.TestCase):
     def test_one_step_suffices(self):
         by_class = derive_widths.class_bounds(self.forward["coefficients"])
         checked, reduced, largest = derive_widths.check_level_rule(by_class)
-        self.assertEqual(checked, 64 * 255 * 6 * 2)
+        self.assertEqual(checked, 64 * 255 * 6 * 2 * len(derive_widths.ROUNDINGS))
         self.assertGreater(reduced, 0)
         self.assertLess(largest, 2 * model.COEF_MAX)
+
+    def test_slice0_sum_needs_27_bits(self):
+        largest = max(max(row) for row in self.forward["coefficients"])
+        bound = derive_widths.slice0_bound(largest)
+        self.assertEqual(bound, 65472 * 127 + 127 + (31 << 21))
+        self.assertEqual(bound.bit_length(), 27)
 
 
 # ----------------------------------------------------------------------------
