@@ -19,3 +19,23 @@ organetto_tq,synth_cells,143013
 organetto_tq,throughput_gsample_per_s,11.2835
 organetto_tq,timed_endpoints,143950
 organetto_tq,wire_length_um,928619
+organetto_tq_eco,bench_commit_crossing_ns,1770
+organetto_tq_eco,bench_cycles,7898
+organetto_tq_eco,bench_latency_cycles,97
+organetto_tq_eco,bench_reset_to_ready_cycles,2118
+organetto_tq_eco,bench_samples_per_cycle,8
+organetto_tq_eco,cell_area_um2,25788.7
+organetto_tq_eco,core_area_um2,49386
+organetto_tq_eco,core_aspect,0.5
+organetto_tq_eco,die_area_um2,51441.2
+organetto_tq_eco,excepted_endpoints,2096
+organetto_tq_eco,exceptions,15
+organetto_tq_eco,hold_slack_ns,0.00581
+organetto_tq_eco,max_delays_ns,10.709
+organetto_tq_eco,period_ns,0.709
+organetto_tq_eco,power_mw,185.403
+organetto_tq_eco,setup_slack_ns,0.008701
+organetto_tq_eco,synth_cells,144967
+organetto_tq_eco,throughput_gsample_per_s,11.2835
+organetto_tq_eco,timed_endpoints,144650
+organetto_tq_eco,wire_length_um,948614
