@@ -267,7 +267,7 @@ def rst_table(header, rows):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", help="sign-off output folder of one design")
-parser.add_argument("--limits", help="limits file with [power.macro_mw], by default signoff/NAME.limits.toml")
+parser.add_argument("--limits", help="limits file with [power.macro_mw], by default signoff/NAME.limits.toml or the limits file that signoff/NAME.toml includes")
 args = parser.parse_args()
 
 name, figures = read_report(args.folder)
@@ -291,7 +291,24 @@ for path in view_paths:
     views.update(read_macro_view(path))
 macros = read_instances(os.path.join(power_folder, "instances.tsv"), views)
 
-limits_path = args.limits or os.path.join(REPO, "signoff", f"{name}.limits.toml")
+def default_limits(name):
+    """The limits file of configuration NAME: signoff/NAME.limits.toml, or else
+    the first file that signoff/NAME.toml includes with a name ending in
+    .limits.toml (the ECO configuration includes the release limits)."""
+    own = os.path.join(REPO, "signoff", f"{name}.limits.toml")
+    if os.path.isfile(own):
+        return own
+    config = os.path.join(REPO, "signoff", f"{name}.toml")
+    if not os.path.isfile(config):
+        fail(f"no file {own} and no configuration {config}")
+    includes = tomllib.loads(read_text(config)).get("include", [])
+    for entry in includes:
+        if entry.endswith(".limits.toml"):
+            return os.path.join(REPO, entry)
+    fail(f"{config} includes no .limits.toml file")
+
+
+limits_path = args.limits or default_limits(name)
 fixed_loads = read_fixed_loads(limits_path)
 for cell in sorted({cell for cell, *_ in macros.values()}):
     if not isinstance(fixed_loads.get(cell), (int, float)):
