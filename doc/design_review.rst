@@ -364,7 +364,10 @@ in the plan.
      - Setup of the ECO layout at the slow corner, with the worst path
        through the slice-0 sum in the run record.
 
-       .. figure to come: worst setup slack of the ECO layout and slack of the worst path through the slice-0 sum
+       In run 20 the ECO layout has +8.7 ps of setup at the slow corner,
+       and the worst path through the slice-0 sum +10.3 ps, from the
+       column stage's ``beat_magnitude[7]`` of lane 1. The worst path into
+       the offset registers has +19.1 ps and starts at the beat counter.
    * - 24
      - ECO cell estimate and goal too low. Copying the fan-in cone of a
        changed register copies the whole multiply behind each slice-0 sum
@@ -391,5 +394,5 @@ in the plan.
      - fixed
      - The scan shift check through every chain of the ECO layout.
 
-       In run 19 the 8 chains hold 4,896 to 4,998 flops on ``clk`` and
+       In run 20 the 8 chains hold 4,896 to 5,004 flops on ``clk`` and
        639 on ``ring_clk``, each with an even count of inverting cells.

@@ -152,6 +152,12 @@ ring_clk    slow    8.6 ps               6.7 ps
 ring_clk    fast    6.1 ps               4.3 ps
 ==========  ======  ===================  ===================
 
+On the release 1.2 layout of run 20 the spread of ``clk`` at the slow
+corner is 50.1 ps over 34,469 sinks, with the SRAM clock pins from 305.9
+to 356.0 ps. The other three spreads were not measured again for release
+1.2; the clock tree keeps every buffer and place of release 1.1 and gained
+175 sinks on existing leaf nets, at most 4 to a leaf.
+
 Sign-off holds every register on a port path within 5% of the period of the
 mean clock arrival, so that a budget counted from the mean holds at each of
 them. The largest distance from the mean in run 16 is given in the
@@ -168,6 +174,10 @@ Sign-off's own timing places the mean of ``clk`` at 319.2 ps at the slow
 corner and 189.2 ps at the fast corner in run 16, 3.1 to 4.2 ps later than
 the constraint files of section 1.1 state. The difference is small against
 the window above, and the constraint files remain the reference for the top.
+
+In run 20 (release 1.2) the largest distance from the mean over the clocks
+and corners is 13.3 ps, and the mean of ``clk`` lies at 320.2 ps at the slow
+corner and 189.8 ps at the fast corner.
 
 
 3 Resets
@@ -399,6 +409,10 @@ drop no more than 5.1 mV on VSS and 6.7 mV on VDD at the block's workload.
 The block draws less in release 1.1, so a top grid that met the shares of
 release 1.0 meets these too.
 
+The release 1.2 layout of run 20 drops 7.3 mV (1.04%) on VDD and 8.9 mV
+(1.27%) on VSS, the figures of release 1.1 to the shown precision, so the
+top's shares are unchanged.
+
 
 7 Power
 =======
@@ -430,6 +444,12 @@ with their pins. Leakage accounts for 2.54 mW of the total in both runs.
 
 The layout uses no SLVT cell, against a limit of 25%. Of its 160,795 logic
 cells in run 16 (taps, fill and decap aside), 97,235 are RVT and 63,560 LVT.
+
+The release 1.2 layout of run 20 draws 185.40 mW at the same workload with
+the new register at 0: SRAMs 105.48 mW, clock network 14.66 mW, registers
+41.92 mW and other logic 23.34 mW, 0.55 mW over release 1.1. Leakage is
+2.57 mW. Of its 161,263 logic cells, 98,565 are RVT, 60,575 LVT and 2,123
+SLVT (1.32%), the SLVT cells on late paths of the ECO repair.
 
 
 8 Scan
@@ -628,9 +648,9 @@ lengths of the release 1.2 layout are given in the following table.
 Chain    Clock         Release 1.2    Release 1.1
 =======  ============  =============  =============
 0        ``clk``       4,896          4,896
-1        ``clk``       4,944          4,896
-2        ``clk``       4,998          4,896
-3        ``clk``       4,906          4,896
+1        ``clk``       4,942          4,896
+2        ``clk``       5,004          4,896
+3        ``clk``       4,902          4,896
 4        ``clk``       4,896          4,896
 5        ``clk``       4,896          4,896
 6        ``clk``       4,900          4,890

@@ -145,6 +145,9 @@ removed from that layout.
 Synthesis of the patched RTL gives 145,627 cells with 35,395 registers in
 run 19, against 143,032 cells with 34,904 registers for release 1.1 in run
 15.
+The sign-off command's own synthesis of the patched RTL counts 144,967
+cells with 35,079 registers in run 20, against 143,013 cells for release
+1.1 in run 16.
 
 1.5 Releases and power
 ----------------------
@@ -240,7 +243,24 @@ The power of the release 1.2 layout is measured at the workload with R = 0,
 with the activity, window and method of run 12, against the goal of section
 6.10.
 
-.. figure to come: power of the release 1.2 layout at the workload with R = 0, by part
+In run 20 the release 1.2 layout draws 185.40 mW, 0.55 mW (0.3%) over the
+184.85 mW of release 1.1 in run 16 and within the goal of 186.7 mW. Its
+parts are given in the following table.
+
+=============  ===================  ===================  ==========
+Part           Release 1.2, run 20  Release 1.1, run 16  Change
+               (mW)                 (mW)                 (mW)
+=============  ===================  ===================  ==========
+SRAMs          105.48               105.48               0.00
+clock network  14.66                14.56                +0.10
+registers      41.92                41.53                +0.39
+other logic    23.34                23.29                +0.05
+total          185.40               184.85               +0.55
+=============  ===================  ===================  ==========
+
+The rise lies in the registers and the clock network, which gained the
+175 new flops and their clock pins. Leakage is 2.57 mW of the total (2.54 mW in run 16), with the 2,123 SLVT
+cells of the repair.
 
 
 2 Arithmetic
@@ -1375,11 +1395,20 @@ Goal                Limit
 Setup of the ECO layout is checked at the slow corner, and the worst path
 through the slice-0 sum is reported beside the worst path of the layout.
 
-.. figure to come: worst setup slack of the ECO layout at the slow corner, and the slack and start of the worst path through the slice-0 sum
+In run 20 the worst setup slack of the ECO layout at the slow corner is
++8.7 ps, on the path from ``block_shift[0]`` of lane 0's input stage into
+the dequantizer's reduced sum (``sum_reduced[1][28]``). The worst path
+through the slice-0 sum has +10.3 ps: it starts at ``beat_magnitude[7]``
+of lane 1's column stage and ends at ``product_slice0[1][23]``. The worst
+path into the offset registers has +19.1 ps and starts at the beat counter
+(``beat_index[3]``), not at the table read register. Release 1.1 had
++12.9 ps in run 16.
 
 Hold of the ECO layout is checked at the slow and fast corners.
 
-.. figure to come: worst hold slack of the ECO layout at the slow and fast corners
+In run 20 the worst hold slack of the ECO layout is +5.8 ps at the fast
+corner and +17.9 ps at the slow corner (release 1.1 in run 16: +8.9 ps
+and +24.6 ps).
 
 
 7 Power grid
@@ -1548,8 +1577,8 @@ and 1.1 use none. The repair of the release 1.2 ECO gives the SLVT flavour to
 the cells of late paths (section 6.10), and the SLVT check holds them to the
 same limit.
 
-The release 1.2 layout of run 19 holds 2,123 SLVT cells, 1.3% of its logic
-cells.
+The release 1.2 layout of runs 19 and 20 holds 2,123 SLVT cells, 1.32% of
+its 161,263 logic cells (98,565 RVT, 60,575 LVT).
 
 Every figure that rests on the typical-only SRAM views is an estimate. The
 SRAM clock pins are clocked from buffers of their own (section 6.8) and count
@@ -1558,8 +1587,10 @@ early clock for their 50 ps hold must stay within it. The new flops of release
 1.2 are connected to existing leaf nets, at most 4 to a leaf, and count in
 the skew like every other sink.
 
-On the release 1.2 layout of run 19 the spread of ``clk`` without the
-derates is 49.8 ps over 34,469 sinks, against 49.9 ps for release 1.1.
+On the release 1.2 layout of run 20 the spread of ``clk`` without the
+derates is 50.1 ps over 34,469 sinks, against 49.9 ps for release 1.1 in
+run 16. The SRAM clock pins arrive from 305.9 to 356.0 ps at the slow
+corner, and are the earliest and the latest sinks.
 
 
 9 Scan
@@ -1597,16 +1628,16 @@ keeps its polarity. The 170 new flops of ``clk`` join the chains of ``clk``
 Their odd count would invert that chain, so one scan-path inverter follows
 the last of them and chain 7 still passes data through uninverted.
 
-The chains of the release 1.2 layout of run 19 are given in the following
-table.
+The chains of the release 1.2 layout, as built in runs 19 and 20 (the same
+final DEF), are given in the following table.
 
 =======  ============  ======
 Chain    Clock         Flops
 =======  ============  ======
 0        ``clk``       4,896
-1        ``clk``       4,944
-2        ``clk``       4,998
-3        ``clk``       4,906
+1        ``clk``       4,942
+2        ``clk``       5,004
+3        ``clk``       4,902
 4        ``clk``       4,896
 5        ``clk``       4,896
 6        ``clk``       4,900
@@ -1729,6 +1760,60 @@ patched RTL, where R stays 0, which shows that R = 0 keeps the function. The
 patched testbench adds the cases of the rounding offset, among them the
 largest slice-0 sum (QP 60 to 63, R = 31, a flat list and a DC magnitude of
 65,472 of both signs), checked against the model.
+
+The patched testbench keeps the twelve runs and their plusargs. Each commit
+is one version that holds the list and R together, every block is computed
+against each version that may serve it, and a block that matches none, or
+a version that goes back in issue order, is an error. Its new cases are
+the access to 0x42 (each bit alone, bits 7:5 dropped, 0 accepted, the
+addresses next to it unchanged), refusal while a commit is pending and
+while the acknowledge is high, R changed alone and with the list at the
+commit hold, the hold sweep at 8 and 7 cycles before row 7 with R alone,
+all 32 values of R under random back-pressure, the largest DC sum, R = 31
+with saturation and the range rule, blocks on the rounding boundaries, and
+resets of either domain in traffic, in a table build and around a write.
+The twelve runs took 2,206,932 cycles, against 1,900,583 for the release
+1.1 testbench on the same RTL.
+
+In run 20 the sign-off command's coverage check found 97.8% of the patched
+RTL's lines and 96.4% of its branches covered, and its mutant check caught
+30 of 30 general and 19 of 20 control mutants; the survivor is the lane
+clock-gate enable of the table above.
+
+A survey of 85 mutants of the lines that differ from release 1.1 (logic and
+comparison operators inverted, the low bit of constants flipped,
+assignments held at 0 or all ones, conditions inverted) was run on the
+patched testbench while it was written. One did not build and 77 were
+caught. The eight survivors are given in the following table.
+
+==============================================  =====  =======================================
+Survivor                                        Count  Reason
+==============================================  =====  =======================================
+a zero written as '0                            2      the same logic
+padding bit of the multiplier table word        2      read by nothing
+low bit of the R = 0 offset at QP / 6 of 8, 10  2      no DC sum of at most 65,472 lies on the
+                                                       downward rounding boundary there
+condition of ``table_write_held`` inverted      1      in the lane's table write path; it
+                                                       passes every run and seed, no port
+                                                       stimulus was found that tells it apart,
+                                                       and no proof was run
+==============================================  =====  =======================================
+
+The patched testbench has these known weaknesses:
+
+- The refusal of a write during the shadow reload after a ring reset cannot
+  be reached at the ports: with a reset of at least 50 ns the reload comes
+  before the first frame can deliver its byte 4. The bench checks instead
+  that the first write after the reset is accepted and kept.
+- The acknowledge window is probed only on an idle commit. Under traffic it
+  is not probed.
+- In the commit sweep of ``reset_ring`` and ``reset_both`` the blocks after
+  a reset may use the old or the new version, as in release 1.1; only a
+  mixed version is an error there. The reset in a table build is the strict
+  case.
+- A low bit of the offset at high QP is checked only by random blocks,
+  because the rounding boundaries are reached with R = 15 and 30 only up to
+  QP / 6 of 5 and 4.
 
 10.2 Other checks
 -----------------

@@ -80,17 +80,24 @@ Every project check passed on the ECO layout, and every self-test failed its
 damaged input. The release 1.1 testbench passed its 12 runs on the patched
 RTL and failed all 12 with the offset of R = 16 forced in its self-test. The
 equivalence of the ECO netlist with the patched RTL was proved in 82 s. The
-spread of ``clk`` without the derates is 49.8 ps over 34,469 sinks (release
+spread of ``clk`` without the derates is 50.1 ps over 34,469 sinks (release
 1.1: 49.9 ps). The chains shift through, each with an even count of
 inverting cells, and are given in the following table.
+
+Correction: this record first gave a spread of 49.8 ps and chains 1 to 3
+of 4,944, 4,998 and 4,906 flops. The spread was read from a skew check of
+an earlier build of the ECO in this run, and the chain lengths do not match
+the scan check of the final DEF named above. The figures now given are
+those of that DEF, as the skew and scan checks of run 20 measured them on
+the same file.
 
 =======  ============  =============  =============
 Chain    Clock         Release 1.2    Release 1.1
 =======  ============  =============  =============
 0        ``clk``       4,896          4,896
-1        ``clk``       4,944          4,896
-2        ``clk``       4,998          4,896
-3        ``clk``       4,906          4,896
+1        ``clk``       4,942          4,896
+2        ``clk``       5,004          4,896
+3        ``clk``       4,902          4,896
 4        ``clk``       4,896          4,896
 5        ``clk``       4,896          4,896
 6        ``clk``       4,900          4,890

@@ -30,6 +30,9 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 15   first 1.1 layout, gates     sign-off      +12.9    0        +8.9    0         0      143,032 synth     25,701
 16   whole sign-off of 1.1       sign-off      +12.9    0        +8.9    0         0      143,013 synth     25,701
 17   release run on run 16       sign-off      +12.9    0        +8.9    0         0      143,013 synth     25,701
+18   ECO trials of release 1.2   ECO           +4.2     n/a      +2.8    n/a       n/a    6,122 added       n/a
+19   ECO layout of release 1.2   ECO           +5.0     0        +6.0    n/a       0      145,627 synth     n/a
+20   whole sign-off of 1.2       sign-off      +8.7     0        +5.8    0         0      144,967 synth     25,789
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -39,3 +42,10 @@ corners with the clock tree built, and DRC is the router's count. The area
 of runs 05 to 07, 09 and 11 is the flow's design area after repair (cells, taps
 and buffers, without fill); those of runs 08, 12, 13 and 15 to 17 are sign-off's cell area,
 which leaves out taps.
+
+Runs 18 to 20 are the functional ECO of release 1.2 on the release 1.1
+final database. Run 18 gives the best of its trials (f), by the repair
+stage's timing on extracted wires, and the cells that trial added. Run 19
+gives the flow's timing of the ECO layout after its repair, and the
+synthesis of the patched RTL. Run 20 gives sign-off's figures, and the
+area is sign-off's cell area.
