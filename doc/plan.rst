@@ -1778,7 +1778,12 @@ The twelve runs took 2,206,932 cycles, against 1,900,583 for the release
 In run 20 the sign-off command's coverage check found 97.8% of the patched
 RTL's lines and 96.4% of its branches covered, and its mutant check caught
 30 of 30 general and 19 of 20 control mutants; the survivor is the lane
-clock-gate enable of the table above.
+clock-gate enable of the table above. Of the 18 branches that the coverage
+output of run 21 lists as not covered, 12 lie in the offset function of the
+package, 4 in its position-class function and 2 in the commit crossing (a
+request withdrawn during the hold, and the state machine's default). The
+runs use every R; why the offset function counts as not reached was not
+examined.
 
 A survey of 85 mutants of the lines that differ from release 1.1 (logic and
 comparison operators inverted, the low bit of constants flipped,

@@ -95,7 +95,13 @@ listed below with its figure and reason.
   specification, section 10.1.
 - Coverage of the patched RTL fell to 97.8% of lines and 96.4% of branches
   (98.9% and 98.7% for release 1.1, specification section 10.1), above the
-  bars of 90%.
+  bars of 90%. Of the 18 branches that run 21's coverage output lists as not
+  covered, 12 lie in the new offset function of the package (its test of R
+  and its table of 1/3 offsets), 4 in the package's position-class function
+  and 2 in the commit crossing (a request withdrawn during the hold, and the
+  state machine's default). The runs use every R at QP from 0 to 63; why
+  the coverage counts the offset function's branches as not reached was not
+  examined.
 - No block can exercise the range checks of horizontal e0 and e2, which are
   bounded below the range, and none was found for eleven other horizontal
   outputs in a search of 270 s per output (specification, section 2.9).
