@@ -33,6 +33,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 18   ECO trials of release 1.2   ECO           +4.2     n/a      +2.8    n/a       n/a    6,122 added       n/a
 19   ECO layout of release 1.2   ECO           +5.0     0        +6.0    n/a       0      145,627 synth     n/a
 20   whole sign-off of 1.2       sign-off      +8.7     0        +5.8    0         0      144,967 synth     25,789
+21   release run on run 20       sign-off      +8.7     0        +5.8    0         0      144,967 synth     25,789
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -47,5 +48,5 @@ Runs 18 to 20 are the functional ECO of release 1.2 on the release 1.1
 final database. Run 18 gives the best of its trials (f), by the repair
 stage's timing on extracted wires, and the cells that trial added. Run 19
 gives the flow's timing of the ECO layout after its repair, and the
-synthesis of the patched RTL. Run 20 gives sign-off's figures, and the
-area is sign-off's cell area.
+synthesis of the patched RTL. Runs 20 and 21 give sign-off's figures, and
+the area is sign-off's cell area.

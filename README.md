@@ -29,9 +29,11 @@ layout, applied the ECO and its repair, and gave `SIGNOFF PASS
 organetto_tq_eco: 29 passed; not applicable: lock, antenna, levels, faults,
 record`, with every project check passing, and wrote its figures into
 [runs/signoff.csv](runs/signoff.csv). The lock read N/A in run 20 only
-because that clone lay where no locked files are beside it. The release run with
-`RELEASE=1` from a clone beside them (run 21) has not finished as of this
-commit; until it has, release 1.2 has not passed the release bars.
+because that clone lay where no locked files are beside it. Run 21, the release run
+with `RELEASE=1` on the same layout at commit b3e6016, from a clone beside
+the locked files, passed the release bars with every project check passing:
+`SIGNOFF PASS organetto_tq_eco: 31 passed; not applicable: antenna, levels,
+faults`, the lock compared and every figure within tolerance of its record.
 The ECO added 6,033 cells, removed 5,565 and moved none of release 1.1, and
 the layout draws 185.4 mW at the workload with the new register at 0, 0.3%
 over release 1.1. Release 1.1 (runs 16 and 17) is rebuilt and signed off in
@@ -117,6 +119,11 @@ listed below with its figure and reason.
 - The setup slack of release 1.2 is +8.7 ps, against +12.9 ps for release
   1.1; the repair reached it by giving 2,123 cells on late paths the SLVT
   flavour of their size, within the SLVT limit of 25% of cells.
+- Make decides the stages by file dates, not by the content of their
+  inputs. In run 21, a fresh clone beside the build folder of run 20, the
+  project checks' dependencies rebuilt both layouts before the checks ran;
+  the rebuilt final DEFs have the MD5 sums of run 20
+  ([runs/21_release.rst](runs/21_release.rst)).
 - The ECO stages repeat parts of the release 1.1 stages (reading the
   design, the repair and reroute steps), which stay frozen so that the
   release 1.1 layout is rebuilt byte for byte.
