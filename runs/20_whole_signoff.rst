@@ -29,7 +29,7 @@ The sign-off command passed. Its lines, shortened, were as follows.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the clone, so nothing was compared)
    PASS  rebuilt      3 of 3 items passed (abstract and both timing models)
    PASS  size, structure, grid, design, placement, lvs, crossings
    PASS  frozen       7 of 7 items passed
