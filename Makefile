@@ -27,7 +27,7 @@ FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
-.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff signoff_run signoff_1_1 signoff_run_1_1 clean
+.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff signoff_run clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -170,42 +170,28 @@ check_floorplan: $(PLACE_DB)
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt, the release 1.1 flow and then the functional ECO
-# of release 1.2, and the sign-off command and the project checks both run
-# on the ECO layout. The target fails if either does. RECORD=1 writes the
-# run's figures to runs/signoff.csv, and RELEASE=1 applies the release bars.
+# Every stage is rebuilt, and the sign-off command and the project checks
+# both run on the final layout. The target fails if either does. RECORD=1
+# writes the run's figures to runs/signoff.csv, and RELEASE=1 applies the
+# release bars.
 SIGNOFF_CORES = 4
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final eco gds
-	$(MAKE) rounding_sources rounding_synth rounding_eco rounding_repair rounding_gds rounding_picture rounding_views
+	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final views
 	$(MAKE) signoff_run
 
-# The sign-off command and the project checks on the ECO layout as it stands
+# The sign-off command and the project checks on the layout as it stands
 signoff_run:
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks_rounding || status=1; \
-	  exit $$status
-
-# Release 1.1 alone, with its own configuration and checks
-signoff_1_1:
-	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final views
-	$(MAKE) signoff_run_1_1
-
-signoff_run_1_1:
-	status=0; \
-	  signoff run $(SIGNOFF_CONFIG_1_1) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks || status=1; \
+	  $(MAKE) -k checks check_floorplan || status=1; \
 	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
-include flow/rounding.mk
 -include scripts/checks.mk
 include flow/views.mk
 include scripts/paths.mk

@@ -2,8 +2,7 @@
 # ci.mk    Test command of continuous integration
 # ============================================================================
 
-SIGNOFF_CONFIG     = signoff/organetto_tq_eco.toml
-SIGNOFF_CONFIG_1_1 = signoff/organetto_tq.toml
+SIGNOFF_CONFIG = signoff/organetto_tq_1p6ghz.toml
 CI_DIR         = build/ci
 
 .PHONY: ci tool-check

@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.709,
-      "target_ns": 0.709
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "ring_clk",

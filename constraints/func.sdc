@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period      709
+set clk_period      625
 set ring_period     10000
 
 create_clock -name clk      -period $clk_period  [get_ports clk]
@@ -125,7 +125,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The chains shift only in shift mode, but their ports stay timed here, at
 # half a period, so that no port is left unconstrained.
-set scan_budget      354
+set scan_budget      312
 set ring_scan_budget 5000
 set clk_scan_in      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

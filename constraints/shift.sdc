@@ -104,7 +104,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The chains never cross domains, and the functional crossings keep the bound
 # of the functional mode, so each path is bounded instead of being cut.
-set crossing_bound  709
+set crossing_bound  625
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold across asynchronous clocks has no meaning.

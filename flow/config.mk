@@ -78,11 +78,11 @@ KEEP_MODULES  = tq_lane
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline frozen with the RTL, and the utilization it was sized for
-CORE_WIDTH        = 314.28
-CORE_HEIGHT       = 157.14
-CORE_MARGIN       = 2.16
+# The core is sized from the synthesized area at this utilization and
+# aspect (height over width).
 CORE_UTIL         = 0.63
+CORE_ASPECT       = 0.5
+CORE_MARGIN       = 2.16
 CORE_UTIL_TOLERANCE = 0.01
 LANES             = 4
 # Share of the vertical tracks in a pin channel that pin escapes may take
@@ -143,29 +143,6 @@ FILL_CELLS        = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_
                       FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
-# Functional ECO of release 1.2
-# ----------------------------------------------------------------------------
-
-# New flops that one leaf net of the clock tree may take
-ECO_LEAF_SINKS    = 4
-# Target density of the placer among the fixed cells of the start
-ECO_PLACE_DENSITY = 0.85
-# Flops whose new fan-in takes the nearest free sites, in this order
-ECO_PLACE_GROUPS  = *u_quantizer.product_slice0* *u_quantizer.offset* *u_quantizer.sum_value*
-# Registers whose fan-in the patch changes, beside the new ones
-ECO_CHANGED_REGISTERS = *u_quantizer.product_slice0* *u_quantizer.sum_value* *u_list_registers.error* *u_ring_stage.tx_bytes*
-# Registers whose fan-in cones are taken out whole and copied anew
-ECO_REBUILT_CONES = *u_quantizer.product_slice0*
-# Threshold flavours of the ECO's layout stages
-ROUNDING_VT_FLAVORS = R L SL
-# Margins of the repair after the ECO
-ROUNDING_SETUP_MARGIN = 2
-ROUNDING_HOLD_MARGIN  = 0
-# Flavour swaps of the cells of late paths: rounds, and paths read a round
-ROUNDING_SWAP_ROUNDS  = 6
-ROUNDING_SWAP_PATHS   = 2000
-
-# ----------------------------------------------------------------------------
 # Final outputs
 # ----------------------------------------------------------------------------
 
@@ -175,7 +152,7 @@ KLAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SDC
 export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT KEEP_MODULES
-export CORE_WIDTH CORE_HEIGHT CORE_MARGIN CORE_UTIL CORE_UTIL_TOLERANCE LANES CHANNEL_TRACK_USE CHANNEL_MIN
+export CORE_ASPECT CORE_MARGIN CORE_UTIL CORE_UTIL_TOLERANCE LANES CHANNEL_TRACK_USE CHANNEL_MIN
 export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORTS CLOCK_TRUNK_LAYERS
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX
 export SETUP_MARGIN HOLD_MARGIN FAST_LIBS CELL_GDS

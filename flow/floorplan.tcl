@@ -28,7 +28,7 @@ proc macros_of {master_name} {
 }
 
 # ----------------------------------------------------------------------------
-# Frozen outline and the netlist's utilization in it
+# Outline from the netlist's area
 # ----------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -52,16 +52,17 @@ foreach library [[$block getDataBase] getLibs] {
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
-set core_width  $env(CORE_WIDTH)
-set core_height $env(CORE_HEIGHT)
+# The core is the aspect's rectangle of the synthesized cells and macros at
+# the utilization, in whole rows, with the width in whole sites.
+set core_area   [expr {($cell_area + $macro_area) / $env(CORE_UTIL)}]
+set core_height [expr {round(sqrt($core_area * $env(CORE_ASPECT)) / $row_height) * $row_height}]
+set core_width  [expr {round($core_height / $env(CORE_ASPECT) / $site_width) * $site_width}]
 set margin      $env(CORE_MARGIN)
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height $utilization]
 
-# The outline stays fixed, so a netlist that has grown or shrunk beyond the
-# tolerance stops the flow rather than crowding or thinning the rows.
 if {abs($utilization - $env(CORE_UTIL)) > $env(CORE_UTIL_TOLERANCE)} {
   puts [format "floorplan: utilization %.3f lies outside %.2f +- %.2f" \
     $utilization $env(CORE_UTIL) $env(CORE_UTIL_TOLERANCE)]

@@ -17,7 +17,7 @@ VIEWS_DIR     = $(BUILD)/views
 export FINAL_DIR ECO_DIR RULES_DIR VIEWS_DIR
 
 # Committed copies of the abstract and the timing models
-COMMITTED_VIEWS = views/release_1_1
+COMMITTED_VIEWS = views
 
 VIEW_LAYOUT   = $(FINAL_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).odb
 VIEW_SPEF     = $(VIEWS_DIR)/$(DESIGN)_max.spef $(VIEWS_DIR)/$(DESIGN)_min.spef

@@ -9,6 +9,7 @@ module tq_commit_crossing
   input  logic             rst_n,
   input  logic             commit_request,
   input  logic [63:0][7:0] shadow,
+  input  logic [4:0]       shadow_rounding,
   output logic             commit_acknowledge,
   output logic             hold_request,
   input  logic             hold_granted,
@@ -16,6 +17,7 @@ module tq_commit_crossing
   output logic             build_start,
   output logic             flat,
   output logic [63:0][7:0] weights,
+  output logic [4:0]       rounding,
   input  logic             building
 );
 
@@ -120,7 +122,7 @@ module tq_commit_crossing
   end
 
   // --------------------------------------------------------------------------
-  // List copy, stored in raster order
+  // List and offset copy, the list stored in raster order
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -128,6 +130,7 @@ module tq_commit_crossing
       for (int n = 0; n < 64; n++) begin
         weights[zigzag_raster(6'(n))] <= shadow[n];
       end
+      rounding <= shadow_rounding;
     end
   end
 

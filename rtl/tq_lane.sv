@@ -20,7 +20,7 @@ module tq_lane
 
   input  logic         table_write,
   input  logic [7:0]   table_address,
-  // Bits 63:54 of a table word are zero
+  // Bits 63:59 of a table word are zero
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  table_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -64,7 +64,8 @@ module tq_lane
 
   logic        table_write_held;
   logic [7:0]  table_address_held;
-  logic [53:0] table_data_held;
+  logic [58:0] table_data_held;
+  logic [4:0]  lane_rounding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +77,15 @@ module tq_lane
 
   always_ff @(posedge clk) begin
     table_address_held <= table_address;
-    table_data_held    <= table_data[53:0];
+    table_data_held    <= table_data[58:0];
+  end
+
+  // Tables are written only while every quantizer is idle, so the offset
+  // changes between blocks alone
+  always_ff @(posedge clk) begin
+    if (table_write_held) begin
+      lane_rounding <= table_data_held[58:54];
+    end
   end
 
   // ==========================================================================
@@ -270,7 +279,7 @@ module tq_lane
     .chip_enable  (table_write_held || table_read),
     .write_enable (table_write_held),
     .address      (table_write_held ? table_address_held : table_read_address),
-    .write_data   ({10'd0, table_data_held}),
+    .write_data   ({10'd0, table_data_held[53:0]}),
     .read_data    (table_word)
   );
 
@@ -308,6 +317,7 @@ module tq_lane
     .table_word      (table_word[53:0]),
     .block_mod       (block_mod),
     .block_shift     (block_shift),
+    .rounding        (lane_rounding),
     .level_valid     (level_valid),
     .level_beat      (level_beat),
     .level_tag       (level_tag),

@@ -16,7 +16,8 @@ module tq_list_registers
   output logic             commit_request,
   input  logic             commit_acknowledge,
   input  logic             tables_ready,
-  output logic [63:0][7:0] shadow
+  output logic [63:0][7:0] shadow,
+  output logic [4:0]       shadow_rounding
 );
 
   logic acknowledge_sync;
@@ -28,7 +29,9 @@ module tq_list_registers
   logic list_address;
   logic commit_address;
   logic status_address;
+  logic rounding_address;
   logic list_write;
+  logic rounding_write;
   logic commit_write;
   logic status_clear;
   logic cancel;
@@ -48,17 +51,20 @@ module tq_list_registers
   assign list_address   = access_address[7:6] == 2'b00;
   assign commit_address = access_address == REG_COMMIT;
   assign status_address = access_address == REG_STATUS;
+  assign rounding_address = access_address == REG_ROUND;
 
   // The shadow stays untouched from the request until the acknowledge has
   // fallen again, and until its reload after a ring reset.
   assign busy = commit_request || acknowledge_sync || reload;
 
+  // The rounding offset is refused as a list entry is, but 0 is legal
   assign access_refused = access_write
-                          && (((list_address || commit_address) && (busy || !ready_sync))
+                          && (((list_address || commit_address || rounding_address) && (busy || !ready_sync))
                               || (list_address && access_data == 8'd0));
 
   assign list_write   = access && access_write && list_address && !access_refused;
   assign commit_write = access && access_write && commit_address && !access_refused;
+  assign rounding_write = access && access_write && rounding_address && !access_refused;
   assign status_clear = access && access_write && status_address && access_data[1];
 
   // A clk reset drops tables_ready, which cancels a commit still pending
@@ -69,6 +75,8 @@ module tq_list_registers
       read_data = shadow[access_address[5:0]];
     end else if (status_address) begin
       read_data = {5'd0, ready_sync, error, commit_request};
+    end else if (rounding_address) begin
+      read_data = {3'd0, shadow_rounding};
     end else begin
       read_data = 8'd0;
     end
@@ -115,6 +123,14 @@ module tq_list_registers
       end else if (list_write && access_address[5:0] == 6'(n)) begin
         shadow[n] <= access_data;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (reload_now) begin
+      shadow_rounding <= 5'd0;
+    end else if (rounding_write) begin
+      shadow_rounding <= access_data[4:0];
     end
   end
 

@@ -27,6 +27,7 @@ package tq_pkg;
   localparam int         FRAME_BYTES = 5;
   localparam logic [7:0] REG_COMMIT  = 8'h40;
   localparam logic [7:0] REG_STATUS  = 8'h41;
+  localparam logic [7:0] REG_ROUND   = 8'h42;
   localparam logic [2:0] OP_WRITE    = 3'd0;
   localparam logic [2:0] OP_READ     = 3'd1;
   localparam logic [2:0] OP_WRITE_OK = 3'd4;
@@ -87,6 +88,27 @@ package tq_pkg;
       default: table_row = '{6'd36, 6'd32, 6'd58, 6'd34, 6'd46, 6'd43};
     endcase
     return table_row[cls];
+  endfunction
+
+  // Quantizer rounding offset: the standard intra offset (1 << qbits) / 3 for
+  // R = 0, else R / 32 of a step, with qbits = 16 + shift
+  function automatic logic [25:0] rounding_offset(input logic [4:0] rounding, input logic [3:0] shift);
+    if (rounding != 5'd0) begin
+      return (26'(rounding) << 11) << shift;
+    end
+    case (shift)
+      4'd0:    return 26'h0005555;
+      4'd1:    return 26'h000aaaa;
+      4'd2:    return 26'h0015555;
+      4'd3:    return 26'h002aaaa;
+      4'd4:    return 26'h0055555;
+      4'd5:    return 26'h00aaaaa;
+      4'd6:    return 26'h0155555;
+      4'd7:    return 26'h02aaaaa;
+      4'd8:    return 26'h0555555;
+      4'd9:    return 26'h0aaaaaa;
+      default: return 26'h1555555;
+    endcase
   endfunction
 
   // Raster index of zig-zag entry n (frame scan)

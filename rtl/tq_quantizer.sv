@@ -17,6 +17,7 @@ module tq_quantizer
 
   input  logic [3:0][2:0]  block_mod,
   input  logic [3:0][3:0]  block_shift,
+  input  logic [4:0]       rounding,
 
   output logic             level_valid,
   output logic [4:0]       level_beat,
@@ -27,24 +28,30 @@ module tq_quantizer
 );
 
   // ==========================================================================
-  // Constants
+  // Rounding offset
   // ==========================================================================
 
-  function automatic logic [25:0] rounding_offset(input logic [3:0] shift);
-    case (shift)
-      4'd0:    return 26'h0005555;
-      4'd1:    return 26'h000aaaa;
-      4'd2:    return 26'h0015555;
-      4'd3:    return 26'h002aaaa;
-      4'd4:    return 26'h0055555;
-      4'd5:    return 26'h00aaaaa;
-      4'd6:    return 26'h0155555;
-      4'd7:    return 26'h02aaaaa;
-      4'd8:    return 26'h0555555;
-      4'd9:    return 26'h0aaaaaa;
-      default: return 26'h1555555;
-    endcase
-  endfunction
+  // Blocks reach the quantizer in tag order, one tag after another, so the
+  // offset of the block whose beats come next is formed a cycle ahead and
+  // held in a register. The offset row of the adder then starts at flops.
+
+  logic [1:0]       offset_tag;
+  logic [1:0]       next_offset_tag;
+  logic [25:0]      offset;
+
+  assign next_offset_tag = offset_tag + 2'(beat_valid && beat_index == 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_tag <= 2'd0;
+    end else begin
+      offset_tag <= next_offset_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset <= rounding_offset(rounding, block_shift[next_offset_tag]);
+  end
 
   // ==========================================================================
   // Stage 1: partial products
@@ -59,13 +66,9 @@ module tq_quantizer
   logic [1:0]       product_tag;
   logic             product_negative [2];
   logic [7:0]       product_weight [2];
-  logic [25:0]      product_slice0 [2];
+  logic [26:0]      product_slice0 [2];
   logic [22:0]      product_slice1 [2];
   logic [22:0]      product_slice2 [2];
-
-  logic [25:0]      offset;
-
-  assign offset = rounding_offset(block_shift[beat_tag]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,9 +92,9 @@ module tq_quantizer
     always_ff @(posedge clk) begin
       product_negative[k] <= beat_negative[k];
       product_weight[k]   <= table_word[27*k+19 +: 8];
-      product_slice0[k]   <= 26'(beat_magnitude[k]) * 26'(slice0)
-                           + 26'(beat_negative[k] ? slice0 : 7'd0)
-                           + offset;
+      product_slice0[k]   <= 27'(beat_magnitude[k]) * 27'(slice0)
+                           + 27'(beat_negative[k] ? slice0 : 7'd0)
+                           + 27'(offset);
       product_slice1[k]   <= 23'(beat_magnitude[k]) * 23'(slice1)
                            + 23'(beat_negative[k] ? slice1 : 6'd0);
       product_slice2[k]   <= 23'(beat_magnitude[k]) * 23'(slice2)

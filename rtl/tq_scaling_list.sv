@@ -31,7 +31,9 @@ module tq_scaling_list (
   logic             commit_request;
   logic             commit_acknowledge;
   logic [63:0][7:0] shadow;
+  logic [4:0]       shadow_rounding;
   logic [63:0][7:0] weights;
+  logic [4:0]       rounding;
   logic             flat;
   logic             build_start;
   logic             building;
@@ -66,7 +68,8 @@ module tq_scaling_list (
     .commit_request     (commit_request),
     .commit_acknowledge (commit_acknowledge),
     .tables_ready       (tables_ready),
-    .shadow             (shadow)
+    .shadow             (shadow),
+    .shadow_rounding    (shadow_rounding)
   );
 
   // Main clock domain
@@ -75,6 +78,7 @@ module tq_scaling_list (
     .rst_n              (rst_n),
     .commit_request     (commit_request),
     .shadow             (shadow),
+    .shadow_rounding    (shadow_rounding),
     .commit_acknowledge (commit_acknowledge),
     .hold_request       (hold_request),
     .hold_granted       (hold_granted),
@@ -82,6 +86,7 @@ module tq_scaling_list (
     .build_start        (build_start),
     .flat               (flat),
     .weights            (weights),
+    .rounding           (rounding),
     .building           (building)
   );
 
@@ -91,6 +96,7 @@ module tq_scaling_list (
     .start         (build_start),
     .flat          (flat),
     .weights       (weights),
+    .rounding      (rounding),
     .building      (building),
     .table_write   (table_write),
     .table_address (table_address),

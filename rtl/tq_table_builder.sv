@@ -10,6 +10,7 @@ module tq_table_builder
   input  logic             start,
   input  logic             flat,
   input  logic [63:0][7:0] weights,
+  input  logic [4:0]       rounding,
   output logic             building,
   output logic             table_write,
   output logic [7:0]       table_address,
@@ -134,7 +135,7 @@ module tq_table_builder
   );
 
   // --------------------------------------------------------------------------
-  // Table write
+  // Table write, with the rounding offset of the list
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -148,7 +149,7 @@ module tq_table_builder
   always_ff @(posedge clk) begin
     if (step_load && capture_valid) begin
       table_address <= word_index - 8'd1;
-      table_data    <= {10'd0, divisor_odd, quotient_odd, divisor_even, quotient_even};
+      table_data    <= {5'd0, flat ? 5'd0 : rounding, divisor_odd, quotient_odd, divisor_even, quotient_even};
     end
   end
 

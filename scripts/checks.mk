@@ -26,7 +26,7 @@ MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 CELL_MODELS     = $(CHECK_DIR)/models/cells.v
 MACRO_MODELS    = $(wildcard tb/macros/*.sv)
-# Testbench and lane source of the checks, which the ECO's checks replace
+# Testbench and lane source of the checks
 BENCH_DIR       = tb
 LANE_RTL        = rtl/tq_lane.sv
 

@@ -51,25 +51,25 @@ finish() {
   count "$name" $?
 }
 
-# Slack at both corners after the timing repair of the ECO layout, and the
-# violations of every detailed route. A listed slack item lets a miss pass,
-# with its figures still printed.
+# Slack at both corners after the timing repair, and the violations of both
+# detailed routes. A listed slack item lets a miss pass, with its figures
+# still printed.
 layout_gate() {
-  local repair_log=$build/rounding/final/rounding_repair.log
-  test -f "$repair_log" || { echo "no repair log of the ECO"; return 1; }
-  awk '/^repaired: (slow|fast) corner, (max|min) paths/ { corner = $2 " " $4; next }
+  local eco_log=$build/eco/eco.log
+  local route_log=$build/route/route.log
+  test -f "$eco_log" -a -f "$route_log" || { echo "no repair or route log"; return 1; }
+  awk '/^eco: (slow|fast) corner, (max|min) paths/ { corner = $2 " " $4; next }
        corner && NF == 0 { corner = "" }
        corner && $NF ~ /^-?[0-9.]+$/ { slack = $NF; $NF = ""; print corner ", " $0 slack; if (slack < 0) bad = 1 }
-       END { exit bad }' "$repair_log"
+       END { exit bad }' "$eco_log"
   local slack=$?
   local router=0
-  local log
-  for log in route/route.log eco/eco.log rounding/layout/rounding_eco.log rounding/final/rounding_repair.log; do
+  local stage
+  for stage in route eco; do
     local violations
-    test -f "$build/$log" || { echo "no log $log"; router=1; continue; }
-    violations=$(grep 'Number of violations' "$build/$log" | tail -1 | grep -oE '[0-9]+' | tail -1)
-    echo "router violations, $log: ${violations:-unknown}"
-    if [ "${violations:-1}" -ne 0 ] || [ -s "$(dirname "$build/$log")/drc.rpt" ]; then
+    violations=$(grep 'Number of violations' "$build/$stage/$stage.log" | tail -1 | grep -oE '[0-9]+' | tail -1)
+    echo "router violations, $stage: ${violations:-unknown}"
+    if [ "${violations:-1}" -ne 0 ] || [ -s "$build/$stage/drc.rpt" ]; then
       router=1
     fi
   done
@@ -80,19 +80,18 @@ layout_gate() {
   [ "$slack" -eq 0 ] && [ "$router" -eq 0 ]
 }
 
-# Sign-off's functional checks on the patched sources, beside the flow
-step sources     make rounding_sources
+# Sign-off's functional checks, beside the flow
 signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/signoff" -j 4 \
   > "$out/signoff.log" 2>&1 &
 signoff_job=$!
 
 step model       python3 model/test_model.py
 step flow        make synth floorplan place cts global_route route final eco gds
-step eco         make rounding_synth rounding_eco rounding_repair rounding_gds
 step layout      layout_gate
-start early      signoff run "$config" --early $build/rounding/final/$design.def --out "$out/early" -j 4
-step checks      make -k checks_rounding
-step selftests   make -k checks_rounding_selftest
+start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
+step floorplan   make check_floorplan
+step checks      make -k -j 3 checks
+step selftests   make -k -j 3 checks_selftest
 finish early
 
 echo "ci: step signoff"

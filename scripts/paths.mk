@@ -4,7 +4,7 @@
 
 # Included by the Makefile after flow/config.mk and the tool commands.
 
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_eco
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_1p6ghz
 PATHS_DIR      ?= build/paths/$(notdir $(SIGNOFF_OUT))
 WORST_PATHS    ?= $(PATHS_DIR)/worst_paths.rst
 

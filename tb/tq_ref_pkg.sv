@@ -146,13 +146,23 @@ package tq_ref_pkg;
     return (QUANT[qp % 6][position_class(v, u)] * 16 + (weight >> 1)) / weight;
   endfunction
 
-  function automatic int quantize(int coefficient, int qp, int v, int u, int weight);
+  // Rounding 0 keeps the intra offset of a third, 1 to 31 give R/32 of a step
+  function automatic longint rounding_offset(int qp, int rounding);
+    int qbits;
+    qbits = 16 + qp / 6;
+    if (rounding == 0) begin
+      return (longint'(1) << qbits) / 3;
+    end
+    return longint'(rounding) << (qbits - 5);
+  endfunction
+
+  function automatic int quantize(int coefficient, int qp, int v, int u, int weight, int rounding = 0);
     longint magnitude;
     int qbits;
     int level;
     qbits = 16 + qp / 6;
     magnitude = coefficient < 0 ? -longint'(coefficient) : longint'(coefficient);
-    magnitude = (magnitude * quant_multiplier(qp, v, u, weight) + ((longint'(1) << qbits) / 3)) >> qbits;
+    magnitude = (magnitude * quant_multiplier(qp, v, u, weight) + rounding_offset(qp, rounding)) >> qbits;
     if (coefficient < 0) begin
       magnitude = -magnitude;
     end
@@ -191,6 +201,7 @@ package tq_ref_pkg;
     input  block_t prediction,
     input  int     qp,
     input  block_t weight,
+    input  int     rounding,
     output block_t level,
     output block_t reconstruction,
     output bit     fallback
@@ -226,7 +237,7 @@ package tq_ref_pkg;
     // quantize, scale, one-step reduction
     for (int v = 0; v < 8; v++) begin
       for (int u = 0; u < 8; u++) begin
-        level[8 * v + u] = quantize(coefficient[8 * v + u], qp, v, u, weight[8 * v + u]);
+        level[8 * v + u] = quantize(coefficient[8 * v + u], qp, v, u, weight[8 * v + u], rounding);
         value = scale(level[8 * v + u], qp, v, u, weight[8 * v + u]);
         if (out_of_range(value)) begin
           level[8 * v + u] = level[8 * v + u] - (level[8 * v + u] > 0 ? 1 : -1);

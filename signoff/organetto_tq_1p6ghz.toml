@@ -1,8 +1,8 @@
 # ============================================================================
-# organetto_tq.toml    Sign-off configuration of the flat level
+# organetto_tq_1p6ghz.toml    Sign-off of the 1.6 GHz grade
 # ============================================================================
 
-include  = "signoff/organetto_tq.limits.toml"
+include  = "signoff/organetto_tq_1p6ghz.limits.toml"
 design   = "design.json"
 patience = 3
 
@@ -59,12 +59,12 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports in func: timed at half a clk period, so none is unconstrained
+# Scan ports in func: timed at about half a clk period, so none is unconstrained
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.354]
-output_ns = [0.0, 0.354]
+input_ns  = [0.0, 0.312]
+output_ns = [0.0, 0.312]
 
 # Every port in shift mode, against its own clock
 [[timing.port]]
@@ -78,15 +78,15 @@ output_ns = [0.0, 2.0]
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/release_1_1/organetto_tq.lef"
+committed = "views/organetto_tq.lef"
 built     = "build/flow/views/organetto_tq.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/organetto_tq_slow.lib"
+committed = "views/organetto_tq_slow.lib"
 built     = "build/flow/views/organetto_tq_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/organetto_tq_fast.lib"
+committed = "views/organetto_tq_fast.lib"
 built     = "build/flow/views/organetto_tq_fast.lib"
 
 # ----------------------------------------------------------------------------
@@ -109,9 +109,9 @@ reason = "four-phase commit request and acknowledge, and the tables-ready status
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_scaling_list.u_list_registers.shadow"]
-to     = ["u_scaling_list.u_commit_crossing.weights"]
-reason = "the shadow list is held while the commit request or its acknowledge is high, and the clk side copies it only on the synchronized request"
+from   = ["u_scaling_list.u_list_registers.shadow", "u_scaling_list.u_list_registers.shadow_rounding"]
+to     = ["u_scaling_list.u_commit_crossing.weights", "u_scaling_list.u_commit_crossing.rounding"]
+reason = "the shadow list and offset are held while the commit request or its acknowledge is high, and the clk side copies them only on the synchronized request"
 
 [[crossing]]
 scheme = "reset"

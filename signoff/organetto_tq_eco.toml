@@ -1,148 +1,0 @@
-# ============================================================================
-# organetto_tq_eco.toml    Sign-off of the release 1.2 functional ECO
-# ============================================================================
-
-include  = ["signoff/organetto_tq.limits.toml", "signoff/organetto_tq_eco_frozen.toml"]
-design   = "designs/organetto_tq_eco.json"
-patience = 3
-
-# The patched netlist is synthesized from the patched RTL, and the layout is
-# the release 1.1 final database after the ECO stage.
-[files]
-synth = "build/flow/rounding/synth/organetto_tq.v"
-def   = "build/flow/rounding/final/organetto_tq.def"
-gds   = "build/flow/rounding/final/organetto_tq.gds"
-
-# ----------------------------------------------------------------------------
-# Goals of the ECO
-# ----------------------------------------------------------------------------
-
-# No cell of release 1.1 moves
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 8000
-
-# Workload power with the offset at 0, 1% over release 1.1 (184.85 mW)
-[[goal]]
-figure = "power_mw"
-max    = 186.7
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and the ECO's new flops join the chains of their clocks"
-
-# ----------------------------------------------------------------------------
-# Port drivers, loads and the budgets of the test ports
-# ----------------------------------------------------------------------------
-
-# Drivers and loads of every port, clocks included
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# Scan ports in func: timed at half a clk period, so none is unconstrained
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.354]
-output_ns = [0.0, 0.354]
-
-# Every port in shift mode, against its own clock
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# ----------------------------------------------------------------------------
-# Hand-off views, held equal to the ones built from the ECO layout
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/organetto_tq.lef"
-built     = "build/flow/rounding/views/organetto_tq.lef"
-
-[[rebuilt]]
-committed = "views/organetto_tq_slow.lib"
-built     = "build/flow/rounding/views/organetto_tq_slow.lib"
-
-[[rebuilt]]
-committed = "views/organetto_tq_fast.lib"
-built     = "build/flow/rounding/views/organetto_tq_fast.lib"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["in_data[171]", "in_data[172]", "in_data[173]"]
-reason = "the row field of in_data is not read: the dispatcher counts a block's rows itself and closes the block after row 7"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_scaling_list.u_list_registers.commit_request", "u_scaling_list.u_commit_crossing.commit_acknowledge", "u_scaling_list.u_commit_crossing.tables_ready"]
-reason = "four-phase commit request and acknowledge, and the tables-ready status, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_scaling_list.u_list_registers.shadow", "u_scaling_list.u_list_registers.shadow_rounding"]
-to     = ["u_scaling_list.u_commit_crossing.weights", "u_scaling_list.u_commit_crossing.rounding"]
-reason = "the shadow list and offset are held while the commit request or its acknowledge is high, and the clk side copies them only on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
-modes  = ["func"]
-reason = "clk reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.sync_rst_n"]
-modes  = ["func"]
-reason = "ring_clk reset, asserted asynchronously and released through its synchronizer"
