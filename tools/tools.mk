@@ -9,10 +9,6 @@ SIM_TOOL      = poppy
 # Synthesis script and its run
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
-# The same script, recording its operator choices, and building operators
-# as recorded choices tell, for the functional ECO
-SYNTH_CHOICES_RUN = $(SYNTH_TOOL) tools/eco/choices.tcl
-SYNTH_LIKE_RUN    = $(SYNTH_TOOL) tools/eco/like.tcl
 # Cells, area and estimated slack from the end of the log
 SYNTH_SUMMARY = grep -h 'FLOW-040'
 
