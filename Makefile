@@ -27,7 +27,7 @@ FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
-.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan signoff signoff_run clean
+.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan timing_table signoff signoff_run clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -165,6 +165,20 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DB) flow/picture.py
 
 check_floorplan: $(PLACE_DB)
 	$(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Failing endpoints by unit
+# ----------------------------------------------------------------------------
+
+# Any placed database of the flow, by default the one after the clock tree
+TABLE_DB ?= $(CTS_DB)
+TABLE_DIR = $(BUILD)/table
+
+timing_table:
+	mkdir -p $(TABLE_DIR)
+	TABLE_DB=$(TABLE_DB) TABLE_OUT=$(TABLE_DIR)/$(notdir $(basename $(TABLE_DB))).txt \
+	  TABLE_BUDGET=$(STAGE_BUDGET) TABLE_BUDGET_GATE=$(GATE_BUDGET) \
+	  $(PNR_RUN) $(PNR_LOG) $(TABLE_DIR)/$(notdir $(basename $(TABLE_DB))).log scripts/timing_table.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build

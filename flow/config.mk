@@ -110,6 +110,10 @@ PADDING_MIN_PINS  = 6
 # ----------------------------------------------------------------------------
 
 PLACE_DENSITY     = 0.70
+# Logic and wire that a stage may take at the slow corner, into a flop and
+# into an SRAM input or a gate enable (ps)
+STAGE_BUDGET      = 426
+GATE_BUDGET       = 380
 SLVT_SHARE_MAX    = 0.25
 SETUP_MARGIN      = 0
 HOLD_MARGIN       = 0
