@@ -35,6 +35,8 @@ ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
 synth: $(NETLIST)
 
+$(NETLIST): private VT_FLAVORS = $(SYNTH_VT_FLAVORS)
+
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; false)

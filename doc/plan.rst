@@ -263,6 +263,58 @@ The rise lies in the registers and the clock network, which gained the
 cells of the repair.
 
 
+1.7 Release 2.0
+---------------
+
+Release 2.0 is a faster speed grade of the same block, for an encoder top
+whose main clock runs at 1.6 GHz. The function, ports, registers, samples
+per cycle, cycle counts at the interface, modes and technology rules are
+those of release 1.2, and the main clock is closed at 625 ps. It is a new
+implementation from the RTL, with pipeline stages added where the paths at
+625 ps call for them, on a new outline at 63% utilization and 2:1, so the
+abstract's footprint and pin positions change while the pin sides and
+order do not. Its sign-off configuration is ``organetto_tq_1p6ghz``.
+
+At the slow corner a scan flop costs about 97 ps of clock to output and 36
+ps of setup. With 21 ps of uncertainty, about 35 ps of OCV and 10 ps of
+local skew, a stage keeps about 426 ps of logic and wire at 625 ps (505 ps
+at 709 ps), and a stage that ends at an SRAM input or a clock-gate enable
+about 380 ps.
+
+The release 1.2 RTL was measured at 625 ps before any change (run 22). It
+synthesizes to 148,318 cells and 31,465.4 um2 with its macros, placed on a
+316.98 by 158.49 um core. After the clock tree and its repair at both
+corners, with RVT and LVT cells only, setup fails by 54.4 ps at worst and
+27.2 ns in total. The failing endpoints are given by unit in the following
+table, with the lanes counted together. The delay is that of the unit's
+worst path from its launching register's output.
+
+=========================================  =====  ======  =====  =====  ======
+Unit                                       Count  Worst   Depth  Delay  Kind
+                                                  (ps)           (ps)
+=========================================  =====  ======  =====  =====  ======
+lane row pass                              261    -49.4   19     511.0  flop
+lane vertical pass, range flags            706    -48.9   20     537.8  flop
+lane quantizer, level scale                358    -46.6   20     512.1  flop
+output ports (``lvl_`` backward slice)     147    -44.4   7      164.7  port
+lane dequantizer, product reduction        342    -37.4   18     511.6  flop
+lane column pass, second stage             312    -34.1   15     506.9  flop
+lane reconstructed-row buffer, mask        60     -21.1   14     469.4  flop
+lane inverse half, range verdict           8      -19.0   18     512.0  flop
+table builder, even divider                2      -17.5   16     498.0  flop
+lane forward transpose, write data         4      -13.6   12     442.0  SRAM
+line store, read slot                      1      -13.5   7      229.4  flop
+table builder, odd divider                 3      -12.2   16     457.1  flop
+``lvl_`` backward slice, ready             1      -9.8    5      139.0  flop
+lane inverse transpose, read gate          1      -2.8    11     382.8  gate
+lane multiplier table, address             2      -0.2    7      381.3  SRAM
+=========================================  =====  ======  =====  =====  ======
+
+Every unit more than about 20 ps over the budget is given a stage at its
+cause, and every output port becomes one flop through its port buffer
+(section 8.2). The cells of late paths may take the SLVT flavour of their
+size after each setup repair, within 25% of cells.
+
 2 Arithmetic
 ============
 

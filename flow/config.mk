@@ -22,8 +22,11 @@ SHIFT_SDC     = constraints/shift.sdc
 # Libraries, slow corner
 # ----------------------------------------------------------------------------
 
-# Threshold flavours, the first one giving flops and clock buffers
-VT_FLAVORS    = R L
+# Threshold flavours, the first one giving flops and clock buffers. The
+# layout stages read the fastest flavour too, for the cells of late paths
+# alone, and synthesis does not.
+VT_FLAVORS    = R L SL
+SYNTH_VT_FLAVORS = R L
 
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       = $(PLATFORM_DIR)/lef
@@ -64,7 +67,7 @@ MACRO_LEFS    = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Repair in the layout stages may size the swapped-in scan flops among
 # themselves, so the scan flops are barred in synthesis only.
-LAYOUT_DONT_USE = $(filter-out SDF*,$(DONT_USE))
+LAYOUT_DONT_USE = $(filter-out SDF*,$(DONT_USE)) *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -115,6 +118,11 @@ PLACE_DENSITY     = 0.70
 STAGE_BUDGET      = 426
 GATE_BUDGET       = 380
 SLVT_SHARE_MAX    = 0.25
+# Cells of paths within this slack (ps) take the fastest flavour after each
+# setup repair: paths read a round, and rounds
+SLVT_SWAP_MARGIN  = 5
+SLVT_SWAP_PATHS   = 2000
+SLVT_SWAP_ROUNDS  = 4
 SETUP_MARGIN      = 0
 HOLD_MARGIN       = 0
 
@@ -158,7 +166,7 @@ export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SD
 export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT KEEP_MODULES
 export CORE_ASPECT CORE_MARGIN CORE_UTIL CORE_UTIL_TOLERANCE LANES CHANNEL_TRACK_USE CHANNEL_MIN
 export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORTS CLOCK_TRUNK_LAYERS
-export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX
+export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX SLVT_SWAP_MARGIN SLVT_SWAP_PATHS SLVT_SWAP_ROUNDS
 export SETUP_MARGIN HOLD_MARGIN FAST_LIBS CELL_GDS
 export AREA_PER_PERIOD CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 export ROUTE_THREADS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY KLAYOUT_TECH

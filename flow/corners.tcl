@@ -114,3 +114,43 @@ proc report_slvt_share {} {
     error "slvt: share over the limit"
   }
 }
+
+# Cells of late paths take the fastest flavour of their own size, which
+# changes neither their place nor their pins. The repair may not choose that
+# flavour by itself, so the fast cells stay on late paths alone. Returns the
+# number of cells swapped in the last round.
+proc swap_late_cells {margin paths rounds report} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    report_checks -scenes slow -path_delay max -slack_max $margin \
+      -group_path_count $paths -endpoint_path_count 1 -digits 1 > $report
+    set cells {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s+[-\d.]+\s+[-\d.]+ [\^v] (\S+)/\S+ \((\S+)\)} $line -> name master]} {
+        dict set cells $name $master
+      }
+    }
+    close $file
+    set swapped 0
+    dict for {name master} $cells {
+      if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} {
+        continue
+      }
+      set fast [$db findMaster ${base}_ASAP7_75t_SL]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$fast eq "NULL" || $inst eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $fast
+      incr swapped
+    }
+    puts "slvt: round $round, $swapped cells of late paths take the fastest flavour"
+    report_worst_slack -max -digits 1
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $swapped
+}

@@ -250,6 +250,7 @@ set start [clock seconds]
 set_opt_config -area_per_period $env(AREA_PER_PERIOD)
 repair_design
 repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
+swap_late_cells $env(SLVT_SWAP_MARGIN) $env(SLVT_SWAP_PATHS) $env(SLVT_SWAP_ROUNDS) $out_dir/late_paths.rpt
 repair_timing -hold  -hold_margin  $env(CTS_HOLD_MARGIN)
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 

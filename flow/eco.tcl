@@ -58,6 +58,7 @@ global_route -start_incremental
 
 set_opt_config -area_per_period $env(AREA_PER_PERIOD)
 repair_timing -setup -setup_margin 0
+swap_late_cells $env(SLVT_SWAP_MARGIN) $env(SLVT_SWAP_PATHS) $env(SLVT_SWAP_ROUNDS) $out_dir/late_paths.rpt
 repair_timing -hold  -hold_margin  0
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 

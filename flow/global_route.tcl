@@ -57,6 +57,7 @@ global_route -start_incremental
 set_opt_config -area_per_period $env(AREA_PER_PERIOD)
 repair_design
 repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
+swap_late_cells $env(SLVT_SWAP_MARGIN) $env(SLVT_SWAP_PATHS) $env(SLVT_SWAP_ROUNDS) $out_dir/late_paths.rpt
 repair_timing -hold  -hold_margin  $env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
