@@ -210,3 +210,4 @@ clean:
 include flow/views.mk
 include scripts/paths.mk
 include ci.mk
+-include scripts/lane_bench.mk
