@@ -212,3 +212,4 @@ clean:
 include flow/views.mk
 include scripts/paths.mk
 include ci.mk
+-include scripts/lane_bench.mk
