@@ -5,6 +5,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include tools/equivalence/equiv.mk
+include flow/stamp.mk
 
 SYNTH_DIR     = $(BUILD)/synth
 RULES_DIR     = $(BUILD)/rules
@@ -35,7 +36,10 @@ ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(NETLIST).md5: $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCS) $(SYNTH_SCRIPT) $(KIT_VIEWS) FORCE
+	$(call stamp,SYNTH_RUN DESIGN DONT_USE KEEP_MODULES SYNTH_EFFORT)
+
+$(NETLIST): $(NETLIST).md5
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; false)
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
@@ -46,15 +50,28 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 rules: $(RULES)
 
-$(RULES_DIR)/padding.tcl: flow/rules/padding.py
-	mkdir -p $(RULES_DIR)
-	python3 flow/rules/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# Padding is counted on every flavour of the kit, SLVT included.
+PADDING_LEFS  = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-$(RULES_DIR)/reserved_tracks.tcl: flow/rules/reserved_tracks.py
-	mkdir -p $(RULES_DIR)
-	python3 flow/rules/reserved_tracks.py --every $(RESERVED_EVERY) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $@ $(TECH_LEF) $(RESERVED_LAYERS)
+$(RULES_DIR)/padding.tcl.md5: flow/rules/padding.py $(PADDING_LEFS) FORCE
+	$(call stamp,PADDING_MIN_PINS)
 
-$(RULES_DIR)/clock_layers.tcl: flow/rules/clock_layers.py
+$(RULES_DIR)/padding.tcl: $(RULES_DIR)/padding.tcl.md5
+	mkdir -p $(RULES_DIR)
+	python3 flow/rules/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ $(PADDING_LEFS)
+
+$(RULES_DIR)/reserved_tracks.tcl.md5: flow/rules/reserved_tracks.py $(KIT_TRACKS) $(TECH_LEF) FORCE
+	$(call stamp,RESERVED_EVERY RESERVED_LAYERS)
+
+$(RULES_DIR)/reserved_tracks.tcl: $(RULES_DIR)/reserved_tracks.tcl.md5
+	mkdir -p $(RULES_DIR)
+	python3 flow/rules/reserved_tracks.py --every $(RESERVED_EVERY) --tracks $(KIT_TRACKS) --out $@ $(TECH_LEF) $(RESERVED_LAYERS)
+
+$(RULES_DIR)/clock_layers.tcl.md5: flow/rules/clock_layers.py $(TECH_LEF) FORCE
+	$(call stamp,CLOCK_TRUNK_LAYERS)
+
+$(RULES_DIR)/clock_layers.tcl: $(RULES_DIR)/clock_layers.tcl.md5
 	mkdir -p $(RULES_DIR)
 	python3 flow/rules/clock_layers.py --layers $(CLOCK_TRUNK_LAYERS) --out $@ $(TECH_LEF)
 
