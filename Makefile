@@ -81,7 +81,12 @@ $(RULES_DIR)/clock_layers.tcl: $(RULES_DIR)/clock_layers.tcl.md5
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(NETLIST) $(RULES) flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN_DB).md5: $(NETLIST) $(RULES) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                     $(LAYOUT_INPUTS) $(KIT_TRACKS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) CORE_UTIL CORE_ASPECT CORE_MARGIN CORE_UTIL_TOLERANCE LANES \
+	  CHANNEL_TRACK_USE CHANNEL_MIN PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS PLACE_DENSITY)
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DB).md5
 	mkdir -p $(FLOORPLAN_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
@@ -91,7 +96,14 @@ $(FLOORPLAN_DB): $(NETLIST) $(RULES) flow/common.tcl flow/floorplan.tcl flow/pdn
 
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl
+# Rules that the stages after the floorplan read again
+STAGE_RULES = $(RULES_DIR)/padding.tcl $(RULES_DIR)/clock_layers.tcl
+
+$(PLACE_DB).md5: $(FLOORPLAN_DB) $(STAGE_RULES) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS)
+
+# The picture reads the placed DEF.
+$(PLACE_DB) $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DB).md5
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl
 
@@ -101,7 +113,11 @@ $(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACE_DB) flow/corners.tcl flow/cts.tcl
+$(CTS_DB).md5: $(PLACE_DB) $(STAGE_RULES) flow/cts.tcl $(CORNER_INPUTS) FORCE
+	$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER \
+	  CTS_SETUP_MARGIN CTS_HOLD_MARGIN AREA_PER_PERIOD SIGNAL_LAYERS)
+
+$(CTS_DB): $(CTS_DB).md5
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl
 
@@ -111,14 +127,20 @@ $(CTS_DB): $(PLACE_DB) flow/corners.tcl flow/cts.tcl
 
 global_route: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(CTS_DB) flow/corners.tcl flow/global_route.tcl
+$(GLOBAL_DB).md5: $(CTS_DB) $(STAGE_RULES) flow/global_route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
+	$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW AREA_PER_PERIOD ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS)
+
+$(GLOBAL_DB): $(GLOBAL_DB).md5
 	mkdir -p $(ROUTE_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(ROUTE_DIR)/global_route.log flow/global_route.tcl
 
 # Detailed routing starts only from a global route without overflow.
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(GLOBAL_DB) flow/route.tcl
+$(ROUTE_DB).md5: $(GLOBAL_DB) $(RULES_DIR)/clock_layers.tcl flow/route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
+	$(call stamp,$(CORNER_SETTINGS) SIGNAL_LAYERS)
+
+$(ROUTE_DB): $(ROUTE_DB).md5
 	@awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { overflow = $$NF } \
 	  END { print "global route overflow: " overflow; exit overflow != 0 }' $(ROUTE_DIR)/global_route.log
 	$(ROUTE_RUN) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl
