@@ -151,34 +151,51 @@ $(ROUTE_DB): $(ROUTE_DB).md5
 
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+# The repair reads the final stage's views as pre_eco.*, and its own views
+# then take the final names, which the GDS, the checks and sign-off read. The
+# final stage therefore keeps a copy of its views under pre_eco.* itself.
+ECO_VIEWS     = odb def v spef sdc
+FINAL_VIEWS   = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/$(DESIGN).$(view))
+PRE_ECO_VIEWS = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/pre_eco.$(view))
+
+$(FINAL_DB).md5: $(ROUTE_DB) flow/final.tcl $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(call stamp,$(CORNER_SETTINGS) FILL_CELLS)
+
+$(FINAL_VIEWS) $(PRE_ECO_VIEWS) &: $(FINAL_DB).md5
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl
+	for view in $(ECO_VIEWS); do cp $(FINAL_DIR)/$(DESIGN).$$view $(FINAL_DIR)/pre_eco.$$view || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Timing repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# The repair reads the final stage's views as pre_eco.*, and its own views
-# then take the final names, which the GDS, the checks and sign-off read. The
-# views are copied to pre_eco.* only when the final stage has run since the
-# last repair, because until then the final names hold repaired views.
-ECO_VIEWS = odb def v spef sdc
-
 eco: $(ECO_DB)
 
-$(ECO_DB): $(FINAL_DB) flow/eco.tcl
+$(ECO_DB).md5: $(FINAL_DIR)/pre_eco.odb $(FINAL_DIR)/pre_eco.spef $(STAGE_RULES) flow/eco.tcl \
+               $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS)
+
+# The repair runs only when its stamp has changed. A run of the final stage
+# since the last repair leaves unrepaired views under the final names, so the
+# repaired views are then copied back, with or without a new repair. That
+# copy alone follows the dates of the two databases, which make itself
+# writes in the build folder.
+$(ECO_DB): $(ECO_DB).md5 $(FINAL_DB)
 	mkdir -p $(ECO_DIR)
-	if [ ! -f $@ ] || [ $(FINAL_DB) -nt $@ ]; then \
-	  for view in $(ECO_VIEWS); do cp -p $(FINAL_DIR)/$(DESIGN).$$view $(FINAL_DIR)/pre_eco.$$view || exit 1; done; \
-	fi
-	$(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
+	$(if $(filter $(ECO_DB).md5,$?),$(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl)
 	for view in $(ECO_VIEWS); do cp $(ECO_DIR)/$(DESIGN).$$view $(FINAL_DIR)/$(DESIGN).$$view || exit 1; done
 	touch $@
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DB) $(ECO_DB) flow/gds.py
+GDS_INPUTS = $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+
+# The GDS is drawn from the repaired views.
+$(FINAL_GDS).md5: $(FINAL_DIR)/$(DESIGN).def flow/gds.py $(GDS_INPUTS) FORCE | $(ECO_DB)
+	$(call stamp,GDS_ALLOW_EMPTY)
+
+$(FINAL_GDS): $(FINAL_GDS).md5
 	klayout -zz -r flow/gds.py \
 	  -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
@@ -194,12 +211,18 @@ PICTURE_RUN   = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS
 
 picture: $(PLACE_DIR)/$(DESIGN).png
 
-$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/picture.py
+$(PLACE_DIR)/$(DESIGN).png.md5: $(PLACE_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	$(call stamp,PICTURE_WIDTH)
+
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(PLACE_DIR)/$(DESIGN).def -rd out=$@ > $(PLACE_DIR)/picture.log 2>&1
 
 picture_final: $(FINAL_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DB) flow/picture.py
+$(FINAL_DIR)/$(DESIGN).png.md5: $(FINAL_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	$(call stamp,PICTURE_WIDTH)
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
 check_floorplan: $(PLACE_DB)
