@@ -2,8 +2,9 @@
 # checks.mk    Project checks beside sign-off
 # ============================================================================
 
-# Included by the Makefile after flow/config.mk and the tool commands, which
-# give SIM_RUN, EQUIV_RUN and the layout tool that runs the Tcl checks.
+# Included by the Makefile after flow/config.mk, the tool commands and the
+# stamps. The tool commands give SIM_RUN, EQUIV_RUN and the layout tool that
+# runs the Tcl checks.
 
 CHECK_DIR       = build/checks
 CHECK_THREADS   = 4
@@ -44,7 +45,10 @@ checks_selftest: $(addsuffix _selftest,$(CHECKS))
 # Cell models from Liberty
 # ----------------------------------------------------------------------------
 
-$(CELL_MODELS): scripts/liberty_models.py
+$(CELL_MODELS).md5: scripts/liberty_models.py $(MODEL_LIBS) FORCE
+	$(call stamp)
+
+$(CELL_MODELS): $(CELL_MODELS).md5
 	mkdir -p $(dir $@)
 	python3 scripts/liberty_models.py --out $@ --empty TAPCELL_ASAP7_75t_R $(MODEL_LIBS)
 
