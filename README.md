@@ -119,11 +119,14 @@ listed below with its figure and reason.
 - The setup slack of release 1.2 is +8.7 ps, against +12.9 ps for release
   1.1; the repair reached it by giving 2,123 cells on late paths the SLVT
   flavour of their size, within the SLVT limit of 25% of cells.
-- Make decides the stages by file dates, not by the content of their
-  inputs. In run 21, a fresh clone beside the build folder of run 20, the
-  project checks' dependencies rebuilt both layouts before the checks ran;
-  the rebuilt final DEFs have the MD5 sums of run 20
-  ([runs/21_release.rst](runs/21_release.rst)).
+- Run 21, in a clone beside an existing build folder, rebuilt both
+  layouts because make then decided the stages by file dates
+  ([runs/21_release.rst](runs/21_release.rst)). Make now decides them by
+  the content of their inputs (see Use below), but the stamps do not see a
+  change to a rule's own command line in a make file, nor a new version of
+  an installed tool. Such a stage is rerun by deleting its stamp. The copy
+  of the repaired views back over the final names, and the worst-path and
+  SRAM clock tables of a sign-off run, still follow file dates.
 - The ECO stages repeat parts of the release 1.1 stages (reading the
   design, the repair and reroute steps), which stay frozen so that the
   release 1.1 layout is rebuilt byte for byte.
@@ -222,3 +225,13 @@ worst_paths`, the SRAM clock pins with their buffers and gates `make
 sram_clocks`, the power tables `python3 scripts/power_table.py
 build/signoff/organetto_tq_eco`, and `python3 model/gen_cases.py` writes
 the vectors in `tests/cases/`.
+
+Make runs a stage only when the content of one of its inputs has changed,
+or when its output or its stamp is missing. The stamp lies beside the
+output under the output's name with `.md5`, and lists the MD5 sums of the
+stage's input files (sources, scripts, kit files and the outputs of earlier
+stages) and the values of the settings in flow/config.mk that the stage
+reads. A clone with new file dates beside an existing build folder
+therefore rebuilds nothing, and a stage whose earlier stage wrote the same
+output again is not redone. Thread counts are not part of any stamp.
+`make -n` lists only the stages that would run, and writes their stamps.
