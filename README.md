@@ -124,9 +124,9 @@ listed below with its figure and reason.
   ([runs/21_release.rst](runs/21_release.rst)). Make now decides them by
   the content of their inputs (see Use below), but the stamps do not see a
   change to a rule's own command line in a make file, nor a new version of
-  an installed tool. Such a stage is rerun by deleting its stamp. The copy
-  of the repaired views back over the final names, and the worst-path and
-  SRAM clock tables of a sign-off run, still follow file dates.
+  an installed tool. Such a stage is rerun by deleting its stamp. Only the
+  copy of the repaired views back over the final names still follows file
+  dates, those of two databases that make writes in the build folder.
 - The ECO stages repeat parts of the release 1.1 stages (reading the
   design, the repair and reroute steps), which stay frozen so that the
   release 1.1 layout is rebuilt byte for byte.
