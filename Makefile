@@ -37,7 +37,7 @@ ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 synth: $(NETLIST)
 
 $(NETLIST).md5: $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCS) $(SYNTH_SCRIPT) $(KIT_VIEWS) FORCE
-	$(call stamp,SYNTH_RUN DESIGN DONT_USE KEEP_MODULES SYNTH_EFFORT)
+	+$(call stamp,SYNTH_RUN DESIGN DONT_USE KEEP_MODULES SYNTH_EFFORT)
 
 $(NETLIST): $(NETLIST).md5
 	mkdir -p $(SYNTH_DIR)
@@ -55,21 +55,21 @@ PADDING_LEFS  = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.l
 KIT_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 $(RULES_DIR)/padding.tcl.md5: flow/rules/padding.py $(PADDING_LEFS) FORCE
-	$(call stamp,PADDING_MIN_PINS)
+	+$(call stamp,PADDING_MIN_PINS)
 
 $(RULES_DIR)/padding.tcl: $(RULES_DIR)/padding.tcl.md5
 	mkdir -p $(RULES_DIR)
 	python3 flow/rules/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ $(PADDING_LEFS)
 
 $(RULES_DIR)/reserved_tracks.tcl.md5: flow/rules/reserved_tracks.py $(KIT_TRACKS) $(TECH_LEF) FORCE
-	$(call stamp,RESERVED_EVERY RESERVED_LAYERS)
+	+$(call stamp,RESERVED_EVERY RESERVED_LAYERS)
 
 $(RULES_DIR)/reserved_tracks.tcl: $(RULES_DIR)/reserved_tracks.tcl.md5
 	mkdir -p $(RULES_DIR)
 	python3 flow/rules/reserved_tracks.py --every $(RESERVED_EVERY) --tracks $(KIT_TRACKS) --out $@ $(TECH_LEF) $(RESERVED_LAYERS)
 
 $(RULES_DIR)/clock_layers.tcl.md5: flow/rules/clock_layers.py $(TECH_LEF) FORCE
-	$(call stamp,CLOCK_TRUNK_LAYERS)
+	+$(call stamp,CLOCK_TRUNK_LAYERS)
 
 $(RULES_DIR)/clock_layers.tcl: $(RULES_DIR)/clock_layers.tcl.md5
 	mkdir -p $(RULES_DIR)
@@ -83,7 +83,7 @@ floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB).md5: $(NETLIST) $(RULES) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
                      $(LAYOUT_INPUTS) $(KIT_TRACKS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) CORE_UTIL CORE_ASPECT CORE_MARGIN CORE_UTIL_TOLERANCE LANES \
+	+$(call stamp,$(LAYOUT_SETTINGS) CORE_UTIL CORE_ASPECT CORE_MARGIN CORE_UTIL_TOLERANCE LANES \
 	  CHANNEL_TRACK_USE CHANNEL_MIN PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS PLACE_DENSITY)
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DB).md5
@@ -100,7 +100,7 @@ place: $(PLACE_DB)
 STAGE_RULES = $(RULES_DIR)/padding.tcl $(RULES_DIR)/clock_layers.tcl
 
 $(PLACE_DB).md5: $(FLOORPLAN_DB) $(STAGE_RULES) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS)
+	+$(call stamp,$(LAYOUT_SETTINGS) PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS)
 
 # The picture reads the placed DEF.
 $(PLACE_DB) $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DB).md5
@@ -114,7 +114,7 @@ $(PLACE_DB) $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DB).md5
 cts: $(CTS_DB)
 
 $(CTS_DB).md5: $(PLACE_DB) $(STAGE_RULES) flow/cts.tcl $(CORNER_INPUTS) FORCE
-	$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER \
+	+$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER \
 	  CTS_SETUP_MARGIN CTS_HOLD_MARGIN AREA_PER_PERIOD SIGNAL_LAYERS)
 
 $(CTS_DB): $(CTS_DB).md5
@@ -128,7 +128,7 @@ $(CTS_DB): $(CTS_DB).md5
 global_route: $(GLOBAL_DB)
 
 $(GLOBAL_DB).md5: $(CTS_DB) $(STAGE_RULES) flow/global_route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
-	$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW AREA_PER_PERIOD ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS)
+	+$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW AREA_PER_PERIOD ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS)
 
 $(GLOBAL_DB): $(GLOBAL_DB).md5
 	mkdir -p $(ROUTE_DIR)
@@ -138,7 +138,7 @@ $(GLOBAL_DB): $(GLOBAL_DB).md5
 route: $(ROUTE_DB)
 
 $(ROUTE_DB).md5: $(GLOBAL_DB) $(RULES_DIR)/clock_layers.tcl flow/route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
-	$(call stamp,$(CORNER_SETTINGS) SIGNAL_LAYERS)
+	+$(call stamp,$(CORNER_SETTINGS) SIGNAL_LAYERS)
 
 $(ROUTE_DB): $(ROUTE_DB).md5
 	@awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { overflow = $$NF } \
@@ -159,7 +159,7 @@ FINAL_VIEWS   = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/$(DESIGN).$(view))
 PRE_ECO_VIEWS = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/pre_eco.$(view))
 
 $(FINAL_DB).md5: $(ROUTE_DB) flow/final.tcl $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
-	$(call stamp,$(CORNER_SETTINGS) FILL_CELLS)
+	+$(call stamp,$(CORNER_SETTINGS) FILL_CELLS)
 
 $(FINAL_VIEWS) $(PRE_ECO_VIEWS) &: $(FINAL_DB).md5
 	mkdir -p $(FINAL_DIR)
@@ -174,7 +174,7 @@ eco: $(ECO_DB)
 
 $(ECO_DB).md5: $(FINAL_DIR)/pre_eco.odb $(FINAL_DIR)/pre_eco.spef $(STAGE_RULES) flow/eco.tcl \
                $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
-	$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS)
+	+$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS)
 
 # The repair runs only when its stamp has changed. A run of the final stage
 # since the last repair leaves unrepaired views under the final names, so the
@@ -193,7 +193,7 @@ GDS_INPUTS = $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
 
 # The GDS is drawn from the repaired views.
 $(FINAL_GDS).md5: $(FINAL_DIR)/$(DESIGN).def flow/gds.py $(GDS_INPUTS) FORCE | $(ECO_DB)
-	$(call stamp,GDS_ALLOW_EMPTY)
+	+$(call stamp,GDS_ALLOW_EMPTY)
 
 $(FINAL_GDS): $(FINAL_GDS).md5
 	klayout -zz -r flow/gds.py \
@@ -212,7 +212,7 @@ PICTURE_RUN   = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS
 picture: $(PLACE_DIR)/$(DESIGN).png
 
 $(PLACE_DIR)/$(DESIGN).png.md5: $(PLACE_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
-	$(call stamp,PICTURE_WIDTH)
+	+$(call stamp,PICTURE_WIDTH)
 
 $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(PLACE_DIR)/$(DESIGN).def -rd out=$@ > $(PLACE_DIR)/picture.log 2>&1
@@ -220,7 +220,7 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).png.md5
 picture_final: $(FINAL_DIR)/$(DESIGN).png
 
 $(FINAL_DIR)/$(DESIGN).png.md5: $(FINAL_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
-	$(call stamp,PICTURE_WIDTH)
+	+$(call stamp,PICTURE_WIDTH)
 
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1

@@ -30,19 +30,22 @@ CORNER_SETTINGS = $(LAYOUT_SETTINGS) CLOCK_PORTS SLVT_SHARE_MAX
 # ----------------------------------------------------------------------------
 
 # Recipe of a stamp, whose prerequisites are the stage's input files:
-# $(call stamp,SETTING ...). Files of the build folder are listed relative
+# +$(call stamp,SETTING ...). Files of the build folder are listed relative
 # to it, so that the folder gives the same stamp from a clone that names it
-# by another path. The lines run under make -n too, so that a dry run lists
-# only the stages whose inputs changed, and an input that an earlier stage
-# has still to write is then left out.
+# by another path.
+#
+# The plus sign runs the recipe under make -n and make -t too. A dry run then
+# lists the stages whose inputs have changed so far, but not those that their
+# new outputs would start, and leaves out inputs not yet written. make -t
+# writes the stamps of the outputs that it marks as up to date.
 define stamp
-+@mkdir -p $(@D)
-+@{ md5sum $(wildcard $(filter-out FORCE,$^)) | sed 's|  $(BUILD)/|  BUILD/|'; \
-   printf '%s\n' $(foreach name,$(1),'$(name) = $($(name))'); } > $@.new
-+@if cmp -s $@.new $@; then rm $@.new; \
-  else echo "changed inputs of $(basename $@):"; \
-    if [ -f $@ ]; then diff $@ $@.new | sed -n 's/^> /  /p'; else echo "  no stamp yet"; fi; \
-    mv $@.new $@; fi
+@mkdir -p $(@D); \
+{ md5sum $(wildcard $(filter-out FORCE,$^)) | sed 's|  $(BUILD)/|  BUILD/|'; \
+  printf '%s\n' $(foreach name,$(1),'$(name) = $($(name))'); } > $@.new; \
+if cmp -s $@.new $@; then rm $@.new; \
+else echo "changed inputs of $(basename $@):"; \
+  if [ -f $@ ]; then diff $@ $@.new | sed -n 's/^> /  /p'; else echo "  no stamp yet"; fi; \
+  mv $@.new $@; fi
 endef
 
 # Every stamp is checked on every run.

@@ -49,14 +49,14 @@ view_files: $(VIEW_FILES) $(VIEW_READS)
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/$(DESIGN).gds.md5: $(FINAL_DIR)/$(DESIGN).gds FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/$(DESIGN).gds.md5
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).gds $@
 
 $(VIEWS_DIR)/$(DESIGN).v.md5: $(FINAL_DIR)/$(DESIGN).v FORCE | $(VIEW_REPAIR)
-	$(call stamp)
+	+$(call stamp)
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).v.md5
 	mkdir -p $(VIEWS_DIR)
@@ -68,7 +68,7 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).v.md5
 
 $(VIEWS_DIR)/$(DESIGN).lef.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/lef.py scripts/layout_reader.py $(TECH_LEF) \
                                 FORCE | $(VIEW_REPAIR)
-	$(call stamp,PIN_LAYER_NORTH PIN_LAYER_WEST RESERVED_LAYERS RESERVED_EVERY CLOCK_PORTS)
+	+$(call stamp,PIN_LAYER_NORTH PIN_LAYER_WEST RESERVED_LAYERS RESERVED_EVERY CLOCK_PORTS)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN).lef.md5
 	mkdir -p $(VIEWS_DIR)
@@ -85,7 +85,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN).lef.md5
 
 $(VIEWS_DIR)/$(DESIGN)_max.spef.md5: $(VIEW_LAYOUT) flow/views/spef.tcl $(PLATFORM_DIR)/setRC.tcl \
                                       $(PLATFORM_DIR)/rcx_patterns.rules FORCE | $(VIEW_REPAIR)
-	$(call stamp,PNR_TOOL)
+	+$(call stamp,PNR_TOOL)
 
 $(VIEW_SPEF) &: $(VIEWS_DIR)/$(DESIGN)_max.spef.md5
 	mkdir -p $(VIEWS_DIR)
@@ -96,14 +96,14 @@ VIEW_TIMING_INPUTS = $(VIEW_LAYOUT) $(VIEW_SPEF) $(CORNER_INPUTS)
 
 $(addsuffix .md5,$(VIEW_LIBS)): $(VIEWS_DIR)/$(DESIGN)_%.lib.md5: flow/views/liberty.tcl $(VIEW_TIMING_INPUTS) \
                                                             FORCE | $(VIEW_REPAIR)
-	$(call stamp,$(CORNER_SETTINGS))
+	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib.md5
 	VIEW_CORNER=$* $(PNR_RUN) $(PNR_LOG) $(VIEWS_DIR)/liberty_$*.log flow/views/liberty.tcl
 
 $(addsuffix .md5,$(VIEW_SDC)): $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5: flow/views/sdc.tcl $(SHIFT_SDC) $(VIEW_TIMING_INPUTS) \
                                                              FORCE | $(VIEW_REPAIR)
-	$(call stamp,$(CORNER_SETTINGS))
+	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -114,7 +114,7 @@ $(VIEW_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/read_abstract.ok.md5: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) flow/views/read_back.tcl $(CORNER_INPUTS) FORCE
-	$(call stamp,$(CORNER_SETTINGS) RESERVED_LAYERS)
+	+$(call stamp,$(CORNER_SETTINGS) RESERVED_LAYERS)
 
 $(VIEWS_DIR)/read_abstract.ok: $(VIEWS_DIR)/read_abstract.ok.md5
 	rm -f $@
@@ -123,7 +123,7 @@ $(VIEWS_DIR)/read_abstract.ok: $(VIEWS_DIR)/read_abstract.ok.md5
 
 $(addsuffix .md5,$(VIEW_CASE_READS)): $(VIEWS_DIR)/read_%.ok.md5: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) \
                                                   $(VIEWS_DIR)/$(DESIGN)_%.sdc flow/views/read_back.tcl $(CORNER_INPUTS) FORCE
-	$(call stamp,$(CORNER_SETTINGS))
+	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_CASE_READS): $(VIEWS_DIR)/read_%.ok: $(VIEWS_DIR)/read_%.ok.md5
 	rm -f $@

@@ -46,7 +46,7 @@ checks_selftest: $(addsuffix _selftest,$(CHECKS))
 # ----------------------------------------------------------------------------
 
 $(CELL_MODELS).md5: scripts/liberty_models.py $(MODEL_LIBS) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(CELL_MODELS): $(CELL_MODELS).md5
 	mkdir -p $(dir $@)

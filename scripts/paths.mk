@@ -24,7 +24,7 @@ SESSION_INPUTS  = $(SIGNOFF_RESULTS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SL
 worst_paths: $(WORST_PATHS)
 
 $(WORST_PATHS).md5: $(PATHS_REPORTS) scripts/worst_paths.py $(wildcard $(SIGNOFF_OUT)/report.json) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(WORST_PATHS): $(WORST_PATHS).md5
 	python3 scripts/worst_paths.py --signoff-report $(SIGNOFF_OUT)/report.json --out $@ $(PATHS_REPORTS)
@@ -37,7 +37,7 @@ PATHS_RUN      ?= openroad -threads 1 -no_splash -exit
 
 $(addsuffix .md5,$(PATHS_REPORTS)): $(PATHS_DIR)/%.rpt.md5: scripts/worst_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                                                      $(SESSION_INPUTS) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 # One thread for each session, also where PATHS_RUN takes the layout command
 # of tools.mk, so that make -j 4 runs all four at once.
@@ -62,7 +62,7 @@ sram_clocks: $(SRAM_CLOCK_REPORTS)
 
 $(addsuffix .md5,$(SRAM_CLOCK_REPORTS)): $(PATHS_DIR)/sram_clocks_%.rpt.md5: scripts/sram_clocks.tcl $(FUNC_SDC) \
                                                                    $(SESSION_INPUTS) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(SRAM_CLOCK_REPORTS): THREADS = 1
 $(SRAM_CLOCK_REPORTS): $(PATHS_DIR)/sram_clocks_%.rpt: $(PATHS_DIR)/sram_clocks_%.rpt.md5

@@ -234,4 +234,5 @@ stages) and the values of the settings in flow/config.mk that the stage
 reads. A clone with new file dates beside an existing build folder
 therefore rebuilds nothing, and a stage whose earlier stage wrote the same
 output again is not redone. Thread counts are not part of any stamp.
-`make -n` lists only the stages that would run, and writes their stamps.
+`make -n` writes the stamps and lists the stages whose inputs have changed,
+but not the later stages that their new outputs would start.
