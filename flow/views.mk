@@ -66,8 +66,8 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).v.md5
 # Abstract
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(DESIGN).lef.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/lef.py scripts/layout_reader.py $(TECH_LEF) \
-                                FORCE | $(VIEW_REPAIR)
+$(VIEWS_DIR)/$(DESIGN).lef.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/lef.py scripts/layout_reader.py \
+                                $(TECH_LEF) FORCE | $(VIEW_REPAIR)
 	+$(call stamp,PIN_LAYER_NORTH PIN_LAYER_WEST RESERVED_LAYERS RESERVED_EVERY CLOCK_PORTS)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN).lef.md5
@@ -94,15 +94,15 @@ $(VIEW_SPEF) &: $(VIEWS_DIR)/$(DESIGN)_max.spef.md5
 # Timing views are read with the final layout, its parasitics and the kit.
 VIEW_TIMING_INPUTS = $(VIEW_LAYOUT) $(VIEW_SPEF) $(CORNER_INPUTS)
 
-$(addsuffix .md5,$(VIEW_LIBS)): $(VIEWS_DIR)/$(DESIGN)_%.lib.md5: flow/views/liberty.tcl $(VIEW_TIMING_INPUTS) \
-                                                            FORCE | $(VIEW_REPAIR)
+$(addsuffix .md5,$(VIEW_LIBS)): $(VIEWS_DIR)/$(DESIGN)_%.lib.md5: \
+  flow/views/liberty.tcl $(VIEW_TIMING_INPUTS) FORCE | $(VIEW_REPAIR)
 	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib.md5
 	VIEW_CORNER=$* $(PNR_RUN) $(PNR_LOG) $(VIEWS_DIR)/liberty_$*.log flow/views/liberty.tcl
 
-$(addsuffix .md5,$(VIEW_SDC)): $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5: flow/views/sdc.tcl $(SHIFT_SDC) $(VIEW_TIMING_INPUTS) \
-                                                             FORCE | $(VIEW_REPAIR)
+$(addsuffix .md5,$(VIEW_SDC)): $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5: \
+  flow/views/sdc.tcl $(SHIFT_SDC) $(VIEW_TIMING_INPUTS) FORCE | $(VIEW_REPAIR)
 	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc.md5
@@ -121,8 +121,8 @@ $(VIEWS_DIR)/read_abstract.ok: $(VIEWS_DIR)/read_abstract.ok.md5
 	VIEW_READ=abstract $(PNR_RUN) $(PNR_LOG) $(VIEWS_DIR)/read_abstract.log flow/views/read_back.tcl
 	touch $@
 
-$(addsuffix .md5,$(VIEW_CASE_READS)): $(VIEWS_DIR)/read_%.ok.md5: $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) \
-                                                  $(VIEWS_DIR)/$(DESIGN)_%.sdc flow/views/read_back.tcl $(CORNER_INPUTS) FORCE
+$(addsuffix .md5,$(VIEW_CASE_READS)): $(VIEWS_DIR)/read_%.ok.md5: \
+  $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS_DIR)/$(DESIGN)_%.sdc flow/views/read_back.tcl $(CORNER_INPUTS) FORCE
 	+$(call stamp,$(CORNER_SETTINGS))
 
 $(VIEW_CASE_READS): $(VIEWS_DIR)/read_%.ok: $(VIEWS_DIR)/read_%.ok.md5

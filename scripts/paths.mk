@@ -35,8 +35,8 @@ $(WORST_PATHS): $(WORST_PATHS).md5
 # picks another register there and moved the port paths by 5 ps.
 PATHS_RUN      ?= openroad -threads 1 -no_splash -exit
 
-$(addsuffix .md5,$(PATHS_REPORTS)): $(PATHS_DIR)/%.rpt.md5: scripts/worst_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-                                                     $(SESSION_INPUTS) FORCE
+$(addsuffix .md5,$(PATHS_REPORTS)): $(PATHS_DIR)/%.rpt.md5: \
+  scripts/worst_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SESSION_INPUTS) FORCE
 	+$(call stamp)
 
 # One thread for each session, also where PATHS_RUN takes the layout command
@@ -60,8 +60,8 @@ SRAM_CLOCK_REPORTS = $(PATHS_DIR)/sram_clocks_SS.rpt $(PATHS_DIR)/sram_clocks_FF
 
 sram_clocks: $(SRAM_CLOCK_REPORTS)
 
-$(addsuffix .md5,$(SRAM_CLOCK_REPORTS)): $(PATHS_DIR)/sram_clocks_%.rpt.md5: scripts/sram_clocks.tcl $(FUNC_SDC) \
-                                                                   $(SESSION_INPUTS) FORCE
+$(addsuffix .md5,$(SRAM_CLOCK_REPORTS)): $(PATHS_DIR)/sram_clocks_%.rpt.md5: \
+  scripts/sram_clocks.tcl $(FUNC_SDC) $(SESSION_INPUTS) FORCE
 	+$(call stamp)
 
 $(SRAM_CLOCK_REPORTS): THREADS = 1
