@@ -5,6 +5,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include tools/equivalence/equiv.mk
+include flow/stamp.mk
 
 SYNTH_DIR     = $(BUILD)/synth
 RULES_DIR     = $(BUILD)/rules
@@ -35,9 +36,12 @@ ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
 
 synth: $(NETLIST)
 
-$(NETLIST): private VT_FLAVORS = $(SYNTH_VT_FLAVORS)
+$(NETLIST) $(NETLIST).md5: private VT_FLAVORS = $(SYNTH_VT_FLAVORS)
 
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(NETLIST).md5: $(RTL_FILES) $(FUNC_SDC) $(SDC_PROCS) $(SYNTH_SCRIPT) $(KIT_VIEWS) FORCE
+	+$(call stamp,SYNTH_RUN DESIGN DONT_USE KEEP_MODULES SYNTH_EFFORT SYNTH_VT_FLAVORS)
+
+$(NETLIST): $(NETLIST).md5
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; false)
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
@@ -48,15 +52,28 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 rules: $(RULES)
 
-$(RULES_DIR)/padding.tcl: flow/rules/padding.py
-	mkdir -p $(RULES_DIR)
-	python3 flow/rules/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# Padding is counted on every flavour of the kit, SLVT included.
+PADDING_LEFS  = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-$(RULES_DIR)/reserved_tracks.tcl: flow/rules/reserved_tracks.py
-	mkdir -p $(RULES_DIR)
-	python3 flow/rules/reserved_tracks.py --every $(RESERVED_EVERY) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $@ $(TECH_LEF) $(RESERVED_LAYERS)
+$(RULES_DIR)/padding.tcl.md5: flow/rules/padding.py $(PADDING_LEFS) FORCE
+	+$(call stamp,PADDING_MIN_PINS)
 
-$(RULES_DIR)/clock_layers.tcl: flow/rules/clock_layers.py
+$(RULES_DIR)/padding.tcl: $(RULES_DIR)/padding.tcl.md5
+	mkdir -p $(RULES_DIR)
+	python3 flow/rules/padding.py --min-pins $(PADDING_MIN_PINS) --out $@ $(PADDING_LEFS)
+
+$(RULES_DIR)/reserved_tracks.tcl.md5: flow/rules/reserved_tracks.py $(KIT_TRACKS) $(TECH_LEF) FORCE
+	+$(call stamp,RESERVED_EVERY RESERVED_LAYERS)
+
+$(RULES_DIR)/reserved_tracks.tcl: $(RULES_DIR)/reserved_tracks.tcl.md5
+	mkdir -p $(RULES_DIR)
+	python3 flow/rules/reserved_tracks.py --every $(RESERVED_EVERY) --tracks $(KIT_TRACKS) --out $@ $(TECH_LEF) $(RESERVED_LAYERS)
+
+$(RULES_DIR)/clock_layers.tcl.md5: flow/rules/clock_layers.py $(TECH_LEF) FORCE
+	+$(call stamp,CLOCK_TRUNK_LAYERS)
+
+$(RULES_DIR)/clock_layers.tcl: $(RULES_DIR)/clock_layers.tcl.md5
 	mkdir -p $(RULES_DIR)
 	python3 flow/rules/clock_layers.py --layers $(CLOCK_TRUNK_LAYERS) --out $@ $(TECH_LEF)
 
@@ -66,7 +83,12 @@ $(RULES_DIR)/clock_layers.tcl: flow/rules/clock_layers.py
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(NETLIST) $(RULES) flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN_DB).md5: $(NETLIST) $(RULES) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                     $(LAYOUT_INPUTS) $(KIT_TRACKS) FORCE
+	+$(call stamp,$(LAYOUT_SETTINGS) CORE_UTIL CORE_ASPECT CORE_MARGIN CORE_UTIL_TOLERANCE LANES \
+	  CHANNEL_TRACK_USE CHANNEL_MIN PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS PLACE_DENSITY)
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DB).md5
 	mkdir -p $(FLOORPLAN_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
@@ -76,7 +98,14 @@ $(FLOORPLAN_DB): $(NETLIST) $(RULES) flow/common.tcl flow/floorplan.tcl flow/pdn
 
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl
+# Rules that the stages after the floorplan read again
+STAGE_RULES = $(RULES_DIR)/padding.tcl $(RULES_DIR)/clock_layers.tcl
+
+$(PLACE_DB).md5: $(FLOORPLAN_DB) $(STAGE_RULES) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call stamp,$(LAYOUT_SETTINGS) PLACE_DENSITY SETUP_MARGIN SIGNAL_LAYERS)
+
+# The picture reads the placed DEF.
+$(PLACE_DB) $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DB).md5
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl
 
@@ -86,7 +115,11 @@ $(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACE_DB) flow/corners.tcl flow/cts.tcl
+$(CTS_DB).md5: $(PLACE_DB) $(STAGE_RULES) flow/cts.tcl $(CORNER_INPUTS) FORCE
+	+$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER \
+	  CTS_SETUP_MARGIN CTS_HOLD_MARGIN AREA_PER_PERIOD SIGNAL_LAYERS)
+
+$(CTS_DB): $(CTS_DB).md5
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl
 
@@ -96,14 +129,20 @@ $(CTS_DB): $(PLACE_DB) flow/corners.tcl flow/cts.tcl
 
 global_route: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(CTS_DB) flow/corners.tcl flow/global_route.tcl
+$(GLOBAL_DB).md5: $(CTS_DB) $(STAGE_RULES) flow/global_route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
+	+$(call stamp,$(CORNER_SETTINGS) CTS_MAX_SKEW AREA_PER_PERIOD ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SIGNAL_LAYERS)
+
+$(GLOBAL_DB): $(GLOBAL_DB).md5
 	mkdir -p $(ROUTE_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(ROUTE_DIR)/global_route.log flow/global_route.tcl
 
 # Detailed routing starts only from a global route without overflow.
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(GLOBAL_DB) flow/route.tcl
+$(ROUTE_DB).md5: $(GLOBAL_DB) $(RULES_DIR)/clock_layers.tcl flow/route.tcl $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) FORCE
+	+$(call stamp,$(CORNER_SETTINGS) SIGNAL_LAYERS)
+
+$(ROUTE_DB): $(ROUTE_DB).md5
 	@awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { overflow = $$NF } \
 	  END { print "global route overflow: " overflow; exit overflow != 0 }' $(ROUTE_DIR)/global_route.log
 	$(ROUTE_RUN) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl
@@ -114,34 +153,51 @@ $(ROUTE_DB): $(GLOBAL_DB) flow/route.tcl
 
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl
+# The repair reads the final stage's views as pre_eco.*, and its own views
+# then take the final names, which the GDS, the checks and sign-off read. The
+# final stage therefore keeps a copy of its views under pre_eco.* itself.
+ECO_VIEWS     = odb def v spef sdc
+FINAL_VIEWS   = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/$(DESIGN).$(view))
+PRE_ECO_VIEWS = $(foreach view,$(ECO_VIEWS),$(FINAL_DIR)/pre_eco.$(view))
+
+$(FINAL_DB).md5: $(ROUTE_DB) flow/final.tcl $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	+$(call stamp,$(CORNER_SETTINGS) FILL_CELLS)
+
+$(FINAL_VIEWS) $(PRE_ECO_VIEWS) &: $(FINAL_DB).md5
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl
+	for view in $(ECO_VIEWS); do cp $(FINAL_DIR)/$(DESIGN).$$view $(FINAL_DIR)/pre_eco.$$view || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Timing repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# The repair reads the final stage's views as pre_eco.*, and its own views
-# then take the final names, which the GDS, the checks and sign-off read. The
-# views are copied to pre_eco.* only when the final stage has run since the
-# last repair, because until then the final names hold repaired views.
-ECO_VIEWS = odb def v spef sdc
-
 eco: $(ECO_DB)
 
-$(ECO_DB): $(FINAL_DB) flow/eco.tcl
+$(ECO_DB).md5: $(FINAL_DIR)/pre_eco.odb $(FINAL_DIR)/pre_eco.spef $(STAGE_RULES) flow/eco.tcl \
+               $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	+$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS)
+
+# The repair runs only when its stamp has changed. A run of the final stage
+# since the last repair leaves unrepaired views under the final names, so the
+# repaired views are then copied back, with or without a new repair. That
+# copy alone follows the dates of the two databases, which make itself
+# writes in the build folder.
+$(ECO_DB): $(ECO_DB).md5 $(FINAL_DB)
 	mkdir -p $(ECO_DIR)
-	if [ ! -f $@ ] || [ $(FINAL_DB) -nt $@ ]; then \
-	  for view in $(ECO_VIEWS); do cp -p $(FINAL_DIR)/$(DESIGN).$$view $(FINAL_DIR)/pre_eco.$$view || exit 1; done; \
-	fi
-	$(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
+	$(if $(filter $(ECO_DB).md5,$?),$(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl)
 	for view in $(ECO_VIEWS); do cp $(ECO_DIR)/$(DESIGN).$$view $(FINAL_DIR)/$(DESIGN).$$view || exit 1; done
 	touch $@
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DB) $(ECO_DB) flow/gds.py
+GDS_INPUTS = $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+
+# The GDS is drawn from the repaired views.
+$(FINAL_GDS).md5: $(FINAL_DIR)/$(DESIGN).def flow/gds.py $(GDS_INPUTS) FORCE | $(ECO_DB)
+	+$(call stamp,GDS_ALLOW_EMPTY)
+
+$(FINAL_GDS): $(FINAL_GDS).md5
 	klayout -zz -r flow/gds.py \
 	  -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
@@ -157,12 +213,18 @@ PICTURE_RUN   = klayout -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS
 
 picture: $(PLACE_DIR)/$(DESIGN).png
 
-$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/picture.py
+$(PLACE_DIR)/$(DESIGN).png.md5: $(PLACE_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	+$(call stamp,PICTURE_WIDTH)
+
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(PLACE_DIR)/$(DESIGN).def -rd out=$@ > $(PLACE_DIR)/picture.log 2>&1
 
 picture_final: $(FINAL_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DB) flow/picture.py
+$(FINAL_DIR)/$(DESIGN).png.md5: $(FINAL_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	+$(call stamp,PICTURE_WIDTH)
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
 check_floorplan: $(PLACE_DB)
