@@ -41,31 +41,50 @@ module tq_lane_input
   // Row buffer
   // ==========================================================================
 
-  // Rows enter at entry 0 and every entry moves up on a push, so the whole
-  // buffer shares one clock gate. The oldest row sits at entry count - 1.
-  // Entry 0 is the lane's input register.
+  // The oldest row is always entry 0, so that the row pass starts at flops.
+  // A pop moves the later rows down and a push fills the first free entry.
+  // Each entry has a gate of its own, so row_valid reaches the gate enables
+  // only and never the data selects.
 
   logic [2:0]   count;
   logic         push;
-  logic         buffer_clk;
+  logic [2:0]   write_entry;
   logic [159:0] pixels [DEPTH];
 
-  assign row_ready = (count != 3'(DEPTH)) || head_pop;
-  assign push      = row_valid && row_ready;
-  assign rows_held = (count != 3'd0);
+  assign row_ready   = (count != 3'(DEPTH)) || head_pop;
+  assign push        = row_valid && row_ready;
+  assign rows_held   = (count != 3'd0);
+  assign write_entry = count - 3'(head_pop);
 
-  tq_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic         shift;
+    logic         entry_clk;
+    logic [159:0] stored;
 
-  always_ff @(posedge buffer_clk) begin
-    pixels[0] <= row_pixels;
-    for (int entry = 1; entry < DEPTH; entry++) begin
-      pixels[entry] <= pixels[entry - 1];
+    if (k < DEPTH - 1) begin : g_shift
+      assign shift = head_pop && (3'(k + 1) < count);
+    end else begin : g_top
+      assign shift = 1'b0;
     end
+
+    tq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift || (push && write_entry == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (k < DEPTH - 1) begin : g_below
+      always_ff @(posedge entry_clk) begin
+        stored <= shift ? pixels[k + 1] : row_pixels;
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        stored <= row_pixels;
+      end
+    end
+
+    assign pixels[k] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -85,10 +104,8 @@ module tq_lane_input
 
   logic [2:0] free_slots;
   logic [1:0] next_tag;
-  logic [1:0] head_entry;
 
-  assign head_entry     = 2'(count - 3'd1);
-  assign head_pixels    = pixels[head_entry];
+  assign head_pixels    = pixels[0];
   assign head_valid     = rows_held && ((head_row != 3'd0) || (free_slots != 3'd0));
   assign block_admitted = head_pop && (head_row == 3'd0);
   assign slots_idle     = (free_slots == 3'(PRED_SLOTS));
