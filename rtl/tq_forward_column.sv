@@ -216,6 +216,8 @@ module tq_forward_column
   end
 
   logic signed [16:0] pair_input [2][8];
+  logic signed [17:0] rotation_sum [2][8];
+  logic signed [17:0] rotation_term [2][4];
   logic signed [17:0] pair_rotation [2][8];
   logic signed [17:0] second_value [2][8];
   logic [1:0]         second_pair;
@@ -234,9 +236,19 @@ module tq_forward_column
       .IN_W  (17),
       .OUT_W (18)
     ) u_rotation (
-      .a (pair_input[k]),
-      .b (pair_rotation[k])
+      .a    (pair_input[k]),
+      .sum  (rotation_sum[k]),
+      .term (rotation_term[k])
     );
+
+    for (genvar i = 0; i < 4; i++) begin : g_even
+      assign pair_rotation[k][i] = rotation_sum[k][i];
+    end
+
+    assign pair_rotation[k][4] = rotation_sum[k][4] + rotation_term[k][0];
+    assign pair_rotation[k][5] = rotation_sum[k][5] - rotation_term[k][2];
+    assign pair_rotation[k][6] = rotation_sum[k][6] - rotation_term[k][1];
+    assign pair_rotation[k][7] = rotation_sum[k][7] + rotation_term[k][3];
   end
 
   always_ff @(posedge clk) begin
@@ -293,16 +305,21 @@ module tq_forward_column
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_beat
+    logic signed [17:0] first;
+    logic signed [17:0] second;
     logic signed [17:0] value;
 
     tq_forward_output #(
       .IN_W  (18),
       .OUT_W (18)
     ) u_output (
-      .b     (second_value[k]),
-      .index (beat_row),
-      .y     (value)
+      .b      (second_value[k]),
+      .index  (beat_row),
+      .first  (first),
+      .second (second)
     );
+
+    assign value = beat_row[2] ? (first - second) : (first + second);
 
     // The quantizer takes c XOR sign and adds the sign back in its products
     always_ff @(posedge clk) begin

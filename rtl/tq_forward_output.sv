@@ -1,5 +1,5 @@
 // ============================================================================
-// tq_forward_output.sv    One output of the forward 8-point transform
+// tq_forward_output.sv    Operands of one forward transform output
 // ============================================================================
 
 module tq_forward_output #(
@@ -8,13 +8,13 @@ module tq_forward_output #(
 ) (
   input  logic signed [IN_W-1:0]  b [8],
   input  logic [2:0]              index,
-  output logic signed [OUT_W-1:0] y
+  output logic signed [OUT_W-1:0] first,
+  output logic signed [OUT_W-1:0] second
 );
 
-  logic signed [OUT_W-1:0] first;
-  logic signed [OUT_W-1:0] second;
+  // Output y is first + second for indices 0 to 3 and first - second for
+  // 4 to 7. The user adds them, so that the operands can be registered.
 
-  // Operands by output index
   always_comb begin
     case (index)
       3'd0:    first = OUT_W'(b[0]);
@@ -40,8 +40,5 @@ module tq_forward_output #(
       default: second = OUT_W'(b[7]);
     endcase
   end
-
-  // Outputs 4 to 7 subtract
-  assign y = index[2] ? (first - second) : (first + second);
 
 endmodule

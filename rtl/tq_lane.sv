@@ -185,6 +185,7 @@ module tq_lane
   tq_forward_row u_row (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_pixels       (head_pixels),
     .head_row          (head_row),
