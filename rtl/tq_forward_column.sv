@@ -78,12 +78,12 @@ module tq_forward_column
   // Transpose reads
   // ==========================================================================
 
-  // Every word is read once for each of its two column pairs, rows 0 to 3
-  // and then 7 down to 4, so that each of the later rows meets its
-  // butterfly partner on arrival. Pairs 0 and 1 read the h = 0 words.
-  // The row pass writes the transpose in address order and at most four
-  // blocks ahead, so one count of writes, one bit wider than the address,
-  // tells which words are there.
+  // Every word is read once for each of its two column pairs, rows 3 down to
+  // 0 and then 4 to 7. Each later row meets its butterfly partner on
+  // arrival, and row 7, the last one written, is read last. Pairs 0 and 1
+  // read the h = 0 words. The row pass writes the transpose in address order
+  // and at most four blocks ahead, so one count of writes, one bit wider
+  // than the address, tells which words are there.
 
   logic [6:0] written;
   logic [6:0] written_ahead;
@@ -94,7 +94,7 @@ module tq_forward_column
   logic       read_open;
 
   assign read_half    = read_index[4];
-  assign read_row     = {read_index[2], read_index[1:0] ^ {2{read_index[2]}}};
+  assign read_row     = {read_index[2], read_index[1:0] ^ {2{!read_index[2]}}};
   assign written_ahead = written - {read_block, 4'd0};
   assign read_enable   = (read_open || decide) && (written_ahead > 7'({read_row, read_half}));
   assign read_address  = {read_block[1:0], read_row, read_half};
@@ -130,9 +130,10 @@ module tq_forward_column
   // Gather with the first butterfly
   // ==========================================================================
 
-  // Rows 0 to 3 enter as they are. Row 7 - i then meets row i at entry 0
-  // and leaves a_i and a_(i+4) of both columns in the top entry, so after
-  // eight words entry i holds a_i in its sums and a_(i+4) in its differences.
+  // Rows 3 to 0 enter as they are. Row 4 + i then meets row 3 - i at entry 0
+  // and leaves a_(3-i) and a_(7-i) of both columns in the top entry, so after
+  // eight words entry e holds a_(3-e) in its sums and a_(7-e) in its
+  // differences.
 
   logic               issued_valid;
   logic               returned_valid;
@@ -228,8 +229,8 @@ module tq_forward_column
 
   for (genvar k = 0; k < 2; k++) begin : g_second
     for (genvar i = 0; i < 4; i++) begin : g_input
-      assign pair_input[k][i]     = gather_sum[i][k];
-      assign pair_input[k][i + 4] = gather_difference[i][k];
+      assign pair_input[k][i]     = gather_sum[3 - i][k];
+      assign pair_input[k][i + 4] = gather_difference[3 - i][k];
     end
 
     tq_forward_rotation #(
