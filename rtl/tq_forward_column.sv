@@ -35,21 +35,27 @@ module tq_forward_column
   // Pair decisions
   // ==========================================================================
 
-  // A pair of columns is decided two cycles before it loads, once the gather
-  // holds its eight words. The gather then refills for the next pair from
-  // the load edge on. Each pair reserves room for its two level rows, so a
-  // block may pause between pairs.
+  // A pair is decided once the first half of its rotation is in the hold,
+  // or enters it in that cycle, and it loads the beat stage a cycle later.
+  // Each pair reserves room for its two level rows, so a block may pause
+  // between pairs.
 
   logic       decide;
+  logic       loading;
+  logic       hold_full;
+  logic       gather_complete;
   logic [1:0] next_pair;
   logic [1:0] column_tag;
+  logic [1:0] loading_pair;
+  logic [1:0] loading_tag;
   logic [2:0] spacing;
   logic [1:0] credits;
-  logic       gather_full;
 
+  // hold_full stays set in the cycle that loads the beat stage, which the
+  // spacing keeps from being a decision cycle
   assign decide        = (spacing == 3'd0)
                       && level_room
-                      && gather_full
+                      && (hold_full || gather_complete)
                       && ((next_pair != 2'd0) || (credits != 2'd0));
   assign level_reserve = decide;
   assign credits_idle  = (credits == 2'(BACK_SLOTS));
@@ -60,8 +66,10 @@ module tq_forward_column
       column_tag <= 2'd0;
       spacing    <= 3'd0;
       credits    <= 2'(BACK_SLOTS);
+      loading    <= 1'b0;
     end else begin
       credits <= credits - 2'(decide && next_pair == 2'd0) + 2'(slot_release);
+      loading <= decide;
       if (decide) begin
         next_pair <= next_pair + 2'd1;
         spacing   <= 3'd7;
@@ -74,6 +82,11 @@ module tq_forward_column
     end
   end
 
+  always_ff @(posedge clk) begin
+    loading_pair <= next_pair;
+    loading_tag  <= column_tag;
+  end
+
   // ==========================================================================
   // Transpose reads
   // ==========================================================================
@@ -84,6 +97,10 @@ module tq_forward_column
   // read the h = 0 words. The row pass writes the transpose in address order
   // and at most four blocks ahead, so one count of writes, one bit wider
   // than the address, tells which words are there.
+  //
+  // A pair's first read waits until the hold is free or is loading. The
+  // gather then reaches the hold by the edge at which the first new word
+  // lands, so the reads run back to back.
 
   logic [6:0] written;
   logic [6:0] written_ahead;
@@ -91,21 +108,20 @@ module tq_forward_column
   logic [4:0] read_index;
   logic [2:0] read_row;
   logic       read_half;
-  logic       read_open;
+  logic       pair_open;
 
-  assign read_half    = read_index[4];
-  assign read_row     = {read_index[2], read_index[1:0] ^ {2{!read_index[2]}}};
+  assign read_half     = read_index[4];
+  assign read_row      = {read_index[2], read_index[1:0] ^ {2{!read_index[2]}}};
   assign written_ahead = written - {read_block, 4'd0};
-  assign read_enable   = (read_open || decide) && (written_ahead > 7'({read_row, read_half}));
+  assign pair_open     = (read_index[2:0] != 3'd0) || !hold_full || loading;
+  assign read_enable   = pair_open && (written_ahead > 7'({read_row, read_half}));
   assign read_address  = {read_block[1:0], read_row, read_half};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written     <= 7'd0;
-      read_block  <= 3'd0;
-      read_index  <= 5'd0;
-      read_open   <= 1'b1;
-      gather_full <= 1'b0;
+      written    <= 7'd0;
+      read_block <= 3'd0;
+      read_index <= 5'd0;
     end else begin
       if (transpose_write) begin
         written <= written + 7'd1;
@@ -116,13 +132,39 @@ module tq_forward_column
           read_block <= read_block + 3'd1;
         end
       end
-      if (read_enable && read_index[2:0] == 3'd7) begin
-        read_open   <= 1'b0;
-        gather_full <= 1'b1;
-      end else if (decide) begin
-        read_open   <= 1'b1;
-        gather_full <= 1'b0;
-      end
+    end
+  end
+
+  // ==========================================================================
+  // Column select
+  // ==========================================================================
+
+  // Columns of the pair, registered
+
+  logic        issued_valid;
+  logic        returned_valid;
+  logic        staged_valid;
+  logic        issued_odd;
+  logic        returned_odd;
+  logic [15:0] staged [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid   <= 1'b0;
+      returned_valid <= 1'b0;
+      staged_valid   <= 1'b0;
+    end else begin
+      issued_valid   <= read_enable;
+      returned_valid <= issued_valid;
+      staged_valid   <= returned_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_odd   <= read_index[3];
+    returned_odd <= issued_odd;
+    for (int k = 0; k < 2; k++) begin
+      staged[k] <= read_data[16*(2*returned_odd + k) +: 16];
     end
   end
 
@@ -133,46 +175,38 @@ module tq_forward_column
   // Rows 3 to 0 enter as they are. Row 4 + i then meets row 3 - i at entry 0
   // and leaves a_(3-i) and a_(7-i) of both columns in the top entry, so after
   // eight words entry e holds a_(3-e) in its sums and a_(7-e) in its
-  // differences.
+  // differences. A word lands on a full gather only at the edge that moves
+  // the gather into the hold, as the first word of the next pair.
 
-  logic               issued_valid;
-  logic               returned_valid;
-  logic               issued_odd;
-  logic               returned_odd;
-  logic [2:0]         returned_count;
   logic               gather_clk;
+  logic               capture;
+  logic [3:0]         landed;
   logic signed [16:0] gather_sum [4][2];
   logic signed [16:0] gather_difference [4][2];
   logic signed [16:0] partner [2];
   logic signed [16:0] incoming [2];
 
+  assign gather_complete = landed[3];
+  assign capture         = gather_complete && (!hold_full || loading);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued_valid   <= 1'b0;
-      returned_valid <= 1'b0;
-      returned_count <= 3'd0;
+      landed <= 4'd0;
+    end else if (capture) begin
+      landed <= 4'(staged_valid);
     end else begin
-      issued_valid   <= read_enable;
-      returned_valid <= issued_valid;
-      if (returned_valid) begin
-        returned_count <= returned_count + 3'd1;
-      end
+      landed <= landed + 4'(staged_valid);
     end
   end
 
-  always_ff @(posedge clk) begin
-    issued_odd   <= read_index[3];
-    returned_odd <= issued_odd;
-  end
-
   for (genvar k = 0; k < 2; k++) begin : g_incoming
-    assign incoming[k] = 17'($signed(read_data[16*(2*returned_odd + k) +: 16]));
-    assign partner[k]  = returned_count[2] ? gather_sum[0][k] : 17'sd0;
+    assign incoming[k] = 17'($signed(staged[k]));
+    assign partner[k]  = (landed[2] && !landed[3]) ? gather_sum[0][k] : 17'sd0;
   end
 
   tq_clock_gate u_gather_gate (
     .clk         (clk),
-    .enable      (returned_valid),
+    .enable      (staged_valid),
     .test_enable (scan_en),
     .gated_clk   (gather_clk)
   );
@@ -189,45 +223,17 @@ module tq_forward_column
   end
 
   // ==========================================================================
-  // Second stage, held for the eight beats of the pair
+  // Hold, first half of the rotation
   // ==========================================================================
 
-  logic       decided;
-  logic       loading;
-  logic [1:0] decided_pair;
-  logic [1:0] decided_tag;
-  logic [1:0] loading_pair;
-  logic [1:0] loading_tag;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decided <= 1'b0;
-      loading <= 1'b0;
-    end else begin
-      decided <= decide;
-      loading <= decided;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    decided_pair <= next_pair;
-    decided_tag  <= column_tag;
-    loading_pair <= decided_pair;
-    loading_tag  <= decided_tag;
-  end
-
+  logic               hold_clk;
   logic signed [16:0] pair_input [2][8];
   logic signed [17:0] rotation_sum [2][8];
   logic signed [17:0] rotation_term [2][4];
-  logic signed [17:0] pair_rotation [2][8];
-  logic signed [17:0] second_value [2][8];
-  logic [1:0]         second_pair;
-  logic [1:0]         second_tag;
-  logic [3:0]         beats_left;
-  logic [2:0]         beat_row;
-  logic               second_clk;
+  logic signed [17:0] hold_sum [2][8];
+  logic signed [17:0] hold_term [2][4];
 
-  for (genvar k = 0; k < 2; k++) begin : g_second
+  for (genvar k = 0; k < 2; k++) begin : g_hold
     for (genvar i = 0; i < 4; i++) begin : g_input
       assign pair_input[k][i]     = gather_sum[3 - i][k];
       assign pair_input[k][i + 4] = gather_difference[3 - i][k];
@@ -241,16 +247,78 @@ module tq_forward_column
       .sum  (rotation_sum[k]),
       .term (rotation_term[k])
     );
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_full <= 1'b0;
+    end else if (capture) begin
+      hold_full <= 1'b1;
+    end else if (loading) begin
+      hold_full <= 1'b0;
+    end
+  end
+
+  tq_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_sum  <= rotation_sum;
+    hold_term <= rotation_term;
+  end
+
+  // ==========================================================================
+  // Second half of the rotation, held for the eight beats of the pair
+  // ==========================================================================
+
+  logic signed [17:0] rotated [2][8];
+  logic signed [17:0] second_value [2][8];
+  logic [1:0]         second_pair;
+  logic [1:0]         second_tag;
+  logic               second_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_second
     for (genvar i = 0; i < 4; i++) begin : g_even
-      assign pair_rotation[k][i] = rotation_sum[k][i];
+      assign rotated[k][i] = hold_sum[k][i];
     end
 
-    assign pair_rotation[k][4] = rotation_sum[k][4] + rotation_term[k][0];
-    assign pair_rotation[k][5] = rotation_sum[k][5] - rotation_term[k][2];
-    assign pair_rotation[k][6] = rotation_sum[k][6] - rotation_term[k][1];
-    assign pair_rotation[k][7] = rotation_sum[k][7] + rotation_term[k][3];
+    assign rotated[k][4] = hold_sum[k][4] + hold_term[k][0];
+    assign rotated[k][5] = hold_sum[k][5] - hold_term[k][2];
+    assign rotated[k][6] = hold_sum[k][6] - hold_term[k][1];
+    assign rotated[k][7] = hold_sum[k][7] + hold_term[k][3];
   end
+
+  tq_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_value <= rotated;
+    second_pair  <= loading_pair;
+    second_tag   <= loading_tag;
+  end
+
+  // ==========================================================================
+  // Beat operands
+  // ==========================================================================
+
+  // The operands of a beat are registered a cycle before its sum. Beat 0 is
+  // b0 + b1, which the hold already has, so its operands load together with
+  // the beat stage.
+
+  logic [3:0]         beats_left;
+  logic [2:0]         beat_row;
+  logic [2:0]         operand_row;
+  logic signed [17:0] operand_first [2];
+  logic signed [17:0] operand_second [2];
+  logic               operand_subtract;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,33 +333,66 @@ module tq_forward_column
     end
   end
 
-  tq_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (loading),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (loading) begin
+      operand_row <= 3'd1;
+    end else begin
+      operand_row <= operand_row + 3'd1;
+    end
+  end
 
-  always_ff @(posedge second_clk) begin
-    second_value <= pair_rotation;
-    second_pair  <= loading_pair;
-    second_tag   <= loading_tag;
+  for (genvar k = 0; k < 2; k++) begin : g_operand
+    logic signed [17:0] first;
+    logic signed [17:0] second;
+
+    tq_forward_output #(
+      .IN_W  (18),
+      .OUT_W (18)
+    ) u_output (
+      .b      (second_value[k]),
+      .index  (operand_row),
+      .first  (first),
+      .second (second)
+    );
+
+    always_ff @(posedge clk) begin
+      if (loading) begin
+        operand_first[k]  <= hold_sum[k][0];
+        operand_second[k] <= hold_sum[k][1];
+      end else begin
+        operand_first[k]  <= first;
+        operand_second[k] <= second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_subtract <= !loading && operand_row[2];
   end
 
   // ==========================================================================
-  // Table reads, one beat ahead of the quantizer
+  // Table reads, two cycles ahead of the quantizer
   // ==========================================================================
 
-  logic [1:0] table_pair;
-  logic [1:0] table_tag;
-  logic [2:0] table_row;
+  // Registered address, rows 0 to 7 from the loading cycle on
 
-  assign table_read    = loading || (beats_left >= 4'd2);
-  assign table_pair    = loading ? loading_pair : second_pair;
-  assign table_tag     = loading ? loading_tag : second_tag;
-  assign table_row     = loading ? 3'd0 : beat_row + 3'd1;
-  assign table_address = {block_mod[table_tag], table_pair, table_row};
-  assign table_done    = table_read && (table_pair == 2'd3) && (table_row == 3'd7);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+    end else begin
+      table_read <= decide || (table_read && table_address[2:0] != 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      table_address <= {block_mod[column_tag], next_pair, 3'd0};
+    end else if (table_read) begin
+      table_address[2:0] <= table_address[2:0] + 3'd1;
+    end
+  end
+
+  assign table_done = table_read && (table_address[4:0] == 5'd31);
 
   // ==========================================================================
   // Beat output
@@ -306,21 +407,10 @@ module tq_forward_column
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_beat
-    logic signed [17:0] first;
-    logic signed [17:0] second;
     logic signed [17:0] value;
 
-    tq_forward_output #(
-      .IN_W  (18),
-      .OUT_W (18)
-    ) u_output (
-      .b      (second_value[k]),
-      .index  (beat_row),
-      .first  (first),
-      .second (second)
-    );
-
-    assign value = beat_row[2] ? (first - second) : (first + second);
+    assign value = operand_subtract ? (operand_first[k] - operand_second[k])
+                                    : (operand_first[k] + operand_second[k]);
 
     // The quantizer takes c XOR sign and adds the sign back in its products
     always_ff @(posedge clk) begin
