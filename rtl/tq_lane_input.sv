@@ -58,6 +58,7 @@ module tq_lane_input
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic         shift;
+    logic         write_here;
     logic         entry_clk;
     logic [159:0] stored;
 
@@ -67,9 +68,13 @@ module tq_lane_input
       assign shift = 1'b0;
     end
 
+    // A full buffer without a pop has no entry to write, so row_ready is
+    // left out and row_valid meets a term decoded from registers
+    assign write_here = (write_entry == 3'(k));
+
     tq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (shift || (push && write_entry == 3'(k))),
+      .enable      (shift || (row_valid && write_here)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
