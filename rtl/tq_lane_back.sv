@@ -113,7 +113,7 @@ module tq_lane_back
   assign row_available = slot_full[row_slot] || (input_slot == row_slot && beats_known >= 6'd25 + 6'(issue_row));
 
   // Row v of a block is read only after row v of the block ahead has gone to
-  // reconstruction. Its result is written four cycles after the read, behind
+  // reconstruction. Its result is written five cycles after the read, behind
   // the last residual read of that row, so the two blocks share the buffer.
   assign issue_first    = !issue_half && row_available && {1'b0, issue_row} < rows_free;
   assign issue_second   = issue_half;
@@ -181,7 +181,10 @@ module tq_lane_back
   // ==========================================================================
 
   logic                  right_half_read;
+  logic                  first_row_read;
   logic                  row_enter;
+  logic                  first_row_enter;
+  logic                  row_middle;
   logic                  row_write;
   logic [2:0]            rows_written;
   logic [3:0][INV_W-1:0] transpose_values;
@@ -207,19 +210,26 @@ module tq_lane_back
     .row_values  (row_values)
   );
 
-  // A row enters the butterfly with its right half and is written one
-  // cycle later. The butterfly's input select is a flop of its own,
+  // A row enters the butterfly with its right half and is written two
+  // cycles later. The butterfly's input select is a flop of its own,
   // because it fans out to every input bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       right_half_read <= 1'b0;
       row_enter       <= 1'b0;
+      row_middle      <= 1'b0;
       row_write       <= 1'b0;
     end else begin
       right_half_read <= issue_second;
       row_enter       <= right_half_read;
-      row_write       <= row_enter;
+      row_middle      <= row_enter;
+      row_write       <= row_middle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first_row_read  <= issue_second && issue_row == 3'd0;
+    first_row_enter <= first_row_read;
   end
 
   always_ff @(posedge clk) begin
@@ -237,7 +247,7 @@ module tq_lane_back
   logic [RESIDUAL_W-1:0] row_dc;
 
   always_ff @(posedge clk) begin
-    if (row_enter && rows_written == 3'd0) begin
+    if (first_row_enter) begin
       row_dc <= row_values[0][INV_W-1:5];
     end
   end
@@ -260,6 +270,7 @@ module tq_lane_back
   logic [3:0][RESIDUAL_W-1:0]  land_residual;
   logic [RESIDUAL_W-1:0]       recon_dc;
   logic                        butterfly_overflow;
+  logic                        range_check;
   logic                        range_seen;
   logic                        vertical_last;
   logic [CTX_W-1:0]            out_ctx   [2];
@@ -267,9 +278,9 @@ module tq_lane_back
   logic                        out_lower [2];
 
   // Columns enter the butterfly in steps 0 to 7 and the buffer shifts in
-  // steps 0 to 8. No row enters the butterfly in these steps. Residuals are
-  // in place from step 9, and the first prediction word is requested in
-  // step 7 to meet them.
+  // steps 0 to 9. No row enters the butterfly in these steps. Residuals are
+  // in place from step 10, and the first prediction word is requested in
+  // step 8 to meet them.
   assign vertical_start = buffer_loaded && !vertical_busy;
   assign shift          = vertical_start || vertical_busy;
 
@@ -288,7 +299,7 @@ module tq_lane_back
         vertical_step <= 4'd1;
       end else if (vertical_busy) begin
         vertical_step <= vertical_step + 4'd1;
-        if (vertical_step == 4'd8) begin
+        if (vertical_step == 4'd9) begin
           vertical_busy <= 1'b0;
         end
       end
@@ -322,10 +333,11 @@ module tq_lane_back
   // ==========================================================================
 
   // The butterfly output is a row in a row_write cycle and a column in steps
-  // 1 to 8. Rows of the next block enter only after step 8, so the flag
+  // 2 to 9. Rows of the next block enter only after step 9, so the flag
   // restarts there. The verdict is held for the reconstruction of the block,
   // which ends before the next verdict.
-  assign vertical_last = vertical_busy && vertical_step == 4'd8;
+  assign vertical_last = vertical_busy && vertical_step == 4'd9;
+  assign range_check   = row_write || (vertical_busy && vertical_step >= 4'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +347,7 @@ module tq_lane_back
       range_valid <= vertical_last;
       if (vertical_last) begin
         range_seen <= 1'b0;
-      end else if ((row_write || vertical_busy) && butterfly_overflow) begin
+      end else if (range_check && butterfly_overflow) begin
         range_seen <= 1'b1;
       end
     end
@@ -375,7 +387,7 @@ module tq_lane_back
       pred_release  <= 1'b0;
     end else begin
       pred_release <= 1'b0;
-      if (vertical_busy && vertical_step == 4'd6) begin
+      if (vertical_busy && vertical_step == 4'd7) begin
         recon_pending <= 1'b1;
       end
       if (recon_left) begin

@@ -62,8 +62,8 @@ module tq_vertical_pass
 
   // Buffer writes
   // During a vertical pass every row moves one column towards position 0 in
-  // each of nine steps, and the residual of the column read one step earlier
-  // enters at position 7. After the ninth step each residual sits in its own
+  // each of ten steps, and the residual of the column read two steps earlier
+  // enters at position 7. After the tenth step each residual sits in its own
   // column. The top bits at position 7 are not shifted in, because a residual
   // has none.
   always_ff @(posedge clk) begin
