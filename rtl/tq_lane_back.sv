@@ -265,6 +265,8 @@ module tq_lane_back
   logic [1:0]                  recon_tag;
   logic                        recon_parity;
   logic [15:0]                 land_pick;
+  logic                        land_pick_early;
+  logic                        last_shift_next;
   logic                        land_half;
   logic [3:0][RESIDUAL_W-1:0]  residual_values;
   logic [3:0][RESIDUAL_W-1:0]  land_residual;
@@ -280,7 +282,7 @@ module tq_lane_back
   // Columns enter the butterfly in steps 0 to 7 and the buffer shifts in
   // steps 0 to 9. No row enters the butterfly in these steps. Residuals are
   // in place from step 10, and the first prediction word is requested in
-  // step 8 to meet them.
+  // step 8 to meet them and the verdict.
   assign vertical_start = buffer_loaded && !vertical_busy;
   assign shift          = vertical_start || vertical_busy;
 
@@ -323,9 +325,10 @@ module tq_lane_back
     .row_write_index (rows_written),
     .row_enter       (row_enter),
     .shift           (shift),
-    .overflow        (butterfly_overflow),
-    .residual_pick   (land_pick & {16{!range_overflow}}),
-    .residual_values (residual_values)
+    .overflow            (butterfly_overflow),
+    .residual_pick       (land_pick),
+    .residual_pick_early (land_pick_early),
+    .residual_values     (residual_values)
   );
 
   // ==========================================================================
@@ -419,7 +422,6 @@ module tq_lane_back
 
   logic                   land_valid_first;
   logic                   land_valid;
-  logic [2:0]             land_row_first;
   logic                   land_half_first;
   logic [ENTRY_BITS-1:0]  write_entry;
   logic [ENTRY_BITS-1:0]  read_entry;
@@ -432,14 +434,19 @@ module tq_lane_back
   logic [OUT_W-1:0]       rec_data;
 
   // A block outside the range is rebuilt from its DC value alone. The
-  // buffer read is masked by its select, so the DC value needs only an OR.
+  // verdict is seen from the first landing, one cycle after the residual
+  // read, so the read itself is never masked.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      land_residual[i] = residual_values[i] | (recon_dc & {RESIDUAL_W{range_overflow}});
+      land_residual[i] = range_overflow ? recon_dc : residual_values[i];
     end
   end
 
-  // Prediction words and residual half-rows meet two cycles after the request
+  // Prediction words and residual half-rows meet two cycles after the
+  // request. The residual is read one cycle after the request, so the first
+  // read of a block can fall into the last shift step (step 9).
+  assign last_shift_next = vertical_busy && vertical_step == 4'd8;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid_first <= 1'b0;
@@ -451,11 +458,11 @@ module tq_lane_back
   end
 
   always_ff @(posedge clk) begin
-    land_row_first  <= recon_row;
     land_half_first <= recon_half;
     land_half       <= land_half_first;
+    land_pick_early <= last_shift_next;
     for (int k = 0; k < 16; k++) begin
-      land_pick[k] <= {land_row_first, land_half_first} == 4'(k);
+      land_pick[k] <= {recon_row, recon_half} == 4'(k) && !last_shift_next;
     end
   end
 

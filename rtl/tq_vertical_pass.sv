@@ -19,8 +19,9 @@ module tq_vertical_pass
   input  logic                       shift,
   output logic                       overflow,
 
-  // Residual half-rows, one select bit for each half of each row
+  // Residual half-rows, registered one cycle after their select
   input  logic [15:0]                residual_pick,
+  input  logic                       residual_pick_early,
   output logic [3:0][RESIDUAL_W-1:0] residual_values
 );
 
@@ -29,6 +30,7 @@ module tq_vertical_pass
   logic [7:0][INV_W-1:0]       butterfly_in;
   logic [7:0][INV_W-1:0]       butterfly_out;
   logic [7:0][RESIDUAL_W-1:0]  column_residual;
+  logic [3:0][RESIDUAL_W-1:0]  residual_read;
 
   // Column under the butterfly
   always_comb begin
@@ -84,17 +86,27 @@ module tq_vertical_pass
   end
 
   // Residual half-row read
-  // The select is one-hot and may be all zero, which reads zero
+  // The select is one-hot and may be all zero, which reads zero. The early
+  // select reads the left half of row 0 in the last shift step, while the
+  // last column is still on its way in and every residual sits one position
+  // to the right of its own.
   always_comb begin
-    residual_values = '0;
+    residual_read = '0;
     for (int v = 0; v < 8; v++) begin
       for (int half = 0; half < 2; half++) begin
         for (int i = 0; i < 4; i++) begin
-          residual_values[i] = residual_values[i]
-                             | (buffer[v][{1'(half), 2'(i)}][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick[2*v+half]}});
+          residual_read[i] = residual_read[i]
+                           | (buffer[v][{1'(half), 2'(i)}][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick[2*v+half]}});
         end
       end
     end
+    for (int i = 0; i < 4; i++) begin
+      residual_read[i] = residual_read[i] | (buffer[0][i+1][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick_early}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_values <= residual_read;
   end
 
 endmodule
