@@ -183,6 +183,7 @@ module tq_lane_back
   logic                  right_half_read;
   logic                  first_row_read;
   logic                  row_enter;
+  logic [7:0]            row_select;
   logic                  first_row_enter;
   logic                  row_middle;
   logic                  row_write;
@@ -211,17 +212,20 @@ module tq_lane_back
   );
 
   // A row enters the butterfly with its right half and is written two
-  // cycles later. The butterfly's input select is a flop of its own,
-  // because it fans out to every input bit.
+  // cycles later. The butterfly's input select is kept in eight copies of
+  // row_enter, one for each input value, because a single flop would drive
+  // 144 select pins at the head of the butterfly's first stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       right_half_read <= 1'b0;
       row_enter       <= 1'b0;
+      row_select      <= '0;
       row_middle      <= 1'b0;
       row_write       <= 1'b0;
     end else begin
       right_half_read <= issue_second;
       row_enter       <= right_half_read;
+      row_select      <= {8{right_half_read}};
       row_middle      <= row_enter;
       row_write       <= row_middle;
     end
@@ -323,7 +327,7 @@ module tq_lane_back
     .row_values      (row_values),
     .row_write       (row_write),
     .row_write_index (rows_written),
-    .row_enter       (row_enter),
+    .row_select      (row_select),
     .shift           (shift),
     .overflow            (butterfly_overflow),
     .residual_pick       (land_pick),

@@ -15,7 +15,7 @@ module tq_vertical_pass
   input  logic [2:0]                 row_write_index,
 
   // Butterfly input and shift
-  input  logic                       row_enter,
+  input  logic [7:0]                 row_select,
   input  logic                       shift,
   output logic                       overflow,
 
@@ -43,7 +43,11 @@ module tq_vertical_pass
   // Rows and columns share it. The column at position 0 enters in every
   // cycle without a row, and the schedule keeps the rows of a block clear
   // of the eight column steps of the block ahead.
-  assign butterfly_in = row_enter ? row_values : column_values;
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      butterfly_in[v] = row_select[v] ? row_values[v] : column_values[v];
+    end
+  end
 
   tq_inverse_butterfly u_butterfly (
     .clk        (clk),
