@@ -94,7 +94,8 @@ module tq_lane_back
   logic [SLOT_BITS-1:0] row_slot;
   logic [2:0]           issue_row;
   logic                 issue_half;
-  logic [5:0]           beats_known;
+  logic                 row_written;
+  logic                 row_written_now;
   logic                 row_available;
   logic [3:0]           rows_free;
   logic                 issue_first;
@@ -108,9 +109,12 @@ module tq_lane_back
 
   // A row is read once its right half is written. The left half is read in
   // the cycle that its last beat arrives, because that beat is written before
-  // the right half is read one cycle later.
-  assign beats_known   = {1'b0, beats_received} + 6'(coef_valid);
-  assign row_available = slot_full[row_slot] || (input_slot == row_slot && beats_known >= 6'd25 + 6'(issue_row));
+  // the right half is read one cycle later. Both counts are compared before
+  // coef_valid picks one, which keeps the beat valid one select away from the
+  // read gate's enable.
+  assign row_written     = {1'b0, beats_received} >= 6'd25 + 6'(issue_row);
+  assign row_written_now = {1'b0, beats_received} >= 6'd24 + 6'(issue_row);
+  assign row_available   = slot_full[row_slot] || (input_slot == row_slot && (coef_valid ? row_written_now : row_written));
 
   // Row v of a block is read only after row v of the block ahead has gone to
   // reconstruction. Its result is written five cycles after the read, behind
