@@ -327,12 +327,12 @@ module tq_lane_back
   end
 
   tq_vertical_pass u_vertical_pass (
-    .clk             (clk),
-    .row_values      (row_values),
-    .row_write       (row_write),
-    .row_write_index (rows_written),
-    .row_select      (row_select),
-    .shift           (shift),
+    .clk                 (clk),
+    .row_values          (row_values),
+    .row_write           (row_write),
+    .row_write_index     (rows_written),
+    .row_select          (row_select),
+    .shift               (shift),
     .overflow            (butterfly_overflow),
     .residual_pick       (land_pick),
     .residual_pick_early (land_pick_early),
