@@ -94,7 +94,8 @@ module tq_lane_back
   logic [SLOT_BITS-1:0] row_slot;
   logic [2:0]           issue_row;
   logic                 issue_half;
-  logic [5:0]           beats_known;
+  logic                 row_written;
+  logic                 row_written_now;
   logic                 row_available;
   logic [3:0]           rows_free;
   logic                 issue_first;
@@ -108,12 +109,15 @@ module tq_lane_back
 
   // A row is read once its right half is written. The left half is read in
   // the cycle that its last beat arrives, because that beat is written before
-  // the right half is read one cycle later.
-  assign beats_known   = {1'b0, beats_received} + 6'(coef_valid);
-  assign row_available = slot_full[row_slot] || (input_slot == row_slot && beats_known >= 6'd25 + 6'(issue_row));
+  // the right half is read one cycle later. Both counts are compared before
+  // coef_valid picks one, which keeps the beat valid one select away from the
+  // read gate's enable.
+  assign row_written     = {1'b0, beats_received} >= 6'd25 + 6'(issue_row);
+  assign row_written_now = {1'b0, beats_received} >= 6'd24 + 6'(issue_row);
+  assign row_available   = slot_full[row_slot] || (input_slot == row_slot && (coef_valid ? row_written_now : row_written));
 
   // Row v of a block is read only after row v of the block ahead has gone to
-  // reconstruction. Its result is written four cycles after the read, behind
+  // reconstruction. Its result is written five cycles after the read, behind
   // the last residual read of that row, so the two blocks share the buffer.
   assign issue_first    = !issue_half && row_available && {1'b0, issue_row} < rows_free;
   assign issue_second   = issue_half;
@@ -181,7 +185,11 @@ module tq_lane_back
   // ==========================================================================
 
   logic                  right_half_read;
+  logic                  first_row_read;
   logic                  row_enter;
+  logic [7:0]            row_select;
+  logic                  first_row_enter;
+  logic                  row_middle;
   logic                  row_write;
   logic [2:0]            rows_written;
   logic [3:0][INV_W-1:0] transpose_values;
@@ -207,19 +215,29 @@ module tq_lane_back
     .row_values  (row_values)
   );
 
-  // A row enters the butterfly with its right half and is written one
-  // cycle later. The butterfly's input select is a flop of its own,
-  // because it fans out to every input bit.
+  // A row enters the butterfly with its right half and is written two
+  // cycles later. The butterfly's input select is kept in eight copies of
+  // row_enter, one for each input value, because a single flop would drive
+  // 144 select pins at the head of the butterfly's first stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       right_half_read <= 1'b0;
       row_enter       <= 1'b0;
+      row_select      <= '0;
+      row_middle      <= 1'b0;
       row_write       <= 1'b0;
     end else begin
       right_half_read <= issue_second;
       row_enter       <= right_half_read;
-      row_write       <= row_enter;
+      row_select      <= {8{right_half_read}};
+      row_middle      <= row_enter;
+      row_write       <= row_middle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first_row_read  <= issue_second && issue_row == 3'd0;
+    first_row_enter <= first_row_read;
   end
 
   always_ff @(posedge clk) begin
@@ -237,7 +255,7 @@ module tq_lane_back
   logic [RESIDUAL_W-1:0] row_dc;
 
   always_ff @(posedge clk) begin
-    if (row_enter && rows_written == 3'd0) begin
+    if (first_row_enter) begin
       row_dc <= row_values[0][INV_W-1:5];
     end
   end
@@ -255,11 +273,14 @@ module tq_lane_back
   logic [1:0]                  recon_tag;
   logic                        recon_parity;
   logic [15:0]                 land_pick;
+  logic                        land_pick_early;
+  logic                        last_shift_next;
   logic                        land_half;
   logic [3:0][RESIDUAL_W-1:0]  residual_values;
   logic [3:0][RESIDUAL_W-1:0]  land_residual;
   logic [RESIDUAL_W-1:0]       recon_dc;
   logic                        butterfly_overflow;
+  logic                        range_check;
   logic                        range_seen;
   logic                        vertical_last;
   logic [CTX_W-1:0]            out_ctx   [2];
@@ -267,9 +288,9 @@ module tq_lane_back
   logic                        out_lower [2];
 
   // Columns enter the butterfly in steps 0 to 7 and the buffer shifts in
-  // steps 0 to 8. No row enters the butterfly in these steps. Residuals are
-  // in place from step 9, and the first prediction word is requested in
-  // step 7 to meet them.
+  // steps 0 to 9. No row enters the butterfly in these steps. Residuals are
+  // in place from step 10, and the first prediction word is requested in
+  // step 8 to meet them and the verdict.
   assign vertical_start = buffer_loaded && !vertical_busy;
   assign shift          = vertical_start || vertical_busy;
 
@@ -288,7 +309,7 @@ module tq_lane_back
         vertical_step <= 4'd1;
       end else if (vertical_busy) begin
         vertical_step <= vertical_step + 4'd1;
-        if (vertical_step == 4'd8) begin
+        if (vertical_step == 4'd9) begin
           vertical_busy <= 1'b0;
         end
       end
@@ -306,15 +327,16 @@ module tq_lane_back
   end
 
   tq_vertical_pass u_vertical_pass (
-    .clk             (clk),
-    .row_values      (row_values),
-    .row_write       (row_write),
-    .row_write_index (rows_written),
-    .row_enter       (row_enter),
-    .shift           (shift),
-    .overflow        (butterfly_overflow),
-    .residual_pick   (land_pick & {16{!range_overflow}}),
-    .residual_values (residual_values)
+    .clk                 (clk),
+    .row_values          (row_values),
+    .row_write           (row_write),
+    .row_write_index     (rows_written),
+    .row_select          (row_select),
+    .shift               (shift),
+    .overflow            (butterfly_overflow),
+    .residual_pick       (land_pick),
+    .residual_pick_early (land_pick_early),
+    .residual_values     (residual_values)
   );
 
   // ==========================================================================
@@ -322,10 +344,11 @@ module tq_lane_back
   // ==========================================================================
 
   // The butterfly output is a row in a row_write cycle and a column in steps
-  // 1 to 8. Rows of the next block enter only after step 8, so the flag
+  // 2 to 9. Rows of the next block enter only after step 9, so the flag
   // restarts there. The verdict is held for the reconstruction of the block,
   // which ends before the next verdict.
-  assign vertical_last = vertical_busy && vertical_step == 4'd8;
+  assign vertical_last = vertical_busy && vertical_step == 4'd9;
+  assign range_check   = row_write || (vertical_busy && vertical_step >= 4'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +358,7 @@ module tq_lane_back
       range_valid <= vertical_last;
       if (vertical_last) begin
         range_seen <= 1'b0;
-      end else if ((row_write || vertical_busy) && butterfly_overflow) begin
+      end else if (range_check && butterfly_overflow) begin
         range_seen <= 1'b1;
       end
     end
@@ -375,7 +398,7 @@ module tq_lane_back
       pred_release  <= 1'b0;
     end else begin
       pred_release <= 1'b0;
-      if (vertical_busy && vertical_step == 4'd6) begin
+      if (vertical_busy && vertical_step == 4'd7) begin
         recon_pending <= 1'b1;
       end
       if (recon_left) begin
@@ -407,7 +430,6 @@ module tq_lane_back
 
   logic                   land_valid_first;
   logic                   land_valid;
-  logic [2:0]             land_row_first;
   logic                   land_half_first;
   logic [ENTRY_BITS-1:0]  write_entry;
   logic [ENTRY_BITS-1:0]  read_entry;
@@ -420,14 +442,19 @@ module tq_lane_back
   logic [OUT_W-1:0]       rec_data;
 
   // A block outside the range is rebuilt from its DC value alone. The
-  // buffer read is masked by its select, so the DC value needs only an OR.
+  // verdict is seen from the first landing, one cycle after the residual
+  // read, so the read itself is never masked.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      land_residual[i] = residual_values[i] | (recon_dc & {RESIDUAL_W{range_overflow}});
+      land_residual[i] = range_overflow ? recon_dc : residual_values[i];
     end
   end
 
-  // Prediction words and residual half-rows meet two cycles after the request
+  // Prediction words and residual half-rows meet two cycles after the
+  // request. The residual is read one cycle after the request, so the first
+  // read of a block can fall into the last shift step (step 9).
+  assign last_shift_next = vertical_busy && vertical_step == 4'd8;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid_first <= 1'b0;
@@ -439,11 +466,11 @@ module tq_lane_back
   end
 
   always_ff @(posedge clk) begin
-    land_row_first  <= recon_row;
     land_half_first <= recon_half;
     land_half       <= land_half_first;
+    land_pick_early <= last_shift_next;
     for (int k = 0; k < 16; k++) begin
-      land_pick[k] <= {land_row_first, land_half_first} == 4'(k);
+      land_pick[k] <= {recon_row, recon_half} == 4'(k) && !last_shift_next;
     end
   end
 

@@ -15,12 +15,13 @@ module tq_vertical_pass
   input  logic [2:0]                 row_write_index,
 
   // Butterfly input and shift
-  input  logic                       row_enter,
+  input  logic [7:0]                 row_select,
   input  logic                       shift,
   output logic                       overflow,
 
-  // Residual half-rows, one select bit for each half of each row
+  // Residual half-rows, registered one cycle after their select
   input  logic [15:0]                residual_pick,
+  input  logic                       residual_pick_early,
   output logic [3:0][RESIDUAL_W-1:0] residual_values
 );
 
@@ -29,6 +30,7 @@ module tq_vertical_pass
   logic [7:0][INV_W-1:0]       butterfly_in;
   logic [7:0][INV_W-1:0]       butterfly_out;
   logic [7:0][RESIDUAL_W-1:0]  column_residual;
+  logic [3:0][RESIDUAL_W-1:0]  residual_read;
 
   // Column under the butterfly
   always_comb begin
@@ -41,7 +43,11 @@ module tq_vertical_pass
   // Rows and columns share it. The column at position 0 enters in every
   // cycle without a row, and the schedule keeps the rows of a block clear
   // of the eight column steps of the block ahead.
-  assign butterfly_in = row_enter ? row_values : column_values;
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      butterfly_in[v] = row_select[v] ? row_values[v] : column_values[v];
+    end
+  end
 
   tq_inverse_butterfly u_butterfly (
     .clk        (clk),
@@ -62,8 +68,8 @@ module tq_vertical_pass
 
   // Buffer writes
   // During a vertical pass every row moves one column towards position 0 in
-  // each of nine steps, and the residual of the column read one step earlier
-  // enters at position 7. After the ninth step each residual sits in its own
+  // each of ten steps, and the residual of the column read two steps earlier
+  // enters at position 7. After the tenth step each residual sits in its own
   // column. The top bits at position 7 are not shifted in, because a residual
   // has none.
   always_ff @(posedge clk) begin
@@ -84,17 +90,27 @@ module tq_vertical_pass
   end
 
   // Residual half-row read
-  // The select is one-hot and may be all zero, which reads zero
+  // The select is one-hot and may be all zero, which reads zero. The early
+  // select reads the left half of row 0 in the last shift step, while the
+  // last column is still on its way in and every residual sits one position
+  // to the right of its own.
   always_comb begin
-    residual_values = '0;
+    residual_read = '0;
     for (int v = 0; v < 8; v++) begin
       for (int half = 0; half < 2; half++) begin
         for (int i = 0; i < 4; i++) begin
-          residual_values[i] = residual_values[i]
-                             | (buffer[v][{1'(half), 2'(i)}][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick[2*v+half]}});
+          residual_read[i] = residual_read[i]
+                           | (buffer[v][{1'(half), 2'(i)}][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick[2*v+half]}});
         end
       end
     end
+    for (int i = 0; i < 4; i++) begin
+      residual_read[i] = residual_read[i] | (buffer[0][i+1][RESIDUAL_W-1:0] & {RESIDUAL_W{residual_pick_early}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_values <= residual_read;
   end
 
 endmodule
