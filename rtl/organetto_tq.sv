@@ -68,6 +68,11 @@ module organetto_tq #(
     .sync_rst_n  (ring_rst_sync_n)
   );
 
+  // Each valid and ready output of clk leaves a flop and is gated by rst_n
+  // itself, so that it is low as soon as rst_n falls, whatever state the
+  // synchronizer powered up in. The gate's rst_n input is bounded by the
+  // maximum delay of rst_n and not by the port budget.
+
   // Chains are stitched by the flow.
   assign scan_out = 8'd0;
 
@@ -76,33 +81,38 @@ module organetto_tq #(
   // --------------------------------------------------------------------------
 
   logic         tables_ready;
-  logic         input_enable;
-  logic         input_open;
+  logic         in_ready_held;
+  logic         in_taken;
   logic         in_slice_ready;
   logic         in_forward_valid;
   logic         in_forward_ready;
+  logic         in_backward_ready_next;
   logic [175:0] in_forward_data;
   logic         dispatch_valid;
   logic         dispatch_ready;
   logic [175:0] dispatch_data;
 
+  // The ready flop holds the slices' readiness of the coming cycle. A row
+  // taken at this edge fills the forward slice, so only the backward slice
+  // can then leave room. The flop stays low until the tables are built.
+  assign in_taken = in_valid && in_ready_held;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      input_enable <= 1'b0;
+      in_ready_held <= 1'b0;
     end else begin
-      input_enable <= tables_ready;
+      in_ready_held <= tables_ready && (in_backward_ready_next || (!in_taken && in_slice_ready));
     end
   end
 
-  assign input_open = rst_sync_n && input_enable;
-  assign in_ready   = in_slice_ready && input_open;
+  assign in_ready = in_ready_held && rst_n;
 
   tq_slice_fwd #(
     .WIDTH (176)
   ) u_in_forward (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .in_valid  (in_valid && input_open),
+    .in_valid  (in_taken),
     .in_ready  (in_slice_ready),
     .in_data   (in_data),
     .out_valid (in_forward_valid),
@@ -113,14 +123,15 @@ module organetto_tq #(
   tq_slice_bwd #(
     .WIDTH (176)
   ) u_in_backward (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .in_valid  (in_forward_valid),
-    .in_ready  (in_forward_ready),
-    .in_data   (in_forward_data),
-    .out_valid (dispatch_valid),
-    .out_ready (dispatch_ready),
-    .out_data  (dispatch_data)
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .in_valid      (in_forward_valid),
+    .in_ready      (in_forward_ready),
+    .in_ready_next (in_backward_ready_next),
+    .in_data       (in_forward_data),
+    .out_valid     (dispatch_valid),
+    .out_ready     (dispatch_ready),
+    .out_data      (dispatch_data)
   );
 
   // --------------------------------------------------------------------------
@@ -261,74 +272,86 @@ module organetto_tq #(
   // --------------------------------------------------------------------------
 
   logic        rec_forward_valid;
-  logic        rec_forward_ready;
-  logic [87:0] rec_forward_data;
-  logic        rec_slice_valid;
-
-  tq_slice_fwd #(
-    .WIDTH (88)
-  ) u_rec_forward (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .in_valid  (collect_rec_valid),
-    .in_ready  (collect_rec_ready),
-    .in_data   (collect_rec_data),
-    .out_valid (rec_forward_valid),
-    .out_ready (rec_forward_ready),
-    .out_data  (rec_forward_data)
-  );
+  logic        rec_backward_valid;
+  logic        rec_backward_ready;
+  logic [87:0] rec_backward_data;
 
   tq_slice_bwd #(
     .WIDTH (88)
   ) u_rec_backward (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .in_valid  (rec_forward_valid),
-    .in_ready  (rec_forward_ready),
-    .in_data   (rec_forward_data),
-    .out_valid (rec_slice_valid),
-    .out_ready (rec_ready && rst_sync_n),
+    .in_valid  (collect_rec_valid),
+    .in_ready  (collect_rec_ready),
+    .in_data   (collect_rec_data),
+    .out_valid (rec_backward_valid),
+    .out_ready (rec_backward_ready),
+    .out_data  (rec_backward_data)
+  );
+
+  tq_slice_fwd #(
+    .WIDTH (88)
+  ) u_rec_forward (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (rec_backward_valid),
+    .in_ready  (rec_backward_ready),
+    .in_data   (rec_backward_data),
+    .out_valid (rec_forward_valid),
+    .out_ready (rec_ready),
     .out_data  (rec_data)
   );
 
-  assign rec_valid = rec_slice_valid && rst_sync_n;
+  assign rec_valid = rec_forward_valid && rst_n;
 
   // --------------------------------------------------------------------------
   // Level row link
   // --------------------------------------------------------------------------
 
   logic         lvl_forward_valid;
-  logic         lvl_forward_ready;
-  logic [135:0] lvl_forward_data;
-  logic         lvl_slice_valid;
-
-  tq_slice_fwd #(
-    .WIDTH (136)
-  ) u_lvl_forward (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .in_valid  (collect_lvl_valid),
-    .in_ready  (collect_lvl_ready),
-    .in_data   (collect_lvl_data),
-    .out_valid (lvl_forward_valid),
-    .out_ready (lvl_forward_ready),
-    .out_data  (lvl_forward_data)
-  );
+  logic         lvl_load;
+  logic         lvl_data_clk;
+  logic         lvl_backward_valid;
+  logic [135:0] lvl_backward_data;
 
   tq_slice_bwd #(
     .WIDTH (136)
   ) u_lvl_backward (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .in_valid  (lvl_forward_valid),
-    .in_ready  (lvl_forward_ready),
-    .in_data   (lvl_forward_data),
-    .out_valid (lvl_slice_valid),
-    .out_ready (lvl_ready && rst_sync_n),
-    .out_data  (lvl_data)
+    .in_valid  (collect_lvl_valid),
+    .in_ready  (collect_lvl_ready),
+    .in_data   (collect_lvl_data),
+    .out_valid (lvl_backward_valid),
+    .out_ready (lvl_load),
+    .out_data  (lvl_backward_data)
   );
 
-  assign lvl_valid = lvl_slice_valid && rst_sync_n;
+  // Forward slice at the pins. Its data register is clocked through a gate,
+  // so that lvl_ready, which has the shortest budget of the ready inputs,
+  // reaches one gate enable instead of the enables of 136 flops.
+  assign lvl_load = !lvl_forward_valid || lvl_ready;
+
+  tq_clock_gate u_lvl_gate (
+    .clk         (clk),
+    .enable      (lvl_load),
+    .test_enable (scan_en),
+    .gated_clk   (lvl_data_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      lvl_forward_valid <= 1'b0;
+    end else if (lvl_load) begin
+      lvl_forward_valid <= lvl_backward_valid;
+    end
+  end
+
+  always_ff @(posedge lvl_data_clk) begin
+    lvl_data <= lvl_backward_data;
+  end
+
+  assign lvl_valid = lvl_forward_valid && rst_n;
 
   // --------------------------------------------------------------------------
   // Neighbor-line read links and line store
@@ -348,9 +371,9 @@ module organetto_tq #(
   logic [119:0] response_data;
   logic [4:0]   response_ctx;
   logic         response_forward_valid;
-  logic         response_forward_ready;
-  logic [124:0] response_forward_data;
-  logic         response_slice_valid;
+  logic         response_backward_valid;
+  logic         response_backward_ready;
+  logic [124:0] response_backward_data;
 
   // A read is taken only while a response slot is free for it.
   assign request_open  = rst_sync_n && request_slot_free;
@@ -403,33 +426,33 @@ module organetto_tq #(
     .response_ctx      (response_ctx)
   );
 
-  tq_slice_fwd #(
-    .WIDTH (125)
-  ) u_response_forward (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .in_valid  (response_valid),
-    .in_ready  (response_ready),
-    .in_data   ({response_ctx, response_data}),
-    .out_valid (response_forward_valid),
-    .out_ready (response_forward_ready),
-    .out_data  (response_forward_data)
-  );
-
   tq_slice_bwd #(
     .WIDTH (125)
   ) u_response_backward (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .in_valid  (response_forward_valid),
-    .in_ready  (response_forward_ready),
-    .in_data   (response_forward_data),
-    .out_valid (response_slice_valid),
-    .out_ready (nbr_rsp_ready && rst_sync_n),
+    .in_valid  (response_valid),
+    .in_ready  (response_ready),
+    .in_data   ({response_ctx, response_data}),
+    .out_valid (response_backward_valid),
+    .out_ready (response_backward_ready),
+    .out_data  (response_backward_data)
+  );
+
+  tq_slice_fwd #(
+    .WIDTH (125)
+  ) u_response_forward (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (response_backward_valid),
+    .in_ready  (response_backward_ready),
+    .in_data   (response_backward_data),
+    .out_valid (response_forward_valid),
+    .out_ready (nbr_rsp_ready),
     .out_data  ({nbr_rsp_ctx, nbr_rsp_data})
   );
 
-  assign nbr_rsp_valid = response_slice_valid && rst_sync_n;
+  assign nbr_rsp_valid = response_forward_valid && rst_n;
 
   // --------------------------------------------------------------------------
   // Scaling list and register ring

@@ -9,6 +9,7 @@ module tq_slice_bwd #(
   input  logic             rst_n,
   input  logic             in_valid,
   output logic             in_ready,
+  output logic             in_ready_next,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
@@ -23,6 +24,9 @@ module tq_slice_bwd #(
   assign out_valid = in_valid || skid_valid;
   assign out_data  = skid_valid ? skid_data : in_data;
 
+  // The ready of the next cycle, for a port flop that copies it
+  assign in_ready_next = !rst_n || out_ready || !(in_valid || skid_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -33,8 +37,8 @@ module tq_slice_bwd #(
     end
   end
 
-  // The skid register follows the input while it is empty, so that an output
-  // port's ready drives one flop instead of the enable of every data bit.
+  // The skid register follows the input while it is empty, so that out_ready
+  // drives one flop instead of the enable of every data bit.
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_data <= in_data;
