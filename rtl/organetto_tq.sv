@@ -357,11 +357,15 @@ module organetto_tq #(
   // Neighbor-line read links and line store
   // --------------------------------------------------------------------------
 
-  logic         request_slot_free;
-  logic         request_open;
+  logic         request_taken;
+  logic         request_ready_held;
+  logic         request_was_ready;
+  logic         slot_free;
+  logic         second_slot_free;
   logic         request_slice_ready;
   logic         request_forward_valid;
   logic         request_forward_ready;
+  logic         request_backward_ready_next;
   logic [14:0]  request_forward_data;
   logic         request_valid;
   logic         request_ready;
@@ -375,16 +379,35 @@ module organetto_tq #(
   logic         response_backward_ready;
   logic [124:0] response_backward_data;
 
-  // A read is taken only while a response slot is free for it.
-  assign request_open  = rst_sync_n && request_slot_free;
-  assign nbr_req_ready = request_slice_ready && request_open;
+  // The ready flop holds the slices' readiness of the coming cycle and a
+  // free response slot for the read that it would take.
+  assign request_taken = nbr_req_valid && request_ready_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      request_ready_held <= 1'b0;
+    end else if (request_taken) begin
+      request_ready_held <= request_backward_ready_next && second_slot_free;
+    end else begin
+      request_ready_held <= (request_backward_ready_next || request_slice_ready) && slot_free;
+    end
+  end
+
+  assign nbr_req_ready = request_ready_held && rst_n;
+
+  // The line store counts a read's slot a cycle after the pins take it, from
+  // the forward slice's valid after a cycle of ready, so that nbr_req_valid
+  // drives no counter.
+  always_ff @(posedge clk) begin
+    request_was_ready <= request_ready_held;
+  end
 
   tq_slice_fwd #(
     .WIDTH (15)
   ) u_request_forward (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .in_valid  (nbr_req_valid && request_open),
+    .in_valid  (request_taken),
     .in_ready  (request_slice_ready),
     .in_data   ({nbr_req_ctx, nbr_req_addr}),
     .out_valid (request_forward_valid),
@@ -395,35 +418,37 @@ module organetto_tq #(
   tq_slice_bwd #(
     .WIDTH (15)
   ) u_request_backward (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .in_valid  (request_forward_valid),
-    .in_ready  (request_forward_ready),
-    .in_data   (request_forward_data),
-    .out_valid (request_valid),
-    .out_ready (request_ready),
-    .out_data  (request_data)
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .in_valid      (request_forward_valid),
+    .in_ready      (request_forward_ready),
+    .in_ready_next (request_backward_ready_next),
+    .in_data       (request_forward_data),
+    .out_valid     (request_valid),
+    .out_ready     (request_ready),
+    .out_data      (request_data)
   );
 
   tq_line_store u_line_store (
-    .clk               (clk),
-    .rst_n             (rst_sync_n),
-    .scan_en           (scan_en),
-    .line_valid        (line_valid),
-    .line_pixels       (line_pixels),
-    .line_ctx          (line_ctx),
-    .line_first        (line_first),
-    .line_lower        (line_lower),
-    .request_accepted  (nbr_req_valid && nbr_req_ready),
-    .request_slot_free (request_slot_free),
-    .request_valid     (request_valid),
-    .request_ready     (request_ready),
-    .request_address   (request_data[9:0]),
-    .request_ctx       (request_data[14:10]),
-    .response_valid    (response_valid),
-    .response_ready    (response_ready),
-    .response_data     (response_data),
-    .response_ctx      (response_ctx)
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
+    .line_valid       (line_valid),
+    .line_pixels      (line_pixels),
+    .line_ctx         (line_ctx),
+    .line_first       (line_first),
+    .line_lower       (line_lower),
+    .request_counted  (request_forward_valid && request_was_ready),
+    .slot_free        (slot_free),
+    .second_slot_free (second_slot_free),
+    .request_valid    (request_valid),
+    .request_ready    (request_ready),
+    .request_address  (request_data[9:0]),
+    .request_ctx      (request_data[14:10]),
+    .response_valid   (response_valid),
+    .response_ready   (response_ready),
+    .response_data    (response_data),
+    .response_ctx     (response_ctx)
   );
 
   tq_slice_bwd #(

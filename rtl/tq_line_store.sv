@@ -16,9 +16,10 @@ module tq_line_store #(
   input  logic         line_first,
   input  logic         line_lower,
 
-  // Slot accounting at the request pins
-  input  logic         request_accepted,
-  output logic         request_slot_free,
+  // Slot accounting for the request pins
+  input  logic         request_counted,
+  output logic         slot_free,
+  output logic         second_slot_free,
 
   // Read requests
   input  logic         request_valid,
@@ -367,7 +368,7 @@ module tq_line_store #(
 
   logic [119:0]      returned_word;
   logic              response_pop;
-  logic [SLOT_W-1:0] slots_used;
+  logic [SLOT_W-1:0] slots_counted;
   logic [SLOT_W-1:0] slots_next;
 
   always_comb begin
@@ -397,22 +398,18 @@ module tq_line_store #(
 
   assign response_pop = response_valid && response_ready;
 
-  always_comb begin
-    slots_next = slots_used;
-    if (request_accepted && !response_pop) begin
-      slots_next = slots_used + 1'b1;
-    end else if (response_pop && !request_accepted) begin
-      slots_next = slots_used - 1'b1;
-    end
-  end
+  // A read is counted a cycle after the pins take it, so after this edge
+  // slots_next slots are held, or one more if a read is taken at this edge.
+  // The ready flop at the pins picks between the two flags.
+  assign slots_next       = slots_counted + SLOT_W'(request_counted) - SLOT_W'(response_pop);
+  assign slot_free        = slots_next < SLOT_W'(RESPONSE_SLOTS);
+  assign second_slot_free = slots_next < SLOT_W'(RESPONSE_SLOTS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slots_used        <= '0;
-      request_slot_free <= 1'b0;
+      slots_counted <= '0;
     end else begin
-      slots_used        <= slots_next;
-      request_slot_free <= (slots_next < SLOT_W'(RESPONSE_SLOTS));
+      slots_counted <= slots_next;
     end
   end
 
