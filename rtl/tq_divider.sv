@@ -1,5 +1,5 @@
 // ============================================================================
-// tq_divider.sv    Radix-4 restoring divider for quant multipliers
+// tq_divider.sv    Radix-2 restoring divider for quant multipliers
 // ============================================================================
 
 module tq_divider (
@@ -12,54 +12,30 @@ module tq_divider (
   output logic [7:0]  held_divisor
 );
 
-  // The dividend is padded to 20 bits, so ten advances give the whole quotient
-  logic [19:0] shift;
+  // Quotient bits replace dividend bits, so 19 advances give the whole quotient
+  logic [18:0] shift;
   logic [7:0]  remainder;
-  logic [9:0]  divisor_triple;
 
-  logic [9:0]  candidate;
-  logic [9:0]  divisor_double;
-  logic        fits_one;
-  logic        fits_two;
-  logic        fits_three;
-  logic [1:0]  digit;
-  logic [7:0]  remainder_next;
+  logic [8:0]  candidate;
+  logic [9:0]  difference;
+  logic        fits;
 
-  // Two quotient bits per cycle from three trial subtractions side by side
-  assign candidate      = {remainder, shift[19:18]};
-  assign divisor_double = {1'b0, held_divisor, 1'b0};
-  assign fits_one       = candidate >= {2'd0, held_divisor};
-  assign fits_two       = candidate >= divisor_double;
-  assign fits_three     = candidate >= divisor_triple;
-
-  always_comb begin
-    if (fits_three) begin
-      digit          = 2'd3;
-      remainder_next = 8'(candidate - divisor_triple);
-    end else if (fits_two) begin
-      digit          = 2'd2;
-      remainder_next = 8'(candidate - divisor_double);
-    end else if (fits_one) begin
-      digit          = 2'd1;
-      remainder_next = 8'(candidate - {2'd0, held_divisor});
-    end else begin
-      digit          = 2'd0;
-      remainder_next = candidate[7:0];
-    end
-  end
+  // One trial subtraction a cycle
+  assign candidate  = {remainder, shift[18]};
+  assign difference = {1'b0, candidate} - {2'd0, held_divisor};
+  assign fits       = !difference[9];
 
   always_ff @(posedge clk) begin
     if (load) begin
-      shift          <= {1'b0, dividend};
-      remainder      <= 8'd0;
-      held_divisor   <= divisor;
-      divisor_triple <= {1'b0, divisor, 1'b0} + {2'd0, divisor};
+      shift        <= dividend;
+      remainder    <= 8'd0;
+      held_divisor <= divisor;
     end else if (advance) begin
-      shift          <= {shift[17:0], digit};
-      remainder      <= remainder_next;
+      shift        <= {shift[17:0], fits};
+      remainder    <= fits ? difference[7:0] : candidate[7:0];
     end
   end
 
-  assign quotient = shift[18:0];
+  assign quotient = shift;
 
 endmodule

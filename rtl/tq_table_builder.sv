@@ -17,15 +17,32 @@ module tq_table_builder
   output logic [63:0]      table_data
 );
 
-  // Eleven cycles a word: one to load the dividers, ten to divide
-  localparam logic [3:0] LAST_STEP = 4'd10;
-  localparam logic [7:0] WORDS     = 8'd192;
+  // Two pairs of dividers take alternate words. A pair needs 20 cycles for a
+  // word (one load and 19 steps), so a word starts every 10 cycles: fetched
+  // in phase 9, its dividends formed in phase 0, loaded in phase 1, and
+  // written in phase 1 two slots later.
+  localparam int         WORDS       = 192;
+  localparam int         SLOT_CYCLES = 10;
+  localparam logic [3:0] LAST_PHASE  = 4'(SLOT_CYCLES - 1);
+  localparam logic [3:0] LOAD_PHASE  = 4'd1;
 
-  logic [3:0]  step;
-  logic [7:0]  word_index;
-  logic        capture_valid;
-  logic        step_load;
-  logic        step_fetch;
+  // The words are written by cycle 1,932, but the build lasts 2,113 cycles,
+  // as with the radix-4 dividers of release 1.2, because the time from reset
+  // to in_ready and the hold of a commit are part of the interface.
+  localparam int         BUILD_CYCLES = 2113;
+  localparam logic [7:0] END_SLOT     = 8'((BUILD_CYCLES - 1) / SLOT_CYCLES);
+  localparam logic [3:0] END_PHASE    = 4'((BUILD_CYCLES - 1) % SLOT_CYCLES);
+
+  logic [3:0]  phase;
+  logic [7:0]  slot;
+  logic        fetch;
+  logic        fetch_next;
+  logic        form;
+  logic        form_pair;
+  logic [1:0]  load;
+  logic        capture;
+  logic        capture_pair;
+  logic [7:0]  capture_word;
 
   logic [7:0]  fetch_word;
   logic [2:0]  fetch_row;
@@ -38,56 +55,83 @@ module tq_table_builder
   logic [7:0]  operand_weight_odd;
   logic [14:0] operand_scale_even;
   logic [14:0] operand_scale_odd;
+  logic [18:0] dividend_even;
+  logic [18:0] dividend_odd;
 
-  logic [18:0] quotient_even;
-  logic [18:0] quotient_odd;
-  logic [7:0]  divisor_even;
-  logic [7:0]  divisor_odd;
+  logic [1:0][18:0] quotient_even;
+  logic [1:0][18:0] quotient_odd;
+  logic [1:0][7:0]  divisor_even;
+  logic [1:0][7:0]  divisor_odd;
 
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
-  assign step_load  = building && step == 4'd0;
-  assign step_fetch = building && step == 4'd1;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      building      <= 1'b0;
-      step          <= 4'd0;
-      word_index    <= 8'd0;
-      capture_valid <= 1'b0;
+      building <= 1'b0;
+      phase    <= 4'd0;
+      slot     <= 8'd0;
     end else if (start) begin
-      building      <= 1'b1;
-      step          <= 4'd0;
-      word_index    <= 8'd0;
-      capture_valid <= 1'b0;
+      building <= 1'b1;
+      phase    <= 4'd0;
+      slot     <= 8'd0;
     end else if (building) begin
-      if (step_load) begin
-        capture_valid <= 1'b1;
-      end
-      if (step_load && word_index == WORDS) begin
+      if (slot == END_SLOT && phase == END_PHASE) begin
         building <= 1'b0;
       end
 
-      if (step == LAST_STEP) begin
-        step       <= 4'd0;
-        word_index <= word_index + 8'd1;
+      if (phase == LAST_PHASE) begin
+        phase <= 4'd0;
+        slot  <= slot + 8'd1;
       end else begin
-        step <= step + 4'd1;
+        phase <= phase + 4'd1;
       end
     end
   end
 
+  // Strobes are decoded a cycle ahead, so that each enable leaves a flop.
+  assign fetch = start || fetch_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fetch_next <= 1'b0;
+      capture    <= 1'b0;
+    end else begin
+      fetch_next <= building && phase == LAST_PHASE - 4'd1 && slot < 8'(WORDS - 1);
+      capture    <= building && phase == LOAD_PHASE - 4'd1 && slot >= 8'd2 && slot < 8'(WORDS + 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      form <= 1'b0;
+      load <= 2'b00;
+    end else begin
+      form <= fetch;
+      load <= {form && form_pair, form && !form_pair};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      form_pair <= fetch_word[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_pair <= slot[0];
+    capture_word <= slot - 8'd2;
+  end
+
   // --------------------------------------------------------------------------
-  // Operand fetch
+  // Operand fetch and dividends
   // --------------------------------------------------------------------------
 
-  // The next word's operands are fetched while the current word divides
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_word <= 8'd0;
-    end else if (start || step_fetch) begin
+    end else if (fetch) begin
       fetch_word <= fetch_word + 8'd1;
     end else if (!building) begin
       fetch_word <= 8'd0;
@@ -102,7 +146,7 @@ module tq_table_builder
   assign raster_odd  = {fetch_row, fetch_pair, 1'b1};
 
   always_ff @(posedge clk) begin
-    if (start || step_fetch) begin
+    if (fetch) begin
       operand_weight_even <= flat ? FLAT_WEIGHT : weights[raster_even];
       operand_weight_odd  <= flat ? FLAT_WEIGHT : weights[raster_odd];
       operand_scale_even  <= quant_scale(fetch_set, position_class(fetch_row, {fetch_pair, 1'b0}));
@@ -110,29 +154,39 @@ module tq_table_builder
     end
   end
 
+  // MF = (scale * 16 + w / 2) / w
+  always_ff @(posedge clk) begin
+    if (form) begin
+      dividend_even <= {operand_scale_even, 4'd0} + 19'(operand_weight_even[7:1]);
+      dividend_odd  <= {operand_scale_odd, 4'd0} + 19'(operand_weight_odd[7:1]);
+    end
+  end
+
   // --------------------------------------------------------------------------
-  // Division, MF = (scale * 16 + w / 2) / w
+  // Division
   // --------------------------------------------------------------------------
 
-  tq_divider u_divider_even (
-    .clk          (clk),
-    .load         (step_load),
-    .advance      (building),
-    .dividend     ({operand_scale_even, 4'd0} + 19'(operand_weight_even[7:1])),
-    .divisor      (operand_weight_even),
-    .quotient     (quotient_even),
-    .held_divisor (divisor_even)
-  );
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    tq_divider u_divider_even (
+      .clk          (clk),
+      .load         (load[pair]),
+      .advance      (building),
+      .dividend     (dividend_even),
+      .divisor      (operand_weight_even),
+      .quotient     (quotient_even[pair]),
+      .held_divisor (divisor_even[pair])
+    );
 
-  tq_divider u_divider_odd (
-    .clk          (clk),
-    .load         (step_load),
-    .advance      (building),
-    .dividend     ({operand_scale_odd, 4'd0} + 19'(operand_weight_odd[7:1])),
-    .divisor      (operand_weight_odd),
-    .quotient     (quotient_odd),
-    .held_divisor (divisor_odd)
-  );
+    tq_divider u_divider_odd (
+      .clk          (clk),
+      .load         (load[pair]),
+      .advance      (building),
+      .dividend     (dividend_odd),
+      .divisor      (operand_weight_odd),
+      .quotient     (quotient_odd[pair]),
+      .held_divisor (divisor_odd[pair])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Table write, with the rounding offset of the list
@@ -142,14 +196,16 @@ module tq_table_builder
     if (!rst_n) begin
       table_write <= 1'b0;
     end else begin
-      table_write <= step_load && capture_valid;
+      table_write <= capture;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_load && capture_valid) begin
-      table_address <= word_index - 8'd1;
-      table_data    <= {5'd0, flat ? 5'd0 : rounding, divisor_odd, quotient_odd, divisor_even, quotient_even};
+    if (capture) begin
+      table_address <= capture_word;
+      table_data    <= {5'd0, flat ? 5'd0 : rounding,
+                        divisor_odd[capture_pair], quotient_odd[capture_pair],
+                        divisor_even[capture_pair], quotient_even[capture_pair]};
     end
   end
 
