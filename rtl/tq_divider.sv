@@ -5,14 +5,13 @@
 module tq_divider (
   input  logic        clk,
   input  logic        load,
-  input  logic        advance,
   input  logic [18:0] dividend,
   input  logic [7:0]  divisor,
   output logic [18:0] quotient,
   output logic [7:0]  held_divisor
 );
 
-  // Quotient bits replace dividend bits, so 19 advances give the whole quotient
+  // Quotient bits replace dividend bits, so 19 steps give the whole quotient
   logic [18:0] shift;
   logic [7:0]  remainder;
 
@@ -25,12 +24,14 @@ module tq_divider (
   assign difference = {1'b0, candidate} - {2'd0, held_divisor};
   assign fits       = !difference[9];
 
+  // A step in every cycle without a load. The builder holds load while idle,
+  // so that the registers do not toggle then.
   always_ff @(posedge clk) begin
     if (load) begin
       shift        <= dividend;
       remainder    <= 8'd0;
       held_divisor <= divisor;
-    end else if (advance) begin
+    end else begin
       shift        <= {shift[17:0], fits};
       remainder    <= fits ? difference[7:0] : candidate[7:0];
     end

@@ -103,13 +103,16 @@ module tq_table_builder
     end
   end
 
+  // The dividers step in every cycle without a load, so they are held in
+  // load while no table is built.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       form <= 1'b0;
-      load <= 2'b00;
+      load <= 2'b11;
     end else begin
-      form <= fetch;
-      load <= {form && form_pair, form && !form_pair};
+      form    <= fetch;
+      load[0] <= !building || (form && !form_pair);
+      load[1] <= !building || (form && form_pair);
     end
   end
 
@@ -170,7 +173,6 @@ module tq_table_builder
     tq_divider u_divider_even (
       .clk          (clk),
       .load         (load[pair]),
-      .advance      (building),
       .dividend     (dividend_even),
       .divisor      (operand_weight_even),
       .quotient     (quotient_even[pair]),
@@ -180,7 +182,6 @@ module tq_table_builder
     tq_divider u_divider_odd (
       .clk          (clk),
       .load         (load[pair]),
-      .advance      (building),
       .dividend     (dividend_odd),
       .divisor      (operand_weight_odd),
       .quotient     (quotient_odd[pair]),
