@@ -3,13 +3,13 @@
 // ============================================================================
 
 module tq_level_buffer #(
-  // A pair is held from its decision until its second row leaves, and no
-  // row leaves before the range verdict of its block, 62 cycles after the
-  // first pair of the block is decided. When the first pair of block n + 2
-  // is decided, three pairs of block n and four of block n + 1 are still
-  // held, so seven stored pairs and the assembly are the fewest that keep
-  // one block per 32 cycles.
-  parameter int PAIRS = 7
+  // A pair is held from its reservation until its second row leaves, and
+  // rows leave one per cycle from the range verdict of their block. Block
+  // n + 2 reserves its first pair 64 cycles after block n. With the verdict
+  // 63 to 70 cycles after the reservation, all eight pairs of blocks n and
+  // n + 1 are then held, so eight stored pairs and the assembly are the
+  // fewest that keep one block per 32 cycles.
+  parameter int PAIRS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -195,25 +195,64 @@ module tq_level_buffer #(
   // this mask, because the path from the stored rows to the port has no room
   // for a decoder or a mask gate.
 
-  logic                  second_row_next;
-  logic [2:0]            row_next;
-  logic                  keep_ac_next;
-  logic                  keep_dc_next;
+  // The selects and the output valid are formed for both outcomes of the
+  // cycle, with and without a row taken, and pop chooses between them at the
+  // register inputs. Pop comes from the output slice's skid register, which
+  // leaves no room for the head arithmetic behind it.
+
+  localparam int NEXT_VERDICT = (VERDICTS > 1) ? 1 : 0;
+
   logic [PAIRS-1:0][1:0] pick_ac;
   logic [PAIRS-1:0][1:0] pick_dc;
 
-  assign second_row_next = second_row ^ pop;
-  assign row_next        = {out_pair + 2'(pair_done), second_row_next};
-  assign keep_ac_next    = !verdict_overflow_next[0];
-  assign keep_dc_next    = keep_ac_next || row_next == 3'd0;
+  for (genvar popped = 0; popped < 2; popped++) begin : g_outcome
+    logic                  done;
+    logic                  enters;
+    logic [COUNT_W-1:0]    count_after;
+    logic [HEAD_W-1:0]     head_after;
+    logic                  second_after;
+    logic                  block_after;
+    logic [VERDICT_W-1:0]  slot_after;
+    logic                  valid_after;
+    logic                  overflow_after;
+    logic                  keep_ac;
+    logic                  keep_dc;
+    logic [PAIRS-1:0][1:0] select_ac;
+    logic [PAIRS-1:0][1:0] select_dc;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PAIRS; entry++) begin
-      for (int half = 0; half < 2; half++) begin
-        pick_ac[entry][half] <= head_next == HEAD_W'(entry) && second_row_next == 1'(half) && keep_ac_next;
-        pick_dc[entry][half] <= head_next == HEAD_W'(entry) && second_row_next == 1'(half) && keep_dc_next;
+    assign done           = (popped == 1) && second_row;
+    assign enters         = assembled && ((count != COUNT_W'(PAIRS)) || done);
+    assign count_after    = count + COUNT_W'(enters) - COUNT_W'(done);
+    assign head_after     = HEAD_W'(count_after - COUNT_W'(1));
+    assign second_after   = second_row ^ 1'(popped);
+    assign block_after    = done && out_pair == 2'd3;
+    assign slot_after     = verdicts - VERDICT_W'(block_after);
+    assign valid_after    = (count_after != '0) && (slot_after != '0 || range_valid);
+    assign overflow_after = (range_valid && slot_after == '0) ? range_overflow
+                          : block_after ? verdict_overflow[NEXT_VERDICT]
+                          : verdict_overflow[0];
+    assign keep_ac        = !overflow_after;
+    assign keep_dc        = keep_ac || (out_pair + 2'(done) == 2'd0 && !second_after);
+
+    for (genvar entry = 0; entry < PAIRS; entry++) begin : g_entry
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        assign select_ac[entry][half] = head_after == HEAD_W'(entry) && second_after == 1'(half) && keep_ac;
+        assign select_dc[entry][half] = head_after == HEAD_W'(entry) && second_after == 1'(half) && keep_dc;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pop ? g_outcome[1].valid_after : g_outcome[0].valid_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_ac <= pop ? g_outcome[1].select_ac : g_outcome[0].select_ac;
+    pick_dc <= pop ? g_outcome[1].select_dc : g_outcome[0].select_dc;
   end
 
   always_comb begin
@@ -226,7 +265,6 @@ module tq_level_buffer #(
     end
   end
 
-  assign out_valid = (count != '0) && (verdicts != '0);
   assign out_ctx   = stored_ctx[head];
   assign out_row   = {out_pair, second_row};
 
