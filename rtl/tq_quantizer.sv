@@ -28,18 +28,81 @@ module tq_quantizer
 );
 
   // ==========================================================================
+  // Stage 1: slice products
+  // ==========================================================================
+
+  // The magnitude arrives as c XOR sign, so |c| * MF = (c ^ s) * MF + s * MF.
+  // MF is cut into slices of 5, 5, 5 and 4 bits, so that each slice product
+  // with its sign correction row fits one stage. The rounding offset waits
+  // for stage 2. N8 is looked up here and LS = w * N8 is formed in stage 2.
+
+  logic             product_valid;
+  logic [4:0]       product_beat;
+  logic [1:0]       product_tag;
+  logic             product_negative [2];
+  logic [7:0]       product_weight [2];
+  logic [5:0]       product_norm [2];
+  logic [21:0]      product_slice0 [2];
+  logic [21:0]      product_slice1 [2];
+  logic [21:0]      product_slice2 [2];
+  logic [20:0]      product_slice3 [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= beat_valid;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_product
+    logic [18:0] multiplier;
+    logic [4:0]  slice0;
+    logic [4:0]  slice1;
+    logic [4:0]  slice2;
+    logic [3:0]  slice3;
+    logic [2:0]  norm_class;
+
+    assign multiplier = table_word[27*k +: 19];
+    assign slice0     = multiplier[4:0];
+    assign slice1     = multiplier[9:5];
+    assign slice2     = multiplier[14:10];
+    assign slice3     = multiplier[18:15];
+    assign norm_class = position_class(beat_index[2:0], {beat_index[4:3], 1'(k)});
+
+    always_ff @(posedge clk) begin
+      product_negative[k] <= beat_negative[k];
+      product_weight[k]   <= table_word[27*k+19 +: 8];
+      product_norm[k]     <= norm_adjust(block_mod[beat_tag], norm_class);
+      product_slice0[k]   <= 22'(beat_magnitude[k]) * 22'(slice0)
+                           + 22'(beat_negative[k] ? slice0 : 5'd0);
+      product_slice1[k]   <= 22'(beat_magnitude[k]) * 22'(slice1)
+                           + 22'(beat_negative[k] ? slice1 : 5'd0);
+      product_slice2[k]   <= 22'(beat_magnitude[k]) * 22'(slice2)
+                           + 22'(beat_negative[k] ? slice2 : 5'd0);
+      product_slice3[k]   <= 21'(beat_magnitude[k]) * 21'(slice3)
+                           + 21'(beat_negative[k] ? slice3 : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_beat <= beat_index;
+    product_tag  <= beat_tag;
+  end
+
+  // ==========================================================================
   // Rounding offset
   // ==========================================================================
 
-  // Blocks reach the quantizer in tag order, one tag after another, so the
-  // offset of the block whose beats come next is formed a cycle ahead and
-  // held in a register. The offset row of the adder then starts at flops.
+  // Blocks reach stage 2 in tag order, one tag after another, so the offset
+  // of the block whose products come next is formed a cycle ahead and held
+  // in a register. The offset row of the adder then starts at flops.
 
   logic [1:0]       offset_tag;
   logic [1:0]       next_offset_tag;
   logic [25:0]      offset;
 
-  assign next_offset_tag = offset_tag + 2'(beat_valid && beat_index == 5'd31);
+  assign next_offset_tag = offset_tag + 2'(product_valid && product_beat == 5'd31);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,77 +117,64 @@ module tq_quantizer
   end
 
   // ==========================================================================
-  // Stage 1: partial products
+  // Stage 2: partial sums
   // ==========================================================================
 
-  // The magnitude arrives as c XOR sign, so |c| * MF = (c ^ s) * MF + s * MF.
-  // MF is cut into slices of 7, 6 and 6 bits, and the sign correction and
-  // the rounding offset enter as extra rows of the slice products.
+  // The low sum takes slices 0 and 1 with the offset, the high sum slices 2
+  // and 3. They stay below 2^28 and 2^27 for any 17-bit magnitude.
 
-  logic             product_valid;
-  logic [4:0]       product_beat;
-  logic [1:0]       product_tag;
-  logic             product_negative [2];
-  logic [7:0]       product_weight [2];
-  logic [26:0]      product_slice0 [2];
-  logic [22:0]      product_slice1 [2];
-  logic [22:0]      product_slice2 [2];
+  logic             partial_valid;
+  logic [4:0]       partial_beat;
+  logic [1:0]       partial_tag;
+  logic             partial_negative [2];
+  logic [13:0]      partial_scale [2];
+  logic [27:0]      partial_low [2];
+  logic [26:0]      partial_high [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      product_valid <= beat_valid;
+      partial_valid <= product_valid;
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_product
-    logic [18:0] multiplier;
-    logic [6:0]  slice0;
-    logic [5:0]  slice1;
-    logic [5:0]  slice2;
-
-    assign multiplier = table_word[27*k +: 19];
-    assign slice0     = multiplier[6:0];
-    assign slice1     = multiplier[12:7];
-    assign slice2     = multiplier[18:13];
-
+  for (genvar k = 0; k < 2; k++) begin : g_partial
     always_ff @(posedge clk) begin
-      product_negative[k] <= beat_negative[k];
-      product_weight[k]   <= table_word[27*k+19 +: 8];
-      product_slice0[k]   <= 27'(beat_magnitude[k]) * 27'(slice0)
-                           + 27'(beat_negative[k] ? slice0 : 7'd0)
-                           + 27'(offset);
-      product_slice1[k]   <= 23'(beat_magnitude[k]) * 23'(slice1)
-                           + 23'(beat_negative[k] ? slice1 : 6'd0);
-      product_slice2[k]   <= 23'(beat_magnitude[k]) * 23'(slice2)
-                           + 23'(beat_negative[k] ? slice2 : 6'd0);
+      partial_negative[k] <= product_negative[k];
+      partial_scale[k]    <= 14'(product_weight[k]) * 14'(product_norm[k]);
+      partial_low[k]      <= 28'(product_slice0[k])
+                           + (28'(product_slice1[k]) << 5)
+                           + 28'(offset);
+      partial_high[k]     <= 27'(product_slice2[k])
+                           + (27'(product_slice3[k]) << 5);
     end
   end
 
   always_ff @(posedge clk) begin
-    product_beat <= beat_index;
-    product_tag  <= beat_tag;
+    partial_beat <= product_beat;
+    partial_tag  <= product_tag;
   end
 
   // ==========================================================================
-  // Stage 2: full product
+  // Stage 3: full sum
   // ==========================================================================
 
   // Only bits 36:16 of the sum survive the shift by qbits
 
   logic             sum_valid;
+  logic [3:0]       sum_shift;
   logic [4:0]       sum_beat;
   logic [1:0]       sum_tag;
   logic             sum_negative [2];
-  logic [7:0]       sum_weight [2];
+  logic [13:0]      sum_scale [2];
   logic [20:0]      sum_value [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= partial_valid;
     end
   end
 
@@ -133,37 +183,27 @@ module tq_quantizer
     logic [36:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign total = 37'(product_slice0[k])
-                 + (37'(product_slice1[k]) << 7)
-                 + (37'(product_slice2[k]) << 13);
+    assign total = 37'(partial_low[k]) + (37'(partial_high[k]) << 10);
 
     always_ff @(posedge clk) begin
-      sum_negative[k] <= product_negative[k];
-      sum_weight[k]   <= product_weight[k];
+      sum_negative[k] <= partial_negative[k];
+      sum_scale[k]    <= partial_scale[k];
       sum_value[k]    <= total[36:16];
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_beat <= product_beat;
-    sum_tag  <= product_tag;
+    sum_shift <= block_shift[partial_tag];
+    sum_beat  <= partial_beat;
+    sum_tag   <= partial_tag;
   end
 
   // ==========================================================================
-  // Stage 3: shift by qbits, clamp and level scale
+  // Stage 4: shift by qbits and clamp
   // ==========================================================================
 
   // A negative level may reach -32768, a positive one only 32767. The
   // dequantizer applies the sign.
-
-  logic [3:0]       sum_shift;
-  logic [2:0]       sum_mod;
-  logic [2:0]       sum_class [2];
-
-  assign sum_shift    = block_shift[sum_tag];
-  assign sum_mod      = block_mod[sum_tag];
-  assign sum_class[0] = position_class(sum_beat[2:0], {sum_beat[4:3], 1'b0});
-  assign sum_class[1] = position_class(sum_beat[2:0], {sum_beat[4:3], 1'b1});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +223,7 @@ module tq_quantizer
     always_ff @(posedge clk) begin
       level_negative[k]  <= sum_negative[k];
       level_magnitude[k] <= over_limit ? (sum_negative[k] ? 16'h8000 : 16'h7fff) : shifted[15:0];
-      level_scale[k]     <= 14'(sum_weight[k]) * 14'(norm_adjust(sum_mod, sum_class[k]));
+      level_scale[k]     <= sum_scale[k];
     end
   end
 
