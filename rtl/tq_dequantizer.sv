@@ -9,7 +9,7 @@ module tq_dequantizer (
   input  logic             level_valid,
   input  logic [4:0]       level_beat,
   input  logic [1:0]       level_tag,
-  input  logic [15:0]      level_magnitude [2],
+  input  logic [16:0]      level_flipped [2],
   input  logic             level_negative [2],
   input  logic [13:0]      level_scale [2],
 
@@ -36,18 +36,27 @@ module tq_dequantizer (
   // Stage 1: scale products
   // ==========================================================================
 
-  // The level L is (magnitude XOR sign) + sign, so L * LS gets the sign
-  // correction as an extra row of each product. The reduced level
-  // L - sign(L) scales to L * LS - sign(L) * LS, so it costs one more row in
-  // stage 2 and no second multiplier.
+  // The level L is (magnitude XOR sign) + sign, so L * LS is the product of
+  // the flipped level plus a sign correction of LS. LS is cut into slices of
+  // 5, 5 and 4 bits. The correction and the rounding constant form one bias
+  // row. The reduced level L - sign(L) scales to L * LS - sign(L) * LS, so
+  // its sum differs only in the bias row and needs no second multiplier.
 
   logic                product_valid;
   logic [4:0]          product_beat;
   logic [1:0]          product_tag;
-  logic signed [22:0]  product_low [2];
-  logic signed [22:0]  product_high [2];
-  logic signed [14:0]  product_step [2];
+  logic signed [21:0]  product_slice0 [2];
+  logic signed [21:0]  product_slice1 [2];
+  logic signed [20:0]  product_slice2 [2];
+  logic signed [15:0]  product_bias [2];
+  logic signed [16:0]  product_bias_reduced [2];
   logic [15:0]         product_level [2];
+
+  logic [3:0]          level_shift;
+  logic [5:0]          level_round;
+
+  assign level_shift = block_shift[level_tag];
+  assign level_round = (level_shift < 4'd6) ? (6'd32 >> level_shift) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,30 +68,24 @@ module tq_dequantizer (
 
   for (genvar k = 0; k < 2; k++) begin : g_product
     logic signed [16:0] flipped;
-    logic [6:0]         scale_low;
-    logic [6:0]         scale_high;
-    logic               positive;
-    logic               negative;
+    logic [14:0]        correction;
+    logic               nonzero;
+    logic signed [16:0] reduced_step;
 
-    assign flipped    = $signed({1'b0, level_magnitude[k]} ^ {17{level_negative[k]}});
-    assign scale_low  = level_scale[k][6:0];
-    assign scale_high = level_scale[k][13:7];
-    assign negative   = level_negative[k] && (level_magnitude[k] != 16'd0);
-    assign positive   = !level_negative[k] && (level_magnitude[k] != 16'd0);
+    assign flipped      = $signed(level_flipped[k]);
+    assign correction   = level_negative[k] ? {1'b0, level_scale[k]} : 15'd0;
+    assign nonzero      = (level_flipped[k] != {17{level_negative[k]}});
+    assign reduced_step = (nonzero && level_negative[k]) ? $signed({2'd0, level_scale[k], 1'b0})
+                        : nonzero                        ? -$signed({3'd0, level_scale[k]})
+                        :                                  $signed({2'd0, correction});
 
     always_ff @(posedge clk) begin
-      product_low[k]   <= 23'(flipped) * $signed({16'd0, scale_low})
-                        + $signed({16'd0, level_negative[k] ? scale_low : 7'd0});
-      product_high[k]  <= 23'(flipped) * $signed({16'd0, scale_high})
-                        + $signed({16'd0, level_negative[k] ? scale_high : 7'd0});
-      product_level[k] <= level_negative[k] ? 16'(-level_magnitude[k]) : level_magnitude[k];
-      if (positive) begin
-        product_step[k] <= -$signed({1'b0, level_scale[k]});
-      end else if (negative) begin
-        product_step[k] <= $signed({1'b0, level_scale[k]});
-      end else begin
-        product_step[k] <= 15'sd0;
-      end
+      product_slice0[k] <= 22'(flipped) * $signed({17'd0, level_scale[k][4:0]});
+      product_slice1[k] <= 22'(flipped) * $signed({17'd0, level_scale[k][9:5]});
+      product_slice2[k] <= 21'(flipped) * $signed({17'd0, level_scale[k][13:10]});
+      product_bias[k]   <= $signed({1'b0, correction}) + $signed({10'd0, level_round});
+      product_level[k]  <= 16'(level_flipped[k]) + 16'(level_negative[k]);
+      product_bias_reduced[k] <= reduced_step + $signed({11'd0, level_round});
     end
   end
 
@@ -95,20 +98,17 @@ module tq_dequantizer (
   // Stage 2: sums with rounding
   // ==========================================================================
 
-  // |L * LS| stays below 2^29, so 30 bits hold both sums
+  // Both sums are taken modulo 2^30. |L * LS| stays below 2^29, so they are
+  // exact for every level that the quantizer sends.
 
   logic                sum_valid;
   logic [4:0]          sum_beat;
   logic [1:0]          sum_tag;
+  logic [3:0]          sum_shift;
   logic signed [29:0]  sum_value [2];
   logic signed [29:0]  sum_reduced [2];
   logic [15:0]         sum_level [2];
-
-  logic [3:0]          product_shift;
-  logic [5:0]          product_round;
-
-  assign product_shift = block_shift[product_tag];
-  assign product_round = (product_shift < 4'd6) ? (6'd32 >> product_shift) : 6'd0;
+  logic [15:0]         sum_level_reduced [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,38 +119,42 @@ module tq_dequantizer (
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_sum
-    logic signed [29:0] common;
+    logic signed [29:0] slices;
 
-    assign common = 30'(product_low[k]) + (30'(product_high[k]) <<< 7)
-                  + $signed({24'd0, product_round});
+    assign slices = 30'(product_slice0[k])
+                  + (30'(product_slice1[k]) <<< 5)
+                  + (30'(product_slice2[k]) <<< 10);
 
     always_ff @(posedge clk) begin
-      sum_value[k]   <= common;
-      sum_reduced[k] <= common + 30'(product_step[k]);
-      sum_level[k]   <= product_level[k];
+      sum_value[k]         <= slices + 30'(product_bias[k]);
+      sum_reduced[k]       <= slices + 30'(product_bias_reduced[k]);
+      sum_level[k]         <= product_level[k];
+      sum_level_reduced[k] <= product_level[k][15] ? product_level[k] + 16'd1 : product_level[k] - 16'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_beat <= product_beat;
-    sum_tag  <= product_tag;
+    sum_beat  <= product_beat;
+    sum_tag   <= product_tag;
+    sum_shift <= block_shift[product_tag];
   end
 
   // ==========================================================================
-  // Stage 3: range check, select and shift
+  // Stage 3: range check and select
   // ==========================================================================
 
   // d is the sum moved up by 4 and then down by 10 - qp/6, which is a right
   // shift for qp below 36 and a left one above. It fits 18 bits exactly when
   // bits 29 down to 23 - qp/6 of the sum all match its sign, so the range is
-  // checked before the one shifter.
+  // checked before the shifter.
 
-  logic [3:0]  sum_shift;
-  logic [3:0]  down_shift;
-  logic [29:0] check_mask;
-
-  assign sum_shift  = block_shift[sum_tag];
-  assign down_shift = 4'd10 - sum_shift;
+  logic                check_valid;
+  logic [4:0]          check_beat;
+  logic [1:0]          check_tag;
+  logic [3:0]          check_down_shift;
+  logic signed [23:0]  check_value [2];
+  logic [15:0]         check_level [2];
+  logic [29:0]         check_mask;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 30; bit_index++) begin
@@ -160,42 +164,61 @@ module tq_dequantizer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      coef_valid <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
-      coef_valid <= sum_valid;
+      check_valid <= sum_valid;
     end
   end
 
-  // Levels go to the level rows before the output register, whose
-  // assembly register takes them directly
-  assign final_valid = sum_valid;
-  assign final_field = sum_beat[2:0];
-  assign final_ctx   = block_ctx[sum_tag];
+  for (genvar k = 0; k < 2; k++) begin : g_check
+    logic in_range;
 
-  for (genvar k = 0; k < 2; k++) begin : g_select
-    logic               in_range;
-    logic signed [29:0] chosen;
-    logic signed [17:0] scaled;
-    logic [15:0]        reduced_level;
+    assign in_range = ((sum_value[k] ^ {30{sum_value[k][29]}}) & check_mask) == 30'd0;
 
-    assign in_range      = ((sum_value[k] ^ {30{sum_value[k][29]}}) & check_mask) == 30'd0;
-    assign chosen        = in_range ? sum_value[k] : sum_reduced[k];
-    assign scaled        = 18'($signed({chosen, 4'd0}) >>> down_shift);
-    assign reduced_level = sum_level[k][15] ? sum_level[k] + 16'd1 : sum_level[k] - 16'd1;
-
-    assign final_level[k] = in_range ? sum_level[k] : reduced_level;
-
+    // The shifter reads bits 23:0 of the sum at most, for a shift by 10 - qp/6
     always_ff @(posedge clk) begin
-      coef_value[k] <= scaled;
+      check_value[k] <= in_range ? sum_value[k][23:0] : sum_reduced[k][23:0];
+      check_level[k] <= in_range ? sum_level[k] : sum_level_reduced[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    coef_beat  <= sum_beat;
-    coef_tag   <= sum_tag;
-    coef_ctx   <= block_ctx[sum_tag];
-    coef_first <= block_first[sum_tag];
-    coef_lower <= block_lower[sum_tag];
+    check_beat       <= sum_beat;
+    check_tag        <= sum_tag;
+    check_down_shift <= 4'd10 - sum_shift;
+  end
+
+  // The level rows take the levels here, a stage ahead of the coefficients
+  assign final_valid    = check_valid;
+  assign final_field    = check_beat[2:0];
+  assign final_ctx      = block_ctx[check_tag];
+  assign final_level[0] = check_level[0];
+  assign final_level[1] = check_level[1];
+
+  // ==========================================================================
+  // Stage 4: shift
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+    end else begin
+      coef_valid <= check_valid;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_scale
+    always_ff @(posedge clk) begin
+      coef_value[k] <= 18'($signed({check_value[k], 4'd0}) >>> check_down_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_beat  <= check_beat;
+    coef_tag   <= check_tag;
+    coef_ctx   <= block_ctx[check_tag];
+    coef_first <= block_first[check_tag];
+    coef_lower <= block_lower[check_tag];
   end
 
 endmodule

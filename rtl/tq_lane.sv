@@ -290,7 +290,7 @@ module tq_lane
   logic        level_valid;
   logic [4:0]  level_beat;
   logic [1:0]  level_tag;
-  logic [15:0] level_magnitude [2];
+  logic [16:0] level_flipped [2];
   logic        level_negative [2];
   logic [13:0] level_scale [2];
 
@@ -321,7 +321,7 @@ module tq_lane
     .level_valid     (level_valid),
     .level_beat      (level_beat),
     .level_tag       (level_tag),
-    .level_magnitude (level_magnitude),
+    .level_flipped   (level_flipped),
     .level_negative  (level_negative),
     .level_scale     (level_scale)
   );
@@ -332,7 +332,7 @@ module tq_lane
     .level_valid     (level_valid),
     .level_beat      (level_beat),
     .level_tag       (level_tag),
-    .level_magnitude (level_magnitude),
+    .level_flipped   (level_flipped),
     .level_negative  (level_negative),
     .level_scale     (level_scale),
     .block_shift     (block_shift),

@@ -22,7 +22,7 @@ module tq_quantizer
   output logic             level_valid,
   output logic [4:0]       level_beat,
   output logic [1:0]       level_tag,
-  output logic [15:0]      level_magnitude [2],
+  output logic [16:0]      level_flipped [2],
   output logic             level_negative [2],
   output logic [13:0]      level_scale [2]
 );
@@ -202,8 +202,9 @@ module tq_quantizer
   // Stage 4: shift by qbits and clamp
   // ==========================================================================
 
-  // A negative level may reach -32768, a positive one only 32767. The
-  // dequantizer applies the sign.
+  // A negative level may reach -32768, a positive one only 32767. The level
+  // leaves as its magnitude XOR its sign, in the form that the coefficients
+  // arrive in, so the dequantizer's multiply starts at flops.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,7 +223,8 @@ module tq_quantizer
 
     always_ff @(posedge clk) begin
       level_negative[k]  <= sum_negative[k];
-      level_magnitude[k] <= over_limit ? (sum_negative[k] ? 16'h8000 : 16'h7fff) : shifted[15:0];
+      level_flipped[k]   <= over_limit ? (sum_negative[k] ? 17'h17fff : 17'h07fff)
+                                       : ({1'b0, shifted[15:0]} ^ {17{sum_negative[k]}});
       level_scale[k]     <= sum_scale[k];
     end
   end
