@@ -18,6 +18,7 @@ module tq_dequantizer (
   input  logic [3:0]       block_first,
   input  logic [3:0]       block_lower,
 
+  output logic             coef_valid_next,
   output logic             coef_valid,
   output logic [4:0]       coef_beat,
   output logic [1:0]       coef_tag,
@@ -198,6 +199,9 @@ module tq_dequantizer (
   // ==========================================================================
   // Stage 4: shift
   // ==========================================================================
+
+  // The inverse half counts its beats from this valid, a cycle ahead
+  assign coef_valid_next = check_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -294,6 +294,7 @@ module tq_lane
   logic        level_negative [2];
   logic [13:0] level_scale [2];
 
+  logic        coef_valid_next;
   logic        coef_valid;
   logic [4:0]  coef_beat;
   logic [1:0]  coef_tag;
@@ -339,6 +340,7 @@ module tq_lane
     .block_ctx       (block_ctx),
     .block_first     (block_first),
     .block_lower     (block_lower),
+    .coef_valid_next (coef_valid_next),
     .coef_valid      (coef_valid),
     .coef_beat       (coef_beat),
     .coef_tag        (coef_tag),
@@ -405,6 +407,7 @@ module tq_lane
     .clk               (gated_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .coef_valid_next   (coef_valid_next),
     .coef_valid        (coef_valid),
     .coef_beat         (coef_beat),
     .coef_pair         ({coef_value[1], coef_value[0]}),

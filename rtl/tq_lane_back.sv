@@ -10,6 +10,7 @@ module tq_lane_back
   input  logic         scan_en,
 
   // Dequantized coefficients
+  input  logic         coef_valid_next,
   input  logic         coef_valid,
   input  logic [4:0]   coef_beat,
   input  logic [35:0]  coef_pair,
@@ -57,6 +58,8 @@ module tq_lane_back
 
   logic [SLOT_BITS-1:0]  input_slot;
   logic [4:0]            beats_received;
+  logic [4:0]            beats_received_next;
+  logic [5:0]            beats_known;
   logic                  last_beat;
   logic [BACK_SLOTS-1:0] slot_full;
   logic [1:0]            slot_tag   [BACK_SLOTS];
@@ -64,7 +67,8 @@ module tq_lane_back
   logic                  slot_first [BACK_SLOTS];
   logic                  slot_lower [BACK_SLOTS];
 
-  assign last_beat = coef_valid && coef_beat == 5'd31;
+  assign last_beat           = coef_valid && coef_beat == 5'd31;
+  assign beats_received_next = coef_valid ? coef_beat + 5'd1 : beats_received;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,6 +79,17 @@ module tq_lane_back
       if (last_beat) begin
         input_slot <= (input_slot == SLOT_BITS'(BACK_SLOTS - 1)) ? '0 : input_slot + 1'b1;
       end
+    end
+  end
+
+  // Beats known in a cycle count the beat that arrives in it. The count is
+  // registered from the dequantizer's valid of one stage earlier, because
+  // the transpose read gate's enable has no room for the sum.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_known <= '0;
+    end else begin
+      beats_known <= {1'b0, beats_received_next} + 6'(coef_valid_next);
     end
   end
 
@@ -94,7 +109,6 @@ module tq_lane_back
   logic [SLOT_BITS-1:0] row_slot;
   logic [2:0]           issue_row;
   logic                 issue_half;
-  logic [5:0]           beats_known;
   logic                 row_available;
   logic [3:0]           rows_free;
   logic                 issue_first;
@@ -109,7 +123,6 @@ module tq_lane_back
   // A row is read once its right half is written. The left half is read in
   // the cycle that its last beat arrives, because that beat is written before
   // the right half is read one cycle later.
-  assign beats_known   = {1'b0, beats_received} + 6'(coef_valid);
   assign row_available = slot_full[row_slot] || (input_slot == row_slot && beats_known >= 6'd25 + 6'(issue_row));
 
   // Row v of a block is read only after row v of the block ahead has gone to
