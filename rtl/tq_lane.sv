@@ -291,10 +291,11 @@ module tq_lane
   logic        level_valid;
   logic [4:0]  level_beat;
   logic [1:0]  level_tag;
-  logic [15:0] level_magnitude [2];
+  logic [16:0] level_flipped [2];
   logic        level_negative [2];
   logic [13:0] level_scale [2];
 
+  logic        coef_valid_next;
   logic        coef_valid;
   logic [4:0]  coef_beat;
   logic [1:0]  coef_tag;
@@ -322,7 +323,7 @@ module tq_lane
     .level_valid     (level_valid),
     .level_beat      (level_beat),
     .level_tag       (level_tag),
-    .level_magnitude (level_magnitude),
+    .level_flipped   (level_flipped),
     .level_negative  (level_negative),
     .level_scale     (level_scale)
   );
@@ -333,13 +334,14 @@ module tq_lane
     .level_valid     (level_valid),
     .level_beat      (level_beat),
     .level_tag       (level_tag),
-    .level_magnitude (level_magnitude),
+    .level_flipped   (level_flipped),
     .level_negative  (level_negative),
     .level_scale     (level_scale),
     .block_shift     (block_shift),
     .block_ctx       (block_ctx),
     .block_first     (block_first),
     .block_lower     (block_lower),
+    .coef_valid_next (coef_valid_next),
     .coef_valid      (coef_valid),
     .coef_beat       (coef_beat),
     .coef_tag        (coef_tag),
@@ -406,6 +408,7 @@ module tq_lane
     .clk               (gated_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .coef_valid_next   (coef_valid_next),
     .coef_valid        (coef_valid),
     .coef_beat         (coef_beat),
     .coef_pair         ({coef_value[1], coef_value[0]}),
