@@ -34,6 +34,7 @@
     "rtl/tq_scaling_list.sv",
     "rtl/tq_slice_bwd.sv",
     "rtl/tq_slice_fwd.sv",
+    "rtl/tq_slice_out.sv",
     "rtl/tq_sync.sv",
     "rtl/tq_table_builder.sv",
     "rtl/tq_vertical_pass.sv"

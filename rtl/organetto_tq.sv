@@ -68,10 +68,10 @@ module organetto_tq #(
     .sync_rst_n  (ring_rst_sync_n)
   );
 
-  // Each valid and ready output of clk leaves a flop and is gated by rst_n
-  // itself, so that it is low as soon as rst_n falls, whatever state the
-  // synchronizer powered up in. The gate's rst_n input is bounded by the
-  // maximum delay of rst_n and not by the port budget.
+  // Each valid and ready output of clk is a flop cleared on its reset pin by
+  // rst_n itself, so that it is low as soon as rst_n falls, whatever state
+  // the synchronizer powered up in. The release of rst_n needs no timing at
+  // these flops, because the synchronized reset holds their inputs low.
 
   // Chains are stitched by the flow.
   assign scan_out = 8'd0;
@@ -97,15 +97,17 @@ module organetto_tq #(
   // can then leave room. The flop stays low until the tables are built.
   assign in_taken = in_valid && in_ready_held;
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready_held <= 1'b0;
+    end else if (!rst_sync_n) begin
       in_ready_held <= 1'b0;
     end else begin
       in_ready_held <= tables_ready && (in_backward_ready_next || (!in_taken && in_slice_ready));
     end
   end
 
-  assign in_ready = in_ready_held && rst_n;
+  assign in_ready = in_ready_held;
 
   tq_slice_fwd #(
     .WIDTH (176)
@@ -289,10 +291,11 @@ module organetto_tq #(
     .out_data  (rec_backward_data)
   );
 
-  tq_slice_fwd #(
+  tq_slice_out #(
     .WIDTH (88)
   ) u_rec_forward (
     .clk       (clk),
+    .pin_rst_n (rst_n),
     .rst_n     (rst_sync_n),
     .in_valid  (rec_backward_valid),
     .in_ready  (rec_backward_ready),
@@ -302,7 +305,7 @@ module organetto_tq #(
     .out_data  (rec_data)
   );
 
-  assign rec_valid = rec_forward_valid && rst_n;
+  assign rec_valid = rec_forward_valid;
 
   // --------------------------------------------------------------------------
   // Level row link
@@ -339,8 +342,10 @@ module organetto_tq #(
     .gated_clk   (lvl_data_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lvl_forward_valid <= 1'b0;
+    end else if (!rst_sync_n) begin
       lvl_forward_valid <= 1'b0;
     end else if (lvl_load) begin
       lvl_forward_valid <= lvl_backward_valid;
@@ -351,7 +356,7 @@ module organetto_tq #(
     lvl_data <= lvl_backward_data;
   end
 
-  assign lvl_valid = lvl_forward_valid && rst_n;
+  assign lvl_valid = lvl_forward_valid;
 
   // --------------------------------------------------------------------------
   // Neighbor-line read links and line store
@@ -383,8 +388,10 @@ module organetto_tq #(
   // free response slot for the read that it would take.
   assign request_taken = nbr_req_valid && request_ready_held;
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_ready_held <= 1'b0;
+    end else if (!rst_sync_n) begin
       request_ready_held <= 1'b0;
     end else if (request_taken) begin
       request_ready_held <= request_backward_ready_next && second_slot_free;
@@ -393,7 +400,7 @@ module organetto_tq #(
     end
   end
 
-  assign nbr_req_ready = request_ready_held && rst_n;
+  assign nbr_req_ready = request_ready_held;
 
   // The line store counts a read's slot a cycle after the pins take it, from
   // the forward slice's valid after a cycle of ready, so that nbr_req_valid
@@ -464,10 +471,11 @@ module organetto_tq #(
     .out_data  (response_backward_data)
   );
 
-  tq_slice_fwd #(
+  tq_slice_out #(
     .WIDTH (125)
   ) u_response_forward (
     .clk       (clk),
+    .pin_rst_n (rst_n),
     .rst_n     (rst_sync_n),
     .in_valid  (response_backward_valid),
     .in_ready  (response_backward_ready),
@@ -477,7 +485,7 @@ module organetto_tq #(
     .out_data  ({nbr_rsp_ctx, nbr_rsp_data})
   );
 
-  assign nbr_rsp_valid = response_forward_valid && rst_n;
+  assign nbr_rsp_valid = response_forward_valid;
 
   // --------------------------------------------------------------------------
   // Scaling list and register ring

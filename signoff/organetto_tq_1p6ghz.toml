@@ -126,3 +126,9 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.sync_rst_n"]
 modes  = ["func"]
 reason = "ring_clk reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["in_ready_held", "request_ready_held", "lvl_forward_valid", "u_rec_forward.out_valid", "u_response_forward.out_valid"]
+reason = "the valid and ready flops at the clk output pins clear on rst_n itself, so the ports are low as soon as rst_n falls; at the release the synchronized reset still holds their inputs low for two edges, so the release cannot change them"
