@@ -8,13 +8,16 @@ Organetto-TQ specification
 
 Organetto-TQ is the luma 8x8 transform, quantization and reconstruction block
 of an H.264 High 4:2:2 Intra encoder for 10-bit video. It is written in
-SystemVerilog for ASAP7, runs at 1.41 GHz (709 ps) and is implemented as one
-flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 release
-1.1 synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
+SystemVerilog for ASAP7 and is implemented as one flat level named
+``organetto_tq`` with 19 SRAMs. Release 2.0 runs at 1.6 GHz (625 ps), and
+releases 1.0 to 1.2 at 1.41 GHz (709 ps). At ``LANES`` = 4 release 1.1
+synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
 the clocks of 19 SRAM ports to lower the power of release 1.0, and is the
 same at its boundary (section 1.5). Release 1.2 makes the quantizer's
 rounding offset programmable from the register ring, and is made as a
-functional ECO on the layout of release 1.1 (section 1.6). The ports,
+functional ECO on the layout of release 1.1 (section 1.6). Release 2.0 is
+the 1.6 GHz grade of release 1.2, with pipeline stages added in the lanes
+and flops at every output port of ``clk`` (section 1.7). The ports,
 registers and ordering rules are given in *Organetto-TQ interface*, and the
 notes for the encoder top in *Organetto-TQ integration notes*.
 
@@ -60,7 +63,8 @@ The units and their storage are listed in the following table.
 ===============  ==========================================================  =================================
 Unit             Function                                                    Storage
 ===============  ==========================================================  =================================
-port slices      forward and backward register slice on every link           flops
+port slices      forward and backward register slice on every link, ready    flops
+                 flops at the ``clk`` pins
 dispatcher       deals blocks round-robin, holds input during a commit       flops
 lane             residual, forward transform, quantizer, dequantizer,        3 x 64x64 1R1W, 1 x 256x64 1P,
                  inverse transform, reconstruction and clip                  row, level and block buffers
@@ -78,22 +82,69 @@ register. Every link has both, placed under its pins.
 
 The forward slice loads its data register whenever it can take an item,
 whether or not valid is high, and the skid register of the backward slice
-follows its input while it is empty. An input port's valid and an output
-port's ready then drive one flop each, rather than the enable of every data
-bit. Data carries meaning only while its valid is high, so the transfers at
-the ports are unaffected.
+follows its input while it is empty. An input port's valid therefore never
+drives the enable of a data bit, and neither does a ready input that meets a
+backward slice. Data carries meaning only while its valid is high, so the
+transfers at the ports are unaffected.
+
+On every link of ``clk`` the forward slice sits at the pins, with the
+backward slice behind it, so every input port drives flops and every output
+port leaves a flop through its port buffer. A ready output is a flop of its
+own that holds the readiness of the link's slices for the next cycle, and a
+ready input is the load enable of the forward slice at its pins. Each valid
+and ready output of ``clk`` is its flop ANDed with ``rst_n`` (section 5.2).
+The ports are built as given in the following table.
+
+================================  ==================================================================
+Port                              Structure
+================================  ==================================================================
+``in_valid``, ``in_data``         forward slice, and ``in_valid`` also selects the next value of
+                                  the ``in_ready`` flop
+``in_ready``                      flop holding the readiness of the input slices in the next
+                                  cycle, low until tables-ready
+``rec_valid``, ``rec_data``       forward slice
+``rec_ready``                     enable of the 88 data flops and the valid flop of the forward
+                                  slice, and the skid flag of the backward slice
+``lvl_valid``, ``lvl_data``       forward slice, with the data register clocked through
+                                  ``u_lvl_gate``
+``lvl_ready``                     enable of ``u_lvl_gate`` and of the valid flop, and the skid
+                                  flag of the backward slice
+``nbr_req_`` inputs               forward slice, and ``nbr_req_valid`` also selects the next value
+                                  of the ``nbr_req_ready`` flop
+``nbr_req_ready``                 flop holding the readiness of the request slices and a free
+                                  response slot in the next cycle
+``nbr_rsp_`` outputs              forward slice
+``nbr_rsp_ready``                 enable of the 125 data flops and the valid flop of the forward
+                                  slice, and the skid flag of the backward slice
+================================  ==================================================================
+
+A ready flop takes its next value from the backward slice's readiness in the
+next cycle (``in_ready_next``) and from whether a transfer fills the forward
+slice at the edge, so it equals the combinational ready of release 1.2 in
+every cycle. The line store counts a read's slot a cycle after the pins take
+it and gives flags for one and for two free slots, between which the
+``nbr_req_ready`` flop chooses. The level data register has a clock gate of
+its own, ``u_lvl_gate``, because ``lvl_ready`` has the shortest budget of the
+ready inputs (section 8.2) and would otherwise drive the enables of 136
+flops.
+
+The ring links keep the slices of release 1.2, the forward slice at the input
+pins and the backward slice at the output pins, because their budget is 5 ns.
+Their valid and ready outputs are gated by the synchronized ``ring_rst_n``.
 
 1.3 Throughput and lanes
 ------------------------
 
 A lane takes one block of 64 samples per 32 cycles, so each lane carries
 2 samples per cycle and four lanes carry 8 samples per cycle. That is the full
-rate of ``in_``, one row per cycle, or 8 x 1.41 GHz = 11.28 Gsample/s, and the
-workload run of the top-level bench measures exactly 8.000 samples per cycle.
+rate of ``in_``, one row per cycle, or 8 x 1.6 GHz = 12.8 Gsample/s in release
+2.0 (8 x 1.41 GHz = 11.28 Gsample/s in release 1.2), and the workload run of
+the top-level bench measures exactly 8.000 samples per cycle.
 
 Luma of 8K (7680 x 4320) at 120 frames per second is 3.98 Gsample/s, and the
 camera's two-pass constant-size encode runs every picture twice, which gives
-7.96 Gsample/s. Four lanes leave 29% of their rate in reserve. ``LANES`` is
+7.96 Gsample/s. Four lanes leave 38% of their rate in reserve at 1.6 GHz,
+and left 29% at 1.41 GHz. ``LANES`` is
 accepted from 2 to 4, but the block is built with 4. Three lanes would carry
 6 samples per cycle, below the 8 samples per cycle of the throughput target,
 so the size was not reduced when synthesis came out larger than planned.
