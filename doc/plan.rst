@@ -362,9 +362,46 @@ lane multiplier table, address             2      -0.2    7      381.3  SRAM
 =========================================  =====  ======  =====  =====  ======
 
 Every unit more than about 20 ps over the budget is given a stage at its
-cause, and every output port becomes one flop through its port buffer
-(section 8.2). The cells of late paths may take the SLVT flavour of their
-size after each setup repair, within 25% of cells.
+cause, and every output port of ``clk`` becomes one flop through its port
+buffer (section 8.2). The cells of late paths may take the SLVT flavour of
+their size after each setup repair, within 25% of cells.
+
+Release 2.0 keeps the cycle counts of release 1.2 at the interface, among
+them 2,118 cycles from reset to ``in_ready``, 6 reads outstanding and a lane
+clock that runs again from the third edge after row 0 is accepted. Each
+added stage is placed so that none of these moves, and the level buffer is
+sized for the cycles added ahead of a block's range verdict (section 3.4).
+What differs inside the block is given in the following table.
+
+=============================  ===========================  ====================================
+Item                           Release 1.2                  Release 2.0
+=============================  ===========================  ====================================
+main clock                     709 ps                       625 ps
+lane input buffer              one clock gate, the newest   one clock gate per entry, the oldest
+                               row in entry 0               row in entry 0 (section 3.2)
+forward row pass               3 stages                     5 stages
+transpose read order           rows 0, 1, 2, 3, 7, 6, 5, 4  rows 3, 2, 1, 0, 4, 5, 6, 7
+pair start to first beat       4 cycles                     3 cycles
+quantizer                      3 stages, MF slices of 7,    4 stages, MF slices of 5, 5, 5 and
+                               6 and 6 bits                 4 bits
+dequantizer                    3 stages, one multiplier     4 stages, LS slices of 5, 5 and 4
+                                                            bits
+inverse butterfly              2 stages                     3 stages (section 3.3)
+vertical pass                  9 steps                      10 steps
+range verdict after the first  62 cycles                    65 cycles (section 3.4)
+level pair
+level buffer                   7 stored pairs, 16 rows,     8 stored pairs, 18 rows, verdicts
+                               verdicts of 2 blocks         of 3 blocks
+clock gates                    63, 15 per lane and 3 at     92, 22 per lane and 4 at the top
+                               the top                      (sections 3.5 and 4.4)
+``clk`` output ports           backward slice at the pins,  forward slice at the pins, ready
+                               ready combinational, gated   flops, gated by ``rst_n``
+                               by the synchronized reset    (section 1.2)
+table builder dividers         2 radix-4, 11 cycles a word  4 radix-2 in 2 pairs, a word every
+                                                            10 cycles (section 5.4)
+latency, top-level bench       97 cycles                    102 cycles (section 3.6)
+latency, lane bench            93 cycles                    98 cycles
+=============================  ===========================  ====================================
 
 2 Arithmetic
 ============
