@@ -604,7 +604,8 @@ column pass c at (0, 0)      65,472                65,472          18 bits signe
 column pass c at (1, 1)      61,451                61,447          18 bits signed
 column pass c at (2, 2)      36,830                36,828          18 bits signed
 abs(c) x MF + f              13,795,275,776                        34 bits unsigned
-stage-1 slice-0 sum          73,326,783                            27 bits unsigned
+stage-2 low partial sum      131,989,568                           28 bits unsigned
+stage-2 high partial sum     33,456,192                            27 bits unsigned
 multiplier MF                335,552               335,552         19 bits unsigned
 list weight w                255                   255             8 bits unsigned
 level L                      32,767                                16 bits signed,
@@ -613,10 +614,17 @@ scale LS                     14,790                14,790          14 bits unsig
 residual out res             2,048                                 13 bits signed
 ===========================  ====================  ==============  ======================
 
-The stage-1 slice-0 sum holds abs(c) times MF[6:0], the sign correction and
-the offset row (section 3.7). Its bound is 65,472 x 127 + 127 + (31 << 21),
-which lies above 2^26, so the sum is 27 bits wide in release 1.2 against 26
-in release 1.1.
+The quantizer's second stage forms two partial sums of abs(c) x MF + f
+(section 3.2). The low partial sum holds abs(c) times MF[9:0], which is
+slices 0 and 1 with their sign corrections, and the offset row (section
+3.7). Because the sign correction only restores abs(c) from the magnitude
+XOR sign, the sum is bounded by 65,472 x 1023 + (31 << 21). It is 28 bits
+wide so that any 17-bit magnitude fits. The high partial sum holds abs(c) times MF[18:10],
+bounded by 65,472 x 511. These two bounds are worked from the largest
+coefficient and not by model/derive_widths.py, which bounds the stage-1
+slice-0 sum of release 1.2. That sum held abs(c) times MF[6:0], the sign
+correction and the offset row, and was 27 bits wide in release 1.2 against
+26 in release 1.1.
 
 The dequantized value d after the 18-bit rule is bounded per class as given
 in the following table, for R = 0 as in release 1.1 and for every R from 0 to
@@ -636,8 +644,10 @@ Class  Bound of d, R = 0      Bound of d, R = 0 to 31
 With these bounds every exact intermediate of the inverse, before the range
 rule of section 2.9, keeps the width that it needs for R = 0. In the
 horizontal pass e needs 19 to 20 bits, f 20 and g 21. In the vertical pass e
-needs 22 to 23 bits, f 23 and g 24, and the output m 24 bits, as before. The dequantizer, the 18-bit rule and the inverse range rule are
-unchanged in release 1.2, so the reconstruction still matches a decoder.
+needs 22 to 23 bits, f 23 and g 24, and the output m 24 bits, as before.
+The dequantizer, the 18-bit rule and the inverse range rule are unchanged in
+release 1.2, and release 2.0 changes only their pipeline, so the
+reconstruction still matches a decoder.
 
 2.9 Inverse range rule
 ----------------------
@@ -662,12 +672,18 @@ equals d00.
 
 The check is exact on the 18-bit datapath. The first stage whose exact value
 leaves the range is also the first to wrap, so every value before it is
-exact. The e values are formed 20 bits wide, which holds the four-term ones
-(at most 3.5 x 2^17 = 458,752 in magnitude), and an e is out of range when
-its bits 19 to 17 differ. An f or g value is the sum or difference of two
-terms in range. It is out of range when the two terms added (the second one
-negated for a difference) share a sign that the wrapped result does not
-have.
+exact. The even e values are formed 19 bits wide from two terms. The odd e
+values are formed 20 bits wide as the sum of two exact 19-bit partial sums,
+which holds the four-term ones (at most 3.5 x 2^17 = 458,752 in magnitude).
+An e is out of range when its bits 18 to 17 (even e) or 19 to 17 (odd e)
+differ. An f or g value is the sum or difference of two terms in range. It
+is out of range when the two terms added (the second one negated for a
+difference) share a sign that the wrapped result does not have.
+
+The odd f values are formed from the partial sums of the odd e rather than
+from the e themselves (section 3.3). They equal the wrapped values of
+section 2.6 whenever every e is in range. Otherwise the block is already
+flagged and sent as its DC level, so no output depends on them.
 
 ``model/derive_widths.py --search`` surveys how often the rule applies. Over
 76,800 blocks with the flat, default and random lists at QP 24 to 63, 638
