@@ -757,33 +757,63 @@ a block in flight.
 3.2 Forward half
 ----------------
 
-The input buffer holds 4 rows, and its first entry is the lane's input
-register. ``row_ready`` is high while the buffer holds fewer than 4 rows or
-the row pass takes a row in that cycle. A block takes one of the 4 prediction
-slots, with round-robin tags, when its row 0 leaves the buffer.
+The input buffer holds 4 rows. Its oldest row is always in entry 0, which
+the row pass reads. A pop moves the later rows down one entry, and a new row
+enters the first free entry. Each entry has a clock gate of its own, so
+``row_valid`` reaches the gate enables and never the data selects.
+``row_ready`` is high while the buffer holds fewer than 4 rows or the row
+pass takes a row in that cycle. A block takes one of the 4 prediction slots,
+with round-robin tags, when its row 0 leaves the buffer.
 
-The forward transpose holds 4 blocks, one per prediction slot. Each block's
-words are read twice, once for each half of a column pair's gather, in row
-order 0, 1, 2, 3, 7, 6, 5, 4. The column pass refills one gather per column
-pair. A pair starts only when all of the following hold:
+The row pass takes five stages. The first forms the residual and the first
+butterfly, the second the rotation's pair sums and three-half terms, and the
+third their sums. The fourth registers all eight outputs together, and the
+fifth makes the two transpose writes (h = 0, then h = 1) from that register.
+Release 1.2 took three stages. The two were added because the rotation's
+four-term sums and the transpose write data did not fit 625 ps.
+
+The forward transpose holds 4 blocks, one per prediction slot. Each word is
+read twice, once for each of the two column pairs that it holds, in row
+order 3, 2, 1, 0, 4, 5, 6, 7, so that row 7, the last word written, is read
+last. A pair's reads start only while the hold is free or is loading the
+beat stage. The column pass registers the pair's two columns, forms the first
+butterfly in the gather, holds the first half of the rotation, loads the
+beat stage with its second half, and registers each beat's operands a cycle
+before the beat's sum. A pair starts only when all of the following hold:
 
 - 8 cycles have passed since the previous pair started,
-- its 8 transpose reads have been issued,
+- the first half of its rotation is in the hold or enters it in that cycle,
 - room for its two level rows is reserved in the level buffer,
 - for pair 0, a credit for an inverse-transpose slot of the inverse half is
   held.
 
-A block may pause between pairs. The quantizer takes three stages. MF is cut
-into slices of 7, 6 and 6 bits, whose partial products are summed with the
-rounding offset and the sign correction as extra rows of the slice-0 sum
-(section 3.7), and bits 36 to 16 of the sum are kept. The third stage shifts
-by qbits, clamps to 16 bits and forms LS = w N8. The dequantizer takes three
-stages with one multiplier, checks the range before the shifter, and applies
-the 18-bit rule at the end.
+A block may pause between pairs. The table address and read enable are
+registers set at the pair's start, and the reads run from the loading cycle
+on, two cycles ahead of the beats. The first beat leaves 3 cycles after the
+pair's start.
 
-The level buffer holds 7 stored pairs and the pair being assembled, 16 rows
+The quantizer takes four stages. MF is cut into slices of 5, 5, 5 and 4 bits,
+and each slice product carries its own sign correction. The second stage
+forms a low partial sum of slices 0 and 1 with the rounding offset (section
+3.7) and a high one of slices 2 and 3, and the third adds them and keeps bits
+36 to 16. The fourth stage shifts by qbits and clamps to 16 bits. N8 is
+looked up in the first stage and LS = w N8 is formed in the second. The
+level leaves as its magnitude XOR its sign.
+
+The dequantizer takes four stages with LS cut into slices of 5, 5 and 4
+bits. The sign correction, the rounding constant and the step of the
+reduced level form one bias row, so the second stage forms the sum and the
+reduced sum in parallel. The third stage checks the range before the
+shifter and selects, and the fourth shifts. The level rows take their
+levels from the third stage. The dequantizer also gives its valid a cycle
+ahead (``coef_valid_next``), from which the inverse half registers its
+count of beats.
+
+The level buffer holds 8 stored pairs and the pair being assembled, 18 rows
 in all, and one pair is reserved at each pair start. Its size follows from
-the range verdict (section 3.4).
+the range verdict (section 3.4). The output valid and the one-hot selects of
+the head row are registers. Both are formed for a row taken and for none,
+and the output slice's ready chooses between them at the register inputs.
 
 Table writes from the builder are registered in the lane on its free-running
 clock and reach the table one cycle later, and a write wins over a read.
