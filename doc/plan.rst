@@ -824,63 +824,123 @@ a block's row 0 until that block's last table read (beat 31).
 ----------------
 
 The inverse half has ``BACK_SLOTS`` = 2 inverse-transpose slots. One butterfly
-serves both the horizontal pass and the vertical pass. A row enters the
-butterfly once its right half is written and is stored in the block buffer
-(64 x 18 bits) a cycle later. The vertical pass then takes 9 steps, shifting
-the block buffer one column per step, and the residual ((m + 32) >> 6, kept as
-m >> 6 with bit 5 as the carry, 13 bits) is written back into the buffer.
-Reconstruction reads the prediction from the hold, one half-row word per
-cycle, from vertical step 7 on. A row starts only with an entry of the
-reconstructed-row buffer reserved for it. That buffer has 5 entries, because
-4 gave a period of 40 cycles per block with four lanes. ``slot_release``
-pulses one cycle after row 7's right-half read, and ``pred_release`` one cycle
-after row 7's second prediction word.
+serves both the horizontal pass and the vertical pass. It has three stages,
+each with one carry chain, as given in the following table.
 
-The inverse half also applies the inverse range rule of section 2.9. The
-butterfly flags an out-of-range value at each of its three stages, and one
-sticky flag per block gathers them over the horizontal and the vertical
-pass. The DC value d00 is kept from row 0 as its bits 17 to 5 (13 bits),
-the form in which the residual lands in the block buffer. When the flag is
-set, every residual read from the buffer is masked and replaced by that DC
+=====  =========================================================  ======================
+Stage  Values formed                                              Range flags checked
+=====  =========================================================  ======================
+1      e0, e2, e4 and e6 (19 bits), and two exact 19-bit partial  none
+       sums of each odd e
+2      e1, e3, e5 and e7 (20 bits), every f                       every e, even f
+3      every g                                                    odd f, every g
+=====  =========================================================  ======================
+
+The odd f use (x + y) >> 2 = (x >> 2) + (y >> 2) + c, where c is the carry
+out of the sum of the two low bits of x and y, so that no stage holds two
+carry chains in series. The flags of stage 2 are registered with the f
+values, and the butterfly's range flag at stage 3 covers all three stages.
+The butterfly's input select is held in eight copies, one for each input
 value.
+
+The horizontal pass reads a row's left half from the inverse transpose in
+the cycle in which the row's last beat arrives, and its right half in the
+next cycle. The count of beats that decides this is registered from the
+dequantizer's ``coef_valid_next``, so the read enable, which is also the
+enable of the transpose's read gate, starts at flops. A row enters the
+butterfly in the cycle in which its right half arrives and is stored in the
+block buffer (64 x 18 bits) two cycles later.
+
+The vertical pass then takes 10 steps, shifting the block buffer one column
+per step. Columns enter the butterfly in steps 0 to 7, and their residuals
+((m + 32) >> 6, kept as m >> 6 with bit 5 as the carry, 13 bits) enter the
+buffer at position 7 two steps later, so every residual is in place from
+step 10.
+
+Reconstruction requests the prediction from the hold, one half-row word per
+cycle, from step 8. Each residual half-row is read from the block buffer one
+cycle after its request and registered, and it meets its prediction word two
+cycles after the request. The first read of a block, the left half of row 0,
+falls in step 9, before the last shift, and is taken one position to the
+right. A row starts only with an entry of the reconstructed-row buffer
+reserved for it. That buffer has 5 entries, because 4 gave a period of 40
+cycles per block with four lanes, and release 2.0 leaves the cycles from the
+reservation to the offer as they were. ``slot_release`` pulses one cycle
+after row 7's right-half read, and ``pred_release`` one cycle after row 7's
+second prediction word.
+
+The inverse half also applies the inverse range rule of section 2.9. One
+sticky flag per block gathers the butterfly's range flag over the row writes
+and over vertical steps 2 to 9. The DC value d00 is kept from row 0 as its
+bits 17 to 5 (13 bits), the form in which the residual lands in the block
+buffer. When the flag is set, every residual is replaced by that DC value as
+it lands, after the residual register.
 
 3.4 Range verdict and level rows
 --------------------------------
 
-The verdict of a block is registered at the end of vertical step 8 and is
-seen from step 9. That is 21 cycles after the block's last coefficient beat
-and 62 cycles after its first level pair is reserved. ``tq_lane_back`` reports
-it to the forward half in block order, as a one-cycle ``range_valid`` pulse
-with ``range_overflow``. Reconstructed rows are not delayed by the verdict,
-so the latency of section 3.6 is unchanged.
+The verdict of a block is registered at the end of vertical step 9 and is
+seen from step 10, the cycle of the block's first landing. That is 23 cycles
+after the block's last coefficient beat and 65 cycles after its first level
+pair is reserved. ``tq_lane_back`` reports it to the forward half in block
+order, as a one-cycle ``range_valid`` pulse with ``range_overflow``.
+Reconstructed rows do not wait for the verdict, because it is seen in the
+cycle of the first landing.
 
 Level rows of a block leave the lane only after its verdict. For a block
 outside the range, every level of every row is sent as 0 except field 0 of
-level row 0. The level buffer holds the verdicts of up to 2 blocks.
+level row 0. The level buffer holds the verdicts of up to 3 blocks, the
+block being sent and two later blocks whose four pairs are all held.
 
 A pair is held from its reservation until its second row leaves. Rows leave
-one per cycle from the verdict, so pair p of a block is released 2p + 2
-cycles after the verdict. The first pair of block n + 2 is reserved 64 cycles
-after that of block n, by which time block n's verdict has come at 62 and
-only its pair 0 has left. Three pairs of block n and four of block n + 1 are
-then held, and the new pair makes eight, so 7 stored pairs and the assembly
-are the fewest that keep one block per 32 cycles. The lane bench, with its
-model of the collector serving four lanes in turn, gives the rates in the
-following table.
+one per cycle from the verdict, so with the verdict V cycles after a block's
+first reservation, its pair p is released at V + 2p + 2. A block reserves
+pair p at 8p, so block n + 2 reserves pair k at 64 + 8k. The pairs held when
+it does are the unreleased pairs of block n, all 4 of block n + 1 (whose
+verdict comes at 32 + V, after 88), the k pairs of block n + 2 already
+reserved, and the new one. The worst case over each range of V is given in
+the following table.
 
-============  ================
-Stored pairs  Cycles per block
-============  ================
-5             48.00
-6             40.00
-7             32.97
-============  ================
+===============  =================  ==================  ====================
+V (cycles)       Held at k = 0      Held at k = 1       Stored pairs needed
+===============  =================  ==================  ====================
+62, release 1.2  3 + 4 + 1 = 8      0 + 4 + 2 = 6       7
+63 to 70         4 + 4 + 1 = 9      3 + 4 + 2 = 9       8
+71 to 78         4 + 4 + 1 = 9      4 + 4 + 2 = 10      9
+===============  =================  ==================  ====================
 
-The 32.97 at 7 pairs equals the lane bench's figure before the rule, and the
-lane bench gives 32.00 when its reconstructed rows are always taken. The
-top-level workload run measures 8.000 samples per cycle. Level rows have no
-latency bound. In the lane bench, level row 7 leaves 85 cycles after row 7
-enters the lane.
+At k = 2 and 3 at most 7 and 8 pairs are held while V is at most 70. One of
+the pairs held is the pair in assembly, so one fewer must be stored.
+
+Release 2.0 moves V from 62 to 65. The forward half takes one cycle less
+from a pair's start to its first beat, the quantizer and the dequantizer
+take one more each, and the inverse half two more (the third butterfly stage
+and the tenth vertical step). The 8 stored pairs and the assembly of release
+2.0 are therefore the fewest that keep one block per 32 cycles, and they
+cover a verdict up to 70 cycles after the first reservation.
+
+The lane bench gives the rates in the following table, with the level buffer
+of a copy of the RTL set to each size. The figures are taken in steady
+state, from block 256 of 1,024, with the reconstructed rows always taken and
+with the bench's model of the collector serving four lanes in turn.
+
+============  ================  ===============
+Stored pairs  Rows always       Collector model
+              taken (cycles     (cycles per
+              per block)        block)
+============  ================  ===============
+6             43.00             43.00
+7             33.50             33.50
+8             32.00             33.00
+============  ================  ===============
+
+Averaged from block 0, which includes the start-up, the collector model
+gives 32.97 cycles per block at 8 pairs. It gives 33.00 in steady state on
+the release 1.2 RTL as well, so the extra cycle belongs to the model and not
+to the level buffer. The top-level workload run, with the block's own
+collector, measures 8.000 samples per cycle, which is one block per 32 cycles
+in each lane. Level rows have no latency bound. In the lane bench, level row
+7 leaves 90 cycles after row 7 enters the lane.
 
 3.5 Clock gates
 ---------------
