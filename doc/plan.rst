@@ -945,22 +945,29 @@ in each lane. Level rows have no latency bound. In the lane bench, level row
 3.5 Clock gates
 ---------------
 
-Each lane has 15 clock gates, every one with ``scan_en`` on its test enable.
-They are listed in the following table. The four SRAM port gates are fed by
-the lane clock and are described in section 4.4.
+Each lane has 22 clock gates, every one with ``scan_en`` on its test enable.
+Of these, 18 clock registers and 4 clock SRAM ports. They are listed in the
+following table. The
+lane gate and the four input buffer gates are fed by ``clk``, because rows
+may arrive while the lane gate is closed, and every other gate by the lane
+clock. The four SRAM port gates are described in section 4.4.
 
-==========================  =====  ==========================================
+==========================  =====  ================================================
 Gate                        Count  Flops or pins behind it
-==========================  =====  ==========================================
+==========================  =====  ================================================
 lane gate                   1      the lane's pipeline
-input buffer                1      the input rows
+input buffer entries        4      one 160-bit entry of the input buffer
+row rotation half           1      the first half of the row pass's rotation
+row second stage            1      the second stage of the row pass
+row outputs                 1      the eight outputs of the row pass
 column gather               1      the gather of a column pair
+column hold                 1      the first half of a column pair's rotation
 column second stage         1      the second stage of the column pass
 level assembly              1      the level pair being assembled
 level store                 1      the stored level pairs
 reconstructed-row entries   5      one entry of the reconstructed-row buffer
 SRAM ports                  4      the clock pin of one SRAM port
-==========================  =====  ==========================================
+==========================  =====  ================================================
 
 The enable of the lane gate is the OR of the terms in the following table.
 Every term is decoded from registers alone.
@@ -992,8 +999,8 @@ clock until it takes a row, receives a table write or is reset. The second
 cycle covers the table write, which reaches the enable one register later.
 A row taken at an edge gives the lane clock an edge at the next one, and a
 table write gives one at the second edge after it. A row 0 accepted at
-``in_`` reaches an idle lane's input register two edges later, so that
-lane's clock rises at the third edge.
+``in_`` reaches an idle lane's input buffer two edges later, so that lane's
+clock rises at the third edge.
 
 Gating saves power only and is not seen at the ports.
 
@@ -1002,36 +1009,43 @@ Gating saves power only and is not seen at the ports.
 
 Latency is counted from the cycle in which a block's row 7 is accepted at
 ``in_`` to the cycle in which its row 7 is presented at ``rec_``, and must not
-exceed 120 cycles without back-pressure. The top-level bench measures 97
-cycles for the worst block of every run without back-pressure. The lane alone
-measures 93 cycles from row 7 at its input to row 7 taken at its output, in
-the lane bench and between the same two transfers in the workload run of the
-top-level bench. The following table splits the 97 cycles of that
-run as the RTL takes them. Each time is the cycle of the event after row 7
-was accepted at ``in_``.
+exceed 120 cycles without back-pressure. The top-level bench measures 102
+cycles for the worst block of every run without back-pressure, against 97 in
+release 1.2. The lane alone measures 98 cycles in the lane bench, from row 7
+at its input to row 7 taken at its output. The following table splits the
+102 cycles as the RTL takes them, with the change against release 1.2 in
+each step. Each time is the cycle of the event after row 7 was accepted at
+``in_``.
 
-==========================================================  ======  ======
-Step                                                        Cycles  At
-==========================================================  ======  ======
+==========================================================  ======  ======  ======
+Step                                                        Cycles  At      Change
+==========================================================  ======  ======  ======
 ``in_`` forward slice, dispatcher output register           2       2
 row 7 waits in the input buffer (rows 3 to 6 ahead of it)   8       10
-forward row pass, two transpose writes of row 7             3       13
-transpose read of row 7, gather, table read, first beat     8       21
-column pass, beats 1 to 31 at one per cycle                 31      52
-quantizer                                                   3       55
-dequantizer, last coefficient leaves the forward half       3       58
-horizontal pass of rows 2 to 7, one per 2 cycles, row 7     11      69
-stored in the block buffer
-vertical pass, 9 steps                                      9       78
-residual lands, prediction added, row 0 offered             3       81
-rows 0 to 7 at one per 2 cycles, row 7 taken by the         14      95
+forward row pass, five stages, then the two transpose       5       15      +2
+writes of row 7
+transpose read of row 7, now the last read of the pair,     7       22      -1
+column select, gather, hold, beat stage and operands,
+table read, first beat
+column pass, beats 1 to 31 at one per cycle                 31      53
+quantizer, four stages                                      4       57      +1
+dequantizer, four stages, last coefficient leaves the       4       61      +1
+forward half
+horizontal pass of rows 2 to 7, one per 2 cycles, third     12      73      +1
+butterfly stage, row 7 stored in the block buffer
+vertical pass, 10 steps                                     10      83      +1
+residual lands, prediction added, row 0 offered             3       86
+rows 0 to 7 at one per 2 cycles, row 7 taken by the         14      100
 collector
-collector forward slice, output forward slice, at ``rec_``  2       97
-==========================================================  ======  ======
+collector forward slice, output forward slice, at ``rec_``  2       102
+==========================================================  ======  ======  ======
 
-The forward half takes 56 cycles of this (rows 2 to 7 of the table), the
-same as in the lane bench. The 23 cycles left below the bound are kept for
-wire stages that placement or the clock tree may ask for.
+The column pass's two added stages and the new read order, which reads row 7
+last instead of fifth, together take one cycle off the step from the
+transpose read to the first beat. The forward half takes 59 cycles of this
+(rows 2 to 7 of the table), the same as in the lane bench. The 18 cycles
+left below the bound are kept for wire stages that placement or the clock
+tree may ask for.
 
 3.7 Rounding offset
 -------------------
@@ -1046,21 +1060,24 @@ after a clk reset and during the hold of a commit, so a lane's R changes only
 between blocks and every block uses the R of its own list.
 
 The quantizer forms the offset f(R, s) of section 2.4 in a 26-bit register,
-``offset``, one cycle before the beats that use it. Blocks reach the
-quantizer in the order of their tags, so a 2-bit counter, ``offset_tag``,
-moves on after beat 31 of each block, and ``offset`` is loaded in every cycle
-from R and the ``block_shift`` of the next tag. The offset row of the slice-0
-sum therefore starts at flops, behind less logic than the constant select of
-release 1.1. It must never start at the multiplier-table read register,
-because that register starts the worst setup path of the layout.
+``offset``, which is loaded one cycle before the second-stage sums that use
+it. Blocks reach the quantizer in the order of their tags, so a 2-bit
+counter, ``offset_tag``, moves on after beat 31 of each block leaves the
+first stage, and ``offset`` is loaded in every cycle from R and the
+``block_shift`` of the next tag. The offset row therefore starts at flops.
+It must never start at the multiplier-table read register, which already
+drives the slice products of the first stage, and which started the worst
+setup path of the release 1.1 layout.
 
-The first stage sums abs(c) times MF[6:0], the sign correction and the offset
-row into the slice-0 sum, which grows from 26 to 27 bits (section 2.8). The
-second stage adds the 27-bit slice-0 sum to the other two slices, and only
-bits 36:16 of the 37-bit total survive the shift, as before. Latency and
-throughput are unchanged.
+The offset row enters the 28-bit low partial sum of the second stage with
+slices 0 and 1 (section 2.8). The third stage adds the high partial sum, and
+only bits 36:16 of the 37-bit total survive the shift. In release 1.2 the
+offset row entered the first stage's slice-0 sum, which grew from 26 to 27
+bits, and release 1.2 changed neither latency nor throughput.
 
-The registers that release 1.2 adds are given in the following table.
+The registers that release 1.2 added to release 1.1 are given in the
+following table. Release 2.0 keeps all but bit 26 of the two slice-0 sums,
+which it no longer has.
 
 =================================  =====================  ============  ====
 Register                           Instance               Domain        Bits
