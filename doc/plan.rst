@@ -1167,12 +1167,12 @@ collector's issue order.
 Buffer                         Size                     Reason
 =============================  =======================  ==================================
 lane input rows                4 rows of 160 bits,      8 rows arrive in 8 cycles and
-                               the first is the lane's  drain one per 2 cycles
-                               input register
-lane level rows                16 rows (7 pairs and     the collector takes one lane's
+                               the oldest in entry 0    drain one per 2 cycles
+lane level rows                18 rows (8 pairs and     the collector takes one lane's
                                1 pair in assembly)      8 rows at a time, and rows wait
                                                         for the range verdict
-lane range verdicts            2 blocks                 verdicts come before the rows
+                                                        (section 3.4)
+lane range verdicts            3 blocks                 verdicts come before the rows
                                                         of their block leave
 lane reconstructed rows        5 entries                the same, 4 gave 40 cycles per
                                                         block
@@ -1195,8 +1195,9 @@ the macro, and ``scan_en`` drives its test enable. Its parent clock is the
 lane clock for a lane SRAM and ``clk`` for a line SRAM. The parameters
 ``WRITE_GATE`` and ``READ_GATE`` of ``tq_regfile_64x64`` select the gated
 ports of a register file, and ``tq_ram_256x128`` always gates its clock. With
-the 11 register gates of each lane (section 3.5), the block has 63 clock
-gates.
+the 18 register gates of each lane (section 3.5) and ``u_lvl_gate`` of the
+``lvl_`` data register at the top (section 1.2), the block has 92 clock
+gates, 88 in the lanes and 4 at the top.
 
 The gated pins are given in the following table. A lane instance lies under
 ``g_lane[n].u_lane``. Enabled cycles are counted in the workload of run 14,
@@ -1220,9 +1221,10 @@ of ``tq_forward_row``. The other enables are decoded in the cycle in which
 they act. ``pred_write`` comes from ``second_cycle`` and the head of the
 lane's input buffer, ``pred_read_enable`` from the reconstruction state and
 the reserved entries of the reconstructed-row buffer (``tq_lane_back``), the
-inverse-transpose read from the beats received and the free rows of the block
-buffer, and a line SRAM's chip enable from the read issue, the merge engine
-and bits 9 and 8 of the word address (``tq_line_store``).
+inverse-transpose read from the count of beats received, which is registered
+a cycle ahead from the dequantizer's ``coef_valid_next``, and the free rows
+of the block buffer, and a line SRAM's chip enable from the read issue, the
+merge engine and bits 9 and 8 of the word address (``tq_line_store``).
 
 The ports that stay on the lane clock alone, 12 pins in all, are given in the
 following table.
