@@ -1260,7 +1260,7 @@ following table.
 ============  ========  ============================================
 Clock         Period    Logic
 ============  ========  ============================================
-``clk``       709 ps    links, lanes, collector, line store, builder
+``clk``       625 ps    links, lanes, collector, line store, builder
 ``ring_clk``  10 ns     ring stage, shadow list, status
 ============  ========  ============================================
 
@@ -1298,10 +1298,30 @@ reset synchronously, and data registers whose valid bits cover them have no
 reset. While a domain is in reset, every ready and valid output of it is low,
 so no port accepts or offers a transfer.
 
+The valid and ready outputs of ``clk`` are flops ANDed with ``rst_n`` itself,
+so they are low from the moment ``rst_n`` falls, whatever state the reset
+synchronizer is in. The flops take the synchronized reset synchronously like
+every other flop, and a reset of the minimum length below clears them before
+``rst_n`` rises. The AND gates are timed by the maximum delay of ``rst_n``
+(section 8.3) less the port's output delay, which leaves 625 - 390 = 235 ps
+to ``lvl_valid``, 625 - 320 = 305 ps to ``nbr_rsp_valid`` and
+625 - 284 = 341 ps to ``in_ready``, ``rec_valid`` and ``nbr_req_ready``. The outputs of ``ring_clk`` are gated by the synchronized
+``ring_rst_n``, which asserts asynchronously.
+
+This differs from the plan of release 2.0, in which the valid flops took
+the synchronized reset on their own reset pins. A version built that way
+failed the locked testbench in ``reset_ring`` (seed 6) and ``reset_both``
+(seed 7) at the first clock edge, with ``clk`` outputs active in reset. From
+a random power-up state the synchronized reset can start low and never fall,
+so in simulation the flops were not cleared before the testbench first
+looked at the outputs. The AND with ``rst_n`` also keeps the synchronized
+reset off the timed output path, keeps every port flop a scan flop, and
+needs no recovery or removal check.
+
 The minimum length of each reset is 50 ns, for ``rst_n`` and ``ring_rst_n``
 alike, with both clocks running. The logic itself needs one rising edge of the
 synchronized reset in its own clock. The 50 ns, which is 5 ``ring_clk``
-periods and 70 ``clk`` periods, also covers the phase of the assertion against
+periods and 80 ``clk`` periods, also covers the phase of the assertion against
 each clock and the flush of the acknowledge and tables-ready synchronizers, so
 that each side sees current values at release.
 
@@ -1341,22 +1361,31 @@ block. ``hold_granted`` rises once the dispatcher's links have been empty for
 3 cycles and a registered copy of every lane's ``quant_idle`` is high, and it
 falls one cycle after ``hold_request`` falls.
 
-The builder has two dividers and takes 11 cycles per table word (one load and
-ten radix-4 steps), so its 192 words take 2,114 cycles from the grant to the
-last write, and they are written to every lane at once. ``hold_request`` falls
-at the edge after the last table write, and the acknowledge rises at the same
-edge. The ring side clears the request, which is the pending bit, when it sees
+The builder has four radix-2 restoring dividers in two pairs, each pair
+dividing the even and the odd position of a table word, and the pairs take
+alternate words. A divider makes one trial subtraction a cycle, so a
+quotient takes 20 cycles (one load and 19 steps), and a word starts every
+10 cycles. Its operands are fetched, its dividends registered in the next
+cycle, and its pair loaded in the cycle after. The 192 words are written to
+every lane at once, the last of them in the 1,933rd cycle after the grant.
+The build lasts 2,114 cycles from the grant, as with the two radix-4
+dividers of release 1.2, so the time from reset to ``in_ready`` and the hold
+of a commit are unchanged. ``hold_request`` falls at the edge that ends the
+2,114th cycle after the grant, 181 cycles after the last table write, and
+the acknowledge rises at the same edge. The dividers are held in load while no table is built, so
+that their registers do not toggle. The ring side clears the request, which is the pending bit, when it sees
 the acknowledge, and the clk side then drops the acknowledge. The shadow is
 not written while the request or the synchronized acknowledge is high, so the
-clk side reads held data. The top-level bench measures about 1,770 ns from
-the commit write to the end of the crossing.
+clk side reads held data. With ``clk`` at 709 ps, the top-level bench
+measured about 1,770 ns from the commit write to the end of the crossing on
+release 1.2.
 
 Every block that the dispatcher passed before the hold uses the old list and
 offset, and every later block the new ones, including the block whose first
 rows waited in the input slices. No block uses a mix. The offset reaches the
 lanes with the table words (section 3.7), so this rule covers it. ``in_`` is
 held for the drain of the blocks in flight and the 2,114 build cycles, which
-take 1.5 us.
+take 1.32 us at 625 ps (1.5 us at 709 ps).
 
 After a ring reset the clk side finishes a build that it has started and
 raises no acknowledge for it. A new commit can then be accepted at once, and
