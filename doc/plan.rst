@@ -1766,9 +1766,11 @@ rather than at an SRAM.
 8.1 Stages
 ----------
 
-A stage at the slow corner (SS, 0.63 V, 100 C) has about 505 ps for logic and
-wire, and a stage that ends at an SRAM input or a clock-gate enable about
-450 ps, derived as follows.
+At the 709 ps of releases 1.0 to 1.2, a stage at the slow corner (SS,
+0.63 V, 100 C) had about 505 ps for logic and wire, and a stage that ends at
+an SRAM input or a clock-gate enable about 450 ps, derived as follows. The
+same items at the 625 ps of release 2.0, with about 35 ps of OCV, leave
+about 426 and 380 ps (section 1.7).
 
 ====================================================  ========  ===========
 Item                                                  Flop end  SRAM end
@@ -1784,8 +1786,9 @@ early SRAM clock for hold (at most)                             -30
 logic and wire                                        505       456
 ====================================================  ========  ===========
 
-The SRAM end is budgeted at 450 ps. The enable of a register clock gate
-(section 3.5) is held to the same 450 ps because the gate sits ahead of the
+The SRAM end is budgeted at 450 ps in releases 1.0 to 1.2 and 380 ps in
+release 2.0. The enable of a register clock gate (section 3.5) is held to
+the same budget because the gate sits ahead of the
 leaf buffers, so its clock arrives earlier than the flops' by about one leaf
 stage. Every unit registers its outputs, and the dispatcher-to-lane and
 lane-to-collector links have a register slice at each end.
@@ -1793,7 +1796,8 @@ lane-to-collector links have a register slice at each end.
 An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps,
 ahead of its SRAM pin, and its latch needs the enable about 65 ps before that
 edge. Its enable therefore has about 50 ps less than the SRAM input beside
-it, and is budgeted at 400 ps. A port whose enable did not fit would give
+it, and was budgeted at 400 ps in releases 1.0 to 1.2. A port whose enable
+did not fit would give
 its gate an enable computed a cycle earlier that covers every enabled cycle
 of the port. None needs one. The slack of the port enables into their SRAM
 pins on the layout of run 12, with extracted parasitics at the slow corner,
@@ -1813,26 +1817,33 @@ line SRAM chip enable           189 to 211
 8.2 Ports
 ---------
 
-Port delays count from the mean clock arrival at the registers. What is left
-inside the block for each port is given in the following table.
+Port delays count from the mean clock arrival at the registers. They keep
+their values in picoseconds from release 1.2, so at 625 ps the block keeps
+84 ps less of each port cycle. What is left inside the block for each port
+is given in the following table.
 
-============================  =========  =========================================
-Ports                         Outside    Inside
-============================  =========  =========================================
-``in_``, ``nbr_req_`` inputs  284 ps     368 ps to a flop or one mux, after setup
-``rec_ready``                 284 ps     368 ps
-``nbr_rsp_ready``             320 ps     332 ps
-``lvl_ready``                 390 ps     262 ps
-``in_ready``, ``rec_`` out    284 ps     404 ps from clock to the pin
-``nbr_req_ready``             284 ps     404 ps from clock to the pin
-``nbr_rsp_`` outputs          320 ps     368 ps
-``lvl_`` outputs              390 ps     298 ps
-``ring_in_``, ``ring_out_``   5 ns       4.98 ns of 10 ns
-============================  =========  =========================================
+====================================  =========  ==============================================
+Ports                                 Outside    Inside
+====================================  =========  ==============================================
+``in_``, ``nbr_req_`` inputs          284 ps     284 ps to a flop, after setup
+``rec_ready``                         284 ps     284 ps to the enables of the forward slice
+``nbr_rsp_ready``                     320 ps     248 ps to the enables of the forward slice
+``lvl_ready``                         390 ps     178 ps to a clock-gate enable and two flops
+``in_ready``, ``nbr_req_ready``,      284 ps     320 ps from clock to the pin
+``rec_`` outputs
+``nbr_rsp_`` outputs                  320 ps     284 ps from clock to the pin
+``lvl_`` outputs                      390 ps     214 ps from clock to the pin
+``ring_in_``, ``ring_out_``           5 ns       4.98 ns of 10 ns
+====================================  =========  ==============================================
 
-Every output port is driven by a flop or one gate from flops, and every input
-port drives one flop or one mux, which is why both slices of a link sit under
-its pins.
+Every output port of ``clk`` leaves one flop through its port buffer, and a
+valid or ready output also passes the AND with ``rst_n`` (section 5.2).
+Every input port of ``clk`` drives flops of the forward slice at its pins.
+A ready input is the load enable of that slice, which ``lvl_ready``, with
+the shortest budget, reaches through one clock gate (section 1.2). In
+release 1.2 an output was the backward slice's mux, whose select drives the
+whole data bus, and ``lvl_`` had 298 ps for it. The ring ports keep that
+arrangement within their 5 ns.
 
 8.3 Constraints
 ---------------
@@ -1846,16 +1857,18 @@ are given in the following table.
 =====================================  =====  ======================================  ========================================
 Paths                                  Mode   Constraint                              Reason
 =====================================  =====  ======================================  ========================================
-``clk`` to ``ring_clk`` and back       both   max delay 709 ps without clock          every crossing passes a two-flop
+``clk`` to ``ring_clk`` and back       both   max delay 625 ps without clock          every crossing passes a two-flop
                                               latency, hold not checked               synchronizer or is held data, and the
                                                                                       bound keeps the held list settled
                                                                                       within one cycle of its synchronized
                                                                                       request
-``rst_n``                              func   max delay 709 ps, hold not checked      asserted asynchronously and released
-                                                                                      through the reset synchronizer
+``rst_n``                              func   max delay 625 ps, hold not checked      asserted asynchronously and released
+                                                                                      through the reset synchronizer, and
+                                                                                      gates the valid and ready outputs
+                                                                                      (section 5.2)
 ``ring_rst_n``                         func   max delay 10 ns, hold not checked       the same, in the ring domain
 ``rst_n``, ``ring_rst_n``              shift  max delay 10 ns, hold not checked       the same, at the shift period
-``scan_in[6:0]``, ``scan_out[6:0]``    func   354 ps, half a ``clk`` period           the chains shift only in shift mode,
+``scan_in[6:0]``, ``scan_out[6:0]``    func   312 ps, half a ``clk`` period           the chains shift only in shift mode,
                                                                                       but no port is left unconstrained
 ``scan_in[7]``, ``scan_out[7]``        func   5 ns on ``ring_clk``                    the same
 every port                             shift  2 ns on its own clock                   the tester's budget at 10 ns
