@@ -172,7 +172,7 @@ run 15, release 1.1                  143,032      34,904      30,883
 The drop after run 01 is the rework of the lane buffers, whose present sizes
 are given in section 4.3. The inverse range rule adds 859 registers to each
 lane, 783 of them in the three level pairs that it adds to the level buffer.
-Each lane now holds 7,155 registers. Before the rule it held 6,296, 3,996 in
+Each lane of release 1.1 holds 7,155 registers. Before the rule it held 6,296, 3,996 in
 the forward half and 2,300 in the inverse half, and its region in run 04 held
 28,331 cells. About 27,000 of the cells of run 04 are inverters. Every
 register maps to DFFHQN, because the library's other flop, DFFHQx4, has no
@@ -1424,10 +1424,12 @@ it to 21,078 um2 of cells, which gives a core of 314.28 um by 157.14 um at
 0.630 and a die of 318.60 um by 161.46 um. Later RTL changes need a reason
 from a report, a review or a failing test, and are recorded in runs/.
 
-The frozen outline is held as fixed figures in the flow settings
-(CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN), so that the pins, the power grid
-and the reserved tracks stay where they are when the netlist changes. The
-floorplan stage still measures the netlist's utilization in that core, and
+In releases 1.0 to 1.2 the frozen outline was held as fixed figures in the
+flow settings, so that the pins, the power grid and the reserved tracks
+stayed where they were when the netlist changed. Release 2.0 has a new
+outline, which the floorplan stage computes from the synthesized area by the
+rule above, in whole rows and sites (CORE_UTIL, CORE_ASPECT and
+CORE_MARGIN). The stage measures the netlist's utilization in that core, and
 fails when it lies more than one point from 63%.
 
 6.2 Macros
@@ -2013,7 +2015,8 @@ fall 0.1 ns into the run, so they act on the power-up state, and the three
 reset runs start from random register values. Every run without
 back-pressure prints
 ``FIGURE latency_cycles``, the worst block's latency as defined in section
-3.6, which must not exceed 120, and measures 97.
+3.6, which must not exceed 120, and measures 102 on release 2.0 (97 on
+release 1.2).
 
 The reset sweep covers the 179 ring cycles (1,770 ns) of one commit crossing,
 from the acceptance of the commit write to the end of pending, with 85 reset
