@@ -21,7 +21,7 @@ changes no port. Its ports are listed in the following table.
 ==================  ====  =====  ==========  ==================================================
 Port                Dir   Width  Clock       Function
 ==================  ====  =====  ==========  ==================================================
-``clk``             in    1                  main clock, 709 ps
+``clk``             in    1                  main clock, 625 ps
 ``rst_n``           in    1      async       reset of the clk domain, active low
 ``ring_clk``        in    1                  ring clock, 10 ns, asynchronous to ``clk``
 ``ring_rst_n``      in    1      async       reset of the ring domain, active low
@@ -61,15 +61,22 @@ Every link uses valid and ready. A transfer takes place at a rising clock edge
 at which both are high. Once valid is high, it stays high and the data stays
 unchanged until the transfer. Ready may rise and fall at any time, and valid
 never waits for ready. Each link has a forward and a backward register slice
-under its pins, so no output of the block depends combinationally on an input.
-Data carries meaning only while its valid is high. While valid is low, a data
-output can change in any cycle, and a data input is sampled but not used.
+under its pins. On every link of ``clk`` the forward slice sits at the pins,
+so every data output is a flop of that slice, and every valid and ready
+output is a flop gated by ``rst_n``. The ring links have their forward slice
+at the input pins and their backward slice at the output pins. No output of
+the block depends combinationally on a data or handshake input. Data carries
+meaning only while its valid is high. While valid is low, a data output can
+change in any cycle, and a data input is sampled but not used.
 
 While a domain is in reset, every valid and ready output of that domain is
-low, because each is gated by the domain's synchronized reset. ``in_ready`` is
-also gated by a flop that follows tables-ready one cycle later, so it stays low
-until the lane tables are filled after a clk reset. The cycle in which each
-port is first ready is given in section 7.4.
+low. The outputs of ``clk`` are gated by ``rst_n`` itself and fall as soon as
+it falls, whatever state the reset synchronizer is in. The outputs of
+``ring_clk`` are gated by the synchronized ``ring_rst_n``, which also falls as
+soon as ``ring_rst_n`` falls. ``in_ready`` is a flop that first rises in the
+cycle after tables-ready, so it stays low until the lane tables are filled
+after a clk reset. The cycle in which each port is first ready is given in
+section 7.4.
 
 
 3 Row links
@@ -387,7 +394,7 @@ port carry on.
 --------------
 
 Each reset must be held low for at least 50 ns with both clocks running, which
-is 5 ``ring_clk`` and 70 ``clk`` periods. The logic needs one rising edge of
+is 5 ``ring_clk`` and 80 ``clk`` periods. The logic needs one rising edge of
 the synchronized reset in its own clock, and the rest of the 50 ns covers every
 synchronizer and handshake. What each reset does outside a commit is given in
 the following table.
