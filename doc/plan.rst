@@ -843,9 +843,9 @@ values, and the butterfly's range flag at stage 3 covers all three stages.
 The butterfly's input select is held in eight copies, one for each input
 value.
 
-The horizontal pass reads a row's left half from the inverse transpose in
-the cycle in which the row's last beat arrives, and its right half in the
-next cycle. The count of beats that decides this is registered from the
+The horizontal pass reads a row's left half from the inverse transpose no
+earlier than the cycle in which the row's last beat arrives, and its right
+half in the next cycle. The count of beats that decides this is registered from the
 dequantizer's ``coef_valid_next``, so the read enable, which is also the
 enable of the transpose's read gate, starts at flops. A row enters the
 butterfly in the cycle in which its right half arrives and is stored in the
@@ -919,20 +919,19 @@ and the tenth vertical step). The 8 stored pairs and the assembly of release
 2.0 are therefore the fewest that keep one block per 32 cycles, and they
 cover a verdict up to 70 cycles after the first reservation.
 
-The lane bench gives the rates in the following table, with the level buffer
-of a copy of the RTL set to each size. The figures are taken in steady
-state, from block 256 of 1,024, with the reconstructed rows always taken and
-with the bench's model of the collector serving four lanes in turn.
+The lane bench gives the cycles per block in the following table, with the
+level buffer of a copy of the RTL set to each size. The figures are taken in
+steady state, from block 256 of 1,024, with the reconstructed rows always
+taken and with the bench's model of the collector serving four lanes in
+turn.
 
-============  ================  ===============
-Stored pairs  Rows always       Collector model
-              taken (cycles     (cycles per
-              per block)        block)
-============  ================  ===============
-6             43.00             43.00
-7             33.50             33.50
-8             32.00             33.00
-============  ================  ===============
+============  =================  ===============
+Stored pairs  Rows always taken  Collector model
+============  =================  ===============
+6             43.00              43.00
+7             33.50              33.50
+8             32.00              33.00
+============  =================  ===============
 
 Averaged from block 0, which includes the start-up, the collector model
 gives 32.97 cycles per block at 8 pairs. It gives 33.00 in steady state on
