@@ -388,8 +388,7 @@ dequantizer                    3 stages, one multiplier     4 stages, LS slices 
                                                             bits
 inverse butterfly              2 stages                     3 stages (section 3.3)
 vertical pass                  9 steps                      10 steps
-range verdict after the first  62 cycles                    65 cycles (section 3.4)
-level pair
+verdict after the first pair   62 cycles                    65 cycles (section 3.4)
 level buffer                   7 stored pairs, 16 rows,     8 stored pairs, 18 rows, verdicts
                                verdicts of 2 blocks         of 3 blocks
 clock gates                    63, 15 per lane and 3 at     92, 22 per lane and 4 at the top
@@ -1016,35 +1015,32 @@ at its input to row 7 taken at its output. The following table splits the
 each step. Each time is the cycle of the event after row 7 was accepted at
 ``in_``.
 
-==========================================================  ======  ======  ======
-Step                                                        Cycles  At      Change
-==========================================================  ======  ======  ======
-``in_`` forward slice, dispatcher output register           2       2
-row 7 waits in the input buffer (rows 3 to 6 ahead of it)   8       10
-forward row pass, five stages, then the two transpose       5       15      +2
-writes of row 7
-transpose read of row 7, now the last read of the pair,     7       22      -1
-column select, gather, hold, beat stage and operands,
-table read, first beat
-column pass, beats 1 to 31 at one per cycle                 31      53
-quantizer, four stages                                      4       57      +1
-dequantizer, four stages, last coefficient leaves the       4       61      +1
-forward half
-horizontal pass of rows 2 to 7, one per 2 cycles, third     12      73      +1
-butterfly stage, row 7 stored in the block buffer
-vertical pass, 10 steps                                     10      83      +1
-residual lands, prediction added, row 0 offered             3       86
-rows 0 to 7 at one per 2 cycles, row 7 taken by the         14      100
-collector
-collector forward slice, output forward slice, at ``rec_``  2       102
-==========================================================  ======  ======  ======
+==============================================================  ======  ======  ======
+Step                                                            Cycles  At      Change
+==============================================================  ======  ======  ======
+``in_`` forward slice, dispatcher output register               2       2
+row 7 waits in the input buffer behind rows 3 to 6              8       10
+row pass, five stages, then the two transpose writes of row 7   5       15      +2
+transpose read of row 7, now last, to the first beat            7       22      -1
+column pass, beats 1 to 31 at one per cycle                     31      53
+quantizer, four stages                                          4       57      +1
+dequantizer, four stages, last coefficient leaves               4       61      +1
+horizontal pass of rows 2 to 7, third butterfly stage           12      73      +1
+vertical pass, 10 steps                                         10      83      +1
+residual lands, prediction added, row 0 offered                 3       86
+rows 0 to 7 at one per 2 cycles, row 7 taken by the collector   14      100
+collector forward slice, output forward slice, at ``rec_``      2       102
+==============================================================  ======  ======  ======
 
-The column pass's two added stages and the new read order, which reads row 7
-last instead of fifth, together take one cycle off the step from the
-transpose read to the first beat. The forward half takes 59 cycles of this
-(rows 2 to 7 of the table), the same as in the lane bench. The 18 cycles
-left below the bound are kept for wire stages that placement or the clock
-tree may ask for.
+The step from the transpose read of row 7 to the first beat covers the
+column select, the gather, the hold, the beat stage with its operands and
+the table read. Release 2.0 adds stages to the column pass (section 3.2)
+but reads row 7 last instead of fifth, and the step is one cycle shorter
+than in release 1.2. The horizontal pass reads rows 2 to 7 at one per 2
+cycles and ends when row 7 is stored in the block buffer. The forward half
+takes 59 cycles of the total (rows 2 to 7 of the table), the same as in the
+lane bench. The 18 cycles left below the bound are kept for wire stages that
+placement or the clock tree may ask for.
 
 3.7 Rounding offset
 -------------------
@@ -1830,8 +1826,8 @@ Ports                                 Outside    Inside
 ``rec_ready``                         284 ps     284 ps to the enables of the forward slice
 ``nbr_rsp_ready``                     320 ps     248 ps to the enables of the forward slice
 ``lvl_ready``                         390 ps     178 ps to a clock-gate enable and two flops
-``in_ready``, ``nbr_req_ready``,      284 ps     320 ps from clock to the pin
-``rec_`` outputs
+``in_ready``, ``nbr_req_ready``       284 ps     320 ps from clock to the pin
+``rec_`` outputs                      284 ps     320 ps from clock to the pin
 ``nbr_rsp_`` outputs                  320 ps     284 ps from clock to the pin
 ``lvl_`` outputs                      390 ps     214 ps from clock to the pin
 ``ring_in_``, ``ring_out_``           5 ns       4.98 ns of 10 ns
