@@ -320,7 +320,7 @@ cells of the repair.
 Release 2.0 is a faster speed grade of the same block, for an encoder top
 whose main clock runs at 1.6 GHz. The function, ports, registers, samples
 per cycle, cycle counts at the interface, modes and technology rules are
-those of release 1.2, and the main clock is closed at 625 ps. It is a new
+those of release 1.2, and the main clock targets 625 ps. It is a new
 implementation from the RTL, with pipeline stages added where the paths at
 625 ps call for them, on a new outline at 63% utilization and 2:1, so the
 abstract's footprint and pin positions change while the pin sides and
@@ -1361,16 +1361,18 @@ dividing the even and the odd position of a table word, and the pairs take
 alternate words. A divider makes one trial subtraction a cycle, so a
 quotient takes 20 cycles (one load and 19 steps), and a word starts every
 10 cycles. Its operands are fetched, its dividends registered in the next
-cycle, and its pair loaded in the cycle after. The 192 words are written to
-every lane at once, the last of them in the 1,933rd cycle after the grant.
-The build lasts 2,114 cycles from the grant, as with the two radix-4
-dividers of release 1.2, so the time from reset to ``in_ready`` and the hold
-of a commit are unchanged. ``hold_request`` falls at the edge that ends the
-2,114th cycle after the grant, 181 cycles after the last table write, and
-the acknowledge rises at the same edge. The dividers are held in load while no table is built, so
-that their registers do not toggle. The ring side clears the request, which is the pending bit, when it sees
-the acknowledge, and the clk side then drops the acknowledge. The shadow is
-not written while the request or the synchronized acknowledge is high, so the
+cycle, and its pair loaded in the cycle after. The dividers are held in load
+while no table is built, so that their registers do not toggle.
+
+The 192 words are written to every lane at once, the last of them in the
+1,933rd cycle after the grant. The build lasts 2,114 cycles from the grant,
+as with the two radix-4 dividers of release 1.2, so the time from reset to
+``in_ready`` and the hold of a commit are unchanged. ``hold_request`` falls
+at the edge that ends the 2,114th cycle after the grant, 181 cycles after
+the last table write, and the acknowledge rises at the same edge. The ring
+side clears the request, which is the pending bit, when it sees the
+acknowledge, and the clk side then drops the acknowledge. The shadow is not
+written while the request or the synchronized acknowledge is high, so the
 clk side reads held data. With ``clk`` at 709 ps, the top-level bench
 measured about 1,770 ns from the commit write to the end of the crossing on
 release 1.2.
