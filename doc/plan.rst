@@ -172,9 +172,9 @@ run 15, release 1.1                  143,032      34,904      30,883
 The drop after run 01 is the rework of the lane buffers, whose present sizes
 are given in section 4.3. The inverse range rule adds 859 registers to each
 lane, 783 of them in the three level pairs that it adds to the level buffer.
-Each lane of release 1.1 holds 7,155 registers. Before the rule it held 6,296, 3,996 in
-the forward half and 2,300 in the inverse half, and its region in run 04 held
-28,331 cells. About 27,000 of the cells of run 04 are inverters. Every
+Each lane of release 1.1 holds 7,155 registers. Before the rule it held 6,296,
+3,996 in the forward half and 2,300 in the inverse half, and its region in run
+04 held 28,331 cells. About 27,000 of the cells of run 04 are inverters. Every
 register maps to DFFHQN, because the library's other flop, DFFHQx4, has no
 scan twin, and both DFFHQN and its scan twin SDFH have only an inverting
 output. Synthesis keeps every register in the polarity of its RTL source, so
@@ -614,16 +614,16 @@ residual out res             2,048                                 13 bits signe
 ===========================  ====================  ==============  ======================
 
 The quantizer's second stage forms two partial sums of abs(c) x MF + f
-(section 3.2). The low partial sum holds abs(c) times MF[9:0], which is
-slices 0 and 1 with their sign corrections, and the offset row (section
-3.7). Because the sign correction only restores abs(c) from the magnitude
-XOR sign, the sum is bounded by 65,472 x 1023 + (31 << 21). It is 28 bits
-wide so that any 17-bit magnitude fits. The high partial sum holds abs(c) times MF[18:10],
+(section 3.2). The low partial sum holds abs(c) times MF[9:0], which is slices
+0 and 1 with their sign corrections, and the offset row (section 3.7). Because
+the sign correction only restores abs(c) from the magnitude XOR sign, the sum
+is bounded by 65,472 x 1023 + (31 << 21). It is 28 bits wide so that any
+17-bit magnitude fits. The high partial sum holds abs(c) times MF[18:10],
 bounded by 65,472 x 511. These two bounds are worked from the largest
 coefficient and not by model/derive_widths.py, which bounds the stage-1
 slice-0 sum of release 1.2. That sum held abs(c) times MF[6:0], the sign
-correction and the offset row, and was 27 bits wide in release 1.2 against
-26 in release 1.1.
+correction and the offset row, and was 27 bits wide in release 1.2 against 26
+in release 1.1.
 
 The dequantized value d after the 18-bit rule is bounded per class as given
 in the following table, for R = 0 as in release 1.1 and for every R from 0 to
@@ -844,9 +844,9 @@ value.
 
 The horizontal pass reads a row's left half from the inverse transpose no
 earlier than the cycle in which the row's last beat arrives, and its right
-half in the next cycle. The count of beats that decides this is registered from the
-dequantizer's ``coef_valid_next``, so the read enable, which is also the
-enable of the transpose's read gate, starts at flops. A row enters the
+half in the next cycle. The count of beats that decides this is registered
+from the dequantizer's ``coef_valid_next``, so the read enable, which is also
+the enable of the transpose's read gate, starts at flops. A row enters the
 butterfly in the cycle in which its right half arrives and is stored in the
 block buffer (64 x 18 bits) two cycles later.
 
@@ -1298,10 +1298,11 @@ so they are low from the moment ``rst_n`` falls, whatever state the reset
 synchronizer is in. The flops take the synchronized reset synchronously like
 every other flop, and a reset of the minimum length below clears them before
 ``rst_n`` rises. The AND gates are timed by the maximum delay of ``rst_n``
-(section 8.3) less the port's output delay, which leaves 625 - 390 = 235 ps
-to ``lvl_valid``, 625 - 320 = 305 ps to ``nbr_rsp_valid`` and
-625 - 284 = 341 ps to ``in_ready``, ``rec_valid`` and ``nbr_req_ready``. The outputs of ``ring_clk`` are gated by the synchronized
-``ring_rst_n``, which asserts asynchronously.
+(section 8.3) less the port's output delay, which leaves 625 - 390 = 235 ps to
+``lvl_valid``, 625 - 320 = 305 ps to ``nbr_rsp_valid`` and 625 - 284 = 341 ps
+to ``in_ready``, ``rec_valid`` and ``nbr_req_ready``. The outputs of
+``ring_clk`` are gated by the synchronized ``ring_rst_n``, which asserts
+asynchronously.
 
 This differs from the plan of release 2.0, in which the valid flops took
 the synchronized reset on their own reset pins. A version built that way
