@@ -945,10 +945,10 @@ in each lane. Level rows have no latency bound. In the lane bench, level row
 
 Each lane has 22 clock gates, every one with ``scan_en`` on its test enable.
 Of these, 18 clock registers and 4 clock SRAM ports. They are listed in the
-following table. The lane gate and the four input buffer gates are fed by
-``clk``, because rows may arrive while the lane gate is closed, and every
-other gate by the lane clock. The four SRAM port gates are described in
-section 4.4.
+following table. The four input buffer gates are fed by ``clk``, like the
+lane gate, because rows may arrive while the lane gate is closed. Every
+other gate is fed by the lane clock. The four SRAM port gates are described
+in section 4.4.
 
 ==========================  =====  ================================================
 Gate                        Count  Flops or pins behind it
