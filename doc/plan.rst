@@ -1787,22 +1787,22 @@ logic and wire                                        505       456
 ====================================================  ========  ===========
 
 The SRAM end is budgeted at 450 ps in releases 1.0 to 1.2 and 380 ps in
-release 2.0. The enable of a register clock gate (section 3.5) is held to
-the same budget because the gate sits ahead of the
-leaf buffers, so its clock arrives earlier than the flops' by about one leaf
-stage. Every unit registers its outputs, and the dispatcher-to-lane and
-lane-to-collector links have a register slice at each end.
+release 2.0. The enable of a register clock gate (section 3.5) is held to the
+same budget because the gate sits ahead of the leaf buffers, so its clock
+arrives earlier than the flops' by about one leaf stage. Every unit registers
+its outputs, and the dispatcher-to-lane and lane-to-collector links have a
+register slice at each end.
 
-An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps,
-ahead of its SRAM pin, and its latch needs the enable about 65 ps before that
-edge. Its enable therefore has about 50 ps less than the SRAM input beside
-it, and was budgeted at 400 ps in releases 1.0 to 1.2. A port whose enable
-did not fit would give
-its gate an enable computed a cycle earlier that covers every enabled cycle
-of the port. None needs one. The slack of the port enables into their SRAM
-pins on the layout of run 12, with extracted parasitics at the slow corner,
-is given in the following table. Every enable keeps about 40 ps or more at
-its gate, and the first layout of release 1.1 met setup after the ECO stage.
+An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps, ahead
+of its SRAM pin, and its latch needs the enable about 65 ps before that edge.
+Its enable therefore has about 50 ps less than the SRAM input beside it, and
+was budgeted at 400 ps in releases 1.0 to 1.2. A port whose enable did not fit
+would give its gate an enable computed a cycle earlier that covers every
+enabled cycle of the port. None needs one. The slack of the port enables into
+their SRAM pins on the layout of run 12, with extracted parasitics at the slow
+corner, is given in the following table. Every enable keeps about 40 ps or
+more at its gate, and the first layout of release 1.1 met setup after the ECO
+stage.
 
 ==============================  ==================
 Enable                          Slack, run 12 (ps)
