@@ -1798,11 +1798,11 @@ of its SRAM pin, and its latch needs the enable about 65 ps before that edge.
 Its enable therefore has about 50 ps less than the SRAM input beside it, and
 was budgeted at 400 ps in releases 1.0 to 1.2. A port whose enable did not fit
 would give its gate an enable computed a cycle earlier that covers every
-enabled cycle of the port. None needs one. The slack of the port enables into
-their SRAM pins on the layout of run 12, with extracted parasitics at the slow
-corner, is given in the following table. Every enable keeps about 40 ps or
-more at its gate, and the first layout of release 1.1 met setup after the ECO
-stage.
+enabled cycle of the port. None needed one in releases 1.0 to 1.2. The slack
+of the port enables into their SRAM pins on the layout of run 12, with
+extracted parasitics at the slow corner, is given in the following table.
+Every enable keeps about 40 ps or more at its gate, and the first layout of
+release 1.1 met setup after the ECO stage.
 
 ==============================  ==================
 Enable                          Slack, run 12 (ps)
