@@ -70,11 +70,11 @@ meaning only while its valid is high. While valid is low, a data output can
 change in any cycle, and a data input is sampled but not used.
 
 While a domain is in reset, every valid and ready output of that domain is
-low. The outputs of ``clk`` are gated by ``rst_n`` itself and fall as soon as
-it falls, whatever state the reset synchronizer is in. The outputs of
-``ring_clk`` are gated by the synchronized ``ring_rst_n``, which also falls as
-soon as ``ring_rst_n`` falls. ``in_ready`` is a flop that first rises in the
-cycle after tables-ready, so it stays low until the lane tables are filled
+low. Those of ``clk`` are gated by ``rst_n`` itself and fall as soon as it
+falls, whatever state the reset synchronizer is in. Those of ``ring_clk`` are
+gated by the synchronized ``ring_rst_n``, which also falls as soon as
+``ring_rst_n`` falls. ``in_ready`` is a flop that first rises in the cycle
+after tables-ready rises, so it stays low until the lane tables are filled
 after a clk reset. The cycle in which each port is first ready is given in
 section 7.4.
 
