@@ -8,13 +8,16 @@ Organetto-TQ specification
 
 Organetto-TQ is the luma 8x8 transform, quantization and reconstruction block
 of an H.264 High 4:2:2 Intra encoder for 10-bit video. It is written in
-SystemVerilog for ASAP7, runs at 1.41 GHz (709 ps) and is implemented as one
-flat level named ``organetto_tq`` with 19 SRAMs. At ``LANES`` = 4 release
-1.1 synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
+SystemVerilog for ASAP7 and is implemented as one flat level named
+``organetto_tq`` with 19 SRAMs. Release 2.0 runs at 1.6 GHz (625 ps), and
+releases 1.0 to 1.2 at 1.41 GHz (709 ps). At ``LANES`` = 4 release 1.1
+synthesizes to 143,032 cells in run 15 (section 1.4). Release 1.1 gates
 the clocks of 19 SRAM ports to lower the power of release 1.0, and is the
 same at its boundary (section 1.5). Release 1.2 makes the quantizer's
 rounding offset programmable from the register ring, and is made as a
-functional ECO on the layout of release 1.1 (section 1.6). The ports,
+functional ECO on the layout of release 1.1 (section 1.6). Release 2.0 is
+the 1.6 GHz grade of release 1.2, with pipeline stages added in the lanes
+and flops at every output port of ``clk`` (section 1.7). The ports,
 registers and ordering rules are given in *Organetto-TQ interface*, and the
 notes for the encoder top in *Organetto-TQ integration notes*.
 
@@ -60,7 +63,8 @@ The units and their storage are listed in the following table.
 ===============  ==========================================================  =================================
 Unit             Function                                                    Storage
 ===============  ==========================================================  =================================
-port slices      forward and backward register slice on every link           flops
+port slices      forward and backward register slice on every link, ready    flops
+                 flops at the ``clk`` pins
 dispatcher       deals blocks round-robin, holds input during a commit       flops
 lane             residual, forward transform, quantizer, dequantizer,        3 x 64x64 1R1W, 1 x 256x64 1P,
                  inverse transform, reconstruction and clip                  row, level and block buffers
@@ -78,22 +82,69 @@ register. Every link has both, placed under its pins.
 
 The forward slice loads its data register whenever it can take an item,
 whether or not valid is high, and the skid register of the backward slice
-follows its input while it is empty. An input port's valid and an output
-port's ready then drive one flop each, rather than the enable of every data
-bit. Data carries meaning only while its valid is high, so the transfers at
-the ports are unaffected.
+follows its input while it is empty. An input port's valid therefore never
+drives the enable of a data bit, and neither does a ready input that meets a
+backward slice. Data carries meaning only while its valid is high, so the
+transfers at the ports are unaffected.
+
+On every link of ``clk`` the forward slice sits at the pins, with the
+backward slice behind it, so every input port drives flops and every output
+port leaves a flop through its port buffer. A ready output is a flop of its
+own that holds the readiness of the link's slices for the next cycle, and a
+ready input is the load enable of the forward slice at its pins. Each valid
+and ready output of ``clk`` is its flop ANDed with ``rst_n`` (section 5.2).
+The ports are built as given in the following table.
+
+================================  ==================================================================
+Port                              Structure
+================================  ==================================================================
+``in_valid``, ``in_data``         forward slice, and ``in_valid`` also selects the next value of
+                                  the ``in_ready`` flop
+``in_ready``                      flop holding the readiness of the input slices in the next
+                                  cycle, low until tables-ready
+``rec_valid``, ``rec_data``       forward slice
+``rec_ready``                     enable of the 88 data flops and the valid flop of the forward
+                                  slice, and the skid flag of the backward slice
+``lvl_valid``, ``lvl_data``       forward slice, with the data register clocked through
+                                  ``u_lvl_gate``
+``lvl_ready``                     enable of ``u_lvl_gate`` and of the valid flop, and the skid
+                                  flag of the backward slice
+``nbr_req_`` inputs               forward slice, and ``nbr_req_valid`` also selects the next value
+                                  of the ``nbr_req_ready`` flop
+``nbr_req_ready``                 flop holding the readiness of the request slices and a free
+                                  response slot in the next cycle
+``nbr_rsp_`` outputs              forward slice
+``nbr_rsp_ready``                 enable of the 125 data flops and the valid flop of the forward
+                                  slice, and the skid flag of the backward slice
+================================  ==================================================================
+
+A ready flop takes its next value from the backward slice's readiness in the
+next cycle (``in_ready_next``) and from whether a transfer fills the forward
+slice at the edge, so it equals the combinational ready of release 1.2 in
+every cycle. The line store counts a read's slot a cycle after the pins take
+it and gives flags for one and for two free slots, between which the
+``nbr_req_ready`` flop chooses. The level data register has a clock gate of
+its own, ``u_lvl_gate``, because ``lvl_ready`` has the shortest budget of the
+ready inputs (section 8.2) and would otherwise drive the enables of 136
+flops.
+
+The ring links keep the slices of release 1.2, the forward slice at the input
+pins and the backward slice at the output pins, because their budget is 5 ns.
+Their valid and ready outputs are gated by the synchronized ``ring_rst_n``.
 
 1.3 Throughput and lanes
 ------------------------
 
 A lane takes one block of 64 samples per 32 cycles, so each lane carries
 2 samples per cycle and four lanes carry 8 samples per cycle. That is the full
-rate of ``in_``, one row per cycle, or 8 x 1.41 GHz = 11.28 Gsample/s, and the
-workload run of the top-level bench measures exactly 8.000 samples per cycle.
+rate of ``in_``, one row per cycle, or 8 x 1.6 GHz = 12.8 Gsample/s in release
+2.0 (8 x 1.41 GHz = 11.28 Gsample/s in release 1.2), and the workload run of
+the top-level bench measures exactly 8.000 samples per cycle.
 
 Luma of 8K (7680 x 4320) at 120 frames per second is 3.98 Gsample/s, and the
 camera's two-pass constant-size encode runs every picture twice, which gives
-7.96 Gsample/s. Four lanes leave 29% of their rate in reserve. ``LANES`` is
+7.96 Gsample/s. Four lanes leave 38% of their rate in reserve at 1.6 GHz,
+and left 29% at 1.41 GHz. ``LANES`` is
 accepted from 2 to 4, but the block is built with 4. Three lanes would carry
 6 samples per cycle, below the 8 samples per cycle of the throughput target,
 so the size was not reduced when synthesis came out larger than planned.
@@ -121,9 +172,9 @@ run 15, release 1.1                  143,032      34,904      30,883
 The drop after run 01 is the rework of the lane buffers, whose present sizes
 are given in section 4.3. The inverse range rule adds 859 registers to each
 lane, 783 of them in the three level pairs that it adds to the level buffer.
-Each lane now holds 7,155 registers. Before the rule it held 6,296, 3,996 in
-the forward half and 2,300 in the inverse half, and its region in run 04 held
-28,331 cells. About 27,000 of the cells of run 04 are inverters. Every
+Each lane of release 1.1 holds 7,155 registers. Before the rule it held 6,296,
+3,996 in the forward half and 2,300 in the inverse half, and its region in run
+04 held 28,331 cells. About 27,000 of the cells of run 04 are inverters. Every
 register maps to DFFHQN, because the library's other flop, DFFHQx4, has no
 scan twin, and both DFFHQN and its scan twin SDFH have only an inverting
 output. Synthesis keeps every register in the polarity of its RTL source, so
@@ -269,7 +320,7 @@ cells of the repair.
 Release 2.0 is a faster speed grade of the same block, for an encoder top
 whose main clock runs at 1.6 GHz. The function, ports, registers, samples
 per cycle, cycle counts at the interface, modes and technology rules are
-those of release 1.2, and the main clock is closed at 625 ps. It is a new
+those of release 1.2, and the main clock targets 625 ps. It is a new
 implementation from the RTL, with pipeline stages added where the paths at
 625 ps call for them, on a new outline at 63% utilization and 2:1, so the
 abstract's footprint and pin positions change while the pin sides and
@@ -311,9 +362,45 @@ lane multiplier table, address             2      -0.2    7      381.3  SRAM
 =========================================  =====  ======  =====  =====  ======
 
 Every unit more than about 20 ps over the budget is given a stage at its
-cause, and every output port becomes one flop through its port buffer
-(section 8.2). The cells of late paths may take the SLVT flavour of their
-size after each setup repair, within 25% of cells.
+cause, and every output port of ``clk`` becomes one flop through its port
+buffer (section 8.2). The cells of late paths may take the SLVT flavour of
+their size after each setup repair, within 25% of cells.
+
+Release 2.0 keeps the cycle counts of release 1.2 at the interface, among
+them 2,118 cycles from reset to ``in_ready``, 6 reads outstanding and a lane
+clock that runs again from the third edge after row 0 is accepted. Each
+added stage is placed so that none of these moves, and the level buffer is
+sized for the cycles added ahead of a block's range verdict (section 3.4).
+What differs inside the block is given in the following table.
+
+=============================  ===========================  ====================================
+Item                           Release 1.2                  Release 2.0
+=============================  ===========================  ====================================
+main clock                     709 ps                       625 ps
+lane input buffer              one clock gate, the newest   one clock gate per entry, the oldest
+                               row in entry 0               row in entry 0 (section 3.2)
+forward row pass               3 stages                     5 stages
+transpose read order           rows 0, 1, 2, 3, 7, 6, 5, 4  rows 3, 2, 1, 0, 4, 5, 6, 7
+pair start to first beat       4 cycles                     3 cycles
+quantizer                      3 stages, MF slices of 7,    4 stages, MF slices of 5, 5, 5 and
+                               6 and 6 bits                 4 bits
+dequantizer                    3 stages, one multiplier     4 stages, LS slices of 5, 5 and 4
+                                                            bits
+inverse butterfly              2 stages                     3 stages (section 3.3)
+vertical pass                  9 steps                      10 steps
+verdict after the first pair   62 cycles                    65 cycles (section 3.4)
+level buffer                   7 stored pairs, 16 rows,     8 stored pairs, 18 rows, verdicts
+                               verdicts of 2 blocks         of 3 blocks
+clock gates                    63, 15 per lane and 3 at     92, 22 per lane and 4 at the top
+                               the top                      (sections 3.5 and 4.4)
+``clk`` output ports           backward slice at the pins,  forward slice at the pins, ready
+                               ready combinational, gated   flops, gated by ``rst_n``
+                               by the synchronized reset    (section 1.2)
+table builder dividers         2 radix-4, 11 cycles a word  4 radix-2 in 2 pairs, a word every
+                                                            10 cycles (section 5.4)
+latency, top-level bench       97 cycles                    102 cycles (section 3.6)
+latency, lane bench            93 cycles                    98 cycles
+=============================  ===========================  ====================================
 
 2 Arithmetic
 ============
@@ -516,7 +603,8 @@ column pass c at (0, 0)      65,472                65,472          18 bits signe
 column pass c at (1, 1)      61,451                61,447          18 bits signed
 column pass c at (2, 2)      36,830                36,828          18 bits signed
 abs(c) x MF + f              13,795,275,776                        34 bits unsigned
-stage-1 slice-0 sum          73,326,783                            27 bits unsigned
+stage-2 low partial sum      131,989,568                           28 bits unsigned
+stage-2 high partial sum     33,456,192                            27 bits unsigned
 multiplier MF                335,552               335,552         19 bits unsigned
 list weight w                255                   255             8 bits unsigned
 level L                      32,767                                16 bits signed,
@@ -525,9 +613,16 @@ scale LS                     14,790                14,790          14 bits unsig
 residual out res             2,048                                 13 bits signed
 ===========================  ====================  ==============  ======================
 
-The stage-1 slice-0 sum holds abs(c) times MF[6:0], the sign correction and
-the offset row (section 3.7). Its bound is 65,472 x 127 + 127 + (31 << 21),
-which lies above 2^26, so the sum is 27 bits wide in release 1.2 against 26
+The quantizer's second stage forms two partial sums of abs(c) x MF + f
+(section 3.2). The low partial sum holds abs(c) times MF[9:0], which is slices
+0 and 1 with their sign corrections, and the offset row (section 3.7). Because
+the sign correction only restores abs(c) from the magnitude XOR sign, the sum
+is bounded by 65,472 x 1023 + (31 << 21). It is 28 bits wide so that any
+17-bit magnitude fits. The high partial sum holds abs(c) times MF[18:10],
+bounded by 65,472 x 511. These two bounds are worked from the largest
+coefficient and not by model/derive_widths.py, which bounds the stage-1
+slice-0 sum of release 1.2. That sum held abs(c) times MF[6:0], the sign
+correction and the offset row, and was 27 bits wide in release 1.2 against 26
 in release 1.1.
 
 The dequantized value d after the 18-bit rule is bounded per class as given
@@ -548,8 +643,10 @@ Class  Bound of d, R = 0      Bound of d, R = 0 to 31
 With these bounds every exact intermediate of the inverse, before the range
 rule of section 2.9, keeps the width that it needs for R = 0. In the
 horizontal pass e needs 19 to 20 bits, f 20 and g 21. In the vertical pass e
-needs 22 to 23 bits, f 23 and g 24, and the output m 24 bits, as before. The dequantizer, the 18-bit rule and the inverse range rule are
-unchanged in release 1.2, so the reconstruction still matches a decoder.
+needs 22 to 23 bits, f 23 and g 24, and the output m 24 bits, as before.
+The dequantizer, the 18-bit rule and the inverse range rule are unchanged in
+release 1.2, and release 2.0 changes only their pipeline, so the
+reconstruction still matches a decoder.
 
 2.9 Inverse range rule
 ----------------------
@@ -574,12 +671,18 @@ equals d00.
 
 The check is exact on the 18-bit datapath. The first stage whose exact value
 leaves the range is also the first to wrap, so every value before it is
-exact. The e values are formed 20 bits wide, which holds the four-term ones
-(at most 3.5 x 2^17 = 458,752 in magnitude), and an e is out of range when
-its bits 19 to 17 differ. An f or g value is the sum or difference of two
-terms in range. It is out of range when the two terms added (the second one
-negated for a difference) share a sign that the wrapped result does not
-have.
+exact. The even e values are formed 19 bits wide from two terms. The odd e
+values are formed 20 bits wide as the sum of two exact 19-bit partial sums,
+which holds the four-term ones (at most 3.5 x 2^17 = 458,752 in magnitude).
+An e is out of range when its bits 18 to 17 (even e) or 19 to 17 (odd e)
+differ. An f or g value is the sum or difference of two terms in range. It
+is out of range when the two terms added (the second one negated for a
+difference) share a sign that the wrapped result does not have.
+
+The odd f values are formed from the partial sums of the odd e rather than
+from the e themselves (section 3.3). They equal the wrapped values of
+section 2.6 whenever every e is in range. Otherwise the block is already
+flagged and sent as its DC level, so no output depends on them.
 
 ``model/derive_widths.py --search`` surveys how often the rule applies. Over
 76,800 blocks with the flat, default and random lists at QP 24 to 63, 638
@@ -653,33 +756,63 @@ a block in flight.
 3.2 Forward half
 ----------------
 
-The input buffer holds 4 rows, and its first entry is the lane's input
-register. ``row_ready`` is high while the buffer holds fewer than 4 rows or
-the row pass takes a row in that cycle. A block takes one of the 4 prediction
-slots, with round-robin tags, when its row 0 leaves the buffer.
+The input buffer holds 4 rows. Its oldest row is always in entry 0, which
+the row pass reads. A pop moves the later rows down one entry, and a new row
+enters the first free entry. Each entry has a clock gate of its own, so
+``row_valid`` reaches the gate enables and never the data selects.
+``row_ready`` is high while the buffer holds fewer than 4 rows or the row
+pass takes a row in that cycle. A block takes one of the 4 prediction slots,
+with round-robin tags, when its row 0 leaves the buffer.
 
-The forward transpose holds 4 blocks, one per prediction slot. Each block's
-words are read twice, once for each half of a column pair's gather, in row
-order 0, 1, 2, 3, 7, 6, 5, 4. The column pass refills one gather per column
-pair. A pair starts only when all of the following hold:
+The row pass takes five stages. The first forms the residual and the first
+butterfly, the second the rotation's pair sums and three-half terms, and the
+third their sums. The fourth registers all eight outputs together, and the
+fifth makes the two transpose writes (h = 0, then h = 1) from that register.
+Release 1.2 took three stages. The two were added because the rotation's
+four-term sums and the transpose write data did not fit 625 ps.
+
+The forward transpose holds 4 blocks, one per prediction slot. Each word is
+read twice, once for each of the two column pairs that it holds, in row
+order 3, 2, 1, 0, 4, 5, 6, 7, so that row 7, the last word written, is read
+last. A pair's reads start only while the hold is free or is loading the
+beat stage. The column pass registers the pair's two columns, forms the first
+butterfly in the gather, holds the first half of the rotation, loads the
+beat stage with its second half, and registers each beat's operands a cycle
+before the beat's sum. A pair starts only when all of the following hold:
 
 - 8 cycles have passed since the previous pair started,
-- its 8 transpose reads have been issued,
+- the first half of its rotation is in the hold or enters it in that cycle,
 - room for its two level rows is reserved in the level buffer,
 - for pair 0, a credit for an inverse-transpose slot of the inverse half is
   held.
 
-A block may pause between pairs. The quantizer takes three stages. MF is cut
-into slices of 7, 6 and 6 bits, whose partial products are summed with the
-rounding offset and the sign correction as extra rows of the slice-0 sum
-(section 3.7), and bits 36 to 16 of the sum are kept. The third stage shifts
-by qbits, clamps to 16 bits and forms LS = w N8. The dequantizer takes three
-stages with one multiplier, checks the range before the shifter, and applies
-the 18-bit rule at the end.
+A block may pause between pairs. The table address and read enable are
+registers set at the pair's start, and the reads run from the loading cycle
+on, two cycles ahead of the beats. The first beat leaves 3 cycles after the
+pair's start.
 
-The level buffer holds 7 stored pairs and the pair being assembled, 16 rows
+The quantizer takes four stages. MF is cut into slices of 5, 5, 5 and 4 bits,
+and each slice product carries its own sign correction. The second stage
+forms a low partial sum of slices 0 and 1 with the rounding offset (section
+3.7) and a high one of slices 2 and 3, and the third adds them and keeps bits
+36 to 16. The fourth stage shifts by qbits and clamps to 16 bits. N8 is
+looked up in the first stage and LS = w N8 is formed in the second. The
+level leaves as its magnitude XOR its sign.
+
+The dequantizer takes four stages with LS cut into slices of 5, 5 and 4
+bits. The sign correction, the rounding constant and the step of the
+reduced level form one bias row, so the second stage forms the sum and the
+reduced sum in parallel. The third stage checks the range before the
+shifter and selects, and the fourth shifts. The level rows take their
+levels from the third stage. The dequantizer also gives its valid a cycle
+ahead (``coef_valid_next``), from which the inverse half registers its
+count of beats.
+
+The level buffer holds 8 stored pairs and the pair being assembled, 18 rows
 in all, and one pair is reserved at each pair start. Its size follows from
-the range verdict (section 3.4).
+the range verdict (section 3.4). The output valid and the one-hot selects of
+the head row are registers. Both are formed for a row taken and for none,
+and the output slice's ready chooses between them at the register inputs.
 
 Table writes from the builder are registered in the lane on its free-running
 clock and reach the table one cycle later, and a write wins over a read.
@@ -690,83 +823,149 @@ a block's row 0 until that block's last table read (beat 31).
 ----------------
 
 The inverse half has ``BACK_SLOTS`` = 2 inverse-transpose slots. One butterfly
-serves both the horizontal pass and the vertical pass. A row enters the
-butterfly once its right half is written and is stored in the block buffer
-(64 x 18 bits) a cycle later. The vertical pass then takes 9 steps, shifting
-the block buffer one column per step, and the residual ((m + 32) >> 6, kept as
-m >> 6 with bit 5 as the carry, 13 bits) is written back into the buffer.
-Reconstruction reads the prediction from the hold, one half-row word per
-cycle, from vertical step 7 on. A row starts only with an entry of the
-reconstructed-row buffer reserved for it. That buffer has 5 entries, because
-4 gave a period of 40 cycles per block with four lanes. ``slot_release``
-pulses one cycle after row 7's right-half read, and ``pred_release`` one cycle
-after row 7's second prediction word.
+serves both the horizontal pass and the vertical pass. It has three stages,
+each with one carry chain, as given in the following table.
 
-The inverse half also applies the inverse range rule of section 2.9. The
-butterfly flags an out-of-range value at each of its three stages, and one
-sticky flag per block gathers them over the horizontal and the vertical
-pass. The DC value d00 is kept from row 0 as its bits 17 to 5 (13 bits),
-the form in which the residual lands in the block buffer. When the flag is
-set, every residual read from the buffer is masked and replaced by that DC
+=====  =========================================================  ======================
+Stage  Values formed                                              Range flags checked
+=====  =========================================================  ======================
+1      e0, e2, e4 and e6 (19 bits), and two exact 19-bit partial  none
+       sums of each odd e
+2      e1, e3, e5 and e7 (20 bits), every f                       every e, even f
+3      every g                                                    odd f, every g
+=====  =========================================================  ======================
+
+The odd f use (x + y) >> 2 = (x >> 2) + (y >> 2) + c, where c is the carry
+out of the sum of the two low bits of x and y, so that no stage holds two
+carry chains in series. The flags of stage 2 are registered with the f
+values, and the butterfly's range flag at stage 3 covers all three stages.
+The butterfly's input select is held in eight copies, one for each input
 value.
+
+The horizontal pass reads a row's left half from the inverse transpose no
+earlier than the cycle in which the row's last beat arrives, and its right
+half in the next cycle. The count of beats that decides this is registered
+from the dequantizer's ``coef_valid_next``, so the read enable, which is also
+the enable of the transpose's read gate, starts at flops. A row enters the
+butterfly in the cycle in which its right half arrives and is stored in the
+block buffer (64 x 18 bits) two cycles later.
+
+The vertical pass then takes 10 steps, shifting the block buffer one column
+per step. Columns enter the butterfly in steps 0 to 7, and their residuals
+((m + 32) >> 6, kept as m >> 6 with bit 5 as the carry, 13 bits) enter the
+buffer at position 7 two steps later, so every residual is in place from
+step 10.
+
+Reconstruction requests the prediction from the hold, one half-row word per
+cycle, from step 8. Each residual half-row is read from the block buffer one
+cycle after its request and registered, and it meets its prediction word two
+cycles after the request. The first read of a block, the left half of row 0,
+falls in step 9, before the last shift, and is taken one position to the
+right. A row starts only with an entry of the reconstructed-row buffer
+reserved for it. That buffer has 5 entries, because 4 gave a period of 40
+cycles per block with four lanes, and release 2.0 leaves the cycles from the
+reservation to the offer as they were. ``slot_release`` pulses one cycle
+after row 7's right-half read, and ``pred_release`` one cycle after row 7's
+second prediction word.
+
+The inverse half also applies the inverse range rule of section 2.9. One
+sticky flag per block gathers the butterfly's range flag over the row writes
+and over vertical steps 2 to 9. The DC value d00 is kept from row 0 as its
+bits 17 to 5 (13 bits), the form in which the residual lands in the block
+buffer. When the flag is set, every residual is replaced by that DC value as
+it lands, after the residual register.
 
 3.4 Range verdict and level rows
 --------------------------------
 
-The verdict of a block is registered at the end of vertical step 8 and is
-seen from step 9. That is 21 cycles after the block's last coefficient beat
-and 62 cycles after its first level pair is reserved. ``tq_lane_back`` reports
-it to the forward half in block order, as a one-cycle ``range_valid`` pulse
-with ``range_overflow``. Reconstructed rows are not delayed by the verdict,
-so the latency of section 3.6 is unchanged.
+The verdict of a block is registered at the end of vertical step 9 and is
+seen from step 10, the cycle of the block's first landing. That is 23 cycles
+after the block's last coefficient beat and 65 cycles after its first level
+pair is reserved. ``tq_lane_back`` reports it to the forward half in block
+order, as a one-cycle ``range_valid`` pulse with ``range_overflow``.
+Reconstructed rows do not wait for the verdict, because it is seen in the
+cycle of the first landing.
 
 Level rows of a block leave the lane only after its verdict. For a block
 outside the range, every level of every row is sent as 0 except field 0 of
-level row 0. The level buffer holds the verdicts of up to 2 blocks.
+level row 0. The level buffer holds the verdicts of up to 3 blocks, the
+block being sent and two later blocks whose four pairs are all held.
 
 A pair is held from its reservation until its second row leaves. Rows leave
-one per cycle from the verdict, so pair p of a block is released 2p + 2
-cycles after the verdict. The first pair of block n + 2 is reserved 64 cycles
-after that of block n, by which time block n's verdict has come at 62 and
-only its pair 0 has left. Three pairs of block n and four of block n + 1 are
-then held, and the new pair makes eight, so 7 stored pairs and the assembly
-are the fewest that keep one block per 32 cycles. The lane bench, with its
-model of the collector serving four lanes in turn, gives the rates in the
-following table.
+one per cycle from the verdict, so with the verdict V cycles after a block's
+first reservation, its pair p is released at V + 2p + 2. A block reserves
+pair p at 8p, so block n + 2 reserves pair k at 64 + 8k. The pairs held when
+it does are the unreleased pairs of block n, all 4 of block n + 1 (whose
+verdict comes at 32 + V, after 88), the k pairs of block n + 2 already
+reserved, and the new one. The worst case over each range of V is given in
+the following table.
 
-============  ================
-Stored pairs  Cycles per block
-============  ================
-5             48.00
-6             40.00
-7             32.97
-============  ================
+===============  =================  ==================  ====================
+V (cycles)       Held at k = 0      Held at k = 1       Stored pairs needed
+===============  =================  ==================  ====================
+62, release 1.2  3 + 4 + 1 = 8      0 + 4 + 2 = 6       7
+63 to 70         4 + 4 + 1 = 9      3 + 4 + 2 = 9       8
+71 to 78         4 + 4 + 1 = 9      4 + 4 + 2 = 10      9
+===============  =================  ==================  ====================
 
-The 32.97 at 7 pairs equals the lane bench's figure before the rule, and the
-lane bench gives 32.00 when its reconstructed rows are always taken. The
-top-level workload run measures 8.000 samples per cycle. Level rows have no
-latency bound. In the lane bench, level row 7 leaves 85 cycles after row 7
-enters the lane.
+At k = 2 and 3 at most 7 and 8 pairs are held while V is at most 70. One of
+the pairs held is the pair in assembly, so one fewer must be stored.
+
+Release 2.0 moves V from 62 to 65. The forward half takes one cycle less
+from a pair's start to its first beat, the quantizer and the dequantizer
+take one more each, and the inverse half two more (the third butterfly stage
+and the tenth vertical step). The 8 stored pairs and the assembly of release
+2.0 are therefore the fewest that keep one block per 32 cycles, and they
+cover a verdict up to 70 cycles after the first reservation.
+
+The lane bench gives the cycles per block in the following table, with the
+level buffer of a copy of the RTL set to each size. The figures are taken in
+steady state, from block 256 of 1,024, with the reconstructed rows always
+taken and with the bench's model of the collector serving four lanes in
+turn.
+
+============  =================  ===============
+Stored pairs  Rows always taken  Collector model
+============  =================  ===============
+6             43.00              43.00
+7             33.50              33.50
+8             32.00              33.00
+============  =================  ===============
+
+Averaged from block 0, which includes the start-up, the collector model
+gives 32.97 cycles per block at 8 pairs. It gives 33.00 in steady state on
+the release 1.2 RTL as well, so the extra cycle belongs to the model and not
+to the level buffer. The top-level workload run, with the block's own
+collector, measures 8.000 samples per cycle, which is one block per 32 cycles
+in each lane. Level rows have no latency bound. In the lane bench, level row
+7 leaves 90 cycles after row 7 enters the lane.
 
 3.5 Clock gates
 ---------------
 
-Each lane has 15 clock gates, every one with ``scan_en`` on its test enable.
-They are listed in the following table. The four SRAM port gates are fed by
-the lane clock and are described in section 4.4.
+Each lane has 22 clock gates, every one with ``scan_en`` on its test enable.
+Of these, 18 clock registers and 4 clock SRAM ports. They are listed in the
+following table. The four input buffer gates are fed by ``clk``, like the
+lane gate, because rows may arrive while the lane gate is closed. Every
+other gate is fed by the lane clock. The four SRAM port gates are described
+in section 4.4.
 
-==========================  =====  ==========================================
+==========================  =====  ================================================
 Gate                        Count  Flops or pins behind it
-==========================  =====  ==========================================
+==========================  =====  ================================================
 lane gate                   1      the lane's pipeline
-input buffer                1      the input rows
+input buffer entries        4      one 160-bit entry of the input buffer
+row rotation half           1      the first half of the row pass's rotation
+row second stage            1      the second stage of the row pass
+row outputs                 1      the eight outputs of the row pass
 column gather               1      the gather of a column pair
+column hold                 1      the first half of a column pair's rotation
 column second stage         1      the second stage of the column pass
 level assembly              1      the level pair being assembled
 level store                 1      the stored level pairs
 reconstructed-row entries   5      one entry of the reconstructed-row buffer
 SRAM ports                  4      the clock pin of one SRAM port
-==========================  =====  ==========================================
+==========================  =====  ================================================
 
 The enable of the lane gate is the OR of the terms in the following table.
 Every term is decoded from registers alone.
@@ -798,8 +997,8 @@ clock until it takes a row, receives a table write or is reset. The second
 cycle covers the table write, which reaches the enable one register later.
 A row taken at an edge gives the lane clock an edge at the next one, and a
 table write gives one at the second edge after it. A row 0 accepted at
-``in_`` reaches an idle lane's input register two edges later, so that
-lane's clock rises at the third edge.
+``in_`` reaches an idle lane's input buffer two edges later, so that lane's
+clock rises at the third edge.
 
 Gating saves power only and is not seen at the ports.
 
@@ -808,36 +1007,40 @@ Gating saves power only and is not seen at the ports.
 
 Latency is counted from the cycle in which a block's row 7 is accepted at
 ``in_`` to the cycle in which its row 7 is presented at ``rec_``, and must not
-exceed 120 cycles without back-pressure. The top-level bench measures 97
-cycles for the worst block of every run without back-pressure. The lane alone
-measures 93 cycles from row 7 at its input to row 7 taken at its output, in
-the lane bench and between the same two transfers in the workload run of the
-top-level bench. The following table splits the 97 cycles of that
-run as the RTL takes them. Each time is the cycle of the event after row 7
-was accepted at ``in_``.
+exceed 120 cycles without back-pressure. The top-level bench measures 102
+cycles for the worst block of every run without back-pressure, against 97 in
+release 1.2. The lane alone measures 98 cycles in the lane bench, from row 7
+at its input to row 7 taken at its output. The following table splits the
+102 cycles as the RTL takes them, with the change against release 1.2 in
+each step. Each time is the cycle of the event after row 7 was accepted at
+``in_``.
 
-==========================================================  ======  ======
-Step                                                        Cycles  At
-==========================================================  ======  ======
-``in_`` forward slice, dispatcher output register           2       2
-row 7 waits in the input buffer (rows 3 to 6 ahead of it)   8       10
-forward row pass, two transpose writes of row 7             3       13
-transpose read of row 7, gather, table read, first beat     8       21
-column pass, beats 1 to 31 at one per cycle                 31      52
-quantizer                                                   3       55
-dequantizer, last coefficient leaves the forward half       3       58
-horizontal pass of rows 2 to 7, one per 2 cycles, row 7     11      69
-stored in the block buffer
-vertical pass, 9 steps                                      9       78
-residual lands, prediction added, row 0 offered             3       81
-rows 0 to 7 at one per 2 cycles, row 7 taken by the         14      95
-collector
-collector forward slice, output forward slice, at ``rec_``  2       97
-==========================================================  ======  ======
+==============================================================  ======  ======  ======
+Step                                                            Cycles  At      Change
+==============================================================  ======  ======  ======
+``in_`` forward slice, dispatcher output register               2       2
+row 7 waits in the input buffer behind rows 3 to 6              8       10
+row pass, five stages, then the two transpose writes of row 7   5       15      +2
+transpose read of row 7, now last, to the first beat            7       22      -1
+column pass, beats 1 to 31 at one per cycle                     31      53
+quantizer, four stages                                          4       57      +1
+dequantizer, four stages, last coefficient leaves               4       61      +1
+horizontal pass of rows 2 to 7, third butterfly stage           12      73      +1
+vertical pass, 10 steps                                         10      83      +1
+residual lands, prediction added, row 0 offered                 3       86
+rows 0 to 7 at one per 2 cycles, row 7 taken by the collector   14      100
+collector forward slice, output forward slice, at ``rec_``      2       102
+==============================================================  ======  ======  ======
 
-The forward half takes 56 cycles of this (rows 2 to 7 of the table), the
-same as in the lane bench. The 23 cycles left below the bound are kept for
-wire stages that placement or the clock tree may ask for.
+The step from the transpose read of row 7 to the first beat covers the
+column select, the gather, the hold, the beat stage with its operands and
+the table read. Release 2.0 adds stages to the column pass (section 3.2)
+but reads row 7 last instead of fifth, and the step is one cycle shorter
+than in release 1.2. The horizontal pass reads rows 2 to 7 at one per 2
+cycles and ends when row 7 is stored in the block buffer. The forward half
+takes 59 cycles of the total (rows 2 to 7 of the table), the same as in the
+lane bench. The 18 cycles left below the bound are kept for wire stages that
+placement or the clock tree may ask for.
 
 3.7 Rounding offset
 -------------------
@@ -852,21 +1055,24 @@ after a clk reset and during the hold of a commit, so a lane's R changes only
 between blocks and every block uses the R of its own list.
 
 The quantizer forms the offset f(R, s) of section 2.4 in a 26-bit register,
-``offset``, one cycle before the beats that use it. Blocks reach the
-quantizer in the order of their tags, so a 2-bit counter, ``offset_tag``,
-moves on after beat 31 of each block, and ``offset`` is loaded in every cycle
-from R and the ``block_shift`` of the next tag. The offset row of the slice-0
-sum therefore starts at flops, behind less logic than the constant select of
-release 1.1. It must never start at the multiplier-table read register,
-because that register starts the worst setup path of the layout.
+``offset``, which is loaded one cycle before the second-stage sums that use
+it. Blocks reach the quantizer in the order of their tags, so a 2-bit
+counter, ``offset_tag``, moves on after beat 31 of each block leaves the
+first stage, and ``offset`` is loaded in every cycle from R and the
+``block_shift`` of the next tag. The offset row therefore starts at flops.
+It must never start at the multiplier-table read register, which already
+drives the slice products of the first stage, and which started the worst
+setup path of the release 1.1 layout.
 
-The first stage sums abs(c) times MF[6:0], the sign correction and the offset
-row into the slice-0 sum, which grows from 26 to 27 bits (section 2.8). The
-second stage adds the 27-bit slice-0 sum to the other two slices, and only
-bits 36:16 of the 37-bit total survive the shift, as before. Latency and
-throughput are unchanged.
+The offset row enters the 28-bit low partial sum of the second stage with
+slices 0 and 1 (section 2.8). The third stage adds the high partial sum, and
+only bits 36:16 of the 37-bit total survive the shift. In release 1.2 the
+offset row entered the first stage's slice-0 sum, which grew from 26 to 27
+bits, and release 1.2 changed neither latency nor throughput.
 
-The registers that release 1.2 adds are given in the following table.
+The registers that release 1.2 added to release 1.1 are given in the
+following table. Release 2.0 keeps all but bit 26 of the two slice-0 sums,
+which it no longer has.
 
 =================================  =====================  ============  ====
 Register                           Instance               Domain        Bits
@@ -956,12 +1162,12 @@ collector's issue order.
 Buffer                         Size                     Reason
 =============================  =======================  ==================================
 lane input rows                4 rows of 160 bits,      8 rows arrive in 8 cycles and
-                               the first is the lane's  drain one per 2 cycles
-                               input register
-lane level rows                16 rows (7 pairs and     the collector takes one lane's
+                               the oldest in entry 0    drain one per 2 cycles
+lane level rows                18 rows (8 pairs and     the collector takes one lane's
                                1 pair in assembly)      8 rows at a time, and rows wait
                                                         for the range verdict
-lane range verdicts            2 blocks                 verdicts come before the rows
+                                                        (section 3.4)
+lane range verdicts            3 blocks                 verdicts come before the rows
                                                         of their block leave
 lane reconstructed rows        5 entries                the same, 4 gave 40 cycles per
                                                         block
@@ -984,8 +1190,9 @@ the macro, and ``scan_en`` drives its test enable. Its parent clock is the
 lane clock for a lane SRAM and ``clk`` for a line SRAM. The parameters
 ``WRITE_GATE`` and ``READ_GATE`` of ``tq_regfile_64x64`` select the gated
 ports of a register file, and ``tq_ram_256x128`` always gates its clock. With
-the 11 register gates of each lane (section 3.5), the block has 63 clock
-gates.
+the 18 register gates of each lane (section 3.5) and ``u_lvl_gate`` of the
+``lvl_`` data register at the top (section 1.2), the block has 92 clock
+gates, 88 in the lanes and 4 at the top.
 
 The gated pins are given in the following table. A lane instance lies under
 ``g_lane[n].u_lane``. Enabled cycles are counted in the workload of run 14,
@@ -1009,9 +1216,10 @@ of ``tq_forward_row``. The other enables are decoded in the cycle in which
 they act. ``pred_write`` comes from ``second_cycle`` and the head of the
 lane's input buffer, ``pred_read_enable`` from the reconstruction state and
 the reserved entries of the reconstructed-row buffer (``tq_lane_back``), the
-inverse-transpose read from the beats received and the free rows of the block
-buffer, and a line SRAM's chip enable from the read issue, the merge engine
-and bits 9 and 8 of the word address (``tq_line_store``).
+inverse-transpose read from the count of beats received, which is registered
+a cycle ahead from the dequantizer's ``coef_valid_next``, and the free rows
+of the block buffer, and a line SRAM's chip enable from the read issue, the
+merge engine and bits 9 and 8 of the word address (``tq_line_store``).
 
 The ports that stay on the lane clock alone, 12 pins in all, are given in the
 following table.
@@ -1047,7 +1255,7 @@ following table.
 ============  ========  ============================================
 Clock         Period    Logic
 ============  ========  ============================================
-``clk``       709 ps    links, lanes, collector, line store, builder
+``clk``       625 ps    links, lanes, collector, line store, builder
 ``ring_clk``  10 ns     ring stage, shadow list, status
 ============  ========  ============================================
 
@@ -1085,10 +1293,31 @@ reset synchronously, and data registers whose valid bits cover them have no
 reset. While a domain is in reset, every ready and valid output of it is low,
 so no port accepts or offers a transfer.
 
+The valid and ready outputs of ``clk`` are flops ANDed with ``rst_n`` itself,
+so they are low from the moment ``rst_n`` falls, whatever state the reset
+synchronizer is in. The flops take the synchronized reset synchronously like
+every other flop, and a reset of the minimum length below clears them before
+``rst_n`` rises. The AND gates are timed by the maximum delay of ``rst_n``
+(section 8.3) less the port's output delay, which leaves 625 - 390 = 235 ps to
+``lvl_valid``, 625 - 320 = 305 ps to ``nbr_rsp_valid`` and 625 - 284 = 341 ps
+to ``in_ready``, ``rec_valid`` and ``nbr_req_ready``. The outputs of
+``ring_clk`` are gated by the synchronized ``ring_rst_n``, which asserts
+asynchronously.
+
+This differs from the plan of release 2.0, in which the valid flops took
+the synchronized reset on their own reset pins. A version built that way
+failed the locked testbench in ``reset_ring`` (seed 6) and ``reset_both``
+(seed 7) at the first clock edge, with ``clk`` outputs active in reset. From
+a random power-up state the synchronized reset can start low and never fall,
+so in simulation the flops were not cleared before the testbench first
+looked at the outputs. The AND with ``rst_n`` also keeps the synchronized
+reset off the timed output path, keeps every port flop a scan flop, and
+needs no recovery or removal check.
+
 The minimum length of each reset is 50 ns, for ``rst_n`` and ``ring_rst_n``
 alike, with both clocks running. The logic itself needs one rising edge of the
 synchronized reset in its own clock. The 50 ns, which is 5 ``ring_clk``
-periods and 70 ``clk`` periods, also covers the phase of the assertion against
+periods and 80 ``clk`` periods, also covers the phase of the assertion against
 each clock and the flush of the acknowledge and tables-ready synchronizers, so
 that each side sees current values at release.
 
@@ -1128,22 +1357,33 @@ block. ``hold_granted`` rises once the dispatcher's links have been empty for
 3 cycles and a registered copy of every lane's ``quant_idle`` is high, and it
 falls one cycle after ``hold_request`` falls.
 
-The builder has two dividers and takes 11 cycles per table word (one load and
-ten radix-4 steps), so its 192 words take 2,114 cycles from the grant to the
-last write, and they are written to every lane at once. ``hold_request`` falls
-at the edge after the last table write, and the acknowledge rises at the same
-edge. The ring side clears the request, which is the pending bit, when it sees
-the acknowledge, and the clk side then drops the acknowledge. The shadow is
-not written while the request or the synchronized acknowledge is high, so the
-clk side reads held data. The top-level bench measures about 1,770 ns from
-the commit write to the end of the crossing.
+The builder has four radix-2 restoring dividers in two pairs, each pair
+dividing the even and the odd position of a table word, and the pairs take
+alternate words. A divider makes one trial subtraction a cycle, so a
+quotient takes 20 cycles (one load and 19 steps), and a word starts every
+10 cycles. Its operands are fetched, its dividends registered in the next
+cycle, and its pair loaded in the cycle after. The dividers are held in load
+while no table is built, so that their registers do not toggle.
+
+The 192 words are written to every lane at once, the last of them in the
+1,933rd cycle after the grant. The build lasts 2,114 cycles from the grant,
+as with the two radix-4 dividers of release 1.2, so the time from reset to
+``in_ready`` and the hold of a commit are unchanged. ``hold_request`` falls
+at the edge that ends the 2,114th cycle after the grant, 181 cycles after
+the last table write, and the acknowledge rises at the same edge. The ring
+side clears the request, which is the pending bit, when it sees the
+acknowledge, and the clk side then drops the acknowledge. The shadow is not
+written while the request or the synchronized acknowledge is high, so the
+clk side reads held data. With ``clk`` at 709 ps, the top-level bench
+measured about 1,770 ns from the commit write to the end of the crossing on
+release 1.2.
 
 Every block that the dispatcher passed before the hold uses the old list and
 offset, and every later block the new ones, including the block whose first
 rows waited in the input slices. No block uses a mix. The offset reaches the
 lanes with the table words (section 3.7), so this rule covers it. ``in_`` is
 held for the drain of the blocks in flight and the 2,114 build cycles, which
-take 1.5 us.
+take 1.32 us at 625 ps (1.5 us at 709 ps).
 
 After a ring reset the clk side finishes a build that it has started and
 raises no acknowledge for it. A new commit can then be accepted at once, and
@@ -1182,10 +1422,12 @@ it to 21,078 um2 of cells, which gives a core of 314.28 um by 157.14 um at
 0.630 and a die of 318.60 um by 161.46 um. Later RTL changes need a reason
 from a report, a review or a failing test, and are recorded in runs/.
 
-The frozen outline is held as fixed figures in the flow settings
-(CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN), so that the pins, the power grid
-and the reserved tracks stay where they are when the netlist changes. The
-floorplan stage still measures the netlist's utilization in that core, and
+In releases 1.0 to 1.2 the frozen outline was held as fixed figures in the
+flow settings, so that the pins, the power grid and the reserved tracks
+stayed where they were when the netlist changed. Release 2.0 has a new
+outline, which the floorplan stage computes from the synthesized area by the
+rule above, in whole rows and sites (CORE_UTIL, CORE_ASPECT and
+CORE_MARGIN). The stage measures the netlist's utilization in that core, and
 fails when it lies more than one point from 63%.
 
 6.2 Macros
@@ -1524,9 +1766,11 @@ rather than at an SRAM.
 8.1 Stages
 ----------
 
-A stage at the slow corner (SS, 0.63 V, 100 C) has about 505 ps for logic and
-wire, and a stage that ends at an SRAM input or a clock-gate enable about
-450 ps, derived as follows.
+At the 709 ps of releases 1.0 to 1.2, a stage at the slow corner (SS,
+0.63 V, 100 C) had about 505 ps for logic and wire, and a stage that ends at
+an SRAM input or a clock-gate enable about 450 ps, derived as follows. The
+same items at the 625 ps of release 2.0, with about 35 ps of OCV, leave
+about 426 and 380 ps (section 1.7).
 
 ====================================================  ========  ===========
 Item                                                  Flop end  SRAM end
@@ -1542,21 +1786,23 @@ early SRAM clock for hold (at most)                             -30
 logic and wire                                        505       456
 ====================================================  ========  ===========
 
-The SRAM end is budgeted at 450 ps. The enable of a register clock gate
-(section 3.5) is held to the same 450 ps because the gate sits ahead of the
-leaf buffers, so its clock arrives earlier than the flops' by about one leaf
-stage. Every unit registers its outputs, and the dispatcher-to-lane and
-lane-to-collector links have a register slice at each end.
+The SRAM end is budgeted at 450 ps in releases 1.0 to 1.2 and 380 ps in
+release 2.0. The enable of a register clock gate (section 3.5) is held to the
+same budget because the gate sits ahead of the leaf buffers, so its clock
+arrives earlier than the flops' by about one leaf stage. Every unit registers
+its outputs, and the dispatcher-to-lane and lane-to-collector links have a
+register slice at each end.
 
-An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps,
-ahead of its SRAM pin, and its latch needs the enable about 65 ps before that
-edge. Its enable therefore has about 50 ps less than the SRAM input beside
-it, and is budgeted at 400 ps. A port whose enable did not fit would give
-its gate an enable computed a cycle earlier that covers every enabled cycle
-of the port. None needs one. The slack of the port enables into their SRAM
-pins on the layout of run 12, with extracted parasitics at the slow corner,
-is given in the following table. Every enable keeps about 40 ps or more at
-its gate, and the first layout of release 1.1 met setup after the ECO stage.
+An SRAM port gate (section 4.4) is clocked one tree level, about 40 ps, ahead
+of its SRAM pin, and its latch needs the enable about 65 ps before that edge.
+Its enable therefore has about 50 ps less than the SRAM input beside it, and
+was budgeted at 400 ps in releases 1.0 to 1.2. A port whose enable did not fit
+would give its gate an enable computed a cycle earlier that covers every
+enabled cycle of the port. None needed one in releases 1.0 to 1.2. The slack
+of the port enables into their SRAM pins on the layout of run 12, with
+extracted parasitics at the slow corner, is given in the following table.
+Every enable keeps about 40 ps or more at its gate, and the first layout of
+release 1.1 met setup after the ECO stage.
 
 ==============================  ==================
 Enable                          Slack, run 12 (ps)
@@ -1571,26 +1817,33 @@ line SRAM chip enable           189 to 211
 8.2 Ports
 ---------
 
-Port delays count from the mean clock arrival at the registers. What is left
-inside the block for each port is given in the following table.
+Port delays count from the mean clock arrival at the registers. They keep
+their values in picoseconds from release 1.2, so at 625 ps the block keeps
+84 ps less of each port cycle. What is left inside the block for each port
+is given in the following table.
 
-============================  =========  =========================================
-Ports                         Outside    Inside
-============================  =========  =========================================
-``in_``, ``nbr_req_`` inputs  284 ps     368 ps to a flop or one mux, after setup
-``rec_ready``                 284 ps     368 ps
-``nbr_rsp_ready``             320 ps     332 ps
-``lvl_ready``                 390 ps     262 ps
-``in_ready``, ``rec_`` out    284 ps     404 ps from clock to the pin
-``nbr_req_ready``             284 ps     404 ps from clock to the pin
-``nbr_rsp_`` outputs          320 ps     368 ps
-``lvl_`` outputs              390 ps     298 ps
-``ring_in_``, ``ring_out_``   5 ns       4.98 ns of 10 ns
-============================  =========  =========================================
+====================================  =========  ==============================================
+Ports                                 Outside    Inside
+====================================  =========  ==============================================
+``in_``, ``nbr_req_`` inputs          284 ps     284 ps to a flop, after setup
+``rec_ready``                         284 ps     284 ps to the enables of the forward slice
+``nbr_rsp_ready``                     320 ps     248 ps to the enables of the forward slice
+``lvl_ready``                         390 ps     178 ps to a clock-gate enable and two flops
+``in_ready``, ``nbr_req_ready``       284 ps     320 ps from clock to the pin
+``rec_`` outputs                      284 ps     320 ps from clock to the pin
+``nbr_rsp_`` outputs                  320 ps     284 ps from clock to the pin
+``lvl_`` outputs                      390 ps     214 ps from clock to the pin
+``ring_in_``, ``ring_out_``           5 ns       4.98 ns of 10 ns
+====================================  =========  ==============================================
 
-Every output port is driven by a flop or one gate from flops, and every input
-port drives one flop or one mux, which is why both slices of a link sit under
-its pins.
+Every output port of ``clk`` leaves one flop through its port buffer, and a
+valid or ready output also passes the AND with ``rst_n`` (section 5.2).
+Every input port of ``clk`` drives flops of the forward slice at its pins.
+A ready input is the load enable of that slice, which ``lvl_ready``, with
+the shortest budget, reaches through one clock gate (section 1.2). In
+release 1.2 an output was the backward slice's mux, whose select drives the
+whole data bus, and ``lvl_`` had 298 ps for it. The ring ports keep that
+arrangement within their 5 ns.
 
 8.3 Constraints
 ---------------
@@ -1604,16 +1857,18 @@ are given in the following table.
 =====================================  =====  ======================================  ========================================
 Paths                                  Mode   Constraint                              Reason
 =====================================  =====  ======================================  ========================================
-``clk`` to ``ring_clk`` and back       both   max delay 709 ps without clock          every crossing passes a two-flop
+``clk`` to ``ring_clk`` and back       both   max delay 625 ps without clock          every crossing passes a two-flop
                                               latency, hold not checked               synchronizer or is held data, and the
                                                                                       bound keeps the held list settled
                                                                                       within one cycle of its synchronized
                                                                                       request
-``rst_n``                              func   max delay 709 ps, hold not checked      asserted asynchronously and released
-                                                                                      through the reset synchronizer
+``rst_n``                              func   max delay 625 ps, hold not checked      asserted asynchronously and released
+                                                                                      through the reset synchronizer, and
+                                                                                      gates the valid and ready outputs
+                                                                                      (section 5.2)
 ``ring_rst_n``                         func   max delay 10 ns, hold not checked       the same, in the ring domain
 ``rst_n``, ``ring_rst_n``              shift  max delay 10 ns, hold not checked       the same, at the shift period
-``scan_in[6:0]``, ``scan_out[6:0]``    func   354 ps, half a ``clk`` period           the chains shift only in shift mode,
+``scan_in[6:0]``, ``scan_out[6:0]``    func   312 ps, half a ``clk`` period           the chains shift only in shift mode,
                                                                                       but no port is left unconstrained
 ``scan_in[7]``, ``scan_out[7]``        func   5 ns on ``ring_clk``                    the same
 every port                             shift  2 ns on its own clock                   the tester's budget at 10 ns
@@ -1758,7 +2013,8 @@ fall 0.1 ns into the run, so they act on the power-up state, and the three
 reset runs start from random register values. Every run without
 back-pressure prints
 ``FIGURE latency_cycles``, the worst block's latency as defined in section
-3.6, which must not exceed 120, and measures 97.
+3.6, which must not exceed 120, and measures 102 on release 2.0 (97 on
+release 1.2).
 
 The reset sweep covers the 179 ring cycles (1,770 ns) of one commit crossing,
 from the acceptance of the commit write to the end of pending, with 85 reset
