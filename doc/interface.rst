@@ -63,14 +63,14 @@ unchanged until the transfer. Ready may rise and fall at any time, and valid
 never waits for ready. Each link has a forward and a backward register slice
 under its pins. On every link of ``clk`` the forward slice sits at the pins,
 so every data output is a flop of that slice, and every valid and ready
-output is a flop gated by ``rst_n``. The ring links have their forward slice
+output is a flop that ``rst_n`` clears on its reset pin. The ring links have their forward slice
 at the input pins and their backward slice at the output pins. No output of
 the block depends combinationally on a data or handshake input. Data carries
 meaning only while its valid is high. While valid is low, a data output can
 change in any cycle, and a data input is sampled but not used.
 
 While a domain is in reset, every valid and ready output of that domain is
-low. Those of ``clk`` are gated by ``rst_n`` itself and fall as soon as it
+low. Those of ``clk`` are cleared by ``rst_n`` itself and fall as soon as it
 falls, whatever state the reset synchronizer is in. Those of ``ring_clk`` are
 gated by the synchronized ``ring_rst_n``, which also falls as soon as
 ``ring_rst_n`` falls. ``in_ready`` is a flop that first rises in the cycle

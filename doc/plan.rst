@@ -91,8 +91,9 @@ On every link of ``clk`` the forward slice sits at the pins, with the
 backward slice behind it, so every input port drives flops and every output
 port leaves a flop through its port buffer. A ready output is a flop of its
 own that holds the readiness of the link's slices for the next cycle, and a
-ready input is the load enable of the forward slice at its pins. Each valid
-and ready output of ``clk`` is its flop ANDed with ``rst_n`` (section 5.2).
+ready input is the load enable of the forward slice at its pins. The flop of
+each valid and ready output of ``clk`` clears on ``rst_n`` at its own reset
+pin (section 5.2).
 The ports are built as given in the following table.
 
 ================================  ==================================================================
@@ -1293,26 +1294,27 @@ reset synchronously, and data registers whose valid bits cover them have no
 reset. While a domain is in reset, every ready and valid output of it is low,
 so no port accepts or offers a transfer.
 
-The valid and ready outputs of ``clk`` are flops ANDed with ``rst_n`` itself,
-so they are low from the moment ``rst_n`` falls, whatever state the reset
-synchronizer is in. The flops take the synchronized reset synchronously like
-every other flop, and a reset of the minimum length below clears them before
-``rst_n`` rises. The AND gates are timed by the maximum delay of ``rst_n``
-(section 8.3) less the port's output delay, which leaves 625 - 390 = 235 ps to
-``lvl_valid``, 625 - 320 = 305 ps to ``nbr_rsp_valid`` and 625 - 284 = 341 ps
-to ``in_ready``, ``rec_valid`` and ``nbr_req_ready``. The outputs of
-``ring_clk`` are gated by the synchronized ``ring_rst_n``, which asserts
-asynchronously.
+The five flops that drive the valid and ready outputs of ``clk``
+(``in_ready``, ``rec_valid``, ``lvl_valid``, ``nbr_req_ready`` and
+``nbr_rsp_valid``) take ``rst_n`` itself on their asynchronous reset pins, so
+these ports are low from the moment ``rst_n`` falls, whatever state the reset
+synchronizer is in. They also take the synchronized reset synchronously, so
+their inputs stay low for two edges after ``rst_n`` rises, and the release
+of ``rst_n`` at their reset pins cannot change them and needs no timing.
+Their assertion is bounded by the maximum delay of ``rst_n`` (section 8.3).
+These flops have no scan twin in the kit and stay off the scan chains, like
+the flops of the reset synchronizers. The outputs of ``ring_clk`` are gated
+by the synchronized ``ring_rst_n``, which asserts asynchronously.
 
-This differs from the plan of release 2.0, in which the valid flops took
-the synchronized reset on their own reset pins. A version built that way
-failed the locked testbench in ``reset_ring`` (seed 6) and ``reset_both``
-(seed 7) at the first clock edge, with ``clk`` outputs active in reset. From
-a random power-up state the synchronized reset can start low and never fall,
-so in simulation the flops were not cleared before the testbench first
-looked at the outputs. The AND with ``rst_n`` also keeps the synchronized
-reset off the timed output path, keeps every port flop a scan flop, and
-needs no recovery or removal check.
+The first build of release 2.0 gated these outputs with ``rst_n`` after
+their flops instead, because flops cleared by the synchronized reset on their
+reset pins failed the locked testbench in ``reset_ring`` (seed 6) and
+``reset_both`` (seed 7). From a random power-up state the synchronized reset
+can start low and never fall, so in simulation those flops were not cleared
+before the testbench first looked at the outputs. The gate put a path from
+the ``rst_n`` pin on the west edge to the ``lvl_`` pins at the east end of
+the north edge into a budget of 625 - 390 = 235 ps, which missed by 23.3 ps
+after the clock tree. The flops on ``rst_n`` itself serve both ends.
 
 The minimum length of each reset is 50 ns, for ``rst_n`` and ``ring_rst_n``
 alike, with both clocks running. The logic itself needs one rising edge of the
