@@ -395,8 +395,8 @@ level buffer                   7 stored pairs, 16 rows,     8 stored pairs, 18 r
 clock gates                    63, 15 per lane and 3 at     92, 22 per lane and 4 at the top
                                the top                      (sections 3.5 and 4.4)
 ``clk`` output ports           backward slice at the pins,  forward slice at the pins, ready
-                               ready combinational, gated   flops, gated by ``rst_n``
-                               by the synchronized reset    (section 1.2)
+                               ready combinational, gated   flops, valid and ready flops
+                               by the synchronized reset    cleared by ``rst_n`` (section 1.2)
 table builder dividers         2 radix-4, 11 cycles a word  4 radix-2 in 2 pairs, a word every
                                                             10 cycles (section 5.4)
 latency, top-level bench       97 cycles                    102 cycles (section 3.6)
