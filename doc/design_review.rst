@@ -8,8 +8,9 @@ Organetto-TQ design review
 
 The plan was reviewed against the requirements before design work,
 reviewed again after the scaling-list crossing and the ring were specified,
-reviewed a third time for the power recovery of release 1.1, and a fourth
-time for the rounding offset of release 1.2. Each finding below was shown
+reviewed a third time for the power recovery of release 1.1, a fourth time
+for the rounding offset of release 1.2, and a fifth time for the 1.6 GHz
+grade of release 2.0. Each finding below was shown
 with a failing case, and the plan was changed or the reason for no change
 recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
@@ -396,3 +397,93 @@ in the plan.
 
        In run 20 the 8 chains hold 4,896 to 5,004 flops on ``clk`` and
        639 on ``ring_clk``, each with an even count of inverting cells.
+
+5 Review of release 2.0
+=======================
+
+The plan of release 2.0, the 1.6 GHz grade with the function and interface
+of release 1.2 closed at 625 ps (*Organetto-TQ specification*, section
+1.7), was read against the requirements and the released design by a
+reviewer who had no part in it. The five findings are listed in the
+following table. All of them are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 6 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 26
+     - The level buffer has no spare cycle. A block's range verdict comes 62
+       cycles after its first level pair is reserved, and pair 0 is released
+       exactly when block n + 2 reserves its pair 0. One more quantizer
+       stage and one more dequantizer stage move the verdict to 64, and each
+       lane falls to one block per 33 cycles, 7.76 samples per cycle.
+     - high
+     - The level buffer is sized from the cycles added before the verdict:
+       8 stored pairs for a verdict up to 70 cycles after the first
+       reservation (specification, section 3.4). Release 2.0 adds 3 cycles,
+       so the verdict comes at 65.
+     - fixed
+     - The lane bench's cycles per block and the top-level bench's
+       throughput on the 2.0 RTL.
+
+       The lane bench gives 32.00 cycles per block with its rows always
+       taken and 33.00 in steady state with its collector model, as on the
+       1.2 RTL, and the workload run gives 8.000 samples per cycle. With 7
+       pairs the lane bench gives 33.50 at a verdict of 65, and a bench run
+       with the quantizer stages alone gave 7.772 samples per cycle.
+   * - 27
+     - The locked bench holds the interface's cycle counts. A hop on the
+       dispatcher-to-lane bus delays row 0 to edge 3 and the lane clock to
+       edge 4, a fifth response slot gives 7 reads outstanding, and a hop on
+       the table builder's bus gives 2,119 cycles to ready.
+     - high
+     - The counts are part of the interface that 2.0 keeps, and every new
+       stage lies inside a lane or is absorbed. The input buffer, table
+       builder and read port gained no cycle at their ports, and the
+       dividers' new schedule ends the build at the same edge.
+     - fixed
+     - The locked bench, unchanged, with its lane clock run, on the 2.0
+       RTL and netlist.
+
+       All 12 runs pass on the RTL with 2,118 cycles from reset to
+       ``in_ready`` and a commit crossing of 1,510 ns, as on the 1.2 RTL,
+       and the project's lane clock and SRAM gate checks pass.
+   * - 28
+     - The level output path does not fit 214 ps. ``lvl_data`` is the
+       backward slice's mux, whose select drives 136 bits, and ``lvl_valid``
+       has the synchronized reset in its path: about 237 ps before any wire.
+     - medium
+     - Every output port of ``clk`` is a flop of the forward slice at its
+       pins, with the backward slice behind it, and the valid and ready flops
+       clear on ``rst_n`` at their own reset pins (specification, sections
+       1.2 and 5.2).
+     - fixed
+     - The port budget items of the grade's sign-off slack, with the worst
+       output path of each link in the run record (run 24).
+   * - 29
+     - The stage budget and its measurement were too kind. The budget left
+       out 10 ps of local skew, and a table taken at placement with ideal
+       clocks would read a path of 430 ps of logic as passing, while the
+       tree costs up to 60 ps of launch-to-capture skew.
+     - medium
+     - The threshold is 426 ps into a flop and 380 ps into an SRAM input or
+       a gate enable, and the table that decides the RTL changes is taken
+       after the clock tree and its repair.
+     - fixed
+     - Run 22, whose table is in the specification, section 1.7. After the
+       tree and its repair the worst slack was 29 ps worse than after
+       placement, -54.4 ps against -25.6 ps.
+   * - 30
+     - The grade raised the cell ceiling to 310,000, against 170,000 for
+       1.x, while 145,000 cells already need about 23 GB for sign-off.
+     - medium
+     - The grade's limits keep 170,000 cells.
+     - fixed
+     - The synthesized cell count of every synthesis of the grade: 148,318
+       for the 1.2 RTL (run 22) and 158,036 for the 2.0 RTL (run 24).

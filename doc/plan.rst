@@ -620,11 +620,10 @@ The quantizer's second stage forms two partial sums of abs(c) x MF + f
 the sign correction only restores abs(c) from the magnitude XOR sign, the sum
 is bounded by 65,472 x 1023 + (31 << 21). It is 28 bits wide so that any
 17-bit magnitude fits. The high partial sum holds abs(c) times MF[18:10],
-bounded by 65,472 x 511. These two bounds are worked from the largest
-coefficient and not by model/derive_widths.py, which bounds the stage-1
-slice-0 sum of release 1.2. That sum held abs(c) times MF[6:0], the sign
-correction and the offset row, and was 27 bits wide in release 1.2 against 26
-in release 1.1.
+bounded by 65,472 x 511 and 27 bits wide. model/derive_widths.py gives both
+bounds (27 and 25 bits). Release 1.2 instead had a stage-1 slice-0 sum of
+abs(c) times MF[6:0], the sign correction and the offset row, 27 bits wide
+against 26 in release 1.1.
 
 The dequantized value d after the 18-bit rule is bounded per class as given
 in the following table, for R = 0 as in release 1.1 and for every R from 0 to

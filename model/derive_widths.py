@@ -182,11 +182,16 @@ def product_bound(coefficient, cls):
     return best
 
 
-def slice0_bound(coefficient):
-    """Largest stage-1 slice-0 sum: |c| times MF[6:0], the sign correction
-    and the offset row."""
-    return coefficient * 127 + 127 + max(model.rounding_offset(qp, rounding)
-                                         for qp in range(64) for rounding in ROUNDINGS)
+def low_partial_bound(coefficient):
+    """Largest stage-2 low partial sum: |c| times MF[9:0] (slices 0 and 1,
+    whose sign corrections only restore |c|) and the offset row."""
+    return coefficient * 1023 + max(model.rounding_offset(qp, rounding)
+                                    for qp in range(64) for rounding in ROUNDINGS)
+
+
+def high_partial_bound(coefficient):
+    """Largest stage-2 high partial sum: |c| times MF[18:10]."""
+    return coefficient * 511
 
 
 def dequantized_bound(coefficient, cls):
@@ -676,9 +681,12 @@ def main():
                                                   signed_bits(low, high)))
 
     largest_coefficient = max(by_class)
-    slice0 = slice0_bound(largest_coefficient)
-    print("stage-1 slice-0 sum at |c| %d, MF[6:0] 127 and R 31: %d, %d bits"
-          % (largest_coefficient, slice0, slice0.bit_length()))
+    low = low_partial_bound(largest_coefficient)
+    high = high_partial_bound(largest_coefficient)
+    print("stage-2 low partial sum at |c| %d, MF[9:0] 1023 and R 31: %d, %d bits"
+          % (largest_coefficient, low, low.bit_length()))
+    print("stage-2 high partial sum at |c| %d and MF[18:10] 511: %d, %d bits"
+          % (largest_coefficient, high, high.bit_length()))
 
     start = time.time()
     checked, reduced, largest = check_level_rule(by_class)

@@ -501,11 +501,14 @@ class WidthTest(unittest.TestCase):
         self.assertGreater(reduced, 0)
         self.assertLess(largest, 2 * model.COEF_MAX)
 
-    def test_slice0_sum_needs_27_bits(self):
+    def test_partial_sums_fit_their_registers(self):
         largest = max(max(row) for row in self.forward["coefficients"])
-        bound = derive_widths.slice0_bound(largest)
-        self.assertEqual(bound, 65472 * 127 + 127 + (31 << 21))
-        self.assertEqual(bound.bit_length(), 27)
+        low = derive_widths.low_partial_bound(largest)
+        high = derive_widths.high_partial_bound(largest)
+        self.assertEqual(low, 65472 * 1023 + (31 << 21))
+        self.assertEqual(high, 65472 * 511)
+        self.assertLess(low, 1 << 28)
+        self.assertLess(high, 1 << 27)
 
 
 # ----------------------------------------------------------------------------
