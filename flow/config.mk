@@ -35,12 +35,15 @@ VT_NAME_R     = RVT
 VT_NAME_L     = LVT
 VT_NAME_SL    = SLVT
 
-SLOW_LIBS     = $(foreach vt,$(VT_FLAVORS), \
+slow_libs     = $(foreach vt,$(1), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_SS_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz)
+SLOW_LIBS     = $(call slow_libs,$(VT_FLAVORS))
+# Synthesis reads its own flavours, also where a check reruns it
+SYNTH_SLOW_LIBS = $(call slow_libs,$(SYNTH_VT_FLAVORS))
 CELL_LEFS     = $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS      = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -163,7 +166,7 @@ GDS_ALLOW_EMPTY   = fake.*
 KLAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export DESIGN BUILD THREADS PLATFORM_DIR SIGNOFF_DIR RTL_FILES FUNC_SDC SHIFT_SDC
-export SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT KEEP_MODULES
+export SLOW_LIBS SYNTH_SLOW_LIBS CELL_LEFS TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE LAYOUT_DONT_USE SYNTH_EFFORT KEEP_MODULES
 export CORE_ASPECT CORE_MARGIN CORE_UTIL CORE_UTIL_TOLERANCE LANES CHANNEL_TRACK_USE CHANNEL_MIN
 export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORTS CLOCK_TRUNK_LAYERS
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX SLVT_SWAP_MARGIN SLVT_SWAP_PATHS SLVT_SWAP_ROUNDS
