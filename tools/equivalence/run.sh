@@ -37,7 +37,7 @@ if [ ! -d "$stages_dir" ] && cmp -s "$work/synth/$DESIGN.v" "$SYNTH_DIR/$DESIGN.
 fi
 if [ ! -d "$stages_dir" ]; then
   mkdir -p "$work/synth"
-  SYNTH_DIR=$work/synth THREADS=$threads gatesyn "$here/stages.tcl" > "$work/synth/synth.log" 2>&1
+  SLOW_LIBS="$SYNTH_SLOW_LIBS" SYNTH_DIR=$work/synth THREADS=$threads gatesyn "$here/stages.tcl" > "$work/synth/synth.log" 2>&1
   if cmp -s "$work/synth/$DESIGN.v" "$SYNTH_DIR/$DESIGN.v"; then
     stages_dir=$work/synth/stages
   else
