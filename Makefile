@@ -176,7 +176,7 @@ eco: $(ECO_DB)
 
 $(ECO_DB).md5: $(FINAL_DIR)/pre_eco.odb $(FINAL_DIR)/pre_eco.spef $(STAGE_RULES) flow/eco.tcl \
                $(TRUNK_LAYERS_HOOK) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE
-	+$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS)
+	+$(call stamp,$(CORNER_SETTINGS) AREA_PER_PERIOD FILL_CELLS SIGNAL_LAYERS ECO_HOLD_MARGIN)
 
 # The repair runs only when its stamp has changed. A run of the final stage
 # since the last repair leaves unrepaired views under the final names, so the

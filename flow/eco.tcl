@@ -59,12 +59,12 @@ global_route -start_incremental
 set_opt_config -area_per_period $env(AREA_PER_PERIOD)
 repair_timing -setup -setup_margin 0
 swap_late_cells $env(SLVT_SWAP_MARGIN) $env(SLVT_SWAP_PATHS) $env(SLVT_SWAP_ROUNDS) $out_dir/late_paths.rpt
-repair_timing -hold  -hold_margin  0
+repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 # Hold buffers are sized for delay, not for their load, and one that drove
 # six SRAM mask pins left a 458 ps slew at the slow corner (run 23). The
 # design rules are repaired after them, and hold once more.
 repair_design
-repair_timing -hold  -hold_margin  0
+repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
