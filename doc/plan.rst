@@ -1429,7 +1429,9 @@ stayed where they were when the netlist changed. Release 2.0 has a new
 outline, which the floorplan stage computes from the synthesized area by the
 rule above, in whole rows and sites (CORE_UTIL, CORE_ASPECT and
 CORE_MARGIN). The stage measures the netlist's utilization in that core, and
-fails when it lies more than one point from 63%.
+fails when it lies more than one point from 63%. The 2.0 RTL synthesizes to
+23,982.5 um2 of cells (run 25), which gives a core of 327.78 by 163.89 um at
+0.629 and a die of 332.10 by 168.21 um.
 
 6.2 Macros
 ----------
@@ -1471,7 +1473,8 @@ side by side against the east edge, flush with the south edge, in orientation
 N with their pins facing west, each with a 4.32 um channel on its pin side.
 They take 63.12 um of the width.
 
-The lanes share the remaining 244.8 um at a pitch of 61.18 um. Each lane's four
+The lanes share the remaining width, 244.8 um at a pitch of 61.18 um in
+release 1.2 and 264.6 um at a pitch of 66.15 um in release 2.0. Each lane's four
 SRAMs are flush with the south edge as two facing pairs, so that every pin
 edge faces a channel inside the lane:
 
@@ -1480,7 +1483,7 @@ edge faces a channel inside the lane:
     regfile FN | channel | regfile N    regfile FN | channel | table N
 
 Each lane's logic is guided into its column above its SRAMs by a region
-120.3 um tall. The regions guide global placement only and are removed before
+120.3 um tall in release 1.2 and 133.5 um tall in release 2.0. The regions guide global placement only and are removed before
 repair, because repair buffers join no region.
 
 6.4 Pin channels
@@ -1494,15 +1497,23 @@ macro, so the channel width is set by the 4.32 um minimum, which leaves room
 for the SRAM output registers and the hold buffers of the SRAM inputs next to
 the pins. The lane pitch leaves 10.7 um per lane beyond the SRAMs and the
 minimum channels, and the spare is split between the two channels, which are
-9.67 um each in run 04.
+9.67 um each in run 04 and 12.15 um each in release 2.0.
 
 6.5 Pins
 --------
 
-The link pins sit on the north edge on M5 at a pitch of 0.528 um, from x =
-4.1 um to x = 294.0 um, in the order rows in, reconstructed rows, read port,
-levels. The clocks, resets, ring links and scan ports sit on the west edge on
-M4 at a pitch of 1.872 um over the middle half of its height. No pin sits on
+The link pins sit on the north edge on M5, in the order rows in,
+reconstructed rows, read port, levels. The clocks, resets, ring links and
+scan ports sit on the west edge on M4 over the middle half of its height.
+The pitches come from the die, as given in the following table.
+
+=============  ===================================  ===================================
+Pins           Release 1.2                          Release 2.0
+=============  ===================================  ===================================
+north, M5      0.528 um, x = 4.1 to 294.0 um        0.576 um, x = 4.1 to 320.4 um
+west, M4       1.872 um                             1.968 um, y = 43.1 to 121.8 um
+=============  ===================================  ===================================
+ No pin sits on
 a reserved track. The order within each group is given in *Organetto-TQ
 integration notes*, section 4. At placement, every signal port other than
 the clocks gets a buffer of its own next to its pin (BUFx3_ASAP7_75t_L, which
@@ -1543,14 +1554,19 @@ at the slow corner, with ideal clocks, 5% derate and 21 ps of uncertainty, are
 given in the following table. They rest on the typical-only SRAM views and are
 estimates.
 
-=============================  ===============
-Result                         Run 04
-=============================  ===============
-utilization after repair       70%
-worst setup slack              +12.6 ps
-total negative setup slack     0
-worst hold slack               -6.3 ps
-=============================  ===============
+=============================  ===============  ===============
+Result                         Run 04 (1.0)     Run 25 (2.0)
+=============================  ===============  ===============
+clock period                   709 ps           625 ps
+utilization after repair       70%              71%
+worst setup slack              +12.6 ps         -40.2 ps
+total negative setup slack     0                -1,558 ps
+worst hold slack               -6.3 ps          +18.1 ps
+=============================  ===============  ===============
+
+At 625 ps placement is 6.4% of the period short, in the row pass's first
+stage and the quantizer's slices. Placement uses RVT and LVT cells only,
+and the SLVT cells of late paths come after the tree (section 6.9).
 
 The hold slack before the clock tree is not a result, and hold is repaired
 after it.
@@ -1604,8 +1620,19 @@ skew is defined without them.
 Repair after the tree works to margins of 5 ps on setup and 5 ps on hold, and
 after global routing to 10 ps on hold. It may spend area for slack at the
 flow's setting of 10 for each percent of the period. In run 12 repair added
-about 3,700 hold buffers after the tree and 3,000 after global routing. No
-SLVT cell is used.
+about 3,700 hold buffers after the tree and 3,000 after global routing, and
+no SLVT cell was used.
+
+From release 2.0 on, the layout stages read the SLVT cells too, but the
+repair may not choose them. After each setup repair (the tree, global
+routing and the routed repair), the cells of the paths within 5 ps of
+failing take the SLVT flavour of their own size, which changes neither their
+place nor their pins, for up to four rounds, and the SLVT share is checked
+against 25%. In run 25 the swaps after the tree took setup from -48.3 ps
+before them to +2.2 ps, repair added 3,791 hold buffers after the tree and
+4,135 after global routing, and 3,771 cells (2.1%) are SLVT in the final
+layout. A swap may be taken back by a later repair, which sizes among RVT
+and LVT.
 
 Detailed routing starts only from a global route with no overflow, and the
 global route of run 12 uses 20.0% of the routing resources.
@@ -1621,7 +1648,10 @@ views back under the final names, keeping the routed ones as pre_eco. It
 names no instance. Scan flops are barred in synthesis only, so every repair
 of the layout may size them among themselves (run 11). On the layout of run
 11 the stage added 214 hold buffers and took fast-corner hold from +1.2 ps to
-+8.2 ps with setup unchanged at +7.4 ps.
++8.2 ps with setup unchanged at +7.4 ps. From release 2.0 on the stage also
+repairs the design rules after its hold buffers, and its hold once more,
+because a BUFx2 hold buffer on six SRAM write-mask pins left a 458 ps slew
+at the slow corner in run 23.
 
 6.10 Functional ECO of release 1.2
 ----------------------------------
@@ -2093,6 +2123,20 @@ package, 4 in its position-class function and 2 in the commit crossing (a
 request withdrawn during the hold, and the state machine's default). The
 runs use every R; why the offset function counts as not reached was not
 examined.
+
+On the RTL of release 2.0 (run 24) the coverage check found 98.1% of the
+lines and 96.7% of the branches covered, and the mutant check caught 29 of
+30 general and 19 of 20 control mutants. The control survivor is the lane
+clock-gate enable of the table above. The general survivor inverts bit 20
+of the reduced sum where the dequantizer's third stage selects between the
+sum and the reduced sum (section 3.2). No input reaches it. The model
+(model/derive_widths.py, the 18-bit level rule at the largest level of every
+QP, weight, class, sign and R) needs the reduced level only at QP 51 and
+above, where the fourth stage shifts down by at most 2 and reads bits 15 to
+0 of the selected value, and bit 20 is read only at a shift of 7 or more,
+at QP 23 and below. The mutant therefore changes no output, although the
+sign-off command's proof does not decide it within its time, and no test
+can catch it.
 
 A survey of 85 mutants of the lines that differ from release 1.1 (logic and
 comparison operators inverted, the low bit of constants flipped,
