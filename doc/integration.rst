@@ -7,19 +7,23 @@ Organetto-TQ integration notes
 =========================================
 
 Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
-``LANES`` = 4. The encoder top has one instance. These notes give what the top
-must provide and what it receives. The ports and their rules are specified in
-*Organetto-TQ interface*, and the block's own design in *Organetto-TQ
-specification*. The notes cover release 1.1 (commit b4457db), which replaces
-release 1.0 (commit 8e2c3e1) without a change at the block's boundary
-(section 10).
+``LANES`` = 4. The encoder top has one instance. Release 2.0 is the 1.6 GHz
+grade of the block, and replaces release 1.2 in a top whose main clock runs
+at 625 ps. It keeps the function, registers, interface cycle counts, pin
+sides and pin order of release 1.2, on a new layout with its own footprint,
+pin positions, timing views, power and scan chain lengths. These notes give
+what the top must provide and what it receives. The ports and their rules
+are specified in *Organetto-TQ interface*, and the block's own design in
+*Organetto-TQ specification*, whose section 1.7 covers release 2.0. The
+changes from release 1.2 are listed in section 10, and the earlier releases
+in section 11.
 
-The figures come from run 16, the sign-off run of release 1.1, which rebuilt
-every stage from a fresh clone of commit b4457db and passed sign-off and the
-project's own checks. Its layout is the same as that of run 15, the first
-layout of release 1.1, from which the committed views were built. Where a
-figure of release 1.0 is given beside it, it comes from run 12. Figures that
-rest on the typical-only SRAM views are estimates and are marked as such.
+The figures of release 2.0 come from run 24, the first sign-off of its
+layout, at commit 0cd6f4c. Run 24 failed sign-off on its record check
+alone, because no figures of the grade had been recorded yet, so release
+2.0 is not yet signed off. The project's own checks named below ran on the
+same layout. Figures of release 1.2 come from run 20. Figures that rest on
+the typical-only SRAM views are estimates and are marked as such.
 
 
 1 Ports and budgets
@@ -28,42 +32,40 @@ rest on the typical-only SRAM views are estimates and are marked as such.
 1.1 Budgets
 -----------
 
-Each link is registered on both sides of the block's pins, so the top sees a
-flop or one gate from flops at every output and one flop or mux at every
-input. The top's share of each cycle is given in the following table. The same
-budget applies to the link's ready, which runs the same distance.
+Every output of ``clk`` leaves a flop of its link's forward slice through a
+port buffer, and every input of ``clk`` drives flops of the forward slice at
+its pins (*Organetto-TQ specification*, section 1.2). A ready input is the
+load enable of that slice, and ``lvl_ready`` reaches it through one clock
+gate. No output depends combinationally on an input. The ring links keep a
+register slice at each pin, as in release 1.2.
+
+The top's share of each cycle is given in the following table. The shares
+keep their values in picoseconds from release 1.2, so the block keeps 84 ps
+less of each ``clk`` cycle than at 709 ps. The same share applies to the
+link's ready, which runs the same distance.
 
 ===========================  ==========  ===============================
 Link                         Clock       Top's share of the cycle
 ===========================  ==========  ===============================
-``in_`` (rows in)            clk         284 ps of 709 ps
-``rec_`` (reconstructed)     clk         284 ps of 709 ps
-``nbr_req_`` (read request)  clk         284 ps of 709 ps
-``nbr_rsp_`` (read data)     clk         320 ps of 709 ps
-``lvl_`` (levels)            clk         390 ps of 709 ps
+``in_`` (rows in)            clk         284 ps of 625 ps
+``rec_`` (reconstructed)     clk         284 ps of 625 ps
+``nbr_req_`` (read request)  clk         284 ps of 625 ps
+``nbr_rsp_`` (read data)     clk         320 ps of 625 ps
+``lvl_`` (levels)            clk         390 ps of 625 ps
 ``ring_in_``, ``ring_out_``  ring_clk    5 ns of 10 ns
 ===========================  ==========  ===============================
 
-Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. The minimum delay of every link is 0 from the same
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The minimum delay of every link is 0 from the same
 reference, so the top must hold each input until the mean arrival after the
 edge, and each output of the block holds at least that long. The hand-off
-constraints resolve that reference, for each corner, to the clock pin of the
-register whose arrival lies nearest the mean. The mean and the pin are given
-in the following table, as the constraint files of run 16 state them.
+constraint files resolve that reference, for each corner, to the clock pin
+of the register whose arrival lies nearest the mean, and state the mean in
+their header (section 9). The mean arrivals found by sign-off are given in
+section 2.2.
 
-==========  ======  ===========  ==================================================================
-Clock       Corner  Mean (ps)    Reference pin
-==========  ======  ===========  ==================================================================
-clk         slow    315.0        ``g_lane[2].u_lane.u_dequantizer.coef_value[0]$_DFF_P_/CLK``
-clk         fast    186.1        ``g_lane[2].u_lane.u_back.u_vertical_pass.buffer[0][0][13]$_DFFE_PP_/CLK``
-ring_clk    slow    134.6        ``u_scaling_list.u_list_registers.shadow[45]$_DFFE_PP_/CLK``
-ring_clk    fast    85.6         ``u_scaling_list.u_list_registers.shadow[410]$_DFFE_PP_/CLK``
-==========  ======  ===========  ==================================================================
-
-The mean is taken with the 5% derates and includes the block's assumed clock
-driver. The block's constraints assume that every input, the clocks included,
-is driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
+The block's constraints assume that every input, the clocks included, is
+driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
 drives at most 4 fF. A top that drives a pin more weakly or loads it more
 must time that pin again with its own figures.
 
@@ -72,19 +74,20 @@ must time that pin again with its own figures.
 
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
-8 samples per cycle, 11.28 Gsample/s at 1.41 GHz, which the top-level bench
-measures in its workload run of run 16. The predictor's next block in a
+8 samples per cycle, 12.8 Gsample/s at 1.6 GHz, which the top-level bench
+measures in its workload test in run 24. The predictor's next block in a
 context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
 after its row 7 was accepted, when no ready is held low and no commit is in
-progress. The top-level bench measures 97 cycles in run 16. Level rows have
-no such bound, because a block's level rows leave only after its inverse
-range check (*Organetto-TQ specification*, section 3.4).
+progress. The locked top-level bench measures 102 cycles in run 24. Level
+rows have no such bound, because a block's level rows leave only after its
+inverse range check (*Organetto-TQ specification*, section 3.4).
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
-flight and 2,114 cycles of table building, about 1.5 us, while ``rec_``,
-``lvl_`` and the line reads carry on. At the port, up to two rows of the
-first block on the new list are accepted before ``in_ready`` falls, and the
-rest of that block waits for the new tables.
+flight and 2,114 cycles of table building, about 1.32 us, while ``rec_``,
+``lvl_`` and the line reads carry on. The bench measures 1,510 ns from the
+commit write to the end of the crossing in run 24. At the port, up to two
+rows of the first block on the new list are accepted before ``in_ready``
+falls, and the rest of that block waits for the new tables.
 
 The line read port has 4 response slots. A read accepted at edge t is
 offered at ``nbr_rsp_`` after edge t + 5 and, with ``nbr_rsp_ready`` high,
@@ -96,6 +99,19 @@ lower block's row 7 returns that row's pixels.
 
 A data output can change while its valid is low, so the top must sample data
 only with valid.
+
+1.3 Hold of ``lvl_ready``
+-------------------------
+
+The least hold slack of the block lies on ``lvl_ready``. At the fast corner
+it is +0.3 ps from the port into the valid flop of the ``lvl_`` forward
+slice in run 24, with the minimum input delay of 0 ps from the mean clock
+arrival and the 8 ps hold uncertainty. The block therefore leaves no hold
+margin of its own on this input. The top must time the hold of its path to
+``lvl_ready`` with the fast-corner timing model and constraint file, and
+must not let ``lvl_ready`` change before the block's mean clock arrival
+after the edge, with the skew between its own clock tree and the block's
+counted at its worst.
 
 
 2 Clocks
