@@ -120,7 +120,7 @@ counted at its worst.
 2.1 Clock ports
 ---------------
 
-``clk`` (709 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
+``clk`` (625 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
 enter on the west edge. The block holds its own synchronizers, so the top
 needs no timing between the two clocks. In shift mode both clocks run at
 10 ns with ``scan_en`` at 1 (section 8).
@@ -130,70 +130,64 @@ needs no timing between the two clocks. In shift mode both clocks run at
 
 The block's own trees keep the spread of ``clk`` within 60 ps over all its
 sinks, SRAM clock pins included, and each gated SRAM pin is measured through
-its gate and buffer. The top balances its tree against the insertion delay
-of the Liberty views, whose minimum and maximum clock tree paths are the
-earliest and the latest arrival at the block's sinks, without the derates.
-The Liberty models leave out the clock driver and count from an ideal edge
-at the pin, and their figures grow with the transition at the pin. They are
-given for the rising edge in the following table, for release 1.1 from run
-16 and for release 1.0 from run 12.
+its gate and buffer. The project's skew check measures the arrivals on the
+final layout with extracted parasitics at the slow corner, with the assumed
+clock driver and without the derates. Its figures for run 24 are given in
+the following table. The spread at the fast corner and the spread of
+``ring_clk`` were not measured for release 2.0.
 
-==========  ======  ===========  ===================  ===================
-Clock       Corner  Transition   Release 1.1, run 16  Release 1.0, run 12
-                    at the pin   (ps)                 (ps)
-==========  ======  ===========  ===================  ===================
-clk         slow    0 ps         277.0 to 344.2       282.6 to 330.7
-clk         slow    40 ps        287.8 to 355.0       293.3 to 341.3
-clk         fast    0 ps         161.9 to 203.4       168.5 to 199.2
-clk         fast    40 ps        168.8 to 210.2       175.3 to 205.9
-ring_clk    slow    0 ps         114.0 to 129.5       116.3 to 128.9
-ring_clk    slow    40 ps        124.8 to 140.3       127.0 to 139.5
-ring_clk    fast    0 ps         74.3 to 84.3         76.0 to 83.5
-ring_clk    fast    40 ps        81.1 to 91.1         82.7 to 90.1
-==========  ======  ===========  ===================  ===================
+=====================================  ===================
+Item                                   Run 24, slow corner
+=====================================  ===================
+sinks of ``clk``                       41,814
+SRAM clock pins among them             31
+insertion delay, earliest to latest    295.9 to 340.4 ps
+insertion delay, mean                  317.3 ps
+insertion delay, SRAM clock pins       308.2 to 340.4 ps
+spread                                 44.5 ps
+=====================================  ===================
 
-The spread over all sinks, measured with the assumed driver and without the
-derates on the final layout, is given in the following table. The spread of
-``clk`` is wider in release 1.1 because each gated SRAM pin is clocked
-through its gate and a buffer of its own. In run 16 the SRAM clock pins
-arrive from 305.3 to 355.2 ps at the slow corner, and they are the earliest
-and the latest of all ``clk`` sinks.
+The earliest sink is a flop of the ``in_`` forward slice, and the SRAM clock
+pins are the latest.
 
-==========  ======  ===================  ===================
-Clock       Corner  Release 1.1, run 16  Release 1.0, run 12
-==========  ======  ===================  ===================
-clk         slow    49.9 ps              34.9 ps
-clk         fast    33.7 ps              19.5 ps
-ring_clk    slow    8.6 ps               6.7 ps
-ring_clk    fast    6.1 ps               4.3 ps
-==========  ======  ===================  ===================
+The top balances its tree against the insertion delay of the Liberty views,
+whose minimum and maximum clock tree paths are the earliest and the latest
+arrival at the block's sinks, without the derates. The Liberty models leave
+out the clock driver and count from an ideal edge at the pin, and their
+figures grow with the transition at the pin. They are given for the rising
+edge in the following table, from the timing models of section 9.
 
-On the release 1.2 layout of run 20 the spread of ``clk`` at the slow
-corner is 50.1 ps over 34,469 sinks, with the SRAM clock pins from 305.9
-to 356.0 ps. The other three spreads were not measured again for release
-1.2; the clock tree keeps every buffer and place of release 1.1 and gained
-175 sinks on existing leaf nets, at most 4 to a leaf.
+==========  ======  ===========  ===================
+Clock       Corner  Transition   Insertion delay
+                    at the pin   (ps)
+==========  ======  ===========  ===================
+clk         slow    0 ps         271.0 to 329.2
+clk         slow    40 ps        281.8 to 339.9
+clk         fast    0 ps         162.2 to 195.1
+clk         fast    40 ps        169.0 to 201.9
+ring_clk    slow    0 ps         120.5 to 137.8
+ring_clk    slow    40 ps        131.3 to 148.6
+ring_clk    fast    0 ps         77.6 to 89.9
+ring_clk    fast    40 ps        84.4 to 96.7
+==========  ======  ===========  ===================
 
 Sign-off holds every register on a port path within 5% of the period of the
 mean clock arrival, so that a budget counted from the mean holds at each of
-them. The largest distance from the mean in run 16 is given in the
-following table for each corner.
+them. The mean and the largest distance from it over the 561 port registers
+of ``clk`` and the 30 of ``ring_clk`` are given in the following table for
+run 24.
 
-==========  ===============  ==========  ==========  ==========  ========
-Clock       Port registers   Slow        Typical     Fast        Limit
-==========  ===============  ==========  ==========  ==========  ========
-clk         916              13.1 ps     11.8 ps     12.5 ps     35.45 ps
-ring_clk    30               7.1 ps      5.6 ps      4.6 ps      500 ps
-==========  ===============  ==========  ==========  ==========  ========
-
-Sign-off's own timing places the mean of ``clk`` at 319.2 ps at the slow
-corner and 189.2 ps at the fast corner in run 16, 3.1 to 4.2 ps later than
-the constraint files of section 1.1 state. The difference is small against
-the window above, and the constraint files remain the reference for the top.
-
-In run 20 (release 1.2) the largest distance from the mean over the clocks
-and corners is 13.3 ps, and the mean of ``clk`` lies at 320.2 ps at the slow
-corner and 189.8 ps at the fast corner.
+==========  =======  ===========  ================  ==========
+Clock       Corner   Mean         Largest distance  Limit
+                     arrival      from the mean
+==========  =======  ===========  ================  ==========
+clk         slow     310.1 ps     15.4 ps           31.25 ps
+clk         typical  231.0 ps     9.8 ps            31.25 ps
+clk         fast     186.5 ps     8.7 ps            31.25 ps
+ring_clk    slow     144.4 ps     8.5 ps            500 ps
+ring_clk    typical  111.0 ps     7.3 ps            500 ps
+ring_clk    fast     92.0 ps      6.6 ps            500 ps
+==========  =======  ===========  ================  ==========
 
 
 3 Resets
@@ -205,10 +199,19 @@ corner and 189.8 ps at the fast corner.
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted at any time, and
 are released through synchronizers inside the block, so their release needs
 no timing from the top. Each must be held low for at least 50 ns with both
-clocks running, which is 70 ``clk`` and 5 ``ring_clk`` periods. Either may be
+clocks running, which is 80 ``clk`` and 5 ``ring_clk`` periods. Either may be
 asserted alone, with the outcomes of *Organetto-TQ interface*, section 7,
-which also gives the outcome of each reset in each phase of a commit. While a
-domain is in reset, every valid and ready output of that domain is low.
+which also gives the outcome of each reset in each phase of a commit.
+
+While a domain is in reset, every valid and ready output of that domain is
+low. The five flops that drive the valid and ready outputs of ``clk``
+(``in_ready``, ``rec_valid``, ``lvl_valid``, ``nbr_req_ready`` and
+``nbr_rsp_valid``) are cleared by ``rst_n`` itself on their reset pins, so
+these outputs fall as soon as ``rst_n`` falls, whatever state the reset
+synchronizer is in. At the release the synchronized reset still holds their
+inputs low for two edges, and the release cannot change them. The valid and
+ready outputs of ``ring_clk`` are gated by the synchronized ``ring_rst_n``,
+which also asserts at once.
 
 3.2 Ring reset
 --------------
@@ -233,13 +236,13 @@ list before ``in_ready`` rises. The first ready cycle of each port is given
 in the following table, counted from the first rising edge of the port's
 clock at which its reset is seen high, as in *Organetto-TQ interface*,
 section 7.4. The top-level bench measures the 2,118 cycles of ``in_ready`` in
-run 16.
+run 24.
 
 =================  ==============  ===================  ==========
 Ready              Reset           Cycles               Time
 =================  ==============  ===================  ==========
-``nbr_req_ready``  ``rst_n``       3 ``clk``            2.1 ns
-``in_ready``       ``rst_n``       2,118 ``clk``        1.50 us
+``nbr_req_ready``  ``rst_n``       3 ``clk``            1.9 ns
+``in_ready``       ``rst_n``       2,118 ``clk``        1.32 us
 ``ring_in_ready``  ``ring_rst_n``  2 ``ring_clk``       20 ns
 =================  ==============  ===================  ==========
 
