@@ -258,18 +258,27 @@ own list again after every clk reset, once tables_ready reads 1.
 4.1 Outline
 -----------
 
-The outline froze with the RTL and is held as fixed figures in the flow
-settings, so it does not move when the netlist changes. Its sizes are given
-in the following table. The origin is the lower left corner of the die, and
-the long edges face north and south.
+The floorplan stage computes the outline from the synthesized netlist, at
+63% utilization of its cells and SRAMs in a core of aspect 2:1 made of whole
+rows and sites, with a margin of 2.16 um (*Organetto-TQ specification*,
+section 6.1). A new netlist can therefore move the outline and the pins, and
+the figures below hold for the netlist of run 24. The sizes are given in the
+following table. The origin is the lower left corner of the die, and the
+long edges face north and south.
 
 ==================  ====================  ==============================
 Item                Size (um)             Position (um)
 ==================  ====================  ==============================
-die                 318.60 x 161.46       (0, 0) to (318.60, 161.46)
-core                314.28 x 157.14       (2.16, 2.16) to (316.44, 159.30)
+die                 332.100 x 168.210     (0, 0) to (332.100, 168.210)
+core                327.78 x 163.89       (2.16, 2.16) to (329.94, 166.05)
 margin              2.16 on every side
 ==================  ====================  ==============================
+
+The netlist of run 24 has 158,017 cells, buffers and ties aside, and the 19
+SRAMs. The floorplan stage summed 33,814 um2 of cell and SRAM footprints,
+9,831 um2 of them SRAM, which at 63% and 2:1 gives 607 rows of 0.270 um and
+6,070 sites of 0.054 um, filled to 62.9%. Synthesis reports 33,614 um2 for
+the same netlist by the library's cell areas, 62.6% of the core.
 
 4.2 Pin groups
 --------------
@@ -277,33 +286,32 @@ margin              2.16 on every side
 Every signal pin lies on the north or the west edge, and the south and east
 edges have none. The groups are placed as given in the following table, from
 west to east on the north edge and from south to north on the west edge.
-Positions are pin centres, read from the abstract and the final layout of
-run 16, which agree on every pin.
+Positions are pin centres, read from the abstract of run 24
+(views/organetto_tq.lef), which agrees with the final layout on every pin.
 
 ===============  =====  =====  ====  ======================  ===========
 Group            Edge   Layer  Pins  Span (um)               Pitch (um)
 ===============  =====  =====  ====  ======================  ===========
-``in_``          north  M5     178   x = 4.140 to 97.596     0.528
-``rec_``         north  M5     90    x = 98.124 to 145.116   0.528
-``nbr_req_``     north  M5     17    x = 145.644 to 154.092  0.528
-``nbr_rsp_``     north  M5     127   x = 154.620 to 221.148  0.528
-``lvl_``         north  M5     138   x = 221.676 to 294.012  0.528
-``clk``          west   M4     1     y = 41.436              1.872
-``rst_n``        west   M4     1     y = 43.308              1.872
-``ring_clk``     west   M4     1     y = 45.180              1.872
-``ring_rst_n``   west   M4     1     y = 47.052              1.872
-``ring_in_``     west   M4     10    y = 48.924 to 65.772    1.872
-``ring_out_``    west   M4     10    y = 67.644 to 84.492    1.872
-``scan_en``      west   M4     1     y = 86.364              1.872
-``scan_in``      west   M4     8     y = 88.236 to 101.340   1.872
-``scan_out``     west   M4     8     y = 103.212 to 116.316  1.872
+``in_``          north  M5     178   x = 4.140 to 106.092    0.576
+``rec_``         north  M5     90    x = 106.668 to 157.932  0.576
+``nbr_req_``     north  M5     17    x = 158.508 to 167.724  0.576
+``nbr_rsp_``     north  M5     127   x = 168.300 to 240.876  0.576
+``lvl_``         north  M5     138   x = 241.452 to 320.364  0.576
+``clk``          west   M4     1     y = 43.116              1.968
+``rst_n``        west   M4     1     y = 45.084              1.968
+``ring_clk``     west   M4     1     y = 47.052              1.968
+``ring_rst_n``   west   M4     1     y = 49.020              1.968
+``ring_in_``     west   M4     10    y = 50.988 to 68.700    1.968
+``ring_out_``    west   M4     10    y = 70.668 to 88.380    1.968
+``scan_en``      west   M4     1     y = 90.348              1.968
+``scan_in``      west   M4     8     y = 92.316 to 106.092   1.968
+``scan_out``     west   M4     8     y = 108.060 to 121.836  1.968
 ===============  =====  =====  ====  ======================  ===========
 
 The 550 north pins form one row at a single pitch, and so do the 41 west
 pins. A north pin is 0.024 um wide and reaches 0.084 um into the die from its
 edge, and a west pin is the same rotated. Pins sit on the kit's M5 and M4
-tracks, 11 tracks apart on the north edge and 39 on the west edge. No pin
-lies on a reserved M6 or M7 track.
+tracks, 12 tracks apart on the north edge and 41 on the west edge.
 
 4.3 Pin order
 -------------
@@ -336,14 +344,14 @@ Group           Pins in order
 
 Every fourth M6 and M7 track over the whole die is left free for the encoder
 top's frame-store buses, which may cross the block anywhere. The tracks are
-counted from the kit's track origin, as given in the following table for
-run 16. Positions are centre lines, measured from the die origin.
+counted from the kit's track origin, as given in the following table for the
+abstract of run 24. Positions are centre lines, measured from the die origin.
 
 =====  ===========  ============  ============  ======  ========================
 Layer  Direction    Offset (um)   Period (um)   Tracks  Centre lines (um)
 =====  ===========  ============  ============  ======  ========================
-M6     horizontal   0.016         0.256         631     y = 0.016 to 161.296
-M7     vertical     0.016         0.256         1,245   x = 0.016 to 318.480
+M6     horizontal   0.016         0.256         657     y = 0.016 to 167.952
+M7     vertical     0.016         0.256         1,298   x = 0.016 to 332.048
 =====  ===========  ============  ============  ======  ========================
 
 The block has no wire, via pad or supply shape on a reserved track, and no
@@ -378,9 +386,9 @@ the minimum spacing on each side. The bands between the stripes carry the
 design rule width of a minimum wire, so the top's router spaces a wire on the
 track from them by the minimum spacing. A pin's cut-out keeps the wide
 spacing of its layer from the obstruction, so the top may reach the pin from
-its edge. A few wires of the block on M5 enter the cut-outs of other north
-pins, as counted in section 10.2. The abstract shows them as obstruction, and
-none covers a pin.
+its edge. In run 24 wires of other nets enter the cut-outs of five north
+pins on M5 and of ``scan_out[3]`` on M4. The abstract shows them as
+obstruction, and none covers a pin.
 
 
 6 Supply
@@ -397,8 +405,8 @@ edge. The pins are given in the following table.
 =====  ======  ======  ===========  ==============  ============  ==================
 Net    Layer   Straps  Width (um)   First x (um)    Pitch (um)    y (um)
 =====  ======  ======  ===========  ==============  ============  ==================
-VSS    M9      31      1.6          3.36 to 4.96    10.24         2.112 to 159.309
-VDD    M9      30      1.6          8.48 to 10.08   10.24         2.151 to 159.309
+VSS    M9      32      1.6          3.36 to 4.96    10.24         2.112 to 166.112
+VDD    M9      32      1.6          8.48 to 10.08   10.24         2.151 to 166.059
 =====  ======  ======  ===========  ==============  ============  ==================
 
 The two nets alternate 5.12 um apart. Below the pins the grid runs M8 straps
@@ -410,27 +418,24 @@ given in *Organetto-TQ specification*, section 7.
 
 The chip's limit is 2% of the supply on each rail, 14 mV at the typical
 corner's 0.7 V, shared by the block and the top's grid, because their drops
-add. The block's own drop from its M9 pins, with ideal supplies at the pins,
-is given in the following table for release 1.1 from run 16 and for release
-1.0 from run 12. It rests on the SRAMs' typical-only power views with the
-specification's added SRAM loads and is an estimate.
+add. Sign-off computes the block's own drop from its M9 pins with ideal
+supplies at the pins. It adds to each SRAM's typical-only Liberty power a
+fixed load of 4.6 mW per 256x128, 2.9 mW per 256x64 and 2.3 mW per 64x64,
+the specification's loads scaled to 1.6 GHz, so the drop is an estimate.
+The drop of run 24 and the share left to the top are given in the following
+table.
 
-=====  ===================  ===================  ===================
-Rail   Block's drop,        Block's drop,        Left to the top,
-       release 1.1, run 16  release 1.0, run 12  release 1.1
-=====  ===================  ===================  ===================
-VDD    7.3 mV (1.04%)       8.3 mV (1.19%)       6.7 mV (0.96%)
-VSS    8.9 mV (1.27%)       10.5 mV (1.50%)      5.1 mV (0.73%)
-=====  ===================  ===================  ===================
+=====  ===================  ===================
+Rail   Block's drop,        Left to the top
+       run 24
+=====  ===================  ===================
+VDD    6.97 mV (0.995%)     7.03 mV (1.005%)
+VSS    6.42 mV (0.916%)     7.58 mV (1.084%)
+=====  ===================  ===================
 
-The top's grid, from its supply pads to the block's M9 pins, must therefore
-drop no more than 5.1 mV on VSS and 6.7 mV on VDD at the block's workload.
-The block draws less in release 1.1, so a top grid that met the shares of
-release 1.0 meets these too.
-
-The release 1.2 layout of run 20 drops 7.3 mV (1.04%) on VDD and 8.9 mV
-(1.27%) on VSS, the figures of release 1.1 to the shown precision, so the
-top's shares are unchanged.
+The top's grid, from its supply pads to the block's M9 pins, must stay within
+these shares at the block's workload. The largest drops lie at the
+inverse-transpose SRAMs of lane 0 (VDD) and lane 3 (VSS), on the south edge.
 
 
 7 Power
