@@ -443,60 +443,71 @@ inverse-transpose SRAMs of lane 0 (VDD) and lane 3 (VSS), on the south edge.
 
 The power of the block at the top-level bench's workload (sustained random
 blocks with every ready high), at the typical corner, is given in the
-following table for release 1.1 from run 16 and for release 1.0 from run 12.
-The SRAMs draw their Liberty power plus the specification's loads of 4 mW
-per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, so the figures are
-estimates. Activity comes from a simulation without cell delays, which
-leaves out glitch power.
+following table for release 2.0 from run 24 and for release 1.2 from run
+20. The SRAMs draw their Liberty power plus the fixed loads of section 6.2,
+which were 4, 2.5 and 2 mW in release 1.2, so the figures are estimates.
+Activity comes from a simulation without cell delays, which leaves out
+glitch power.
 
-=======================  ===================  ===================  ==========
-Part                     Release 1.1, run 16  Release 1.0, run 12  Change
-                         (mW)                 (mW)                 (mW)
-=======================  ===================  ===================  ==========
-SRAMs                    105.48               140.07               -34.59
-clock network            14.56                15.49                -0.93
-registers                41.53                41.53                0.00
-other logic              23.29                23.15                +0.14
-total                    184.85               220.24               -35.39
-=======================  ===================  ===================  ==========
+=========================  ===================  ===================  ==========
+Part                       Release 2.0, run 24  Release 1.2, run 20  Change
+                           (mW)                 (mW)                 (mW)
+=========================  ===================  ===================  ==========
+SRAMs                      120.14               105.48               +14.66
+registers                  56.15                41.92                +14.23
+clock network              19.25                14.66                +4.59
+other logic                27.56                23.34                +4.22
+total                      223.09               185.40               +37.69
+leakage, within the parts  2.58                 2.57                 +0.01
+=========================  ===================  ===================  ==========
 
-The saving lies in the SRAM clock pins. The SRAM views charge the same
-energy on every edge of a clock pin, whether or not the port is enabled, and
-a gated pin now toggles only on the cycles in which its port is enabled. The
-clock network draws less because the buffers of the gated pins switch only
-with their pins. Leakage accounts for 2.54 mW of the total in both runs.
+The clock runs 13% faster than in release 1.2, and the registers and the
+clock network also serve the added pipeline stages, with 42,424 registers
+against 35,079. Of the rise in the SRAMs, 7.00 mW is the larger fixed loads (53.00 mW
+against 46.00 mW).
 
-The layout uses no SLVT cell, against a limit of 25%. Of its 160,795 logic
-cells in run 16 (taps, fill and decap aside), 97,235 are RVT and 63,560 LVT.
+The cells of the layout are given in the following table, from the
+project's SLVT check, with taps, fill and decap aside. The limit on SLVT is
+25% of these cells. The SLVT cells sit on late paths, where the setup repair
+gives a cell the SLVT flavour of its size.
 
-The release 1.2 layout of run 20 draws 185.40 mW at the same workload with
-the new register at 0: SRAMs 105.48 mW, clock network 14.66 mW, registers
-41.92 mW and other logic 23.34 mW, 0.55 mW over release 1.1. Leakage is
-2.57 mW. Of its 161,263 logic cells, 98,565 are RVT, 60,575 LVT and 2,123
-SLVT (1.32%), the SLVT cells on late paths of the ECO repair.
+==================  ===================  ===================
+Cells               Release 2.0, run 24  Release 1.2, run 20
+==================  ===================  ===================
+placed              177,888              161,263
+RVT                 115,187              98,565
+LVT                 58,930               60,575
+SLVT                3,771 (2.12%)        2,123 (1.32%)
+==================  ===================  ===================
 
 
 8 Scan
 ======
 
-Every register but the four of the two reset synchronizers is a mux-scan flop
-in one of 8 chains, which the flow swaps in after the floorplan and stitches
-by location after global placement. The SRAMs are not scanned. The chains of
-run 16 are given in the following table. Chain i runs from ``scan_in[i]`` to
+Every register but nine is a mux-scan flop in one of 8 chains, which the flow
+swaps in after the floorplan and stitches by location after global
+placement. The nine are the four flops of the two reset synchronizers and
+the five valid and ready flops at the ``clk`` output pins, which clear on
+``rst_n`` and have no scan twin in the kit (section 3.1). The SRAMs are not scanned. The chains of run
+24 are given in the following table. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-=======  ============  ==========
-Chain    Clock         Flops
-=======  ============  ==========
-0 to 5   ``clk``       4,896 each
-6        ``clk``       4,890
-7        ``ring_clk``  634
-=======  ============  ==========
+=======  ============  ==========  ============
+Chain    Clock         Flops       Output
+=======  ============  ==========  ============
+0 to 6   ``clk``       5,968 each  uninverted
+7        ``ring_clk``  639         inverted
+=======  ============  ==========  ============
 
-The 34,900 flops shift their data uninverted, because every chain has an even
-number of inverting flops. No chain crosses domains, and chain 7 shifts on
-``ring_clk``, so both clocks must run during shift. The shift mode is given in
-the following table.
+The kit's scan flop has only an inverting output, so each of the 42,415
+scan flops inverts the bit that it shifts. Chains 0 to 6 have an even
+length and pass data through uninverted. Chain 7 has an odd length, so
+``scan_out[7]`` gives the complement of the bit shifted in at
+``scan_in[7]``. A chip-level pattern set must be generated from the
+release 2.0 netlist.
+
+No chain crosses domains, and chain 7 shifts on ``ring_clk``, so both clocks
+must run during shift. The shift mode is given in the following table.
 
 ===========================  ====================================================
 Item                         Shift mode
@@ -510,12 +521,13 @@ clock gates                  open, ``scan_en`` drives each test enable
 ===========================  ====================================================
 
 The project's shift check shifts 256 bits through every chain of the final
-netlist, and each came out after the chain's length in run 16. In functional
-mode ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed at 354 ps on ``clk``
-and ``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no
-port is left unconstrained. The chains exist only in the netlist. In the
-RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread, so a chip-level
-scan simulation must use the netlist view, and the sign-off equivalence holds
+netlist, and in run 24 each came out after the chain's length with the
+polarity of the table. In functional mode ``scan_in[6:0]`` and
+``scan_out[6:0]`` are timed at 312 ps on ``clk``, half a period, and
+``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no port
+is left unconstrained. The chains exist only in the netlist. In the RTL,
+``scan_out`` is tied to 0 and ``scan_in`` is unread, so a chip-level scan
+simulation must use the netlist view, and the sign-off equivalence holds
 ``scan_en`` at 0 and leaves ``scan_out`` out of the comparison.
 
 
@@ -523,9 +535,10 @@ scan simulation must use the netlist view, and the sign-off equivalence holds
 ================
 
 ``make views`` builds the hand-off views from the final layout into
-build/flow/views/, and reads each one back. The views are given in the
-following table. Timing views come in two corners, slow (SS, 0.63 V, 100 C)
-with the maximum RC, and fast (FF, 0.77 V, 0 C) with the minimum RC.
+build/flow/views/, and reads each one back (flow/views.mk). The views are
+given in the following table. Timing views come in two corners, slow (SS,
+0.63 V, 100 C) with the maximum RC, and fast (FF, 0.77 V, 0 C) with the
+minimum RC.
 
 ===============================  ===================================  =========  =========
 File                             Content                              Corner     Committed
@@ -545,9 +558,18 @@ organetto_tq_shift_slow.sdc      shift constraints, resolved          slow      
 organetto_tq_shift_fast.sdc      shift constraints, resolved          fast       no
 ===============================  ===================================  =========  =========
 
-The committed copies are in views/. The sign-off command holds them equal to
-the ones built from the layout, and found them equal in run 16.
-``make views_update`` copies the built ones there.
+The committed copies are in views/, rebuilt from the release 2.0 layout.
+Those of release 1.2 are in views/release_1_2/ and those of release 1.1 in
+views/release_1_1/. The sign-off command holds the committed copies equal to
+the ones built from the layout, and found them equal in run 24.
+``make views_update`` copies the built ones there. The timing models now in
+views/ were rebuilt after run 24, once the routed repair had gained a
+design-rule repair after its hold buffers. Their clock tree paths equal
+those of run 24 to within 0.01 ps, and the abstract did not change.
+
+The timing models have the same 591 pins and the same 1,176 timing arcs as
+those of release 1.2, with new values. The top must therefore time its links
+again with the timing models and constraint files of release 2.0.
 
 The kit's extraction rules hold a single RC model, so the maximum and minimum
 RC files are one extraction, and sign-off times both corners on it too. The
