@@ -583,145 +583,98 @@ file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
 have no layout.
 
 
-10 Release 1.1 against release 1.0
+10 Release 2.0 against release 1.2
 ==================================
 
-10.1 Changes for the top
-------------------------
+10.1 What stays
+---------------
 
-Release 1.1 is a drop-in replacement for release 1.0. The function, ports,
-rates, latency, modes, technology rules and targets are those of release
-1.0, and the top-level testbench of release 1.0 passes unchanged in run 16.
-The die, the core, every pin position, the reserved tracks and the supply
-pins are as in release 1.0, so the top's floorplan, its routes to the pins
-and its M9 straps need no change.
+The following are as in release 1.2:
 
-Release 1.1 lowers the block's power by gating the clocks of 19 SRAM ports.
-In each lane the prediction-hold write and read, the forward-transpose write
-and the inverse-transpose read get a clock gate of their own, and so does
-the clock pin of each of the three line SRAMs. Each gate is enabled by its
-port's own write, read or chip enable, and ``scan_en`` holds it open in
-shift mode. A gated pin therefore rises only at the edges at which its port
-acts, and the SRAMs give the same data in the same cycles as in release 1.0.
-Every SRAM clock pin now has a buffer of its own, and each gate drives its
-pin's buffer from one tree level higher. The gated pins, their enables and
-the clock tree are given in *Organetto-TQ specification*, sections 4.4 and
-6.8.
+- the function, the registers and the ring map (*Organetto-TQ interface*)
+- the cycle counts at the interface, among them those of reset to ready,
+  of the line reads and of a commit's hold
+- the pin sides and the pin order (section 4.3)
+- the modes, the clocks and the resets, with the minimum reset length of
+  50 ns
+- the signal layers M2 to M7, the reserved M6 and M7 tracks (every fourth)
+  and the supply pins on M9
 
-The top sees the change in the following figures:
+The locked top-level testbench of release 1.2 passes unchanged on the
+release 2.0 RTL, in all 12 of its runs in run 24.
 
-- the power at the workload and its parts (section 7)
-- the block's static drop and the share of the limit left to the top
-  (section 6.2)
-- the insertion delay and the spread of ``clk`` (section 2.2)
-- the mean clock arrival and the reference pin of each constraint file
-  (section 1.1)
-- the timing models and the abstract (section 10.2)
+10.2 What changes
+-----------------
 
-10.2 Views
-----------
+The items that change for the top are given in the following table, with
+the figures of release 1.2 from run 20 and the section that gives those of
+release 2.0. The top's floorplan, its routes to the pins and its M9 straps
+over the block must be redone for the new die, and its links timed again
+with the views of section 9.
 
-The hand-off views of release 1.1 replace those of release 1.0, with the
-files, corners and contents of section 9.
-
-The timing models have the same pins and the same 1,176 timing arcs as those
-of release 1.0, and new values, because the layout was rebuilt with the
-gates and their buffers. Besides the insertion delays of section 2.2, the
-slow-corner models of run 16 differ from those of run 12, at the first entry
-of each table (the smallest transition and load), by -63 to +46 ps in the
-clock-to-output delays and by -125 to +69 ps in the setup and hold
-constraints. The top must therefore time its links again with the timing
-models and constraint files of release 1.1.
-
-The abstract of release 1.1 differs from that of release 1.0 only in the M5
-obstruction. The size, the 593 pins (591 signal pins, VDD and VSS), the
-obstructions of every other layer and the open tracks on M6 and M7 are the
-same, shape for shape. On M5 the obstruction below the north pin row and the
-551 bands between the pin cut-outs are also unchanged. The rest of the M5
-obstruction is the router's wires of other nets inside the cut-outs, which
-moved with the new layout and cover no pin. The M5 obstruction of the two
-releases is compared in the following table.
-
-==========================================  ===================  ===================
-M5 obstruction                              Release 1.1, run 16  Release 1.0, run 12
-==========================================  ===================  ===================
-area below the pin row, and bands           552                  552
-wires inside the pin cut-outs               8                    6
-shapes of those wires                       22                   15
-shapes in all                               574                  567
-==========================================  ===================  ===================
+==============================  ========================================  ============
+Item                            Release 1.2                               Release 2.0
+==============================  ========================================  ============
+``clk`` period                  709 ps                                    section 2.1
+``clk`` outputs                 backward slice's mux at the pins, ready   sections 1.1
+                                combinational, valid and ready gated by   and 3.1
+                                the synchronized ``rst_n``
+latency, locked bench           97 cycles                                 section 1.2
+throughput                      11.28 Gsample/s                           section 1.2
+commit crossing, bench          about 1,770 ns                            section 1.2
+die                             318.60 x 161.46 um                        section 4.1
+north pins                      pitch 0.528 um, x = 4.140 to 294.012      section 4.2
+west pins                       pitch 1.872 um, y = 41.436 to 116.316     section 4.2
+reserved tracks                 631 on M6, 1,245 on M7                    section 5.1
+supply pins                     31 VSS and 30 VDD straps                  section 6.1
+spread of ``clk``, slow         50.1 ps over 34,469 sinks                 section 2.2
+static drop                     VDD 7.3 mV (1.04%), VSS 8.9 mV (1.27%)    section 6.2
+power and cells                 section 7                                 section 7
+scan chains                     4,896 to 5,004 flops on ``clk``, 639 on   section 8
+                                ``ring_clk``, every chain uninverted
+timing models                   views/release_1_2/                        section 9
+==============================  ========================================  ============
 
 
-11 Release 1.2 against release 1.1
-==================================
+11 Earlier releases
+===================
 
-11.1 Changes for the top
-------------------------
+Releases 1.0 to 1.2 run ``clk`` at 709 ps on the die and pins of section
+10.2, with the pin sides and pin order of release 2.0. Their full notes,
+with every figure, are this document at commit 7bb2742. Their commits and
+sign-off runs are given in the following table.
 
-Release 1.2 is a drop-in replacement for release 1.1. The ports, pins, die,
-rates, latency, modes, technology rules and targets are those of release
-1.1, and the top-level testbench of release 1.1 passes unchanged on the
-patched RTL. With the new register at its reset value the block gives the
-results of release 1.1, bit for bit.
+=======  =======  ==============================  ==================
+Release  Commit   Sign-off runs                   Views
+=======  =======  ==============================  ==================
+1.0      8e2c3e1  12, release run 13              not kept
+1.1      b4457db  16, release run 17              views/release_1_1/
+1.2      ba2c573  20, release run 21 at b3e6016   views/release_1_2/
+=======  =======  ==============================  ==================
 
-The block gains the ring register ``rounding`` at address 0x42, which sets
-the quantizer's rounding offset (*Organetto-TQ interface*, sections 5.2 and
-5.4). A value of 0, the reset value, keeps the standard intra offset, and 1
-to 31 give R/32 of a quantization step. The register is written and read
-like a list entry and takes effect with the next commit. Software that never
-writes it sees release 1.1.
+11.1 Release 1.2 against release 1.1
+------------------------------------
 
-The layout of release 1.2 is the release 1.1 layout after a functional ECO
-(*Organetto-TQ specification*, section 6.10). No cell of release 1.1 moved,
-the clock tree keeps every buffer and place, and the abstract is the same
-file as that of release 1.1, byte for byte. The top's floorplan, its routes
-to the pins, the reserved tracks and its M9 straps need no change.
+Release 1.2 is a drop-in replacement for release 1.1. It adds the ring
+register ``rounding`` at address 0x42, which sets the quantizer's rounding
+offset, and at its reset value of 0 the block gives the results of release
+1.1 bit for bit (*Organetto-TQ interface*, section 5.4). It was made as a
+functional ECO on the release 1.1 layout, which moved no cell, and its
+abstract is that of release 1.1 byte for byte. Its 175 new flops joined the
+chains of their own clocks, and chain 7 grew to 639 flops with a scan-path
+inverter that kept it uninverted. The timing models kept their pins and
+arcs with new values, and the power at the workload rose by 0.55 mW.
 
-The top sees the change in the following figures:
+11.2 Release 1.1 against release 1.0
+------------------------------------
 
-- the scan chains, whose lengths change (section 11.2)
-- the timing models (section 11.3)
-- the power at the workload and the static drop (sections 6.2 and 7)
-
-11.2 Scan
----------
-
-The 175 new flops of release 1.2 join the chains of their own clocks, so
-the scan ports and the number of chains are those of release 1.1. The chain
-lengths of the release 1.2 layout are given in the following table.
-
-=======  ============  =============  =============
-Chain    Clock         Release 1.2    Release 1.1
-=======  ============  =============  =============
-0        ``clk``       4,896          4,896
-1        ``clk``       4,942          4,896
-2        ``clk``       5,004          4,896
-3        ``clk``       4,902          4,896
-4        ``clk``       4,896          4,896
-5        ``clk``       4,896          4,896
-6        ``clk``       4,900          4,890
-7        ``ring_clk``  639            634
-=======  ============  =============  =============
-
-Every chain still passes data through uninverted. Chains 0 to 6 gained an
-even number of flops each. Chain 7 gained 5, and a scan-path inverter after
-the last of them keeps it uninverted, so the chain has 639 flops and one
-inverter between ``scan_in[7]`` and ``scan_out[7]``. A chip-level pattern
-set must be generated again from the release 1.2 netlist.
-
-11.3 Views
-----------
-
-The hand-off views of release 1.2 replace those of release 1.1, with the
-files, corners and contents of section 9. Those of release 1.1 stay in
-views/release_1_1/.
-
-The abstract is unchanged. The timing models have the same 591 pins and the
-same 1,176 timing arcs as those of release 1.1, and new values, because the
-clock tree gained 175 sinks and the repair of the ECO changed cells near
-some port paths. At the first entry of each table of the slow-corner model,
-the arcs of the ``clk`` ports moved by at most 36 ps, those of the ring
-ports, on a 10 ns clock, by up to 103 ps, and the clock-to-output of
-``scan_out[1]`` by -44 ps. The top
-must time its links again with the timing models and constraint files of
-release 1.2.
+Release 1.1 is a drop-in replacement for release 1.0, with the same
+function, die, pins, reserved tracks and supply pins. It gates the clocks
+of 19 SRAM ports, each gate enabled by its port's own enable and held open
+by ``scan_en`` in shift mode (*Organetto-TQ specification*, sections 4.4 and
+6.8). The power at the workload fell from 220.24 mW to 184.85 mW and the
+block's static drop on VSS from 1.50% to 1.27%. The spread of ``clk`` at the
+slow corner grew from 34.9 ps to 49.9 ps, because each gated SRAM pin is
+clocked through its gate and a buffer of its own. The abstract differed from
+that of release 1.0 only in wires of other nets inside M5 pin cut-outs, and
+the timing models kept their pins and arcs with new values.
