@@ -463,8 +463,8 @@ leakage, within the parts  2.58                 2.57                 +0.01
 
 The clock runs 13% faster than in release 1.2, and the registers and the
 clock network also serve the added pipeline stages, with 42,424 registers
-against 35,079. Of the rise in the SRAMs, 7.00 mW is the larger fixed loads (53.00 mW
-against 46.00 mW).
+against 35,079. Of the rise in the SRAMs, 7.00 mW is the larger fixed loads
+(53.00 mW against 46.00 mW).
 
 The cells of the layout are given in the following table, from the
 project's SLVT check, with taps, fill and decap aside. The limit on SLVT is
@@ -488,9 +488,9 @@ Every register but nine is a mux-scan flop in one of 8 chains, which the flow
 swaps in after the floorplan and stitches by location after global
 placement. The nine are the four flops of the two reset synchronizers and
 the five valid and ready flops at the ``clk`` output pins, which clear on
-``rst_n`` and have no scan twin in the kit (section 3.1). The SRAMs are not scanned. The chains of run
-24 are given in the following table. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+``rst_n`` and have no scan twin in the kit (section 3.1). The SRAMs are not
+scanned. The chains of run 24 are given in the following table. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``.
 
 =======  ============  ==========  ============
 Chain    Clock         Flops       Output
