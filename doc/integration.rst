@@ -7,19 +7,23 @@ Organetto-TQ integration notes
 =========================================
 
 Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
-``LANES`` = 4. The encoder top has one instance. These notes give what the top
-must provide and what it receives. The ports and their rules are specified in
-*Organetto-TQ interface*, and the block's own design in *Organetto-TQ
-specification*. The notes cover release 1.1 (commit b4457db), which replaces
-release 1.0 (commit 8e2c3e1) without a change at the block's boundary
-(section 10).
+``LANES`` = 4. The encoder top has one instance. Release 2.0 is the 1.6 GHz
+grade of the block, and replaces release 1.2 in a top whose main clock runs
+at 625 ps. It keeps the function, registers, interface cycle counts, pin
+sides and pin order of release 1.2, on a new layout with its own footprint,
+pin positions, timing views, power and scan chain lengths. These notes give
+what the top must provide and what it receives. The ports and their rules
+are specified in *Organetto-TQ interface*, and the block's own design in
+*Organetto-TQ specification*, whose section 1.7 covers release 2.0. The
+changes from release 1.2 are listed in section 10, and the earlier releases
+in section 11.
 
-The figures come from run 16, the sign-off run of release 1.1, which rebuilt
-every stage from a fresh clone of commit b4457db and passed sign-off and the
-project's own checks. Its layout is the same as that of run 15, the first
-layout of release 1.1, from which the committed views were built. Where a
-figure of release 1.0 is given beside it, it comes from run 12. Figures that
-rest on the typical-only SRAM views are estimates and are marked as such.
+The figures of release 2.0 come from run 24, the first sign-off of its
+layout, at commit 0cd6f4c. Run 24 failed sign-off on its record check
+alone, because no figures of the grade had been recorded yet, so release
+2.0 is not yet signed off. The project's own checks named below ran on the
+same layout. Figures of release 1.2 come from run 20. Figures that rest on
+the typical-only SRAM views are estimates and are marked as such.
 
 
 1 Ports and budgets
@@ -28,42 +32,40 @@ rest on the typical-only SRAM views are estimates and are marked as such.
 1.1 Budgets
 -----------
 
-Each link is registered on both sides of the block's pins, so the top sees a
-flop or one gate from flops at every output and one flop or mux at every
-input. The top's share of each cycle is given in the following table. The same
-budget applies to the link's ready, which runs the same distance.
+Every output of ``clk`` leaves a flop of its link's forward slice through a
+port buffer, and every input of ``clk`` drives flops of the forward slice at
+its pins (*Organetto-TQ specification*, section 1.2). A ready input is the
+load enable of that slice, and ``lvl_ready`` reaches it through one clock
+gate. No output depends combinationally on an input. The ring links keep a
+register slice at each pin, as in release 1.2.
+
+The top's share of each cycle is given in the following table. The shares
+keep their values in picoseconds from release 1.2, so the block keeps 84 ps
+less of each ``clk`` cycle than at 709 ps. The same share applies to the
+link's ready, which runs the same distance.
 
 ===========================  ==========  ===============================
 Link                         Clock       Top's share of the cycle
 ===========================  ==========  ===============================
-``in_`` (rows in)            clk         284 ps of 709 ps
-``rec_`` (reconstructed)     clk         284 ps of 709 ps
-``nbr_req_`` (read request)  clk         284 ps of 709 ps
-``nbr_rsp_`` (read data)     clk         320 ps of 709 ps
-``lvl_`` (levels)            clk         390 ps of 709 ps
+``in_`` (rows in)            clk         284 ps of 625 ps
+``rec_`` (reconstructed)     clk         284 ps of 625 ps
+``nbr_req_`` (read request)  clk         284 ps of 625 ps
+``nbr_rsp_`` (read data)     clk         320 ps of 625 ps
+``lvl_`` (levels)            clk         390 ps of 625 ps
 ``ring_in_``, ``ring_out_``  ring_clk    5 ns of 10 ns
 ===========================  ==========  ===============================
 
-Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. The minimum delay of every link is 0 from the same
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The minimum delay of every link is 0 from the same
 reference, so the top must hold each input until the mean arrival after the
 edge, and each output of the block holds at least that long. The hand-off
-constraints resolve that reference, for each corner, to the clock pin of the
-register whose arrival lies nearest the mean. The mean and the pin are given
-in the following table, as the constraint files of run 16 state them.
+constraint files resolve that reference, for each corner, to the clock pin
+of the register whose arrival lies nearest the mean, and state the mean in
+their header (section 9). The mean arrivals found by sign-off are given in
+section 2.2.
 
-==========  ======  ===========  ==================================================================
-Clock       Corner  Mean (ps)    Reference pin
-==========  ======  ===========  ==================================================================
-clk         slow    315.0        ``g_lane[2].u_lane.u_dequantizer.coef_value[0]$_DFF_P_/CLK``
-clk         fast    186.1        ``g_lane[2].u_lane.u_back.u_vertical_pass.buffer[0][0][13]$_DFFE_PP_/CLK``
-ring_clk    slow    134.6        ``u_scaling_list.u_list_registers.shadow[45]$_DFFE_PP_/CLK``
-ring_clk    fast    85.6         ``u_scaling_list.u_list_registers.shadow[410]$_DFFE_PP_/CLK``
-==========  ======  ===========  ==================================================================
-
-The mean is taken with the 5% derates and includes the block's assumed clock
-driver. The block's constraints assume that every input, the clocks included,
-is driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
+The block's constraints assume that every input, the clocks included, is
+driven by a BUFx4_ASAP7_75t_R or a stronger driver, and that every output
 drives at most 4 fF. A top that drives a pin more weakly or loads it more
 must time that pin again with its own figures.
 
@@ -72,19 +74,20 @@ must time that pin again with its own figures.
 
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
-8 samples per cycle, 11.28 Gsample/s at 1.41 GHz, which the top-level bench
-measures in its workload run of run 16. The predictor's next block in a
+8 samples per cycle, 12.8 Gsample/s at 1.6 GHz, which the top-level bench
+measures in its workload test in run 24. The predictor's next block in a
 context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
 after its row 7 was accepted, when no ready is held low and no commit is in
-progress. The top-level bench measures 97 cycles in run 16. Level rows have
-no such bound, because a block's level rows leave only after its inverse
-range check (*Organetto-TQ specification*, section 3.4).
+progress. The locked top-level bench measures 102 cycles in run 24. Level
+rows have no such bound, because a block's level rows leave only after its
+inverse range check (*Organetto-TQ specification*, section 3.4).
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
-flight and 2,114 cycles of table building, about 1.5 us, while ``rec_``,
-``lvl_`` and the line reads carry on. At the port, up to two rows of the
-first block on the new list are accepted before ``in_ready`` falls, and the
-rest of that block waits for the new tables.
+flight and 2,114 cycles of table building, about 1.32 us, while ``rec_``,
+``lvl_`` and the line reads carry on. The bench measures 1,510 ns from the
+commit write to the end of the crossing in run 24. At the port, up to two
+rows of the first block on the new list are accepted before ``in_ready``
+falls, and the rest of that block waits for the new tables.
 
 The line read port has 4 response slots. A read accepted at edge t is
 offered at ``nbr_rsp_`` after edge t + 5 and, with ``nbr_rsp_ready`` high,
@@ -97,6 +100,19 @@ lower block's row 7 returns that row's pixels.
 A data output can change while its valid is low, so the top must sample data
 only with valid.
 
+1.3 Hold of ``lvl_ready``
+-------------------------
+
+The least hold slack of the block lies on ``lvl_ready``. At the fast corner
+it is +0.3 ps from the port into the valid flop of the ``lvl_`` forward
+slice in run 24, with the minimum input delay of 0 ps from the mean clock
+arrival and the 8 ps hold uncertainty. The block therefore leaves no hold
+margin of its own on this input. The top must time the hold of its path to
+``lvl_ready`` with the fast-corner timing model and constraint file, and
+must not let ``lvl_ready`` change before the block's mean clock arrival
+after the edge, with the skew between its own clock tree and the block's
+counted at its worst.
+
 
 2 Clocks
 ========
@@ -104,7 +120,7 @@ only with valid.
 2.1 Clock ports
 ---------------
 
-``clk`` (709 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
+``clk`` (625 ps) and ``ring_clk`` (10 ns) are asynchronous to each other and
 enter on the west edge. The block holds its own synchronizers, so the top
 needs no timing between the two clocks. In shift mode both clocks run at
 10 ns with ``scan_en`` at 1 (section 8).
@@ -114,70 +130,64 @@ needs no timing between the two clocks. In shift mode both clocks run at
 
 The block's own trees keep the spread of ``clk`` within 60 ps over all its
 sinks, SRAM clock pins included, and each gated SRAM pin is measured through
-its gate and buffer. The top balances its tree against the insertion delay
-of the Liberty views, whose minimum and maximum clock tree paths are the
-earliest and the latest arrival at the block's sinks, without the derates.
-The Liberty models leave out the clock driver and count from an ideal edge
-at the pin, and their figures grow with the transition at the pin. They are
-given for the rising edge in the following table, for release 1.1 from run
-16 and for release 1.0 from run 12.
+its gate and buffer. The project's skew check measures the arrivals on the
+final layout with extracted parasitics at the slow corner, with the assumed
+clock driver and without the derates. Its figures for run 24 are given in
+the following table. The spread at the fast corner and the spread of
+``ring_clk`` were not measured for release 2.0.
 
-==========  ======  ===========  ===================  ===================
-Clock       Corner  Transition   Release 1.1, run 16  Release 1.0, run 12
-                    at the pin   (ps)                 (ps)
-==========  ======  ===========  ===================  ===================
-clk         slow    0 ps         277.0 to 344.2       282.6 to 330.7
-clk         slow    40 ps        287.8 to 355.0       293.3 to 341.3
-clk         fast    0 ps         161.9 to 203.4       168.5 to 199.2
-clk         fast    40 ps        168.8 to 210.2       175.3 to 205.9
-ring_clk    slow    0 ps         114.0 to 129.5       116.3 to 128.9
-ring_clk    slow    40 ps        124.8 to 140.3       127.0 to 139.5
-ring_clk    fast    0 ps         74.3 to 84.3         76.0 to 83.5
-ring_clk    fast    40 ps        81.1 to 91.1         82.7 to 90.1
-==========  ======  ===========  ===================  ===================
+=====================================  ===================
+Item                                   Run 24, slow corner
+=====================================  ===================
+sinks of ``clk``                       41,814
+SRAM clock pins among them             31
+insertion delay, earliest to latest    295.9 to 340.4 ps
+insertion delay, mean                  317.3 ps
+insertion delay, SRAM clock pins       308.2 to 340.4 ps
+spread                                 44.5 ps
+=====================================  ===================
 
-The spread over all sinks, measured with the assumed driver and without the
-derates on the final layout, is given in the following table. The spread of
-``clk`` is wider in release 1.1 because each gated SRAM pin is clocked
-through its gate and a buffer of its own. In run 16 the SRAM clock pins
-arrive from 305.3 to 355.2 ps at the slow corner, and they are the earliest
-and the latest of all ``clk`` sinks.
+The earliest sink is a flop of the ``in_`` forward slice, and the SRAM clock
+pins are the latest.
 
-==========  ======  ===================  ===================
-Clock       Corner  Release 1.1, run 16  Release 1.0, run 12
-==========  ======  ===================  ===================
-clk         slow    49.9 ps              34.9 ps
-clk         fast    33.7 ps              19.5 ps
-ring_clk    slow    8.6 ps               6.7 ps
-ring_clk    fast    6.1 ps               4.3 ps
-==========  ======  ===================  ===================
+The top balances its tree against the insertion delay of the Liberty views,
+whose minimum and maximum clock tree paths are the earliest and the latest
+arrival at the block's sinks, without the derates. The Liberty models leave
+out the clock driver and count from an ideal edge at the pin, and their
+figures grow with the transition at the pin. They are given for the rising
+edge in the following table, from the timing models of section 9.
 
-On the release 1.2 layout of run 20 the spread of ``clk`` at the slow
-corner is 50.1 ps over 34,469 sinks, with the SRAM clock pins from 305.9
-to 356.0 ps. The other three spreads were not measured again for release
-1.2; the clock tree keeps every buffer and place of release 1.1 and gained
-175 sinks on existing leaf nets, at most 4 to a leaf.
+==========  ======  ===========  ===================
+Clock       Corner  Transition   Insertion delay
+                    at the pin   (ps)
+==========  ======  ===========  ===================
+clk         slow    0 ps         271.0 to 329.2
+clk         slow    40 ps        281.8 to 339.9
+clk         fast    0 ps         162.2 to 195.1
+clk         fast    40 ps        169.0 to 201.9
+ring_clk    slow    0 ps         120.5 to 137.8
+ring_clk    slow    40 ps        131.3 to 148.6
+ring_clk    fast    0 ps         77.6 to 89.9
+ring_clk    fast    40 ps        84.4 to 96.7
+==========  ======  ===========  ===================
 
 Sign-off holds every register on a port path within 5% of the period of the
 mean clock arrival, so that a budget counted from the mean holds at each of
-them. The largest distance from the mean in run 16 is given in the
-following table for each corner.
+them. The mean and the largest distance from it over the 561 port registers
+of ``clk`` and the 30 of ``ring_clk`` are given in the following table for
+run 24.
 
-==========  ===============  ==========  ==========  ==========  ========
-Clock       Port registers   Slow        Typical     Fast        Limit
-==========  ===============  ==========  ==========  ==========  ========
-clk         916              13.1 ps     11.8 ps     12.5 ps     35.45 ps
-ring_clk    30               7.1 ps      5.6 ps      4.6 ps      500 ps
-==========  ===============  ==========  ==========  ==========  ========
-
-Sign-off's own timing places the mean of ``clk`` at 319.2 ps at the slow
-corner and 189.2 ps at the fast corner in run 16, 3.1 to 4.2 ps later than
-the constraint files of section 1.1 state. The difference is small against
-the window above, and the constraint files remain the reference for the top.
-
-In run 20 (release 1.2) the largest distance from the mean over the clocks
-and corners is 13.3 ps, and the mean of ``clk`` lies at 320.2 ps at the slow
-corner and 189.8 ps at the fast corner.
+==========  =======  ===========  ================  ==========
+Clock       Corner   Mean         Largest distance  Limit
+                     arrival      from the mean
+==========  =======  ===========  ================  ==========
+clk         slow     310.1 ps     15.4 ps           31.25 ps
+clk         typical  231.0 ps     9.8 ps            31.25 ps
+clk         fast     186.5 ps     8.7 ps            31.25 ps
+ring_clk    slow     144.4 ps     8.5 ps            500 ps
+ring_clk    typical  111.0 ps     7.3 ps            500 ps
+ring_clk    fast     92.0 ps      6.6 ps            500 ps
+==========  =======  ===========  ================  ==========
 
 
 3 Resets
@@ -189,10 +199,19 @@ corner and 189.8 ps at the fast corner.
 ``rst_n`` and ``ring_rst_n`` are active low, may be asserted at any time, and
 are released through synchronizers inside the block, so their release needs
 no timing from the top. Each must be held low for at least 50 ns with both
-clocks running, which is 70 ``clk`` and 5 ``ring_clk`` periods. Either may be
+clocks running, which is 80 ``clk`` and 5 ``ring_clk`` periods. Either may be
 asserted alone, with the outcomes of *Organetto-TQ interface*, section 7,
-which also gives the outcome of each reset in each phase of a commit. While a
-domain is in reset, every valid and ready output of that domain is low.
+which also gives the outcome of each reset in each phase of a commit.
+
+While a domain is in reset, every valid and ready output of that domain is
+low. The five flops that drive the valid and ready outputs of ``clk``
+(``in_ready``, ``rec_valid``, ``lvl_valid``, ``nbr_req_ready`` and
+``nbr_rsp_valid``) are cleared by ``rst_n`` itself on their reset pins, so
+these outputs fall as soon as ``rst_n`` falls, whatever state the reset
+synchronizer is in. At the release the synchronized reset still holds their
+inputs low for two edges, and the release cannot change them. The valid and
+ready outputs of ``ring_clk`` are gated by the synchronized ``ring_rst_n``,
+which also asserts at once.
 
 3.2 Ring reset
 --------------
@@ -217,13 +236,13 @@ list before ``in_ready`` rises. The first ready cycle of each port is given
 in the following table, counted from the first rising edge of the port's
 clock at which its reset is seen high, as in *Organetto-TQ interface*,
 section 7.4. The top-level bench measures the 2,118 cycles of ``in_ready`` in
-run 16.
+run 24.
 
 =================  ==============  ===================  ==========
 Ready              Reset           Cycles               Time
 =================  ==============  ===================  ==========
-``nbr_req_ready``  ``rst_n``       3 ``clk``            2.1 ns
-``in_ready``       ``rst_n``       2,118 ``clk``        1.50 us
+``nbr_req_ready``  ``rst_n``       3 ``clk``            1.9 ns
+``in_ready``       ``rst_n``       2,118 ``clk``        1.32 us
 ``ring_in_ready``  ``ring_rst_n``  2 ``ring_clk``       20 ns
 =================  ==============  ===================  ==========
 
@@ -239,18 +258,27 @@ own list again after every clk reset, once tables_ready reads 1.
 4.1 Outline
 -----------
 
-The outline froze with the RTL and is held as fixed figures in the flow
-settings, so it does not move when the netlist changes. Its sizes are given
-in the following table. The origin is the lower left corner of the die, and
-the long edges face north and south.
+The floorplan stage computes the outline from the synthesized netlist, at
+63% utilization of its cells and SRAMs in a core of aspect 2:1 made of whole
+rows and sites, with a margin of 2.16 um (*Organetto-TQ specification*,
+section 6.1). A new netlist can therefore move the outline and the pins, and
+the figures below hold for the netlist of run 24. The sizes are given in the
+following table. The origin is the lower left corner of the die, and the
+long edges face north and south.
 
 ==================  ====================  ==============================
 Item                Size (um)             Position (um)
 ==================  ====================  ==============================
-die                 318.60 x 161.46       (0, 0) to (318.60, 161.46)
-core                314.28 x 157.14       (2.16, 2.16) to (316.44, 159.30)
+die                 332.100 x 168.210     (0, 0) to (332.100, 168.210)
+core                327.78 x 163.89       (2.16, 2.16) to (329.94, 166.05)
 margin              2.16 on every side
 ==================  ====================  ==============================
+
+The netlist of run 24 has 158,017 cells, buffers and ties aside, and the 19
+SRAMs. The floorplan stage summed 33,814 um2 of cell and SRAM footprints,
+9,831 um2 of them SRAM, which at 63% and 2:1 gives 607 rows of 0.270 um and
+6,070 sites of 0.054 um, filled to 62.9%. Synthesis reports 33,614 um2 for
+the same netlist by the library's cell areas, 62.6% of the core.
 
 4.2 Pin groups
 --------------
@@ -258,33 +286,32 @@ margin              2.16 on every side
 Every signal pin lies on the north or the west edge, and the south and east
 edges have none. The groups are placed as given in the following table, from
 west to east on the north edge and from south to north on the west edge.
-Positions are pin centres, read from the abstract and the final layout of
-run 16, which agree on every pin.
+Positions are pin centres, read from the abstract of run 24
+(views/organetto_tq.lef), which agrees with the final layout on every pin.
 
 ===============  =====  =====  ====  ======================  ===========
 Group            Edge   Layer  Pins  Span (um)               Pitch (um)
 ===============  =====  =====  ====  ======================  ===========
-``in_``          north  M5     178   x = 4.140 to 97.596     0.528
-``rec_``         north  M5     90    x = 98.124 to 145.116   0.528
-``nbr_req_``     north  M5     17    x = 145.644 to 154.092  0.528
-``nbr_rsp_``     north  M5     127   x = 154.620 to 221.148  0.528
-``lvl_``         north  M5     138   x = 221.676 to 294.012  0.528
-``clk``          west   M4     1     y = 41.436              1.872
-``rst_n``        west   M4     1     y = 43.308              1.872
-``ring_clk``     west   M4     1     y = 45.180              1.872
-``ring_rst_n``   west   M4     1     y = 47.052              1.872
-``ring_in_``     west   M4     10    y = 48.924 to 65.772    1.872
-``ring_out_``    west   M4     10    y = 67.644 to 84.492    1.872
-``scan_en``      west   M4     1     y = 86.364              1.872
-``scan_in``      west   M4     8     y = 88.236 to 101.340   1.872
-``scan_out``     west   M4     8     y = 103.212 to 116.316  1.872
+``in_``          north  M5     178   x = 4.140 to 106.092    0.576
+``rec_``         north  M5     90    x = 106.668 to 157.932  0.576
+``nbr_req_``     north  M5     17    x = 158.508 to 167.724  0.576
+``nbr_rsp_``     north  M5     127   x = 168.300 to 240.876  0.576
+``lvl_``         north  M5     138   x = 241.452 to 320.364  0.576
+``clk``          west   M4     1     y = 43.116              1.968
+``rst_n``        west   M4     1     y = 45.084              1.968
+``ring_clk``     west   M4     1     y = 47.052              1.968
+``ring_rst_n``   west   M4     1     y = 49.020              1.968
+``ring_in_``     west   M4     10    y = 50.988 to 68.700    1.968
+``ring_out_``    west   M4     10    y = 70.668 to 88.380    1.968
+``scan_en``      west   M4     1     y = 90.348              1.968
+``scan_in``      west   M4     8     y = 92.316 to 106.092   1.968
+``scan_out``     west   M4     8     y = 108.060 to 121.836  1.968
 ===============  =====  =====  ====  ======================  ===========
 
 The 550 north pins form one row at a single pitch, and so do the 41 west
 pins. A north pin is 0.024 um wide and reaches 0.084 um into the die from its
 edge, and a west pin is the same rotated. Pins sit on the kit's M5 and M4
-tracks, 11 tracks apart on the north edge and 39 on the west edge. No pin
-lies on a reserved M6 or M7 track.
+tracks, 12 tracks apart on the north edge and 41 on the west edge.
 
 4.3 Pin order
 -------------
@@ -317,14 +344,14 @@ Group           Pins in order
 
 Every fourth M6 and M7 track over the whole die is left free for the encoder
 top's frame-store buses, which may cross the block anywhere. The tracks are
-counted from the kit's track origin, as given in the following table for
-run 16. Positions are centre lines, measured from the die origin.
+counted from the kit's track origin, as given in the following table for the
+abstract of run 24. Positions are centre lines, measured from the die origin.
 
 =====  ===========  ============  ============  ======  ========================
 Layer  Direction    Offset (um)   Period (um)   Tracks  Centre lines (um)
 =====  ===========  ============  ============  ======  ========================
-M6     horizontal   0.016         0.256         631     y = 0.016 to 161.296
-M7     vertical     0.016         0.256         1,245   x = 0.016 to 318.480
+M6     horizontal   0.016         0.256         657     y = 0.016 to 167.952
+M7     vertical     0.016         0.256         1,298   x = 0.016 to 332.048
 =====  ===========  ============  ============  ======  ========================
 
 The block has no wire, via pad or supply shape on a reserved track, and no
@@ -359,9 +386,9 @@ the minimum spacing on each side. The bands between the stripes carry the
 design rule width of a minimum wire, so the top's router spaces a wire on the
 track from them by the minimum spacing. A pin's cut-out keeps the wide
 spacing of its layer from the obstruction, so the top may reach the pin from
-its edge. A few wires of the block on M5 enter the cut-outs of other north
-pins, as counted in section 10.2. The abstract shows them as obstruction, and
-none covers a pin.
+its edge. In run 24 wires of other nets enter the cut-outs of five north
+pins on M5 and of ``scan_out[3]`` on M4. The abstract shows them as
+obstruction, and none covers a pin.
 
 
 6 Supply
@@ -378,8 +405,8 @@ edge. The pins are given in the following table.
 =====  ======  ======  ===========  ==============  ============  ==================
 Net    Layer   Straps  Width (um)   First x (um)    Pitch (um)    y (um)
 =====  ======  ======  ===========  ==============  ============  ==================
-VSS    M9      31      1.6          3.36 to 4.96    10.24         2.112 to 159.309
-VDD    M9      30      1.6          8.48 to 10.08   10.24         2.151 to 159.309
+VSS    M9      32      1.6          3.36 to 4.96    10.24         2.112 to 166.112
+VDD    M9      32      1.6          8.48 to 10.08   10.24         2.151 to 166.059
 =====  ======  ======  ===========  ==============  ============  ==================
 
 The two nets alternate 5.12 um apart. Below the pins the grid runs M8 straps
@@ -391,27 +418,24 @@ given in *Organetto-TQ specification*, section 7.
 
 The chip's limit is 2% of the supply on each rail, 14 mV at the typical
 corner's 0.7 V, shared by the block and the top's grid, because their drops
-add. The block's own drop from its M9 pins, with ideal supplies at the pins,
-is given in the following table for release 1.1 from run 16 and for release
-1.0 from run 12. It rests on the SRAMs' typical-only power views with the
-specification's added SRAM loads and is an estimate.
+add. Sign-off computes the block's own drop from its M9 pins with ideal
+supplies at the pins. It adds to each SRAM's typical-only Liberty power a
+fixed load of 4.6 mW per 256x128, 2.9 mW per 256x64 and 2.3 mW per 64x64,
+the specification's loads scaled to 1.6 GHz, so the drop is an estimate.
+The drop of run 24 and the share left to the top are given in the following
+table.
 
-=====  ===================  ===================  ===================
-Rail   Block's drop,        Block's drop,        Left to the top,
-       release 1.1, run 16  release 1.0, run 12  release 1.1
-=====  ===================  ===================  ===================
-VDD    7.3 mV (1.04%)       8.3 mV (1.19%)       6.7 mV (0.96%)
-VSS    8.9 mV (1.27%)       10.5 mV (1.50%)      5.1 mV (0.73%)
-=====  ===================  ===================  ===================
+=====  ===================  ===================
+Rail   Block's drop,        Left to the top
+       run 24
+=====  ===================  ===================
+VDD    6.97 mV (0.995%)     7.03 mV (1.005%)
+VSS    6.42 mV (0.916%)     7.58 mV (1.084%)
+=====  ===================  ===================
 
-The top's grid, from its supply pads to the block's M9 pins, must therefore
-drop no more than 5.1 mV on VSS and 6.7 mV on VDD at the block's workload.
-The block draws less in release 1.1, so a top grid that met the shares of
-release 1.0 meets these too.
-
-The release 1.2 layout of run 20 drops 7.3 mV (1.04%) on VDD and 8.9 mV
-(1.27%) on VSS, the figures of release 1.1 to the shown precision, so the
-top's shares are unchanged.
+The top's grid, from its supply pads to the block's M9 pins, must stay within
+these shares at the block's workload. The largest drops lie at the
+inverse-transpose SRAMs of lane 0 (VDD) and lane 3 (VSS), on the south edge.
 
 
 7 Power
@@ -419,60 +443,71 @@ top's shares are unchanged.
 
 The power of the block at the top-level bench's workload (sustained random
 blocks with every ready high), at the typical corner, is given in the
-following table for release 1.1 from run 16 and for release 1.0 from run 12.
-The SRAMs draw their Liberty power plus the specification's loads of 4 mW
-per 256x128, 2.5 mW per 256x64 and 2 mW per 64x64, so the figures are
-estimates. Activity comes from a simulation without cell delays, which
-leaves out glitch power.
+following table for release 2.0 from run 24 and for release 1.2 from run
+20. The SRAMs draw their Liberty power plus the fixed loads of section 6.2,
+which were 4, 2.5 and 2 mW in release 1.2, so the figures are estimates.
+Activity comes from a simulation without cell delays, which leaves out
+glitch power.
 
-=======================  ===================  ===================  ==========
-Part                     Release 1.1, run 16  Release 1.0, run 12  Change
-                         (mW)                 (mW)                 (mW)
-=======================  ===================  ===================  ==========
-SRAMs                    105.48               140.07               -34.59
-clock network            14.56                15.49                -0.93
-registers                41.53                41.53                0.00
-other logic              23.29                23.15                +0.14
-total                    184.85               220.24               -35.39
-=======================  ===================  ===================  ==========
+=========================  ===================  ===================  ==========
+Part                       Release 2.0, run 24  Release 1.2, run 20  Change
+                           (mW)                 (mW)                 (mW)
+=========================  ===================  ===================  ==========
+SRAMs                      120.14               105.48               +14.66
+registers                  56.15                41.92                +14.23
+clock network              19.25                14.66                +4.59
+other logic                27.56                23.34                +4.22
+total                      223.09               185.40               +37.69
+leakage, within the parts  2.58                 2.57                 +0.01
+=========================  ===================  ===================  ==========
 
-The saving lies in the SRAM clock pins. The SRAM views charge the same
-energy on every edge of a clock pin, whether or not the port is enabled, and
-a gated pin now toggles only on the cycles in which its port is enabled. The
-clock network draws less because the buffers of the gated pins switch only
-with their pins. Leakage accounts for 2.54 mW of the total in both runs.
+The clock runs 13% faster than in release 1.2, and the registers and the
+clock network also serve the added pipeline stages, with 42,424 registers
+against 35,079. Of the rise in the SRAMs, 7.00 mW is the larger fixed loads
+(53.00 mW against 46.00 mW).
 
-The layout uses no SLVT cell, against a limit of 25%. Of its 160,795 logic
-cells in run 16 (taps, fill and decap aside), 97,235 are RVT and 63,560 LVT.
+The cells of the layout are given in the following table, from the
+project's SLVT check, with taps, fill and decap aside. The limit on SLVT is
+25% of these cells. The SLVT cells sit on late paths, where the setup repair
+gives a cell the SLVT flavour of its size.
 
-The release 1.2 layout of run 20 draws 185.40 mW at the same workload with
-the new register at 0: SRAMs 105.48 mW, clock network 14.66 mW, registers
-41.92 mW and other logic 23.34 mW, 0.55 mW over release 1.1. Leakage is
-2.57 mW. Of its 161,263 logic cells, 98,565 are RVT, 60,575 LVT and 2,123
-SLVT (1.32%), the SLVT cells on late paths of the ECO repair.
+==================  ===================  ===================
+Cells               Release 2.0, run 24  Release 1.2, run 20
+==================  ===================  ===================
+placed              177,888              161,263
+RVT                 115,187              98,565
+LVT                 58,930               60,575
+SLVT                3,771 (2.12%)        2,123 (1.32%)
+==================  ===================  ===================
 
 
 8 Scan
 ======
 
-Every register but the four of the two reset synchronizers is a mux-scan flop
-in one of 8 chains, which the flow swaps in after the floorplan and stitches
-by location after global placement. The SRAMs are not scanned. The chains of
-run 16 are given in the following table. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+Every register but nine is a mux-scan flop in one of 8 chains, which the flow
+swaps in after the floorplan and stitches by location after global
+placement. The nine are the four flops of the two reset synchronizers and
+the five valid and ready flops at the ``clk`` output pins, which clear on
+``rst_n`` and have no scan twin in the kit (section 3.1). The SRAMs are not
+scanned. The chains of run 24 are given in the following table. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``.
 
-=======  ============  ==========
-Chain    Clock         Flops
-=======  ============  ==========
-0 to 5   ``clk``       4,896 each
-6        ``clk``       4,890
-7        ``ring_clk``  634
-=======  ============  ==========
+=======  ============  ==========  ============
+Chain    Clock         Flops       Output
+=======  ============  ==========  ============
+0 to 6   ``clk``       5,968 each  uninverted
+7        ``ring_clk``  639         inverted
+=======  ============  ==========  ============
 
-The 34,900 flops shift their data uninverted, because every chain has an even
-number of inverting flops. No chain crosses domains, and chain 7 shifts on
-``ring_clk``, so both clocks must run during shift. The shift mode is given in
-the following table.
+The kit's scan flop has only an inverting output, so each of the 42,415
+scan flops inverts the bit that it shifts. Chains 0 to 6 have an even
+length and pass data through uninverted. Chain 7 has an odd length, so
+``scan_out[7]`` gives the complement of the bit shifted in at
+``scan_in[7]``. A chip-level pattern set must be generated from the
+release 2.0 netlist.
+
+No chain crosses domains, and chain 7 shifts on ``ring_clk``, so both clocks
+must run during shift. The shift mode is given in the following table.
 
 ===========================  ====================================================
 Item                         Shift mode
@@ -486,12 +521,13 @@ clock gates                  open, ``scan_en`` drives each test enable
 ===========================  ====================================================
 
 The project's shift check shifts 256 bits through every chain of the final
-netlist, and each came out after the chain's length in run 16. In functional
-mode ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed at 354 ps on ``clk``
-and ``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no
-port is left unconstrained. The chains exist only in the netlist. In the
-RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread, so a chip-level
-scan simulation must use the netlist view, and the sign-off equivalence holds
+netlist, and in run 24 each came out after the chain's length with the
+polarity of the table. In functional mode ``scan_in[6:0]`` and
+``scan_out[6:0]`` are timed at 312 ps on ``clk``, half a period, and
+``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no port
+is left unconstrained. The chains exist only in the netlist. In the RTL,
+``scan_out`` is tied to 0 and ``scan_in`` is unread, so a chip-level scan
+simulation must use the netlist view, and the sign-off equivalence holds
 ``scan_en`` at 0 and leaves ``scan_out`` out of the comparison.
 
 
@@ -499,9 +535,10 @@ scan simulation must use the netlist view, and the sign-off equivalence holds
 ================
 
 ``make views`` builds the hand-off views from the final layout into
-build/flow/views/, and reads each one back. The views are given in the
-following table. Timing views come in two corners, slow (SS, 0.63 V, 100 C)
-with the maximum RC, and fast (FF, 0.77 V, 0 C) with the minimum RC.
+build/flow/views/, and reads each one back (flow/views.mk). The views are
+given in the following table. Timing views come in two corners, slow (SS,
+0.63 V, 100 C) with the maximum RC, and fast (FF, 0.77 V, 0 C) with the
+minimum RC.
 
 ===============================  ===================================  =========  =========
 File                             Content                              Corner     Committed
@@ -521,9 +558,18 @@ organetto_tq_shift_slow.sdc      shift constraints, resolved          slow      
 organetto_tq_shift_fast.sdc      shift constraints, resolved          fast       no
 ===============================  ===================================  =========  =========
 
-The committed copies are in views/. The sign-off command holds them equal to
-the ones built from the layout, and found them equal in run 16.
-``make views_update`` copies the built ones there.
+The committed copies are in views/, rebuilt from the release 2.0 layout.
+Those of release 1.2 are in views/release_1_2/ and those of release 1.1 in
+views/release_1_1/. The sign-off command holds the committed copies equal to
+the ones built from the layout, and found them equal in run 24.
+``make views_update`` copies the built ones there. The timing models now in
+views/ were rebuilt after run 24, once the routed repair had gained a
+design-rule repair after its hold buffers. Their clock tree paths equal
+those of run 24 to within 0.01 ps, and the abstract did not change.
+
+The timing models have the same 591 pins and the same 1,176 timing arcs as
+those of release 1.2, with new values. The top must therefore time its links
+again with the timing models and constraint files of release 2.0.
 
 The kit's extraction rules hold a single RC model, so the maximum and minimum
 RC files are one extraction, and sign-off times both corners on it too. The
@@ -537,145 +583,98 @@ file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
 have no layout.
 
 
-10 Release 1.1 against release 1.0
+10 Release 2.0 against release 1.2
 ==================================
 
-10.1 Changes for the top
-------------------------
+10.1 What stays
+---------------
 
-Release 1.1 is a drop-in replacement for release 1.0. The function, ports,
-rates, latency, modes, technology rules and targets are those of release
-1.0, and the top-level testbench of release 1.0 passes unchanged in run 16.
-The die, the core, every pin position, the reserved tracks and the supply
-pins are as in release 1.0, so the top's floorplan, its routes to the pins
-and its M9 straps need no change.
+The following are as in release 1.2:
 
-Release 1.1 lowers the block's power by gating the clocks of 19 SRAM ports.
-In each lane the prediction-hold write and read, the forward-transpose write
-and the inverse-transpose read get a clock gate of their own, and so does
-the clock pin of each of the three line SRAMs. Each gate is enabled by its
-port's own write, read or chip enable, and ``scan_en`` holds it open in
-shift mode. A gated pin therefore rises only at the edges at which its port
-acts, and the SRAMs give the same data in the same cycles as in release 1.0.
-Every SRAM clock pin now has a buffer of its own, and each gate drives its
-pin's buffer from one tree level higher. The gated pins, their enables and
-the clock tree are given in *Organetto-TQ specification*, sections 4.4 and
-6.8.
+- the function, the registers and the ring map (*Organetto-TQ interface*)
+- the cycle counts at the interface, among them those of reset to ready,
+  of the line reads and of a commit's hold
+- the pin sides and the pin order (section 4.3)
+- the modes, the clocks and the resets, with the minimum reset length of
+  50 ns
+- the signal layers M2 to M7, the reserved M6 and M7 tracks (every fourth)
+  and the supply pins on M9
 
-The top sees the change in the following figures:
+The locked top-level testbench of release 1.2 passes unchanged on the
+release 2.0 RTL, in all 12 of its runs in run 24.
 
-- the power at the workload and its parts (section 7)
-- the block's static drop and the share of the limit left to the top
-  (section 6.2)
-- the insertion delay and the spread of ``clk`` (section 2.2)
-- the mean clock arrival and the reference pin of each constraint file
-  (section 1.1)
-- the timing models and the abstract (section 10.2)
+10.2 What changes
+-----------------
 
-10.2 Views
-----------
+The items that change for the top are given in the following table, with
+the figures of release 1.2 from run 20 and the section that gives those of
+release 2.0. The top's floorplan, its routes to the pins and its M9 straps
+over the block must be redone for the new die, and its links timed again
+with the views of section 9.
 
-The hand-off views of release 1.1 replace those of release 1.0, with the
-files, corners and contents of section 9.
-
-The timing models have the same pins and the same 1,176 timing arcs as those
-of release 1.0, and new values, because the layout was rebuilt with the
-gates and their buffers. Besides the insertion delays of section 2.2, the
-slow-corner models of run 16 differ from those of run 12, at the first entry
-of each table (the smallest transition and load), by -63 to +46 ps in the
-clock-to-output delays and by -125 to +69 ps in the setup and hold
-constraints. The top must therefore time its links again with the timing
-models and constraint files of release 1.1.
-
-The abstract of release 1.1 differs from that of release 1.0 only in the M5
-obstruction. The size, the 593 pins (591 signal pins, VDD and VSS), the
-obstructions of every other layer and the open tracks on M6 and M7 are the
-same, shape for shape. On M5 the obstruction below the north pin row and the
-551 bands between the pin cut-outs are also unchanged. The rest of the M5
-obstruction is the router's wires of other nets inside the cut-outs, which
-moved with the new layout and cover no pin. The M5 obstruction of the two
-releases is compared in the following table.
-
-==========================================  ===================  ===================
-M5 obstruction                              Release 1.1, run 16  Release 1.0, run 12
-==========================================  ===================  ===================
-area below the pin row, and bands           552                  552
-wires inside the pin cut-outs               8                    6
-shapes of those wires                       22                   15
-shapes in all                               574                  567
-==========================================  ===================  ===================
+==============================  ========================================  ============
+Item                            Release 1.2                               Release 2.0
+==============================  ========================================  ============
+``clk`` period                  709 ps                                    section 2.1
+``clk`` outputs                 backward slice's mux at the pins, ready   sections 1.1
+                                combinational, valid and ready gated by   and 3.1
+                                the synchronized ``rst_n``
+latency, locked bench           97 cycles                                 section 1.2
+throughput                      11.28 Gsample/s                           section 1.2
+commit crossing, bench          about 1,770 ns                            section 1.2
+die                             318.60 x 161.46 um                        section 4.1
+north pins                      pitch 0.528 um, x = 4.140 to 294.012      section 4.2
+west pins                       pitch 1.872 um, y = 41.436 to 116.316     section 4.2
+reserved tracks                 631 on M6, 1,245 on M7                    section 5.1
+supply pins                     31 VSS and 30 VDD straps                  section 6.1
+spread of ``clk``, slow         50.1 ps over 34,469 sinks                 section 2.2
+static drop                     VDD 7.3 mV (1.04%), VSS 8.9 mV (1.27%)    section 6.2
+power and cells                 section 7                                 section 7
+scan chains                     4,896 to 5,004 flops on ``clk``, 639 on   section 8
+                                ``ring_clk``, every chain uninverted
+timing models                   views/release_1_2/                        section 9
+==============================  ========================================  ============
 
 
-11 Release 1.2 against release 1.1
-==================================
+11 Earlier releases
+===================
 
-11.1 Changes for the top
-------------------------
+Releases 1.0 to 1.2 run ``clk`` at 709 ps on the die and pins of section
+10.2, with the pin sides and pin order of release 2.0. Their full notes,
+with every figure, are this document at commit 7bb2742. Their commits and
+sign-off runs are given in the following table.
 
-Release 1.2 is a drop-in replacement for release 1.1. The ports, pins, die,
-rates, latency, modes, technology rules and targets are those of release
-1.1, and the top-level testbench of release 1.1 passes unchanged on the
-patched RTL. With the new register at its reset value the block gives the
-results of release 1.1, bit for bit.
+=======  =======  ==============================  ==================
+Release  Commit   Sign-off runs                   Views
+=======  =======  ==============================  ==================
+1.0      8e2c3e1  12, release run 13              not kept
+1.1      b4457db  16, release run 17              views/release_1_1/
+1.2      ba2c573  20, release run 21 at b3e6016   views/release_1_2/
+=======  =======  ==============================  ==================
 
-The block gains the ring register ``rounding`` at address 0x42, which sets
-the quantizer's rounding offset (*Organetto-TQ interface*, sections 5.2 and
-5.4). A value of 0, the reset value, keeps the standard intra offset, and 1
-to 31 give R/32 of a quantization step. The register is written and read
-like a list entry and takes effect with the next commit. Software that never
-writes it sees release 1.1.
+11.1 Release 1.2 against release 1.1
+------------------------------------
 
-The layout of release 1.2 is the release 1.1 layout after a functional ECO
-(*Organetto-TQ specification*, section 6.10). No cell of release 1.1 moved,
-the clock tree keeps every buffer and place, and the abstract is the same
-file as that of release 1.1, byte for byte. The top's floorplan, its routes
-to the pins, the reserved tracks and its M9 straps need no change.
+Release 1.2 is a drop-in replacement for release 1.1. It adds the ring
+register ``rounding`` at address 0x42, which sets the quantizer's rounding
+offset, and at its reset value of 0 the block gives the results of release
+1.1 bit for bit (*Organetto-TQ interface*, section 5.4). It was made as a
+functional ECO on the release 1.1 layout, which moved no cell, and its
+abstract is that of release 1.1 byte for byte. Its 175 new flops joined the
+chains of their own clocks, and chain 7 grew to 639 flops with a scan-path
+inverter that kept it uninverted. The timing models kept their pins and
+arcs with new values, and the power at the workload rose by 0.55 mW.
 
-The top sees the change in the following figures:
+11.2 Release 1.1 against release 1.0
+------------------------------------
 
-- the scan chains, whose lengths change (section 11.2)
-- the timing models (section 11.3)
-- the power at the workload and the static drop (sections 6.2 and 7)
-
-11.2 Scan
----------
-
-The 175 new flops of release 1.2 join the chains of their own clocks, so
-the scan ports and the number of chains are those of release 1.1. The chain
-lengths of the release 1.2 layout are given in the following table.
-
-=======  ============  =============  =============
-Chain    Clock         Release 1.2    Release 1.1
-=======  ============  =============  =============
-0        ``clk``       4,896          4,896
-1        ``clk``       4,942          4,896
-2        ``clk``       5,004          4,896
-3        ``clk``       4,902          4,896
-4        ``clk``       4,896          4,896
-5        ``clk``       4,896          4,896
-6        ``clk``       4,900          4,890
-7        ``ring_clk``  639            634
-=======  ============  =============  =============
-
-Every chain still passes data through uninverted. Chains 0 to 6 gained an
-even number of flops each. Chain 7 gained 5, and a scan-path inverter after
-the last of them keeps it uninverted, so the chain has 639 flops and one
-inverter between ``scan_in[7]`` and ``scan_out[7]``. A chip-level pattern
-set must be generated again from the release 1.2 netlist.
-
-11.3 Views
-----------
-
-The hand-off views of release 1.2 replace those of release 1.1, with the
-files, corners and contents of section 9. Those of release 1.1 stay in
-views/release_1_1/.
-
-The abstract is unchanged. The timing models have the same 591 pins and the
-same 1,176 timing arcs as those of release 1.1, and new values, because the
-clock tree gained 175 sinks and the repair of the ECO changed cells near
-some port paths. At the first entry of each table of the slow-corner model,
-the arcs of the ``clk`` ports moved by at most 36 ps, those of the ring
-ports, on a 10 ns clock, by up to 103 ps, and the clock-to-output of
-``scan_out[1]`` by -44 ps. The top
-must time its links again with the timing models and constraint files of
-release 1.2.
+Release 1.1 is a drop-in replacement for release 1.0, with the same
+function, die, pins, reserved tracks and supply pins. It gates the clocks
+of 19 SRAM ports, each gate enabled by its port's own enable and held open
+by ``scan_en`` in shift mode (*Organetto-TQ specification*, sections 4.4 and
+6.8). The power at the workload fell from 220.24 mW to 184.85 mW and the
+block's static drop on VSS from 1.50% to 1.27%. The spread of ``clk`` at the
+slow corner grew from 34.9 ps to 49.9 ps, because each gated SRAM pin is
+clocked through its gate and a buffer of its own. The abstract differed from
+that of release 1.0 only in wires of other nets inside M5 pin cut-outs, and
+the timing models kept their pins and arcs with new values.
