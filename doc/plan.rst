@@ -1867,8 +1867,9 @@ Ports                                 Outside    Inside
 ``ring_in_``, ``ring_out_``           5 ns       4.98 ns of 10 ns
 ====================================  =========  ==============================================
 
-Every output port of ``clk`` leaves one flop through its port buffer, and a
-valid or ready output also passes the AND with ``rst_n`` (section 5.2).
+Every output port of ``clk`` leaves one flop through its port buffer, and
+the flop of a valid or ready output clears on ``rst_n`` at its own reset pin
+(section 5.2).
 Every input port of ``clk`` drives flops of the forward slice at its pins.
 A ready input is the load enable of that slice, which ``lvl_ready``, with
 the shortest budget, reaches through one clock gate (section 1.2). In
