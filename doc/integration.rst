@@ -641,7 +641,7 @@ timing models                   views/release_1_2/                        sectio
 
 Releases 1.0 to 1.2 run ``clk`` at 709 ps on the die and pins of section
 10.2, with the pin sides and pin order of release 2.0. Their full notes,
-with every figure, are this document at commit 7bb2742. Their commits and
+with every figure, are this document at commit 60093e6. Their commits and
 sign-off runs are given in the following table.
 
 =======  =======  ==============================  ==================
