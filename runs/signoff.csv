@@ -19,6 +19,26 @@ organetto_tq,synth_cells,143013
 organetto_tq,throughput_gsample_per_s,11.2835
 organetto_tq,timed_endpoints,143950
 organetto_tq,wire_length_um,928619
+organetto_tq_1p6ghz,bench_commit_crossing_ns,1510
+organetto_tq_1p6ghz,bench_cycles,7914
+organetto_tq_1p6ghz,bench_latency_cycles,102
+organetto_tq_1p6ghz,bench_reset_to_ready_cycles,2118
+organetto_tq_1p6ghz,bench_samples_per_cycle,8
+organetto_tq_1p6ghz,cell_area_um2,29152
+organetto_tq_1p6ghz,core_area_um2,53719.9
+organetto_tq_1p6ghz,core_aspect,0.5
+organetto_tq_1p6ghz,die_area_um2,55862.5
+organetto_tq_1p6ghz,excepted_endpoints,2116
+organetto_tq_1p6ghz,exceptions,15
+organetto_tq_1p6ghz,hold_slack_ns,0.001274
+organetto_tq_1p6ghz,max_delays_ns,10.625
+organetto_tq_1p6ghz,period_ns,0.625
+organetto_tq_1p6ghz,power_mw,223.093
+organetto_tq_1p6ghz,setup_slack_ns,0.00573
+organetto_tq_1p6ghz,synth_cells,158017
+organetto_tq_1p6ghz,throughput_gsample_per_s,12.8
+organetto_tq_1p6ghz,timed_endpoints,174072
+organetto_tq_1p6ghz,wire_length_um,1.01362e+06
 organetto_tq_eco,bench_commit_crossing_ns,1770
 organetto_tq_eco,bench_cycles,7898
 organetto_tq_eco,bench_latency_cycles,97
