@@ -18,11 +18,9 @@ are specified in *Organetto-TQ interface*, and the block's own design in
 changes from release 1.2 are listed in section 10, and the earlier releases
 in section 11.
 
-The figures of release 2.0 come from run 24, the first sign-off of its
-layout, at commit 0cd6f4c. Run 24 failed sign-off on its record check
-alone, because no figures of the grade had been recorded yet, so release
-2.0 is not yet signed off. The project's own checks named below ran on the
-same layout. Figures of release 1.2 come from run 20. Figures that rest on
+The figures of release 2.0 come from run 25, the whole sign-off of release
+2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
+project check. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
 
@@ -75,17 +73,17 @@ must time that pin again with its own figures.
 A block of eight rows can be sent in eight consecutive cycles, and ``in_``
 then runs at one row per cycle with every ready high. Four lanes carry
 8 samples per cycle, 12.8 Gsample/s at 1.6 GHz, which the top-level bench
-measures in its workload test in run 24. The predictor's next block in a
+measures in its workload test in run 25. The predictor's next block in a
 context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
 after its row 7 was accepted, when no ready is held low and no commit is in
-progress. The locked top-level bench measures 102 cycles in run 24. Level
+progress. The locked top-level bench measures 102 cycles in run 25. Level
 rows have no such bound, because a block's level rows leave only after its
 inverse range check (*Organetto-TQ specification*, section 3.4).
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
 flight and 2,114 cycles of table building, about 1.32 us, while ``rec_``,
 ``lvl_`` and the line reads carry on. The bench measures 1,510 ns from the
-commit write to the end of the crossing in run 24. At the port, up to two
+commit write to the end of the crossing in run 25. At the port, up to two
 rows of the first block on the new list are accepted before ``in_ready``
 falls, and the rest of that block waits for the new tables.
 
@@ -104,8 +102,8 @@ only with valid.
 -------------------------
 
 The least hold slack of the block lies on ``lvl_ready``. At the fast corner
-it is +0.3 ps from the port into the valid flop of the ``lvl_`` forward
-slice in run 24, with the minimum input delay of 0 ps from the mean clock
+it is +1.3 ps from the port into the valid flop of the ``lvl_`` forward
+slice in run 25, with the minimum input delay of 0 ps from the mean clock
 arrival and the 8 ps hold uncertainty. The block therefore leaves no hold
 margin of its own on this input. The top must time the hold of its path to
 ``lvl_ready`` with the fast-corner timing model and constraint file, and
@@ -132,12 +130,12 @@ The block's own trees keep the spread of ``clk`` within 60 ps over all its
 sinks, SRAM clock pins included, and each gated SRAM pin is measured through
 its gate and buffer. The project's skew check measures the arrivals on the
 final layout with extracted parasitics at the slow corner, with the assumed
-clock driver and without the derates. Its figures for run 24 are given in
+clock driver and without the derates. Its figures for run 25 are given in
 the following table. The spread at the fast corner and the spread of
 ``ring_clk`` were not measured for release 2.0.
 
 =====================================  ===================
-Item                                   Run 24, slow corner
+Item                                   Run 25, slow corner
 =====================================  ===================
 sinks of ``clk``                       41,814
 SRAM clock pins among them             31
@@ -175,7 +173,7 @@ Sign-off holds every register on a port path within 5% of the period of the
 mean clock arrival, so that a budget counted from the mean holds at each of
 them. The mean and the largest distance from it over the 561 port registers
 of ``clk`` and the 30 of ``ring_clk`` are given in the following table for
-run 24.
+run 25.
 
 ==========  =======  ===========  ================  ==========
 Clock       Corner   Mean         Largest distance  Limit
@@ -236,7 +234,7 @@ list before ``in_ready`` rises. The first ready cycle of each port is given
 in the following table, counted from the first rising edge of the port's
 clock at which its reset is seen high, as in *Organetto-TQ interface*,
 section 7.4. The top-level bench measures the 2,118 cycles of ``in_ready`` in
-run 24.
+run 25.
 
 =================  ==============  ===================  ==========
 Ready              Reset           Cycles               Time
@@ -262,7 +260,7 @@ The floorplan stage computes the outline from the synthesized netlist, at
 63% utilization of its cells and SRAMs in a core of aspect 2:1 made of whole
 rows and sites, with a margin of 2.16 um (*Organetto-TQ specification*,
 section 6.1). A new netlist can therefore move the outline and the pins, and
-the figures below hold for the netlist of run 24. The sizes are given in the
+the figures below hold for the netlist of run 25. The sizes are given in the
 following table. The origin is the lower left corner of the die, and the
 long edges face north and south.
 
@@ -274,7 +272,7 @@ core                327.78 x 163.89       (2.16, 2.16) to (329.94, 166.05)
 margin              2.16 on every side
 ==================  ====================  ==============================
 
-The netlist of run 24 has 158,017 cells, buffers and ties aside, and the 19
+The netlist of run 25 has 158,017 cells, buffers and ties aside, and the 19
 SRAMs. The floorplan stage summed 33,814 um2 of cell and SRAM footprints,
 9,831 um2 of them SRAM, which at 63% and 2:1 gives 607 rows of 0.270 um and
 6,070 sites of 0.054 um, filled to 62.9%. Synthesis reports 33,614 um2 for
@@ -286,7 +284,7 @@ the same netlist by the library's cell areas, 62.6% of the core.
 Every signal pin lies on the north or the west edge, and the south and east
 edges have none. The groups are placed as given in the following table, from
 west to east on the north edge and from south to north on the west edge.
-Positions are pin centres, read from the abstract of run 24
+Positions are pin centres, read from the abstract of run 25
 (views/organetto_tq.lef), which agrees with the final layout on every pin.
 
 ===============  =====  =====  ====  ======================  ===========
@@ -345,7 +343,7 @@ Group           Pins in order
 Every fourth M6 and M7 track over the whole die is left free for the encoder
 top's frame-store buses, which may cross the block anywhere. The tracks are
 counted from the kit's track origin, as given in the following table for the
-abstract of run 24. Positions are centre lines, measured from the die origin.
+abstract of run 25. Positions are centre lines, measured from the die origin.
 
 =====  ===========  ============  ============  ======  ========================
 Layer  Direction    Offset (um)   Period (um)   Tracks  Centre lines (um)
@@ -386,7 +384,7 @@ the minimum spacing on each side. The bands between the stripes carry the
 design rule width of a minimum wire, so the top's router spaces a wire on the
 track from them by the minimum spacing. A pin's cut-out keeps the wide
 spacing of its layer from the obstruction, so the top may reach the pin from
-its edge. In run 24 wires of other nets enter the cut-outs of five north
+its edge. In run 25 wires of other nets enter the cut-outs of five north
 pins on M5 and of ``scan_out[3]`` on M4. The abstract shows them as
 obstruction, and none covers a pin.
 
@@ -422,12 +420,12 @@ add. Sign-off computes the block's own drop from its M9 pins with ideal
 supplies at the pins. It adds to each SRAM's typical-only Liberty power a
 fixed load of 4.6 mW per 256x128, 2.9 mW per 256x64 and 2.3 mW per 64x64,
 the specification's loads scaled to 1.6 GHz, so the drop is an estimate.
-The drop of run 24 and the share left to the top are given in the following
+The drop of run 25 and the share left to the top are given in the following
 table.
 
 =====  ===================  ===================
 Rail   Block's drop,        Left to the top
-       run 24
+       run 25
 =====  ===================  ===================
 VDD    6.97 mV (0.995%)     7.03 mV (1.005%)
 VSS    6.42 mV (0.916%)     7.58 mV (1.084%)
@@ -443,14 +441,14 @@ inverse-transpose SRAMs of lane 0 (VDD) and lane 3 (VSS), on the south edge.
 
 The power of the block at the top-level bench's workload (sustained random
 blocks with every ready high), at the typical corner, is given in the
-following table for release 2.0 from run 24 and for release 1.2 from run
+following table for release 2.0 from run 25 and for release 1.2 from run
 20. The SRAMs draw their Liberty power plus the fixed loads of section 6.2,
 which were 4, 2.5 and 2 mW in release 1.2, so the figures are estimates.
 Activity comes from a simulation without cell delays, which leaves out
 glitch power.
 
 =========================  ===================  ===================  ==========
-Part                       Release 2.0, run 24  Release 1.2, run 20  Change
+Part                       Release 2.0, run 25  Release 1.2, run 20  Change
                            (mW)                 (mW)                 (mW)
 =========================  ===================  ===================  ==========
 SRAMs                      120.14               105.48               +14.66
@@ -472,10 +470,10 @@ project's SLVT check, with taps, fill and decap aside. The limit on SLVT is
 gives a cell the SLVT flavour of its size.
 
 ==================  ===================  ===================
-Cells               Release 2.0, run 24  Release 1.2, run 20
+Cells               Release 2.0, run 25  Release 1.2, run 20
 ==================  ===================  ===================
-placed              177,888              161,263
-RVT                 115,187              98,565
+placed              177,898              161,263
+RVT                 115,197              98,565
 LVT                 58,930               60,575
 SLVT                3,771 (2.12%)        2,123 (1.32%)
 ==================  ===================  ===================
@@ -489,7 +487,7 @@ swaps in after the floorplan and stitches by location after global
 placement. The nine are the four flops of the two reset synchronizers and
 the five valid and ready flops at the ``clk`` output pins, which clear on
 ``rst_n`` and have no scan twin in the kit (section 3.1). The SRAMs are not
-scanned. The chains of run 24 are given in the following table. Chain i runs
+scanned. The chains of run 25 are given in the following table. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``.
 
 =======  ============  ==========  ============
@@ -521,7 +519,7 @@ clock gates                  open, ``scan_en`` drives each test enable
 ===========================  ====================================================
 
 The project's shift check shifts 256 bits through every chain of the final
-netlist, and in run 24 each came out after the chain's length with the
+netlist, and in run 25 each came out after the chain's length with the
 polarity of the table. In functional mode ``scan_in[6:0]`` and
 ``scan_out[6:0]`` are timed at 312 ps on ``clk``, half a period, and
 ``scan_in[7]`` and ``scan_out[7]`` at 5 ns on ``ring_clk``, so that no port
@@ -561,11 +559,8 @@ organetto_tq_shift_fast.sdc      shift constraints, resolved          fast      
 The committed copies are in views/, rebuilt from the release 2.0 layout.
 Those of release 1.2 are in views/release_1_2/ and those of release 1.1 in
 views/release_1_1/. The sign-off command holds the committed copies equal to
-the ones built from the layout, and found them equal in run 24.
-``make views_update`` copies the built ones there. The timing models now in
-views/ were rebuilt after run 24, once the routed repair had gained a
-design-rule repair after its hold buffers. Their clock tree paths equal
-those of run 24 to within 0.01 ps, and the abstract did not change.
+the ones built from the layout, and found them equal in run 25.
+``make views_update`` copies the built ones there.
 
 The timing models have the same 591 pins and the same 1,176 timing arcs as
 those of release 1.2, with new values. The top must therefore time its links
@@ -601,7 +596,7 @@ The following are as in release 1.2:
   and the supply pins on M9
 
 The locked top-level testbench of release 1.2 passes unchanged on the
-release 2.0 RTL, in all 12 of its runs in run 24.
+release 2.0 RTL, in all 12 of its runs in run 25.
 
 10.2 What changes
 -----------------
