@@ -1790,6 +1790,13 @@ on VSS. The grid above drops 1.19% on VDD (8.3 mV) and 1.50% on VSS (10.5 mV)
 in run 12. Its worst VSS point lies in the logic of lane 1's column pass
 rather than at an SRAM.
 
+Release 2.0 keeps the grid's structure on its larger die, and its limits
+raise the SRAM loads to 1.6 GHz, rounded up: 4.6 mW per 256x128, 2.9 mW per
+256x64 and 2.3 mW per 64x64. In run 25 the grid drops 1.00% on VDD (6.97 mV,
+at lane 0's inverse transpose SRAM) and 0.92% on VSS (6.42 mV, at lane 3's),
+with 120.1 mW of the 223.1 mW of the workload in the SRAMs. These figures
+rest on the typical-only SRAM views and are estimates.
+
 
 8 Timing
 ========
@@ -1917,7 +1924,9 @@ the cells of late paths (section 6.10), and the SLVT check holds them to the
 same limit.
 
 The release 1.2 layout of runs 19 and 20 holds 2,123 SLVT cells, 1.32% of
-its 161,263 logic cells (98,565 RVT, 60,575 LVT).
+its 161,263 logic cells (98,565 RVT, 60,575 LVT). The release 2.0 layout of
+run 25 holds 3,771 SLVT cells, 2.12% of its 177,898 cells (115,197 RVT,
+58,930 LVT), given by the swaps of section 6.9.
 
 Every figure that rests on the typical-only SRAM views is an estimate. The
 SRAM clock pins are clocked from buffers of their own (section 6.8) and count
@@ -1930,6 +1939,12 @@ On the release 1.2 layout of run 20 the spread of ``clk`` without the
 derates is 50.1 ps over 34,469 sinks, against 49.9 ps for release 1.1 in
 run 16. The SRAM clock pins arrive from 305.9 to 356.0 ps at the slow
 corner, and are the earliest and the latest sinks.
+
+On the release 2.0 layout of run 25 the spread is 44.5 ps over 41,814
+sinks, 31 of them SRAM clock pins, with an insertion delay of 295.9 to
+340.4 ps (mean 317.3 ps) at the slow corner. The SRAM clock pins arrive from
+308.2 to 340.4 ps, and the latest sink is the read clock of lane 1's
+inverse transpose. The skew of 60 ps is 9.6% of the 625 ps period.
 
 
 9 Scan
@@ -1966,6 +1981,20 @@ keeps its polarity. The 170 new flops of ``clk`` join the chains of ``clk``
 (0 to 6). The 5 flops of the shadow offset, on ``ring_clk``, join chain 7.
 Their odd count would invert that chain, so one scan-path inverter follows
 the last of them and chain 7 still passes data through uninverted.
+
+Release 2.0 is stitched anew by the flow. Its 42,415 scan flops form the
+chains given in the following table (run 25). The four flops of the reset
+synchronizers and the five valid and ready flops at the ``clk`` output pins
+(section 5.2) have no scan twin and stay off the chains. Chain 7 holds an
+odd number of flops and no scan-path inverter, so it passes data through
+inverted, and the scan check shifts it with that polarity.
+
+=======  ============  ======  ==========
+Chains   Clock         Flops   Polarity
+=======  ============  ======  ==========
+0 to 6   ``clk``       5,968   uninverted
+7        ``ring_clk``  639     inverted
+=======  ============  ======  ==========
 
 The chains of the release 1.2 layout, as built in runs 19 and 20 (the same
 final DEF), are given in the following table.
