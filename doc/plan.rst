@@ -403,6 +403,31 @@ latency, top-level bench       97 cycles                    102 cycles (section 
 latency, lane bench            93 cycles                    98 cycles
 =============================  ===========================  ====================================
 
+The RTL of release 2.0 synthesizes to 158,017 cells, against the grade's
+ceiling of 170,000. Its layout (run 25, a whole sign-off from a fresh clone)
+closes at 625 ps with +5.7 ps of setup at the slow corner and +1.3 ps of
+hold at the fast one, with 2.12% of its cells in SLVT, on a die of 332.10 by
+168.21 um. It draws 223.09 mW at the workload, against 185.40 mW for
+release 1.2 in run 20, with the parts given in the following table. The
+figures rest on the typical-only SRAM views and are estimates.
+
+=============  ===================  ===================  ==========
+Part           Release 2.0, run 25  Release 1.2, run 20  Change
+               (mW)                 (mW)                 (mW)
+=============  ===================  ===================  ==========
+SRAMs          120.14               105.48               +14.66
+registers      56.15                41.92                +14.23
+clock network  19.25                14.66                +4.59
+other logic    27.56                23.34                +4.22
+total          223.09               185.40               +37.69
+=============  ===================  ===================  ==========
+
+The SRAMs, registers and clock network rise with the clock, by 14% alone,
+and the registers and clock network also with the 7,345 registers that the
+stages added. Leakage is 2.58 mW of the total (2.57 mW in run 20), with the
+3,771 SLVT cells. The static drop is 1.00% on VDD and 0.92% on VSS with the
+grade's SRAM loads (section 7.2).
+
 2 Arithmetic
 ============
 
