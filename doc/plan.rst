@@ -422,9 +422,9 @@ other logic    27.56                23.34                +4.22
 total          223.09               185.40               +37.69
 =============  ===================  ===================  ==========
 
-The SRAMs, registers and clock network rise with the clock, by 14% alone,
-and the registers and clock network also with the 7,345 registers that the
-stages added. Leakage is 2.58 mW of the total (2.57 mW in run 20), with the
+Every part rises with the clock, by 13% from the frequency alone, and the
+registers and clock network also with the 7,345 registers that the stages
+added (42,424 against 35,079 for the release 1.2 RTL in run 22). Leakage is 2.58 mW of the total (2.57 mW in run 20), with the
 3,771 SLVT cells. The static drop is 1.00% on VDD and 0.92% on VSS with the
 grade's SRAM loads (section 7.2).
 
