@@ -2231,15 +2231,16 @@ The patched testbench has these known weaknesses:
 10.2 Other checks
 -----------------
 
-The sign-off configuration is signoff/organetto_tq.toml, which includes the
-locked signoff/organetto_tq.limits.toml. It covers the bench on RTL and
-netlists, coverage, mutants, equivalence, crossings, timing in both modes at
-the slow and fast corners, electrical limits, placement, routing, the power
-grid, static drop, DRC and LVS.
-
-Release 1.2 is signed off with signoff/organetto_tq_eco.toml (section 6.10),
-which includes the same locked limits, and the project's checks run again on
-the ECO layout, its netlist, the patched RTL and the patched testbench.
+The sign-off configuration of release 2.0 is
+signoff/organetto_tq_1p6ghz.toml, which includes the locked limits of the
+grade, signoff/organetto_tq_1p6ghz.limits.toml. It covers the bench on RTL
+and netlists, coverage, mutants, equivalence, crossings, timing in both
+modes at the slow and fast corners, electrical limits, placement, routing,
+the power grid, static drop, DRC and LVS. Releases 1.0 and 1.1 were signed
+off with signoff/organetto_tq.toml, which includes the locked
+signoff/organetto_tq.limits.toml, and release 1.2 with
+signoff/organetto_tq_eco.toml (section 6.10). Those configurations stay in
+the commits of their releases.
 
 The project's own scripts in scripts/ cover the rest, as given in the
 following table. The design is one flat level, so no flat timing across a
@@ -2282,9 +2283,12 @@ SRAM gates         the workload and commit runs of the unchanged testbench with 
                    19 gated and 12 ungated pins (section 4.4), or when the bench fails.
                    Its self-test forces the latch of lane 1's prediction-hold write gate
                    low and must see that pin alone fail.
-release 1.1 bench  the twelve runs of the unchanged release 1.1 testbench on the patched
-                   RTL of release 1.2, every one of which must pass. Its self-test gives
-                   every block the offset of R = 16 and must see a run fail.
+lane bench         one lane alone with a model of the collector serving four lanes: every
+                   block gives 8 reconstructed and 8 level rows in order, zero residuals
+                   give zero levels, and the cycles per block in steady state stay at
+                   most 32.00 with rows always taken and 33.0 with the collector model,
+                   and the lane latency at most 116 cycles. With the level buffer cut
+                   to 6 pairs in a copy of the RTL it read 40.00 and failed.
 =================  ==========================================================================
 
 The equivalence job starts both sides from both resets applied together,
