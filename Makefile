@@ -264,7 +264,7 @@ signoff:
 signoff_run:
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks check_floorplan || status=1; \
+	  $(MAKE) -k checks check_floorplan lane_bench || status=1; \
 	  exit $$status
 
 clean:

@@ -86,6 +86,7 @@ signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/sign
 signoff_job=$!
 
 step model       python3 model/test_model.py
+step lanebench   make lane_bench
 step flow        make synth floorplan place cts global_route route final eco gds
 step layout      layout_gate
 start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
