@@ -465,7 +465,13 @@ following table. All of them are fixed in the plan.
        1.2 and 5.2).
      - fixed
      - The port budget items of the grade's sign-off slack, with the worst
-       output path of each link in the run record (run 24).
+       output path of each link in the run record.
+
+       In run 25 every port budget passes, and the ``lvl_`` outputs keep
+       82.8 ps of their 214 ps from their flops, where run 22 read
+       -44.4 ps through the backward slice's mux. A first version that
+       gated the valid outputs with ``rst_n`` after their flops missed
+       its 235 ps from the ``rst_n`` pin by 23.3 ps (run 24).
    * - 29
      - The stage budget and its measurement were too kind. The budget left
        out 10 ps of local skew, and a table taken at placement with ideal
@@ -486,4 +492,5 @@ following table. All of them are fixed in the plan.
      - The grade's limits keep 170,000 cells.
      - fixed
      - The synthesized cell count of every synthesis of the grade: 148,318
-       for the 1.2 RTL (run 22) and 158,036 for the 2.0 RTL (run 24).
+       for the 1.2 RTL (run 22) and 158,017 for the 2.0 RTL (runs 24 and
+       25).
