@@ -38,6 +38,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 23   run 22 with SLVT swaps      sign-off      +7.2     0        +8.2    0         0      148,299 synth     26,444
 24   first 2.0 layout            sign-off      +7.8     0        +0.3    0         0      158,017 synth     29,151
 25   whole sign-off of 2.0       sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
+26   release run on run 25      sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -55,9 +56,10 @@ gives the flow's timing of the ECO layout after its repair, and the
 synthesis of the patched RTL. Runs 20 and 21 give sign-off's figures, and
 the area is sign-off's cell area.
 
-Runs 22 to 25 are the 1.6 GHz grade of release 2.0, at 625 ps. Run 22 is
+Runs 22 to 26 are the 1.6 GHz grade of release 2.0, at 625 ps. Run 22 is
 the release 1.2 RTL measured after the clock tree with RVT and LVT cells,
 and its area is the synthesized cells and macros. Run 23 takes the same
 netlist through the flow with SLVT on late paths, run 24 is the first
-layout of the 2.0 RTL and run 25 its whole sign-off from a fresh clone.
+layout of the 2.0 RTL, run 25 its whole sign-off from a fresh clone and
+run 26 the release run on that layout.
 Their area is sign-off's cell area.
