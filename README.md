@@ -28,23 +28,22 @@ fresh clone of commit 7bb2742 beside the locked files, with build/ linked to
 an empty folder under /var/cache, gave `SIGNOFF PASS organetto_tq_1p6ghz: 29
 passed; not applicable: frozen, antenna, levels, faults, record`, with every
 project check passing, and wrote [runs/signoff.csv](runs/signoff.csv)
-(commit 0e443d7). Run 26, the
-release run with `RELEASE=1` on the same layout at commit 0e443d7, beside
-the locked files, gave `SIGNOFF PASS organetto_tq_1p6ghz: 30 passed; not
-applicable: frozen, antenna, levels, faults`, with the lock compared, the
-record 22 of 22 within tolerance and every project check passing; make ran
-no stage again, because every input stamp was equal. Release 1.2 (runs 20 and 21) stays signed off
-at 1.41 GHz and is rebuilt from its own commit, as described below. The
-runs are listed in [runs/runs.rst](runs/runs.rst), and the timing table that
-decided the RTL stages is in [runs/22_grade_table.rst](runs/22_grade_table.rst).
+(commit 0e443d7). Run 26, the release run with `RELEASE=1` on the same
+layout at commit 0e443d7, beside the locked files, gave `SIGNOFF PASS
+organetto_tq_1p6ghz: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with the lock compared, the record 22 of 22 within tolerance and
+every project check passing; make ran no stage again, because every input
+stamp was equal. Release 1.2 (runs 20 and 21) stays signed off at 1.41 GHz
+and is rebuilt from its own commit, as described below. The runs are listed
+in [runs/runs.rst](runs/runs.rst), and the timing table that decided the RTL
+stages is in [runs/22_grade_table.rst](runs/22_grade_table.rst).
 
 ## Targets and results
 
-The figures of release 2.0 come from run 25 (commit 7bb2742, judged again
-as the release at commit 0e443d7 in run 26), and those of release 1.2 from
-run 20 (commit ba2c573), unless named otherwise. The
-limits are those of release 2.0. Power and drop rest on the SRAMs'
-typical-only views and are estimates.
+The figures of release 2.0 come from run 25 (commit 7bb2742, judged again as
+the release at commit 0e443d7 in run 26), and those of release 1.2 from run
+20 (commit ba2c573), unless named otherwise. The limits are those of release
+2.0. Power and drop rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Release 1.2, run 20 | Release 2.0, run 25 | Source |
 |---|---|---|---|---|
@@ -68,9 +67,11 @@ typical-only views and are estimates.
 | Synthesized cells | at most 170,000 | 144,967 | 158,017 | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 97.8%, 96.4%; 30 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
 
-The 2.0 layout draws 223.1 mW at the workload, against 185.4 mW for
-release 1.2: SRAMs 120.1 mW (105.5 mW in 1.2), registers 56.1 mW (41.9), clock network 19.2 mW (14.7) and other logic 27.6 mW (23.3), with 2.58 mW of leakage (2.57) (specification, section 1.7, and integration
-notes, section 7).
+The 2.0 layout draws 223.1 mW at the workload, against 185.4 mW for release
+1.2: SRAMs 120.1 mW (105.5 mW in 1.2), registers 56.1 mW (41.9), clock
+network 19.2 mW (14.7) and other logic 27.6 mW (23.3), with 2.58 mW of
+leakage (2.57) (specification, section 1.7, and integration notes, section
+7).
 
 ## Open items
 
@@ -87,16 +88,20 @@ listed below with its figure and reason.
 - Chain 7, on `ring_clk`, shifts inverted (639 flops); chains 0 to 6 do
   not. The scan check and the integration notes give each chain's
   polarity.
-- The lane clock-gate enable stuck at 1 survives the sign-off mutant check,
-  as in every release; the project's `check_lane_clock` fails on it. One general
-  mutant, bit 20 of the reduced sum in the dequantizer's third stage, also
-  survives: no input reaches it (specification, section 10.1).
-- Coverage misses 18 branches of 540, most of them in the rounding offset
-  function of the package and the commit crossing, as in release 1.2; why
-  the offset function's branches count as not reached was not examined.
-- The sign-off equivalence of RTL and netlist is not a full proof: 1,342 of 42,675
-  registers' next states
-  compare points rest on 20,000 random cycles.
+- The lane clock-gate enable stuck at 1 survives the sign-off mutant
+  check, as in every release; the project's `check_lane_clock` fails on
+  it. One general mutant, bit 20 of the reduced sum in the dequantizer's
+  third stage, also survives: no input reaches it (specification, section
+  10.1).
+- Coverage misses 18 branches of 540, as in release 1.2: 12 in the
+  rounding offset function of the package, 4 in its position-class
+  function and 2 in the commit crossing (a request withdrawn during the
+  hold, and the state machine's default). The runs use every R; why the
+  functions' branches count as not reached was not examined.
+- The sign-off equivalence of RTL and netlist is not a full proof: the
+  next states of 1,342 of 42,675 registers rest on 64 random runs of
+  20,000 cycles. The project's equivalence check proves the final netlist
+  equal to the RTL.
 - The sign-off DRC deck judged only part of the die, and 69,162 markers
   in rules that stock blocks break too were not judged.
 - No block can exercise the range checks of horizontal e0 and e2, and the
@@ -165,7 +170,8 @@ The test command, which CI runs, is
 
 It checks the lock, the design description, every bench run, coverage and
 mutants under the sign-off command with the grade's configuration
-(signoff/organetto_tq_1p6ghz.toml), runs the model's unit tests, builds the
+(signoff/organetto_tq_1p6ghz.toml), runs the model's unit tests and the
+lane bench, builds the
 flow at full size through routing and the GDS (failing on negative slack or
 a router violation that signoff/pending does not list), runs every project
 check (skew, SLVT share, the technology rules, scan shift, four-state
@@ -177,8 +183,9 @@ no locked files lie beside that clone.
 
 `make signoff` rebuilds every stage from a clean build folder, builds the
 GDS, the picture and the views, and runs the whole sign-off command and
-every project check (59 minutes with 8 cores in run 25). `RECORD=1` writes runs/signoff.csv,
-and `RELEASE=1` applies the release bars; `make signoff_run` runs the
+every project check (59 minutes with 8 cores in run 25, before the lane
+bench joined the checks). `RECORD=1` writes runs/signoff.csv, and
+`RELEASE=1` applies the release bars; `make signoff_run` runs the
 sign-off command and the checks on the layout as it stands. The stages are
 `make synth floorplan place cts global_route route final eco gds views`,
 the checks `make checks check_floorplan` and `make checks_selftest`, the
