@@ -82,6 +82,10 @@ listed below with its figure and reason.
   flops, has +1.3 ps in sign-off's timing and about 4 ps in the flow's.
   The same net feeds the enable of the `lvl_` data gate, the worst setup
   path, so the routed repair adds no delay to it (run 24).
+- After placement, before the clock tree, setup at the slow corner was
+  -40.2 ps, 6.4% of the period, against about 5% in the plan, in the row
+  pass's first stage and the quantizer's slices. Placement uses RVT and LVT
+  alone, and the SLVT swaps after the tree close it (runs 24 and 25).
 - The valid and ready flops at the `clk` output pins clear on `rst_n`
   itself. The sign-off crossing check takes that entry on its written
   reason and does not verify it (scheme `other`).
