@@ -60,7 +60,7 @@ The other checks read as follows:
 - equivalence of the final netlist: 364 of 364 outputs proved equal, and
   41,333 of 42,675 registers' next states, the rest on 64 random runs of
   20,000 cycles with no difference; the project's equivalence check
-  proved the same netlist equal (eqcheck exit 0);
+  proved the same netlist equal;
 - DRC clean of every class beyond a stock block's, with 69,162 markers of
   stock rules not judged; LVS traced; no router violation;
 - scan shift through chains 0 to 6 (5,968 flops each, uninverted) and
