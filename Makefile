@@ -15,7 +15,8 @@ CTS_DIR       = $(BUILD)/cts
 ROUTE_DIR     = $(BUILD)/route
 FINAL_DIR     = $(BUILD)/final
 ECO_DIR       = $(BUILD)/eco
-export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR
+SPARE_DIR     = $(BUILD)/spare
+export SYNTH_DIR RULES_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR SPARE_DIR
 
 NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
 RULES         = $(RULES_DIR)/padding.tcl $(RULES_DIR)/reserved_tracks.tcl $(RULES_DIR)/clock_layers.tcl
@@ -27,8 +28,10 @@ GLOBAL_DB     = $(ROUTE_DIR)/2_global_repaired.odb
 FINAL_DB      = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS     = $(FINAL_DIR)/$(DESIGN).gds
 ECO_DB        = $(ECO_DIR)/$(DESIGN).odb
+SPARE_DB      = $(SPARE_DIR)/$(DESIGN).odb
+SPARE_GDS     = $(SPARE_DIR)/$(DESIGN).gds
 
-.PHONY: synth rules floorplan place cts global_route route final eco gds picture picture_final check_floorplan timing_table signoff signoff_run clean
+.PHONY: synth rules floorplan place cts global_route route final eco gds spares spare_gds picture picture_final picture_spares check_floorplan check_floorplan_selftest timing_table signoff signoff_run clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -204,6 +207,64 @@ $(FINAL_GDS): $(FINAL_GDS).md5
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
 
 # ----------------------------------------------------------------------------
+# Spare cells on the routed layout
+# ----------------------------------------------------------------------------
+
+# The stage reads the repaired 2.0 layout under the final names and writes
+# into a folder of its own, so that the 2.0 database stays as it is and no
+# rule of the flow copies it over the spares.
+spares: $(SPARE_DB)
+
+SPARE_GROUP   = $(foreach cell,$(SPARE_CELLS),$(word 1,$(subst :, ,$(cell))):$(word 2,$(subst :, ,$(cell)))_ASAP7_75t_$(SPARE_VT):$(word 3,$(subst :, ,$(cell))))
+SPARE_SCRIPTS = flow/spare_plan.py flow/spares.tcl flow/spare_route.tcl flow/spare_markers.py flow/spare_splice.py \
+                flow/spare_final.tcl scripts/layout_reader.py
+SPARE_PLAN    = $(SPARE_DIR)/plan.txt
+export SPARE_PLAN
+
+$(SPARE_DB).md5: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(SPARE_SCRIPTS) $(STAGE_RULES) \
+                 $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE | $(ECO_DB)
+	+$(call stamp,$(CORNER_SETTINGS) SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_AIM SPARE_SLACK SPARE_SETTLE \
+	  SPARE_PASSES SPARE_ROUNDS SPARE_LAYERS PADDING_MIN_PINS FILL_CELLS)
+
+# Each round plans the groups, places and ties them, and routes their nets.
+# A round whose routing leaves markers gives up the sites of the spares
+# named in them, and the next round plans again without those sites.
+$(SPARE_DB): $(SPARE_DB).md5
+	rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/markers.log
+	for round in $$(seq 1 $(SPARE_ROUNDS)); do \
+	  python3 flow/spare_plan.py --def $(FINAL_DIR)/$(DESIGN).def \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --group $(SPARE_GROUP) \
+	    --pitch $(SPARE_PITCH) --reach $(SPARE_AIM) --limit $(SPARE_REACH) --slack $(SPARE_SLACK) \
+	    --settle $(SPARE_SETTLE) --passes $(SPARE_PASSES) --min-pins $(PADDING_MIN_PINS) \
+	    --avoid $(SPARE_DIR)/avoid.txt --out $(SPARE_PLAN) > $(SPARE_DIR)/plan.log 2>&1 \
+	    || { tail -5 $(SPARE_DIR)/plan.log; exit 1; }; \
+	  grep -v 'pass [0-9]' $(SPARE_DIR)/plan.log; \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/spares.log flow/spares.tcl > /dev/null || exit 1; \
+	  $(ROUTE_RUN) $(PNR_LOG) $(SPARE_DIR)/route.log flow/spare_route.tcl > /dev/null || exit 1; \
+	  echo "round $$round" >> $(SPARE_DIR)/markers.log; \
+	  python3 flow/spare_markers.py --drc $(SPARE_DIR)/drc.rpt --plan $(SPARE_PLAN) \
+	    --joins $(SPARE_DIR)/joins.txt --avoid $(SPARE_DIR)/avoid.txt >> $(SPARE_DIR)/markers.log \
+	    && break; \
+	  tail -1 $(SPARE_DIR)/markers.log; \
+	  if [ $$round -eq $(SPARE_ROUNDS) ]; then echo "spares: router markers left after $$round rounds"; exit 1; fi; \
+	done
+	tail -1 $(SPARE_DIR)/markers.log
+	python3 flow/spare_splice.py --placed $(SPARE_DIR)/placed.def --routed $(SPARE_DIR)/routed_scratch.def \
+	  --joins $(SPARE_DIR)/joins.txt --out $(SPARE_DIR)/spliced.def
+	$(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/final.log flow/spare_final.tcl > /dev/null
+
+spare_gds: $(SPARE_GDS)
+
+$(SPARE_GDS).md5: $(SPARE_DIR)/$(DESIGN).def flow/gds.py $(GDS_INPUTS) FORCE | $(SPARE_DB)
+	+$(call stamp,GDS_ALLOW_EMPTY)
+
+$(SPARE_GDS): $(SPARE_GDS).md5
+	klayout -zz -r flow/gds.py \
+	  -rd def=$(SPARE_DIR)/$(DESIGN).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(SPARE_DIR)/gds.log 2>&1 || (tail -20 $(SPARE_DIR)/gds.log; false)
+
+# ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
@@ -227,8 +288,27 @@ $(FINAL_DIR)/$(DESIGN).png.md5: $(FINAL_DIR)/$(DESIGN).def flow/picture.py $(TEC
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
-check_floorplan: $(PLACE_DB)
-	$(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+# The check reads the layout with spares. Its self-test takes the spare
+# prefix off one spare flop, which must then fail the chain target.
+FLOORPLAN_RUN = SPARE_PREFIX=spare_g FLOORPLAN_DEF=$(SPARE_DIR)/$(DESIGN).def \
+                $(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+
+picture_spares: $(SPARE_DIR)/$(DESIGN).png
+
+$(SPARE_DIR)/$(DESIGN).png.md5: $(SPARE_DIR)/$(DESIGN).def flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	+$(call stamp,PICTURE_WIDTH)
+
+$(SPARE_DIR)/$(DESIGN).png: $(SPARE_DIR)/$(DESIGN).png.md5
+	$(PICTURE_RUN) -rd def=$(SPARE_DIR)/$(DESIGN).def -rd out=$@ > $(SPARE_DIR)/picture.log 2>&1
+
+check_floorplan: $(SPARE_DB)
+	FLOORPLAN_SELFTEST=0 $(FLOORPLAN_RUN)
+
+check_floorplan_selftest: $(SPARE_DB)
+	FLOORPLAN_SELFTEST=1 $(FLOORPLAN_RUN) > $(SPARE_DIR)/floorplan_selftest.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL  scan chains|self-test)' $(SPARE_DIR)/floorplan_selftest.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  scan chains' $(SPARE_DIR)/floorplan_selftest.log \
+	  && echo "check_floorplan: self-test PASS, the unchained flop without the prefix failed"
 
 # ----------------------------------------------------------------------------
 # Failing endpoints by unit
@@ -257,7 +337,7 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--r
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final eco gds picture_final views
+	$(MAKE) synth floorplan place cts global_route route final eco gds spares spare_gds picture_spares views
 	$(MAKE) signoff_run
 
 # The sign-off command and the project checks on the layout as it stands

@@ -161,6 +161,33 @@ FILL_CELLS        = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_
                       FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A group: role, cell and count. The widest gates are the half-drive ones,
+# whose runs of free sites are found near every cell of the lanes.
+SPARE_CELLS       = tielo:TIELOx1:1 inv:INVx1:2 buf:BUFx4:2 nand2:NAND2x1:2 nor2:NOR2x1:2 \
+                    aoi21:AOI21x1:1 oai21:OAI21x1:1 aoi22:AOI22xp5:1 oai22:OAI22xp5:1 \
+                    xor2:XOR2xp5:1 xnor2:XNOR2xp5:1 sdff:SDFHx1:2
+SPARE_VT          = L
+# Anchor grid (um), the reach that every cell must have to a spare of each
+# type (um), and the reach that the groups aim at, with room for a group's
+# spread
+SPARE_PITCH       = 20
+SPARE_REACH       = 30
+SPARE_AIM         = 28
+# A cell that no free run of a type can serve within the reach aims at the
+# nearest run plus this (um).
+SPARE_SLACK       = 2
+# A cell given a group keeps the cells within this (um) from getting another
+# in the same pass.
+SPARE_SETTLE      = 15
+SPARE_PASSES      = 5
+# Routing rounds, each giving up the sites that left router markers
+SPARE_ROUNDS      = 4
+SPARE_LAYERS      = M2-M4
+
+# ----------------------------------------------------------------------------
 # Final outputs
 # ----------------------------------------------------------------------------
 
@@ -175,4 +202,5 @@ export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORT
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX SLVT_SWAP_MARGIN SLVT_SWAP_PATHS SLVT_SWAP_ROUNDS
 export SETUP_MARGIN HOLD_MARGIN FAST_LIBS CELL_GDS
 export AREA_PER_PERIOD CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export SPARE_LAYERS
 export ROUTE_THREADS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY KLAYOUT_TECH

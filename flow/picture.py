@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.py    Layout picture with the lanes in colour
+# picture.py    Layout picture with the lanes and spares in colour
 # ============================================================================
 
 import re
@@ -55,6 +55,7 @@ groups = {
     "lane3":  (13, 0xd09a2f),
     "macro":  (20, 0x5a3f8c),
     "clock":  (30, 0x202020),
+    "spare":  (40, 0xe020c0),
 }
 
 layout = db.Layout()
@@ -74,13 +75,16 @@ for name, master, x, y, orientation in placement.findall(components):
         width, height = height, width
     if classes[master] == "BLOCK":
         group = "macro"
+    elif name.startswith("spare_g"):
+        group = "spare"
     else:
         lane = re.match(r"g_lane\\\[(\d+)\\\]", name)
         group = f"lane{lane.group(1)}" if lane else "logic"
     x0 = float(x) / units
     y0 = float(y) / units
     box = db.DBox(x0, y0, x0 + width, y0 + height)
-    top.shapes(layers[group]).insert(box)
+    # Spares are drawn larger than they are, so that the groups show.
+    top.shapes(layers[group]).insert(box.enlarged(0.5) if group == "spare" else box)
     counts[group] += 1
     if group == "macro" and "u_line_store" in name:
         group = "line"

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_markers.py    Router markers of a spare routing round
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+UNITS = 1000
+
+
+def read_markers(path):
+    markers = []
+    with open(path) as report:
+        text = report.read()
+    for entry in text.split("violation type:")[1:]:
+        lines = entry.strip().splitlines()
+        kind = lines[0].strip()
+        sources = lines[1].split("srcs:")[1].split()
+        numbers = [float(value) for value in re.findall(r"-?\d+\.\d+", lines[2])]
+        layer = lines[2].split("on Layer")[-1].strip()
+        centre = ((numbers[0] + numbers[2]) / 2 * UNITS, (numbers[1] + numbers[3]) / 2 * UNITS)
+        markers.append((kind, layer, sources, centre))
+    return markers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--drc", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--joins", required=True)
+    parser.add_argument("--avoid", required=True)
+    args = parser.parse_args()
+
+    spares = {}
+    with open(args.plan) as plan:
+        for line in plan:
+            group, kind, role, copy, master, x, y, orient = line.split()
+            prefix = f"spare_g{int(group):03d}"
+            name = f"{prefix}_tielo" if role == "tielo" else f"{prefix}_{role}_{copy}"
+            spares[name] = (master, int(x), int(y))
+    leaves = set()
+    with open(args.joins) as joins:
+        for line in joins:
+            spare, leaf, register = line.split()
+            leaves.add(leaf)
+
+    # The scratch join takes the register's clock pin from its leaf net, so
+    # the leaf net's held via on that pin shows as a short, a spacing and a
+    # small area against the join. In the layout they are one net.
+    real = []
+    for kind, layer, sources, centre in read_markers(args.drc):
+        nets = {source[4:] for source in sources if source.startswith("net:")}
+        if nets and all(net in leaves or net.endswith("_join") for net in nets) and \
+                any(net in leaves for net in nets):
+            continue
+        real.append((kind, layer, sources, centre))
+
+    # Each marker takes the spare named in it, or the spare of its tie net or
+    # join nearest to it, off its site for the next round.
+    avoid = []
+    for kind, layer, sources, centre in real:
+        names = []
+        for source in sources:
+            name = source.split(":", 1)[1]
+            if name in spares:
+                names.append(name)
+            elif name.endswith("_join"):
+                names.append(name[:-len("_join")])
+            elif re.fullmatch(r"spare_g\d+_tie", name):
+                prefix = name[:-len("_tie")]
+                group = [spare for spare in spares if spare.startswith(prefix + "_")]
+                names.append(min(group, key=lambda spare: abs(spares[spare][1] - centre[0])
+                                 + abs(spares[spare][2] - centre[1])))
+        for name in names:
+            avoid.append(spares[name])
+        print(f"spare_markers: {kind} on {layer} at ({centre[0] / UNITS:.3f}, {centre[1] / UNITS:.3f}): "
+              f"{' '.join(sources)}; moving {' '.join(names) or 'nothing'}")
+
+    with open(args.avoid, "a") as out:
+        for master, x, y in sorted(set(avoid)):
+            out.write(f"{master} {x} {y}\n")
+    print(f"spare_markers: {len(real)} markers on the new wires and spares, {len(set(avoid))} sites given up")
+    sys.exit(1 if real else 0)
+
+
+if __name__ == "__main__":
+    main()
