@@ -5,7 +5,10 @@
 # Run by make check_floorplan in openroad; exits 1 on any failed target.
 
 set design      $env(DESIGN)
-set placed      $env(PLACE_DIR)/$design.def
+set placed      $env(FLOORPLAN_DEF)
+# Spare flops sit in no chain by design.
+set spare_prefix $env(SPARE_PREFIX)
+set selftest    $env(FLOORPLAN_SELFTEST)
 set synth_area  $env(SYNTH_DIR)/area.rpt
 set failures    0
 
@@ -67,6 +70,24 @@ set aspect [expr {$core_height / $core_width}]
 
 check utilization [expr {abs($util - $target_util) <= 0.01}] \
   [format "%.3f of a %.1f x %.1f um core (target %.2f)" $util $core_width $core_height $target_util]
+
+# Placed area beside it: cells, macros and taps, without fill, with and
+# without the spares
+set placed_area 0.0
+set spare_area  0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set area [area_of $inst]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "INFO  %-28s %.3f with spares, %.3f without (%.1f um2 of spares)" "placed utilization" \
+  [expr {$placed_area / $core_area}] [expr {($placed_area - $spare_area) / $core_area}] $spare_area]
 check aspect [expr {abs($aspect - $target_aspect) <= 0.01}] \
   [format "%.3f (target %.2f)" $aspect $target_aspect]
 
@@ -277,6 +298,18 @@ check "clock trunk layers" [expr {$env(CLOCK_TRUNK_LAYERS) eq $clock_layers}] "f
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# The self-test takes the prefix off one spare flop, which must then fail
+# as a flop on no chain.
+if {$selftest} {
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      puts "self-test: [$inst getName] renamed unchained_flop"
+      $inst rename unchained_flop
+      break
+    }
+  }
+}
+
 # Each chain runs back from scan_out through SI pins to scan_in.
 set chained 0
 set chain_faults {}
@@ -318,14 +351,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr chained $length
 }
-set scan_flops 0
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 check "scan chains" [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] \
-  "$chained of $scan_flops scan flops on 8 chains; [join $chain_faults {, }]"
+  "$chained of $scan_flops scan flops on 8 chains, $spare_flops spare flops left out; [join $chain_faults {, }]"
 
 # ----------------------------------------------------------------------------
 # Verdict

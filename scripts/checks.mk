@@ -13,10 +13,12 @@ LEF_ARGS        = --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS
 
 SYNTH_NETLIST   = $(BUILD)/synth/$(DESIGN).v
 CTS_DEF         = $(BUILD)/cts/$(DESIGN).def
-FINAL_DEF       = $(BUILD)/final/$(DESIGN).def
+# The layout with spares, and the 2.0 layout that the spare stage starts from
+FINAL_DEF       = $(BUILD)/spare/$(DESIGN).def
+BASE_DEF        = $(BUILD)/final/$(DESIGN).def
 # The latest layout of the flow, for equivalence
 LAST_DEF        = $(lastword $(wildcard $(BUILD)/place/$(DESIGN).def $(BUILD)/cts/$(DESIGN).def \
-                    $(BUILD)/route/$(DESIGN).def $(FINAL_DEF)))
+                    $(BUILD)/route/$(DESIGN).def $(BASE_DEF) $(FINAL_DEF)))
 
 # Every flavour of the kit, so that a netlist of any mix has its models
 MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
@@ -33,7 +35,7 @@ LANE_RTL        = rtl/tq_lane.sv
 
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
 
-CHECKS = check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock check_sram_gates
+CHECKS = check_spares check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock check_sram_gates
 
 .PHONY: checks checks_selftest $(CHECKS) $(addsuffix _selftest,$(CHECKS))
 
@@ -51,6 +53,30 @@ $(CELL_MODELS).md5: scripts/liberty_models.py $(MODEL_LIBS) FORCE
 $(CELL_MODELS): $(CELL_MODELS).md5
 	mkdir -p $(dir $@)
 	python3 scripts/liberty_models.py --out $@ --empty TAPCELL_ASAP7_75t_R $(MODEL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# The self-test runs the check on the 2.0 layout, which has no spares, and
+# on a copy of the final DEF with one spare's output joined to its tie net.
+SPARE_CHECK = python3 scripts/check_spares.py --tech-lef $(TECH_LEF) \
+              $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --group $(SPARE_GROUP) \
+              --reach $(SPARE_REACH) --base $(BASE_DEF)
+
+check_spares:
+	$(SPARE_CHECK) $(FINAL_DEF)
+
+check_spares_selftest:
+	mkdir -p $(CHECK_DIR)/spares
+	sed '0,/( spare_g000_inv_0 A )/s//( spare_g000_inv_0 A ) ( spare_g000_inv_0 Y )/' $(FINAL_DEF) \
+	  > $(CHECK_DIR)/spares/joined_output.def
+	! cmp -s $(FINAL_DEF) $(CHECK_DIR)/spares/joined_output.def
+	! $(SPARE_CHECK) $(BASE_DEF) > $(CHECK_DIR)/spares/base.log 2>&1
+	grep -E '^FAIL' $(CHECK_DIR)/spares/base.log
+	! $(SPARE_CHECK) $(CHECK_DIR)/spares/joined_output.def > $(CHECK_DIR)/spares/joined_output.log 2>&1
+	grep -E '^FAIL  outputs open' $(CHECK_DIR)/spares/joined_output.log
+	@echo "check_spares: self-test PASS, the 2.0 layout and the joined output both failed"
 
 # ----------------------------------------------------------------------------
 # Main-clock arrival spread on the routed layout
