@@ -3,29 +3,34 @@
 # ============================================================================
 
 # The views target runs a make of its own on this file alone, in which the
-# final and ECO databases are plain files. A view is then rebuilt when the
+# layout databases are plain files. A view is then rebuilt when the
 # content of the layout that it reads has changed, and no stage of the flow
 # is run again.
 ifeq ($(filter flow/config.mk,$(MAKEFILE_LIST)),)
+VIEWS_ALONE = 1
 include flow/config.mk
 include tools/tools.mk
 include flow/stamp.mk
 endif
 
-FINAL_DIR    ?= $(BUILD)/final
-ECO_DIR      ?= $(BUILD)/eco
 RULES_DIR    ?= $(BUILD)/rules
-VIEWS_DIR     = $(BUILD)/views
-export FINAL_DIR ECO_DIR RULES_DIR VIEWS_DIR
+# The layout of release 2.1, with its spares. views_2_0 builds the views of
+# the 2.0 layout beside them from its repaired final database.
+VIEW_LAYOUT_DIR ?= $(BUILD)/spare
+VIEW_REPAIR     ?= $(VIEW_LAYOUT_DIR)/$(DESIGN).odb
+VIEWS_DIR       ?= $(BUILD)/views
+# The view scripts read the layout from FINAL_DIR, in the make of their own.
+ifdef VIEWS_ALONE
+FINAL_DIR := $(VIEW_LAYOUT_DIR)
+export FINAL_DIR
+endif
+export RULES_DIR VIEWS_DIR
 
 # Committed copies of the abstract and the timing models
 COMMITTED_VIEWS = views
 
-# The views are taken from the final names after the repair has copied its
-# own views there. The repaired database must exist, but only the final one
-# is read.
+# The database that the views read, which must be whole
 VIEW_LAYOUT   = $(FINAL_DIR)/$(DESIGN).odb
-VIEW_REPAIR   = $(ECO_DIR)/$(DESIGN).odb
 VIEW_SPEF     = $(VIEWS_DIR)/$(DESIGN)_max.spef $(VIEWS_DIR)/$(DESIGN)_min.spef
 VIEW_LIBS     = $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
 # Constraints of each mode at each corner, with the budgets resolved as the
@@ -34,13 +39,22 @@ VIEW_CASES    = func_slow func_fast shift_slow shift_fast
 VIEW_SDC      = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
 VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef \
                 $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC)
+# The spare map, for a layout with spares
+ifeq ($(VIEW_LAYOUT_DIR),$(BUILD)/spare)
+VIEW_FILES   += $(VIEWS_DIR)/$(DESIGN)_spares.txt
+endif
 VIEW_READS    = $(foreach part,abstract $(VIEW_CASES),$(VIEWS_DIR)/read_$(part).ok)
 VIEW_CASE_READS = $(filter-out %/read_abstract.ok,$(VIEW_READS))
 
-.PHONY: views view_files views_update
+.PHONY: views views_2_0 view_files views_update
 
 views:
 	$(MAKE) --no-print-directory -f flow/views.mk view_files
+
+# For 2.0, the final names hold the repaired views once the repair has run.
+views_2_0:
+	$(MAKE) --no-print-directory -f flow/views.mk view_files VIEW_LAYOUT_DIR=$(BUILD)/final \
+	  VIEW_REPAIR=$(BUILD)/eco/$(DESIGN).odb VIEWS_DIR=$(BUILD)/views_2_0
 
 view_files: $(VIEW_FILES) $(VIEW_READS)
 
@@ -61,6 +75,13 @@ $(VIEWS_DIR)/$(DESIGN).v.md5: $(FINAL_DIR)/$(DESIGN).v FORCE | $(VIEW_REPAIR)
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).v.md5
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+$(VIEWS_DIR)/$(DESIGN)_spares.txt.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/spare_map.py FORCE | $(VIEW_REPAIR)
+	+$(call stamp)
+
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(VIEWS_DIR)/$(DESIGN)_spares.txt.md5
+	mkdir -p $(VIEWS_DIR)
+	python3 flow/views/spare_map.py --def $(FINAL_DIR)/$(DESIGN).def --out $@
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -136,4 +157,4 @@ $(VIEW_CASE_READS): $(VIEWS_DIR)/read_%.ok: $(VIEWS_DIR)/read_%.ok.md5
 
 views_update: views
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(COMMITTED_VIEWS)/
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_spares.txt $(COMMITTED_VIEWS)/

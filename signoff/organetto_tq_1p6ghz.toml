@@ -78,16 +78,16 @@ output_ns = [0.0, 2.0]
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/organetto_tq.lef"
-built     = "build/flow/views/organetto_tq.lef"
+committed = "views/release_2_0/organetto_tq.lef"
+built     = "build/flow/views_2_0/organetto_tq.lef"
 
 [[rebuilt]]
-committed = "views/organetto_tq_slow.lib"
-built     = "build/flow/views/organetto_tq_slow.lib"
+committed = "views/release_2_0/organetto_tq_slow.lib"
+built     = "build/flow/views_2_0/organetto_tq_slow.lib"
 
 [[rebuilt]]
-committed = "views/organetto_tq_fast.lib"
-built     = "build/flow/views/organetto_tq_fast.lib"
+committed = "views/release_2_0/organetto_tq_fast.lib"
+built     = "build/flow/views_2_0/organetto_tq_fast.lib"
 
 # ----------------------------------------------------------------------------
 # Structure
