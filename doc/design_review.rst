@@ -494,3 +494,89 @@ following table. All of them are fixed in the plan.
      - The synthesized cell count of every synthesis of the grade: 148,318
        for the 1.2 RTL (run 22) and 158,017 for the 2.0 RTL (runs 24 and
        25).
+
+6 Review of release 2.1
+=======================
+
+The plan of release 2.1, spare cells added to the routed 2.0 layout as a
+base for metal-only fixes (*Organetto-TQ specification*, section 6.11), was
+read against the requirements, the released design and the sign-off
+command's help by a reviewer who had no part in it. The five findings are
+listed in the following table. All of them are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 6 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 31
+     - A spare flop with its clock tied low fails the timing check. A scan
+       flop with clock, data, scan-enable and scan-in tied to a tie-low cell
+       leaves one unclocked register pin in ``check_setup``, which case
+       analysis and disabled arcs do not remove, so about 200 spare flops
+       would keep the release open.
+     - high
+     - Each spare flop's clock pin joins the leaf net of the nearest flop,
+       with only data, scan-in and scan-enable tied. The new sinks stand
+       under the ``[frozen]`` exception, skew and fast-corner hold are timed
+       again, and the power goal is 2.0 plus 1% (225.3 mW).
+     - fixed
+     - The sign-off items ``constrained``, slack and clocks and the
+       project's skew check on the 2.1 layout (runs 27 and 28).
+   * - 32
+     - The grid alone leaves the SRAM channels out of reach. With anchors
+       on a 20 um grid and those on a macro dropped, the feet of the line
+       and lane channels lie 31 to 43 um from the nearest group.
+     - medium
+     - An anchor on a macro moves to the nearest free site, and groups are
+       added where a cell stays beyond the reach.
+     - open
+     - The reach figures of ``check_spares`` on the 2.1 layout
+       (specification, section 6.11).
+
+       In run 27, 24 anchors moved off macros and 6 groups were added. Nine
+       of twelve types reach every cell within 30 um. The scan flop reaches
+       within 42.8 um, where the 2.0 fill allows 40.0 um at best at the feet
+       of the lane channels, and NAND2 and OAI21 miss by 0.7 and 1.6 um in
+       lane 3's first channel.
+   * - 33
+     - The utilization target was counted on the wrong area. The floorplan
+       check divides the synthesized area by the core (0.626), while the
+       placed design already fills about 0.73 of the core before any spare.
+     - medium
+     - The floorplan check keeps its measure, which spares do not change,
+       and reports the placed utilization with and without spares beside
+       it.
+     - fixed
+     - The floorplan check on the 2.1 layout: 0.626 by the synthesized
+       area, 0.735 placed with spares and 0.730 without (run 27).
+   * - 34
+     - The project checks would not read the 2.1 layout, and the floorplan
+       check's chain target would fail on it, because about 200 more scan
+       flops are on no chain.
+     - medium
+     - Every check that reads a layout reads the 2.1 DEF. The floorplan
+       check leaves out flops with the spare prefix, and its self-test
+       takes the prefix off one spare flop, which must fail. The four-state
+       reset check reads only the synthesized netlist, which the stage does
+       not change.
+     - fixed
+     - ``make check_floorplan`` and ``make check_floorplan_selftest`` on
+       the 2.1 layout: 42,415 of 42,415 scan flops on 8 chains, 268 spare
+       flops left out, and the renamed flop fails the chain target.
+   * - 35
+     - Make could bring the 2.0 database back over the spares, if the stage
+       wrote the final database in place, and the ``[frozen]`` start would
+       be overwritten.
+     - low
+     - The stage writes into build/flow/spare/, the 2.0 final database
+       stays as the ``[frozen]`` start, and the sign-off files, GDS, views
+       and checks point at the new folder.
+     - fixed
+     - The run record of run 28: a second make after the stage runs no
+       stage, and the GDS holds the spares' instances.

@@ -1761,6 +1761,135 @@ corner and +17.9 ps at the slow corner (release 1.1 in run 16: +8.9 ps
 and +24.6 ps).
 
 
+6.11 Spare cells of release 2.1
+-------------------------------
+
+Release 2.1 adds groups of spare cells to the routed 2.0 layout, so that a
+fault found after the base layers are made can be fixed in the metal and via
+layers alone. Every 2.0 cell keeps its place, every 2.0 wire its shape, and
+the tree its structure. The stage (flow/spares.tcl and the scripts beside
+it) reads the repaired 2.0 database and writes its database, DEF, netlist,
+parasitics, constraints and GDS into build/flow/spare/, so that the 2.0 final
+database stays as the start of the ``[frozen]`` comparison and no rule of the
+flow can copy it back over the spares.
+
+A group holds the cells of the following table, all LVT, because a late fix
+on a setup path cannot afford a slower cell and the setup repair of 2.0
+chose LVT for most of its new cells (4,716 of 9,620 rebuffered and remapped
+cells, against 4,904 RVT). The widest gates are the half-drive versions.
+With the x1 versions (0.648 um and 0.540 um) the 2.0 fill leaves no free
+run wide enough within 30 um of the densest cells of lane 3, at 32.3 um and
+30.5 um, while the half-drive cells (0.486 um and 0.324 um) fit. The flow
+bars half-drive cells from synthesis and repair to ease routing, which
+does not concern a few spares.
+
+==============  ===================  =====  =========================================
+Role            Cell                 Count  Pins tied low
+==============  ===================  =====  =========================================
+``tielo``       TIELOx1_ASAP7_75t_L  1      none, drives the group's tie net
+``inv``         INVx1_ASAP7_75t_L    2      A
+``buf``         BUFx4_ASAP7_75t_L    2      A
+``nand2``       NAND2x1_ASAP7_75t_L  2      A, B
+``nor2``        NOR2x1_ASAP7_75t_L   2      A, B
+``aoi21``       AOI21x1_ASAP7_75t_L  1      A1, A2, B
+``oai21``       OAI21x1_ASAP7_75t_L  1      A1, A2, B
+``aoi22``       AOI22xp5_ASAP7_75t_L 1      A1, A2, B1, B2
+``oai22``       OAI22xp5_ASAP7_75t_L 1      A1, A2, B1, B2
+``xor2``        XOR2xp5_ASAP7_75t_L  1      A, B
+``xnor2``       XNOR2xp5_ASAP7_75t_L 1      A, B
+``sdff``        SDFHx1_ASAP7_75t_L   2      D, SI, SE; CLK on a leaf net
+==============  ===================  =====  =========================================
+
+Every instance is named ``spare_g<group>_<role>_<copy>``, the tie cell
+``spare_g<group>_tielo`` and the tie net ``spare_g<group>_tie``, with a
+three-digit group index. Every signal input of a spare gate, and the data,
+scan-in and scan-enable pins of a spare flop, is on the group's tie net, so
+the gates are static and draw leakage only. Outputs stay open. A spare
+flop's clock pin joins the leaf net of the nearest flop of the 2.0 layout
+(a lane's gated clock inside a lane, ``clk`` or ``ring_clk`` in the top
+band), because the timing check counts a flop with a tied clock as an
+unclocked register. Clock gates are not taken as neighbours, since their
+clock pins sit on trunk nets. The spare flops are in no scan chain, so the
+eight chains keep their 2.0 lengths and polarity. A fix that uses a spare
+flop joins it to its chain in metal. Spares are placed fixed and marked
+do-not-touch.
+
+Placement (flow/spare_plan.py) works on the sites that the 2.0 fill holds,
+less the site on each side of a cell with six or more signal pins (section
+6.6). A site serves a cell only where every signal pin of the cell has a
+point on an M2 track at which a via meets no M2 of another net within the
+spacing and 90 nm of free track, and where the cell's own M2 (the scan
+flop's) clears every M2 wire by the end-of-line keep-out of 36 nm. Group
+anchors lie on a grid of 20.5 by 20.5 um over the standard-cell area, 16
+columns by 8 rows, and an anchor on a macro or its halo moves to the
+nearest free site. Each cell of a group, widest first, takes the serving
+run nearest its anchor. A group is then added at the cell that lies
+farthest beyond the aim of 28 um from a spare of some type, for up to 5
+passes, and each pass places the added groups before the grid groups, so
+that they take the few free runs where placement is densest. A cell for
+which no run of a type lies within 30 um on the 2.0 fill aims at its
+nearest run plus 2 um instead.
+
+The new nets are routed on M2 to M4 (flow/spare_route.tcl) in a scratch
+copy of the layout in which every routed 2.0 net is a special net, whose
+shapes the router must keep. For each spare flop a scratch net joins its
+clock pin to the clock pin of the flop beside it, and the wires are spliced
+into the leaf net (flow/spare_splice.py). In the scratch copy the leaf
+net's via on that pin shows as a short against the join, which the layout
+does not have, and those markers are not counted. Any other marker names a
+spare, or the spare of its net nearest the marker, whose neighbourhood
+(2 rows and 20 sites each way) that cell type then gives up, and the next
+round plans again, for up to 4 rounds. The fill is then placed again and
+the layout extracted and timed.
+
+The result is given in the following table (the stage of run 27).
+
+==========================================  ===================================================
+Item                                        Release 2.1
+==========================================  ===================================================
+groups                                      134: 128 on the grid (24 moved off macros),
+                                            6 added for reach
+cells added                                 2,278 (2,144 spares, 134 tie cells), 1.2% of
+                                            185,311 placed cells
+spare flops on leaf nets                    268 on 180 leaf nets
+tie pins                                    4,824 inputs on 134 tie nets
+routing rounds                              2; 16 markers after the first
+placed utilization                          0.735 with spares, 0.730 without; 0.626 by the
+                                            synthesized-area measure of section 6.1
+==========================================  ===================================================
+
+The reach from every placed standard cell, taps included and fill not, to
+the nearest spare of each type is measured between cell centres, by
+Manhattan distance, and must be at most 30 um. It is given in the following
+table with the least reach that the 2.0 fill allows for a cell of that
+width.
+
+=================  ============  ===========  ================  =============================
+Type               Farthest      Cells beyond Least on the 2.0  Where
+                   (um)          30 um        fill (um)
+=================  ============  ===========  ================  =============================
+TIELOx1            21.4          0            11.0
+INVx1              20.9          0            11.0
+BUFx4              29.5          0            20.2
+NAND2x1            30.7          11           14.3              foot of lane 3's first channel
+NOR2x1             25.2          0            14.3
+AOI21x1            28.7          0            21.5
+OAI21x1            31.6          48           21.5              foot of lane 3's first channel
+AOI22xp5           24.6          0            14.3
+OAI22xp5           26.1          0            14.3
+XOR2xp5            29.9          0            22.6
+XNOR2xp5           24.7          0            22.6
+SDFHx1             42.8          444          40.0              feet of lane 2's and 3's channels
+=================  ============  ===========  ================  =============================
+
+The scan flop needs a free run of 25 sites, and the channels between the
+lane SRAMs, full of the SRAM inputs' hold buffers, leave none within 30 um
+of their feet: the least reach there is 40.0 um on the 2.0 fill, and 42.8
+um with the pin-access rule. The NAND2 and OAI21 misses lie in the same
+channel of lane 3, whose few free runs the groups around it take first.
+Both targets stay open (signoff/pending).
+
+
 7 Power grid
 ============
 

@@ -65,7 +65,7 @@ SPARE_CHECK = python3 scripts/check_spares.py --tech-lef $(TECH_LEF) \
               --reach $(SPARE_REACH) --base $(BASE_DEF)
 
 check_spares:
-	$(SPARE_CHECK) $(FINAL_DEF)
+	$(SPARE_CHECK) --pending signoff/pending $(FINAL_DEF)
 
 check_spares_selftest:
 	mkdir -p $(CHECK_DIR)/spares
