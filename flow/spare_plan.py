@@ -405,6 +405,53 @@ def main():
             distance = numpy.minimum(distance, numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y))
         return distance
 
+    swaps = 0
+
+    def swap(master, far, before):
+        nonlocal swaps
+        sites = sites_of[master]
+        entries, points = centres_of(master)
+        near_one = numpy.argmin(numpy.abs(points[:, 0] - centres[far][0]) + numpy.abs(points[:, 1] - centres[far][1]))
+        for other in masters:
+            if other == master or sites_of[other] < sites or other.startswith("SDF"):
+                continue
+            other_entries, other_points = centres_of(other)
+            spread = numpy.abs(other_points[:, 0] - centres[far][0]) + numpy.abs(other_points[:, 1] - centres[far][1])
+            other_before = distances(other_points).max()
+            for candidate in numpy.argsort(spread, kind="stable")[:args.candidates]:
+                if spread[candidate] > args.limit - 1:
+                    break
+                index = other_entries[candidate]
+                group, kind, role, copy, _, x, y, orient = placed[index]
+                row, column = floor.index(x, y)
+                if not floor.access.fits(master, orient, x, y):
+                    continue
+                # The other spare takes the nearest free run to its old place.
+                spot = floor.place(other_points[candidate][0], other_points[candidate][1], other)
+                if spot is None:
+                    continue
+                new_row, new_column = spot
+                trial = other_points.copy()
+                trial[candidate] = ((floor.x0 + (new_column + sites_of[other] / 2) * floor.site) / UNITS,
+                                    (floor.y0 + (new_row + 0.5) * floor.height) / UNITS)
+                mine = points.copy()
+                mine[near_one] = ((x + sites * floor.site / 2) / UNITS, (y + floor.height / 2) / UNITS)
+                after = distances(mine)
+                if (distances(trial).max() <= max(other_before, args.limit) and after[far] <= args.limit
+                        and after[~(least[master] + args.slack > args.limit)].max() <= max(before, args.limit)):
+                    own = entries[near_one]
+                    own_row, own_column = floor.index(placed[own][5], placed[own][6])
+                    floor.free[own_row, own_column:own_column + sites] = True
+                    floor.free[row, column + sites:column + sites_of[other]] = True
+                    placed[index] = (group, kind, role, copy, other, floor.x0 + new_column * floor.site,
+                                     floor.y0 + new_row * floor.height, floor.orient[new_row])
+                    og, ok, orole, ocopy = placed[own][:4]
+                    placed[own] = (og, ok, orole, ocopy, master, x, y, orient)
+                    swaps += 1
+                    return True
+                floor.free[new_row, new_column:new_column + sites_of[other]] = True
+        return False
+
     moves = 0
     for master in masters:
         sites = sites_of[master]
@@ -440,9 +487,13 @@ def main():
                 floor.free[row, column:column + sites] = True
                 floor.free[old_row, old_column:old_column + sites] = False
             else:
-                hopeless[far] = True
+                # No free run serves: a spare of a wider type near the cell
+                # gives up its run, if its own type keeps its reach from
+                # the free run that it then takes.
+                if not swap(master, far, before):
+                    hopeless[far] = True
         nearest[master] = distances(centres_of(master)[1])
-    print(f"spare_plan: {moves} spares moved to bring cells within {args.limit:g} um")
+    print(f"spare_plan: {moves} spares moved and {swaps} swapped to bring cells within {args.limit:g} um")
 
     worst = numpy.max([nearest[master] for master in masters], axis=0)
     groups = len(placed) // len(cells)
