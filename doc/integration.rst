@@ -11,16 +11,20 @@ Organetto-TQ is delivered as one hard block, ``organetto_tq``, with
 grade of the block, and replaces release 1.2 in a top whose main clock runs
 at 625 ps. It keeps the function, registers, interface cycle counts, pin
 sides and pin order of release 1.2, on a new layout with its own footprint,
-pin positions, timing views, power and scan chain lengths. These notes give
-what the top must provide and what it receives. The ports and their rules
-are specified in *Organetto-TQ interface*, and the block's own design in
-*Organetto-TQ specification*, whose section 1.7 covers release 2.0. The
-changes from release 1.2 are listed in section 10, and the earlier releases
-in section 11.
+pin positions, timing views, power and scan chain lengths. Release 2.1 is
+the 2.0 layout with groups of spare cells added for metal-only fixes, a
+drop-in for release 2.0 with the same footprint, pins and abstract. These
+notes give what the top must provide and what it receives. The ports and
+their rules are specified in *Organetto-TQ interface*, and the block's own
+design in *Organetto-TQ specification*, whose section 1.7 covers release
+2.0 and section 6.11 the spares. The spares and the changes from release
+2.0 are given in section 10, the changes of release 2.0 from release 1.2 in
+section 11, and the earlier releases in section 12.
 
 The figures of release 2.0 come from run 25, the whole sign-off of release
 2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
-project check. Figures of release 1.2 come from run 20. Figures that rest on
+project check, and those of release 2.1 from run 28, the whole sign-off of
+release 2.1 from a fresh clone of commit 9bf7e88. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
 
@@ -532,8 +536,9 @@ simulation must use the netlist view, and the sign-off equivalence holds
 9 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the final layout into
-build/flow/views/, and reads each one back (flow/views.mk). The views are
+``make views`` builds the hand-off views from the final layout, the one
+with spares, into build/flow/views/, and reads each one back
+(flow/views.mk). The views are
 given in the following table. Timing views come in two corners, slow (SS,
 0.63 V, 100 C) with the maximum RC, and fast (FF, 0.77 V, 0 C) with the
 minimum RC.
@@ -554,13 +559,17 @@ organetto_tq_func_slow.sdc       functional constraints, resolved     slow      
 organetto_tq_func_fast.sdc       functional constraints, resolved     fast       no
 organetto_tq_shift_slow.sdc      shift constraints, resolved          slow       no
 organetto_tq_shift_fast.sdc      shift constraints, resolved          fast       no
+organetto_tq_spares.txt          spare map: instance, cell, group,    none       yes
+                                 place and orientation
 ===============================  ===================================  =========  =========
 
-The committed copies are in views/, rebuilt from the release 2.0 layout.
-Those of release 1.2 are in views/release_1_2/ and those of release 1.1 in
-views/release_1_1/. The sign-off command holds the committed copies equal to
-the ones built from the layout, and found them equal in run 25.
-``make views_update`` copies the built ones there.
+The committed copies are in views/, rebuilt from the release 2.1 layout.
+Those of release 2.0 are in views/release_2_0/ (``make views_2_0`` builds
+them from the 2.0 layout into build/flow/views_2_0/), those of release 1.2
+in views/release_1_2/ and those of release 1.1 in views/release_1_1/. The
+sign-off command holds the committed copies equal to the ones built from
+the layout, and found them equal in run 28. ``make views_update`` copies
+the built ones there.
 
 The timing models have the same 591 pins and the same 1,176 timing arcs as
 those of release 1.2, with new values. The top must therefore time its links
@@ -578,10 +587,77 @@ file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
 have no layout.
 
 
-10 Release 2.0 against release 1.2
-==================================
+10 Release 2.1: spare cells
+===========================
 
 10.1 What stays
+---------------
+
+Release 2.1 is release 2.0 with spare cells added in the free sites of its
+routed layout. Every 2.0 cell keeps its place, every 2.0 wire keeps its
+shape, and the clock tree keeps its cells. The footprint, the pins, the
+reserved tracks, the supply pins and the abstract are those of release 2.0
+byte for byte, so the top's floorplan, pin routes and straps stay as they
+are. The function, the registers and the scan chains, with their lengths
+and polarity, are unchanged, because no spare is on a chain and every
+spare input is tied low.
+
+10.2 The spares
+---------------
+
+The block holds 134 groups of 17 cells, listed with their places in
+views/organetto_tq_spares.txt. A group holds two INVx1, two BUFx4, two
+NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22xp5, OAI22xp5,
+XOR2xp5 and XNOR2xp5, and two SDFHx1 scan flops, all LVT, with one TIELOx1
+that ties every input of the group low through the net
+``spare_g<group>_tie``. Outputs are open. Each spare flop's clock pin is on
+the leaf net of the flop beside it, so it is clocked like the logic around
+it and draws clock power. The spares are named ``spare_g<group>_<role>_<copy>``
+and the tie cells ``spare_g<group>_tielo``, and they are fixed and marked
+do-not-touch. From every placed cell, a spare of every type lies within 30
+um, except near the feet of the channels between the lane SRAMs, where the
+farthest spare flop lies @@FLOP um away (*Organetto-TQ specification*,
+section 6.11).
+
+A metal-only fix takes a spare near the logic to be changed, removes the
+spare's input pins from the tie net, and connects its inputs and output in
+metal and vias. A spare flop used in a fix keeps its clock and is joined to
+its chain in metal: its SI to the QN of the flop before it on the chain and
+its QN to the SI of the flop after it, so that the chain grows by one
+inverting flop and an inverter must be added for the chain to keep its
+polarity, as section 8 gives it. Such a fix is judged by the sign-off
+command's ``base_layers`` comparison against the 2.1 database.
+
+10.3 What changes
+-----------------
+
+The items that change for the top are given in the following table, with
+the figures of release 2.0 from run 25 and those of release 2.1 from run
+28.
+
+================================  ===========================  ===========================
+Item                              Release 2.0                  Release 2.1
+================================  ===========================  ===========================
+cells                             @@CELLS20                    @@CELLS21
+sinks of ``clk``                  @@SINKS20                    @@SINKS21
+spread of ``clk``, slow           44.5 ps                      @@SKEW21
+setup, hold (sign-off)            @@TIM20                      @@TIM21
+power at the workload             223.09 mW                    @@POWER21
+static drop                       1.00% VDD, 0.92% VSS         @@DROP21
+timing models                     views/release_2_0/           views/, with the same pins
+                                                               and arcs and new values
+================================  ===========================  ===========================
+
+The timing models change by the load of the spare flops on 180 leaf nets
+and by the coupling of the new wires, so the top should time its links
+again with the views of release 2.1, although the port budgets are met with
+the same margins (@@PORTS).
+
+
+11 Release 2.0 against release 1.2
+==================================
+
+11.1 What stays
 ---------------
 
 The following are as in release 1.2:
@@ -598,7 +674,7 @@ The following are as in release 1.2:
 The locked top-level testbench of release 1.2 passes unchanged on the
 release 2.0 RTL, in all 12 of its runs in run 25.
 
-10.2 What changes
+11.2 What changes
 -----------------
 
 The items that change for the top are given in the following table, with
@@ -631,11 +707,11 @@ timing models                   views/release_1_2/                        sectio
 ==============================  ========================================  ============
 
 
-11 Earlier releases
+12 Earlier releases
 ===================
 
 Releases 1.0 to 1.2 run ``clk`` at 709 ps on the die and pins of section
-10.2, with the pin sides and pin order of release 2.0. Their full notes,
+11.2, with the pin sides and pin order of release 2.0. Their full notes,
 with every figure, are this document at commit 60093e6. Their commits and
 sign-off runs are given in the following table.
 
@@ -647,7 +723,7 @@ Release  Commit   Sign-off runs                   Views
 1.2      ba2c573  20, release run 21 at b3e6016   views/release_1_2/
 =======  =======  ==============================  ==================
 
-11.1 Release 1.2 against release 1.1
+12.1 Release 1.2 against release 1.1
 ------------------------------------
 
 Release 1.2 is a drop-in replacement for release 1.1. It adds the ring
@@ -660,7 +736,7 @@ chains of their own clocks, and chain 7 grew to 639 flops with a scan-path
 inverter that kept it uninverted. The timing models kept their pins and
 arcs with new values, and the power at the workload rose by 0.55 mW.
 
-11.2 Release 1.1 against release 1.0
+12.2 Release 1.1 against release 1.0
 ------------------------------------
 
 Release 1.1 is a drop-in replacement for release 1.0, with the same

@@ -428,6 +428,22 @@ added (42,424 against 35,079 for the release 1.2 RTL in run 22). Leakage is 2.58
 3,771 SLVT cells. The static drop is 1.00% on VDD and 0.92% on VSS with the
 grade's SRAM loads (section 7.2).
 
+1.8 Release 2.1
+---------------
+
+Release 2.1 adds groups of spare cells to the routed layout of release 2.0,
+so that a fault found after the base layers are made can be fixed in the
+metal and via layers alone. It keeps the RTL, the testbench, the function,
+the ports, the pins, the die, the placement, the clock tree and the routing
+of release 2.0, and adds only spare cells, their tie cells, the wires that
+tie and clock them and the fill around them. The groups, their placement
+and the reach of every type are given in section 6.11. Its sign-off
+configuration, ``organetto_tq_2p1``, includes the grade's limits and a
+``[frozen]`` table whose start is the 2.0 final database, with its own
+goals of no cell moved or removed, at most 3,000 cells added and at most
+225.3 mW at the workload (2.0 plus 1%). The 2.0 configuration still signs
+off the 2.0 database in the same checkout.
+
 2 Arithmetic
 ============
 
@@ -2360,9 +2376,10 @@ The patched testbench has these known weaknesses:
 10.2 Other checks
 -----------------
 
-The sign-off configuration of release 2.0 is
-signoff/organetto_tq_1p6ghz.toml, which includes the locked limits of the
-grade, signoff/organetto_tq_1p6ghz.limits.toml. It covers the bench on RTL
+The sign-off configuration of release 2.1 is signoff/organetto_tq_2p1.toml,
+and that of release 2.0 signoff/organetto_tq_1p6ghz.toml. Both include the
+locked limits of the grade, signoff/organetto_tq_1p6ghz.limits.toml, and
+the 2.1 configuration adds the ``[frozen]`` table and goals of section 1.8. It covers the bench on RTL
 and netlists, coverage, mutants, equivalence, crossings, timing in both
 modes at the slow and fast corners, electrical limits, placement, routing,
 the power grid, static drop, DRC and LVS. Releases 1.0 and 1.1 were signed
@@ -2398,10 +2415,23 @@ scan shift         256 bits shifted through each of the 8 chains of the final ne
                    in shift mode, each coming out after the chain's length, inverted
                    once for every flop and every inverter on the chain
 four-state         a short four-state simulation in which no valid or ready output is
-                   unknown after reset
+                   unknown after reset. It reads the synthesized netlist, which the
+                   spare stage does not change.
 floorplan          utilization, aspect, pin sides, macro orientation and keep-outs,
-                   routing layers of the placed design
-equivalence        the synthesized, placed and routed netlists proved equal to the RTL
+                   routing layers and scan chains of the layout with spares, with
+                   the spare flops left out of the chain count and the placed
+                   utilization with and without spares reported. Its self-test
+                   takes the prefix off one spare flop, which must fail.
+spares             the count of each type in each group, the reach from every
+                   placed cell to a spare of each type (at most 30 um, Manhattan,
+                   between centres), every spare input on its group's tie net,
+                   every output open, every spare flop clocked by a leaf net, no
+                   spare on a chain, every spare fixed, and every 2.0 net's wires
+                   unchanged. Its self-test runs it on the 2.0 layout and on a
+                   copy with one spare's output joined to its tie net, and both
+                   must fail.
+equivalence        the synthesized, placed and routed netlists proved equal to the RTL,
+                   the last one with spares
 lane clock         the workload and commit runs of the testbench with a monitor on each
                    lane's multiplier table, whose clock pin carries the lane clock
                    without a port gate: no edge once a lane has been idle for 2 cycles,
