@@ -243,7 +243,8 @@ $(SPARE_DB): $(SPARE_DB).md5
 	  $(ROUTE_RUN) $(PNR_LOG) $(SPARE_DIR)/route.log flow/spare_route.tcl > /dev/null || exit 1; \
 	  echo "round $$round" >> $(SPARE_DIR)/markers.log; \
 	  python3 flow/spare_markers.py --drc $(SPARE_DIR)/drc.rpt --plan $(SPARE_PLAN) \
-	    --joins $(SPARE_DIR)/joins.txt --avoid $(SPARE_DIR)/avoid.txt >> $(SPARE_DIR)/markers.log \
+	    --joins $(SPARE_DIR)/joins.txt --avoid $(SPARE_DIR)/avoid.txt --placed $(SPARE_DIR)/placed.def \
+	    --routed $(SPARE_DIR)/routed_scratch.def >> $(SPARE_DIR)/markers.log \
 	    && break; \
 	  tail -1 $(SPARE_DIR)/markers.log; \
 	  if [ $$round -eq $(SPARE_ROUNDS) ]; then echo "spares: router markers left after $$round rounds"; exit 1; fi; \

@@ -184,7 +184,7 @@ SPARE_SLACK       = 2
 SPARE_SETTLE      = 15
 SPARE_PASSES      = 5
 # Routing rounds, each giving up the sites that left router markers
-SPARE_ROUNDS      = 4
+SPARE_ROUNDS      = 6
 SPARE_LAYERS      = M2-M4
 
 # ----------------------------------------------------------------------------

@@ -25,12 +25,39 @@ def read_markers(path):
     return markers
 
 
+VIA = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+(VIA12\S*)")
+
+
+def first_vias(path, names):
+    """Centres of the V1 vias of the named nets of a DEF."""
+    found = {}
+    with open(path) as definition:
+        in_nets = False
+        name = None
+        for line in definition:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            head = re.match(r"\s*-\s+(\S+)", line)
+            if head:
+                name = head.group(1)
+            if name in names:
+                found.setdefault(name, []).extend((int(x), int(y)) for x, y, via in VIA.findall(line))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--joins", required=True)
     parser.add_argument("--avoid", required=True)
+    parser.add_argument("--placed", required=True, help="placed DEF, with the leaf nets' own wires")
+    parser.add_argument("--routed", required=True, help="DEF of the scratch route")
     args = parser.parse_args()
 
     spares = {}
@@ -41,10 +68,12 @@ def main():
             name = f"{prefix}_tielo" if role == "tielo" else f"{prefix}_{role}_{copy}"
             spares[name] = (master, int(x), int(y))
     leaves = set()
+    leaf_of = {}
     with open(args.joins) as joins:
         for line in joins:
             spare, leaf, register = line.split()
             leaves.add(leaf)
+            leaf_of[spare] = leaf
 
     # The scratch join takes the register's clock pin from its leaf net, so
     # the leaf net's held via on that pin shows as a short, a spacing and a
@@ -56,6 +85,28 @@ def main():
                 any(net in leaves for net in nets):
             continue
         real.append((kind, layer, sources, centre))
+
+    # The router knows no corner spacing of V1 cuts (V1.S.3 of the DRC deck,
+    # 30 nm), and a join's via may stand diagonally beside the leaf net's own
+    # via on the joined pin (run 28). Such a pair is a marker on the join.
+    join_names = set()
+    with open(args.routed) as definition:
+        for line in definition:
+            head = re.match(r"\s*-\s+(spare_g\d+_sdff_\d+_join)\s", line)
+            if head:
+                join_names.add(head.group(1))
+    join_vias = first_vias(args.routed, join_names)
+    leaf_vias = first_vias(args.placed, set(leaves))
+    for join, vias in sorted(join_vias.items()):
+        spare = join[:-len("_join")]
+        own = leaf_vias.get(leaf_of.get(spare), [])
+        for x, y in vias:
+            for other_x, other_y in own:
+                gap_x = abs(x - other_x) - 18
+                gap_y = abs(y - other_y) - 18
+                if gap_x > 0 and gap_y > 0 and gap_x * gap_x + gap_y * gap_y < 30 * 30:
+                    real.append(("V1 corner spacing", "V1", [f"net:{join}", f"net:{leaf_of[spare]}"],
+                                 (float(x), float(y))))
 
     # Each marker takes the spare named in it, or the spare of its tie net or
     # join nearest to it, off its site for the next round.
