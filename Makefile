@@ -219,7 +219,8 @@ SPARE_GROUP   = $(foreach cell,$(SPARE_CELLS),$(word 1,$(subst :, ,$(cell))):$(w
 SPARE_SCRIPTS = flow/spare_plan.py flow/spares.tcl flow/spare_route.tcl flow/spare_markers.py flow/spare_splice.py \
                 flow/spare_final.tcl scripts/layout_reader.py
 SPARE_PLAN    = $(SPARE_DIR)/plan.txt
-export SPARE_PLAN
+SPARE_AVOID_REGISTERS = $(SPARE_DIR)/avoid_registers.txt
+export SPARE_PLAN SPARE_AVOID_REGISTERS
 
 $(SPARE_DB).md5: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(SPARE_SCRIPTS) $(STAGE_RULES) \
                  $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE | $(ECO_DB)
@@ -230,7 +231,8 @@ $(SPARE_DB).md5: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(SPARE_S
 # A round whose routing leaves markers gives up the sites of the spares
 # named in them, and the next round plans again without those sites.
 $(SPARE_DB): $(SPARE_DB).md5
-	rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/markers.log
+	rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/avoid_registers.txt $(SPARE_DIR)/markers.log
+	touch $(SPARE_DIR)/avoid_registers.txt
 	for round in $$(seq 1 $(SPARE_ROUNDS)); do \
 	  python3 flow/spare_plan.py --def $(FINAL_DIR)/$(DESIGN).def \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --group $(SPARE_GROUP) \
@@ -244,7 +246,8 @@ $(SPARE_DB): $(SPARE_DB).md5
 	  echo "round $$round" >> $(SPARE_DIR)/markers.log; \
 	  python3 flow/spare_markers.py --drc $(SPARE_DIR)/drc.rpt --plan $(SPARE_PLAN) \
 	    --joins $(SPARE_DIR)/joins.txt --avoid $(SPARE_DIR)/avoid.txt --placed $(SPARE_DIR)/placed.def \
-	    --routed $(SPARE_DIR)/routed_scratch.def >> $(SPARE_DIR)/markers.log \
+	    --routed $(SPARE_DIR)/routed_scratch.def --avoid-registers $(SPARE_DIR)/avoid_registers.txt \
+	    >> $(SPARE_DIR)/markers.log \
 	    && break; \
 	  tail -1 $(SPARE_DIR)/markers.log; \
 	  if [ $$round -eq $(SPARE_ROUNDS) ]; then echo "spares: router markers left after $$round rounds"; exit 1; fi; \

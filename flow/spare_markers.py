@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--avoid", required=True)
     parser.add_argument("--placed", required=True, help="placed DEF, with the leaf nets' own wires")
     parser.add_argument("--routed", required=True, help="DEF of the scratch route")
+    parser.add_argument("--avoid-registers", required=True,
+                        help="flops whose clock pins the next round does not join")
     args = parser.parse_args()
 
     spares = {}
@@ -69,11 +71,13 @@ def main():
             spares[name] = (master, int(x), int(y))
     leaves = set()
     leaf_of = {}
+    register_of = {}
     with open(args.joins) as joins:
         for line in joins:
             spare, leaf, register = line.split()
             leaves.add(leaf)
             leaf_of[spare] = leaf
+            register_of[spare] = register
 
     # The scratch join takes the register's clock pin from its leaf net, so
     # the leaf net's held via on that pin shows as a short, a spacing and a
@@ -88,7 +92,8 @@ def main():
 
     # The router knows no corner spacing of V1 cuts (V1.S.3 of the DRC deck,
     # 30 nm), and a join's via may stand diagonally beside the leaf net's own
-    # via on the joined pin (run 28). Such a pair is a marker on the join.
+    # via on the joined pin (run 28). The next round joins that spare flop at
+    # another flop's pin.
     join_names = set()
     with open(args.routed) as definition:
         for line in definition:
@@ -97,16 +102,21 @@ def main():
                 join_names.add(head.group(1))
     join_vias = first_vias(args.routed, join_names)
     leaf_vias = first_vias(args.placed, set(leaves))
+    corners = []
     for join, vias in sorted(join_vias.items()):
         spare = join[:-len("_join")]
         own = leaf_vias.get(leaf_of.get(spare), [])
-        for x, y in vias:
-            for other_x, other_y in own:
-                gap_x = abs(x - other_x) - 18
-                gap_y = abs(y - other_y) - 18
-                if gap_x > 0 and gap_y > 0 and gap_x * gap_x + gap_y * gap_y < 30 * 30:
-                    real.append(("V1 corner spacing", "V1", [f"net:{join}", f"net:{leaf_of[spare]}"],
-                                 (float(x), float(y))))
+        near = [(x, y) for x, y in vias for other_x, other_y in own
+                if 0 < abs(x - other_x) - 18 and 0 < abs(y - other_y) - 18
+                and (abs(x - other_x) - 18) ** 2 + (abs(y - other_y) - 18) ** 2 < 30 * 30]
+        if near:
+            corners.append((join, spare, near[0]))
+    for join, spare, (x, y) in corners:
+        print(f"spare_markers: V1 corner spacing at ({x / UNITS:.3f}, {y / UNITS:.3f}) between {join} "
+              f"and {leaf_of[spare]}; {register_of[spare]} is not joined again")
+    with open(args.avoid_registers, "a") as out:
+        for join, spare, point in corners:
+            out.write(f"{register_of[spare]}\n")
 
     # Each marker takes the spare named in it, or the spare of its tie net or
     # join nearest to it, off its site for the next round.
@@ -132,8 +142,9 @@ def main():
     with open(args.avoid, "a") as out:
         for master, x, y in sorted(set(avoid)):
             out.write(f"{master} {x} {y}\n")
-    print(f"spare_markers: {len(real)} markers on the new wires and spares, {len(set(avoid))} sites given up")
-    sys.exit(1 if real else 0)
+    print(f"spare_markers: {len(real) + len(corners)} markers on the new wires and spares, "
+          f"{len(set(avoid))} sites given up, {len(corners)} joined pins given up")
+    sys.exit(1 if real or corners else 0)
 
 
 if __name__ == "__main__":

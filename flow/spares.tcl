@@ -87,7 +87,17 @@ puts "spares: $tie_pins inputs tied low"
 # spare flop joins the leaf net of the nearest register of the 2.0 layout.
 # Registers are binned by 10 um for the search.
 set bin [expr {10 * $dbu}]
+# A round may give up the clock pins of some flops (spare_markers.py).
+set given_up {}
+set avoid [open $env(SPARE_AVOID_REGISTERS)]
+while {[gets $avoid line] >= 0} {
+  dict set given_up $line 1
+}
+close $avoid
 foreach inst $before {
+  if {[dict exists $given_up [$inst getName]]} {
+    continue
+  }
   # Flops alone: a clock gate's clock pin sits on a trunk net.
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
