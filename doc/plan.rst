@@ -1855,10 +1855,14 @@ net's via on that pin shows as a short against the join, which the layout
 does not have, and those markers are not counted. Any other marker names a
 spare, or the spare of its net nearest the marker, whose neighbourhood
 (2 rows and 20 sites each way) that cell type then gives up, and the next
-round plans again, for up to 4 rounds. The fill is then placed again and
+round plans again, for up to 6 rounds. The router knows no corner spacing
+of V1 cuts, which the DRC deck holds to 30 nm (rule V1.S.3), so a join
+whose via stands diagonally within 30 nm of the leaf net's own via on the
+joined pin also counts as a marker, and the next round joins that spare
+flop at another flop's pin. The fill is then placed again and
 the layout extracted and timed.
 
-The result is given in the following table (the stage of run 27).
+The result is given in the following table (the stage of run 29).
 
 ==========================================  ===================================================
 Item                                        Release 2.1
@@ -1869,7 +1873,7 @@ cells added                                 2,278 (2,144 spares, 134 tie cells),
                                             185,311 placed cells
 spare flops on leaf nets                    268 on 180 leaf nets
 tie pins                                    4,824 inputs on 134 tie nets
-routing rounds                              2; 16 markers after the first
+routing rounds                              @@ROUNDS
 placed utilization                          0.735 with spares, 0.730 without; 0.626 by the
                                             synthesized-area measure of section 6.1
 ==========================================  ===================================================

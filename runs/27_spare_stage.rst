@@ -64,7 +64,7 @@ Attempt  Groups  SDFHx1    OAI21x1  NAND2x1  Other types
 1        496     40.1      33.8     30.5     up to 33.8
 2        134     40.0      31.5     30.5     up to 29.6
 3        135     40.1      32.0     30.7     up to 31.5
-4        134     42.8      31.6     @@NAND   up to @@OTHER
+4        134     42.8      31.6     21.4     up to 29.9
 =======  ======  ========  =======  =======  ============
 
 In attempt 1, one group for each cell beyond the reach added 368 groups

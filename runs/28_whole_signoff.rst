@@ -42,10 +42,13 @@ Both lie on the clock pin of a flop joined by a spare flop: the join's via
 stands diagonally beside the leaf net's own via, 27 nm and 36 nm away. The
 technology LEF gives V1 a spacing of 18 nm and no corner rule, so the
 router does not see it, and in the scratch copy the held via belongs to
-another net than the join. A scan of the final DEF for V1 cuts of the new
-wires found 35 such pairs, every one at a joined clock pin. The spare
-routing now widens each held V1 cut on a joined pin to 36 nm in the scratch
-copy, which keeps the join's via at least 45 nm away on one axis.
+another net than the join. A scan of the final DEF for V1 cuts of the new wires found 35 such pairs,
+every one at a joined clock pin. Widening each held V1 cut on a joined pin
+to 36 nm in the scratch copy left three flops' clock pins without an access
+point (DRT-0073), and giving up the spare flop's site moved the next spare
+onto the same flop's pin. The routing rounds now give up the joined flop
+instead: a join whose via stands diagonally within 30 nm of its leaf net's
+via makes the next round join that spare flop at another flop's pin.
 
 Results
 -------
