@@ -1844,7 +1844,11 @@ farthest beyond the aim of 28 um from a spare of some type, for up to 5
 passes, and each pass places the added groups before the grid groups, so
 that they take the few free runs where placement is densest. A cell for
 which no run of a type lies within 30 um on the 2.0 fill aims at its
-nearest run plus 2 um instead.
+nearest run plus 2 um instead. Last, where a cell that the fill could serve within
+30 um is still beyond it for a type, one of the nearest spares of that type
+moves to the free run nearest the cell, or a spare of a wider type near the
+cell gives up its run and takes the nearest free one, where neither type
+then leaves a cell farther than before.
 
 The new nets are routed on M2 to M4 (flow/spare_route.tcl) in a scratch
 copy of the layout in which every routed 2.0 net is a special net, whose
@@ -1871,9 +1875,10 @@ groups                                      134: 128 on the grid (24 moved off m
                                             6 added for reach
 cells added                                 2,278 (2,144 spares, 134 tie cells), 1.2% of
                                             185,311 placed cells
-spare flops on leaf nets                    268 on 180 leaf nets
+spare flops on leaf nets                    268 on 179 leaf nets
 tie pins                                    4,824 inputs on 134 tie nets
-routing rounds                              @@ROUNDS
+routing rounds                              4: 16 markers and 37 V1 corners after the first,
+                                            5 and 1 V1 corners after the next two
 placed utilization                          0.735 with spares, 0.730 without; 0.626 by the
                                             synthesized-area measure of section 6.1
 ==========================================  ===================================================
@@ -1891,7 +1896,7 @@ Type               Farthest      Cells beyond Least on the 2.0  Where
 TIELOx1            21.4          0            11.0
 INVx1              20.9          0            11.0
 BUFx4              29.5          0            20.2
-NAND2x1            30.7          11           14.3              foot of lane 3's first channel
+NAND2x1            21.4          0            14.3
 NOR2x1             25.2          0            14.3
 AOI21x1            28.7          0            21.5
 OAI21x1            31.6          48           21.5              foot of lane 3's first channel
@@ -1905,9 +1910,10 @@ SDFHx1             42.8          444          40.0              feet of lane 2's
 The scan flop needs a free run of 25 sites, and the channels between the
 lane SRAMs, full of the SRAM inputs' hold buffers, leave none within 30 um
 of their feet: the least reach there is 40.0 um on the 2.0 fill, and 42.8
-um with the pin-access rule. The NAND2 and OAI21 misses lie in the same
-channel of lane 3, whose few free runs the groups around it take first.
-Both targets stay open (signoff/pending).
+um with the pin-access rule. The OAI21 miss lies in the same channel of
+lane 3, whose few free runs the groups around it take first, and no wider
+spare near it could give up its run. Both targets stay open
+(signoff/pending), after the four attempts of run 27.
 
 
 7 Power grid

@@ -37,7 +37,62 @@ typical-only views and are estimates.
 
 ## Open items
 
-@@OPEN
+The spare check's reach stands in [signoff/pending](signoff/pending).
+Everything else that remains open is listed below with its figure and
+reason.
+
+- **Spare reach.** From every placed cell a spare of each type lies within
+  30 um for 10 of the 12 types. The farthest cell is 42.8 um from a spare
+  scan flop (444 cells beyond 30 um) and 31.6 um from a spare OAI21 (48
+  cells). The cells lie at the feet of the channels between the lane SRAMs,
+  full of the SRAM inputs' hold buffers, where the 2.0 fill leaves no free
+  run of 25 sites within 40.0 um. Four placement attempts are recorded in
+  [runs/27_spare_stage.rst](runs/27_spare_stage.rst).
+- **Release run of 2.1.** The run with `RELEASE=1` beside the lock has not
+  been made on the layout of run 29.
+- **2.0 configuration.** The 2.0 sign-off configuration was not run again
+  on the 2.0 layout in this checkout. Runs 28 and 29 rebuilt that layout
+  byte for byte, and `make views_2_0` builds the views that it compares.
+- **V1 corner spacing.** The router knows no corner spacing of V1 cuts, so
+  the spare routing rounds measure it at the joined clock pins themselves
+  (specification, section 6.11). New tie-net vias beside vias of other
+  nets are left to the router's spacing and to the DRC deck, which runs on
+  a sample of the die's windows.
+- **Group spread.** Where placement is dense a group spreads over up to
+  about 65 um, and its tie net with it. The reach, not the spread, says
+  whether a group serves.
+- **`lvl_ready` hold.** The worst hold path at the fast corner, `lvl_ready`
+  into its port flops, has +1.5 ps in run 28's sign-off timing (+1.3 ps
+  in 2.0). The same net feeds the enable of the `lvl_` data gate, the
+  worst setup path.
+- **Placement slack of 2.0.** After placement, before the clock tree, setup
+  at the slow corner was -40.2 ps, 6.4% of the period, against about 5% in
+  the plan. The SLVT swaps after the tree close it (runs 24 and 25).
+- **Reset crossing.** The valid and ready flops at the `clk` output pins
+  clear on `rst_n` itself. The sign-off crossing check takes that entry on
+  its written reason and does not verify it (scheme `other`).
+- **Chain 7.** Chain 7, on `ring_clk`, shifts inverted (639 flops); chains
+  0 to 6 do not.
+- **Mutants.** The lane clock-gate enable stuck at 1 survives the sign-off
+  mutant check; the project's `check_lane_clock` fails on it. Bit 20 of
+  the dequantizer's reduced sum also survives, and no input reaches it
+  (specification, section 10.1).
+- **Coverage.** 18 branches of 540 are not covered, as in release 1.2.
+- **Equivalence.** The sign-off equivalence of RTL and netlist is not a
+  full proof: the next states of 1,342 registers rest on 64 random runs of
+  20,000 cycles. The project's equivalence check proves the final netlist,
+  spares included, equal to the RTL.
+- **DRC coverage.** The sign-off DRC deck judged only part of the die, and
+  about 69,000 markers in rules that stock blocks break too were not judged.
+- **Range checks.** No block can exercise the range checks of horizontal e0
+  and e2 (specification, section 10.1).
+- **Size.** The synthesized size is 1.9 times the planned 85,000 cells,
+  under the grade's ceiling of 170,000.
+- **Make stamps.** The stamps do not see a change to a rule's own command
+  line in a make file, nor a new version of an installed tool: delete the
+  stage's stamp to rerun it.
+- **Power.** The power figures rest on the SRAM views, which charge a
+  disabled port's clock edge like an enabled one.
 
 ## Hand-off views
 
@@ -62,7 +117,7 @@ folder. Release 2.0 is rebuilt in the same checkout, because the spare
 stage only reads its final database: `make gds views_2_0`, then `signoff
 run signoff/organetto_tq_1p6ghz.toml`, which signs off the 2.0 layout with
 its own views. Make rebuilds that layout byte for byte (final DEF MD5
-a70bec640f9f2aaa363fb2da913ac69f, run 28). @@RUN20
+a70bec640f9f2aaa363fb2da913ac69f, run 28).
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
 flow and sign-off are those of run 20 at commit ba2c573, in a worktree of
