@@ -225,7 +225,7 @@ export SPARE_PLAN SPARE_AVOID_REGISTERS
 $(SPARE_DB).md5: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(SPARE_SCRIPTS) $(STAGE_RULES) \
                  $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules FORCE | $(ECO_DB)
 	+$(call stamp,$(CORNER_SETTINGS) SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_AIM SPARE_SLACK SPARE_SETTLE \
-	  SPARE_PASSES SPARE_ROUNDS SPARE_LAYERS PADDING_MIN_PINS FILL_CELLS)
+	  SPARE_PASSES SPARE_ROUNDS SPARE_LAYERS SPARE_CLOCK_KEEP_OFF PADDING_MIN_PINS FILL_CELLS)
 
 # Each round plans the groups, places and ties them, and routes their nets.
 # A round whose routing leaves markers gives up the sites of the spares

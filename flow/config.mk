@@ -186,6 +186,9 @@ SPARE_PASSES      = 5
 # Routing rounds, each giving up the sites that left router markers
 SPARE_ROUNDS      = 6
 SPARE_LAYERS      = M2-M4
+# Flops whose leaf nets take no spare flop: the backward slice of the level
+# port, which captures lvl_ready with the block's thinnest hold
+SPARE_CLOCK_KEEP_OFF = u_lvl_backward.*
 
 # ----------------------------------------------------------------------------
 # Final outputs
@@ -202,5 +205,5 @@ export PIN_LAYER_NORTH PIN_LAYER_WEST TAP_DISTANCE SITE SIGNAL_LAYERS CLOCK_PORT
 export RESERVED_LAYERS RESERVED_EVERY PADDING_MIN_PINS PLACE_DENSITY SLVT_SHARE_MAX SLVT_SWAP_MARGIN SLVT_SWAP_PATHS SLVT_SWAP_ROUNDS
 export SETUP_MARGIN HOLD_MARGIN FAST_LIBS CELL_GDS
 export AREA_PER_PERIOD CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-export SPARE_LAYERS
+export SPARE_LAYERS SPARE_CLOCK_KEEP_OFF
 export ROUTE_THREADS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN FILL_CELLS GDS_ALLOW_EMPTY KLAYOUT_TECH

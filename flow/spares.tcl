@@ -94,6 +94,18 @@ while {[gets $avoid line] >= 0} {
   dict set given_up $line 1
 }
 close $avoid
+# Leaf nets that clock the flops behind a port's thin hold path take no
+# spare flop, whose load would make their clock later (run 29).
+set kept_off {}
+foreach inst $before {
+  if {[string match $env(SPARE_CLOCK_KEEP_OFF) [$inst getName]]} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict set kept_off [[$clock getNet] getName] 1
+    }
+  }
+}
+puts "spares: [dict size $kept_off] leaf nets kept free of spare flops"
 foreach inst $before {
   if {[dict exists $given_up [$inst getName]]} {
     continue
@@ -103,7 +115,7 @@ foreach inst $before {
     continue
   }
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $kept_off [[$clock getNet] getName]]} {
     continue
   }
   set box [$inst getBBox]
