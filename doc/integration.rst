@@ -24,7 +24,7 @@ section 11, and the earlier releases in section 12.
 The figures of release 2.0 come from run 25, the whole sign-off of release
 2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
 project check, and those of release 2.1 from run 28, the whole sign-off of
-release 2.1 from a fresh clone of commit 9bf7e88. Figures of release 1.2 come from run 20. Figures that rest on
+release 2.1 from a fresh clone of commit 9bf7e88, unless named otherwise. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
 
@@ -616,7 +616,7 @@ it and draws clock power. The spares are named ``spare_g<group>_<role>_<copy>``
 and the tie cells ``spare_g<group>_tielo``, and they are fixed and marked
 do-not-touch. From every placed cell, a spare of every type lies within 30
 um, except near the feet of the channels between the lane SRAMs, where the
-farthest spare flop lies @@FLOP um away (*Organetto-TQ specification*,
+farthest spare flop lies 42.8 um away (*Organetto-TQ specification*,
 section 6.11).
 
 A metal-only fix takes a spare near the logic to be changed, removes the
@@ -633,25 +633,26 @@ command's ``base_layers`` comparison against the 2.1 database.
 
 The items that change for the top are given in the following table, with
 the figures of release 2.0 from run 25 and those of release 2.1 from run
-28.
+28, whose layout differs from the final one of release 2.1 only in the
+flops at which some spare flops join their leaf nets (runs 29 and 30).
 
 ================================  ===========================  ===========================
 Item                              Release 2.0                  Release 2.1
 ================================  ===========================  ===========================
-cells                             @@CELLS20                    @@CELLS21
-sinks of ``clk``                  @@SINKS20                    @@SINKS21
-spread of ``clk``, slow           44.5 ps                      @@SKEW21
-setup, hold (sign-off)            @@TIM20                      @@TIM21
-power at the workload             223.09 mW                    @@POWER21
-static drop                       1.00% VDD, 0.92% VSS         @@DROP21
+cells                             177,898 placed               180,176 placed, 2,278 spares and ties
+sinks of ``clk``                  41,814                       42,079, 265 of them spare flops
+spread of ``clk``, slow           44.5 ps                      44.5 ps
+setup, hold (sign-off)            +5.7 ps; +11.9 SS, +1.3 FF   +5.6 ps; +11.0 SS, +1.5 FF
+power at the workload             223.09 mW                    223.61 mW, 0.39 mW of it the spare flops
+static drop                       1.00% VDD, 0.92% VSS         1.00% VDD, 0.92% VSS
 timing models                     views/release_2_0/           views/, with the same pins
                                                                and arcs and new values
 ================================  ===========================  ===========================
 
-The timing models change by the load of the spare flops on 180 leaf nets
+The timing models change by the load of the spare flops on their leaf nets
 and by the coupling of the new wires, so the top should time its links
 again with the views of release 2.1, although the port budgets are met with
-the same margins (@@PORTS).
+the same margins (run 28).
 
 
 11 Release 2.0 against release 1.2

@@ -24,16 +24,50 @@ and the notes for the encoder top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-@@STATUS
+Release 2.0 is signed off (runs 25 and 26, commit 7bb2742, README at
+f46f4bb). Release 2.1 is not signed off yet. Run 29, a whole `make signoff
+RECORD=1` from a fresh clone of commit 1a9044c beside the locked files, with
+build/ linked to an empty folder under /var/cache, gave `@@V29`,
+@@C29 It rebuilt the 2.0 layout byte for byte before the spare stage.
+The release run with `RELEASE=1` has not been made. Run 28, the first whole run
+of 2.1, failed on a stale spare map and on two V1 corner-spacing markers at
+joined clock pins, both fixed since. The runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures of release 2.1 come from run 28 (commit 9bf7e88), and those of
-release 2.0 from run 25 (commit 7bb2742), unless named otherwise. Both are
+The figures of release 2.1 come from run 28 (commit 9bf7e88), the last
+whole run with every figure, and those of release 2.0 from run 25 (commit
+7bb2742), unless named otherwise. The final layout of 2.1 differs from
+that of run 28 only in the flops at which some spare flops join their leaf
+nets (runs 29 and 30). Both are
 judged against the grade's limits. Power and drop rest on the SRAMs'
 typical-only views and are estimates.
 
-@@TABLE
+| Target | Limit | Release 2.0, run 25 | Release 2.1, run 28 | Source |
+|---|---|---|---|---|
+| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +5.6 ps | sign-off |
+| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +11.0 ps SS, +1.5 ps FF | sign-off |
+| Port budgets | 284, 284, 320, 390 ps; 5 ns on the ring | met | met | sign-off |
+| Throughput | 8 samples per cycle, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | bench, `+test=workload` |
+| Latency, last row in to last row out | 120 cycles | 102 cycles | 102 cycles | bench |
+| Outline | 2:1 at 63% | 332.10 x 168.21 um die, 0.626 | unchanged, 0.626; placed 0.735 with spares, 0.730 without | floorplan check |
+| Pins, pin order, abstract | as 2.0 | north and west as planned | the 2.0 abstract byte for byte | views, sign-off `frozen` |
+| Cells moved, removed, added | 0, 0 apart from fill, at most 3,000 | n/a | 0 moved, 0 removed, 2,278 added | sign-off `frozen`, goals |
+| Spare cells | about 1% of placed cells | none | 2,278 in 134 groups (1.2% of 185,311) | spare check |
+| Reach to a spare of every type | 30 um from every placed cell | n/a | 30 um for 10 of 12 types; OAI21x1 31.6 um, SDFHx1 42.8 um (missed) | spare check |
+| SLVT share | at most 25% of cells | 2.12% | 2.09% | `check_slvt` |
+| Main-clock skew, every sink | 60 ps | 44.5 ps | 44.5 ps over 42,079 sinks, spare flops included | `check_skew` |
+| Signal layers, rules | M2 to M7, no violation | met | met, new nets on M2 to M4 | `check_rules`, sign-off |
+| Router violations, overflow | none | 0, 0 | 0, 0; 0 markers in the spare routing | flow |
+| Static IR drop | 2% per rail | 1.00% VDD, 0.92% VSS | 1.00% VDD, 0.92% VSS | sign-off |
+| DRC, LVS | clean | clean | LVS clean; DRC 2 V1 corner markers (fixed in the flow since) | sign-off |
+| Power at the workload | 225.3 mW for 2.1 | 223.09 mW | 223.61 mW | sign-off, typical corner |
+| Synthesized cells | at most 170,000 | 158,017 | 158,017 | sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 98.1%, 96.7%; 29 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
+
+Of the 2.1 power, the 268 spare flops draw 0.388 mW at their clock pins, and the
+spare gates and tie cells 0.002 mW of leakage (specification, section 6.11).
 
 ## Open items
 
@@ -162,11 +196,13 @@ marker that signoff/pending does not list), runs every project check
 (spares, skew, SLVT share, the technology rules, scan shift, four-state
 reset, equivalence, clock slew, lane clocks, SRAM gates, floorplan targets)
 with its self-test, and the sign-off command's early checks on the placed
-layout. @@CI
+layout. CI of commit 1a9044c, run from a fresh clone with an empty
+HOME while run 29 ran beside it, passed all 9 of its steps in 25 minutes;
+there the lock check reads N/A, as no locked files lie beside that clone.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
 stage included, builds the GDS, the picture and the views, and runs the
-whole sign-off command and every project check (@@TIME in run 28). `RECORD=1`
+whole sign-off command and every project check (62 minutes with 8 cores in run 28). `RECORD=1`
 writes runs/signoff.csv, and `RELEASE=1` applies the release bars; `make
 signoff_run` runs the sign-off command and the checks on the layout as it
 stands. The stages are `make synth floorplan place cts global_route route
