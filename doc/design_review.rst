@@ -527,7 +527,13 @@ listed in the following table. All of them are fixed in the plan.
        again, and the power goal is 2.0 plus 1% (225.3 mW).
      - fixed
      - The sign-off items ``constrained``, slack and clocks and the
-       project's skew check on the 2.1 layout (runs 27 and 28).
+       project's skew check on the 2.1 layout.
+
+       In run 28 ``constrained`` and clocks passed with 268 spare flops on
+       leaf nets, skew was 44.5 ps over 42,079 sinks, and hold at the fast
+       corner +1.5 ps. In run 29 two spare flops on the level port's leaf
+       net took that hold to -0.07 ps. Those leaf nets now take no spare
+       flop, and run 30 read +0.7 ps.
    * - 32
      - The grid alone leaves the SRAM channels out of reach. With anchors
        on a 20 um grid and those on a macro dropped, the feet of the line
@@ -539,11 +545,11 @@ listed in the following table. All of them are fixed in the plan.
      - The reach figures of ``check_spares`` on the 2.1 layout
        (specification, section 6.11).
 
-       In run 27, 24 anchors moved off macros and 6 groups were added. Nine
-       of twelve types reach every cell within 30 um. The scan flop reaches
-       within 42.8 um, where the 2.0 fill allows 40.0 um at best at the feet
-       of the lane channels, and NAND2 and OAI21 miss by 0.7 and 1.6 um in
-       lane 3's first channel.
+       In runs 28 and 29, 24 anchors moved off macros and 6 groups were
+       added. Ten of twelve types reach every cell within 30 um. The scan
+       flop reaches within 42.8 um, where the 2.0 fill allows 40.0 um at
+       best at the feet of the lane channels, and the OAI21 misses by 1.6
+       um in lane 3's first channel.
    * - 33
      - The utilization target was counted on the wrong area. The floorplan
        check divides the synthesized area by the core (0.626), while the
@@ -554,7 +560,7 @@ listed in the following table. All of them are fixed in the plan.
        it.
      - fixed
      - The floorplan check on the 2.1 layout: 0.626 by the synthesized
-       area, 0.735 placed with spares and 0.730 without (run 27).
+       area, 0.735 placed with spares and 0.730 without (runs 27 to 29).
    * - 34
      - The project checks would not read the 2.1 layout, and the floorplan
        check's chain target would fail on it, because about 200 more scan
@@ -578,5 +584,9 @@ listed in the following table. All of them are fixed in the plan.
        stays as the ``[frozen]`` start, and the sign-off files, GDS, views
        and checks point at the new folder.
      - fixed
-     - The run record of run 28: a second make after the stage runs no
-       stage, and the GDS holds the spares' instances.
+     - The GDS of run 28 and the ``[frozen]`` check.
+
+       The GDS of run 28 holds 134 more TIELOx1, 268 more SDFHx1 and 134
+       XOR2xp5 of the LVT flavour than the 2.0 GDS, and the ``[frozen]``
+       check of runs 28 and 29 compared the 2.1 layout with the untouched
+       2.0 final database (2,278 cells added, none moved or removed).

@@ -1825,7 +1825,10 @@ flop's clock pin joins the leaf net of the nearest flop of the 2.0 layout
 (a lane's gated clock inside a lane, ``clk`` or ``ring_clk`` in the top
 band), because the timing check counts a flop with a tied clock as an
 unclocked register. Clock gates are not taken as neighbours, since their
-clock pins sit on trunk nets. The spare flops are in no scan chain, so the
+clock pins sit on trunk nets. The leaf nets that clock the level port's backward
+slice, which captures ``lvl_ready`` with the thinnest hold of the block,
+take no spare flop, because a spare flop's load makes their clock later
+(run 29). The spare flops are in no scan chain, so the
 eight chains keep their 2.0 lengths and polarity. A fix that uses a spare
 flop joins it to its chain in metal. Spares are placed fixed and marked
 do-not-touch.

@@ -31,7 +31,8 @@ The run ended in
 
 ::
 
-    @@VERDICT
+    SIGNOFF FAIL organetto_tq_2p1 (not signed off): 29 passed; failed: slack;
+    not applicable: antenna, levels, faults, record
 
 Hold at the fast corner
 -----------------------
@@ -51,4 +52,33 @@ load makes the capture clock later, and the hold path from the port has no
 launch clock to move with it. The leaf nets that clock the level port's
 backward slice now take no spare flop (``SPARE_CLOCK_KEEP_OFF``).
 
-@@REST
+Every other check passed. The rebuilt views equalled the committed ones,
+and the DRC deck found no V1 corner marker in the windows that it drew
+(116 of 578; 69,446 markers in rules that stock blocks break too were not
+judged). Setup was +7.9 ps at the slow corner, hold +12.2 ps there, power
+223.61 mW (0.391 mW of it at the spare flops' clock pins), the static drop
+1.00% on VDD and 0.92% on VSS, with 2,278 cells added, none removed or
+moved, 313 nets rerouted and no router violation. Of the project checks,
+the spare check passed but for its reach, which stands in signoff/pending,
+and the skew (44.5 ps) and SLVT (2.09%) checks passed. The rest were still
+running when this record was written and are not reported here.
+The record that the run wrote was not committed, because the run failed.
+
+Run 30: timing of the fixed layout
+----------------------------------
+
+The spare stage was run again in the working checkout with the level
+port's leaf nets kept free of spare flops (9 leaf nets), in 4 routing
+rounds again, and only the sign-off command's slack check was run on it
+(``signoff run signoff/organetto_tq_2p1.toml --only slack``):
+
+::
+
+    figures: period_ns=0.625 setup_slack_ns=0.008135 hold_slack_ns=0.000691
+    SIGNOFF PARTIAL organetto_tq_2p1 (not signed off): 1 passed
+
+The worst hold path is again ``lvl_ready`` into ``lvl_forward_valid`` at the
+fast corner, as in release 2.0, at +0.7 ps against +1.3 ps there, and setup
+is +8.1 ps against +5.7 ps. The spare check (reach as in run 29) and the
+floorplan check passed on that layout. No whole sign-off of this layout has been run
+yet, so release 2.1 is not signed off.

@@ -41,7 +41,8 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 26   release run on run 25      sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 27   spare stage trials          spares        +4.3     0        +4.4    0         0      180,176 placed    n/a
 28   first whole 2.1 sign-off    sign-off      +5.6     0        +1.5    0         2      158,017 synth     29,431
-29   whole 2.1 sign-off          sign-off      @@S29    0        @@H29   0         @@D29  158,017 synth     @@A29
+29   whole 2.1 sign-off          sign-off      +7.9     0        -0.1    0         0      158,017 synth     29,431
+30   level leaf nets kept free   slack only    +8.1     0        +0.7    0         n/a    158,017 synth     n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -67,8 +68,9 @@ layout of the 2.0 RTL, run 25 its whole sign-off from a fresh clone and
 run 26 the release run on that layout.
 Their area is sign-off's cell area.
 
-Runs 27 to 29 are release 2.1, the 2.0 layout with spare groups. Run 27
+Runs 27 to 30 are release 2.1, the 2.0 layout with spare groups. Run 27
 gives the flow's own timing of the stage's first layout, on extracted
 wires, and its placed cells. Runs 28 and 29 give sign-off's figures, with
 the DRC markers of the sampled windows, and the area is sign-off's cell
-area.
+area. Run 30 is sign-off's slack check alone on the layout that followed
+run 29.

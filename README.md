@@ -26,13 +26,18 @@ and the notes for the encoder top in [doc/integration.rst](doc/integration.rst).
 
 Release 2.0 is signed off (runs 25 and 26, commit 7bb2742, README at
 f46f4bb). Release 2.1 is not signed off yet. Run 29, a whole `make signoff
-RECORD=1` from a fresh clone of commit 1a9044c beside the locked files, with
-build/ linked to an empty folder under /var/cache, gave `@@V29`,
-@@C29 It rebuilt the 2.0 layout byte for byte before the spare stage.
-The release run with `RELEASE=1` has not been made. Run 28, the first whole run
-of 2.1, failed on a stale spare map and on two V1 corner-spacing markers at
-joined clock pins, both fixed since. The runs are listed in
-[runs/runs.rst](runs/runs.rst).
+RECORD=1` from a fresh clone of commit 1a9044c beside the locked files,
+with build/ linked to an empty folder under /var/cache, rebuilt the 2.0
+layout byte for byte, added the spares and gave `SIGNOFF FAIL
+organetto_tq_2p1 (not signed off): 29 passed; failed: slack`: the hold of
+`lvl_ready` into the level port's backward slice missed by 0.07 ps at the
+fast corner, because two spare flops had joined the leaf net that clocks
+it. Those leaf nets now take no spare flop, and on that layout (run 30, the
+slack check alone) setup is +8.1 ps and hold +0.7 ps. A whole sign-off and
+the release run of that layout are still to be made. Run 28, the first
+whole run, failed on a stale spare map and on two V1 corner markers at
+joined clock pins, both fixed since; run 29 passed both. The runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -61,7 +66,7 @@ typical-only views and are estimates.
 | Signal layers, rules | M2 to M7, no violation | met | met, new nets on M2 to M4 | `check_rules`, sign-off |
 | Router violations, overflow | none | 0, 0 | 0, 0; 0 markers in the spare routing | flow |
 | Static IR drop | 2% per rail | 1.00% VDD, 0.92% VSS | 1.00% VDD, 0.92% VSS | sign-off |
-| DRC, LVS | clean | clean | LVS clean; DRC 2 V1 corner markers (fixed in the flow since) | sign-off |
+| DRC, LVS | clean | clean | LVS clean; DRC 2 V1 corner markers, none in run 29 | sign-off |
 | Power at the workload | 225.3 mW for 2.1 | 223.09 mW | 223.61 mW | sign-off, typical corner |
 | Synthesized cells | at most 170,000 | 158,017 | 158,017 | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 98.1%, 96.7%; 29 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
@@ -82,8 +87,9 @@ reason.
   full of the SRAM inputs' hold buffers, where the 2.0 fill leaves no free
   run of 25 sites within 40.0 um. Four placement attempts are recorded in
   [runs/27_spare_stage.rst](runs/27_spare_stage.rst).
-- **Release run of 2.1.** The run with `RELEASE=1` beside the lock has not
-  been made on the layout of run 29.
+- **Sign-off of 2.1.** No whole sign-off has been run on the layout that
+  followed run 29, and no release run with `RELEASE=1`. The record in
+  runs/signoff.csv for 2.1 is that of run 28.
 - **2.0 configuration.** The 2.0 sign-off configuration was not run again
   on the 2.0 layout in this checkout. Runs 28 and 29 rebuilt that layout
   byte for byte, and `make views_2_0` builds the views that it compares.
@@ -96,9 +102,9 @@ reason.
   about 65 um, and its tie net with it. The reach, not the spread, says
   whether a group serves.
 - **`lvl_ready` hold.** The worst hold path at the fast corner, `lvl_ready`
-  into its port flops, has +1.5 ps in run 28's sign-off timing (+1.3 ps
-  in 2.0). The same net feeds the enable of the `lvl_` data gate, the
-  worst setup path.
+  into its port flops, has +0.7 ps in run 30's sign-off timing (+1.3 ps
+  in 2.0), after -0.07 ps in run 29. The same net feeds the enable of the
+  `lvl_` data gate, the worst setup path.
 - **Placement slack of 2.0.** After placement, before the clock tree, setup
   at the slow corner was -40.2 ps, 6.4% of the period, against about 5% in
   the plan. The SLVT swaps after the tree close it (runs 24 and 25).
