@@ -45,14 +45,13 @@ The figures of release 2.1 come from run 28 (commit 9bf7e88), the last
 whole run with every figure, and those of release 2.0 from run 25 (commit
 7bb2742), unless named otherwise. The final layout of 2.1 differs from
 that of run 28 only in the flops at which some spare flops join their leaf
-nets (runs 29 and 30). Both are
-judged against the grade's limits. Power and drop rest on the SRAMs'
+nets (runs 29 and 30). Both are judged against the grade's limits. Power and drop rest on the SRAMs'
 typical-only views and are estimates.
 
 | Target | Limit | Release 2.0, run 25 | Release 2.1, run 28 | Source |
 |---|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +5.6 ps | sign-off |
-| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +11.0 ps SS, +1.5 ps FF | sign-off |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +5.6 ps; +8.1 ps on the final layout (run 30) | sign-off |
+| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +11.0 ps SS, +1.5 ps FF; -0.07 ps FF in run 29, +0.7 ps FF on the final layout (run 30) | sign-off |
 | Port budgets | 284, 284, 320, 390 ps; 5 ns on the ring | met | met | sign-off |
 | Throughput | 8 samples per cycle, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | bench, `+test=workload` |
 | Latency, last row in to last row out | 120 cycles | 102 cycles | 102 cycles | bench |
@@ -72,7 +71,8 @@ typical-only views and are estimates.
 | Coverage, mutants | 90%; 85% and 70% | 98.1%, 96.7%; 29 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
 
 Of the 2.1 power, the 268 spare flops draw 0.388 mW at their clock pins, and the
-spare gates and tie cells 0.002 mW of leakage (specification, section 6.11).
+spare gates and tie cells 0.002 mW of leakage
+([runs/28_whole_signoff.rst](runs/28_whole_signoff.rst)).
 
 ## Open items
 
@@ -157,7 +157,7 @@ folder. Release 2.0 is rebuilt in the same checkout, because the spare
 stage only reads its final database: `make gds views_2_0`, then `signoff
 run signoff/organetto_tq_1p6ghz.toml`, which signs off the 2.0 layout with
 its own views. Make rebuilds that layout byte for byte (final DEF MD5
-a70bec640f9f2aaa363fb2da913ac69f, run 28).
+a70bec640f9f2aaa363fb2da913ac69f, runs 28 and 29).
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
 flow and sign-off are those of run 20 at commit ba2c573, in a worktree of
