@@ -202,8 +202,9 @@ marker that signoff/pending does not list), runs every project check
 (spares, skew, SLVT share, the technology rules, scan shift, four-state
 reset, equivalence, clock slew, lane clocks, SRAM gates, floorplan targets)
 with its self-test, and the sign-off command's early checks on the placed
-layout. CI of commit 1a9044c, run from a fresh clone with an empty
-HOME while run 29 ran beside it, passed all 9 of its steps in 25 minutes;
+layout. CI of commit d767a0b, whose flow is that of this checkout, run
+from a fresh clone with an empty HOME, passed all 9 of its steps in 25
+minutes (as did commit 1a9044c beside run 29);
 there the lock check reads N/A, as no locked files lie beside that clone.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
