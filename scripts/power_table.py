@@ -302,6 +302,8 @@ def default_limits(name):
     if not os.path.isfile(config):
         fail(f"no file {own} and no configuration {config}")
     includes = tomllib.loads(read_text(config)).get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
     for entry in includes:
         if entry.endswith(".limits.toml"):
             return os.path.join(REPO, entry)
