@@ -50,15 +50,15 @@ organetto_tq_2p1,core_aspect,0.5
 organetto_tq_2p1,die_area_um2,55862.5
 organetto_tq_2p1,excepted_endpoints,2116
 organetto_tq_2p1,exceptions,15
-organetto_tq_2p1,hold_slack_ns,0.001452
+organetto_tq_2p1,hold_slack_ns,0.000691
 organetto_tq_2p1,max_delays_ns,10.625
 organetto_tq_2p1,period_ns,0.625
-organetto_tq_2p1,power_mw,223.607
-organetto_tq_2p1,setup_slack_ns,0.005635
+organetto_tq_2p1,power_mw,223.61
+organetto_tq_2p1,setup_slack_ns,0.008135
 organetto_tq_2p1,synth_cells,158017
 organetto_tq_2p1,throughput_gsample_per_s,12.8
 organetto_tq_2p1,timed_endpoints,174072
-organetto_tq_2p1,wire_length_um,1.0182e+06
+organetto_tq_2p1,wire_length_um,1.01819e+06
 organetto_tq_eco,bench_commit_crossing_ns,1770
 organetto_tq_eco,bench_cycles,7898
 organetto_tq_eco,bench_latency_cycles,97
