@@ -54,15 +54,15 @@ no row for the grade. Mutants caught 29 of 30 general and 19 of 20 control
 changes, and coverage was 98.1% of lines and 96.7% of branches. The worst
 paths by sign-off's own timing are given below.
 
-=====  ======  ==========  ============================================
-Check  Corner  Slack (ps)  Path
-=====  ======  ==========  ============================================
-setup  SS      +7.8        ``lvl_ready`` to the enable of ``u_lvl_gate``
-setup  SS      +13.7       inverse butterfly, stage to stage, lane 1
-hold   FF      +0.3        ``lvl_ready`` to ``lvl_forward_valid``
-hold   FF      +6.1        dequantizer to the inverse transpose, lane 3
-output SS      +80.7       ``lvl_data[78]`` flop to its pin
-=====  ======  ==========  ============================================
+======  ======  ==========  ============================================
+Check   Corner  Slack (ps)  Path
+======  ======  ==========  ============================================
+setup   SS      +7.8        ``lvl_ready`` to the enable of ``u_lvl_gate``
+setup   SS      +13.7       inverse butterfly, stage to stage, lane 1
+hold    FF      +0.3        ``lvl_ready`` to ``lvl_forward_valid``
+hold    FF      +6.1        dequantizer to the inverse transpose, lane 3
+output  SS      +80.7       ``lvl_data[78]`` flop to its pin
+======  ======  ==========  ============================================
 
 The output path of each link now starts at a flop at the pins, so the
 ``lvl_`` outputs have 80.7 ps to spare of their 214 ps, where run 22 read
