@@ -533,7 +533,9 @@ listed in the following table. All of them are fixed in the plan.
        leaf nets, skew was 44.5 ps over 42,079 sinks, and hold at the fast
        corner +1.5 ps. In run 29 two spare flops on the level port's leaf
        net took that hold to -0.07 ps. Those leaf nets now take no spare
-       flop, and run 30 read +0.7 ps.
+       flop, and run 30 read +0.7 ps. Run 31, the whole sign-off of
+       that layout, passed slack, ``constrained`` and clocks with hold
+       +0.7 ps at the fast corner and skew 44.5 ps over 42,079 sinks.
    * - 32
      - The grid alone leaves the SRAM channels out of reach. With anchors
        on a 20 um grid and those on a macro dropped, the feet of the line
@@ -545,7 +547,7 @@ listed in the following table. All of them are fixed in the plan.
      - The reach figures of ``check_spares`` on the 2.1 layout
        (specification, section 6.11).
 
-       In runs 28 and 29, 24 anchors moved off macros and 6 groups were
+       In runs 28, 29 and 31, 24 anchors moved off macros and 6 groups were
        added. Ten of twelve types reach every cell within 30 um. The scan
        flop reaches within 42.8 um, where the 2.0 fill allows 40.0 um at
        best at the feet of the lane channels, and the OAI21 misses by 1.6
@@ -560,7 +562,7 @@ listed in the following table. All of them are fixed in the plan.
        it.
      - fixed
      - The floorplan check on the 2.1 layout: 0.626 by the synthesized
-       area, 0.735 placed with spares and 0.730 without (runs 27 to 29).
+       area, 0.735 placed with spares and 0.730 without (runs 27 to 29 and 31).
    * - 34
      - The project checks would not read the 2.1 layout, and the floorplan
        check's chain target would fail on it, because about 200 more scan
@@ -588,5 +590,6 @@ listed in the following table. All of them are fixed in the plan.
 
        The GDS of run 28 holds 134 more TIELOx1, 268 more SDFHx1 and 134
        XOR2xp5 of the LVT flavour than the 2.0 GDS, and the ``[frozen]``
-       check of runs 28 and 29 compared the 2.1 layout with the untouched
-       2.0 final database (2,278 cells added, none moved or removed).
+       check of runs 28, 29 and 31 compared the 2.1 layout with the
+       untouched 2.0 final database (2,278 cells added, none moved or
+       removed).

@@ -23,8 +23,10 @@ section 11, and the earlier releases in section 12.
 
 The figures of release 2.0 come from run 25, the whole sign-off of release
 2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
-project check, and those of release 2.1 from run 28, the whole sign-off of
-release 2.1 from a fresh clone of commit 9bf7e88, unless named otherwise. Figures of release 1.2 come from run 20. Figures that rest on
+project check, and those of release 2.1 from run 31, the whole sign-off of
+release 2.1 from a fresh clone of commit bae499e, which passed sign-off and
+every project check but the spare reach (section 10), unless named
+otherwise. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
 
@@ -568,7 +570,7 @@ Those of release 2.0 are in views/release_2_0/ (``make views_2_0`` builds
 them from the 2.0 layout into build/flow/views_2_0/), those of release 1.2
 in views/release_1_2/ and those of release 1.1 in views/release_1_1/. The
 sign-off command holds the committed copies equal to the ones built from
-the layout, and found them equal in run 28. ``make views_update`` copies
+the layout, and found them equal in run 31. ``make views_update`` copies
 the built ones there.
 
 The timing models have the same 591 pins and the same 1,176 timing arcs as
@@ -633,8 +635,7 @@ command's ``base_layers`` comparison against the 2.1 database.
 
 The items that change for the top are given in the following table, with
 the figures of release 2.0 from run 25 and those of release 2.1 from run
-28, whose layout differs from the final one of release 2.1 only in the
-flops at which some spare flops join their leaf nets (runs 29 and 30).
+31.
 
 ================================  ===========================  ===========================
 Item                              Release 2.0                  Release 2.1
@@ -642,7 +643,7 @@ Item                              Release 2.0                  Release 2.1
 cells                             177,898 placed               180,176 placed, 2,278 spares and ties
 sinks of ``clk``                  41,814                       42,079, 265 of them spare flops
 spread of ``clk``, slow           44.5 ps                      44.5 ps
-setup, hold (sign-off)            +5.7 ps; +11.9 SS, +1.3 FF   +5.6 ps; +11.0 SS, +1.5 FF
+setup, hold (sign-off)            +5.7 ps; +11.9 SS, +1.3 FF   +8.1 ps; +14.4 SS, +0.7 FF
 power at the workload             223.09 mW                    223.61 mW, 0.39 mW of it the spare flops
 static drop                       1.00% VDD, 0.92% VSS         1.00% VDD, 0.92% VSS
 timing models                     views/release_2_0/           views/, with the same pins
@@ -652,7 +653,7 @@ timing models                     views/release_2_0/           views/, with the 
 The timing models change by the load of the spare flops on their leaf nets
 and by the coupling of the new wires, so the top should time its links
 again with the views of release 2.1, although the port budgets are met with
-the same margins (run 28).
+the same margins (run 31).
 
 
 11 Release 2.0 against release 1.2

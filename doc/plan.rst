@@ -444,6 +444,25 @@ goals of no cell moved or removed, at most 3,000 cells added and at most
 225.3 mW at the workload (2.0 plus 1%). The 2.0 configuration still signs
 off the 2.0 database in the same checkout.
 
+In run 31, the whole sign-off of release 2.1 from a fresh clone, the block
+draws 223.61 mW at the workload, 0.52 mW more than release 2.0 in run 25,
+with the parts given in the following table. The spare flops' clock pins
+draw 0.391 mW, counted with the registers, and the spare gates and tie
+cells 0.002 mW of leakage. The clock network gains the wires and pin loads
+of the joins. The static drop is unchanged, at 1.00% on VDD and 0.92% on
+VSS.
+
+=============  ===================  ===================  ==========
+Part           Release 2.1, run 31  Release 2.0, run 25  Change
+               (mW)                 (mW)                 (mW)
+=============  ===================  ===================  ==========
+SRAMs          120.14               120.14               0.00
+registers      56.54                56.15                +0.39
+clock network  19.36                19.25                +0.11
+other logic    27.57                27.56                +0.01
+total          223.61               223.09               +0.52
+=============  ===================  ===================  ==========
+
 2 Arithmetic
 ============
 
@@ -1554,8 +1573,8 @@ Pins           Release 1.2                          Release 2.0
 north, M5      0.528 um, x = 4.1 to 294.0 um        0.576 um, x = 4.1 to 320.4 um
 west, M4       1.872 um                             1.968 um, y = 43.1 to 121.8 um
 =============  ===================================  ===================================
- No pin sits on
-a reserved track. The order within each group is given in *Organetto-TQ
+
+No pin sits on a reserved track. The order within each group is given in *Organetto-TQ
 integration notes*, section 4. At placement, every signal port other than
 the clocks gets a buffer of its own next to its pin (BUFx3_ASAP7_75t_L, which
 repair may resize), so that the logic behind a pin never drives or loads the
@@ -1799,22 +1818,22 @@ run wide enough within 30 um of the densest cells of lane 3, at 32.3 um and
 bars half-drive cells from synthesis and repair to ease routing, which
 does not concern a few spares.
 
-==============  ===================  =====  =========================================
-Role            Cell                 Count  Pins tied low
-==============  ===================  =====  =========================================
-``tielo``       TIELOx1_ASAP7_75t_L  1      none, drives the group's tie net
-``inv``         INVx1_ASAP7_75t_L    2      A
-``buf``         BUFx4_ASAP7_75t_L    2      A
-``nand2``       NAND2x1_ASAP7_75t_L  2      A, B
-``nor2``        NOR2x1_ASAP7_75t_L   2      A, B
-``aoi21``       AOI21x1_ASAP7_75t_L  1      A1, A2, B
-``oai21``       OAI21x1_ASAP7_75t_L  1      A1, A2, B
-``aoi22``       AOI22xp5_ASAP7_75t_L 1      A1, A2, B1, B2
-``oai22``       OAI22xp5_ASAP7_75t_L 1      A1, A2, B1, B2
-``xor2``        XOR2xp5_ASAP7_75t_L  1      A, B
-``xnor2``       XNOR2xp5_ASAP7_75t_L 1      A, B
-``sdff``        SDFHx1_ASAP7_75t_L   2      D, SI, SE; CLK on a leaf net
-==============  ===================  =====  =========================================
+==============  ====================  =====  =========================================
+Role            Cell                  Count  Pins tied low
+==============  ====================  =====  =========================================
+``tielo``       TIELOx1_ASAP7_75t_L   1      none, drives the group's tie net
+``inv``         INVx1_ASAP7_75t_L     2      A
+``buf``         BUFx4_ASAP7_75t_L     2      A
+``nand2``       NAND2x1_ASAP7_75t_L   2      A, B
+``nor2``        NOR2x1_ASAP7_75t_L    2      A, B
+``aoi21``       AOI21x1_ASAP7_75t_L   1      A1, A2, B
+``oai21``       OAI21x1_ASAP7_75t_L   1      A1, A2, B
+``aoi22``       AOI22xp5_ASAP7_75t_L  1      A1, A2, B1, B2
+``oai22``       OAI22xp5_ASAP7_75t_L  1      A1, A2, B1, B2
+``xor2``        XOR2xp5_ASAP7_75t_L   1      A, B
+``xnor2``       XNOR2xp5_ASAP7_75t_L  1      A, B
+``sdff``        SDFHx1_ASAP7_75t_L    2      D, SI, SE; CLK on a leaf net
+==============  ====================  =====  =========================================
 
 Every instance is named ``spare_g<group>_<role>_<copy>``, the tie cell
 ``spare_g<group>_tielo`` and the tie net ``spare_g<group>_tie``, with a
@@ -1869,7 +1888,16 @@ joined pin also counts as a marker, and the next round joins that spare
 flop at another flop's pin. The fill is then placed again and
 the layout extracted and timed.
 
-The result is given in the following table (the stage of run 29).
+The new wires change the timing of the 2.0 logic in two ways. A spare
+flop's load makes its leaf net's clock later. A tie net is static, so where
+it runs beside a 2.0 wire its coupling loads that wire as a wire to ground
+would: in run 31 one lane net gained 3.0 fF and its path 18.9 ps of delay,
+with 173 ps of slack left. Register endpoints within 30 ps of the setup
+limit moved by less than 2 ps. The spare flops also move the mean clock
+arrival from which the port budgets count (section 8.2), so the input paths
+move together, by +2.4 ps of setup at the slow corner in run 31.
+
+The result is given in the following table (the stage of run 31).
 
 ==========================================  ===================================================
 Item                                        Release 2.1
@@ -1880,7 +1908,7 @@ cells added                                 2,278 (2,144 spares, 134 tie cells),
                                             185,311 placed cells
 spare flops on leaf nets                    268 on 179 leaf nets
 tie pins                                    4,824 inputs on 134 tie nets
-routing rounds                              4: 16 markers and 37 V1 corners after the first,
+routing rounds                              4: 16 markers and 36 V1 corners after the first,
                                             5 and 1 V1 corners after the next two
 placed utilization                          0.735 with spares, 0.730 without; 0.626 by the
                                             synthesized-area measure of section 6.1
@@ -1892,23 +1920,23 @@ Manhattan distance, and must be at most 30 um. It is given in the following
 table with the least reach that the 2.0 fill allows for a cell of that
 width.
 
-=================  ============  ===========  ================  =============================
-Type               Farthest      Cells beyond Least on the 2.0  Where
-                   (um)          30 um        fill (um)
-=================  ============  ===========  ================  =============================
-TIELOx1            21.4          0            11.0
-INVx1              20.9          0            11.0
-BUFx4              29.5          0            20.2
-NAND2x1            21.4          0            14.3
-NOR2x1             25.2          0            14.3
-AOI21x1            28.7          0            21.5
-OAI21x1            31.6          48           21.5              foot of lane 3's first channel
-AOI22xp5           24.6          0            14.3
-OAI22xp5           26.1          0            14.3
-XOR2xp5            29.9          0            22.6
-XNOR2xp5           24.7          0            22.6
-SDFHx1             42.8          444          40.0              feet of lane 2's and 3's channels
-=================  ============  ===========  ================  =============================
+=================  ============  ============  ================  =============================
+Type               Farthest      Cells beyond  Least on the 2.0  Where
+                   (um)          30 um         fill (um)
+=================  ============  ============  ================  =============================
+TIELOx1            21.4          0             11.0
+INVx1              20.9          0             11.0
+BUFx4              29.5          0             20.2
+NAND2x1            21.4          0             14.3
+NOR2x1             25.2          0             14.3
+AOI21x1            28.7          0             21.5
+OAI21x1            31.6          48            21.5              foot of lane 3's first channel
+AOI22xp5           24.6          0             14.3
+OAI22xp5           26.1          0             14.3
+XOR2xp5            29.9          0             22.6
+XNOR2xp5           24.7          0             22.6
+SDFHx1             42.8          444           40.0              feet of lane 2's and 3's channels
+=================  ============  ============  ================  =============================
 
 The scan flop needs a free run of 25 sites, and the channels between the
 lane SRAMs, full of the SRAM inputs' hold buffers, leave none within 30 um

@@ -38,11 +38,13 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 23   run 22 with SLVT swaps      sign-off      +7.2     0        +8.2    0         0      148,299 synth     26,444
 24   first 2.0 layout            sign-off      +7.8     0        +0.3    0         0      158,017 synth     29,151
 25   whole sign-off of 2.0       sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
-26   release run on run 25      sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
+26   release run on run 25       sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 27   spare stage trials          spares        +4.3     0        +4.4    0         0      180,176 placed    n/a
 28   first whole 2.1 sign-off    sign-off      +5.6     0        +1.5    0         2      158,017 synth     29,431
 29   whole 2.1 sign-off          sign-off      +7.9     0        -0.1    0         0      158,017 synth     29,431
 30   level leaf nets kept free   slack only    +8.1     0        +0.7    0         n/a    158,017 synth     n/a
+31   whole 2.1 sign-off          sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
+32   release run on run 31       sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -68,9 +70,10 @@ layout of the 2.0 RTL, run 25 its whole sign-off from a fresh clone and
 run 26 the release run on that layout.
 Their area is sign-off's cell area.
 
-Runs 27 to 30 are release 2.1, the 2.0 layout with spare groups. Run 27
+Runs 27 to 32 are release 2.1, the 2.0 layout with spare groups. Run 27
 gives the flow's own timing of the stage's first layout, on extracted
-wires, and its placed cells. Runs 28 and 29 give sign-off's figures, with
-the DRC markers of the sampled windows, and the area is sign-off's cell
-area. Run 30 is sign-off's slack check alone on the layout that followed
-run 29.
+wires, and its placed cells. Runs 28, 29, 31 and 32 give sign-off's
+figures, with the DRC markers of the sampled windows, and the area is
+sign-off's cell area. Run 30 is sign-off's slack check alone on the layout
+that followed run 29, and runs 31 and 32 the whole sign-off and the release
+run of that layout.

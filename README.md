@@ -24,34 +24,32 @@ and the notes for the encoder top in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+Release 2.1 is signed off. Run 31, a whole `make signoff RECORD=1` from a
+fresh clone of commit bae499e beside the locked files, with build/ linked to
+an empty folder under /var/cache, rebuilt the 2.0 layout byte for byte,
+added the spares and gave `SIGNOFF PASS organetto_tq_2p1: 30 passed; not
+applicable: antenna, levels, faults, record`. Every project check passed
+except the reach of the spare check, a miss that four placement attempts
+have not closed and that stands in [signoff/pending](signoff/pending) with
+its figure and cause. Its record is runs/signoff.csv at commit 940ed59. Run
+32, `make signoff_run RELEASE=1` in the same clone with that record, gave
+`SIGNOFF PASS organetto_tq_2p1: 31 passed; not applicable: antenna,
+levels, faults`, its record check passing 22 of 22 items
+([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
 Release 2.0 is signed off (runs 25 and 26, commit 7bb2742, README at
-f46f4bb). Release 2.1 is not signed off yet. Run 29, a whole `make signoff
-RECORD=1` from a fresh clone of commit 1a9044c beside the locked files,
-with build/ linked to an empty folder under /var/cache, rebuilt the 2.0
-layout byte for byte, added the spares and gave `SIGNOFF FAIL
-organetto_tq_2p1 (not signed off): 29 passed; failed: slack`: the hold of
-`lvl_ready` into the level port's backward slice missed by 0.07 ps at the
-fast corner, because two spare flops had joined the leaf net that clocks
-it. Those leaf nets now take no spare flop, and on that layout (run 30, the
-slack check alone) setup is +8.1 ps and hold +0.7 ps. A whole sign-off and
-the release run of that layout are still to be made. Run 28, the first
-whole run, failed on a stale spare map and on two V1 corner markers at
-joined clock pins, both fixed since; run 29 passed both. The runs are
-listed in [runs/runs.rst](runs/runs.rst).
+f46f4bb). The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures of release 2.1 come from run 28 (commit 9bf7e88), the last
-whole run with every figure, and those of release 2.0 from run 25 (commit
-7bb2742), unless named otherwise. The final layout of 2.1 differs from
-that of run 28 only in the flops at which some spare flops join their leaf
-nets (runs 29 and 30). Both are judged against the grade's limits. Power and drop rest on the SRAMs'
+The figures of release 2.1 come from run 31 (commit bae499e) and those of
+release 2.0 from run 25 (commit 7bb2742), unless named otherwise. Both are
+judged against the grade's limits. Power and drop rest on the SRAMs'
 typical-only views and are estimates.
 
-| Target | Limit | Release 2.0, run 25 | Release 2.1, run 28 | Source |
+| Target | Limit | Release 2.0, run 25 | Release 2.1, run 31 | Source |
 |---|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +5.6 ps; +8.1 ps on the final layout (run 30) | sign-off |
-| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +11.0 ps SS, +1.5 ps FF; -0.07 ps FF in run 29, +0.7 ps FF on the final layout (run 30) | sign-off |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +8.1 ps | sign-off |
+| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +14.4 ps SS, +0.7 ps FF | sign-off |
 | Port budgets | 284, 284, 320, 390 ps; 5 ns on the ring | met | met | sign-off |
 | Throughput | 8 samples per cycle, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | bench, `+test=workload` |
 | Latency, last row in to last row out | 120 cycles | 102 cycles | 102 cycles | bench |
@@ -63,16 +61,16 @@ typical-only views and are estimates.
 | SLVT share | at most 25% of cells | 2.12% | 2.09% | `check_slvt` |
 | Main-clock skew, every sink | 60 ps | 44.5 ps | 44.5 ps over 42,079 sinks, spare flops included | `check_skew` |
 | Signal layers, rules | M2 to M7, no violation | met | met, new nets on M2 to M4 | `check_rules`, sign-off |
-| Router violations, overflow | none | 0, 0 | 0, 0; 0 markers in the spare routing | flow |
+| Router violations, overflow | none | 0, 0 | 0, 0; 0 markers after the fourth spare routing round | flow |
 | Static IR drop | 2% per rail | 1.00% VDD, 0.92% VSS | 1.00% VDD, 0.92% VSS | sign-off |
-| DRC, LVS | clean | clean | LVS clean; DRC 2 V1 corner markers, none in run 29 | sign-off |
+| DRC, LVS | clean | clean | clean | sign-off |
 | Power at the workload | 225.3 mW for 2.1 | 223.09 mW | 223.61 mW | sign-off, typical corner |
 | Synthesized cells | at most 170,000 | 158,017 | 158,017 | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 98.1%, 96.7%; 29 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
 
-Of the 2.1 power, the 268 spare flops draw 0.388 mW at their clock pins, and the
+Of the 2.1 power, the 268 spare flops draw 0.391 mW at their clock pins, and the
 spare gates and tie cells 0.002 mW of leakage
-([runs/28_whole_signoff.rst](runs/28_whole_signoff.rst)).
+([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
 
 ## Open items
 
@@ -87,9 +85,6 @@ reason.
   full of the SRAM inputs' hold buffers, where the 2.0 fill leaves no free
   run of 25 sites within 40.0 um. Four placement attempts are recorded in
   [runs/27_spare_stage.rst](runs/27_spare_stage.rst).
-- **Sign-off of 2.1.** No whole sign-off has been run on the layout that
-  followed run 29, and no release run with `RELEASE=1`. The record in
-  runs/signoff.csv for 2.1 is that of run 28.
 - **2.0 configuration.** The 2.0 sign-off configuration was not run again
   on the 2.0 layout in this checkout. Runs 28 and 29 rebuilt that layout
   byte for byte, and `make views_2_0` builds the views that it compares.
@@ -100,10 +95,14 @@ reason.
   a sample of the die's windows.
 - **Group spread.** Where placement is dense a group spreads over up to
   about 65 um, and its tie net with it. The reach, not the spread, says
-  whether a group serves.
+  whether a group serves. A tie net is static, so where it runs beside a
+  2.0 wire its coupling loads that wire: one lane net gained 3.0 fF, and its
+  path lost 18.9 ps of setup and kept 173 ps. Register endpoints within 30
+  ps of the setup limit moved by 1.9 ps at most
+  ([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
 - **`lvl_ready` hold.** The worst hold path at the fast corner, `lvl_ready`
-  into its port flops, has +0.7 ps in run 30's sign-off timing (+1.3 ps
-  in 2.0), after -0.07 ps in run 29. The same net feeds the enable of the
+  into its port flops, has +0.7 ps in run 31 (+1.3 ps in 2.0), after
+  -0.07 ps in run 29. The same net feeds the enable of the
   `lvl_` data gate, the worst setup path.
 - **Placement slack of 2.0.** After placement, before the clock tree, setup
   at the slow corner was -40.2 ps, 6.4% of the period, against about 5% in
@@ -157,7 +156,7 @@ folder. Release 2.0 is rebuilt in the same checkout, because the spare
 stage only reads its final database: `make gds views_2_0`, then `signoff
 run signoff/organetto_tq_1p6ghz.toml`, which signs off the 2.0 layout with
 its own views. Make rebuilds that layout byte for byte (final DEF MD5
-a70bec640f9f2aaa363fb2da913ac69f, runs 28 and 29).
+a70bec640f9f2aaa363fb2da913ac69f, runs 28, 29 and 31).
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
 flow and sign-off are those of run 20 at commit ba2c573, in a worktree of
@@ -209,7 +208,7 @@ there the lock check reads N/A, as no locked files lie beside that clone.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
 stage included, builds the GDS, the picture and the views, and runs the
-whole sign-off command and every project check (62 minutes with 8 cores in run 28). `RECORD=1`
+whole sign-off command and every project check (74 minutes with 8 cores in run 31). `RECORD=1`
 writes runs/signoff.csv, and `RELEASE=1` applies the release bars; `make
 signoff_run` runs the sign-off command and the checks on the layout as it
 stands. The stages are `make synth floorplan place cts global_route route
