@@ -16,7 +16,7 @@ Release 2.1 is the 2.0 layout with 134 groups of spare cells added, so that
 a later fix can be made in the metal and via layers alone. Every 2.0 cell
 and wire stays where it was, and the footprint and pins do not change.
 
-![Routed layout of release 2.1 (run 28): the four lanes, the top logic, the SRAMs and the spare groups in magenta](doc/layout.png)
+![Routed layout of release 2.1 (run 31): the four lanes, the top logic, the SRAMs and the spare groups in magenta](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (section 6.11 for the
 spares), the ports and registers are in [doc/interface.rst](doc/interface.rst),
