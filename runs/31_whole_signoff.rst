@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 31_whole_signoff.rst    Whole sign-off and release run of release 2.1
+.. 31_whole_signoff.rst    Sign-off of release 2.1, and of 2.0 in its checkout
 .. ============================================================================
 
 Run 31: whole sign-off of release 2.1
@@ -161,3 +161,29 @@ No stage ran again. The sign-off command gave::
 in 58 minutes with 8 cores, and every figure of the record equals that of
 run 31. The project checks gave the same results as in run 31: every one
 passed but the reach of the spare check, which stands in signoff/pending.
+
+Run 33: release 2.0 in the same checkout
+========================================
+
+In the same clone, after run 32, ``make gds views_2_0`` built the GDS of the
+2.0 final database and its views into build/flow/views_2_0/, and::
+
+    signoff run signoff/organetto_tq_1p6ghz.toml -j 8 --out build/signoff_2_0
+
+signed off the 2.0 layout with the configuration of release 2.0, which
+points at the untouched 2.0 final database:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS organetto_tq_1p6ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 53 minutes with the views. The rebuilt 2.0 views equal those in
+views/release_2_0/, and the figures equal those of run 25: setup +5.7 ps,
+hold +11.9 ps at the slow and +1.3 ps at the fast corner, 223.09 mW and
+177,898 placed cells. The spare stage therefore leaves release 2.0
+buildable and signed off from this checkout. The project checks were not
+run on the 2.0 layout here; they read the 2.1 layout.
+

@@ -45,6 +45,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 30   level leaf nets kept free   slack only    +8.1     0        +0.7    0         n/a    158,017 synth     n/a
 31   whole 2.1 sign-off          sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 32   release run on run 31       sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
+33   2.0 in the 2.1 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -76,4 +77,5 @@ wires, and its placed cells. Runs 28, 29, 31 and 32 give sign-off's
 figures, with the DRC markers of the sampled windows, and the area is
 sign-off's cell area. Run 30 is sign-off's slack check alone on the layout
 that followed run 29, and runs 31 and 32 the whole sign-off and the release
-run of that layout.
+run of that layout. Run 33 signs off the 2.0 layout with the 2.0
+configuration in the checkout of run 31.

@@ -37,7 +37,8 @@ its figure and cause. Its record is runs/signoff.csv at commit 940ed59. Run
 levels, faults`, its record check passing 22 of 22 items
 ([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
 Release 2.0 is signed off (runs 25 and 26, commit 7bb2742, README at
-f46f4bb). The runs are listed in [runs/runs.rst](runs/runs.rst).
+f46f4bb), and run 33 signed off its layout again with its own configuration
+in the clone of run 31, with the same figures. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -85,9 +86,6 @@ reason.
   full of the SRAM inputs' hold buffers, where the 2.0 fill leaves no free
   run of 25 sites within 40.0 um. Four placement attempts are recorded in
   [runs/27_spare_stage.rst](runs/27_spare_stage.rst).
-- **2.0 configuration.** The 2.0 sign-off configuration was not run again
-  on the 2.0 layout in this checkout. Runs 28 and 29 rebuilt that layout
-  byte for byte, and `make views_2_0` builds the views that it compares.
 - **V1 corner spacing.** The router knows no corner spacing of V1 cuts, so
   the spare routing rounds measure it at the joined clock pins themselves
   (specification, section 6.11). New tie-net vias beside vias of other
@@ -155,7 +153,8 @@ Release 2.1 is this checkout: `make signoff` rebuilds it from a clean build
 folder. Release 2.0 is rebuilt in the same checkout, because the spare
 stage only reads its final database: `make gds views_2_0`, then `signoff
 run signoff/organetto_tq_1p6ghz.toml`, which signs off the 2.0 layout with
-its own views. Make rebuilds that layout byte for byte (final DEF MD5
+its own views (run 33: SIGNOFF PASS with the figures of run 25). Make
+rebuilds that layout byte for byte (final DEF MD5
 a70bec640f9f2aaa363fb2da913ac69f, runs 28, 29 and 31).
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
