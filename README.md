@@ -200,10 +200,9 @@ marker that signoff/pending does not list), runs every project check
 (spares, skew, SLVT share, the technology rules, scan shift, four-state
 reset, equivalence, clock slew, lane clocks, SRAM gates, floorplan targets)
 with its self-test, and the sign-off command's early checks on the placed
-layout. CI of commit d767a0b, whose flow is that of this checkout, run
-from a fresh clone with an empty HOME, passed all 9 of its steps in 25
-minutes (as did commit 1a9044c beside run 29);
-there the lock check reads N/A, as no locked files lie beside that clone.
+layout. CI of commit 88ca75a, whose flow and checks are those of this
+checkout, run from a fresh clone beside the locked files with an empty
+HOME, passed all 9 of its steps in 28 minutes, its lock check included.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
 stage included, builds the GDS, the picture and the views, and runs the
