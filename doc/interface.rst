@@ -271,10 +271,14 @@ Address        Name         Reset   Access
 =============  ===========  ======  ==============================================
 0x00 to 0x3F   list n       16      read and write, entry n of the list
 0x40           commit       0       write of any data starts a commit, reads 0
-0x41           status       0       read, and write of bit 1 = 1 clears error
+0x41           status       0       read, and a write clears error where bit 1
+                                    is 1 and address_error where bit 3 is 1
 0x42           rounding     0       read and write, R in bits 4:0 (section 5.4)
-other          none         0       reads 0, writes acknowledged and ignored
+0x43 to 0xFF   none         0       reads 0, writes refused (operation 6)
 =============  ===========  ======  ==============================================
+
+Releases 1.0 to 2.1 acknowledge a write to 0x43 to 0xFF (operation 4) and
+ignore it.
 
 The status register has the following bits.
 
@@ -283,16 +287,24 @@ Bit    Name           Meaning
 =====  =============  ============================================================
 0      pending        a commit has been accepted and its acknowledge has not yet
                       been seen
-1      error          sticky, a list, rounding or commit write was refused, or a
-                      clk reset cancelled a pending commit
+1      error          sticky, a write was refused, or a clk reset cancelled a
+                      pending commit
 2      tables_ready   the clk domain is out of reset and its tables are filled
                       (synchronized copy)
-7:3    none           read as 0
+3      address_error  sticky, a write to an address from 0x43 to 0xFF was
+                      refused
+7:4    none           read as 0
 =====  =============  ============================================================
 
 Pending is the commit request itself. It is set when a commit is accepted, and
 cleared when the acknowledge is seen or when tables_ready falls while pending
-is set. If a set and a clear of error meet in one cycle, the set wins.
+is set.
+
+A write to ``status`` is never refused. It clears error when its bit 1 is 1
+and address_error when its bit 3 is 1, so each bit can be cleared alone or
+both together, and its other bits are ignored. If a set and a clear of error
+meet in one cycle, the set wins. A set and a clear of address_error cannot
+meet, because both are made by a write and a frame carries one access.
 
 A list, rounding or commit write is refused (operation 6) and sets error in
 any of these cases:
@@ -305,10 +317,22 @@ any of these cases:
   (section 7.1),
 - a list write has data 0.
 
-A rounding write with data 0 is legal. A refused write changes no list entry
-or shadow offset and starts no commit. A read of list n returns the shadow,
-which is the list that the next commit applies, not the list in the lane
-tables. A read of ``rounding`` returns the shadow offset in the same way.
+A rounding write with data 0 is legal. A refusal in these cases sets error
+alone and leaves address_error as it is.
+
+A write to an address from 0x43 to 0xFF is refused in every state and sets
+both error and address_error. The cases above name only list, rounding and
+commit writes, so such a write during a pending commit is refused for its
+address alone, with the same outcome. A read of these addresses is answered
+with operation 5 and data 0 and sets no bit.
+
+A refused write changes no register other than these status bits, and starts
+no commit. The bits are set at the edge at which an accepted write would
+take effect (section 5.1).
+
+A read of list n returns the shadow, which is the list that the next commit
+applies, not the list in the lane tables. A read of ``rounding`` returns the
+shadow offset in the same way.
 
 5.3 List order
 --------------
@@ -415,6 +439,7 @@ line columns           all set to 0                                 unaffected
 line words             kept                                         unaffected
 status pending         0                                            0
 status error           unchanged                                    0
+status address_error   unchanged                                    0
 status tables_ready    0 for the 2,115 cycles of the build, list,   resynchronized, 1 if the tables are
                        rounding and commit writes refused           filled
                        meanwhile
@@ -428,9 +453,9 @@ acknowledge fall before the release, so the reload takes place at the first
 edge after it, before the first frame after the reset can deliver its byte 4.
 
 When both resets are asserted together, every state is as after power-up. The
-lane tables and the shadow hold the flat list, the lane and shadow offsets
-are 0, pending and error are 0, and tables_ready rises once the tables are
-filled.
+lane tables and the shadow hold the flat list, the lane and shadow offsets,
+pending, error and address_error are 0, and tables_ready rises once the
+tables are filled.
 
 7.2 Resets during a commit
 --------------------------
@@ -455,7 +480,8 @@ still high
 
 In this table a shadow of 16 comes with a shadow offset of 0, and flat
 tables are built with R = 0. Every list that the table gives as applied is
-applied with the offset committed with it.
+applied with the offset committed with it. In every phase a ring reset
+clears address_error and a clk reset leaves it as it is.
 
 After a ring reset the clk side finishes a build that it has started and
 raises no acknowledge for it. A new commit can be accepted at once, and the
@@ -521,19 +547,25 @@ commit and ``in_`` traffic                ``in_ready`` low after at most two row
 list or rounding write during a pending   refused, error set, shadow list and offset unchanged
 commit
 commit write during a pending commit      refused, error set, the pending commit goes on
+write to 0x43 to 0xFF during a pending    refused for its address alone, error and address_error set,
+commit                                    the pending commit goes on
 list, rounding or commit write while the  refused, error set
 acknowledge is still high
 list, rounding or commit write while      refused, error set
 tables_ready is 0
 list, rounding or commit write before     refused, error set
 the reload after a ring reset
-status write and a pending commit         error cleared if bit 1 is set, the commit goes on
+status write and a pending commit         error cleared if bit 1 is set, address_error if bit 3 is
+                                          set, the commit goes on
 error set and cleared in one cycle        set
+address_error set and cleared in one      cannot meet, because a frame carries one access
+cycle
 read of list n or ``rounding`` during a   returns the shadow, which is the list and offset being
 pending commit                            committed
 frame for this node and traffic passing   answered in place, other frames pass in order
-clk reset and ring traffic                ring traffic goes on, writes are refused until tables_ready,
-                                          the shadow offset is kept
+clk reset and ring traffic                ring traffic goes on, list, rounding and commit writes are
+                                          refused until tables_ready, the shadow offset and
+                                          address_error are kept
 ring reset and clk traffic                clk traffic goes on with the tables as committed
 reset during a commit                     section 7.2
 both resets together                      as power-up

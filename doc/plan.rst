@@ -17,9 +17,12 @@ same at its boundary (section 1.5). Release 1.2 makes the quantizer's
 rounding offset programmable from the register ring, and is made as a
 functional ECO on the layout of release 1.1 (section 1.6). Release 2.0 is
 the 1.6 GHz grade of release 1.2, with pipeline stages added in the lanes
-and flops at every output port of ``clk`` (section 1.7). The ports,
-registers and ordering rules are given in *Organetto-TQ interface*, and the
-notes for the encoder top in *Organetto-TQ integration notes*.
+and flops at every output port of ``clk`` (section 1.7). Release 2.1 adds
+spare cells to the 2.0 layout (section 1.8), and release 2.2 refuses ring
+writes to unused addresses, made as a metal-only ECO on the 2.1 layout
+(section 1.9). The ports, registers and ordering rules are given in
+*Organetto-TQ interface*, and the notes for the encoder top in
+*Organetto-TQ integration notes*.
 
 The block produces no bitstream. Entropy coding, prediction and chroma are
 done by other blocks, and chroma's 4x4 path is a separate block.
@@ -462,6 +465,49 @@ clock network  19.36                19.25                +0.11
 other logic    27.57                27.56                +0.01
 total          223.61               223.09               +0.52
 =============  ===================  ===================  ==========
+
+1.9 Release 2.2
+---------------
+
+Release 2.2 refuses a ring write to an address that holds no register. Up to
+release 2.1 such a write is acknowledged and ignored, so a ring master that
+writes a wrong address is told that the write succeeded. In release 2.2 a
+write request for this node to an address from 0x43 to 0xFF is answered with
+operation 6 (write refused), changes no register, and sets ``error`` and a
+new sticky status bit, ``address_error`` (bit 3). A ring reset or a status
+write with bit 3 = 1 clears the new bit, and a clk reset keeps it
+(*Organetto-TQ interface*, sections 5.2 and 7). Reads of those addresses, and
+every access to 0x00 to 0x42, behave as in release 2.1.
+
+Release 2.2 is made as a metal-only ECO on the final database of release 2.1
+(section 6.12). Every cell of release 2.1, spares, tie cells and fill
+included, stays the same cell in the same place, and only the metal and via
+layers up to M5 change. The ports, pins, die, abstract footprint, clocks,
+modes, cycle counts and technology rules are those of release 2.1, so
+release 2.2 replaces release 2.1 without a change at its boundary other than
+the answer to these writes and the new status bit. The clk domain, the lane
+tables, the commit crossing and the scan ports do not change, and no
+crossing is added. The reference model does not cover the ring, so it is
+unchanged. What differs inside the block is given in the following table.
+
+==========================  =========================  ========================================
+Item                        Release 2.1                Release 2.2
+==========================  =========================  ========================================
+write to 0x43 to 0xFF       acknowledged (operation    refused (operation 6), sets ``error``
+                            4) and ignored             and ``address_error``
+status bits                 2:0, bits 7:3 read 0       3:0, bits 7:4 read 0
+spares in the logic         none                       19 gates and one flop (section 6.12)
+scan chain 7                639 flops, inverted        640 flops and one scan-path inverter,
+                                                       inverted (section 9)
+RTL and testbench           those of release 2.0       those of release 2.0 with the patches
+                                                       in eco/, applied to a copy
+layout                      spares added to the 2.0    metal-only ECO on the 2.1 final
+                            final database             database (section 6.12)
+==========================  =========================  ========================================
+
+Its sign-off configuration includes the grade's limits and a ``[frozen]``
+table whose start is the 2.1 final database, with the goals of section 6.12.
+The 2.1 configuration still signs off the 2.1 database in the same checkout.
 
 2 Arithmetic
 ============
@@ -1385,8 +1431,9 @@ that each side sees current values at release.
 What each reset does, alone and together and in each phase of a commit, is
 specified in *Organetto-TQ interface*, section 7. In short, a clk reset returns
 the lane tables to the flat list with R = 0 and cancels a pending commit, and
-a ring reset returns the shadow list to flat and the shadow offset to 0, and
-leaves the lane tables and their offsets as committed.
+a ring reset returns the shadow list to flat and the shadow offset to 0,
+clears pending, ``error`` and ``address_error``, and leaves the lane tables
+and their offsets as committed.
 
 5.3 Reset to ready
 ------------------
@@ -1946,6 +1993,149 @@ lane 3, whose few free runs the groups around it take first, and no wider
 spare near it could give up its run. Both targets stay open
 (signoff/pending), after the four attempts of run 27.
 
+6.12 Metal-only ECO of release 2.2
+----------------------------------
+
+Release 2.2 is made on the final database of release 2.1 in the metal and
+via layers alone, so that it can be built on base layers made for release
+2.1. The RTL, testbench and flow of release 2.1 stay as released, so that
+make rebuilds that database. The RTL change is a patch of the ring registers
+(eco/rtl.patch), which make applies to a copy. The patched RTL is also
+synthesized for the testbench and the equivalence check, and that netlist is
+not placed.
+
+The gate-level change was derived from the patch by hand and is kept as a
+change list (eco/changes.txt). It has three kinds of statement:
+
+- ``use``, a spare taken into the logic, whose inputs leave the group's tie
+  net,
+- ``connect``, a pin that joins a net, where a net named ``eco_*`` is new,
+- ``cut``, a pin of release 2.1 that leaves its net.
+
+The ECO stage applies the list to the 2.1 final database, routes only the
+touched nets, and writes its database, GDS and views into a folder of its
+own, so that the 2.1 database stays as the start of the ``[frozen]``
+comparison.
+
+The change reads the decoded access of the 2.1 ring stage and builds the
+nets given in the following table. The functions use the signal names of
+the patched RTL, and the change list names the 2.1 net that carries each of
+them. ``ring_reset`` is the synchronized ring reset, high while the ring
+domain is in reset, and ``old_d`` is the 2.1 net that a cut D pin leaves.
+The flops of release 2.1 have only an inverting output, so several of the
+2.1 nets carry a complement, and the gates are chosen to take them as they
+are.
+
+============================  ======================  ===================================================================
+Net                           Spare                   Function
+============================  ======================  ===================================================================
+``eco_write_access``          ``spare_g118_nor2_0``   ``access & access_write``
+``eco_write_access_n``        ``spare_g118_nand2_0``  ``!(access & access_write)``
+``eco_low_three``             ``spare_g102_nor2_0``   ``access_address[1:0] == 3``
+``eco_middle_set``            ``spare_g102_nand2_0``  ``access_address[5:2] != 0``
+``eco_register_offset``       ``spare_g102_nor2_1``   ``access_address[5:0] <= 2``
+``eco_unused_address``        ``spare_g118_oai21_0``  ``access_address[7] | (access_address[6] & !eco_register_offset)``
+``eco_address_refused_n``     ``spare_g118_nand2_1``  ``!(eco_write_access & eco_unused_address)``
+``eco_error_hold_n``          ``spare_g118_inv_0``    ``!old_d``, the 2.1 next state of ``error``
+``eco_error_next``            ``spare_g119_oai21_0``  ``old_d | (!ring_reset & !eco_address_refused_n)``, into ``error``
+``eco_status_write``          ``spare_g118_nor2_1``   ``eco_write_access & status_address``
+``eco_address_error_kept``    ``spare_g118_aoi21_0``  ``address_error & !(eco_status_write & access_data[3])``
+``eco_address_error_kept_n``  ``spare_g119_inv_0``    ``!eco_address_error_kept``
+``eco_address_error_next``    ``spare_g119_aoi21_0``  ``!ring_reset & (!eco_address_refused_n | eco_address_error_kept)``
+``eco_address_error_n``       ``spare_g119_sdff_1``   ``!address_error``, the new register's output
+``eco_address_error``         ``spare_g119_inv_1``    ``address_error``
+``eco_answer_refused``        ``spare_g102_xnor2_0``  ``old_d ^ !eco_address_refused_n``, into ``tx_bytes[2][6]``
+``eco_read_access_n``         ``spare_g102_nand2_1``  ``!(access & !access_write)``
+``eco_status_read``           ``spare_g119_nor2_0``   ``!eco_read_access_n & status_address``
+``eco_status_bit_n``          ``spare_g119_nand2_0``  ``!(eco_status_read & address_error)``
+``eco_read_bit``              ``spare_g118_xnor2_0``  ``old_d ^ !eco_status_bit_n``, into ``tx_bytes[4][3]``
+============================  ======================  ===================================================================
+
+``eco_unused_address`` is therefore 1 for the addresses from 0x43 to 0xFF.
+In the next state a set of ``address_error`` wins over a clear, as in the
+patched RTL, although the two cannot meet.
+
+The 2.1 next state of ``error`` knows no unused address, so its D pin is
+cut and takes that next state or the new refusal, out of reset. The answer
+is made by the answer logic of release 2.1. For a refused write
+to an unused address, that logic builds the answer of an accepted write,
+whose operation bit 1 (``tx_bytes[2][6]``) is 0. On a status read it gives
+read data bit 3 (``tx_bytes[4][3]``) as 0. Each of these two D pins is
+therefore cut from its 2.1 net and takes an exclusive-or of that net with
+the new term. The exclusive-or sets the bit where the term is 1 and passes
+the 2.1 value elsewhere, so no 2.1 gate changes. Both answer registers load
+in every cycle in which ``access`` is 1, and both new terms are 0 in the
+other cycles.
+
+The change takes 19 spare gates and one spare flop from the three groups
+nearest the status logic, as given in the following table. The places are
+approximate, in um, and the status flops stand at about (43, 150).
+
+==============  ============  =============================================  ===================
+Group           Place         Gates used                                     Flop used
+==============  ============  =============================================  ===================
+``spare_g102``  (33, 135)     2 NOR2, 2 NAND2, XNOR2                         none
+``spare_g118``  (33, 155)     INV, 2 NOR2, 2 NAND2, OAI21, AOI21, XNOR2      none
+``spare_g119``  (53, 155)     2 INV, AOI21, OAI21, NOR2, NAND2               ``spare_g119_sdff_1``
+==============  ============  =============================================  ===================
+
+The new register must be clocked by ``ring_clk``. A spare flop on a ``clk``
+leaf net would have to leave that net, which removes a ``clk`` sink and can
+move the mean clock arrival from which the port budgets count (section
+8.2). Only 3 of the 268 spare flops of release 2.1 are on ``ring_clk`` leaf
+nets. ``spare_g119_sdff_1``, on ``clknet_leaf_16_ring_clk`` beside
+``shadow[394]``, lies about 20 um from the status flops, and the two flops of
+``spare_g120`` lie about 32 and 37 um away. The ECO takes the nearest and
+accepts its longer wires, which the 10 ns clock allows, so no ``clk`` sink
+is added or removed. The spare flop has no reset pin, so it takes the
+synchronized ring reset in its data logic, as the other ring registers do.
+
+The register joins scan chain 7 in metal between ``shadow[394]`` and
+``shadow[392]``, which are on the same leaf net. Its scan input takes the
+output of ``shadow[394]`` and its scan enable the scan-enable net of its
+neighbours, and the scan input of ``shadow[392]`` is cut from
+``shadow[394]`` and joined to ``eco_address_error``. Chain 7 grows from 639
+to 640 flops. Every SDFHx1 inverts, so 640 flops alone would pass data
+through uninverted. ``spare_g119_inv_1`` after the new flop keeps chain 7
+inverted, as in release 2.1, and also gives the status read the true value
+of ``address_error``. No constant 1 is needed, so no spare inverter serves
+as a tie-high.
+
+New wires use M2 to M5. M6 and M7 carry the clock trunks and the reserved
+tracks of the encoder top, and M8 and M9 carry power, so those layers and
+the vias that reach them keep the shapes of release 2.1. A touched 2.1 net
+keeps its wires, and the ECO adds or cuts segments near the pins, because a
+touched net that the router rerouted whole could lose its M6 or M7 wires.
+The touched 2.1 nets are those that the change list cuts or joins, and the
+tie nets of the three groups. A cut takes off the vias and wires on the cut
+pin, and then every wire of M2 to M5 that is left without an end on a pin
+or another wire. Where a cut parts a net, the piece without its driver is
+joined again to the nearest pin of the rest. A net whose only wire served
+the cut pin is routed again whole, which happens to the 2-pin nets into
+``error``, ``tx_bytes[2][6]`` and ``tx_bytes[4][3]``. The tie nets run their
+M2 over the inputs that leave them, so each of the three is routed again
+whole on M2 to M5. None of these nets had a wire above M4. Every new pin connection keeps the corner
+spacing of V1 cuts (rule V1.S.3, 30 nm), as the spare routing of section
+6.11 does. No cell is added, removed, moved, resized or swapped, and the
+fill stays.
+
+The ``[frozen]`` table of the 2.2 sign-off configuration starts from the 2.1
+final database and keeps the ports, pins, pin order, outline, clock tree and
+base layers, with M6 to M9 and their vias kept as layers. Its goals are
+given in the following table.
+
+===================  =========================================================
+Goal                 Limit
+===================  =========================================================
+``cells_added``      0
+``cells_removed``    0
+``cells_moved``      0
+``cells_resized``    0
+``nets_rerouted``    at most 100
+``power_mw``         at most 225.3 mW at the workload, 1% over the 223.09 mW
+                     of release 2.0
+===================  =========================================================
+
 
 7 Power grid
 ============
@@ -2222,6 +2412,21 @@ Chain    Clock         Flops
 6        ``clk``       4,900
 7        ``ring_clk``  639
 =======  ============  ======
+
+Release 2.1 keeps the chains of release 2.0, because its spare flops are on
+no chain (section 6.11). Release 2.2 splices its one new register into
+chain 7 in metal, between ``shadow[394]`` and ``shadow[392]``, with a spare
+inverter after it (section 6.12). Its chains are given in the following
+table. Chain 7 holds 640 inverting flops and one scan-path inverter, so it
+still passes data through inverted, as the 639 flops of releases 2.0 and 2.1
+do.
+
+=======  ============  ======  ==========
+Chains   Clock         Flops   Polarity
+=======  ============  ======  ==========
+0 to 6   ``clk``       5,968   uninverted
+7        ``ring_clk``  640     inverted
+=======  ============  ======  ==========
 
 
 10 Verification
