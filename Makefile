@@ -354,6 +354,7 @@ signoff_run:
 clean:
 	rm -rf $(BUILD)
 
+include flow/ring.mk
 -include scripts/checks.mk
 include flow/views.mk
 include scripts/paths.mk
