@@ -14,9 +14,10 @@ include flow/stamp.mk
 endif
 
 RULES_DIR    ?= $(BUILD)/rules
-# The layout of release 2.1, with its spares. views_2_0 builds the views of
-# the 2.0 layout beside them from its repaired final database.
-VIEW_LAYOUT_DIR ?= $(BUILD)/spare
+# The layout of release 2.2, the ring ECO on the 2.1 layout. views_2_1 and
+# views_2_0 build the views of the 2.1 layout with spares and of the 2.0
+# layout beside them.
+VIEW_LAYOUT_DIR ?= $(BUILD)/ring/layout
 VIEW_REPAIR     ?= $(VIEW_LAYOUT_DIR)/$(DESIGN).odb
 VIEWS_DIR       ?= $(BUILD)/views
 # The view scripts read the layout from FINAL_DIR, in the make of their own.
@@ -39,17 +40,26 @@ VIEW_CASES    = func_slow func_fast shift_slow shift_fast
 VIEW_SDC      = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
 VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef \
                 $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC)
-# The spare map, for a layout with spares
+# The spare map, for a layout with spares, marking the spares that the
+# ring ECO uses
 ifeq ($(VIEW_LAYOUT_DIR),$(BUILD)/spare)
 VIEW_FILES   += $(VIEWS_DIR)/$(DESIGN)_spares.txt
+endif
+ifeq ($(VIEW_LAYOUT_DIR),$(BUILD)/ring/layout)
+VIEW_FILES   += $(VIEWS_DIR)/$(DESIGN)_spares.txt
+SPARE_MAP_CHANGES = eco/changes.txt
 endif
 VIEW_READS    = $(foreach part,abstract $(VIEW_CASES),$(VIEWS_DIR)/read_$(part).ok)
 VIEW_CASE_READS = $(filter-out %/read_abstract.ok,$(VIEW_READS))
 
-.PHONY: views views_2_0 view_files views_update
+.PHONY: views views_2_1 views_2_0 view_files views_update
 
 views:
 	$(MAKE) --no-print-directory -f flow/views.mk view_files
+
+views_2_1:
+	$(MAKE) --no-print-directory -f flow/views.mk view_files VIEW_LAYOUT_DIR=$(BUILD)/spare \
+	  VIEWS_DIR=$(BUILD)/views_2_1
 
 # For 2.0, the final names hold the repaired views once the repair has run.
 views_2_0:
@@ -76,12 +86,14 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).v.md5
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
 
-$(VIEWS_DIR)/$(DESIGN)_spares.txt.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/spare_map.py FORCE | $(VIEW_REPAIR)
+$(VIEWS_DIR)/$(DESIGN)_spares.txt.md5: $(FINAL_DIR)/$(DESIGN).def flow/views/spare_map.py $(SPARE_MAP_CHANGES) FORCE \
+                                       | $(VIEW_REPAIR)
 	+$(call stamp)
 
 $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(VIEWS_DIR)/$(DESIGN)_spares.txt.md5
 	mkdir -p $(VIEWS_DIR)
-	python3 flow/views/spare_map.py --def $(FINAL_DIR)/$(DESIGN).def --out $@
+	python3 flow/views/spare_map.py --def $(FINAL_DIR)/$(DESIGN).def $(if $(SPARE_MAP_CHANGES),--changes $(SPARE_MAP_CHANGES)) \
+	  --out $@
 
 # ----------------------------------------------------------------------------
 # Abstract

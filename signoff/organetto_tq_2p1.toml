@@ -105,20 +105,20 @@ output_ns = [0.0, 2.0]
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/organetto_tq.lef"
-built     = "build/flow/views/organetto_tq.lef"
+committed = "views/release_2_1/organetto_tq.lef"
+built     = "build/flow/views_2_1/organetto_tq.lef"
 
 [[rebuilt]]
-committed = "views/organetto_tq_slow.lib"
-built     = "build/flow/views/organetto_tq_slow.lib"
+committed = "views/release_2_1/organetto_tq_slow.lib"
+built     = "build/flow/views_2_1/organetto_tq_slow.lib"
 
 [[rebuilt]]
-committed = "views/organetto_tq_fast.lib"
-built     = "build/flow/views/organetto_tq_fast.lib"
+committed = "views/release_2_1/organetto_tq_fast.lib"
+built     = "build/flow/views_2_1/organetto_tq_fast.lib"
 
 [[rebuilt]]
-committed = "views/organetto_tq_spares.txt"
-built     = "build/flow/views/organetto_tq_spares.txt"
+committed = "views/release_2_1/organetto_tq_spares.txt"
+built     = "build/flow/views_2_1/organetto_tq_spares.txt"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -13,7 +13,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="definition", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changes", help="change list of a metal fix, whose used spares are marked")
     args = parser.parse_args()
+
+    used = None
+    if args.changes:
+        used = set()
+        with open(args.changes) as changes:
+            for line in changes:
+                words = line.split()
+                if words[:1] == ["use"]:
+                    used.add(words[1])
 
     rows = []
     with open(args.definition) as definition:
@@ -33,10 +43,21 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("# Spare cells of organetto_tq, written by flow/views/spare_map.py from the final DEF\n")
-        out.write("# instance                 cell                     group         x (um)     y (um)  orient\n")
+        if used is None:
+            out.write("# instance                 cell                     group         x (um)     y (um)  orient\n")
+        else:
+            out.write(f"# Spares marked used are taken by the change list {args.changes}\n")
+            out.write("# instance                 cell                     group         x (um)     y (um)  orient"
+                      "  state\n")
         for name, cell, group, x, y, orient in sorted(rows):
-            out.write(f"{name:26s} {cell:24s} {group:10s} {x:10.3f} {y:10.3f}  {orient}\n")
-    print(f"spare_map: {len(rows)} spares in {len({row[2] for row in rows})} groups")
+            line = f"{name:26s} {cell:24s} {group:10s} {x:10.3f} {y:10.3f}  {orient}"
+            if used is not None:
+                line = f"{line:78s}  {'used' if name in used else 'free'}"
+            out.write(line + "\n")
+    if used is not None and not used <= {row[0] for row in rows}:
+        raise SystemExit(f"spare_map: used spares not in the layout: {' '.join(sorted(used - {row[0] for row in rows}))}")
+    print(f"spare_map: {len(rows)} spares in {len({row[2] for row in rows})} groups"
+          + (f", {len(used)} used" if used is not None else ""))
 
 
 if __name__ == "__main__":
