@@ -292,9 +292,10 @@ $(FINAL_DIR)/$(DESIGN).png.md5: $(FINAL_DIR)/$(DESIGN).def flow/picture.py $(TEC
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ > $(FINAL_DIR)/picture.log 2>&1
 
-# The check reads the layout with spares. Its self-test takes the spare
-# prefix off one spare flop, which must then fail the chain target.
-FLOORPLAN_RUN = SPARE_PREFIX=spare_g FLOORPLAN_DEF=$(SPARE_DIR)/$(DESIGN).def \
+# The check reads the ECO layout of release 2.2. Its self-test takes the
+# spare prefix off one unused spare flop, which must then fail the chain
+# target.
+FLOORPLAN_RUN = SPARE_PREFIX=spare_g FLOORPLAN_DEF=$(RING_DEF) \
                 $(PNR_TOOL) -no_splash -exit scripts/check_floorplan.tcl
 
 picture_spares: $(SPARE_DIR)/$(DESIGN).png
@@ -305,13 +306,13 @@ $(SPARE_DIR)/$(DESIGN).png.md5: $(SPARE_DIR)/$(DESIGN).def flow/picture.py $(TEC
 $(SPARE_DIR)/$(DESIGN).png: $(SPARE_DIR)/$(DESIGN).png.md5
 	$(PICTURE_RUN) -rd def=$(SPARE_DIR)/$(DESIGN).def -rd out=$@ > $(SPARE_DIR)/picture.log 2>&1
 
-check_floorplan: $(SPARE_DB)
+check_floorplan: $(RING_DB)
 	FLOORPLAN_SELFTEST=0 $(FLOORPLAN_RUN)
 
-check_floorplan_selftest: $(SPARE_DB)
-	FLOORPLAN_SELFTEST=1 $(FLOORPLAN_RUN) > $(SPARE_DIR)/floorplan_selftest.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL  scan chains|self-test)' $(SPARE_DIR)/floorplan_selftest.log; \
-	  test $$status -ne 0 && grep -q '^FAIL  scan chains' $(SPARE_DIR)/floorplan_selftest.log \
+check_floorplan_selftest: $(RING_DB)
+	FLOORPLAN_SELFTEST=1 $(FLOORPLAN_RUN) > $(RING_LAYOUT_DIR)/floorplan_selftest.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL  scan chains|self-test)' $(RING_LAYOUT_DIR)/floorplan_selftest.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  scan chains' $(RING_LAYOUT_DIR)/floorplan_selftest.log \
 	  && echo "check_floorplan: self-test PASS, the unchained flop without the prefix failed"
 
 # ----------------------------------------------------------------------------
@@ -341,7 +342,8 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--r
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth floorplan place cts global_route route final eco gds spares spare_gds picture_spares views
+	$(MAKE) synth floorplan place cts global_route route final eco gds spares spare_gds picture_spares \
+	  ring_sources ring_synth ring_eco ring_gds ring_picture views views_2_1
 	$(MAKE) signoff_run
 
 # The sign-off command and the project checks on the layout as it stands

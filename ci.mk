@@ -2,7 +2,7 @@
 # ci.mk    Test command of continuous integration
 # ============================================================================
 
-SIGNOFF_CONFIG = signoff/organetto_tq_2p1.toml
+SIGNOFF_CONFIG = signoff/organetto_tq_2p2.toml
 CI_DIR         = build/ci
 
 .PHONY: ci tool-check

@@ -94,7 +94,8 @@ $(RING_DB): $(RING_DB).md5 | $(SPARE_DB)
 	grep '^ring_route' $(RING_WORK)/route.log
 	python3 flow/ring_splice.py --cut $(RING_WORK)/cut.def --routed $(RING_WORK)/routed_scratch.def \
 	  --join-nets $(RING_WORK)/join_nets.txt --whole $(RING_WORK)/whole.txt --drc $(RING_WORK)/drc.rpt \
-	  --out $(RING_WORK)/spliced.def
+	  --out $(RING_WORK)/spliced.def > $(RING_WORK)/splice.log || (cat $(RING_WORK)/splice.log; false)
+	cat $(RING_WORK)/splice.log
 	$(PNR_RUN) $(PNR_LOG) $(RING_WORK)/final.log flow/ring_final.tcl > /dev/null
 	grep '^ring_final' $(RING_WORK)/final.log
 

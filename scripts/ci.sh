@@ -51,18 +51,21 @@ finish() {
   count "$name" $?
 }
 
-# Slack at both corners after the timing repair and after the spares, and
-# the violations of both detailed routes and of the spare routing. A listed
+# Slack at both corners after the timing repair, after the spares and after
+# the ring ECO, and the violations of both detailed routes and of the spare
+# and ECO routing. A listed
 # slack item lets a miss pass, with its figures still printed.
 layout_gate() {
   local eco_log=$build/eco/eco.log
   local spare_log=$build/spare/final.log
+  local ring_log=$build/ring/layout/final.log
   local route_log=$build/route/route.log
-  test -f "$eco_log" -a -f "$route_log" -a -f "$spare_log" || { echo "no repair, route or spare log"; return 1; }
-  awk '/^(eco|spares): (slow|fast) corner, (max|min) paths/ { corner = $1 " " $2 " " $4; next }
+  test -f "$eco_log" -a -f "$route_log" -a -f "$spare_log" -a -f "$ring_log" \
+    || { echo "no repair, route, spare or ring ECO log"; return 1; }
+  awk '/^(eco|spares|ring): (slow|fast) corner, (max|min) paths/ { corner = $1 " " $2 " " $4; next }
        corner && NF == 0 { corner = "" }
        corner && $NF ~ /^-?[0-9.]+$/ { slack = $NF; $NF = ""; print corner ", " $0 slack; if (slack < 0) bad = 1 }
-       END { exit bad }' "$eco_log" "$spare_log"
+       END { exit bad }' "$eco_log" "$spare_log" "$ring_log"
   local slack=$?
   local router=0
   local stage
@@ -78,6 +81,9 @@ layout_gate() {
   # clock pins are not faults; the stage fails on any other.
   tail -1 "$build/spare/markers.log"
   grep -q '^spare_markers: 0 markers' <(tail -1 "$build/spare/markers.log") || router=1
+  # The ring ECO's splice stops on any marker of its scratch route.
+  grep '^ring_splice' "$build/ring/layout/splice.log" || router=1
+  grep -q 'no router marker' "$build/ring/layout/splice.log" || router=1
   if [ "$slack" -ne 0 ] && grep -Eq "^${design}:slack([[:space:]]|$)" signoff/pending; then
     echo "negative slack, listed in signoff/pending as ${design}:slack"
     slack=0
@@ -92,7 +98,8 @@ signoff_job=$!
 
 step model       python3 model/test_model.py
 step lanebench   make lane_bench
-step flow        make synth floorplan place cts global_route route final eco gds spares spare_gds
+step flow        make synth floorplan place cts global_route route final eco gds spares spare_gds \
+                   ring_sources ring_synth ring_eco ring_gds
 step layout      layout_gate
 start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
 step floorplan   make check_floorplan
