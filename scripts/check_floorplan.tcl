@@ -6,7 +6,7 @@
 
 set design      $env(DESIGN)
 set placed      $env(FLOORPLAN_DEF)
-# Spare flops sit in no chain by design.
+# A spare flop sits in no chain until an ECO takes it into the logic.
 set spare_prefix $env(SPARE_PREFIX)
 set selftest    $env(FLOORPLAN_SELFTEST)
 set synth_area  $env(SYNTH_DIR)/area.rpt
@@ -298,11 +298,20 @@ check "clock trunk layers" [expr {$env(CLOCK_TRUNK_LAYERS) eq $clock_layers}] "f
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The self-test takes the prefix off one spare flop, which must then fail
-# as a flop on no chain.
+# A spare flop is unused while its scan input stays on its group's tie net.
+proc unused_spare {inst} {
+  if {![regexp "^(${::spare_prefix}\\d+)_" [$inst getName] -> group]} {
+    return 0
+  }
+  set scan_in [[$inst findITerm SI] getNet]
+  expr {$scan_in ne "NULL" && [$scan_in getName] eq "${group}_tie"}
+}
+
+# The self-test takes the prefix off one unused spare flop, which must then
+# fail as a flop on no chain.
 if {$selftest} {
   foreach inst [$block getInsts] {
-    if {[string match $spare_prefix* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [unused_spare $inst]} {
       puts "self-test: [$inst getName] renamed unchained_flop"
       $inst rename unchained_flop
       break
@@ -353,18 +362,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set scan_flops  0
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[unused_spare $inst]} {
     incr spare_flops
   } else {
     incr scan_flops
+    if {[string match $spare_prefix* [$inst getName]]} {
+      incr used_spares
+    }
   }
 }
 check "scan chains" [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] \
-  "$chained of $scan_flops scan flops on 8 chains, $spare_flops spare flops left out; [join $chain_faults {, }]"
+  "$chained of $scan_flops scan flops on 8 chains, $used_spares taken from the spares, $spare_flops unused spare flops left out; [join $chain_faults {, }]"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -2,9 +2,10 @@
 # checks.mk    Project checks beside sign-off
 # ============================================================================
 
-# Included by the Makefile after flow/config.mk, the tool commands and the
-# stamps. The tool commands give SIM_RUN, EQUIV_RUN and the layout tool that
-# runs the Tcl checks.
+# Included by the Makefile after flow/config.mk, the tool commands, the
+# stamps and flow/ring.mk. The tool commands give SIM_RUN, EQUIV_RUN and the
+# layout tool that runs the Tcl checks, and ring.mk the names of the ECO
+# layout and the patched sources.
 
 CHECK_DIR       = build/checks
 CHECK_THREADS   = 4
@@ -13,12 +14,14 @@ LEF_ARGS        = --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS
 
 SYNTH_NETLIST   = $(BUILD)/synth/$(DESIGN).v
 CTS_DEF         = $(BUILD)/cts/$(DESIGN).def
-# The layout with spares, and the 2.0 layout that the spare stage starts from
-FINAL_DEF       = $(BUILD)/spare/$(DESIGN).def
-BASE_DEF        = $(BUILD)/final/$(DESIGN).def
-# The latest layout of the flow, for equivalence
+# The ECO layout of release 2.2, its netlist, and the 2.1 layout with spares
+# that the ECO starts from
+FINAL_DEF       = $(RING_DEF)
+ECO_NETLIST     = $(RING_LAYOUT_DIR)/$(DESIGN).v
+BASE_DEF        = $(RING_START_DEF)
+# The latest layout of the flow, for the self-tests
 LAST_DEF        = $(lastword $(wildcard $(BUILD)/place/$(DESIGN).def $(BUILD)/cts/$(DESIGN).def \
-                    $(BUILD)/route/$(DESIGN).def $(BASE_DEF) $(FINAL_DEF)))
+                    $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def $(BASE_DEF) $(FINAL_DEF)))
 
 # Every flavour of the kit, so that a netlist of any mix has its models
 MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
@@ -29,13 +32,15 @@ MODEL_LIBS      = $(foreach vt,RVT LVT SLVT, \
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 CELL_MODELS     = $(CHECK_DIR)/models/cells.v
 MACRO_MODELS    = $(wildcard tb/macros/*.sv)
-# Testbench and lane source of the checks
-BENCH_DIR       = tb
-LANE_RTL        = rtl/tq_lane.sv
+# RTL and testbench of release 2.2, the patched copies
+CHECK_RTL       = $(RING_RTL)
+BENCH_DIR       = $(RING_SRC)/tb
+LANE_RTL        = $(RING_SRC)/rtl/tq_lane.sv
 
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR
 
-CHECKS = check_spares check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock check_sram_gates
+CHECKS = check_spares check_skew check_slvt check_rules check_scan check_reset_x check_equiv check_clock_slew check_lane_clock \
+         check_sram_gates mask_diff
 
 .PHONY: checks checks_selftest $(CHECKS) $(addsuffix _selftest,$(CHECKS))
 
@@ -58,25 +63,41 @@ $(CELL_MODELS): $(CELL_MODELS).md5
 # Spare groups
 # ----------------------------------------------------------------------------
 
-# The self-test runs the check on the 2.0 layout, which has no spares, and
-# on a copy of the final DEF with one spare's output joined to its tie net.
+# The ECO layout is compared with the 2.1 layout. The spares and nets that
+# the change list names are left out of the comparison.
 SPARE_CHECK = python3 scripts/check_spares.py --tech-lef $(TECH_LEF) \
               $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --group $(SPARE_GROUP) \
               --reach $(SPARE_REACH) --base $(BASE_DEF)
+SPARE_CHECK_DIR = $(CHECK_DIR)/spares
 
 check_spares:
-	$(SPARE_CHECK) --pending signoff/pending $(FINAL_DEF)
+	$(SPARE_CHECK) --changes $(RING_CHANGES) --pending signoff/pending $(FINAL_DEF)
+
+# The 2.1 layout passes against itself with no change list, reach aside,
+# and fails as the 2.2 layout, whose listed spares it leaves unused. Two
+# copies of the 2.2 layout fail: one with a wire moved on a net beside the
+# chain 7 splice, and one with an unused spare's output joined to its tie net.
+SPARE_MOVED_NET = _04861_
 
 check_spares_selftest:
-	mkdir -p $(CHECK_DIR)/spares
+	rm -rf $(SPARE_CHECK_DIR) && mkdir -p $(SPARE_CHECK_DIR)
+	awk '$$1 == "-" && $$2 == "$(SPARE_MOVED_NET)" { net = 1 } \
+	  net && sub(/ROUTED M[0-9] \( [0-9]+/, "&0") { net = 0 } 1' $(FINAL_DEF) > $(SPARE_CHECK_DIR)/moved_wire.def
 	sed '0,/( spare_g000_inv_0 A )/s//( spare_g000_inv_0 A ) ( spare_g000_inv_0 Y )/' $(FINAL_DEF) \
-	  > $(CHECK_DIR)/spares/joined_output.def
-	! cmp -s $(FINAL_DEF) $(CHECK_DIR)/spares/joined_output.def
-	! $(SPARE_CHECK) $(BASE_DEF) > $(CHECK_DIR)/spares/base.log 2>&1
-	grep -E '^FAIL' $(CHECK_DIR)/spares/base.log
-	! $(SPARE_CHECK) $(CHECK_DIR)/spares/joined_output.def > $(CHECK_DIR)/spares/joined_output.log 2>&1
-	grep -E '^FAIL  outputs open' $(CHECK_DIR)/spares/joined_output.log
-	@echo "check_spares: self-test PASS, the 2.0 layout and the joined output both failed"
+	  > $(SPARE_CHECK_DIR)/joined_output.def
+	! cmp -s $(FINAL_DEF) $(SPARE_CHECK_DIR)/moved_wire.def
+	! cmp -s $(FINAL_DEF) $(SPARE_CHECK_DIR)/joined_output.def
+	$(SPARE_CHECK) $(BASE_DEF) > $(SPARE_CHECK_DIR)/unchanged.log 2>&1 || true
+	grep -E '^PASS  (spares in place|earlier wires kept)' $(SPARE_CHECK_DIR)/unchanged.log
+	! grep '^FAIL' $(SPARE_CHECK_DIR)/unchanged.log | grep -v '^FAIL  reach '
+	! $(SPARE_CHECK) --changes $(RING_CHANGES) $(BASE_DEF) > $(SPARE_CHECK_DIR)/unused.log 2>&1
+	grep -E '^FAIL  (used spares connected|change list applied)' $(SPARE_CHECK_DIR)/unused.log
+	! $(SPARE_CHECK) --changes $(RING_CHANGES) $(SPARE_CHECK_DIR)/moved_wire.def > $(SPARE_CHECK_DIR)/moved_wire.log 2>&1
+	grep -E '^FAIL  other nets kept .*$(SPARE_MOVED_NET)' $(SPARE_CHECK_DIR)/moved_wire.log
+	! $(SPARE_CHECK) --changes $(RING_CHANGES) $(SPARE_CHECK_DIR)/joined_output.def > $(SPARE_CHECK_DIR)/joined_output.log 2>&1
+	grep -E '^FAIL  outputs open' $(SPARE_CHECK_DIR)/joined_output.log
+	@echo "check_spares: self-test PASS, the 2.1 layout passed against itself, and the 2.1 layout as 2.2," \
+	  "the moved wire and the joined output failed"
 
 # ----------------------------------------------------------------------------
 # Main-clock arrival spread on the routed layout
@@ -115,34 +136,62 @@ check_rules_selftest:
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
-SCAN_DIR = $(CHECK_DIR)/scan
+SCAN_DIR   = $(CHECK_DIR)/scan
+SCAN_TABLE = tests/cases/scan_chains.txt
 
-check_scan check_scan_selftest: check_scan%: $(CELL_MODELS)
-	rm -rf $(SCAN_DIR)$* && mkdir -p $(SCAN_DIR)$*
-	test -f $(SCAN_LAYOUT) || { echo "check_scan: FAIL, no layout at $(SCAN_LAYOUT)"; exit 1; }
-	SCAN_DEF=$(SCAN_LAYOUT) SCAN_OUT_DIR=$(SCAN_DIR)$* \
-	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(SCAN_DIR)$*/netlist.log 2>&1
-	grep '^scan_netlist' $(SCAN_DIR)$*/netlist.log
-	! grep -q broken $(SCAN_DIR)$*/chains.txt
-	$(if $*,python3 scripts/scan_damage.py $(SCAN_DIR)$*/netlist.v)
-	$(SIM_RUN) --top scan_shift_tb -I$(SCAN_DIR)$* $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)$*/netlist.v \
-	  scripts/scan_shift_tb.sv > $(SCAN_DIR)$*/run.log 2>&1; \
-	  status=$$?; grep -E '^(chain|SCAN)' $(SCAN_DIR)$*/run.log; \
-	  pass=$$(grep -c '^SCAN SHIFT PASS' $(SCAN_DIR)$*/run.log); \
-	  if [ -n "$*" ]; then test $$pass -eq 0 && echo "check_scan: self-test PASS, the damaged chain failed"; \
-	  else test $$status -eq 0 -a $$pass -eq 1; fi
+# Chains of layout $(1) walked into folder $(2), and compared with table $(3)
+# where one is given
+define scan_walk
+	rm -rf $(2) && mkdir -p $(2)
+	test -f $(1) || { echo "check_scan: FAIL, no layout at $(1)"; exit 1; }
+	SCAN_DEF=$(1) SCAN_OUT_DIR=$(2) $(if $(3),SCAN_TABLE=$(3)) \
+	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
+	grep '^scan_netlist' $(2)/netlist.log
+endef
 
-SCAN_LAYOUT = $(FINAL_DEF)
-check_scan_selftest: SCAN_LAYOUT = $(LAST_DEF)
+# Shift through the netlist of folder $(1), leaving the simulator's status
+# and the count of passes in the shell
+scan_shift = $(SIM_RUN) --top scan_shift_tb -I$(1) $(CELL_MODELS) $(MACRO_MODELS) $(1)/netlist.v \
+               scripts/scan_shift_tb.sv > $(1)/run.log 2>&1; \
+             status=$$?; grep -E '^(chain|SCAN)' $(1)/run.log; pass=$$(grep -c '^SCAN SHIFT PASS' $(1)/run.log)
+
+check_scan: $(CELL_MODELS)
+	$(call scan_walk,$(FINAL_DEF),$(SCAN_DIR),$(SCAN_TABLE))
+	! grep -q broken $(SCAN_DIR)/chains.txt
+	grep -q '^scan_netlist: every chain matches' $(SCAN_DIR)/netlist.log
+	$(call scan_shift,$(SCAN_DIR)); test $$status -eq 0 -a $$pass -eq 1
+
+# Two damaged copies. The latest layout's netlist with one scan input tied
+# low must fail the shift. The ECO layout with the splice flop's scan input
+# moved ahead of the polarity inverter shifts, uninverted, and must fail the
+# table.
+SCAN_SPLICE_PIN = 'u_scaling_list.u_list_registers.shadow[392]$$_DFFE_PP_' SI
+SCAN_SPLICE_NET = eco_address_error_n
+
+check_scan_selftest: $(CELL_MODELS)
+	$(call scan_walk,$(LAST_DEF),$(SCAN_DIR)_broken,)
+	python3 scripts/scan_damage.py $(SCAN_DIR)_broken/netlist.v
+	$(call scan_shift,$(SCAN_DIR)_broken); test $$pass -eq 0
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_damage.py --layout $(FINAL_DEF) $(CHECK_DIR)/scan_polarity.def \
+	  --pin $(SCAN_SPLICE_PIN) --net $(SCAN_SPLICE_NET)
+	$(call scan_walk,$(CHECK_DIR)/scan_polarity.def,$(SCAN_DIR)_polarity,$(SCAN_TABLE))
+	grep -q '^scan_netlist: chain 7 differs from the table' $(SCAN_DIR)_polarity/netlist.log
+	! grep -q '^scan_netlist: every chain matches' $(SCAN_DIR)_polarity/netlist.log
+	$(call scan_shift,$(SCAN_DIR)_polarity); test $$status -eq 0 -a $$pass -eq 1
+	@echo "check_scan: self-test PASS, the broken chain failed the shift, and chain 7 without its inverter" \
+	  "shifted but failed the table"
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
+# Run on the ECO netlist, whose address error flop takes the ring reset
+# through spare gates
 check_reset_x check_reset_x_selftest: check_reset_x%: $(CELL_MODELS)
 	mkdir -p $(CHECK_DIR)/reset_x
-	test -f $(SYNTH_NETLIST) || { echo "check_reset_x: FAIL, no netlist at $(SYNTH_NETLIST)"; exit 1; }
-	$(if $*,sed -E 's/\((ring_)?rst_n\)/(\1rst_n_damaged)/g' $(SYNTH_NETLIST),cat $(SYNTH_NETLIST)) \
+	test -f $(ECO_NETLIST) || { echo "check_reset_x: FAIL, no netlist at $(ECO_NETLIST)"; exit 1; }
+	$(if $*,sed -E 's/\((ring_)?rst_n\)/(\1rst_n_damaged)/g' $(ECO_NETLIST),cat $(ECO_NETLIST)) \
 	  > $(CHECK_DIR)/reset_x/netlist$*.v
 	$(SIM_RUN) --top reset_x_tb $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_DIR)/reset_x/netlist$*.v \
 	  scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/run$*.log 2>&1; \
@@ -151,16 +200,21 @@ check_reset_x check_reset_x_selftest: check_reset_x%: $(CELL_MODELS)
 	  else exit $$status; fi
 
 # ----------------------------------------------------------------------------
-# Equivalence of the latest netlist with the RTL
+# Equivalence of the ECO layout with the patched RTL
 # ----------------------------------------------------------------------------
 
 check_equiv_synth:
 	$(EQUIV_RUN) $(SYNTH_NETLIST) $(CHECK_DIR)/equiv_synth
 
-check_equiv check_equiv_selftest: check_equiv%:
+# The reference is the patched RTL, and the hints are those of its own
+# synthesis, which the ECO layout does not take.
+check_equiv check_equiv_selftest: RTL_FILES := $(CHECK_RTL)
+check_equiv check_equiv_selftest: SYNTH_DIR := $(RING_SYNTH_DIR)
+
+check_equiv check_equiv_selftest: check_equiv%: $(RING_SRC)/patched $(RING_NETLIST)
 	mkdir -p $(CHECK_DIR)/equiv_layout$*
-	test -n "$(LAST_DEF)" || { echo "check_equiv: FAIL, no layout"; exit 1; }
-	SCAN_DEF=$(LAST_DEF) SCAN_OUT_DIR=$(CHECK_DIR)/equiv_layout$* \
+	test -f $(FINAL_DEF) || { echo "check_equiv: FAIL, no layout at $(FINAL_DEF)"; exit 1; }
+	SCAN_DEF=$(FINAL_DEF) SCAN_OUT_DIR=$(CHECK_DIR)/equiv_layout$* \
 	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(CHECK_DIR)/equiv_layout$*/netlist.log 2>&1
 	$(EQUIV_RUN) $(CHECK_DIR)/equiv_layout$*/netlist.v $(CHECK_DIR)/equiv_layout$*/work $(if $*,--selftest); \
 	  status=$$?; if [ -n "$*" ]; then test $$status -eq 1 && echo "check_equiv: self-test PASS, the damaged netlist was found different"; \
@@ -191,14 +245,14 @@ LANE_CLOCK_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    -DLANE_CLOCK_CHECK --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
 LANE_CLOCK_TIED  = s/^  assign gate_enable = !rst_n/  assign gate_enable = 1 || !rst_n/
 
-check_lane_clock check_lane_clock_selftest: check_lane_clock%:
+check_lane_clock check_lane_clock_selftest: check_lane_clock%: $(RING_SRC)/patched
 	rm -rf $(LANE_CLOCK_DIR)$* && mkdir -p $(LANE_CLOCK_DIR)$*
 	lane=$(LANE_RTL); \
 	  if [ -n "$*" ]; then \
 	    lane=$(LANE_CLOCK_DIR)$*/tq_lane.sv; sed '$(LANE_CLOCK_TIED)' $(LANE_RTL) > $$lane; \
 	    cmp -s $(LANE_RTL) $$lane && { echo "check_lane_clock: self-test FAIL, no enable to tie"; exit 1; }; \
 	  fi; \
-	  $(LANE_CLOCK_BUILD) --Mdir $(LANE_CLOCK_DIR)$*/obj $(filter-out $(LANE_RTL),$(RTL_FILES)) $$lane \
+	  $(LANE_CLOCK_BUILD) --Mdir $(LANE_CLOCK_DIR)$*/obj $(filter-out $(LANE_RTL),$(CHECK_RTL)) $$lane \
 	    $(LANE_CLOCK_TB) > $(LANE_CLOCK_DIR)$*/build.log 2>&1 || { tail -20 $(LANE_CLOCK_DIR)$*/build.log; exit 1; }; \
 	  status=0; \
 	  for test in $(LANE_CLOCK_TESTS); do \
@@ -228,9 +282,9 @@ SRAM_GATE_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --top-module organetto_tq_tb -j $(CHECK_THREADS) -o bench
 SRAM_GATE_ARGS   = +seed=1 +sram_gated_pins=$(SRAM_GATED_PINS) +sram_free_pins=$(SRAM_FREE_PINS)
 
-check_sram_gates check_sram_gates_selftest: check_sram_gates%:
+check_sram_gates check_sram_gates_selftest: check_sram_gates%: $(RING_SRC)/patched
 	rm -rf $(SRAM_GATE_DIR)$* && mkdir -p $(SRAM_GATE_DIR)$*
-	$(SRAM_GATE_BUILD) $(if $*,-DSRAM_GATE_CLOSED) --Mdir $(SRAM_GATE_DIR)$*/obj $(RTL_FILES) $(SRAM_GATE_TB) \
+	$(SRAM_GATE_BUILD) $(if $*,-DSRAM_GATE_CLOSED) --Mdir $(SRAM_GATE_DIR)$*/obj $(CHECK_RTL) $(SRAM_GATE_TB) \
 	  > $(SRAM_GATE_DIR)$*/build.log 2>&1 \
 	  || { tail -20 $(SRAM_GATE_DIR)$*/build.log; echo "check_sram_gates: FAIL, the bench did not build"; exit 1; }
 	status=0; \
@@ -255,3 +309,30 @@ check_sram_gates check_sram_gates_selftest: check_sram_gates%:
 	  else \
 	    test $$status -eq 0 && echo "check_sram_gates: PASS" || { echo "check_sram_gates: FAIL"; exit 1; }; \
 	  fi
+
+# ----------------------------------------------------------------------------
+# Mask layers that the ECO changes
+# ----------------------------------------------------------------------------
+
+# The ECO routes on M2 to M5 alone, so only those metals and the vias up to
+# V4, with their pin and label shapes, may differ from the 2.1 GDS.
+MASK_DIR     = $(CHECK_DIR)/mask_diff
+MASK_LAYERS  = $(PLATFORM_DIR)/KLayout/asap7.lyp
+MASK_ALLOWED = M2 M3 M4 M5 V1 V2 V3 V4
+MASK_DIFF    = python3 scripts/mask_diff.py --layer-properties $(MASK_LAYERS) --allow $(MASK_ALLOWED)
+
+mask_diff: $(SPARE_GDS) $(RING_GDS)
+	mkdir -p $(MASK_DIR)
+	$(MASK_DIFF) --report $(MASK_DIR)/report.txt $(SPARE_GDS) $(RING_GDS)
+
+# The 2.1 GDS against a copy of itself with one box added passes where the
+# box is on M3, and fails where it is on M7.
+mask_diff_selftest: $(SPARE_GDS)
+	mkdir -p $(MASK_DIR)
+	$(MASK_DIFF) --report $(MASK_DIR)/selftest_m3.txt --add 30/0 $(SPARE_GDS) $(SPARE_GDS) \
+	  > $(MASK_DIR)/selftest_m3.log 2>&1 || { tail -5 $(MASK_DIR)/selftest_m3.log; exit 1; }
+	grep -E '^ *30/0 .* differs' $(MASK_DIR)/selftest_m3.log
+	! $(MASK_DIFF) --report $(MASK_DIR)/selftest_m7.txt --add 70/0 $(SPARE_GDS) $(SPARE_GDS) \
+	  > $(MASK_DIR)/selftest_m7.log 2>&1
+	grep -E '^mask_diff: FAIL, .*: 70/0 M7$$' $(MASK_DIR)/selftest_m7.log
+	@echo "mask_diff: self-test PASS, a box added on M3 passed and one on M7 failed"

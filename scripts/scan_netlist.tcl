@@ -74,6 +74,45 @@ puts $header "localparam bit CHAIN_INVERSION \[$chains\] = '{[join $inversions {
 close $header
 
 # ----------------------------------------------------------------------------
+# Committed chain table
+# ----------------------------------------------------------------------------
+
+# The shift testbench takes each chain as it is built, so a chain of the
+# wrong length or polarity would still shift. The committed table holds the
+# chains to what the top expects.
+if {[info exists env(SCAN_TABLE)]} {
+  set expected {}
+  set source [open $env(SCAN_TABLE)]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*(\d+)\s+(\d+)\s+([01])\s*$} $line -> chain length inversion]} {
+      dict set expected $chain [list $length $inversion]
+    }
+  }
+  close $source
+  set differ {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set built [list [lindex $lengths $chain] [lindex $inversions $chain]]
+    if {![dict exists $expected $chain]} {
+      puts "scan_netlist: chain $chain is missing from the table"
+      lappend differ $chain
+    } elseif {[dict get $expected $chain] ne $built} {
+      lassign [dict get $expected $chain] length inversion
+      puts "scan_netlist: chain $chain differs from the table, $length flops and inversion $inversion expected"
+      lappend differ $chain
+    }
+  }
+  if {[dict size $expected] != $chains} {
+    puts "scan_netlist: the table lists [dict size $expected] chains, not $chains"
+    lappend differ table
+  }
+  if {[llength $differ] > 0} {
+    puts "scan_netlist: FAIL, $env(SCAN_TABLE) not met: [join $differ {, }]"
+  } else {
+    puts "scan_netlist: every chain matches $env(SCAN_TABLE)"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 
