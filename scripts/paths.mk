@@ -5,7 +5,7 @@
 # Included by the Makefile after flow/config.mk, the tool commands and the
 # stamps.
 
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_1p6ghz
+SIGNOFF_OUT    ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 PATHS_DIR      ?= build/paths/$(notdir $(SIGNOFF_OUT))
 WORST_PATHS    ?= $(PATHS_DIR)/worst_paths.rst
 
@@ -49,6 +49,31 @@ $(PATHS_REPORTS): $(PATHS_DIR)/%.rpt: $(PATHS_DIR)/%.rpt.md5
 	  $(PATHS_RUN) -log $(PATHS_DIR)/$*.log scripts/worst_paths.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
 	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Scan hops of the ring ECO's new flop, held at FF in shift mode
+# ----------------------------------------------------------------------------
+
+HOP_PINS    = spare_g119_sdff_1/SI {u_scaling_list.u_list_registers.shadow[392]$$_DFFE_PP_/SI}
+HOP_REPORTS = $(PATHS_DIR)/hops_shift_FF.rpt $(PATHS_DIR)/hops_shift_SS.rpt $(PATHS_DIR)/hops_func_FF.rpt
+
+.PHONY: hop_paths
+
+hop_paths: $(HOP_REPORTS)
+
+$(addsuffix .md5,$(HOP_REPORTS)): $(PATHS_DIR)/hops_%.rpt.md5: \
+  scripts/worst_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SESSION_INPUTS) FORCE
+	+$(call stamp,HOP_PINS)
+
+$(HOP_REPORTS): THREADS = 1
+$(HOP_REPORTS): $(PATHS_DIR)/hops_%.rpt: $(PATHS_DIR)/hops_%.rpt.md5
+	mkdir -p $(PATHS_DIR)
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SIGNOFF=$(SIGNOFF_OUT) PATHS_REPORT=$@.part PATHS_TO='$(HOP_PINS)' \
+	  $(PATHS_RUN) -log $(PATHS_DIR)/hops_$*.log scripts/worst_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/hops_$*.log; exit 1; }
+	mv $@.part $@
+	grep -E '^(to |.*slack)' $@
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins, gates and buffers of a sign-off run

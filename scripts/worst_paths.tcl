@@ -113,6 +113,18 @@ proc mark {file text} {
   close $channel
 }
 
+# Paths into named pins alone, such as the two hops of a scan splice
+if {[info exists env(PATHS_TO)]} {
+  foreach pin $env(PATHS_TO) {
+    foreach delay {min max} {
+      mark $report_file "to $pin $delay"
+      report_checks -path_delay $delay -to [get_pins $pin] -format full_clock_expanded -digits 3 >> $report_file
+    }
+  }
+  puts "worst_paths: paths to [llength $env(PATHS_TO)] pins, $mode $corner, written to $report_file"
+  exit
+}
+
 foreach delay {max min} {
   mark $report_file "worst $delay"
   report_worst_slack -$delay -digits 3 >> $report_file
