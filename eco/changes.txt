@@ -7,6 +7,8 @@
 # cut      INSTANCE PIN NET         a 2.1 pin that leaves a 2.1 net
 # connect  INSTANCE PIN NET         a pin that joins a net; a net named eco_*
 #                                   is new
+# register INSTANCE NAME            the RTL register that a used spare flop
+#                                   holds, named as synthesis names it
 #
 # The flops of 2.1 drive QN, so a register's QN net carries its complement.
 # The nets of the ring stage that the change reads are these.
@@ -124,6 +126,10 @@ connect  spare_g119_sdff_1        D     eco_address_error_next
 connect  spare_g119_sdff_1        SI    _04863_
 connect  spare_g119_sdff_1        SE    net13803
 connect  spare_g119_sdff_1        QN    eco_address_error_n
+
+# The register of the patched RTL that the flop holds, by whose name the
+# equivalence check pairs it
+register spare_g119_sdff_1        u_scaling_list.u_list_registers.address_error$_DFFE_PP_
 
 # Chain 7 polarity: 640 inverting flops and this inverter shift inverted, as
 # the 639 flops of 2.1 did

@@ -85,6 +85,13 @@ while {[gets $list line] >= 0} {
       }
       $iterm connect $net
     }
+    register {
+      # A name for the proofs alone: the instance keeps its own.
+      set name [lindex $words 1]
+      if {[lsearch -exact $used $name] < 0} {
+        error "ring_edit: $name names a register but is not used"
+      }
+    }
     default {
       error "ring_edit: cannot read '$line'"
     }

@@ -75,6 +75,9 @@ def change_list(path):
                 used.add(words[1])
             elif words[0] in ("cut", "connect") and len(words) == 4:
                 (cuts if words[0] == "cut" else joins).append(tuple(words[1:]))
+            elif words[0] == "register" and len(words) == 3:
+                # A name for the equivalence proof, which changes no pin
+                continue
             else:
                 sys.exit(f"check_spares: {path}:{number}: cannot read '{line.strip()}'")
     return used, cuts, joins

@@ -207,7 +207,11 @@ check_equiv_synth:
 	$(EQUIV_RUN) $(SYNTH_NETLIST) $(CHECK_DIR)/equiv_synth
 
 # The reference is the patched RTL, and the hints are those of its own
-# synthesis, which the ECO layout does not take.
+# synthesis, which the ECO layout does not take. The proof pairs registers by
+# name, and finds no partner for a spare flop that holds a new register,
+# which no random run sets: the address error ran out of its budget in
+# 1,800 s unpaired and was proved in a minute once named. So the copy that
+# the proof reads gives that flop the register's name from the change list.
 check_equiv check_equiv_selftest: RTL_FILES := $(CHECK_RTL)
 check_equiv check_equiv_selftest: SYNTH_DIR := $(RING_SYNTH_DIR)
 
@@ -216,7 +220,9 @@ check_equiv check_equiv_selftest: check_equiv%: $(RING_SRC)/patched $(RING_NETLI
 	test -f $(FINAL_DEF) || { echo "check_equiv: FAIL, no layout at $(FINAL_DEF)"; exit 1; }
 	SCAN_DEF=$(FINAL_DEF) SCAN_OUT_DIR=$(CHECK_DIR)/equiv_layout$* \
 	  $(CHECK_TCL) scripts/scan_netlist.tcl > $(CHECK_DIR)/equiv_layout$*/netlist.log 2>&1
-	$(EQUIV_RUN) $(CHECK_DIR)/equiv_layout$*/netlist.v $(CHECK_DIR)/equiv_layout$*/work $(if $*,--selftest); \
+	python3 scripts/register_names.py --changes $(RING_CHANGES) $(CHECK_DIR)/equiv_layout$*/netlist.v \
+	  $(CHECK_DIR)/equiv_layout$*/named.v
+	$(EQUIV_RUN) $(CHECK_DIR)/equiv_layout$*/named.v $(CHECK_DIR)/equiv_layout$*/work $(if $*,--selftest); \
 	  status=$$?; if [ -n "$*" ]; then test $$status -eq 1 && echo "check_equiv: self-test PASS, the damaged netlist was found different"; \
 	  else exit $$status; fi
 
