@@ -13,19 +13,23 @@ at 625 ps. It keeps the function, registers, interface cycle counts, pin
 sides and pin order of release 1.2, on a new layout with its own footprint,
 pin positions, timing views, power and scan chain lengths. Release 2.1 is
 the 2.0 layout with groups of spare cells added for metal-only fixes, a
-drop-in for release 2.0 with the same footprint, pins and abstract. These
-notes give what the top must provide and what it receives. The ports and
+drop-in for release 2.0 with the same footprint, pins and abstract.
+Release 2.2 refuses ring writes to unused addresses and records them in a
+new status bit, a change made in the metal and via layers of the 2.1
+layout alone, and is a drop-in for release 2.1. These notes give what the top must provide and what it receives. The ports and
 their rules are specified in *Organetto-TQ interface*, and the block's own
 design in *Organetto-TQ specification*, whose section 1.7 covers release
-2.0 and section 6.11 the spares. The spares and the changes from release
-2.0 are given in section 10, the changes of release 2.0 from release 1.2 in
-section 11, and the earlier releases in section 12.
+2.0, section 6.11 the spares and section 6.12 the metal change of release
+2.2. The changes of release 2.2 from release 2.1 are given in section 10,
+the spares and the changes of release 2.1 from release 2.0 in section 11,
+the changes of release 2.0 from release 1.2 in section 12, and the earlier
+releases in section 13.
 
 The figures of release 2.0 come from run 25, the whole sign-off of release
 2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
 project check, and those of release 2.1 from run 31, the whole sign-off of
 release 2.1 from a fresh clone of commit bae499e, which passed sign-off and
-every project check but the spare reach (section 10), unless named
+every project check but the spare reach (section 11), unless named
 otherwise. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
@@ -496,19 +500,21 @@ the five valid and ready flops at the ``clk`` output pins, which clear on
 scanned. The chains of run 25 are given in the following table. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``.
 
-=======  ============  ==========  ============
-Chain    Clock         Flops       Output
-=======  ============  ==========  ============
-0 to 6   ``clk``       5,968 each  uninverted
-7        ``ring_clk``  639         inverted
-=======  ============  ==========  ============
+=======  ============  ======================  ============
+Chain    Clock         Flops                   Output
+=======  ============  ======================  ============
+0 to 6   ``clk``       5,968 each              uninverted
+7        ``ring_clk``  639, 640 from release   inverted
+                       2.2 (section 10)
+=======  ============  ======================  ============
 
 The kit's scan flop has only an inverting output, so each of the 42,415
-scan flops inverts the bit that it shifts. Chains 0 to 6 have an even
-length and pass data through uninverted. Chain 7 has an odd length, so
-``scan_out[7]`` gives the complement of the bit shifted in at
-``scan_in[7]``. A chip-level pattern set must be generated from the
-release 2.0 netlist.
+scan flops (42,416 in release 2.2) inverts the bit that it shifts. Chains 0
+to 6 have an even length and pass data through uninverted. Chain 7 has an
+odd length up to release 2.1, so ``scan_out[7]`` gives the complement of
+the bit shifted in at ``scan_in[7]``. In release 2.2 it has 640 flops and
+one inverter on its scan path, and still gives the complement. A chip-level
+pattern set must be generated from the netlist of the release in use.
 
 No chain crosses domains, and chain 7 shifts on ``ring_clk``, so both clocks
 must run during shift. The shift mode is given in the following table.
@@ -589,10 +595,61 @@ file. The GDS leaves the 19 SRAM cells empty, because the kit's SRAM views
 have no layout.
 
 
-10 Release 2.1: spare cells
+10 Release 2.2: unused ring addresses refused
+=============================================
+
+10.1 What changes
+-----------------
+
+A ring write for this node to an address from 0x43 to 0xFF, which holds no
+register, is answered with operation 6 (write refused) and its own data,
+and sets status bit 1 (``error``) and the new status bit 3
+(``address_error``). Releases 1.0 to 2.1 answered such a write with
+operation 4 and ignored it. Bit 3 is sticky, cleared by a status write with
+bit 3 set and by a ring reset, and kept through a clk reset
+(*Organetto-TQ interface*, sections 5.2 and 7). A host that writes 2 to the
+status register to clear ``error``, as the release 1.2 testbench does,
+leaves bit 3 set, and must write 8 or 10 to clear it. A host that reads the
+status register and expects bits 7:3 at 0 must now expect bit 3 to follow
+its own unused-address writes.
+
+Scan chain 7 grows from 639 to 640 flops, because the new register is a
+spare flop of release 2.1 spliced into it between ``shadow[394]`` and
+``shadow[392]``. A spare inverter after it keeps the chain's output
+inverted, as in release 2.1 (section 8). Chains 0 to 6 do not change. A
+chip-level pattern set must be generated again from the release 2.2
+netlist.
+
+The change is made in the metal and via layers M1 to M5 and V1 to V4 of
+the 2.1 layout, and every other mask of release 2.1 is kept. The masks
+whose shapes differ, found by a comparison of the two GDS files layer by
+layer, are listed in the run record of the release.
+
+10.2 What stays
+---------------
+
+The following are as in release 2.1:
+
+- every cell, spare, tie cell and filler, in the same place
+- the ports, pins, pin order, footprint and abstract (views/organetto_tq.lef
+  is equal to the 2.1 abstract byte for byte)
+- the clocks, modes, resets and every cycle count at the interface, among
+  them the ring cycle at which an answer leaves
+- the clock tree and its sinks, with no sink of ``clk`` added or removed
+- M6 to M9 and the vias that reach them: the clock trunks, the reserved
+  M6 and M7 tracks of the encoder top and the power grid
+- the registers at 0x00 to 0x42, their refusal rules, and reads of unused
+  addresses (operation 5, data 0)
+
+The timing models are rebuilt from the 2.2 layout and committed in views/,
+with those of release 2.1 kept in views/release_2_1/. Their pins and arcs
+are those of release 2.1.
+
+
+11 Release 2.1: spare cells
 ===========================
 
-10.1 What stays
+11.1 What stays
 ---------------
 
 Release 2.1 is release 2.0 with spare cells added in the free sites of its
@@ -604,7 +661,7 @@ are. The function, the registers and the scan chains, with their lengths
 and polarity, are unchanged, because no spare is on a chain and every
 spare input is tied low.
 
-10.2 The spares
+11.2 The spares
 ---------------
 
 The block holds 134 groups of 17 cells, listed with their places in
@@ -630,7 +687,7 @@ inverting flop and an inverter must be added for the chain to keep its
 polarity, as section 8 gives it. Such a fix is judged by the sign-off
 command's ``base_layers`` comparison against the 2.1 database.
 
-10.3 What changes
+11.3 What changes
 -----------------
 
 The items that change for the top are given in the following table, with
@@ -656,10 +713,10 @@ again with the views of release 2.1, although the port budgets are met with
 the same margins (run 31).
 
 
-11 Release 2.0 against release 1.2
+12 Release 2.0 against release 1.2
 ==================================
 
-11.1 What stays
+12.1 What stays
 ---------------
 
 The following are as in release 1.2:
@@ -676,7 +733,7 @@ The following are as in release 1.2:
 The locked top-level testbench of release 1.2 passes unchanged on the
 release 2.0 RTL, in all 12 of its runs in run 25.
 
-11.2 What changes
+12.2 What changes
 -----------------
 
 The items that change for the top are given in the following table, with
@@ -709,7 +766,7 @@ timing models                   views/release_1_2/                        sectio
 ==============================  ========================================  ============
 
 
-12 Earlier releases
+13 Earlier releases
 ===================
 
 Releases 1.0 to 1.2 run ``clk`` at 709 ps on the die and pins of section
@@ -725,7 +782,7 @@ Release  Commit   Sign-off runs                   Views
 1.2      ba2c573  20, release run 21 at b3e6016   views/release_1_2/
 =======  =======  ==============================  ==================
 
-12.1 Release 1.2 against release 1.1
+13.1 Release 1.2 against release 1.1
 ------------------------------------
 
 Release 1.2 is a drop-in replacement for release 1.1. It adds the ring
@@ -738,7 +795,7 @@ chains of their own clocks, and chain 7 grew to 639 flops with a scan-path
 inverter that kept it uninverted. The timing models kept their pins and
 arcs with new values, and the power at the workload rose by 0.55 mW.
 
-12.2 Release 1.1 against release 1.0
+13.2 Release 1.1 against release 1.0
 ------------------------------------
 
 Release 1.1 is a drop-in replacement for release 1.0, with the same
