@@ -350,7 +350,7 @@ signoff:
 signoff_run:
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks check_floorplan lane_bench || status=1; \
+	  $(MAKE) -k -j 3 checks check_floorplan lane_bench ring_bench ring_bench_fault ring_bench_1_2 || status=1; \
 	  exit $$status
 
 clean:
@@ -358,6 +358,7 @@ clean:
 
 include flow/ring.mk
 -include scripts/checks.mk
+-include scripts/ring_bench.mk
 include flow/views.mk
 include scripts/paths.mk
 include ci.mk

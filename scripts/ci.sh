@@ -104,7 +104,7 @@ step layout      layout_gate
 start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
 step floorplan   make check_floorplan
 step checks      make -k -j 3 checks
-step selftests   make -k -j 3 checks_selftest check_floorplan_selftest
+step selftests   make -k -j 3 checks_selftest check_floorplan_selftest ring_bench_fault
 finish early
 
 echo "ci: step signoff"
