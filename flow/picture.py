@@ -11,6 +11,10 @@ import klayout.lay as lay
 def_path = globals()["def"]
 lef_paths = lefs.split()
 width_pixels = int(globals().get("width", "1200"))
+# A change list of a metal fix, whose used spares and new nets are drawn in
+# a colour of their own, and a window (x1 y1 x2 y2 in um) to zoom into
+changes_path = globals().get("changes", "")
+window = [float(value) for value in globals().get("window", "").split()]
 
 # ----------------------------------------------------------------------------
 # Cell sizes and classes from the LEF
@@ -56,7 +60,17 @@ groups = {
     "macro":  (20, 0x5a3f8c),
     "clock":  (30, 0x202020),
     "spare":  (40, 0xe020c0),
+    "used":   (41, 0xff8c00),
+    "eco":    (42, 0x00b0b0),
 }
+
+used = set()
+if changes_path:
+    with open(changes_path) as changes:
+        for line in changes:
+            words = line.split()
+            if words[:1] == ["use"]:
+                used.add(words[1])
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -75,6 +89,8 @@ for name, master, x, y, orientation in placement.findall(components):
         width, height = height, width
     if classes[master] == "BLOCK":
         group = "macro"
+    elif name in used:
+        group = "used"
     elif name.startswith("spare_g"):
         group = "spare"
     else:
@@ -84,7 +100,7 @@ for name, master, x, y, orientation in placement.findall(components):
     y0 = float(y) / units
     box = db.DBox(x0, y0, x0 + width, y0 + height)
     # Spares are drawn larger than they are, so that the groups show.
-    top.shapes(layers[group]).insert(box.enlarged(0.5) if group == "spare" else box)
+    top.shapes(layers[group]).insert(box.enlarged(0.5) if group in ("spare", "used") else box)
     counts[group] += 1
     if group == "macro" and "u_line_store" in name:
         group = "line"
@@ -120,6 +136,24 @@ for statement in nets.split(";\n"):
         counts["clock"] += 1
 
 # ----------------------------------------------------------------------------
+# New nets of a metal fix
+# ----------------------------------------------------------------------------
+
+eco_segment = re.compile(r"(?:ROUTED|NEW)\s+(M[2-5])\s+\(\s*(\d+)\s+(\d+)[^)]*\)\s+\(\s*(\S+)\s+(\S+)[^)]*\)")
+if changes_path:
+    for statement in nets.split(";\n"):
+        head = statement.split(None, 2)
+        if len(head) < 2 or not head[1].startswith("eco_"):
+            continue
+        for layer_name, x1, y1, x2, y2 in eco_segment.findall(statement):
+            x1, y1 = float(x1) / units, float(y1) / units
+            x2 = x1 if x2 == "*" else float(x2) / units
+            y2 = y1 if y2 == "*" else float(y2) / units
+            wire = db.DBox(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(0.08)
+            top.shapes(layers["eco"]).insert(wire)
+            counts["eco"] += 1
+
+# ----------------------------------------------------------------------------
 # Labels
 # ----------------------------------------------------------------------------
 
@@ -132,6 +166,9 @@ pixel = (die[2] - die[0] + 4.0) / width_pixels
 titles = {f"lane{index}": f"lane {index}" for index in range(4)}
 titles["line"] = "neighbor line"
 titles["logic"] = "slices, dispatcher, collector, line control"
+# A zoomed window is left without the die's labels, which would cover it.
+if window:
+    titles = {}
 for group, title in titles.items():
     if group not in centres:
         continue
@@ -180,8 +217,9 @@ for name, (number, colour) in list(groups.items()) + [("outline", (100, 0x000000
         properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(*die).enlarged(2.0))
+frame = db.DBox(*window) if window else db.DBox(*die).enlarged(2.0)
+view.zoom_box(frame)
 
-aspect = (die[3] - die[1] + 4.0) / (die[2] - die[0] + 4.0)
+aspect = frame.height() / frame.width()
 view.save_image(out, width_pixels, int(width_pixels * aspect))
 print(f"picture: wrote {out}")

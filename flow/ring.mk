@@ -23,7 +23,7 @@ RING_DEF        = $(RING_LAYOUT_DIR)/$(DESIGN).def
 RING_GDS        = $(RING_LAYOUT_DIR)/$(DESIGN).gds
 export RING_DIR RING_LAYOUT_DIR RING_CHANGES RING_START_DEF RING_LAYERS
 
-.PHONY: ring_sources ring_synth ring_eco ring_gds ring_picture
+.PHONY: ring_sources ring_synth ring_eco ring_gds ring_picture ring_picture_zoom
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -115,8 +115,20 @@ $(RING_GDS): $(RING_GDS).md5
 
 ring_picture: $(RING_LAYOUT_DIR)/$(DESIGN).png
 
-$(RING_LAYOUT_DIR)/$(DESIGN).png.md5: $(RING_DEF) flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+$(RING_LAYOUT_DIR)/$(DESIGN).png.md5: $(RING_DEF) $(RING_CHANGES) flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
 	+$(call stamp,PICTURE_WIDTH)
 
 $(RING_LAYOUT_DIR)/$(DESIGN).png: $(RING_LAYOUT_DIR)/$(DESIGN).png.md5
-	$(PICTURE_RUN) -rd def=$(RING_DEF) -rd out=$@ > $(RING_LAYOUT_DIR)/picture.log 2>&1
+	$(PICTURE_RUN) -rd def=$(RING_DEF) -rd changes=$(RING_CHANGES) -rd out=$@ > $(RING_LAYOUT_DIR)/picture.log 2>&1
+
+# The used spares and new nets, over the die and around the ring registers
+RING_WINDOW = 22 128 66 166
+
+ring_picture_zoom: $(RING_LAYOUT_DIR)/$(DESIGN)_ring.png
+
+$(RING_LAYOUT_DIR)/$(DESIGN)_ring.png.md5: $(RING_DEF) $(RING_CHANGES) flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) FORCE
+	+$(call stamp,PICTURE_WIDTH RING_WINDOW)
+
+$(RING_LAYOUT_DIR)/$(DESIGN)_ring.png: $(RING_LAYOUT_DIR)/$(DESIGN)_ring.png.md5
+	$(PICTURE_RUN) -rd def=$(RING_DEF) -rd changes=$(RING_CHANGES) -rd window="$(RING_WINDOW)" -rd out=$@ \
+	  > $(RING_LAYOUT_DIR)/picture_ring.log 2>&1
