@@ -343,7 +343,7 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(RECORD),--record) $(if $(RELEASE),--r
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth floorplan place cts global_route route final eco gds spares spare_gds picture_spares \
-	  ring_sources ring_synth ring_eco ring_gds ring_picture views views_2_1
+	  ring_sources ring_synth ring_eco ring_gds ring_picture ring_picture_zoom views views_2_1
 	$(MAKE) signoff_run
 
 # The sign-off command and the project checks on the layout as it stands
