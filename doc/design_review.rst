@@ -9,8 +9,10 @@ Organetto-TQ design review
 The plan was reviewed against the requirements before design work,
 reviewed again after the scaling-list crossing and the ring were specified,
 reviewed a third time for the power recovery of release 1.1, a fourth time
-for the rounding offset of release 1.2, and a fifth time for the 1.6 GHz
-grade of release 2.0. Each finding below was shown
+for the rounding offset of release 1.2, a fifth time for the 1.6 GHz
+grade of release 2.0, a sixth time for the spare cells of release 2.1 and
+a seventh time for the ring refusal of release 2.2. Each finding below was
+shown
 with a failing case, and the plan was changed or the reason for no change
 recorded. Bench runs are runs of the top-level
 testbench, selected by ``+test=NAME`` (*Organetto-TQ specification*,
@@ -593,3 +595,97 @@ listed in the following table. All of them are fixed in the plan.
        check of runs 28, 29 and 31 compared the 2.1 layout with the
        untouched 2.0 final database (2,278 cells added, none moved or
        removed).
+
+7 Review of release 2.2
+=======================
+
+The plan of release 2.2, writes to unused ring addresses refused and
+recorded in a new status bit, made as a metal-only change of the 2.1
+layout (*Organetto-TQ specification*, sections 1.9 and 6.12), was read
+against the requirements, the released design, its testbench and checks,
+and the sign-off command's help by a reviewer who had no part in it. The
+four findings are listed in the following table. All of them are fixed in
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 6 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 36
+     - The planned testbench patch fails the correct change and passes a
+       wrong one. The 1.2 testbench checks status bits 7:3 = 0 and clears
+       ``error`` by writing 2, so once a write to 0x43 sets bit 3 every
+       later status read fails, while no planned test reads bit 3 after a
+       refusal for an old cause, so a change in which bit 3 follows every
+       refusal would pass.
+     - medium
+     - The patched testbench models bit 3 on every status read and checks
+       bits 7:4 = 0, and shows that old-cause refusals, reads of unused
+       addresses and frames for other nodes leave bit 3 at 0. A patch in
+       which bit 3 follows every refusal must make it fail.
+     - fixed
+     - ``make ring_bench`` and ``make ring_bench_fault``, and the sign-off
+       command's bench and gate simulation with the 2.2 configuration.
+
+       In run 34 the patched testbench passed its 12 runs on the patched
+       RTL and on the ECO netlist, and failed in the runs ``commit``,
+       ``reset_both`` and ``reset_clk`` on the patch in which bit 3 follows
+       every refusal.
+   * - 37
+     - The floorplan and spare checks fail a correct 2.2 layout. The
+       floorplan check walks 42,416 chained flops but counts 42,415 scan
+       flops without the spare prefix, and its self-test may rename the
+       used spare. The spare check requires every earlier net's wiring to
+       be kept, while the change cuts 2.1 nets.
+     - medium
+     - The floorplan check counts a spare flop whose scan input has left
+       its tie net as a chained scan flop, and its self-test renames an
+       unused one. The spare check compares with the 2.1 layout and exempts
+       exactly the spares and nets of the change list.
+     - fixed
+     - ``make check_floorplan``, ``make check_floorplan_selftest``, ``make
+       check_spares`` and ``make check_spares_selftest`` on the 2.2 layout.
+
+       In run 34 the floorplan check counted 42,416 of 42,416 scan flops on
+       8 chains, 1 of them taken from the spares, and failed once an unused
+       spare flop lost its prefix. The spare check found the 20 used
+       spares, 66 connections and 4 cuts of the change list and kept
+       185,909 other nets, and failed on a copy with a wire moved on an
+       unlisted net and on one with an unused spare's output joined.
+   * - 38
+     - Nothing holds chain 7 to its length and polarity. The scan shift
+       check takes each chain's length and inversion from the layout under
+       test, so a missing polarity inverter or a wrong splice passes.
+     - medium
+     - The chains are held to a committed table (chains 0 to 6 at 5,968
+       flops, uninverted, chain 7 at 640 flops, inverted), and a copy of
+       the 2.2 layout without the polarity inverter must fail.
+     - fixed
+     - ``make check_scan`` and ``make check_scan_selftest`` with
+       tests/cases/scan_chains.txt.
+
+       In run 34 every chain equalled the table and the shift passed. The
+       copy without the polarity inverter shifted chain 7 uninverted and
+       failed the table, and the 2.1 layout failed it with 639 flops.
+   * - 39
+     - Two planned cases cannot happen. The pending-commit refusal covers
+       only list, rounding and commit writes, so an unused-address write
+       during a pending commit has one cause, not two. After a ring reset
+       ``ring_in_ready`` first rises 2 ``ring_clk`` cycles after the
+       release, and a frame is 5 bytes, so no access falls in the first
+       cycle.
+     - low
+     - The plan states the single cause with the same outcome. The
+       testbench refuses a list write for two old causes at once (pending
+       and data 0), which sets bit 1 and not bit 3, and sends an
+       unused-address write as the first frame accepted when
+       ``ring_in_ready`` first rises.
+     - fixed
+     - The runs ``commit``, ``reset_ring`` and ``reset_both`` of the
+       patched testbench, which passed in run 34.

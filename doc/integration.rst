@@ -620,10 +620,11 @@ inverted, as in release 2.1 (section 8). Chains 0 to 6 do not change. A
 chip-level pattern set must be generated again from the release 2.2
 netlist.
 
-The change is made in the metal and via layers M1 to M5 and V1 to V4 of
-the 2.1 layout, and every other mask of release 2.1 is kept. The masks
-whose shapes differ, found by a comparison of the two GDS files layer by
-layer, are listed in the run record of the release.
+The change is made in the metal and via layers of the 2.1 layout. A
+comparison of the two GDS files layer by layer (``make mask_diff``, run 34)
+finds eight masks whose shapes differ: V1, M2, V2, M3, V3, M4, V4 and M5.
+M1 gains and loses via pads inside cell pins, and its merged shapes are
+those of release 2.1, as are those of every other layer.
 
 10.2 What stays
 ---------------
