@@ -46,6 +46,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 31   whole 2.1 sign-off          sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 32   release run on run 31       sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 33   2.0 in the 2.1 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
+34   ring ECO on the 2.1 layout  sign-off      +7.9     0        +0.7    0         0      158,020 synth     n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -79,3 +80,9 @@ sign-off's cell area. Run 30 is sign-off's slack check alone on the layout
 that followed run 29, and runs 31 and 32 the whole sign-off and the release
 run of that layout. Run 33 signs off the 2.0 layout with the 2.0
 configuration in the checkout of run 31.
+
+Runs from 34 on are release 2.2, the ring refusal made in metal on the 2.1
+layout. Run 34 is the first layout of the ECO stage, judged by the sign-off
+command's timing, ``frozen``, equivalence and functional checks and by the
+project checks. Its cells are the synthesized cells of the patched RTL,
+which sign-off compares the layout with, and DRC is the router's count.
