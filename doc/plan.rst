@@ -2584,6 +2584,24 @@ at QP 23 and below. The mutant therefore changes no output, although the
 sign-off command's proof does not decide it within its time, and no test
 can catch it.
 
+For release 2.2 the patches in eco/ change the testbench again, and it
+keeps the twelve runs and their plusargs. Its model of the status register
+holds ``address_error``, and every status read checks bit 3 against it and
+bits 7:4 at 0. The commit run expects operation 6 for its writes to 0x43,
+0x62 and 0xC2, writes every address from 0x43 to 0xFF once and reads the
+list, the offset and the status back, sets and clears each status bit
+alone, and shows that a list write refused for two causes at once (a
+pending commit and data 0), reads of unused addresses, and frames for other
+nodes or with other operations leave bit 3 at 0. The reset runs set bit 3
+before each reset in traffic, and after a ring reset send an unused-address
+write as the first frame accepted once ``ring_in_ready`` rises. The twelve
+runs take 20.7 s of simulation. The unchanged testbench of release 1.2
+fails on release 2.2 in its commit run alone, because it expects operation
+4 from those three writes and never clears bit 3 (run 34). On the RTL of
+release 2.2 the coverage check found 98.1% of the lines and 96.7% of the
+branches (526 of 544) covered, and the mutant check caught 29 of 30 general
+and 19 of 20 control mutants, with the survivors of release 2.0 (run 34).
+
 A survey of 85 mutants of the lines that differ from release 1.1 (logic and
 comparison operators inverted, the low bit of constants flipped,
 assignments held at 0 or all ones, conditions inverted) was run on the
@@ -2622,10 +2640,14 @@ The patched testbench has these known weaknesses:
 10.2 Other checks
 -----------------
 
-The sign-off configuration of release 2.1 is signoff/organetto_tq_2p1.toml,
-and that of release 2.0 signoff/organetto_tq_1p6ghz.toml. Both include the
-locked limits of the grade, signoff/organetto_tq_1p6ghz.limits.toml, and
-the 2.1 configuration adds the ``[frozen]`` table and goals of section 1.8. It covers the bench on RTL
+The sign-off configuration of release 2.2 is signoff/organetto_tq_2p2.toml,
+that of release 2.1 signoff/organetto_tq_2p1.toml, and that of release 2.0
+signoff/organetto_tq_1p6ghz.toml. All three include the locked limits of
+the grade, signoff/organetto_tq_1p6ghz.limits.toml. The 2.1 configuration
+adds the ``[frozen]`` table and goals of section 1.8, and the 2.2
+configuration those of section 6.12, with the patched RTL and testbench
+(designs/organetto_tq_2p2.json) and the patched RTL synthesized again as
+its netlist. Each covers the bench on RTL
 and netlists, coverage, mutants, equivalence, crossings, timing in both
 modes at the slow and fast corners, electrical limits, placement, routing,
 the power grid, static drop, DRC and LVS. Releases 1.0 and 1.1 were signed
@@ -2659,25 +2681,41 @@ clock trunks       wire of a trunk net below M6 only within 1 um of a pin that t
 signal layers      every net with pins routed, and no wire or via outside M2 to M7
 scan shift         256 bits shifted through each of the 8 chains of the final netlist
                    in shift mode, each coming out after the chain's length, inverted
-                   once for every flop and every inverter on the chain
+                   once for every flop and every inverter on the chain. Every
+                   chain's length and inversion must equal the committed table
+                   tests/cases/scan_chains.txt, and a copy without the polarity
+                   inverter of chain 7 must fail it.
 four-state         a short four-state simulation in which no valid or ready output is
-                   unknown after reset. It reads the synthesized netlist, which the
-                   spare stage does not change.
+                   unknown after reset. It reads the netlist of the 2.2 layout.
 floorplan          utilization, aspect, pin sides, macro orientation and keep-outs,
-                   routing layers and scan chains of the layout with spares, with
-                   the spare flops left out of the chain count and the placed
-                   utilization with and without spares reported. Its self-test
-                   takes the prefix off one spare flop, which must fail.
+                   routing layers and scan chains of the 2.2 layout, with the
+                   unused spare flops left out of the chain count, a spare flop
+                   whose scan input has left its tie net counted as a chained
+                   scan flop, and the placed utilization with and without spares
+                   reported. Its self-test takes the prefix off one unused spare
+                   flop, which must fail.
 spares             the count of each type in each group, the reach from every
-                   placed cell to a spare of each type (at most 30 um, Manhattan,
-                   between centres), every spare input on its group's tie net,
-                   every output open, every spare flop clocked by a leaf net, no
-                   spare on a chain, every spare fixed, and every 2.0 net's wires
-                   unchanged. Its self-test runs it on the 2.0 layout and on a
-                   copy with one spare's output joined to its tie net, and both
-                   must fail.
-equivalence        the synthesized, placed and routed netlists proved equal to the RTL,
-                   the last one with spares
+                   placed cell to an unused spare of each type (at most 30 um,
+                   Manhattan, between centres), every unused spare input on its
+                   group's tie net and every unused output open, every used spare
+                   connected and every statement of the change list found, every
+                   spare flop clocked by a leaf net, no unused spare on a chain,
+                   every spare fixed and in its 2.1 place, and the pins and wires
+                   of every 2.1 net that the change list does not name unchanged.
+                   Its self-test passes the 2.1 layout against itself, and fails
+                   it as 2.2, a copy with a wire moved on an unlisted net, and a
+                   copy with an unused spare's output joined to its tie net.
+equivalence        the netlist of the 2.2 layout proved equal to the patched RTL. The
+                   copy that the proof reads names the spare flop of the change
+                   list after the RTL register that it holds, by which the proof
+                   pairs them.
+masks              the 2.1 and 2.2 GDS compared layer by layer, where only V1 to V4
+                   and M2 to M5 may differ. Its self-test adds a box on M3, which
+                   passes, and one on M7, which must fail.
+2.2 testbench      the patched testbench on the patched RTL (12 runs pass), on a
+                   copy in which bit 3 follows every refusal (some run must fail),
+                   and the 1.2 testbench, unchanged, on the ECO netlist, whose
+                   failing runs must be those of tests/cases/bench_1_2_failures.txt
 lane clock         the workload and commit runs of the testbench with a monitor on each
                    lane's multiplier table, whose clock pin carries the lane clock
                    without a port gate: no edge once a lane has been idle for 2 cycles,
