@@ -106,7 +106,7 @@ Equivalence
 -----------
 
 The project's equivalence check of the ECO netlist with the patched RTL
-ended undecided (exit 2) at its budget of 1,800 s, with the hints of the
+ended undecided at its budget of 1,800 s, with the hints of the
 patched RTL's synthesis and again with those of the 2.1 synthesis. A proof
 of the ECO netlist against the resynthesized patched netlist ended the same
 way, and named the one pair that it could not find: the RTL's
