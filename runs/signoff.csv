@@ -59,6 +59,26 @@ organetto_tq_2p1,synth_cells,158017
 organetto_tq_2p1,throughput_gsample_per_s,12.8
 organetto_tq_2p1,timed_endpoints,174072
 organetto_tq_2p1,wire_length_um,1.01819e+06
+organetto_tq_2p2,bench_commit_crossing_ns,1510
+organetto_tq_2p2,bench_cycles,7914
+organetto_tq_2p2,bench_latency_cycles,102
+organetto_tq_2p2,bench_reset_to_ready_cycles,2118
+organetto_tq_2p2,bench_samples_per_cycle,8
+organetto_tq_2p2,cell_area_um2,29431.3
+organetto_tq_2p2,core_area_um2,53719.9
+organetto_tq_2p2,core_aspect,0.5
+organetto_tq_2p2,die_area_um2,55862.5
+organetto_tq_2p2,excepted_endpoints,2116
+organetto_tq_2p2,exceptions,15
+organetto_tq_2p2,hold_slack_ns,0.000682
+organetto_tq_2p2,max_delays_ns,10.625
+organetto_tq_2p2,period_ns,0.625
+organetto_tq_2p2,power_mw,223.612
+organetto_tq_2p2,setup_slack_ns,0.00791
+organetto_tq_2p2,synth_cells,158001
+organetto_tq_2p2,throughput_gsample_per_s,12.8
+organetto_tq_2p2,timed_endpoints,174076
+organetto_tq_2p2,wire_length_um,1.01878e+06
 organetto_tq_eco,bench_commit_crossing_ns,1770
 organetto_tq_eco,bench_cycles,7898
 organetto_tq_eco,bench_latency_cycles,97
