@@ -507,7 +507,26 @@ layout                      spares added to the 2.0    metal-only ECO on the 2.1
 
 Its sign-off configuration includes the grade's limits and a ``[frozen]``
 table whose start is the 2.1 final database, with the goals of section 6.12.
-The 2.1 configuration still signs off the 2.1 database in the same checkout.
+The 2.1 configuration still applies to the 2.1 database, which make
+rebuilds in the same checkout byte for byte.
+
+Power at the workload is given by part in the following table, from the
+whole sign-off runs of both releases (runs 31 and 35). The workload writes
+no unused address, so the change draws power only in its new flop's clock
+pin and the toggling of its wires with the ring traffic.
+
+==============  ==============  ==============  ==============
+Part            Release 2.2     Release 2.1     Change
+                (mW)            (mW)            (mW)
+==============  ==============  ==============  ==============
+SRAMs           120.140         120.140         0.000
+registers       56.542          56.542          +0.000
+clock network   19.363          19.362          +0.001
+other logic     27.567          27.567          +0.000
+total           223.612         223.610         +0.001
+==============  ==============  ==============  ==============
+
+The static drop is 1.00% on VDD and 0.92% on VSS, as in release 2.1.
 
 2 Arithmetic
 ============

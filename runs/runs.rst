@@ -47,6 +47,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 32   release run on run 31       sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 33   2.0 in the 2.1 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 34   ring ECO on the 2.1 layout  sign-off      +7.9     0        +0.7    0         0      158,020 synth     n/a
+35   whole 2.2 sign-off          sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -84,5 +85,7 @@ configuration in the checkout of run 31.
 Runs from 34 on are release 2.2, the ring refusal made in metal on the 2.1
 layout. Run 34 is the first layout of the ECO stage, judged by the sign-off
 command's timing, ``frozen``, equivalence and functional checks and by the
-project checks. Its cells are the synthesized cells of the patched RTL,
-which sign-off compares the layout with, and DRC is the router's count.
+project checks. Its cells are the synthesized cells of the patched RTL as
+synthesis counts them, which sign-off compares the layout with, and DRC is
+the router's count. Run 35 is the whole sign-off of release 2.2 from a
+fresh clone, with sign-off's count of the same netlist and its cell area.
