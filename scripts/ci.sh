@@ -91,7 +91,9 @@ layout_gate() {
   [ "$slack" -eq 0 ] && [ "$router" -eq 0 ]
 }
 
-# Sign-off's functional checks, beside the flow
+# The configuration of release 2.2 reads the patched copies of rtl/ and tb/,
+# so they are made before sign-off's functional checks start beside the flow.
+step sources     make ring_sources
 signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/signoff" -j 4 \
   > "$out/signoff.log" 2>&1 &
 signoff_job=$!
