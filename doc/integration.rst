@@ -29,8 +29,10 @@ The figures of release 2.0 come from run 25, the whole sign-off of release
 2.0 from a fresh clone of commit 7bb2742, which passed sign-off and every
 project check, and those of release 2.1 from run 31, the whole sign-off of
 release 2.1 from a fresh clone of commit bae499e, which passed sign-off and
-every project check but the spare reach (section 11), unless named
-otherwise. Figures of release 1.2 come from run 20. Figures that rest on
+every project check but the spare reach (section 11), and those of release
+2.2 from run 35, the whole sign-off of release 2.2 from a fresh clone of
+commit 4ef943b, which passed sign-off and every project check but the
+spare reach, unless named otherwise. Figures of release 1.2 come from run 20. Figures that rest on
 the typical-only SRAM views are estimates and are marked as such.
 
 
@@ -644,7 +646,10 @@ The following are as in release 2.1:
 
 The timing models are rebuilt from the 2.2 layout and committed in views/,
 with those of release 2.1 kept in views/release_2_1/. Their pins and arcs
-are those of release 2.1.
+are those of release 2.1. Setup at the slow corner is +7.9 ps (+8.1 ps in
+2.1), hold +14.2 ps at the slow and +0.7 ps at the fast corner, and power
+at the workload 223.61 mW, as in 2.1 (run 35), so the top's links keep
+their margins.
 
 
 11 Release 2.1: spare cells
