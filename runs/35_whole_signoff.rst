@@ -92,3 +92,23 @@ Not covered by this run: the DRC deck ran on 116 of the die's 578
 windows, and whether they include the area of the change was not checked;
 69,446 markers in rules that stock blocks break too were not judged. The 2.1
 and 2.0 configurations were not run in this clone.
+
+Run 36: release run
+-------------------
+
+In the same clone, with the record of run 35, ``make signoff_run RELEASE=1
+SIGNOFF_CORES=8`` ran the sign-off command with the release bars and every
+project check again on the same layout. The sign-off command took 57
+minutes and ended in
+
+::
+
+    SIGNOFF PASS organetto_tq_2p2: 31 passed; not applicable: antenna, levels, faults
+
+with the record check passing 22 of 22 items and every figure of run 35.
+The project checks gave the results of run 35, every one passing but the
+listed spare reach, and the whole run took 1 hour 31 minutes. A first
+start of this run, beside a CI run and its
+checks, was stopped by the system for want of memory during the crossing
+check, and was made again alone.
+

@@ -48,6 +48,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 33   2.0 in the 2.1 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 34   ring ECO on the 2.1 layout  sign-off      +7.9     0        +0.7    0         0      158,020 synth     n/a
 35   whole 2.2 sign-off          sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
+36   release run on run 35       sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -88,4 +89,5 @@ command's timing, ``frozen``, equivalence and functional checks and by the
 project checks. Its cells are the synthesized cells of the patched RTL as
 synthesis counts them, which sign-off compares the layout with, and DRC is
 the router's count. Run 35 is the whole sign-off of release 2.2 from a
-fresh clone, with sign-off's count of the same netlist and its cell area.
+fresh clone, with sign-off's count of the same netlist and its cell area,
+and run 36 the release run on that layout.

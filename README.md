@@ -15,63 +15,72 @@ the function, registers, ports and interface cycle counts of release 1.2.
 Release 2.1 is the 2.0 layout with 134 groups of spare cells added, so that
 a later fix can be made in the metal and via layers alone. Every 2.0 cell
 and wire stays where it was, and the footprint and pins do not change.
+Release 2.2 is such a fix. A ring write to an unused address (0x43 to 0xFF)
+is now refused with operation 6 and recorded in a new sticky status bit,
+`address_error`, made from 19 spare gates and one spare flop of 2.1 in the
+layers V1 to M5, with every cell of 2.1 in its place.
 
-![Routed layout of release 2.1 (run 31): the four lanes, the top logic, the SRAMs and the spare groups in magenta](doc/layout.png)
+![Routed layout of release 2.2 (run 35): the four lanes, the top logic, the SRAMs, the unused spare groups in magenta, and at top left the 20 spares that the ring change uses in orange with its new wires in cyan](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (section 6.11 for the
-spares), the ports and registers are in [doc/interface.rst](doc/interface.rst),
-and the notes for the encoder top in [doc/integration.rst](doc/integration.rst).
+spares, 6.12 for the ring change), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the notes for the encoder top in
+[doc/integration.rst](doc/integration.rst). [doc/ring_eco.png](doc/ring_eco.png)
+shows the three spare groups of the change and its wires around the ring
+registers.
 
 ## Status
 
-Release 2.1 is signed off. Run 31, a whole `make signoff RECORD=1` from a
-fresh clone of commit bae499e beside the locked files, with build/ linked to
-an empty folder under /var/cache, rebuilt the 2.0 layout byte for byte,
-added the spares and gave `SIGNOFF PASS organetto_tq_2p1: 30 passed; not
-applicable: antenna, levels, faults, record`. Every project check passed
-except the reach of the spare check, a miss that four placement attempts
-have not closed and that stands in [signoff/pending](signoff/pending) with
-its figure and cause. Its record is runs/signoff.csv at commit 940ed59. Run
-32, `make signoff_run RELEASE=1` in the same clone with that record, gave
-`SIGNOFF PASS organetto_tq_2p1: 31 passed; not applicable: antenna,
-levels, faults`, its record check passing 22 of 22 items
-([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
-Release 2.0 is signed off (runs 25 and 26, commit 7bb2742, README at
-f46f4bb), and run 33 signed off its layout again with its own configuration
-in the clone of run 31, with the same figures. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Release 2.2 is signed off. Run 35, a whole `make signoff RECORD=1` from a
+fresh clone of commit 4ef943b beside the locked files, with build/ linked to
+an empty folder under /var/cache, rebuilt the 2.0 layout and the 2.1 layout
+with spares byte for byte, applied the ring change and gave `SIGNOFF PASS
+organetto_tq_2p2: 30 passed; not applicable: antenna, levels, faults,
+record`. Every project check passed except the reach of the spare check, a
+miss that stands in [signoff/pending](signoff/pending) with its figures and
+cause. Its record is runs/signoff.csv at commit c78cbc2. Run 36, `make
+signoff_run RELEASE=1` in the same clone with that record, gave `SIGNOFF
+PASS organetto_tq_2p2: 31 passed; not applicable: antenna, levels,
+faults`, its record check passing 22 of 22 items, and every project check
+passed again but the listed reach
+([runs/35_whole_signoff.rst](runs/35_whole_signoff.rst)). Release 2.1 is
+signed off (runs 31 and 32, commit bae499e, README at 19f9216), and so is
+release 2.0 (runs 25 and 26, commit 7bb2742, README at f46f4bb). The runs
+are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The figures of release 2.1 come from run 31 (commit bae499e) and those of
-release 2.0 from run 25 (commit 7bb2742), unless named otherwise. Both are
+The figures of release 2.2 come from run 35 (commit 4ef943b) and those of
+release 2.1 from run 31 (commit bae499e), unless named otherwise. Both are
 judged against the grade's limits. Power and drop rest on the SRAMs'
 typical-only views and are estimates.
 
-| Target | Limit | Release 2.0, run 25 | Release 2.1, run 31 | Source |
+| Target | Limit | Release 2.1, run 31 | Release 2.2, run 35 | Source |
 |---|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +5.7 ps | +8.1 ps | sign-off |
-| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +11.9 ps SS, +1.3 ps FF | +14.4 ps SS, +0.7 ps FF | sign-off |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 625 ps | +8.1 ps | +7.9 ps | sign-off |
+| Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +14.4 ps SS, +0.7 ps FF | +14.2 ps SS, +0.7 ps FF | sign-off |
 | Port budgets | 284, 284, 320, 390 ps; 5 ns on the ring | met | met | sign-off |
 | Throughput | 8 samples per cycle, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | bench, `+test=workload` |
 | Latency, last row in to last row out | 120 cycles | 102 cycles | 102 cycles | bench |
-| Outline | 2:1 at 63% | 332.10 x 168.21 um die, 0.626 | unchanged, 0.626; placed 0.735 with spares, 0.730 without | floorplan check |
-| Pins, pin order, abstract | as 2.0 | north and west as planned | the 2.0 abstract byte for byte | views, sign-off `frozen` |
-| Cells moved, removed, added | 0, 0 apart from fill, at most 3,000 | n/a | 0 moved, 0 removed, 2,278 added | sign-off `frozen`, goals |
-| Spare cells | about 1% of placed cells | none | 2,278 in 134 groups (1.2% of 185,311) | spare check |
-| Reach to a spare of every type | 30 um from every placed cell | n/a | 30 um for 10 of 12 types; OAI21x1 31.6 um, SDFHx1 42.8 um (missed) | spare check |
-| SLVT share | at most 25% of cells | 2.12% | 2.09% | `check_slvt` |
-| Main-clock skew, every sink | 60 ps | 44.5 ps | 44.5 ps over 42,079 sinks, spare flops included | `check_skew` |
-| Signal layers, rules | M2 to M7, no violation | met | met, new nets on M2 to M4 | `check_rules`, sign-off |
-| Router violations, overflow | none | 0, 0 | 0, 0; 0 markers after the fourth spare routing round | flow |
+| Outline, pins, pin order, abstract | as 2.1 | the 2.0 abstract byte for byte | the 2.1 abstract byte for byte | views, sign-off `frozen` |
+| Cells added, removed, moved, resized | 0 each for 2.2 | 2,278 added (spares), 0 moved or removed | 0, 0, 0, 0 | sign-off `frozen`, goals |
+| Nets rerouted | at most 100 for 2.2 | 313 | 41 | sign-off `frozen`, goals |
+| Changed masks | metal and vias alone, M6 to M9 kept | n/a | V1, M2, V2, M3, V3, M4, V4, M5 | `mask_diff`, sign-off `frozen` |
+| Spare cells | about 1% of placed cells | 2,278 in 134 groups | 20 used (19 gates, 1 flop), 2,258 free | spare check |
+| Reach to a spare of every type | 30 um from every placed cell | 30 um for 10 of 12 types; OAI21x1 31.6 um, SDFHx1 42.8 um (missed) | over unused spares, 30 um for 8 of 12 types; INVx1 30.4, AOI21x1 39.5, OAI21x1 40.1, SDFHx1 42.8 um (missed) | spare check |
+| Scan chains | chains 0 to 6 at 5,968, chain 7 inverted | chain 7 at 639 | chain 7 at 640, inverted | scan shift, chain table |
+| SLVT share | at most 25% of cells | 2.09% | 2.09% | `check_slvt` |
+| Main-clock skew, every sink | 60 ps | 44.5 ps over 42,079 sinks | 44.5 ps over 42,079 sinks | `check_skew` |
+| Signal layers, rules | M2 to M7, no violation | met, new nets on M2 to M4 | met, new nets on M2 to M5 | `check_rules`, sign-off |
+| Router violations, overflow | none | 0, 0 | 0, 0; no marker of the ECO route | flow |
 | Static IR drop | 2% per rail | 1.00% VDD, 0.92% VSS | 1.00% VDD, 0.92% VSS | sign-off |
 | DRC, LVS | clean | clean | clean | sign-off |
-| Power at the workload | 225.3 mW for 2.1 | 223.09 mW | 223.61 mW | sign-off, typical corner |
-| Synthesized cells | at most 170,000 | 158,017 | 158,017 | sign-off |
+| Power at the workload | 225.3 mW | 223.61 mW | 223.61 mW | sign-off, typical corner |
+| Synthesized cells | at most 170,000 | 158,017 | 158,001 (patched RTL) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 98.1%, 96.7%; 29 of 30, 19 of 20 | 98.1%, 96.7%; 29 of 30, 19 of 20 | sign-off |
 
-Of the 2.1 power, the 268 spare flops draw 0.391 mW at their clock pins, and the
-spare gates and tie cells 0.002 mW of leakage
-([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
+The ring change adds 0.001 mW at the workload, which writes no unused
+address ([runs/35_whole_signoff.rst](runs/35_whole_signoff.rst)).
 
 ## Open items
 
@@ -79,18 +88,34 @@ The spare check's reach stands in [signoff/pending](signoff/pending).
 Everything else that remains open is listed below with its figure and
 reason.
 
-- **Spare reach.** From every placed cell a spare of each type lies within
-  30 um for 10 of the 12 types. The farthest cell is 42.8 um from a spare
-  scan flop (444 cells beyond 30 um) and 31.6 um from a spare OAI21 (48
-  cells). The cells lie at the feet of the channels between the lane SRAMs,
-  full of the SRAM inputs' hold buffers, where the 2.0 fill leaves no free
-  run of 25 sites within 40.0 um. Four placement attempts are recorded in
-  [runs/27_spare_stage.rst](runs/27_spare_stage.rst).
+- **Spare reach.** Over the spares that release 2.2 leaves unused, every
+  placed cell has a spare of each type within 30 um for 8 of the 12 types.
+  The farthest cell is 42.8 um from a spare scan flop (444 cells beyond 30
+  um), as in 2.1: those cells lie at the feet of the channels between the
+  lane SRAMs, full of the SRAM inputs' hold buffers, where the 2.0 fill
+  leaves no free run of 25 sites within 40.0 um (four placement attempts in
+  [runs/27_spare_stage.rst](runs/27_spare_stage.rst)). The ring change takes
+  the AOI21 and OAI21 of groups 118 and 119 and three of their inverters, so
+  the cells around the ring registers now reach an unused OAI21 within 40.1
+  um (387 cells beyond 30 um), an AOI21 within 39.5 um (276) and an
+  inverter within 30.4 um (2).
+- **Tie nets of the used groups.** The tie nets of groups 102, 118 and 119
+  ran their M2 over the inputs that the change takes, so the stage routes
+  each of them again whole on M2 to M5 instead of cutting segments near
+  those pins. No other 2.1 net lost a wire but at a cut pin, and none of
+  the nets routed again had a wire above M4 (specification, section 6.12).
 - **V1 corner spacing.** The router knows no corner spacing of V1 cuts, so
-  the spare routing rounds measure it at the joined clock pins themselves
-  (specification, section 6.11). New tie-net vias beside vias of other
-  nets are left to the router's spacing and to the DRC deck, which runs on
-  a sample of the die's windows.
+  the spare routing rounds and the ring ECO measure it at every new cut
+  themselves (specification, sections 6.11 and 6.12); the ECO found none
+  within 30 nm. Other vias are left to the router's spacing and to the DRC
+  deck, which runs on a sample of the die's windows, and whether run 35's
+  sample covered the ECO's area was not checked.
+- **2.1 and 2.0 configurations.** Run 35 rebuilt the 2.0 and 2.1 layouts
+  byte for byte, and their configurations and views are unchanged apart
+  from the folder of the 2.1 views (views/release_2_1/, built by `make
+  views_2_1` and equal to the committed ones in the working checkout). The
+  whole sign-off of either configuration was not run in a 2.2 checkout: a
+  run of the 2.1 configuration was stopped to give the machine to run 35.
 - **Group spread.** Where placement is dense a group spreads over up to
   about 65 um, and its tie net with it. The reach, not the spread, says
   whether a group serves. A tie net is static, so where it runs beside a
@@ -99,8 +124,10 @@ reason.
   ps of the setup limit moved by 1.9 ps at most
   ([runs/31_whole_signoff.rst](runs/31_whole_signoff.rst)).
 - **`lvl_ready` hold.** The worst hold path at the fast corner, `lvl_ready`
-  into its port flops, has +0.7 ps in run 31 (+1.3 ps in 2.0), after
-  -0.07 ps in run 29. The same net feeds the enable of the
+  into its port flops, has +0.68 ps in run 35 (+0.69 ps in 2.1, +1.3 ps in
+  2.0), after -0.07 ps in run 29. The port budgets' reference register
+  moved at both corners from 2.1 to 2.2 without a `clk` sink added
+  ([runs/34_ring_eco_stage.rst](runs/34_ring_eco_stage.rst)). The same net feeds the enable of the
   `lvl_` data gate, the worst setup path.
 - **Placement slack of 2.0.** After placement, before the clock tree, setup
   at the slow corner was -40.2 ps, 6.4% of the period, against about 5% in
@@ -108,17 +135,21 @@ reason.
 - **Reset crossing.** The valid and ready flops at the `clk` output pins
   clear on `rst_n` itself. The sign-off crossing check takes that entry on
   its written reason and does not verify it (scheme `other`).
-- **Chain 7.** Chain 7, on `ring_clk`, shifts inverted (639 flops); chains
-  0 to 6 do not.
+- **Chain 7.** Chain 7, on `ring_clk`, shifts inverted (640 flops and a
+  spare inverter in 2.2, 639 flops in 2.1); chains 0 to 6 do not.
 - **Mutants.** The lane clock-gate enable stuck at 1 survives the sign-off
   mutant check; the project's `check_lane_clock` fails on it. Bit 20 of
   the dequantizer's reduced sum also survives, and no input reaches it
   (specification, section 10.1).
-- **Coverage.** 18 branches of 540 are not covered, as in release 1.2.
+- **Coverage.** 18 branches of 544 are not covered, as in release 1.2; the
+  4 new branches of the ring change are covered.
 - **Equivalence.** The sign-off equivalence of RTL and netlist is not a
-  full proof: the next states of 1,342 registers rest on 64 random runs of
+  full proof: the next states of 1,337 registers (1,342 in 2.1) rest on 64 random runs of
   20,000 cycles. The project's equivalence check proves the final netlist,
-  spares included, equal to the RTL.
+  spares included, equal to the patched RTL, in a copy in which the spare
+  flop of the change list takes the name of the RTL register it holds,
+  because the proof does not pair them otherwise
+  ([runs/34_ring_eco_stage.rst](runs/34_ring_eco_stage.rst)).
 - **DRC coverage.** The sign-off DRC deck judged only part of the die, and
   about 69,000 markers in rules that stock blocks break too were not judged.
 - **Range checks.** No block can exercise the range checks of horizontal e0
@@ -133,29 +164,36 @@ reason.
 
 ## Hand-off views
 
-`make views` builds, from the layout with spares, the GDS, the netlist, the
-LEF abstract, SPEF at maximum and minimum RC, Liberty at the slow and the
-fast corner (each in a session of its own), SDC of both modes at each
+`make views` builds, from the layout of release 2.2, the GDS, the netlist,
+the LEF abstract, SPEF at maximum and minimum RC, Liberty at the slow and
+the fast corner (each in a session of its own), SDC of both modes at each
 corner and the spare map into build/flow/views/, and reads each one back.
-The abstract, both timing models and the spare map of release 2.1 are
+The abstract, both timing models and the spare map of release 2.2 are
 committed in [views/](views/), and sign-off holds them equal to the ones
-just built. The abstract is that of release 2.0 byte for byte. Those of
-release 2.0 stay in [views/release_2_0/](views/release_2_0/) (`make
-views_2_0` builds them again), those of release 1.2 in
-[views/release_1_2/](views/release_1_2/) and those of release 1.1 in
-[views/release_1_1/](views/release_1_1/).
+just built. The abstract is that of release 2.1 byte for byte, and the
+spare map marks the 20 spares that the ring change uses. Those of release
+2.1 stay in [views/release_2_1/](views/release_2_1/) (`make views_2_1`
+builds them again), those of release 2.0 in
+[views/release_2_0/](views/release_2_0/) (`make views_2_0`), those of
+release 1.2 in [views/release_1_2/](views/release_1_2/) and those of
+release 1.1 in [views/release_1_1/](views/release_1_1/).
 [doc/integration.rst](doc/integration.rst) lists the views, the spares and
 how a metal-only fix uses them.
 
 ## Releases
 
-Release 2.1 is this checkout: `make signoff` rebuilds it from a clean build
-folder. Release 2.0 is rebuilt in the same checkout, because the spare
-stage only reads its final database: `make gds views_2_0`, then `signoff
-run signoff/organetto_tq_1p6ghz.toml`, which signs off the 2.0 layout with
-its own views (run 33: SIGNOFF PASS with the figures of run 25). Make
-rebuilds that layout byte for byte (final DEF MD5
-a70bec640f9f2aaa363fb2da913ac69f, runs 28, 29 and 31).
+Release 2.2 is this checkout: `make signoff` rebuilds it from a clean build
+folder, with every earlier stage of 2.0 and 2.1 on the way. The ring ECO
+stage (`make ring_eco`) only reads the 2.1 layout with spares, and the spare
+stage only reads the 2.0 final database, so both earlier layouts are
+rebuilt in the same checkout, byte for byte: the 2.0 final DEF has the MD5
+sum a70bec640f9f2aaa363fb2da913ac69f and the 2.1 DEF with spares
+f7f4561d40949d9d86d59ed6a88cdb0d (runs 31 and 35). Release 2.1 is signed
+off with `make spares spare_gds views_2_1`, then `signoff run
+signoff/organetto_tq_2p1.toml`, and release 2.0 with `make gds views_2_0`,
+then `signoff run signoff/organetto_tq_1p6ghz.toml`. Run 33 signed off the
+2.0 layout so in the checkout of release 2.1. Neither whole run has been
+made in a checkout of release 2.2 (open items).
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
 flow and sign-off are those of run 20 at commit ba2c573, in a worktree of
@@ -192,37 +230,55 @@ The test command, which CI runs, is
     make ci
 
 It checks the lock, the design description, every bench run, coverage and
-mutants under the sign-off command with the configuration of release 2.1
-(signoff/organetto_tq_2p1.toml), runs the model's unit tests and the lane
-bench, builds the flow at full size through routing, the spare stage and
-the GDS (failing on negative slack, a router violation or a spare routing
-marker that signoff/pending does not list), runs every project check
-(spares, skew, SLVT share, the technology rules, scan shift, four-state
-reset, equivalence, clock slew, lane clocks, SRAM gates, floorplan targets)
-with its self-test, and the sign-off command's early checks on the placed
-layout. CI of commit 88ca75a, whose flow and checks are those of this
-checkout, run from a fresh clone beside the locked files with an empty
-HOME, passed all 9 of its steps in 28 minutes, its lock check included.
+mutants under the sign-off command with the configuration of release 2.2
+(signoff/organetto_tq_2p2.toml, the patched RTL and testbench), runs the
+model's unit tests and the lane bench, builds the flow at full size through
+routing, the spare stage, the ring ECO stage and both GDS (failing on
+negative slack, a router violation, a spare routing marker or an ECO
+routing marker that signoff/pending does not list), runs every project
+check (spares, skew, SLVT share, the technology rules, scan shift against
+the chain table, four-state reset, equivalence with the patched RTL, clock
+slew, lane clocks, SRAM gates, masks, floorplan targets) with its
+self-test, the 2.2 testbench on a fault patch, and the sign-off command's
+early checks on the placed layout. CI of commit 1916c5d, run from a fresh
+clone beside the locked files with an empty HOME, passed 8 of its 9 steps
+in 41 minutes while a sign-off run shared the machine. Its sign-off step
+failed, because the functional checks started before the patched sources
+existed. Commit 6cc99fb makes them first, and its CI, run again in the
+same clone and build folder (the flow's stages then stood as built),
+passed all 10 steps in 15 minutes, its lock check included.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
-stage included, builds the GDS, the picture and the views, and runs the
-whole sign-off command and every project check (74 minutes with 8 cores in run 31). `RECORD=1`
-writes runs/signoff.csv, and `RELEASE=1` applies the release bars; `make
+and ring ECO stages included, builds the GDS, the pictures and the views,
+and runs the whole sign-off command and every project check, among them
+the 2.2 testbench on the patched RTL and on its fault patch and the 1.2
+testbench on the ECO netlist (1 hour 57 minutes with 8 cores in run 35:
+26 for the flow and the views, 60 for the sign-off command and 33 for the
+checks). `RECORD=1` writes
+runs/signoff.csv, and `RELEASE=1` applies the release bars; `make
 signoff_run` runs the sign-off command and the checks on the layout as it
 stands. The stages are `make synth floorplan place cts global_route route
-final eco gds spares spare_gds views`, the checks `make checks
-check_floorplan` and `make checks_selftest check_floorplan_selftest`, the
-failing endpoints by unit `make timing_table` (any database by
-`TABLE_DB=`), the lane bench `make lane_bench`, the worst-path tables of a
-sign-off run `make worst_paths`, the SRAM clock pins with their buffers and
-gates `make sram_clocks`, the power tables `python3 scripts/power_table.py
-build/signoff/organetto_tq_2p1`, and `python3 model/gen_cases.py`
-writes the vectors in `tests/cases/`.
+final eco gds spares spare_gds ring_sources ring_synth ring_eco ring_gds
+views`, the checks `make checks check_floorplan` and `make checks_selftest
+check_floorplan_selftest`, the 2.2 testbench `make ring_bench
+ring_bench_fault ring_bench_1_2`, the failing endpoints by unit `make
+timing_table` (any database by `TABLE_DB=`), the lane bench `make
+lane_bench`, the worst-path tables of a sign-off run `make worst_paths`, the
+scan hops of the new flop `make hop_paths`, the SRAM clock pins with their
+buffers and gates `make sram_clocks`, the power tables `python3
+scripts/power_table.py build/signoff/organetto_tq_2p2`, and `python3
+model/gen_cases.py` writes the vectors in `tests/cases/`.
 
 The spare stage (`make spares`) reads the repaired 2.0 database and writes
 its own into build/flow/spare/, with the plan, the routing rounds
 (markers.log) and the timing of the layout with spares (final.log). It
-takes about 9 minutes with 8 threads.
+takes about 9 minutes with 8 threads. The ring ECO stage (`make ring_eco`)
+reads the 2.1 DEF and the change list eco/changes.txt and writes into
+build/flow/ring/layout/, with the cut wires (cut.log), the scratch route
+(route.log), the splice (splice.log) and the timing (final.log), in about a
+minute. `make ring_synth` synthesizes the patched RTL, which sign-off
+compares the ECO netlist with, and `make mask_diff` compares the 2.1 and
+2.2 GDS layer by layer.
 
 Make runs a stage only when the content of one of its inputs has changed,
 or when its output or its stamp is missing. The stamp lies beside the
