@@ -88,7 +88,8 @@ then runs at one row per cycle with every ready high. Four lanes carry
 measures in its workload test in run 25. The predictor's next block in a
 context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
 after its row 7 was accepted, when no ready is held low and no commit is in
-progress. The locked top-level bench measures 102 cycles in run 25. Level
+progress. At fewer than four lanes the bound holds for a block whose row 0 is
+accepted at least 32 cycles after that of the block ``LANES`` before it. The locked top-level bench measures 102 cycles in run 25. Level
 rows have no such bound, because a block's level rows leave only after its
 inverse range check (*Organetto-TQ specification*, section 3.4).
 
@@ -101,8 +102,9 @@ falls, and the rest of that block waits for the new tables.
 
 The line read port has 4 response slots. A read accepted at edge t is
 offered at ``nbr_rsp_`` after edge t + 5 and, with ``nbr_rsp_ready`` high,
-taken at edge t + 6, unless a line write is queued or in progress, which goes
-first. At most 6 reads are outstanding between the ``nbr_req_`` and
+taken at edge t + 6, unless a line write, or the column reset of a block with
+first 1 and lower 0, is queued or in progress, which goes first (one cycle for
+a column reset alone). At most 6 reads are outstanding between the ``nbr_req_`` and
 ``nbr_rsp_`` transfers, so with ``nbr_rsp_ready`` held low, ``nbr_req_ready``
 falls after 6 reads. A read accepted at or after the ``rec_`` transfer of a
 lower block's row 7 returns that row's pixels.

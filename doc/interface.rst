@@ -143,9 +143,12 @@ are the ones after saturation, the 18-bit rule and the inverse range rule
 that were reconstructed. A block that the inverse range rule sends as its DC
 level alone has every field 0 except field 0 of level row 0.
 
-``rec_`` and ``lvl_`` are independent. Either may run ahead of the other by up
-to the blocks that the lanes hold. The level rows of a block leave a lane
-only after its range verdict, and they have no latency bound.
+``rec_`` and ``lvl_`` are coupled through the lanes. Either can run ahead of
+the other by up to the blocks that the lanes hold, and a low ready at one
+stops the other once the lanes are full (section 9), so the top must take
+each output without waiting for a transfer at the other. The level rows of a
+block leave a lane only after its range verdict, and they have no latency
+bound.
 
 
 4 Neighbor line
@@ -178,8 +181,8 @@ First  Lower  Effect of the block's row 7
 =====  =====  ===================================================
 
 A write covers one word, or two words when its 8 pixels straddle a word
-boundary. It is handed to the line store when the row enters the ``rec_``
-output slice, and its last SRAM write follows 5 cycles later for one word and
+boundary. It is handed to the line store when the row enters the backward slice
+of ``rec_``, and its last SRAM write follows 5 cycles later for one word and
 6 cycles later for two. Writes take effect in issue order, and two writes that
 share a word both land with all their pixels. Every write sets bits 127 to 120
 of its word to 0, and a write to word 682 sets pixels 8,192 to 8,195 to 0.
@@ -198,15 +201,17 @@ the response output slice. An accepted read therefore never waits on
 reads. At the ports, at most 6 reads are outstanding, counted from the
 ``nbr_req_`` transfer to the ``nbr_rsp_`` transfer, which are the 4 slots and
 the two stages of the response slices. With ``nbr_rsp_ready`` low for 40 cycles and a
-read offered in every cycle, exactly 6 are outstanding. Addresses 683 to 1023
-return 0 without an SRAM access, in order with the other reads, and take a
-slot like them.
+read offered in every cycle, exactly 6 are outstanding. With
+``nbr_rsp_ready`` high and no line write, the port accepts 4 reads in every
+6 cycles. Addresses 683 to 1023 return 0 without an SRAM access, in order
+with the other reads, and take a slot like them.
 
 Responses leave in request order, each with the context of its request. A read
 accepted at edge t has ``nbr_rsp_valid`` high after edge t + 5, and with
-``nbr_rsp_ready`` high its response is taken at edge t + 6. Line writes go
-first, so a read waits while a line write is queued or in progress, and its
-response is later by that wait.
+``nbr_rsp_ready`` high its response is taken at edge t + 6. Line writes,
+and the column reset of a block with first 1 and lower 0, go first, so a
+read waits while one is queued or in progress (one cycle for a column reset
+alone), and its response is later by that wait.
 
 A read accepted at or after the edge of the ``rec_`` transfer of a lower
 block's row 7 returns that row's pixels. For a read accepted before that edge
@@ -249,17 +254,21 @@ A frame with destination 8'h54 and operation 0 or 1 is answered in place. The
 block sends a frame of the same length, in the same place in the byte stream,
 with byte 0 set to the request's source, byte 1 to 8'h54, operation 4, 5 or 6,
 the same context and address, and byte 4 set to the read data, or to the
-written data for operations 4 and 6. Every other frame, including answers and
-reserved operations addressed to 8'h54, passes unchanged, byte for byte. The
-context of a frame is only returned in its answer, because the tables are
-shared by all 32 contexts.
+request's byte 4 as received for operations 4 and 6. Every other frame,
+including answers and reserved operations addressed to 8'h54, passes
+unchanged, byte for byte. The context of a frame is only returned in its
+answer, because the tables are shared by all 32 contexts.
 
 The ring stage stores each frame whole and then forwards it. Byte 0 of a frame
 leaves 3 ``ring_clk`` cycles after the frame's last byte is accepted, 7 cycles
 after its first byte was accepted when the bytes come at full rate. The stage
 sustains one byte per cycle in and out while ``ring_out_ready`` is high, and
-never waits on the clk domain. A register write takes effect at the ring edge
-after its byte 4 is accepted at the pins.
+never waits on the clk domain. A request is carried out at the ring edge at
+which the ring stage takes the frame's byte 4 from its input slices, and a
+write takes effect there. That is the edge after byte 4 is accepted at the
+pins, unless the stage still holds the frame before it, when byte 4 waits in
+the input slices until that frame's last byte has left the stage's buffer.
+The answer carries the outcome at that edge.
 
 5.2 Registers
 -------------
@@ -307,7 +316,8 @@ meet in one cycle, the set wins. A set and a clear of address_error cannot
 meet, because both are made by a write and a frame carries one access.
 
 A list, rounding or commit write is refused (operation 6) and sets error in
-any of these cases:
+any of these cases, each judged at the edge at which the write would take
+effect (section 5.1):
 
 - pending is 1,
 - the synchronized acknowledge is still high, which lasts at most 3
@@ -391,10 +401,12 @@ whole shadow list and the shadow offset to the clk domain in one crossing.
 The clk domain copies both, holds ``in_`` at a block boundary, waits until
 every block already accepted has read its table words, builds the 192 table
 words from the copy, hands the offset to the lanes with them, and lets input
-resume. Pending clears once the acknowledge has been seen. The top-level
-bench measures about 1,770 ns from the commit write to the end of the
-crossing, of which ``in_`` is stopped for the drain and 2,114 ``clk`` cycles
-of table building.
+resume. Pending clears once the acknowledge has been seen. At the 625 ps
+``clk`` period the top-level bench measures 1,510 ns from the commit write
+to the end of the crossing (run 35), of which ``in_`` is stopped for the
+drain and 2,114 ``clk`` cycles of table building. A commit waits for the source to
+finish a block that it has begun, and its drain waits while ``rec_ready`` or
+``lvl_ready`` is held low.
 
 The hold is taken inside the block, at the end of the block that the
 dispatcher is passing to a lane. The two input slices can then already hold
@@ -493,8 +505,9 @@ tables_ready is 1 again applies both.
 -------------------------
 
 A ring reset drops a partial input frame, and bytes held in the input slices
-are lost. A frame whose byte 4 has been taken by the ring stage has its effect,
-so a commit in it is applied, but its answer may be lost or cut short. Frames
+are lost. A frame whose byte 4 has been taken from the input slices by the
+ring stage has its effect, so a commit in it is applied, but its answer may
+be lost or cut short. Frames
 have no start marker, so after release the block takes the next byte as byte 0
 of a frame. Every ring node and the host's frame sender must therefore be reset
 together, and traffic restarts at byte 0. A ring reset of this block alone
@@ -581,15 +594,22 @@ resumes at full rate when ready rises.
 
 ``rec_ready`` low
     Reconstructed rows wait at the collector, the lanes' row buffers fill and
-    the lanes start no new block, so ``in_ready`` falls. ``lvl_`` delivers the
-    levels of every block already started. Line reads go on, and no new line
-    write is made, because row 7 of a lower block is written when it enters
-    the ``rec_`` output slice.
+    reconstruction stops between rows. The next block in each lane then waits
+    for its vertical pass and range verdict, and the lanes start no new
+    block, so ``in_ready`` falls. ``lvl_`` delivers the levels of every block
+    whose inverse transform has ended, and the levels of up to 3 later blocks
+    per lane and of one block in the input path wait for ``rec_ready`` (13
+    blocks at ``LANES`` = 4). Line reads go on, and no new line write is
+    made, because row 7 of a lower block is written when it enters the
+    backward slice of ``rec_``.
 
 ``lvl_ready`` low
-    Level rows wait, the lanes' level buffers fill, the lanes start no new
-    block and ``in_ready`` falls. ``rec_`` delivers the rows of every block
-    already started, and line writes and reads go on.
+    Level rows wait, the lanes' level buffers fill, the column pass stops
+    between column pairs, the lanes start no new block and ``in_ready``
+    falls. ``rec_`` delivers the rows of every block whose column pass has
+    ended, and the rows of up to 4 later blocks per lane and of one block in
+    the input path wait for ``lvl_ready`` (17 blocks at ``LANES`` = 4).
+    Line writes and reads go on.
 
 ``nbr_rsp_ready`` low
     Responses wait, the 4 response slots fill and ``nbr_req_ready`` falls
@@ -598,7 +618,9 @@ resumes at full rate when ready rises.
 
 ``ring_out_ready`` low
     The ring stage holds its bytes and ``ring_in_ready`` falls once its buffer
-    is full. The clk domain, and a commit already requested, are unaffected.
+    is full. A request whose byte 4 waits in the input slices takes effect
+    when the stage takes it (section 5.1). The clk domain, and a commit
+    already requested, are unaffected.
 
 
 10 Scan

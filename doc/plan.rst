@@ -40,7 +40,9 @@ samples of each per cycle. A dispatcher deals whole blocks round-robin to
 forms the residual, runs the forward transform through a transpose, quantizes,
 dequantizes, runs the inverse transform through a second transpose, adds the
 prediction and clips. A collector returns reconstructed rows at ``rec_`` and
-level rows at ``lvl_``, each in issue order and independently of the other.
+level rows at ``lvl_``, each in issue order. The two outputs are coupled
+through the lanes, so a low ready at one stops the other once the lanes are
+full (section 3.1).
 Row 7 of every lower block of a macroblock is also written into a neighbor-line
 store, which the predictor reads at ``nbr_req_`` and ``nbr_rsp_``. The intra
 luma 8x8 scaling list and the rounding offset arrive over the chip's register
@@ -851,12 +853,21 @@ range_outputs.hex      list_large.hex   35      QP 49 to 60. Each block leaves t
                                                 horizontal e3, f3, f6 and g0 to g7.
 =====================  ===============  ======  ========================================
 
-Every butterfly output has its own range check. Horizontal e0 and e2 can
-never leave the range: over every list and QP they stay below 117,943, a
-bound that a unit test checks, so their checks cannot be exercised by any
-block. No block was found for horizontal e1, e4 to e7, f0 to f2, f4, f5 and
-f7 in a search of 270 s per output (``model/derive_widths.py
---range-outputs``).
+Every butterfly output has its own range check. With R = 0, horizontal e0
+and e2 stay below 117,943 over every list and QP, a bound that a unit test
+checks. The bound rests on the standard offset of a third of a step, by
+which a level of 1 or more is at most 1.5 times the coefficient over the
+step, so it holds for every R up to 10 as well, and there no block can
+exercise those two checks. A larger R can take them out of the range. At
+R = 31, for example, the block with every list register 255, QP 57 and a
+residual of +1023 in rows 0, 1, 6 and 7 and -1023 in rows 2 to 5 of columns
+0, 3, 4 and 7, and 0 elsewhere, has level 1 at (2, 0) and (2, 4), each
+dequantized to 71,400, and horizontal e0 of row 2 reaches 142,800, so the
+block is sent as its DC level. At R = 0 every level of that block is 0. The
+case files hold blocks at R = 0 only. At R = 0 no block was found for
+horizontal e1, e4 to e7, f0 to f2, f4, f5 and f7 in a search of 270 s per
+output (``model/derive_widths.py --range-outputs``), and no search was made
+at other values of R.
 
 
 3 Lane
@@ -873,10 +884,16 @@ The 32 beats of a block leave the column pass in the order b = (u / 2) x 8 + v,
 so beat b carries positions (v, u) and (v, u + 1) with u even, and level rows u
 and u + 1 are complete after the beats of columns u and u + 1.
 
-The lane never stalls in the middle of a block. Every segment starts a block
-or a column pair only when space is reserved for it downstream, so
-back-pressure at an output stops new work at the lane's input and never stops
-a block in flight.
+Every segment starts a block, a column pair or a reconstructed row only when
+space is reserved for it downstream, so back-pressure stops work at those
+boundaries and no value is lost or repeated. With ``rec_ready`` low,
+reconstruction stops between rows once the reconstructed-row buffer is full
+(section 3.3), and the next block in the lane waits for its vertical pass
+and range verdict, so its level rows wait too. With ``lvl_ready`` low, the
+column pass stops between column pairs once the level buffer is full, so
+the blocks behind it never reach the inverse half and their reconstructed
+rows wait. The blocks held in each case are given in *Organetto-TQ
+interface*, section 9.
 
 3.2 Forward half
 ----------------
@@ -1132,7 +1149,11 @@ Gating saves power only and is not seen at the ports.
 
 Latency is counted from the cycle in which a block's row 7 is accepted at
 ``in_`` to the cycle in which its row 7 is presented at ``rec_``, and must not
-exceed 120 cycles without back-pressure. The top-level bench measures 102
+exceed 120 cycles without back-pressure. At fewer than four lanes the bound
+holds for a block whose row 0 is accepted at least 32 cycles after that of
+the block ``LANES`` before it, because a lane takes one block per 32 cycles.
+A faster source makes the blocks wait for their lane (134 cycles for a
+burst of 5 blocks at ``LANES`` = 2, run 37). The top-level bench measures 102
 cycles for the worst block of every run without back-pressure, against 97 in
 release 1.2. The lane alone measures 98 cycles in the lane bench, from row 7
 at its input to row 7 taken at its output. The following table splits the
@@ -1501,9 +1522,8 @@ the last table write, and the acknowledge rises at the same edge. The ring
 side clears the request, which is the pending bit, when it sees the
 acknowledge, and the clk side then drops the acknowledge. The shadow is not
 written while the request or the synchronized acknowledge is high, so the
-clk side reads held data. With ``clk`` at 709 ps, the top-level bench
-measured about 1,770 ns from the commit write to the end of the crossing on
-release 1.2.
+clk side reads held data. With ``clk`` at 625 ps, the top-level bench
+measures 1,510 ns from the commit write to the end of the crossing (run 35).
 
 Every block that the dispatcher passed before the hold uses the old list and
 offset, and every later block the new ones, including the block whose first
@@ -2480,7 +2500,7 @@ stall_nbr       random low periods on ``nbr_rsp_ready``, then ``rec_`` checked
 reset_clk       ``rst_n`` alone for 50 ns, four times in mid-traffic and in a sweep
                 over one commit crossing, with an access in the first cycle that
                 each port is ready, prints ``FIGURE reset_to_ready_cycles``
-                (2,118) and ``FIGURE commit_crossing_ns`` (1,770)
+                (2,118) and ``FIGURE commit_crossing_ns`` (1,510)
 reset_ring      the same with ``ring_rst_n`` alone, and a reset at each byte
                 position of a ring frame
 reset_both      the same as reset_ring with both resets together
@@ -2512,9 +2532,10 @@ back-pressure prints
 3.6, which must not exceed 120, and measures 102 on release 2.0 (97 on
 release 1.2).
 
-The reset sweep covers the 179 ring cycles (1,770 ns) of one commit crossing,
-from the acceptance of the commit write to the end of pending, with 85 reset
-starts of 50 ns each for each reset kind. A reset starts in each of the first
+The reset sweep covers 153 ring cycles, the 1,510 ns of one commit crossing
+from the acceptance of the commit write to the end of pending and two
+cycles more, with 77 reset starts of 50 ns each for each reset kind (run
+37). A reset starts in each of the first
 16 and the last 24 ring cycles, where the handshake crosses, and at a random
 point of every third cycle between, inside the table build. Each start also
 takes a random phase within its ring cycle. Three blocks follow each reset
@@ -2524,8 +2545,10 @@ checks a line column of 0 in every context.
 The hold sweep of the commit run raises the hold request at every offset
 from -12 to +12 cycles from the dispatcher's acceptance of row 7 of a block,
 four times at each offset so that the block falls on every lane (100
-commits). A commit write takes effect at the ring edge after its byte 4 is
-accepted (*Organetto-TQ interface*, section 5.1), and the hold request rises
+commits). A commit write takes effect at the ring edge at which the ring stage takes
+its byte 4 from the input slices (*Organetto-TQ interface*, section 5.1),
+which in this sweep, with ``ring_out_ready`` high, is the edge after byte
+4 is accepted, and the hold request rises
 at the second clk edge after the first clk edge that follows that ring edge.
 From the acceptance of the commit frame's byte 0, the bench plans three
 blocks back to back whose last row 7 is accepted at ``in_`` one cycle before

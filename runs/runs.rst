@@ -49,6 +49,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 34   ring ECO on the 2.1 layout  sign-off      +7.9     0        +0.7    0         0      158,020 synth     n/a
 35   whole 2.2 sign-off          sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 36   release run on run 35       sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
+37   port probes of 2.2          bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -90,4 +91,6 @@ project checks. Its cells are the synthesized cells of the patched RTL as
 synthesis counts them, which sign-off compares the layout with, and DRC is
 the router's count. Run 35 is the whole sign-off of release 2.2 from a
 fresh clone, with sign-off's count of the same netlist and its cell area,
-and run 36 the release run on that layout.
+and run 36 the release run on that layout. Run 37 probes the RTL of release 2.2 at its
+ports and in the model for the statements of the documents, and builds no
+layout.

@@ -152,8 +152,10 @@ reason.
   ([runs/34_ring_eco_stage.rst](runs/34_ring_eco_stage.rst)).
 - **DRC coverage.** The sign-off DRC deck judged only part of the die, and
   about 69,000 markers in rules that stock blocks break too were not judged.
-- **Range checks.** No block can exercise the range checks of horizontal e0
-  and e2 (specification, section 10.1).
+- **Range checks.** No block can take horizontal e0 or e2 out of the range
+  at R = 0 to 10, and the case files hold blocks at R = 0 only. Blocks at
+  larger R can (specification, section 2.9), and whether the testbench's
+  blocks at R = 31 reach those two checks was not examined.
 - **Size.** The synthesized size is 1.9 times the planned 85,000 cells,
   under the grade's ceiling of 170,000.
 - **Make stamps.** The stamps do not see a change to a rule's own command
