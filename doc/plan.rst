@@ -2744,9 +2744,18 @@ spares             the count of each type in each group, the reach from every
                    spare flop clocked by a leaf net, no unused spare on a chain,
                    every spare fixed and in its 2.1 place, and the pins and wires
                    of every 2.1 net that the change list does not name unchanged.
-                   Its self-test passes the 2.1 layout against itself, and fails
-                   it as 2.2, a copy with a wire moved on an unlisted net, and a
-                   copy with an unused spare's output joined to its tie net.
+                   A reach miss stands only under a row of signoff/pending that
+                   gives its type's farthest distance and count beyond 30 um, no
+                   better than the layout's. A type with no unused spare, a miss
+                   that no row names, a figure worse than its row and a row of a
+                   type that meets the reach fail. Its self-test passes the 2.1
+                   layout against itself, and fails it as 2.2, a copy with a wire
+                   moved on an unlisted net, and a copy with an unused spare's
+                   output joined to its tie net. It fails the 2.2 layout under
+                   copies of the open items with a distance and a count better
+                   than the layout's, without a row, with a row of a met type
+                   and with a row that cannot be read, and with a change list
+                   that takes every NAND2x1.
 equivalence        the netlist of the 2.2 layout proved equal to the patched RTL. The
                    copy that the proof reads names the spare flop of the change
                    list after the RTL register that it holds, by which the proof

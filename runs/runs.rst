@@ -50,6 +50,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 35   whole 2.2 sign-off          sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 36   release run on run 35       sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 37   port probes of 2.2          bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
+38   open-item checks of 2.2     checks        n/a      n/a      n/a     n/a       n/a    n/a               n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -93,4 +94,5 @@ the router's count. Run 35 is the whole sign-off of release 2.2 from a
 fresh clone, with sign-off's count of the same netlist and its cell area,
 and run 36 the release run on that layout. Run 37 probes the RTL of release 2.2 at its
 ports and in the model for the statements of the documents, and builds no
-layout.
+layout. Run 38 rebuilds the 2.2 layout byte for byte and runs the spare
+check and the slack gate on it against the rows of signoff/pending.

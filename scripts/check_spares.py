@@ -83,6 +83,26 @@ def change_list(path):
     return used, cuts, joins
 
 
+ROW = re.compile(r"reach (\w+) ([0-9]+(?:\.[0-9])?) um, ([0-9]+) cells? beyond ([0-9]+(?:\.[0-9]+)?) um: \S")
+
+
+def open_rows(path, limit):
+    """Farthest distance and count beyond the reach of each type that a
+    check_spares row of the open items lets stand."""
+    rows = {}
+    with open(path) as pending:
+        for number, line in enumerate(pending, 1):
+            key, _, reason = line.strip().partition(" ")
+            if key != "check_spares":
+                continue
+            found = ROW.match(reason.strip())
+            if not found or float(found.group(4)) != limit or found.group(1) in rows:
+                sys.exit(f"check_spares: FAIL, {path}:{number}: cannot read the row as "
+                         f"'reach TYPE D um, N cells beyond {limit:g} um: reason', one row a type")
+            rows[found.group(1)] = (float(found.group(2)), int(found.group(3)))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", required=True)
@@ -91,10 +111,11 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--base", required=True, help="DEF of the layout that this one starts from")
     parser.add_argument("--changes", help="change list of a metal-only ECO on the base layout")
-    parser.add_argument("--pending", help="open items; a row keyed check_spares lets the reach misses stand")
+    parser.add_argument("--pending", help="open items, whose check_spares rows give the reach misses that may stand")
     parser.add_argument("definition")
     args = parser.parse_args()
 
+    rows = open_rows(args.pending, args.reach) if args.pending else {}
     layout = layout_reader.load(args.tech_lef, args.lef, args.definition)
     library = layout.library
     failures = []
@@ -150,18 +171,22 @@ def main():
     cells = numpy.array([centre(component) for component in layout.components.values()
                          if library.masters[component.master].kind.startswith("CORE")
                          and not component.master.startswith(FILL)])
+    reach = {}
     for role, (master, count) in wanted.items():
         points = [centre(component) for name, (_, kind, component) in spares.items()
                   if kind == role and name not in used]
         distance = numpy.full(len(cells), numpy.inf)
         for x, y in points:
             distance = numpy.minimum(distance, numpy.abs(cells[:, 0] - x) + numpy.abs(cells[:, 1] - y))
-        beyond = numpy.count_nonzero(distance > args.reach)
-        farthest = distance.max() if len(cells) else numpy.inf
+        beyond = int(numpy.count_nonzero(distance > args.reach))
+        farthest = round(float(distance.max()), 1) if points and len(cells) else numpy.inf
         where = cells[distance.argmax()] if points else (0, 0)
-        check(f"reach {role}", bool(points) and beyond == 0,
-              f"{len(points)} unused; the farthest of {len(cells)} cells, at ({where[0]:.1f}, {where[1]:.1f}), "
-              f"is {farthest:.1f} um from a {master}; {beyond} beyond {args.reach:g} um")
+        check(f"spares left {role}", bool(points), f"{len(points)} unused {master}")
+        if points:
+            reach[role] = (farthest, beyond)
+            check(f"reach {role}", beyond == 0,
+                  f"the farthest of {len(cells)} cells, at ({where[0]:.1f}, {where[1]:.1f}), "
+                  f"is {farthest:.1f} um from a {master}; {beyond} beyond {args.reach:g} um")
 
     # ------------------------------------------------------------------------
     # Connections
@@ -297,18 +322,32 @@ def main():
     # Verdict
     # ------------------------------------------------------------------------
 
-    listed = False
-    if args.pending:
-        with open(args.pending) as pending:
-            listed = any(line.split()[:1] == ["check_spares"] for line in pending)
-    reach = [name for name in failures if name.startswith("reach ")]
-    if failures and listed and len(reach) == len(failures):
-        print(f"check_spares: FAIL of {', '.join(reach)}, listed in signoff/pending as check_spares; "
+    # A reach miss stands only where a row of the open items names its type,
+    # and only while the layout is no worse than the row's figures.
+    standing = []
+    for role, (distance, count) in sorted(rows.items()):
+        if role not in reach:
+            check(f"listed reach {role}", False, "the row names no type with unused spares")
+            continue
+        farthest, beyond = reach[role]
+        if beyond == 0:
+            check(f"listed reach {role}", False,
+                  f"{farthest:.1f} um, no cell beyond {args.reach:g} um: the reach is met and the row must go")
+            continue
+        worse = farthest > distance or beyond > count
+        check(f"listed reach {role}", not worse,
+              f"{farthest:.1f} um and {beyond} cells beyond {args.reach:g} um, "
+              f"against the row's {distance:.1f} um and {count}")
+        if not worse:
+            standing.append(f"reach {role}")
+    unlisted = [name for name in failures if name not in standing]
+    if unlisted:
+        print(f"check_spares: FAIL of {', '.join(unlisted)}")
+        sys.exit(1)
+    if standing:
+        print(f"check_spares: OPEN, {', '.join(standing)} within the figures of signoff/pending; "
               f"every other target met")
         return
-    if failures:
-        print(f"check_spares: FAIL, {len(failures)} targets failed")
-        sys.exit(1)
     print("check_spares: PASS")
 
 

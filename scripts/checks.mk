@@ -77,6 +77,10 @@ check_spares:
 # and fails as the 2.2 layout, whose listed spares it leaves unused. Two
 # copies of the 2.2 layout fail: one with a wire moved on a net beside the
 # chain 7 splice, and one with an unused spare's output joined to its tie net.
+# The 2.2 layout fails against copies of the open items with a farthest
+# distance or a count better than its own, without the INVx1 row, with a
+# row for NAND2x1, whose reach is met, and with a row that cannot be read,
+# and with a change list that takes every NAND2x1.
 SPARE_MOVED_NET = _04861_
 
 check_spares_selftest:
@@ -96,8 +100,77 @@ check_spares_selftest:
 	grep -E '^FAIL  other nets kept .*$(SPARE_MOVED_NET)' $(SPARE_CHECK_DIR)/moved_wire.log
 	! $(SPARE_CHECK) --changes $(RING_CHANGES) $(SPARE_CHECK_DIR)/joined_output.def > $(SPARE_CHECK_DIR)/joined_output.log 2>&1
 	grep -E '^FAIL  outputs open' $(SPARE_CHECK_DIR)/joined_output.log
+	sed -E 's/^(check_spares +reach sdff )[0-9.]+ um/\142.7 um/' signoff/pending > $(SPARE_CHECK_DIR)/nearer.pending
+	sed -E 's/^(check_spares +reach oai21 [0-9.]+ um, )[0-9]+ /\1300 /' signoff/pending > $(SPARE_CHECK_DIR)/fewer.pending
+	grep -v '^check_spares *reach inv ' signoff/pending > $(SPARE_CHECK_DIR)/no_inv.pending
+	{ cat signoff/pending; echo "check_spares    reach nand2 30.0 um, 1 cell beyond 30 um: self-test row"; } \
+	  > $(SPARE_CHECK_DIR)/met.pending
+	{ cat signoff/pending; echo "check_spares    reach about 43 um"; } > $(SPARE_CHECK_DIR)/unread.pending
+	for copy in nearer fewer no_inv met unread; do \
+	  ! cmp -s signoff/pending $(SPARE_CHECK_DIR)/$$copy.pending || exit 1; \
+	  ! $(SPARE_CHECK) --changes $(RING_CHANGES) --pending $(SPARE_CHECK_DIR)/$$copy.pending $(FINAL_DEF) \
+	    > $(SPARE_CHECK_DIR)/$$copy.log 2>&1 || exit 1; \
+	done
+	grep '^FAIL  listed reach sdff ' $(SPARE_CHECK_DIR)/nearer.log
+	grep '^FAIL  listed reach oai21 ' $(SPARE_CHECK_DIR)/fewer.log
+	grep '^check_spares: FAIL of reach inv$$' $(SPARE_CHECK_DIR)/no_inv.log
+	grep '^FAIL  listed reach nand2 .*the reach is met' $(SPARE_CHECK_DIR)/met.log
+	grep '^check_spares: FAIL, .*cannot read the row' $(SPARE_CHECK_DIR)/unread.log
+	{ cat $(RING_CHANGES); grep -oE 'spare_g[0-9]+_nand2_[0-9]+' $(FINAL_DEF) | sort -u | sed 's/^/use /'; } \
+	  > $(SPARE_CHECK_DIR)/every_nand2.txt
+	! $(SPARE_CHECK) --changes $(SPARE_CHECK_DIR)/every_nand2.txt --pending signoff/pending $(FINAL_DEF) \
+	  > $(SPARE_CHECK_DIR)/every_nand2.log 2>&1
+	grep '^FAIL  spares left nand2 ' $(SPARE_CHECK_DIR)/every_nand2.log
 	@echo "check_spares: self-test PASS, the 2.1 layout passed against itself, and the 2.1 layout as 2.2," \
-	  "the moved wire and the joined output failed"
+	  "the moved wire, the joined output, the five damaged copies of the open items and the use of every" \
+	  "NAND2x1 failed"
+
+# ----------------------------------------------------------------------------
+# Slack gate of the layout stages
+# ----------------------------------------------------------------------------
+
+SLACK_LOGS      = $(ECO_DIR)/eco.log $(SPARE_DIR)/final.log $(RING_LAYOUT_DIR)/final.log
+SLACK_GATE      = python3 scripts/slack_gate.py --key $(DESIGN):slack --stages eco spares ring
+SLACK_GATE_DIR  = $(CHECK_DIR)/slack_gate
+
+.PHONY: slack_gate slack_gate_selftest
+
+slack_gate:
+	$(SLACK_GATE) --pending signoff/pending $(SLACK_LOGS)
+
+# The repair log is copied with the first slow setup slack after the repair
+# set to -5.0 ps, and with its fast hold section cut. The miss fails unlisted, under a row
+# of -3.0 ps and under a row without a figure, and stands under a row of
+# -6.0 ps. The layout's own logs fail under a row, which stands under
+# nothing, and the cut log fails.
+slack_gate_selftest:
+	rm -rf $(SLACK_GATE_DIR) && mkdir -p $(SLACK_GATE_DIR)
+	awk '/^eco: slow corner, max paths$$/ { section = 1 } \
+	  section && $$NF ~ /^-?[0-9.]+$$/ { $$NF = "-5.0"; section = 0 } 1' $(ECO_DIR)/eco.log > $(SLACK_GATE_DIR)/missed.log
+	awk '/^eco: fast corner, min paths$$/ { skip = 1 } skip && NF == 0 { skip = 0; next } !skip' \
+	  $(ECO_DIR)/eco.log > $(SLACK_GATE_DIR)/cut.log
+	grep -q -- ' -5.0$$' $(SLACK_GATE_DIR)/missed.log
+	! cmp -s $(ECO_DIR)/eco.log $(SLACK_GATE_DIR)/cut.log
+	grep -v '^$(DESIGN):slack' signoff/pending > $(SLACK_GATE_DIR)/none.pending
+	for figure in -3.0 -6.0; do \
+	  { cat $(SLACK_GATE_DIR)/none.pending; echo "$(DESIGN):slack    worst $$figure ps: self-test row"; } \
+	    > $(SLACK_GATE_DIR)/row$$figure.pending; \
+	done
+	{ cat $(SLACK_GATE_DIR)/none.pending; echo "$(DESIGN):slack    a few ps short"; } > $(SLACK_GATE_DIR)/unread.pending
+	! $(SLACK_GATE) --pending $(SLACK_GATE_DIR)/none.pending $(SLACK_GATE_DIR)/missed.log > $(SLACK_GATE_DIR)/unlisted.log 2>&1
+	grep '^slack_gate: FAIL, worst slack -5 ps, not listed' $(SLACK_GATE_DIR)/unlisted.log
+	! $(SLACK_GATE) --pending $(SLACK_GATE_DIR)/row-3.0.pending $(SLACK_GATE_DIR)/missed.log > $(SLACK_GATE_DIR)/worse.log 2>&1
+	grep '^slack_gate: FAIL, worst slack -5 ps, worse than the -3 ps' $(SLACK_GATE_DIR)/worse.log
+	! $(SLACK_GATE) --pending $(SLACK_GATE_DIR)/unread.pending $(SLACK_GATE_DIR)/missed.log > $(SLACK_GATE_DIR)/unread.log 2>&1
+	grep '^slack_gate: FAIL, .*cannot read the row' $(SLACK_GATE_DIR)/unread.log
+	$(SLACK_GATE) --pending $(SLACK_GATE_DIR)/row-6.0.pending $(SLACK_GATE_DIR)/missed.log > $(SLACK_GATE_DIR)/within.log 2>&1
+	grep '^slack_gate: OPEN, worst slack -5 ps, within the -6 ps' $(SLACK_GATE_DIR)/within.log
+	! $(SLACK_GATE) --pending $(SLACK_GATE_DIR)/row-6.0.pending $(SLACK_LOGS) > $(SLACK_GATE_DIR)/stale.log 2>&1
+	grep '^slack_gate: FAIL, .*stands under nothing' $(SLACK_GATE_DIR)/stale.log
+	! $(SLACK_GATE) --pending $(SLACK_GATE_DIR)/none.pending $(SLACK_GATE_DIR)/cut.log > $(SLACK_GATE_DIR)/cut_check.log 2>&1
+	grep '^slack_gate: FAIL, no slack read for .* fast min' $(SLACK_GATE_DIR)/cut_check.log
+	@echo "slack_gate: self-test PASS, the miss failed unlisted, under a better row and under an unread row," \
+	  "stood under a worse row, and a stale row and a cut log failed"
 
 # ----------------------------------------------------------------------------
 # Main-clock arrival spread on the routed layout

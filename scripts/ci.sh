@@ -53,8 +53,8 @@ finish() {
 
 # Slack at both corners after the timing repair, after the spares and after
 # the ring ECO, and the violations of both detailed routes and of the spare
-# and ECO routing. A listed
-# slack item lets a miss pass, with its figures still printed.
+# and ECO routing. A slack row of signoff/pending lets a miss stand down to
+# the figure that it gives.
 layout_gate() {
   local eco_log=$build/eco/eco.log
   local spare_log=$build/spare/final.log
@@ -62,10 +62,7 @@ layout_gate() {
   local route_log=$build/route/route.log
   test -f "$eco_log" -a -f "$route_log" -a -f "$spare_log" -a -f "$ring_log" \
     || { echo "no repair, route, spare or ring ECO log"; return 1; }
-  awk '/^(eco|spares|ring): (slow|fast) corner, (max|min) paths/ { corner = $1 " " $2 " " $4; next }
-       corner && NF == 0 { corner = "" }
-       corner && $NF ~ /^-?[0-9.]+$/ { slack = $NF; $NF = ""; print corner ", " $0 slack; if (slack < 0) bad = 1 }
-       END { exit bad }' "$eco_log" "$spare_log" "$ring_log"
+  make -s slack_gate
   local slack=$?
   local router=0
   local stage
@@ -84,10 +81,6 @@ layout_gate() {
   # The ring ECO's splice stops on any marker of its scratch route.
   grep '^ring_splice' "$build/ring/layout/splice.log" || router=1
   grep -q 'no router marker' "$build/ring/layout/splice.log" || router=1
-  if [ "$slack" -ne 0 ] && grep -Eq "^${design}:slack([[:space:]]|$)" signoff/pending; then
-    echo "negative slack, listed in signoff/pending as ${design}:slack"
-    slack=0
-  fi
   [ "$slack" -eq 0 ] && [ "$router" -eq 0 ]
 }
 
@@ -106,7 +99,7 @@ step layout      layout_gate
 start early      signoff run "$config" --early $build/place/$design.def --out "$out/early" -j 4
 step floorplan   make check_floorplan
 step checks      make -k -j 3 checks
-step selftests   make -k -j 3 checks_selftest check_floorplan_selftest ring_bench_fault
+step selftests   make -k -j 3 checks_selftest check_floorplan_selftest ring_bench_fault slack_gate_selftest
 finish early
 
 echo "ci: step signoff"

@@ -84,8 +84,10 @@ address ([runs/35_whole_signoff.rst](runs/35_whole_signoff.rst)).
 
 ## Open items
 
-The spare check's reach stands in [signoff/pending](signoff/pending).
-Everything else that remains open is listed below with its figure and
+The spare check's reach stands in [signoff/pending](signoff/pending), a
+row for each type with its farthest distance and its count of cells beyond
+30 um, and the check fails on a figure worse than its row, on a type that
+no row names and on a type with no unused spare left. Everything else that remains open is listed below with its figure and
 reason.
 
 - **Spare reach.** Over the spares that release 2.2 leaves unused, every
@@ -236,12 +238,14 @@ mutants under the sign-off command with the configuration of release 2.2
 (signoff/organetto_tq_2p2.toml, the patched RTL and testbench), runs the
 model's unit tests and the lane bench, builds the flow at full size through
 routing, the spare stage, the ring ECO stage and both GDS (failing on
-negative slack, a router violation, a spare routing marker or an ECO
-routing marker that signoff/pending does not list), runs every project
+a router violation, a spare routing marker, an ECO routing marker, and
+negative slack, which only a slack row of signoff/pending giving a worst
+slack no better than the layout's lets stand), runs every project
 check (spares, skew, SLVT share, the technology rules, scan shift against
 the chain table, four-state reset, equivalence with the patched RTL, clock
 slew, lane clocks, SRAM gates, masks, floorplan targets) with its
-self-test, the 2.2 testbench on a fault patch, and the sign-off command's
+self-test, the self-test of the slack gate, the 2.2 testbench on a fault
+patch, and the sign-off command's
 early checks on the placed layout. CI of commit 1916c5d, run from a fresh
 clone beside the locked files with an empty HOME, passed 8 of its 9 steps
 in 41 minutes while a sign-off run shared the machine. Its sign-off step
