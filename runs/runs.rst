@@ -51,6 +51,8 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 36   release run on run 35       sign-off      +7.9     0        +0.7    0         0      158,001 synth     29,431
 37   port probes of 2.2          bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
 38   open-item checks of 2.2     checks        n/a      n/a      n/a     n/a       n/a    n/a               n/a
+39   2.1 in the 2.2 checkout     sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
+40   2.0 in the 2.2 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -95,4 +97,5 @@ fresh clone, with sign-off's count of the same netlist and its cell area,
 and run 36 the release run on that layout. Run 37 probes the RTL of release 2.2 at its
 ports and in the model for the statements of the documents, and builds no
 layout. Run 38 rebuilds the 2.2 layout byte for byte and runs the spare
-check and the slack gate on it against the rows of signoff/pending.
+check and the slack gate on it against the rows of signoff/pending. Runs 39
+and 40 sign off the 2.1 and 2.0 configurations whole in that checkout.

@@ -45,8 +45,13 @@ faults`, its record check passing 22 of 22 items, and every project check
 passed again but the listed reach
 ([runs/35_whole_signoff.rst](runs/35_whole_signoff.rst)). Release 2.1 is
 signed off (runs 31 and 32, commit bae499e, README at 19f9216), and so is
-release 2.0 (runs 25 and 26, commit 7bb2742, README at f46f4bb). The runs
-are listed in [runs/runs.rst](runs/runs.rst).
+release 2.0 (runs 25 and 26, commit 7bb2742, README at f46f4bb). At commit
+b15b53a both configurations signed off again whole in a 2.2 checkout, on
+layouts rebuilt byte for byte: `SIGNOFF PASS organetto_tq_2p1: 31 passed`
+(run 39) and `SIGNOFF PASS organetto_tq_1p6ghz: 30 passed` (run 40), each
+with its record check passing 22 of 22 items
+([runs/39_earlier_configurations.rst](runs/39_earlier_configurations.rst)).
+The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -112,12 +117,6 @@ reason.
   within 30 nm. Other vias are left to the router's spacing and to the DRC
   deck, which runs on a sample of the die's windows, and whether run 35's
   sample covered the ECO's area was not checked.
-- **2.1 and 2.0 configurations.** Run 35 rebuilt the 2.0 and 2.1 layouts
-  byte for byte, and their configurations and views are unchanged apart
-  from the folder of the 2.1 views (views/release_2_1/, built by `make
-  views_2_1` and equal to the committed ones in the working checkout). The
-  whole sign-off of either configuration was not run in a 2.2 checkout: a
-  run of the 2.1 configuration was stopped to give the machine to run 35.
 - **Group spread.** Where placement is dense a group spreads over up to
   about 65 um, and its tie net with it. The reach, not the spread, says
   whether a group serves. A tie net is static, so where it runs beside a
@@ -195,9 +194,8 @@ sum a70bec640f9f2aaa363fb2da913ac69f and the 2.1 DEF with spares
 f7f4561d40949d9d86d59ed6a88cdb0d (runs 31 and 35). Release 2.1 is signed
 off with `make spares spare_gds views_2_1`, then `signoff run
 signoff/organetto_tq_2p1.toml`, and release 2.0 with `make gds views_2_0`,
-then `signoff run signoff/organetto_tq_1p6ghz.toml`. Run 33 signed off the
-2.0 layout so in the checkout of release 2.1. Neither whole run has been
-made in a checkout of release 2.2 (open items).
+then `signoff run signoff/organetto_tq_1p6ghz.toml`. Runs 39 and 40 made
+both whole runs at commit b15b53a, and both gave SIGNOFF PASS.
 
 Release 1.2 is rebuilt from its last commit, 60093e6, whose design,
 flow and sign-off are those of run 20 at commit ba2c573, in a worktree of
@@ -246,13 +244,10 @@ the chain table, four-state reset, equivalence with the patched RTL, clock
 slew, lane clocks, SRAM gates, masks, floorplan targets) with its
 self-test, the self-test of the slack gate, the 2.2 testbench on a fault
 patch, and the sign-off command's
-early checks on the placed layout. CI of commit 1916c5d, run from a fresh
-clone beside the locked files with an empty HOME, passed 8 of its 9 steps
-in 41 minutes while a sign-off run shared the machine. Its sign-off step
-failed, because the functional checks started before the patched sources
-existed. Commit 6cc99fb makes them first, and its CI, run again in the
-same clone and build folder (the flow's stages then stood as built),
-passed all 10 steps in 15 minutes, its lock check included.
+early checks on the placed layout. CI of commit b15b53a, run as `.ci/run`
+from a fresh clone beside the locked files with an empty build folder,
+passed all 10 steps in 72 minutes, with the flow at its default of 4
+threads.
 
 `make signoff` rebuilds every stage from a clean build folder, the spare
 and ring ECO stages included, builds the GDS, the pictures and the views,
