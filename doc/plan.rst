@@ -510,7 +510,8 @@ layout                      spares added to the 2.0    metal-only ECO on the 2.1
 Its sign-off configuration includes the grade's limits and a ``[frozen]``
 table whose start is the 2.1 final database, with the goals of section 6.12.
 The 2.1 configuration still applies to the 2.1 database, which make
-rebuilds in the same checkout byte for byte.
+rebuilds in the same checkout byte for byte, and run 39 signed it off whole
+there, as run 40 did the 2.0 configuration.
 
 Power at the workload is given by part in the following table, from the
 whole sign-off runs of both releases (runs 31 and 35). The workload writes
