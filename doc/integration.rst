@@ -88,10 +88,19 @@ then runs at one row per cycle with every ready high. Four lanes carry
 measures in its workload test in run 25. The predictor's next block in a
 context may rely on the block's row 7 reaching ``rec_`` at most 120 cycles
 after its row 7 was accepted, when no ready is held low and no commit is in
-progress. At fewer than four lanes the bound holds for a block whose row 0 is
-accepted at least 32 cycles after that of the block ``LANES`` before it. The locked top-level bench measures 102 cycles in run 25. Level
-rows have no such bound, because a block's level rows leave only after its
-inverse range check (*Organetto-TQ specification*, section 3.4).
+progress. The locked top-level bench measures 102 cycles at ``LANES`` = 4 in
+run 25. At fewer than four lanes the bound holds while row 7 of every block
+is accepted at least 32 cycles after row 7 of the block ``LANES`` before it,
+counted from a time at which every accepted block has left ``rec_`` and
+``lvl_``; for blocks sent in eight consecutive cycles that is the spacing of
+row 0. Once a block comes sooner, the blocks after it in its lane can
+exceed the bound even when they are so spaced, and each block of the lane
+that comes later than the spacing, for example after a pause at ``in_``,
+takes the excess down by as many cycles. Behind a continuous source they
+take 128 and 144 cycles alternately at ``LANES`` = 2 (run 41,
+*Organetto-TQ specification*, section 3.6). Level rows have no such bound,
+because a block's level rows leave only after its inverse range check
+(*Organetto-TQ specification*, section 3.4).
 
 A commit stops ``in_`` at a block boundary for the drain of the blocks in
 flight and 2,114 cycles of table building, about 1.32 us, while ``rec_``,

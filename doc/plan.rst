@@ -1150,14 +1150,39 @@ Gating saves power only and is not seen at the ports.
 
 Latency is counted from the cycle in which a block's row 7 is accepted at
 ``in_`` to the cycle in which its row 7 is presented at ``rec_``, and must not
-exceed 120 cycles without back-pressure. At fewer than four lanes the bound
-holds for a block whose row 0 is accepted at least 32 cycles after that of
-the block ``LANES`` before it, because a lane takes one block per 32 cycles.
-A faster source makes the blocks wait for their lane (134 cycles for a
-burst of 5 blocks at ``LANES`` = 2, run 37). The top-level bench measures 102
-cycles for the worst block of every run without back-pressure, against 97 in
-release 1.2. The lane alone measures 98 cycles in the lane bench, from row 7
-at its input to row 7 taken at its output. The following table splits the
+exceed 120 cycles without back-pressure.
+
+At fewer than four lanes a lane takes one block per 32 cycles, and the
+bound holds while row 7 of every block is accepted at least 32 cycles after
+row 7 of the block ``LANES`` before it, which is the block before it in the
+same lane. The condition is counted from a time at which every accepted
+block has left ``rec_`` and ``lvl_``, when the lanes are idle, such as the
+rise of ``in_ready`` after reset. Blocks so spaced take at most 102 cycles
+at ``LANES`` = 2, 3 and 4 in run 41. For a block whose rows are accepted in
+consecutive cycles, the spacing of row 7 is that of row 0. Spacing row 0
+alone does not give 102 cycles when a block's rows are spread over more
+cycles: run 41 measures up to 116 cycles at ``LANES`` = 2 and 109 at
+``LANES`` = 3 with random gaps between rows.
+
+A block that comes sooner waits for its lane, and the blocks after it in
+that lane wait behind it even when they are so spaced, because a source at
+the lanes' rate keeps the backlog. Each cycle by which a later block of the
+lane comes after the spacing shortens the wait by one cycle. A burst of 5
+blocks at ``LANES`` = 2 takes 134 cycles (run 37). Behind a continuous
+source, ``in_ready`` paces the blocks to the spacing, and the latency stays
+above the bound for as long as the source keeps offering (run 41). At
+``LANES`` = 2 it rises by 16 cycles every two blocks to 166 at block 8 and
+then stays at 128 and 144 cycles alternately. At ``LANES`` = 3 it reaches
+136 at block 15 and then stays at 128, 128 and 136 cycles. Behind such a
+source, a pause at ``in_`` of 24 cycles at ``LANES`` = 2, or 16 at
+``LANES`` = 3, from one block's row 7 to the next block's row 0 keeps the
+blocks after it within 120 cycles while they come at the spacing, and a
+pause of 42 or 34 cycles keeps them within 102.
+
+The top-level bench, at ``LANES`` = 4, measures 102 cycles for the worst
+block of every run without back-pressure, against 97 in release 1.2. The
+lane alone measures 98 cycles in the lane bench, from row 7 at its input to
+row 7 taken at its output. The following table splits the
 102 cycles as the RTL takes them, with the change against release 1.2 in
 each step. Each time is the cycle of the event after row 7 was accepted at
 ``in_``.

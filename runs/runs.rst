@@ -53,6 +53,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 38   open-item checks of 2.2     checks        n/a      n/a      n/a     n/a       n/a    n/a               n/a
 39   2.1 in the 2.2 checkout     sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 40   2.0 in the 2.2 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
+41   latency below four lanes    bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -98,4 +99,6 @@ and run 36 the release run on that layout. Run 37 probes the RTL of release 2.2 
 ports and in the model for the statements of the documents, and builds no
 layout. Run 38 rebuilds the 2.2 layout byte for byte and runs the spare
 check and the slack gate on it against the rows of signoff/pending. Runs 39
-and 40 sign off the 2.1 and 2.0 configurations whole in that checkout.
+and 40 sign off the 2.1 and 2.0 configurations whole in that checkout. Run
+41 measures the latency of the 2.2 RTL at its ports at ``LANES`` = 2, 3
+and 4 for the condition of specification 3.6, and builds no layout.

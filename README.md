@@ -66,7 +66,7 @@ typical-only views and are estimates.
 | Hold at SS and FF, both modes, 8 ps uncertainty | no violation | +14.4 ps SS, +0.7 ps FF | +14.2 ps SS, +0.7 ps FF | sign-off |
 | Port budgets | 284, 284, 320, 390 ps; 5 ns on the ring | met | met | sign-off |
 | Throughput | 8 samples per cycle, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | 8.000, 12.8 Gsample/s | bench, `+test=workload` |
-| Latency, last row in to last row out | 120 cycles | 102 cycles | 102 cycles | bench |
+| Latency, last row in to last row out, `LANES` = 4 (fewer lanes: specification, section 3.6) | 120 cycles | 102 cycles | 102 cycles | bench |
 | Outline, pins, pin order, abstract | as 2.1 | the 2.0 abstract byte for byte | the 2.1 abstract byte for byte | views, sign-off `frozen` |
 | Cells added, removed, moved, resized | 0 each for 2.2 | 2,278 added (spares), 0 moved or removed | 0, 0, 0, 0 | sign-off `frozen`, goals |
 | Nets rerouted | at most 100 for 2.2 | 313 | 41 | sign-off `frozen`, goals |
