@@ -1173,11 +1173,22 @@ source, ``in_ready`` paces the blocks to the spacing, and the latency stays
 above the bound for as long as the source keeps offering (run 41). At
 ``LANES`` = 2 it rises by 16 cycles every two blocks to 166 at block 8 and
 then stays at 128 and 144 cycles alternately. At ``LANES`` = 3 it reaches
-136 at block 15 and then stays at 128, 128 and 136 cycles. Behind such a
-source, a pause at ``in_`` of 24 cycles at ``LANES`` = 2, or 16 at
-``LANES`` = 3, from one block's row 7 to the next block's row 0 keeps the
-blocks after it within 120 cycles while they come at the spacing, and a
-pause of 42 or 34 cycles keeps them within 102.
+136 at block 15 and then stays at 128, 128 and 136 cycles. A pause at
+``in_`` is counted in the cycles between one block's row 7 and the next
+block's row 0 in which no row is accepted, cycles in which ``in_ready``
+holds that row 0 included. Behind such a source, a pause of 62 cycles at
+``LANES`` = 2, or 24 at ``LANES`` = 3, keeps the blocks after it within 120
+cycles while they come no sooner than the spacing, and a pause of 80 or 42
+cycles keeps them within 102, whichever block the pause follows (run 42).
+The cycles in which ``in_ready`` holds the row 0 do not move the next block
+past the spacing, so they shorten no wait. Once the latency has settled,
+from block 9 at ``LANES`` = 2 and block 13 at ``LANES`` = 3, ``in_ready``
+holds row 0 for 16 cycles after each block of 144 cycles at ``LANES`` = 2,
+for 8 after each block of 136 at ``LANES`` = 3, and for none after a block
+of 128. A pause of 40 or 58 cycles is then enough after any block at
+``LANES`` = 2, and after a block of 128 cycles 24 or 42 are enough at
+``LANES`` = 2, or 16 or 34 at ``LANES`` = 3. Only a pause after block 8 at
+``LANES`` = 2, the block of 166 cycles, needs 62 and 80.
 
 The top-level bench, at ``LANES`` = 4, measures 102 cycles for the worst
 block of every run without back-pressure, against 97 in release 1.2. The

@@ -109,9 +109,10 @@ Pause  LANES 2  LANES 3  LANES 4
 200    102      102      102
 =====  =======  =======  =======
 
-Each cycle of pause took one cycle off the worst block, down to 102. Every
-lane was idle from 127 cycles after block 19's row 7 at ``LANES`` = 2 and
-3, and 101 at ``LANES`` = 4, one cycle before that block's row 7 was
+Each cycle of pause took one cycle off the worst block, down to 102. The
+pause came after block 19 only; run 42 puts it after every block to 62.
+Every lane was idle from 127 cycles after block 19's row 7 at ``LANES`` = 2
+and 3, and 101 at ``LANES`` = 4, one cycle before that block's row 7 was
 presented at ``rec_`` and after its level row 7 left ``lvl_``.
 
 What was not run

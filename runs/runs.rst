@@ -54,6 +54,7 @@ Run  Purpose                     Stage         WNS      TNS      Hold    Overflo
 39   2.1 in the 2.2 checkout     sign-off      +8.1     0        +0.7    0         0      158,017 synth     29,431
 40   2.0 in the 2.2 checkout     sign-off      +5.7     0        +1.3    0         0      158,017 synth     29,152
 41   latency below four lanes    bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
+42   pauses below four lanes     bench         n/a      n/a      n/a     n/a       n/a    n/a               n/a
 ===  ==========================  ============  =======  =======  ======  ========  =====  ================  ========
 
 The synthesis WNS is the synthesis tool's own layout estimate, which
@@ -101,4 +102,7 @@ layout. Run 38 rebuilds the 2.2 layout byte for byte and runs the spare
 check and the slack gate on it against the rows of signoff/pending. Runs 39
 and 40 sign off the 2.1 and 2.0 configurations whole in that checkout. Run
 41 measures the latency of the 2.2 RTL at its ports at ``LANES`` = 2, 3
-and 4 for the condition of specification 3.6, and builds no layout.
+and 4 for the condition of specification 3.6, and builds no layout. Run
+42 measures at its ports the pause at ``in_`` behind a continuous source
+that brings the latency back within the bound, after every block to 62, and
+builds no layout.
